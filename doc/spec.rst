@@ -1,0 +1,469 @@
+=============================
+Cessnock-LPM specification
+=============================
+
+The longitudinal power monitor (LPM) estimates the optical power of a fiber link
+against distance from the spectrum that the dispersion equalizer of a 1.6T
+coherent DSP already computes. It correlates four-wave-mixing (FWM) products of
+spectral bins at a set of frequency offsets and band separations. The phase of
+each product rotates with the distance at which it was generated, so mapping the
+correlations onto a phase ramp gives power against distance on a 32-point grid.
+
+The block is one top level, ``lpm_top``, and eight copies ``u_band0`` to
+``u_band7`` of one hardened partition, ``lpm_band``. The core runs on
+``clk_core`` at 1.171875 GHz (0.853333 ns, 150 GS/s over 128 samples a cycle).
+The register port runs on ``clk_mgmt`` at 200 MHz, asynchronous to the core.
+
+This document is the reference for the RTL, the Python model in ``model/`` and
+the testbenches. The requirements of the customer (Cessnock-LPM requirements)
+and the architecture (Cessnock-LPM architecture) bind where this text says
+less.
+
+Data formats
+============
+
+A spectral bin is a 32-bit word of four 8-bit two's complement fields.
+
+======= ======= ==========================
+bits    field   meaning
+======= ======= ==========================
+7:0     X_I     X polarization, in-phase
+15:8    X_Q     X polarization, quadrature
+23:16   Y_I     Y polarization, in-phase
+31:24   Y_Q     Y polarization, quadrature
+======= ======= ==========================
+
+A snapshot is a frame of 2048 bins in 256 beats of ``ig_data[255:0]``. Beat
+``t`` (0 to 255) carries bins ``8t`` to ``8t+7``, with bin ``8t+i`` in
+``ig_data[32i+31:32i]``. Band ``p`` is bins ``256p`` to ``256p+255``, that is
+beats ``32p`` to ``32p+31``, and partition ``p`` holds it.
+
+In a partition, the own band's bin ``n`` (0 to 255) sits in capture word
+``n[7:3]`` at bits ``32*n[2:0]+31 : 32*n[2:0]``. The partner buffer holds bins
+``2w`` (bits 31:0) and ``2w+1`` (bits 63:32) in word ``w``.
+
+Arithmetic
+==========
+
+For one polarization, let ``A(n)`` be the own band's complex bins and ``B(n)``
+the partner band's, each ``re + j*im`` from the 8-bit I and Q fields. For
+frequency offset ``k`` (1 to 16):
+
+* ``P1 = A(n) * conj(A(n+k))``, exact, 17-bit signed real and imaginary parts:
+  ``P1r = Ar*Cr + Ai*Ci``, ``P1i = Ai*Cr - Ar*Ci`` with ``C = A(n+k)``.
+* ``P2 = conj(B(n)) * B(n+k)``, exact, 17-bit: ``P2r = Br*Er + Bi*Ei``,
+  ``P2i = Br*Ei - Bi*Er`` with ``E = B(n+k)``.
+* ``Q = P1 * P2``, exact, 33-bit: ``Qr = P1r*P2r - P1i*P2i``,
+  ``Qi = P1r*P2i + P1i*P2r``.
+* Each part is rounded to 24 bits: ``round(x) = (x + 256) >>> 9``
+  (arithmetic shift, round half up).
+* ``C(d,k) = sum over n = 0 .. 255-k of round(Q(n))``, 32-bit I and Q. The sum
+  cannot overflow: ``|round(Q)| <= 2^22`` and there are at most 255 terms.
+
+Offsets start at 1, not 0. At ``k = 0`` every product is real and positive
+(``|A(n)|^2 |B(n)|^2``) and carries no distance. It would add the same pedestal
+to every grid point, so it is not computed. Offset ``k`` is stored at entry
+``k-1``.
+
+The lane of the X polarization uses the X fields and writes bank X; the lane of
+the Y polarization uses the Y fields and writes bank Y.
+
+Rounds and separations
+----------------------
+
+A snapshot has eight rounds ``d = 0 .. 7``. In round ``d`` partition ``p``
+takes partner band ``q = (p + d) mod 8``, at separation ``s = d`` when
+``p + d < 8`` and ``s = d - 8`` otherwise. Round 0 correlates each band with
+itself (``s = 0``). Its products are real and positive for every ``k`` (the
+band's own intensity correlation), so round 0 is computed and stored like the
+others but is not mapped: the readout skips it. Rounds 1 to 7 each have two
+separation groups, ``s = d`` (partitions ``0 .. 7-d``) and ``s = d - 8``
+(partitions ``8-d .. 7``).
+
+Fold
+----
+
+For round ``d >= 1``, offset ``k`` and group ``s``:
+``F(s,k) = sum over the partitions p of group s of (C_X(p,d,k) + C_Y(p,d,k))``,
+36-bit signed I and Q, exact.
+
+Map
+---
+
+The phase of grid point ``j`` (0 to 31) is
+``phi(s,k,j) = (DISP_STEP * s * k * j) mod 2^16``, with ``s`` negative in two's
+complement. The phase generator adds the step ``DISP_STEP * s * k mod 2^16``
+once a grid point. The table index is ``phi[15:6]`` (10 bits), and
+
+* ``COS[i] = floor(2047 * cos(2*pi*i/1024) + 0.5)``,
+* ``SIN[i] = floor(2047 * sin(2*pi*i/1024) + 0.5)``,
+
+both 12-bit signed. The term is ``F_I * COS[i] + F_Q * SIN[i]`` (exact, 49-bit).
+Each grid accumulator ``P(j)`` is 64 bits, two's complement. One full-scale
+snapshot reaches about ``2^51`` and a window is at most ``2^8`` snapshots, so
+64 bits cannot overflow.
+
+Publish
+-------
+
+At the end of an averaging window ``GRID[j] = sat32(P(j) >>> RESULT_SHIFT)``:
+an arithmetic shift right (toward minus infinity) followed by saturation to
+``[-2^31, 2^31 - 1]``. There is no division by the number of snapshots.
+
+Schedule
+========
+
+A round is one transfer followed by 16 sweeps, in all partitions at once.
+
+* Transfer: every partition sends its own band, bin 0 first, one bin a cycle
+  on ``xo_data``. The crossbar delivers band ``(p + d) mod 8`` to partition
+  ``p`` on ``xi_data``, which writes it into its partner buffer.
+* Sweeps ``k = 1 .. 16``, back to back: each streams ``m = 0 .. 255`` from the
+  capture SRAM and the partner buffer, one bin a cycle. A product is formed
+  when ``m >= k``, from ``A(m-k), A(m), B(m-k), B(m)`` (``n = m - k``). At the
+  end of the sweep the two lanes' sums are written to banks X and Y at entry
+  ``{d, k-1}``.
+* ``sq_done`` rises after the last bank write of the round.
+
+The sequencer waits until all eight ``sq_done`` are high (the barrier), then
+starts the next round. The readout of round ``d`` starts at the barrier that
+ends it and runs while the next round computes. A snapshot is complete when
+its round 7 readout has finished.
+
+Readout of a round (``d >= 1``): for ``k = 1 .. 16``, 16 bank reads
+(partitions 0 to 7, bank X then bank Y) on the readout chain, the fold of the
+two groups, then 64 multiply-accumulates: group ``s = d`` for ``j = 0 .. 31``,
+then group ``s = d - 8`` for ``j = 0 .. 31``. Reads for the next ``k`` overlap
+the MACs of this one. A round's readout takes about 1,100 cycles.
+
+Throughput: a round is about ``3 + 260 + 16*258 + 10`` cycles, so a snapshot is
+about 35,200 cycles plus capture stalls, against the limit of 38,000. The
+testbench prints ``FIGURE snapshot_cycles N``, the number of core cycles
+between two consecutive snapshot completions in steady state with the DSP always
+ready. ``LAST_CYCLES`` counts the same.
+
+Capture collisions
+------------------
+
+Frames arrive while the previous snapshot computes. A capture write takes the
+capture SRAM's single port at the broadcast's fixed time and always wins. When
+the own stream wants to read in the same cycle, the partition's stream front end
+(SRAM reads, serializer, tap lines) holds for one cycle and a bubble enters the
+lanes. A frame gives each partition 32 consecutive writes, so at most five
+stalls a frame. The barrier realigns the partitions.
+
+``ig_ready`` is low from five cycles before the first capture read of each
+transfer until the transfer ends, so a partition that is sending is never
+written.
+
+Fixed latencies
+===============
+
+Broadcast, 4 cycles. A beat accepted at the pins at edge ``t`` is written into
+the capture SRAM of its partition at edge ``t+4``:
+
+======= ============================================================
+edge    register
+======= ============================================================
+t       E0, pin register (top, west edge)
+t+1     E1, spine register (top)
+t+2     E2, tap register (top, one per partition pair: 0/4, 1/5, 2/6, 3/7)
+t+3     E3, partition input register (``lpm_band``)
+t+4     capture SRAM write
+======= ============================================================
+
+Crossbar, 6 cycles. The sender's first capture read of a transfer is at edge
+``T``:
+
+======= ============================================================
+edge    register
+======= ============================================================
+T+1     word register (sender)
+T+2     send register, drives ``xo_data`` (sender)
+T+3     rotator register at the destination tap (top)
+T+4     input register (receiver)
+T+5     pairing register (receiver)
+T+6     partner buffer writes bins 0 and 1
+======= ============================================================
+
+Then a word every two cycles until bins 254 and 255 at ``T+260``. Both latencies
+are checked by assertions in the RTL, one for each stage, on every transfer and
+every beat of the benches.
+
+Partition interface
+===================
+
+Every pin of ``lpm_band`` is on its spine-facing edge. ``rst_n`` is synchronous
+and comes from the top's reset pipeline, so all eight partitions leave reset on
+the same edge.
+
+============ ===== ===== ==========================================================
+port         dir   width meaning
+============ ===== ===== ==========================================================
+clk_core     in    1     core clock
+rst_n        in    1     synchronous reset, active low
+bc_valid     in    1     capture write strobe for this partition (from E2)
+bc_addr      in    6     capture word: {half, beat[4:0]}
+bc_data      in    256   capture data, one beat
+xo_valid     out   1     a bin of the own band is on xo_data (send register)
+xo_data      out   32    the bin
+xi_valid     in    1     a partner bin is on xi_data (rotator register)
+xi_data      in    32    the bin
+sq_go        in    1     one-cycle pulse: start round sq_round on half sq_half
+sq_round     in    3     round d
+sq_half      in    1     capture half that holds the snapshot
+sq_done      out   1     high from the round's last bank write to the next sq_go
+sq_err       out   1     one-cycle pulse: sq_go arrived while a round was running
+ro_en        in    1     read one accumulator entry
+ro_addr      in    8     {bank, d[2:0], k-1 [3:0]}; bank 0 is X, 1 is Y
+ro_valid     out   1     high three edges after ro_en
+ro_data      out   64    {C_Q[31:0], C_I[31:0]}; all zero while ro_valid is low
+scan_en      in    1     scan shift enable, also the clock gates' test enable
+scan_in      in    1     scan chain input
+scan_out     out   1     scan chain output (tied low in RTL; the chain is stitched in layout)
+============ ===== ===== ==========================================================
+
+Command timing. The partition registers ``sq_go``, ``sq_round`` and ``sq_half``
+at edge ``G``; its first capture read of the transfer is at ``T = G + 1``, and
+``xo_valid`` is high from ``T+2`` to ``T+257``. Partner writes follow
+``xi_valid``, so the receiver does not need ``T``. The sweeps start once the
+partner buffer is complete. ``sq_done`` falls at ``G`` and rises after the last
+bank write. An ``sq_go`` while ``sq_done`` is low is ignored and pulses
+``sq_err``; after reset ``sq_done`` is high.
+
+Readout timing. ``ro_en`` and ``ro_addr`` are registered at edge ``R``, the bank
+is read at ``R+1`` and the output register loads at ``R+2``, so ``ro_valid`` and
+``ro_data`` are valid after ``R+2``. Reads of entries of round ``d`` while round
+``d+1`` is written are always to other entries: the banks are 1R1W.
+
+Top interface
+=============
+
+=============== ===== ===== ======================================================
+port            dir   width meaning
+=============== ===== ===== ======================================================
+clk_core        in    1     core clock, 1.171875 GHz
+clk_mgmt        in    1     register port clock, 200 MHz
+rst_n           in    1     reset, active low, asynchronous at the pin
+ig_valid        in    1     ingress beat valid
+ig_sof          in    1     first beat of a frame
+ig_data         in    256   eight bins
+ig_ready        out   1     the block takes the beat offered at the next edge
+snap_req        out   1     one-cycle pulse: send one frame
+reg_req         in    1     register request (clk_mgmt)
+reg_we          in    1     write
+reg_addr        in    16    byte address
+reg_wdata       in    32    write data
+reg_ack         out   1     register acknowledge
+reg_rdata       out   32    read data, valid while reg_ack is high
+scan_en         in    1     scan shift enable
+scan_in         in    9     chain inputs
+scan_out        out   9     chain outputs (tied low in RTL)
+=============== ===== ===== ======================================================
+
+The ingress is a valid/ready stream on ``clk_core``. A beat is taken at an edge
+where ``ig_valid`` and ``ig_ready`` are both high. ``ig_ready`` and ``snap_req``
+are driven from registers. ``ig_ready`` in a cycle reflects every beat taken up
+to the edge that starts it.
+
+Frames
+======
+
+Each ``snap_req`` pulse allows exactly one frame. The block requests a frame
+only while it runs, no frame is owed, and a capture half is free. The frame is
+bound to the free half at its ``ig_sof`` beat.
+
+The ingress is in one of four states.
+
+=========== ========== ===========================================================
+state       ig_ready   beats taken
+=========== ========== ===========================================================
+IDLE        low        none
+WAIT        high       a frame is owed: an ``ig_sof`` beat starts it
+FRAME       high       beats 1 to 255 of the frame, written to its half
+DISCARD     high       beats are taken and dropped
+=========== ========== ===========================================================
+
+``ig_ready`` is also low, in WAIT, FRAME and DISCARD, from five cycles before
+each transfer until its end.
+
+Rules, for each beat taken:
+
+* WAIT, ``ig_sof`` high: beat 0 of the frame; go to FRAME.
+* WAIT, ``ig_sof`` low: missing start. The frame is dropped, the beat is
+  discarded, and the block re-requests (a new ``snap_req``) and goes to
+  DISCARD with a frame owed.
+* FRAME, ``ig_sof`` low: written. After beat 255 the half is full and the state
+  is IDLE (or WAIT if another request goes out).
+* FRAME, ``ig_sof`` high: early start. The frame is dropped, its half is free
+  again, this beat is discarded, and the block re-requests and goes to DISCARD
+  with a frame owed.
+* DISCARD with a frame owed, ``ig_sof`` high: beat 0 of the owed frame; go to
+  FRAME. With ``ig_sof`` low the beat is dropped silently.
+* DISCARD with no frame owed: every beat is dropped silently.
+
+A drop counts once in ``ERR_COUNT`` and sets ``STATUS.frame_error``. Beats that
+are dropped silently count nothing and request nothing, so the remainder of a
+bad frame costs one error and one request.
+
+Timeout. A counter counts cycles in which ``ig_ready`` is high and no beat is
+taken; any beat taken clears it. When it reaches ``FRAME_TIMEOUT`` (0 disables
+the timeout):
+
+* in WAIT or FRAME, or DISCARD with a frame owed: the frame is dropped and
+  counted, and the block re-requests if it still runs;
+* in DISCARD with no frame owed: the state becomes IDLE.
+
+After reset the ingress is in DISCARD with no frame owed, so a frame that was in
+flight at the reset is drained, and the first ``snap_req`` comes after
+``FRAME_TIMEOUT`` idle cycles.
+
+Control
+=======
+
+Averaging windows
+-----------------
+
+Results are published once an averaging window of ``2^AVG_LOG2`` snapshots.
+A window starts at one of these events, and the configuration
+(``DISP_STEP``, ``AVG_LOG2``, ``RESULT_SHIFT``) is copied at that moment:
+
+* a write that sets ``CTRL.run`` from 0 to 1,
+* a write of ``CTRL.single`` that starts a single window,
+* a write of ``CTRL.clear``,
+* each publish, in continuous operation.
+
+The members of a window are the next ``2^AVG_LOG2`` snapshots whose round 1
+readout begins after the window starts. Configuration written during a window
+takes effect at the next window. The readout uses the copy until the publish.
+
+Modes
+-----
+
+* Continuous (``CTRL.run = 1``). Frames are requested whenever a half is free
+  and no frame is owed. Each window publishes and the next starts at once.
+* Single (``CTRL.single`` written 1 while ``STATUS.busy`` is low). One window is
+  run: the block requests exactly as many frames as the window needs, publishes
+  once, and then ``STATUS.busy`` falls. ``CTRL.single`` reads 1 until then.
+  A write of ``CTRL.single`` while busy is ignored.
+* Clear (``CTRL.clear`` written 1). The window restarts: every snapshot whose
+  round 1 readout has begun contributes nothing more, the grid accumulators
+  start again from zero with the next member, and the configuration is copied.
+  The first result after a clear holds only whole snapshots of one
+  configuration. In a single window the block requests what the new window
+  still needs. Published ``GRID`` values and ``STATUS.result_valid`` are not
+  changed by a clear.
+* Stop (``CTRL.run`` written 0). No frame is requested after the write. A frame
+  that is owed or arriving is drained (DISCARD, with the owed frame still
+  taken), a captured half that has not started computing is freed, and a
+  snapshot that has started computing finishes, with its readout. A window that
+  is not complete publishes nothing. ``STATUS.busy`` stays high until all of
+  this is done; the next start begins a new window.
+
+``STATUS.busy`` is high while the block runs, while a single window is open,
+while a frame is owed or drained, and while any snapshot computes or is read
+out.
+
+Registers
+=========
+
+Registers are 32 bits at byte addresses; ``reg_addr[1:0]`` is ignored.
+Unmapped addresses read 0 and ignore writes. Writes to read-only registers are
+ignored.
+
+========= ============== ====== ============ ==========================================
+address   name           access reset        content
+========= ============== ====== ============ ==========================================
+0x0000    ID             RO     0x4C504D01   block identifier
+0x0004    CTRL           RW     0            [0] run; [1] single (write 1 to start,
+                                             reads 1 while the window is open);
+                                             [2] clear (write 1, reads 0)
+0x0008    STATUS         RO/W1C 0            [0] busy (RO); [1] result_valid; [2]
+                                             frame_error; [3] band_error; bits 1 to 3
+                                             are cleared by writing 1
+0x000C    DISP_STEP      RW     0            [15:0] phase step per unit of s*k*j
+0x0010    AVG_LOG2       RW     0            [3:0] window of 2^AVG_LOG2 snapshots;
+                                             a value over 8 is stored as 8
+0x0014    RESULT_SHIFT   RW     0            [5:0] right shift at publish
+0x0018    SNAP_COUNT     RO     0            snapshots completed since reset (wraps)
+0x001C    ERR_COUNT      RO     0            frames dropped since reset (saturates)
+0x0020    LAST_CYCLES    RO     0            core cycles between the last two snapshot
+                                             completions
+0x0024    RESULT_SEQ     RO     0            publishes since reset (wraps)
+0x0028    FRAME_TIMEOUT  RW     2048         [15:0] idle ready cycles before a drop;
+                                             0 disables the timeout
+0x0100+4j GRID[j]        RO     0            published grid point j, j = 0 .. 31
+========= ============== ====== ============ ==========================================
+
+``STATUS.result_valid`` is set by each publish. ``STATUS.band_error`` is set when
+a partition pulses ``sq_err``.
+
+Register port
+=============
+
+The port is a four-phase handshake, synchronous to ``clk_mgmt``:
+
+#. the host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+   stable;
+#. the block raises ``reg_ack``, with ``reg_rdata`` valid for a read;
+#. the host lowers ``reg_req``;
+#. the block lowers ``reg_ack``.
+
+Only one access is open at a time. ``reg_rdata`` is zero for a write and while
+``reg_ack`` is low.
+
+Crossing. ``mgmt_if`` (clk_mgmt) holds the request in registers and toggles a
+request flag. ``regs`` (clk_core) sees it through a two-flop synchronizer, does
+the access from the held registers, holds the read data and toggles an
+acknowledge flag back through a two-flop synchronizer. The held address, data
+and read data are qualified by the flags, so they are stable whenever they are
+sampled in the other domain. Each path across is bounded by ``set_max_delay``
+of one core period.
+
+Two accesses to one register have a fixed order, because only one access is
+open at a time. A register write and a core event in the same cycle resolve as
+follows: a W1C write and a setting event on the same STATUS bit leave the bit
+set; a write of ``CTRL.run = 0`` and a request in the same cycle suppress the
+request.
+
+Reset
+=====
+
+The block has one reset pin, ``rst_n``. It is synchronized separately in each
+domain (two flops with asynchronous assertion and synchronous release). No
+other flop has an asynchronous reset. In the core, a reset pipeline of equal
+depth reaches the top's logic and the eight partitions, so every core register
+leaves reset on the same edge.
+
+``rst_n`` must be low for at least 40 ns: eight ``clk_mgmt`` cycles, which is
+more than the core's synchronizer and pipeline (six core cycles) and the
+handshake's two-flop paths need.
+
+The two domains leave reset at different edges. While either domain is in
+reset, ``reg_ack`` stays low and no access is done: a request raised then is
+served once both are out of reset. In the core, reset empties every pipeline,
+frees both capture halves, sets every partition's ``sq_done``, and puts the
+ingress in DISCARD with no frame owed. ``ig_ready`` and ``snap_req`` are low
+during reset. Registers take their reset values.
+
+Modes of operation
+==================
+
+``func``
+    ``scan_en`` is 0 (case analysis). Both clocks run.
+
+``shift``
+    Both clocks at 10 ns; ``scan_en`` is high and timed as an input.
+
+Scan. Every flop is a scan flop. Each partition has one chain. At the top,
+chain ``c`` (0 to 7) runs through a share of the top's ``clk_core`` flops and
+then partition ``c``; chain 8 holds the ``clk_mgmt`` flops. A lockup latch sits
+where a chain passes from one clock tree to another, and no chain ends on a
+synchronizer's first stage. Capture pulses one clock domain at a time:
+``clk_mgmt`` and ``clk_core`` are never captured in the same pattern, because
+the crossings carry no hold check.
+
+Clock gating. ASAP7 integrated clock gates, behind the wrapper
+``lpm_clock_gate``, gate the wide enabled registers: tap registers, the
+partition input register, tap lines, lanes, readout and grid accumulators. Their
+test enable is ``scan_en``.

@@ -1,0 +1,27 @@
+# Cessnock-LPM partition lpm_band: limits from the requirements (Cessnock-LPM requirements).
+# Locked. Port budgets of the partition are the project's own (they follow the top's split).
+kind = "block"
+kit = "asap7"
+cells = 50000                      # ceiling: twice the estimate of 25,000 cells a partition
+
+[limits]
+ir_drop_pct = 2                    # static IR drop, 2% per rail
+
+[routing]
+top_layer = "M6"                   # partitions use M1 to M6
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram7_64x256 = 2.0, fakeram7_128x64 = 2.0, fakeregfile_128x64 = 3.0 }   # IR analysis: 2 mW single-port, 3 mW 1R1W
+
+[[timing.clock]]
+name = "clk_core"                  # core clock 1.171875 GHz, SS 0.63 V 100 C, 5% OCV
+modes = ["func"]
+period_ns = 0.853333
+uncertainty_ns = [0.010, 0.025]    # hold 10 ps, setup 25 ps
+
+[[timing.clock]]
+name = "clk_core"                  # scan shift at 100 MHz
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]

@@ -1,0 +1,68 @@
+# Cessnock-LPM top lpm_top: limits from the requirements (Cessnock-LPM requirements).
+# Locked. The DSP-facing budgets count from the mean clock arrival at the registers.
+kind = "block"
+kit = "asap7"
+cells = 32000                      # ceiling: twice the estimate of 16,000 cells at the top
+
+[limits]
+ir_drop_pct = 2                    # static IR drop, 2% per rail
+
+[routing]
+top_layer = "M7"                   # top signals M1 to M7
+top_supply_layer = "M9"            # M8 and M9 for power
+
+[timing]
+max_delay_ns = 0.853               # longest bound on a crossing or an asynchronous input: one core period
+
+[[timing.clock]]
+name = "clk_core"                  # core clock 1.171875 GHz, SS 0.63 V 100 C, 5% OCV
+modes = ["func"]
+period_ns = 0.853333
+uncertainty_ns = [0.010, 0.025]    # hold 10 ps, setup 25 ps
+
+[[timing.clock]]
+name = "clk_mgmt"                  # management clock 200 MHz, asynchronous to the core
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = "*"                         # scan shift at 100 MHz, both clocks
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.port]]
+name = "ig_*"                      # ingress: input delay 340 ps; ready: output delay 385 ps
+modes = ["func"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.385]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "snap_req"                  # snapshot request: output delay 385 ps
+modes = ["func"]
+output_ns = [0.0, 0.385]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"                     # register port: 2.5 ns input and output delay
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"                         # scan shift: every port at 30% of the 10 ns shift period
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[goal]]
+figure = "bench_snapshot_cycles"   # throughput: a snapshot is reduced in at most 38,000 cycles
+max = 38000
