@@ -1,0 +1,69 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, in
+two rounds. Each row is a failing case that the review worked through, its
+severity, the fix now in the specification, and the test or run that shows the
+fix holds. The state column says whether that test or run has been done and
+passed, and names the run.
+
+First round
+===========
+
+===== ========================================== ======== ============================================ ================================= ===========
+case  failing case                               severity fix                                          test or run                       state
+===== ========================================== ======== ============================================ ================================= ===========
+DR-1  Single shot at AVG_LOG2 = 0 never          high     Each round's readout starts at the barrier   top bench, run ``single``         open
+      publishes: round 7 was read out in the              that ends it, round 7 included; a snapshot
+      next snapshot's round 0, which never                completes when its round 7 readout ends.
+      starts.
+DR-2  DISP_STEP written during a snapshot mixed  medium   Configuration is copied at window start and  top bench, run ``avgcfg``         open
+      two phase maps in one average.                      used until the publish.
+DR-3  One lane needs 68,144 cycles a snapshot    high     N_LANES = 2; the planned size follows the    first synthesis cell count and    open
+      against 38,000.                                     first synthesis, nothing padded or cut.      ``FIGURE snapshot_cycles``
+DR-4  Overlapping the transfer of snapshot N+1   medium   No overlap across a snapshot boundary. The   not built: no overlap is used     closed
+      with round 7 of N sent the wrong half.              design uses no overlap at all.                (spec, Schedule)
+DR-5  ig_ready was high with no free half, so    high     ig_ready is high only for a requested frame  top bench, run ``frames``         open
+      an extra frame overwrote a waiting one.             into a free half, or while draining.
+DR-6  A frame without ig_sof, a short frame or   high     FRAME_TIMEOUT, drop counting, sticky error,  top bench, run ``frames``         open
+      no frame hung the sequencer.                        re-request; stop abandons an owed frame.
+DR-7  Unrequested beats landed in a waiting      high     One frame for each snap_req, bound at its    top bench, run ``frames``         open
+      half.                                               ig_sof; other beats are not written.
+DR-8  A 56-bit grid accumulator wrapped at       high     64-bit accumulators; AVG_LOG2 at most 8;     top bench ``fullscale`` (AVG 0),  open
+      AVG_LOG2 = 5 at full scale.                         saturating publish.                          long run at AVG_LOG2 = 8
+DR-9  Scan capture of both clocks in one         medium   Capture pulses one clock domain at a time.   scan shift simulation             open
+      pattern raced across the crossings.
+DR-10 A four-stage lane misses 0.853 ns.         high     At least five stages, multipliers split      placed timing of lpm_band at SS   open
+                                                          between compression and final adder.
+DR-11 The IR budget was given to each level      high     1.5% top plus 0.5% partition, bumps about    sign-off ir at both levels and    open
+      though the drops add.                               40 um apart, full M8/M9 mesh.                the summed report
+DR-12 The skew budget was spent twice.           medium   SRAM clock pins balanced with the flops;     flat clock report                 open
+                                                          40 ps partition, 20 ps between partition
+                                                          pins, 20 ps top to partition flops.
+===== ========================================== ======== ============================================ ================================= ===========
+
+Second round
+============
+
+===== ========================================== ======== ============================================ ================================= ===========
+case  failing case                               severity fix                                          test or run                       state
+===== ========================================== ======== ============================================ ================================= ===========
+R-1   Offsets k = 0 and the self round s = 0     high     Offsets are k = 1 .. 16 at entry k-1, and    model tests ``test_no_pedestal``, open
+      give real, positive products that add the           round 0 is not mapped.                       top bench against the model
+      same pedestal to every grid point, over
+      100 times the distance signal for random
+      bins of equal magnitude.
+R-2   After a dropped frame its remaining beats  high     DISCARD state: beats without ig_sof are      top bench, run ``frames``         open
+      were taken as new frames, each an error             taken and dropped with no error or request;
+      and a new request.                                  the next ig_sof starts the owed frame.
+R-3   Single mode with AVG_LOG2 = 3 never        medium   CTRL.single runs one whole window:           top bench, run ``single``         open
+      cleared busy, or cleared it without a               2^AVG_LOG2 frames, one publish, then busy
+      result.                                             falls.
+R-4   CTRL.clear in mid-snapshot published the   medium   Clear discards every snapshot whose round 1  top bench, run ``clear``          open
+      later rounds of that snapshot as a valid            readout has begun and copies the new
+      result.                                             configuration.
+R-5   Stopping and restarting left the DSP       high     Stop drains the owed or arriving frame and   top bench, run ``stop``           open
+      owing a frame, so every later request got           frees a captured half that has not started;
+      the previous request's frame.                       busy stays high until then.
+===== ========================================== ======== ============================================ ================================= ===========
