@@ -58,7 +58,8 @@ frequency offset ``k`` (1 to 16):
 * Each part is rounded to 24 bits: ``round(x) = (x + 256) >>> 9``
   (arithmetic shift, round half up).
 * ``C(d,k) = sum over n = 0 .. 255-k of round(Q(n))``, 32-bit I and Q. The sum
-  cannot overflow: ``|round(Q)| <= 2^22`` and there are at most 255 terms.
+  cannot overflow: ``|Q| <= (2 * 128^2)^2 = 2^30``, so ``|round(Q)| <= 2^21``,
+  and there are at most 255 terms.
 
 Offsets start at 1, not 0. At ``k = 0`` every product is real and positive
 (``|A(n)|^2 |B(n)|^2``) and carries no distance. It would add the same pedestal
@@ -136,8 +137,11 @@ two groups, then 64 multiply-accumulates: group ``s = d`` for ``j = 0 .. 31``,
 then group ``s = d - 8`` for ``j = 0 .. 31``. Reads for the next ``k`` overlap
 the MACs of this one. A round's readout takes about 1,100 cycles.
 
-Throughput: a round is about ``3 + 260 + 16*258 + 10`` cycles, so a snapshot is
-about 35,200 cycles plus capture stalls, against the limit of 38,000. The
+Throughput: a round is ``261 + 16*256 + 10 = 4,367`` cycles from ``sq_go`` to
+``sq_done`` (the transfer up to the last partner write at ``T+260``, sixteen
+sweeps with no gap, and the front end, lane and bank write), so a snapshot is
+about 35,000 cycles with the barriers, plus capture stalls, against the limit of
+38,000. The
 testbench prints ``FIGURE snapshot_cycles N``, the number of core cycles
 between two consecutive snapshot completions in steady state with the DSP always
 ready. ``LAST_CYCLES`` counts the same.
@@ -149,8 +153,9 @@ Frames arrive while the previous snapshot computes. A capture write takes the
 capture SRAM's single port at the broadcast's fixed time and always wins. When
 the own stream wants to read in the same cycle, the partition's stream front end
 (SRAM reads, serializer, tap lines) holds for one cycle and a bubble enters the
-lanes. A frame gives each partition 32 consecutive writes, so at most five
-stalls a frame. The barrier realigns the partitions.
+lanes. A frame gives each partition 32 consecutive writes, and a read that
+meets them waits for the last one, so a frame holds a sweep for at most 32
+cycles. The barrier realigns the partitions.
 
 ``ig_ready`` is low from five cycles before the first capture read of each
 transfer until the transfer ends, so a partition that is sending is never
@@ -225,9 +230,10 @@ scan_out     out   1     scan chain output (tied low in RTL; the chain is stitch
 
 Command timing. The partition registers ``sq_go``, ``sq_round`` and ``sq_half``
 at edge ``G``; its first capture read of the transfer is at ``T = G + 1``, and
-``xo_valid`` is high from ``T+2`` to ``T+257``. Partner writes follow
-``xi_valid``, so the receiver does not need ``T``. The sweeps start once the
-partner buffer is complete. ``sq_done`` falls at ``G`` and rises after the last
+``xo_valid`` is high from ``T+2`` to ``T+257``; ``xo_data`` holds its last bin
+while ``xo_valid`` is low. Partner writes follow ``xi_valid``, so the receiver
+does not need ``T``. The sweeps start once the partner buffer is complete: the
+first sweep reads the capture SRAM at ``T+261``. ``sq_done`` falls at ``G`` and rises after the last
 bank write. An ``sq_go`` while ``sq_done`` is low is ignored and pulses
 ``sq_err``; after reset ``sq_done`` is high.
 

@@ -1,0 +1,27 @@
+// Partner buffer, 128 words of two bins. One port: a write wins over a read.
+module partner_ram (
+  input  logic        clk,
+  input  logic        write,
+  input  logic [6:0]  write_addr,
+  input  logic [63:0] write_data,
+  input  logic        read,
+  input  logic [6:0]  read_addr,
+  output logic [63:0] read_data
+);
+
+  logic       ce;
+  logic [6:0] addr;
+
+  assign ce = write | read;
+  assign addr = write ? write_addr : read_addr;
+
+  fakeram7_128x64 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

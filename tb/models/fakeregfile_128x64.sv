@@ -1,0 +1,30 @@
+// Behavioural model of the fakeregfile_128x64 macro: one write port with a
+// bit mask and one read port, each on its own clock; read data registered at
+// the read clock edge and held until the next read
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] words_q [128];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      words_q[waddr_in] <= (wdata_in & wmask_in) | (words_q[waddr_in] & ~wmask_in);
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= words_q[raddr_in];
+    end
+  end
+
+endmodule
