@@ -1,0 +1,41 @@
+# Own reports on the built levels, and the tests of their scripts.
+# Each report prints NAME value limit PASS|FAIL and fails on a miss; make -k reports runs them all.
+
+PYTHON ?= python3
+CHECKS := scripts/checks
+
+BAND_SYNTH := build/lpm_band/synth/lpm_band.v
+TOP_SYNTH := build/lpm_top/synth/lpm_top.v
+BAND_DEF := build/lpm_band/final/lpm_band.def
+TOP_DEF := build/lpm_top/final/lpm_top.def
+BAND_LEF := build/lpm_band/lpm_band.lef
+
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(wildcard $(KIT_LEF)/asap7sc7p5t_28_*_1x_220121a.lef)
+SRAM_LEFS := $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeregfile_128x64.lef
+BAND_LEF_ARGS := $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS))
+TOP_LEF_ARGS := $(addprefix --lef ,$(CELL_LEFS) $(BAND_LEF))
+
+.PHONY: reports report-cells report-slvt report-utilization report-channels report-hold checks-test
+
+reports: report-cells report-slvt report-utilization report-channels report-hold
+
+report-cells:
+	$(PYTHON) $(CHECKS)/cell_count.py --band $(BAND_SYNTH) --top $(TOP_SYNTH)
+
+report-slvt:
+	$(PYTHON) $(CHECKS)/slvt_share.py $(BAND_DEF) --name band_slvt_share_pct
+	$(PYTHON) $(CHECKS)/slvt_share.py $(TOP_DEF) --name top_slvt_share_pct
+
+report-utilization:
+	$(PYTHON) $(CHECKS)/utilization.py $(BAND_DEF) $(BAND_LEF_ARGS)
+
+report-channels:
+	$(PYTHON) $(CHECKS)/channels.py $(TOP_DEF) --lef $(BAND_LEF)
+
+report-hold:
+	$(PYTHON) $(CHECKS)/hold_buffers.py $(BAND_DEF) --name band_hold_buffer_area_pct $(BAND_LEF_ARGS)
+	$(PYTHON) $(CHECKS)/hold_buffers.py $(TOP_DEF) --name top_hold_buffer_area_pct $(TOP_LEF_ARGS)
+
+checks-test:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/checks
