@@ -3,7 +3,7 @@ include = "signoff/lpm_band.limits.toml"
 design = "designs/lpm_band.json"
 
 [files]
-synth = "build/lpm_band/synth/lpm_band.v"
+synth = "build/lpm_band/synth.v"
 def = "build/lpm_band/final/lpm_band.def"
 gds = "build/lpm_band/final/lpm_band.gds"
 

@@ -1,0 +1,9 @@
+# After timing-driven global placement of lpm_band: the scan enable tree
+
+source [file join [file dirname [info script]] .. common scan_enable_tree.tcl]
+
+# Placement drops buffers, so the tree is built after it. Shift runs at
+# 100 MHz, so a few strong buffers of the first flavour serve.
+unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
+scan_enable_tree scan_en BUFx4_ASAP7_75t_L 24
+estimate_parasitics -placement
