@@ -169,7 +169,7 @@ paths under ``build/``.
 ================================================ ============================================
 file                                             content
 ================================================ ============================================
-``lpm_band/synth/lpm_band.v``                    partition netlist from synthesis
+``lpm_band/synth.v``                             partition netlist from synthesis
 ``lpm_band/final/lpm_band.def``, ``.gds``        routed partition
 ``lpm_band/lpm_band.lef``                        partition abstract
 ``lpm_band/lpm_band_ss.lib``, ``_tt``, ``_ff``   partition timing views, one session a corner

@@ -4,7 +4,7 @@
 PYTHON ?= python3
 CHECKS := scripts/checks
 
-BAND_SYNTH := build/lpm_band/synth/lpm_band.v
+BAND_SYNTH := build/lpm_band/synth.v
 TOP_SYNTH := build/lpm_top/synth/lpm_top.v
 BAND_DEF := build/lpm_band/final/lpm_band.def
 TOP_DEF := build/lpm_top/final/lpm_top.def
