@@ -1,0 +1,70 @@
+# Layout settings of the top lpm_top, by stage
+
+export DESIGN_NAME = lpm_top
+export DESIGN_NICKNAME = lpm_top
+export PLATFORM = asap7
+
+TOP_FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# Inputs
+# The netlist and the SDC are written by the synthesis step of mk/flow_top.mk.
+export SYNTH_NETLIST_FILES ?= $(TOP_ROOT)/build/lpm_top/synth/lpm_top.v
+export SDC_FILE ?= $(TOP_ROOT)/build/lpm_top/synth/lpm_top.sdc
+
+# Partition abstract
+LPM_BAND_LEF ?= $(TOP_ROOT)/build/lpm_band/lpm_band.lef
+LPM_BAND_LIB ?= $(TOP_ROOT)/build/lpm_band/lpm_band_ss.lib
+export ADDITIONAL_LEFS += $(LPM_BAND_LEF)
+export ADDITIONAL_LIBS += $(LPM_BAND_LIB)
+
+# Corner and cells
+# Slow corner and the three flavours of synthesis; the first gives the flops,
+# ties, taps and fill. Scan flops stay of the first flavour, and flops without a
+# scan twin are never used. The platform sets this list after this file, so it
+# is overridden here.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DHL* DLL* \
+                                 DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* SDFL* \
+                                 DFF*_R DFF*_SL SDF*_R SDF*_SL
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export LPM_CHANNEL_UM = 10.8
+export LPM_SPINE_UM = 40.5
+
+# Scan flops in place of plain flops, before the partitions are placed
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+
+# Partitions
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+# The rows' halo already keeps cells off the partitions' pins, so the placer
+# adds no halo of its own.
+export MACRO_PLACE_HALO = 0 0
+
+# Taps and power grid
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export LPM_BUMP_PITCH_UM = 40
+export LPM_BUMP_PAD_UM = 16
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Placement
+# The chains are stitched by the locations of the first placement.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/keep_channels.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+
+# Routing layers
+# Top signals stay on M2 to M7; M8 and M9 carry the supply only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
