@@ -55,7 +55,9 @@ set_output_delay {*}$core -max [expr {0.60 * $period}] $status_outputs
 set_output_delay {*}$core -min $cross_level_hold $status_outputs
 
 # Scan chain
-set_input_delay {*}$core -max [expr {0.30 * $period}] [get_ports scan_in]
+# The chain ends cross the spine to the top's south pins, up to 240 um away, so
+# the top keeps half the period for them.
+set_input_delay {*}$core -max [expr {0.50 * $period}] [get_ports scan_in]
 set_input_delay {*}$core -min $cross_level_hold [get_ports scan_in]
-set_output_delay {*}$core -max [expr {0.30 * $period}] [get_ports scan_out]
+set_output_delay {*}$core -max [expr {0.50 * $period}] [get_ports scan_out]
 set_output_delay {*}$core -min $cross_level_hold [get_ports scan_out]

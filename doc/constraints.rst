@@ -96,7 +96,7 @@ ports                                dir  top side                              
 ``xo_valid xo_data``                 out  256-bit source bus, 8:1 mux, rotator register    65%   554.7   273.6
 ``ro_valid ro_data``                 out  8-way OR at the spine centre, readout register   65%   554.7   273.6
 ``sq_done sq_err``                   out  barrier register at the spine centre             60%   512.0   316.3
-``scan_in``, ``scan_out``            both chain neighbour at the top                       30%   256.0   572.3
+``scan_in``, ``scan_out``            both chain neighbour at the top, south pins           50%   426.7   401.7
 ==================================== ==== ================================================ ===== ======= =========
 
 The partition's side of an output is its register's clock-to-output and the
@@ -119,8 +119,13 @@ Scan ports
 ==========
 
 The specification's limits give the scan ports only their shift budget, 30% of
-the 10 ns period. In func we still time them, at 30% of their own clock's
-period, so that no chain end is left unconstrained. Chains 0 to 7 are on
+the 10 ns period. In func we still time them, so that no chain end is left
+unconstrained, but with no outside share at the top (delay 0): the tester reads
+the chains only in shift. The first placement of the top showed why a 30%
+outside share does not fit: the last flop of a partition's chain reaches the
+south pins in the centre channel over up to 240 um of spine, and with the
+partition keeping 70% of the period this missed by 465 ps. The partition now
+gives the top half of the period on its scan ports. Chains 0 to 7 are on
 ``clk_core`` and chain 8 on ``clk_mgmt``.
 
 Exceptions

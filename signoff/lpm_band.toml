@@ -68,8 +68,8 @@ load_ff = 10
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_pct = [0, 30]
-output_pct = [0, 30]
+input_pct = [0, 50]
+output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
