@@ -15,7 +15,8 @@ The block is one top level, ``lpm_top``, and eight copies ``u_band0`` to
 The register port runs on ``clk_mgmt`` at 200 MHz, asynchronous to the core.
 
 This document is the reference for the RTL, the Python model in ``model/`` and
-the testbenches. The requirements of the customer (Cessnock-LPM requirements)
+the testbenches. What the DSP and software see (ports, frames, control,
+registers, register port and reset) is in the Cessnock-LPM interface. The requirements of the customer (Cessnock-LPM requirements)
 and the architecture (Cessnock-LPM architecture) bind where this text says
 less.
 
@@ -135,12 +136,15 @@ Readout of a round (``d >= 1``): for ``k = 1 .. 16``, 16 bank reads
 (partitions 0 to 7, bank X then bank Y) on the readout chain, the fold of the
 two groups, then 64 multiply-accumulates: group ``s = d`` for ``j = 0 .. 31``,
 then group ``s = d - 8`` for ``j = 0 .. 31``. Reads for the next ``k`` overlap
-the MACs of this one. A round's readout takes about 1,100 cycles.
+the MACs of this one: the readout runs 17 slots of 64 cycles, with the bank
+reads in cycles 16 to 31 of a slot, and 7 cycles to drain, so a round's
+readout takes 1,095 cycles.
 
 Throughput: a round is ``261 + 16*256 + 10 = 4,367`` cycles from ``sq_go`` to
 ``sq_done`` (the transfer up to the last partner write at ``T+260``, sixteen
 sweeps with no gap, and the front end, lane and bank write), so a snapshot is
-about 35,000 cycles with the barriers, plus capture stalls, against the limit of
+about 35,000 cycles with the barriers (the top adds 7 cycles a round between a
+barrier and the next ``sq_go``), plus capture stalls, against the limit of
 38,000. The
 testbench prints ``FIGURE snapshot_cycles N``, the number of core cycles
 between two consecutive snapshot completions in steady state with the DSP always
@@ -241,216 +245,6 @@ Readout timing. ``ro_en`` and ``ro_addr`` are registered at edge ``R``, the bank
 is read at ``R+1`` and the output register loads at ``R+2``, so ``ro_valid`` and
 ``ro_data`` are valid after ``R+2``. Reads of entries of round ``d`` while round
 ``d+1`` is written are always to other entries: the banks are 1R1W.
-
-Top interface
-=============
-
-=============== ===== ===== ======================================================
-port            dir   width meaning
-=============== ===== ===== ======================================================
-clk_core        in    1     core clock, 1.171875 GHz
-clk_mgmt        in    1     register port clock, 200 MHz
-rst_n           in    1     reset, active low, asynchronous at the pin
-ig_valid        in    1     ingress beat valid
-ig_sof          in    1     first beat of a frame
-ig_data         in    256   eight bins
-ig_ready        out   1     the block takes the beat offered at the next edge
-snap_req        out   1     one-cycle pulse: send one frame
-reg_req         in    1     register request (clk_mgmt)
-reg_we          in    1     write
-reg_addr        in    16    byte address
-reg_wdata       in    32    write data
-reg_ack         out   1     register acknowledge
-reg_rdata       out   32    read data, valid while reg_ack is high
-scan_en         in    1     scan shift enable
-scan_in         in    9     chain inputs
-scan_out        out   9     chain outputs (tied low in RTL)
-=============== ===== ===== ======================================================
-
-The ingress is a valid/ready stream on ``clk_core``. A beat is taken at an edge
-where ``ig_valid`` and ``ig_ready`` are both high. ``ig_ready`` and ``snap_req``
-are driven from registers. ``ig_ready`` in a cycle reflects every beat taken up
-to the edge that starts it.
-
-Frames
-======
-
-Each ``snap_req`` pulse allows exactly one frame. The block requests a frame
-only while it runs, no frame is owed, and a capture half is free. The frame is
-bound to the free half at its ``ig_sof`` beat.
-
-The ingress is in one of four states.
-
-=========== ========== ===========================================================
-state       ig_ready   beats taken
-=========== ========== ===========================================================
-IDLE        low        none
-WAIT        high       a frame is owed: an ``ig_sof`` beat starts it
-FRAME       high       beats 1 to 255 of the frame, written to its half
-DISCARD     high       beats are taken and dropped
-=========== ========== ===========================================================
-
-``ig_ready`` is also low, in WAIT, FRAME and DISCARD, from five cycles before
-each transfer until its end.
-
-Rules, for each beat taken:
-
-* WAIT, ``ig_sof`` high: beat 0 of the frame; go to FRAME.
-* WAIT, ``ig_sof`` low: missing start. The frame is dropped, the beat is
-  discarded, and the block re-requests (a new ``snap_req``) and goes to
-  DISCARD with a frame owed.
-* FRAME, ``ig_sof`` low: written. After beat 255 the half is full and the state
-  is IDLE (or WAIT if another request goes out).
-* FRAME, ``ig_sof`` high: early start. The frame is dropped, its half is free
-  again, this beat is discarded, and the block re-requests and goes to DISCARD
-  with a frame owed.
-* DISCARD with a frame owed, ``ig_sof`` high: beat 0 of the owed frame; go to
-  FRAME. With ``ig_sof`` low the beat is dropped silently.
-* DISCARD with no frame owed: every beat is dropped silently.
-
-A drop counts once in ``ERR_COUNT`` and sets ``STATUS.frame_error``. Beats that
-are dropped silently count nothing and request nothing, so the remainder of a
-bad frame costs one error and one request.
-
-Timeout. A counter counts cycles in which ``ig_ready`` is high and no beat is
-taken; any beat taken clears it. When it reaches ``FRAME_TIMEOUT`` (0 disables
-the timeout):
-
-* in WAIT or FRAME, or DISCARD with a frame owed: the frame is dropped and
-  counted, and the block re-requests if it still runs;
-* in DISCARD with no frame owed: the state becomes IDLE.
-
-After reset the ingress is in DISCARD with no frame owed, so a frame that was in
-flight at the reset is drained, and the first ``snap_req`` comes after
-``FRAME_TIMEOUT`` idle cycles.
-
-Control
-=======
-
-Averaging windows
------------------
-
-Results are published once an averaging window of ``2^AVG_LOG2`` snapshots.
-A window starts at one of these events, and the configuration
-(``DISP_STEP``, ``AVG_LOG2``, ``RESULT_SHIFT``) is copied at that moment:
-
-* a write that sets ``CTRL.run`` from 0 to 1,
-* a write of ``CTRL.single`` that starts a single window,
-* a write of ``CTRL.clear``,
-* each publish, in continuous operation.
-
-The members of a window are the next ``2^AVG_LOG2`` snapshots whose round 1
-readout begins after the window starts. Configuration written during a window
-takes effect at the next window. The readout uses the copy until the publish.
-
-Modes
------
-
-* Continuous (``CTRL.run = 1``). Frames are requested whenever a half is free
-  and no frame is owed. Each window publishes and the next starts at once.
-* Single (``CTRL.single`` written 1 while ``STATUS.busy`` is low). One window is
-  run: the block requests exactly as many frames as the window needs, publishes
-  once, and then ``STATUS.busy`` falls. ``CTRL.single`` reads 1 until then.
-  A write of ``CTRL.single`` while busy is ignored.
-* Clear (``CTRL.clear`` written 1). The window restarts: every snapshot whose
-  round 1 readout has begun contributes nothing more, the grid accumulators
-  start again from zero with the next member, and the configuration is copied.
-  The first result after a clear holds only whole snapshots of one
-  configuration. In a single window the block requests what the new window
-  still needs. Published ``GRID`` values and ``STATUS.result_valid`` are not
-  changed by a clear.
-* Stop (``CTRL.run`` written 0). No frame is requested after the write. A frame
-  that is owed or arriving is drained (DISCARD, with the owed frame still
-  taken), a captured half that has not started computing is freed, and a
-  snapshot that has started computing finishes, with its readout. A window that
-  is not complete publishes nothing. ``STATUS.busy`` stays high until all of
-  this is done; the next start begins a new window.
-
-``STATUS.busy`` is high while the block runs, while a single window is open,
-while a frame is owed or drained, and while any snapshot computes or is read
-out.
-
-Registers
-=========
-
-Registers are 32 bits at byte addresses; ``reg_addr[1:0]`` is ignored.
-Unmapped addresses read 0 and ignore writes. Writes to read-only registers are
-ignored.
-
-========= ============== ====== ============ ==========================================
-address   name           access reset        content
-========= ============== ====== ============ ==========================================
-0x0000    ID             RO     0x4C504D01   block identifier
-0x0004    CTRL           RW     0            [0] run; [1] single (write 1 to start,
-                                             reads 1 while the window is open);
-                                             [2] clear (write 1, reads 0)
-0x0008    STATUS         RO/W1C 0            [0] busy (RO); [1] result_valid; [2]
-                                             frame_error; [3] band_error; bits 1 to 3
-                                             are cleared by writing 1
-0x000C    DISP_STEP      RW     0            [15:0] phase step per unit of s*k*j
-0x0010    AVG_LOG2       RW     0            [3:0] window of 2^AVG_LOG2 snapshots;
-                                             a value over 8 is stored as 8
-0x0014    RESULT_SHIFT   RW     0            [5:0] right shift at publish
-0x0018    SNAP_COUNT     RO     0            snapshots completed since reset (wraps)
-0x001C    ERR_COUNT      RO     0            frames dropped since reset (saturates)
-0x0020    LAST_CYCLES    RO     0            core cycles between the last two snapshot
-                                             completions
-0x0024    RESULT_SEQ     RO     0            publishes since reset (wraps)
-0x0028    FRAME_TIMEOUT  RW     2048         [15:0] idle ready cycles before a drop;
-                                             0 disables the timeout
-0x0100+4j GRID[j]        RO     0            published grid point j, j = 0 .. 31
-========= ============== ====== ============ ==========================================
-
-``STATUS.result_valid`` is set by each publish. ``STATUS.band_error`` is set when
-a partition pulses ``sq_err``.
-
-Register port
-=============
-
-The port is a four-phase handshake, synchronous to ``clk_mgmt``:
-
-#. the host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
-   stable;
-#. the block raises ``reg_ack``, with ``reg_rdata`` valid for a read;
-#. the host lowers ``reg_req``;
-#. the block lowers ``reg_ack``.
-
-Only one access is open at a time. ``reg_rdata`` is zero for a write and while
-``reg_ack`` is low.
-
-Crossing. ``mgmt_if`` (clk_mgmt) holds the request in registers and toggles a
-request flag. ``regs`` (clk_core) sees it through a two-flop synchronizer, does
-the access from the held registers, holds the read data and toggles an
-acknowledge flag back through a two-flop synchronizer. The held address, data
-and read data are qualified by the flags, so they are stable whenever they are
-sampled in the other domain. Each path across is bounded by ``set_max_delay``
-of one core period.
-
-Two accesses to one register have a fixed order, because only one access is
-open at a time. A register write and a core event in the same cycle resolve as
-follows: a W1C write and a setting event on the same STATUS bit leave the bit
-set; a write of ``CTRL.run = 0`` and a request in the same cycle suppress the
-request.
-
-Reset
-=====
-
-The block has one reset pin, ``rst_n``. It is synchronized separately in each
-domain (two flops with asynchronous assertion and synchronous release). No
-other flop has an asynchronous reset. In the core, a reset pipeline of equal
-depth reaches the top's logic and the eight partitions, so every core register
-leaves reset on the same edge.
-
-``rst_n`` must be low for at least 40 ns: eight ``clk_mgmt`` cycles, which is
-more than the core's synchronizer and pipeline (six core cycles) and the
-handshake's two-flop paths need.
-
-The two domains leave reset at different edges. While either domain is in
-reset, ``reg_ack`` stays low and no access is done: a request raised then is
-served once both are out of reset. In the core, reset empties every pipeline,
-frees both capture halves, sets every partition's ``sq_done``, and puts the
-ingress in DISCARD with no frame owed. ``ig_ready`` and ``snap_req`` are low
-during reset. Registers take their reset values.
 
 Modes of operation
 ==================
