@@ -1,0 +1,24 @@
+# Continuous integration: what every landing must pass (the README's test command is `make ci`).
+# Each sign-off run gets its own output folder, since a run empties its folder.
+
+SIGNOFF ?= signoff
+CI_OUT := build/ci
+
+.PHONY: ci ci-tests ci-function ci-early ci-targets
+
+ci: ci-tests ci-function ci-flow equiv-band ci-targets ci-early
+	@echo "ci: every step passed"
+
+ci-tests: model-test checks-test
+
+ci-function:
+	$(SIGNOFF) run signoff/lpm_band.toml --only lock,design,bench --out $(CI_OUT)/band_function
+	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench --out $(CI_OUT)/top_function
+
+ci-targets: $(BAND_BUILD)/placed.def
+	$(PYTHON) scripts/checks/floorplan_targets.py --def $(BAND_BUILD)/placed.def \
+	  --config flow/lpm_band/config.mk $(BAND_LEF_ARGS)
+
+ci-early: $(BAND_BUILD)/placed.def synth-top
+	$(SIGNOFF) run signoff/lpm_band.toml --early $(BAND_BUILD)/placed.def --out $(CI_OUT)/band_early
+	$(SIGNOFF) run signoff/lpm_top.toml --early $(TOP_BUILD)/synth/lpm_top.v --out $(CI_OUT)/top_early
