@@ -16,8 +16,8 @@ ci-function:
 	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench --out $(CI_OUT)/top_function
 
 ci-targets: $(BAND_BUILD)/placed.def
-	$(PYTHON) scripts/checks/floorplan_targets.py --def $(BAND_BUILD)/placed.def \
-	  --config flow/lpm_band/config.mk $(BAND_LEF_ARGS)
+	$(PYTHON) scripts/checks/pending_gate.py -- $(PYTHON) scripts/checks/floorplan_targets.py \
+	  --def $(BAND_BUILD)/placed.def --config flow/lpm_band/config.mk $(BAND_LEF_ARGS)
 
 ci-early: $(BAND_BUILD)/placed.def synth-top
 	$(SIGNOFF) run signoff/lpm_band.toml --early $(BAND_BUILD)/placed.def --out $(CI_OUT)/band_early
