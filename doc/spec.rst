@@ -267,3 +267,81 @@ Clock gating. ASAP7 integrated clock gates, behind the wrapper
 ``lpm_clock_gate``, gate the wide enabled registers: tap registers, the
 partition input register, tap lines, lanes, readout and grid accumulators. Their
 test enable is ``scan_en``.
+
+Floorplan
+=========
+
+The block is a rectangle of about 2:1. The eight partitions sit in two rows of
+four, with the top's logic in a spine between the rows. ``u_band0`` to
+``u_band3`` form the north row, west to east, mirrored about x so that their
+pins face the spine. ``u_band4`` to ``u_band7`` form the south row as drawn.
+The spine carries about 600 horizontal wires: the broadcast (258), the crossbar
+source bus (256), the readout chain (64) and the commands. It is 40.5 um tall.
+The channels between partitions are plain: top routing, the clock trunk and
+repeaters only, at most 12 um wide.
+
+The ingress pins (``ig_*``, ``snap_req``) sit on the west edge within the
+spine's span, so the broadcast runs east along the spine. Clocks, reset and the
+register port sit on the north edge in the centre channel; scan sits on the
+south edge in the centre channel.
+
+Partition outline. The outline comes from 54% utilization of the standard
+cells after scan, grown by 18% for the clock tree and repair, plus the four
+SRAMs:
+
+=============================== ============
+item                            area (um2)
+=============================== ============
+cells after synthesis           2,509.6
+scan flops (swap)               260.3
+growth for tree and repair      498.6
+SRAMs                           2,479.0
+core at 54%                     10,669.8
+=============================== ============
+
+The core is 108.86 x 98.01 um inside a die of 113.18 x 102.33 um (first
+synthesis and floorplan of the partition flow, ``make floorplan-band``). The
+four SRAMs sit flush on the south edge: the capture SRAM (33.25 x 46.8 um) at
+the west end nearest the broadcast input, then the partner buffer, then banks
+X and Y nearest the lanes and the readout pins. Their pins, all on one side on
+M4, face the channels between them, with a strip for hold buffers (about five
+an input) in front of each pin side. Every signal pin of the partition is on
+its north edge on M5 and M6, grouped west to east as ``bc_*``, ``xo``/``xi``,
+reset, ``sq_*`` and scan, then ``ro_*``, with ``clk_core`` at the centre.
+
+Layers. Partitions route on M1 to M6 and bring their supply out as M6 straps.
+The top routes signals on M1 to M7; its M7 straps land on the partitions' M6
+pins, and M8 and M9 form a mesh fed from a bump array at 40 um a rail (plan
+figure, from the static IR budget: 1.5% at the top plus 0.5% in a partition).
+
+Clocking
+========
+
+One tree of ``clk_core`` serves both levels. The top's tree runs a trunk from
+the north-centre pin down the centre channel to the spine, then a balanced tree
+along the spine to the eight partition clock pins and the top's own leaf
+clusters. The partition's internal insertion is given to the top's tree
+builder, so that the top's flops land at the partitions' flop arrival.
+
+=========================================== ============
+item                                        budget
+=========================================== ============
+pin to partition clock pin                  290 ps
+partition pin to flop or SRAM clock pin     250 ps
+insertion, pin to any sink                  at most 595 ps
+skew inside a partition                     40 ps
+spread among the eight partition pins       20 ps
+top flops against the partitions' mean      20 ps
+skew over the whole domain                  at most 100 ps
+=========================================== ============
+
+The SRAM clock pins hang on the register tree and are balanced with the flops.
+Their 50 ps input hold is fixed with buffers on the data paths. Hold across
+the levels is fixed on data paths too, never by padding the tree: the cap of
+595 ps leaves no room. With 5% OCV on about 350 ps of tree that the two levels
+do not share, a crossing path loses about 35 ps of hold, which the partition's
+port budgets carry.
+
+The DSP's launching flops are balanced to 595 ps by the chip's tree. Port
+delays count from the mean arrival at our port registers and are widened by the
+difference, as the constraints document derives.
