@@ -1,4 +1,4 @@
-# Synthesis (gatesyn), scan and the partition's flow through global placement (laypnr in OpenROAD-flow-scripts)
+# Synthesis (gatesyn), scan and the partition's flow through global placement (laypnr in OpenROAD-flow-scripts); the back end is in band_back_end.mk
 #
 # Each stage is redone when the content of its inputs changes: it depends on a
 # stamp that scripts/flow/content_stamp.py rewrites only when the SHA-256 of
@@ -6,6 +6,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 SYNTH_EXE := gatesyn
+# The synthesis script of both levels; a macro's Liberty may be given by path.
+SYNTH_SCRIPT := tools/gatesyn/synth_partition.tcl
 PNR_EXE := /usr/local/bin/laypnr
 IMAGE_EXE := openroad
 FLOW_THREADS := 6
@@ -55,7 +57,7 @@ place-band: $(BAND_BUILD)/placed.def
 
 # Synthesis
 
-BAND_SYNTH_INPUTS := $(BAND_RTL) $(BAND_SDC) tools/gatesyn/synth_partition.tcl
+BAND_SYNTH_INPUTS := $(BAND_RTL) $(BAND_SDC) $(SYNTH_SCRIPT)
 
 $(BAND_BUILD)/stamps/synth.sha: FORCE
 	@$(STAMP) $@ $(BAND_SYNTH_INPUTS) --setting macros="$(BAND_MACROS)" \
@@ -66,7 +68,7 @@ $(BAND_BUILD)/synth.v: $(BAND_BUILD)/stamps/synth.sha
 	printf '%s\n' $(abspath $(BAND_RTL)) > $(BAND_BUILD)/synth_files.f
 	cp $(BAND_SDC) $(BAND_BUILD)/synth.sdc
 	start=$$($(STAGE_CLOCK)); \
-	$(SYNTH_EXE) tools/gatesyn/synth_partition.tcl $(BAND) $(BAND_BUILD)/synth_files.f \
+	$(SYNTH_EXE) $(SYNTH_SCRIPT) $(BAND) $(BAND_BUILD)/synth_files.f \
 	  $(BAND_BUILD)/synth.sdc $(BAND_BUILD) $(FLOW_THREADS) rst_n "$(BAND_MACROS)" \
 	  "$(BAND_KEPT_MODULES)" \
 	  > $(BAND_BUILD)/logs/synth.log 2>&1; \
@@ -114,7 +116,7 @@ $(BAND_BUILD)/floorplan.def: $(BAND_BUILD)/stamps/floorplan.sha
 
 # Placement: first placement and scan stitch, pins kept, timing-driven placement and the scan enable tree
 
-BAND_PLACE_INPUTS := $(BAND_BUILD)/floorplan.def flow/$(BAND)/config.mk \
+BAND_PLACE_INPUTS := $(BAND_BUILD)/floorplan.def $(BAND_BUILD)/synth.sdc flow/$(BAND)/config.mk \
   flow/$(BAND)/first_place.tcl flow/$(BAND)/global_place.tcl \
   flow/common/scan_stitch.tcl flow/common/scan_enable_tree.tcl \
   flow/common/report_place.tcl flow/common/save_image.tcl
@@ -158,3 +160,6 @@ ci-flow: $(BAND_BUILD)/placed.def
 	    $(BAND_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/check_partition.tcl \
 	    RUN_LOG_NAME_STEM=check_$$(basename $$sdc .sdc) || exit 1; \
 	done
+
+# The back end of the partition
+include tools/band_back_end.mk

@@ -1,6 +1,8 @@
 # Synthesis of a partition with gatesyn at the slow corner: RTL file list and SDC in, netlist and reports out
 # Usage: gatesyn synth_partition.tcl TOP FILE_LIST SDC OUT_DIR THREADS RESET MACROS KEPT_MODULES
-# MACROS and KEPT_MODULES are lists, either may be empty.
+# MACROS and KEPT_MODULES are lists, either may be empty. A macro is the name
+# of a Liberty file in the platform's NLDM folder (without .lib) or the path
+# of a Liberty file, such as a partition's timing view.
 
 lassign $argv top file_list sdc_file out_dir threads reset macros kept_modules
 
@@ -8,6 +10,17 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set report_dir $out_dir/synth_reports
 file mkdir $report_dir
 set_thread_count $threads
+
+# the Liberty file of a macro given by name or by path
+proc macro_liberty { lib_dir macro } {
+  if { [string match *.lib $macro] } {
+    if { ![file isfile $macro] } {
+      error "macro Liberty $macro not found"
+    }
+    return $macro
+  }
+  return $lib_dir/$macro.lib
+}
 
 # Libraries
 # The first flavour gives the flops and the time unit. The macros' Liberty is
@@ -20,7 +33,7 @@ foreach vt $flavours {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 foreach macro $macros {
-  read_liberty $lib_dir/$macro.lib
+  read_liberty [macro_liberty $lib_dir $macro]
 }
 
 # Cells kept out
@@ -58,7 +71,61 @@ set_reset_inputs $reset
 
 # the constraints source the sign-off helper for port budgets
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Asynchronous reset flop
+# DFFASRHQNx1 of the first flavour is freed only in a design whose RTL has
+# registers with an asynchronous reset (the top's reset synchronizers). It
+# has no scan twin. Freed, it changes the mapping of other logic even where
+# it is not used, so other designs keep it barred.
+set rtl_async_pins [llength [all_registers -async_pins]]
+if { $rtl_async_pins > 0 } {
+  unset_dont_use DFFASRHQNx1_ASAP7_75t_L
+}
 synthesize -effort high
+
+# Asynchronous flops
+# A flop with an asynchronous set or clear is allowed only where the RTL has
+# one: each must have a set or clear pin that no tie cell holds.
+proc async_pin_is_free { pin } {
+  set net [get_nets -of_objects $pin]
+  if { [llength [get_ports -quiet -of_objects $net]] > 0 } {
+    return 1
+  }
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set ref [get_property [$driver instance] ref_name]
+    if { ![string match TIE* $ref] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc async_flops_check { report rtl_async_pins } {
+  set flops [get_cells -quiet -filter "ref_name =~ DFFASRHQN*" *]
+  set fh [open $report w]
+  puts $fh "rtl registers' asynchronous pins $rtl_async_pins"
+  puts $fh "asynchronous flops [llength $flops]"
+  set wrong {}
+  foreach cell $flops {
+    set name [get_full_name $cell]
+    set free 0
+    foreach pin [get_pins -of_objects $cell] {
+      if { [lsearch -exact {SETN RESETN} [get_name $pin]] >= 0 } {
+        incr free [async_pin_is_free $pin]
+      }
+    }
+    puts $fh "$name [get_property $cell ref_name] free_controls $free"
+    if { $free == 0 || $rtl_async_pins == 0 } {
+      lappend wrong $name
+    }
+  }
+  close $fh
+  if { [llength $wrong] > 0 } {
+    error "asynchronous flops where the RTL has no asynchronous reset: [lrange $wrong 0 9]"
+  }
+}
+
+async_flops_check $report_dir/async_flops.txt $rtl_async_pins
 
 # Results
 write_netlist -flat -paths $out_dir/synth.v
