@@ -88,3 +88,24 @@ proc scan_enable_tree { port_name buffer_cell max_fanout } {
   utl::info FLW 122 "scan enable tree: $buffers buffers in $level levels on $port_name"
   return $buffers
 }
+
+# Puts delay cells between the scan enable port and its tree, beside the
+# port: port, delay cells, a driver for the tree's first level, tree.
+proc scan_enable_delay { port_name delay_cell delay_count driver_cell } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
+    utl::error FLW 123 "no net on port $port_name"
+  }
+  set net_name [[$bterm getNet] getName]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
+  set cells [concat [list $driver_cell] [lrepeat $delay_count $delay_cell]]
+  set index 0
+  foreach cell $cells {
+    insert_buffer -buffer_cell $cell -net [get_nets $net_name] -location $location \
+      -buffer_name "scan_enable_delay_${index}" -net_name "scan_enable_delay_${index}"
+    incr index
+  }
+  utl::info FLW 124 "scan enable delay: $delay_count $delay_cell and $driver_cell after $port_name"
+}

@@ -42,11 +42,28 @@ proc scan_swap_one { block inst twin_master scan_enable_net } {
   return $twin
 }
 
+# The constraints of the session, read again once the flops are rebuilt.
+# Exceptions that name a flop or its pins (set_max_delay and
+# set_false_path -hold on the crossing registers) were bound to the old
+# instances and are lost with them; the twins kept the names, so reading the
+# file again binds the exceptions to the twins.
+proc scan_swap_read_sdc { sdc_file } {
+  if { $sdc_file == "" } {
+    set sdc_file $::env(RESULTS_DIR)/1_synth.sdc
+  }
+  if { ![file isfile $sdc_file] } {
+    utl::error FLW 106 "scan swap: no constraints file $sdc_file to read again"
+  }
+  read_sdc $sdc_file
+  utl::info FLW 107 "scan swap: constraints read again from $sdc_file"
+}
+
 # Swaps every flop whose master starts with plain_prefix (DFFHQN becomes
 # SDFH), connects SE to the net of the scan enable port, and leaves SI open for
 # the stitch. Other flops (masters that match flop_pattern) have no twin; they
-# are listed and kept.
-proc scan_swap_flops { plain_prefix scan_prefix flop_pattern scan_enable_port } {
+# are listed and kept. The constraints are then read again from sdc_file, by
+# default the flow's 1_synth.sdc, which the floorplan step loads.
+proc scan_swap_flops { plain_prefix scan_prefix flop_pattern scan_enable_port { sdc_file "" } } {
   set db [ord::get_db]
   set block [ord::get_db_block]
 
@@ -83,5 +100,6 @@ proc scan_swap_flops { plain_prefix scan_prefix flop_pattern scan_enable_port } 
   foreach item $without_twin {
     utl::warn FLW 105 "scan swap: kept without scan $item"
   }
+  scan_swap_read_sdc $sdc_file
   return $swapped
 }

@@ -1,8 +1,8 @@
 # Macro placement of lpm_band: the four SRAMs in one row along the south edge
 
 # West to east: the capture SRAM, a channel for capture writes and the two
-# streams, the partner buffer and bank X back to back, a channel for the bank
-# writes and the readout, and bank Y. The SRAMs' pins, all on one side, face
+# streams, the partner buffer and bank X back to back (four sites apart), a
+# channel for the bank writes and the readout, and bank Y. The SRAMs' pins, all on one side, face
 # the channels; the lanes fill the core north of the row.
 #
 #   north (spine) edge: bc_* ........ xo/xi clk sq_* ........ ro_*
@@ -30,10 +30,14 @@ proc lpm_band_macro_place { } {
   # beside the hold room of both banks.
   set channel_b 12.0
 
+  # Abutted, the partner buffer's and bank X's M4 supply bars break the
+  # metal spacing rule at their ends, so four sites part them.
+  set back_to_back_gap 0.216
+
   set bank_width [macro_width $bank_y]
   set bank_y_x [expr { $core_x1 - $bank_width }]
   set bank_x_x [expr { $bank_y_x - $channel_b - $bank_width }]
-  set partner_x [expr { $bank_x_x - [macro_width $partner] }]
+  set partner_x [expr { $bank_x_x - $back_to_back_gap - [macro_width $partner] }]
 
   macro_place_at $capture $core_x0 $core_y0 MY
   macro_place_at $partner $partner_x $core_y0 R0

@@ -1,0 +1,12 @@
+# Before the clock tree of lpm_band: clock wires on M5 for estimates, SRAM clock pins off the clock
+
+source [file join [file dirname [info script]] .. common sram_clock.tcl]
+
+# The platform estimates clock wires at 51 ohm/um; the tree is routed on M5
+# and above, which has 19.
+set_wire_rc -clock -layer M5
+
+# The tree builder gives macros a tree of their own, clocked well ahead of
+# the flops. The SRAMs are left out of the build and hung on the register
+# tree after it.
+set ::lpm_sram_clock_pins [sram_clock_disconnect]

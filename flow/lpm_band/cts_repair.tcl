@@ -1,0 +1,40 @@
+# After the clock tree of lpm_band: SRAM clock pins on the register tree, port budgets against the tree, setup and hold repair, legalization
+
+source [file join [file dirname [info script]] .. common sram_clock.tcl]
+source [file join [file dirname [info script]] .. common clock_report.tcl]
+source [file join [file dirname [info script]] .. common scan_enable_tree.tcl]
+
+# SRAM clock pins
+# Each gets a buffer of its own on the register tree, tapped, placed and
+# sized so that it is clocked with the flops' mean at the slow corner.
+set sram_buffers [sram_clock_hang $::lpm_sram_clock_pins]
+sram_clock_balance $sram_buffers \
+  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  [lindex $::env(CORNERS) 0] clk_core
+detailed_placement
+estimate_parasitics -placement
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
+
+# Port budgets
+# The constraints count port delays from the mean clock arrival at the
+# registers; read again with the tree built, they take a reference pin.
+set ::clock_tree_built 1
+source $::env(LPM_BAND_SDC)
+estimate_parasitics -placement
+
+# Scan enable
+# In shift the flops' SE pins and the gates' test enables need hold against
+# scan_en, whose budget is -35 ps like every port's. Func holds scan_en at 0,
+# so no repair here sees those paths. Shift runs at 100 MHz, so two delay
+# cells at the root of the scan enable tree give the hold, with nanoseconds
+# of setup to spare.
+scan_enable_delay scan_en HB4xp67_ASAP7_75t_L 2 BUFx8_ASAP7_75t_L
+
+# Repair
+# Hold is repaired on the data paths; the tree stays as built.
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
