@@ -60,7 +60,17 @@
     "data": [
       "tb/vectors"
     ],
-    "plusargs": []
+    "plusargs": [
+      "+test=regs",
+      "+test=workload",
+      "+test=single",
+      "+test=average",
+      "+test=frames",
+      "+test=full",
+      "+test=clear",
+      "+test=stop",
+      "+test=reset"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/lpm_model.py",

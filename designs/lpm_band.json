@@ -43,7 +43,10 @@
     "data": [
       "tb/vectors"
     ],
-    "plusargs": []
+    "plusargs": [
+      "+test=rounds",
+      "+test=faults"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/lpm_model.py",

@@ -1,0 +1,60 @@
+# RTL benches in Verilator, run the way sign-off runs them
+
+SIM_DIR ?= $(BUILD)/sim
+SIM_THREADS ?= 3
+SIM_PERIOD_NS := 0.853333
+VERILATOR ?= verilator
+
+SIM_RTL_COMMON := rtl/common/lpm_pkg.sv $(filter-out rtl/common/lpm_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+SIM_RTL_BAND := $(sort $(wildcard rtl/band/*.sv))
+SIM_RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+SIM_MODELS := $(sort $(wildcard tb/models/*.sv))
+SIM_VECTORS := $(sort $(wildcard tb/vectors/*.hex))
+
+# one entry per run; the long run is not part of the sign-off bench
+SIM_BAND_RUNS := rounds faults
+SIM_TOP_RUNS := regs workload single average frames full clear stop reset
+SIM_LONG_RUNS := full_long
+
+SIM_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS)
+
+.PHONY: sim-band sim-top sim-long
+
+$(SIM_DIR)/lpm_band_tb/simv: $(SIM_RTL_COMMON) $(SIM_RTL_BAND) $(SIM_MODELS) tb/lpm_band_tb.sv
+	mkdir -p $(@D)
+	$(VERILATOR) $(SIM_VERILATOR_FLAGS) --top-module lpm_band_tb --Mdir $(@D) -o simv $^ > $(@D).build.log 2>&1
+
+$(SIM_DIR)/lpm_top_tb/simv: $(SIM_RTL_COMMON) $(SIM_RTL_BAND) $(SIM_RTL_TOP) $(SIM_MODELS) tb/lpm_top_tb.sv
+	mkdir -p $(@D)
+	$(VERILATOR) $(SIM_VERILATOR_FLAGS) --top-module lpm_top_tb --Mdir $(@D) -o simv $^ > $(@D).build.log 2>&1
+
+# A run passes when its last line before the simulator's own report is
+# BENCH PASS and no line reports a failure.
+define sim_runs
+	@failed=0; \
+	for run in $(2); do \
+	  log=$(SIM_DIR)/$(1)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(SIM_DIR)/$(1)/simv +test=$$run +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+	    verdict=pass; \
+	  else \
+	    verdict=FAIL; \
+	    failed=1; \
+	  fi; \
+	  awk -v run=$$run -v verdict=$$verdict -v start=$$start -v end=$$end \
+	    'BEGIN { printf "%-12s %-5s %7.2f s\n", run, verdict, end - start }'; \
+	done; \
+	exit $$failed
+endef
+
+sim-band: $(SIM_DIR)/lpm_band_tb/simv $(SIM_VECTORS)
+	$(call sim_runs,lpm_band_tb,$(SIM_BAND_RUNS))
+
+sim-top: $(SIM_DIR)/lpm_top_tb/simv $(SIM_VECTORS)
+	$(call sim_runs,lpm_top_tb,$(SIM_TOP_RUNS))
+
+sim-long: $(SIM_DIR)/lpm_top_tb/simv $(SIM_VECTORS)
+	$(call sim_runs,lpm_top_tb,$(SIM_LONG_RUNS))
