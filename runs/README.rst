@@ -1,0 +1,16 @@
+====
+Runs
+====
+
+One row a run that decided something, failed ones too. Slack is at SS with 5%
+OCV in func unless the column says FF; hold is at FF. Each run has a record
+beside this file. ``runs/signoff.csv`` holds the figures that sign-off's
+``record`` check compares.
+
+========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
+run                       level    stage reached            WNS (ps)  TNS (ps)  hold (ps) overflow   DRC   area (um2)     record
+========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
+band-place-1              lpm_band global placement         +13.1     0         n/a       n/a        n/a   2,509.6 cells  ``band_place_1.rst``
+top-place-1               lpm_top  global placement         -465.1    -20,604   n/a       20 edges   n/a   n/a            ``top_place_1.rst``
+band-route-1              lpm_band routed, GDS, sign-off    +16.9     0         +6.3      0          0     10,669.8 core  ``band_route_1.rst``
+========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
