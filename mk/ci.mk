@@ -12,8 +12,8 @@ ci: ci-tests ci-function ci-flow equiv-band ci-targets ci-early
 ci-tests: model-test checks-test
 
 ci-function:
-	$(SIGNOFF) run signoff/lpm_band.toml --only lock,design,bench --out $(CI_OUT)/band_function
-	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench --out $(CI_OUT)/top_function
+	$(SIGNOFF) run signoff/lpm_band.toml --only lock,design,bench,mutants --out $(CI_OUT)/band_function
+	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
 
 ci-targets: $(BAND_BUILD)/placed.def
 	$(PYTHON) scripts/checks/pending_gate.py -- $(PYTHON) scripts/checks/floorplan_targets.py \
