@@ -1,9 +1,11 @@
 // Ingress on the west edge: pin register E0, the frame machine and the frame checks.
 // The machine decides on the pin values at the edge where a beat is taken, so
-// the registered ig_ready and snap_req already account for that beat. Beats of
-// a requested frame go to E0 with their index and capture half; every other
-// beat is taken and dropped. Bind, completion and abort of a frame are passed
-// to the sequencer one cycle later as events.
+// the registered ig_ready and snap_req already account for that beat. Its next
+// state is worked out from registered state for each of the three pin cases
+// (no beat, a beat, a beat with ig_sof), and the pins only select among them.
+// Beats of a requested frame go to E0 with their index and capture half; every
+// other beat is taken and dropped. Bind, completion and abort of a frame are
+// passed to the sequencer one cycle later as events.
 module ingress
   import lpm_pkg::*;
 (
@@ -40,16 +42,47 @@ module ingress
     DISCARD = 2'd3
   } state_t;
 
+  // decisions of the frame machine for one cycle
+  typedef struct packed {
+    state_t state;
+    logic   owed;
+    logic   write;
+    logic   start_frame;
+    logic   done;
+    logic   abort_frame;
+    logic   drop;
+    logic   request_out;
+    logic   rerequest;
+  } step_t;
+
+  // next values of the registers that the pins reach
+  typedef struct packed {
+    state_t      state;
+    logic        owed;
+    logic        ready;
+    logic        snap_req;
+    logic        req_pending;
+    logic        write;
+    logic        start_frame;
+    logic        done;
+    logic        abort_frame;
+    logic        drop;
+    logic        event_half;
+    logic [7:0]  beat;
+    logic        frame_half;
+    logic [15:0] idle_count;
+  } next_t;
+
   state_t       state_q;
-  state_t       state_next;
   logic         owed_q;
-  logic         owed_next;
   logic         ig_ready_q;
   logic         snap_req_q;
   logic         req_pending_q;
   logic [7:0]   beat_q;
   logic         frame_half_q;
   logic [15:0]  idle_count_q;
+  logic         timeout_on_q;
+  logic [15:0]  timeout_last_q;
   logic         e0_valid_q;
   logic [7:0]   e0_beat_q;
   logic         e0_half_q;
@@ -61,134 +94,202 @@ module ingress
   logic         frame_error_q;
   logic [31:0]  err_count_q;
 
-  logic         take;
-  logic         idle_cycle;
-  logic         timeout_on;
-  logic [15:0]  timeout_last;
   logic         count_at_limit;
-  logic         timeout_hit;
-  logic         drain_end;
   logic         last_beat;
-  logic         write;
-  logic         start_frame;
-  logic         done;
-  logic         abort;
-  logic         drop;
-  logic         request_out;
-  logic         rerequest;
-  logic         req_any;
+  step_t        step_none;
+  step_t        step_beat;
+  step_t        step_start;
+  next_t        next_none;
+  next_t        next_beat;
+  next_t        next_start;
+  next_t        next;
+  logic         take;
 
-  // beat and timeout
-  assign take = ig_valid && ig_ready_q;
-  assign idle_cycle = ig_ready_q && !ig_valid;
-  assign timeout_on = frame_timeout != 16'd0;
-  assign timeout_last = frame_timeout - 16'd1;
-  assign count_at_limit = idle_count_q >= timeout_last;
-  assign timeout_hit = idle_cycle && timeout_on && count_at_limit;
-  assign last_beat = beat_q == 8'd255;
+  // one cycle of the frame machine; a beat is taken when beat_taken is set, and an
+  // idle cycle is one with ig_ready high and no beat offered
+  function automatic step_t frame_step(input state_t state, input logic owed, input logic beat_taken,
+                                       input logic sof, input logic idle_cycle);
+    step_t step;
+    logic timeout_hit;
+    logic drain_end;
 
-  // With the timeout disabled, a drain with no frame owed ends at the first idle cycle.
-  assign drain_end = idle_cycle && (!timeout_on || count_at_limit);
+    // With the timeout disabled, a drain with no frame owed ends at the first idle cycle.
+    timeout_hit = idle_cycle && timeout_on_q && count_at_limit;
+    drain_end = idle_cycle && (!timeout_on_q || count_at_limit);
 
-  // frame machine
-  always_comb begin
-    state_next = state_q;
-    owed_next = owed_q;
-    write = 1'b0;
-    start_frame = 1'b0;
-    done = 1'b0;
-    abort = 1'b0;
-    drop = 1'b0;
-    request_out = 1'b0;
-    rerequest = 1'b0;
+    step.state = state;
+    step.owed = owed;
+    step.write = 1'b0;
+    step.start_frame = 1'b0;
+    step.done = 1'b0;
+    step.abort_frame = 1'b0;
+    step.drop = 1'b0;
+    step.request_out = 1'b0;
+    step.rerequest = 1'b0;
 
-    unique case (state_q)
+    unique case (state)
       IDLE: begin
         if (frame_request) begin
-          request_out = 1'b1;
-          state_next = WAIT;
+          step.request_out = 1'b1;
+          step.state = WAIT;
         end
       end
 
       WAIT: begin
-        if (take && ig_sof && capture_en) begin
-          start_frame = 1'b1;
-          write = 1'b1;
-          state_next = FRAME;
-        end else if (take && ig_sof) begin
-          state_next = DISCARD;
-          owed_next = 1'b0;
-        end else if (take && capture_en) begin
-          drop = 1'b1;
-          rerequest = 1'b1;
-          state_next = DISCARD;
-          owed_next = 1'b1;
+        if (beat_taken && sof && capture_en) begin
+          step.start_frame = 1'b1;
+          step.write = 1'b1;
+          step.state = FRAME;
+        end else if (beat_taken && sof) begin
+          step.state = DISCARD;
+          step.owed = 1'b0;
+        end else if (beat_taken && capture_en) begin
+          step.drop = 1'b1;
+          step.rerequest = 1'b1;
+          step.state = DISCARD;
+          step.owed = 1'b1;
         end else if (timeout_hit) begin
-          drop = 1'b1;
-          rerequest = capture_en;
-          state_next = DISCARD;
-          owed_next = capture_en;
+          step.drop = 1'b1;
+          step.rerequest = capture_en;
+          step.state = DISCARD;
+          step.owed = capture_en;
         end else if (!capture_en) begin
-          state_next = DISCARD;
-          owed_next = 1'b1;
+          step.state = DISCARD;
+          step.owed = 1'b1;
         end
       end
 
       FRAME: begin
         if (!capture_en) begin
-          abort = 1'b1;
-          state_next = DISCARD;
-          owed_next = 1'b0;
-        end else if (take && ig_sof) begin
-          drop = 1'b1;
-          abort = 1'b1;
-          rerequest = 1'b1;
-          state_next = DISCARD;
-          owed_next = 1'b1;
-        end else if (take) begin
-          write = 1'b1;
+          step.abort_frame = 1'b1;
+          step.state = DISCARD;
+          step.owed = 1'b0;
+        end else if (beat_taken && sof) begin
+          step.drop = 1'b1;
+          step.abort_frame = 1'b1;
+          step.rerequest = 1'b1;
+          step.state = DISCARD;
+          step.owed = 1'b1;
+        end else if (beat_taken) begin
+          step.write = 1'b1;
           if (last_beat) begin
-            done = 1'b1;
-            state_next = IDLE;
+            step.done = 1'b1;
+            step.state = IDLE;
           end
         end else if (timeout_hit) begin
-          drop = 1'b1;
-          abort = 1'b1;
-          rerequest = 1'b1;
-          state_next = DISCARD;
-          owed_next = 1'b1;
+          step.drop = 1'b1;
+          step.abort_frame = 1'b1;
+          step.rerequest = 1'b1;
+          step.state = DISCARD;
+          step.owed = 1'b1;
         end
       end
 
       DISCARD: begin
-        if (owed_q) begin
-          if (take && ig_sof && capture_en) begin
-            start_frame = 1'b1;
-            write = 1'b1;
-            state_next = FRAME;
-            owed_next = 1'b0;
-          end else if (take && ig_sof) begin
-            owed_next = 1'b0;
+        if (owed) begin
+          if (beat_taken && sof && capture_en) begin
+            step.start_frame = 1'b1;
+            step.write = 1'b1;
+            step.state = FRAME;
+            step.owed = 1'b0;
+          end else if (beat_taken && sof) begin
+            step.owed = 1'b0;
           end else if (timeout_hit) begin
-            drop = 1'b1;
-            rerequest = capture_en;
-            owed_next = capture_en;
+            step.drop = 1'b1;
+            step.rerequest = capture_en;
+            step.owed = capture_en;
           end
         end else if (drain_end) begin
-          state_next = IDLE;
+          step.state = IDLE;
         end
       end
 
       default: begin
-        state_next = DISCARD;
-        owed_next = 1'b0;
+        step.state = DISCARD;
+        step.owed = 1'b0;
       end
     endcase
+    return step;
+  endfunction
+
+  // next register values after one step; beat_taken and idle_cycle as for frame_step
+  function automatic next_t next_of(input step_t step, input logic beat_taken, input logic idle_cycle);
+    next_t after;
+    logic req_any;
+
+    // A request that follows the previous pulse at once is held back one
+    // cycle, so that every request is a separate one-cycle pulse.
+    req_any = step.request_out || step.rerequest || req_pending_q;
+
+    after.state = step.state;
+    after.owed = step.owed;
+    after.ready = (step.state != IDLE) && !blackout;
+    after.snap_req = req_any && !snap_req_q;
+    after.req_pending = req_any && snap_req_q;
+    after.write = step.write;
+    after.start_frame = step.start_frame;
+    after.done = step.done;
+    after.abort_frame = step.abort_frame;
+    after.drop = step.drop;
+
+    if (step.start_frame) begin
+      after.event_half = fill_half;
+      after.beat = 8'd1;
+      after.frame_half = fill_half;
+    end else begin
+      after.event_half = frame_half_q;
+      after.frame_half = frame_half_q;
+      if (step.write) begin
+        after.beat = beat_q + 8'd1;
+      end else begin
+        after.beat = beat_q;
+      end
+    end
+
+    if (beat_taken || step.request_out || (idle_cycle && count_at_limit)) begin
+      after.idle_count = 16'd0;
+    end else if (idle_cycle) begin
+      after.idle_count = idle_count_q + 16'd1;
+    end else begin
+      after.idle_count = idle_count_q;
+    end
+    return after;
+  endfunction
+
+  // FRAME_TIMEOUT, registered so that the compare starts at a flop; a new
+  // value applies one cycle after its write
+  always_ff @(posedge clk) begin
+    timeout_on_q <= frame_timeout != 16'd0;
+    timeout_last_q <= frame_timeout - 16'd1;
   end
 
-  // A request that follows the previous pulse at once is held back one
-  // cycle, so that every request is a separate one-cycle pulse.
-  assign req_any = request_out || rerequest || req_pending_q;
+  assign count_at_limit = idle_count_q >= timeout_last_q;
+  assign last_beat = beat_q == 8'd255;
+
+  // The three pin cases, from registered state alone. The functions read
+  // module signals, which always_comb follows and a continuous assignment
+  // would not.
+  always_comb begin
+    step_none = frame_step(state_q, owed_q, 1'b0, 1'b0, ig_ready_q);
+    step_beat = frame_step(state_q, owed_q, ig_ready_q, 1'b0, 1'b0);
+    step_start = frame_step(state_q, owed_q, ig_ready_q, 1'b1, 1'b0);
+    next_none = next_of(step_none, 1'b0, ig_ready_q);
+    next_beat = next_of(step_beat, ig_ready_q, 1'b0);
+    next_start = next_of(step_start, ig_ready_q, 1'b0);
+  end
+
+  // The pins arrive late in the cycle, so they only select.
+  always_comb begin
+    if (!ig_valid) begin
+      next = next_none;
+    end else if (ig_sof) begin
+      next = next_start;
+    end else begin
+      next = next_beat;
+    end
+  end
+
+  assign take = ig_valid && ig_ready_q;
 
   // state, ready and request
   always_ff @(posedge clk) begin
@@ -199,11 +300,11 @@ module ingress
       snap_req_q <= 1'b0;
       req_pending_q <= 1'b0;
     end else begin
-      state_q <= state_next;
-      owed_q <= owed_next;
-      ig_ready_q <= (state_next != IDLE) && !blackout;
-      snap_req_q <= req_any && !snap_req_q;
-      req_pending_q <= req_any && snap_req_q;
+      state_q <= next.state;
+      owed_q <= next.owed;
+      ig_ready_q <= next.ready;
+      snap_req_q <= next.snap_req;
+      req_pending_q <= next.req_pending;
     end
   end
 
@@ -212,11 +313,9 @@ module ingress
     if (!rst_n) begin
       beat_q <= 8'd0;
       frame_half_q <= 1'b0;
-    end else if (start_frame) begin
-      beat_q <= 8'd1;
-      frame_half_q <= fill_half;
-    end else if (write) begin
-      beat_q <= beat_q + 8'd1;
+    end else begin
+      beat_q <= next.beat;
+      frame_half_q <= next.frame_half;
     end
   end
 
@@ -224,10 +323,8 @@ module ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_count_q <= 16'd0;
-    end else if (take || request_out || (idle_cycle && count_at_limit)) begin
-      idle_count_q <= 16'd0;
-    end else if (idle_cycle) begin
-      idle_count_q <= idle_count_q + 16'd1;
+    end else begin
+      idle_count_q <= next.idle_count;
     end
   end
 
@@ -236,7 +333,7 @@ module ingress
     if (!rst_n) begin
       e0_valid_q <= 1'b0;
     end else begin
-      e0_valid_q <= write;
+      e0_valid_q <= next.write;
     end
   end
 
@@ -254,16 +351,21 @@ module ingress
       abort_q <= 1'b0;
       event_half_q <= 1'b0;
       frame_error_q <= 1'b0;
-      err_count_q <= 32'd0;
     end else begin
-      bind_q <= start_frame;
-      done_q <= done;
-      abort_q <= abort;
-      event_half_q <= start_frame ? fill_half : frame_half_q;
-      frame_error_q <= drop;
-      if (drop && (err_count_q != 32'hFFFF_FFFF)) begin
-        err_count_q <= err_count_q + 32'd1;
-      end
+      bind_q <= next.start_frame;
+      done_q <= next.done;
+      abort_q <= next.abort_frame;
+      event_half_q <= next.event_half;
+      frame_error_q <= next.drop;
+    end
+  end
+
+  // The error count follows the registered drop, one cycle after the beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      err_count_q <= 32'd0;
+    end else if (frame_error_q && (err_count_q != 32'hFFFF_FFFF)) begin
+      err_count_q <= err_count_q + 32'd1;
     end
   end
 
@@ -284,7 +386,7 @@ module ingress
 
   // pins to E0
   a_pin_to_e0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (take && write) |=> e0_valid_q && (e0_data_q == $past(ig_data)) && (e0_beat_q == $past(beat_q) || $past(start_frame)));
+    (take && next.write) |=> e0_valid_q && (e0_data_q == $past(ig_data)) && (e0_beat_q == $past(beat_q) || $past(next.start_frame)));
 
   a_blackout_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     blackout |=> !ig_ready_q);

@@ -4,7 +4,11 @@
 // groups, while the fold of offset k = n is multiplied with the phase table, one
 // grid point a cycle, into a ring of 32 accumulators that turns once per group.
 // After a window's last member the ring turns once more through the shift and
-// saturation into the result bank.
+// saturation into the result bank. The wide sums are cut so that no carry in
+// them runs further than 18 bits in a cycle: the folds keep the carry between
+// their halves in a register, the products stay in carry-save form for two
+// stages, and the term and the ring are added in four 16-bit slices, each a
+// cycle behind the one below it.
 module readout
   import lpm_pkg::*;
 (
@@ -32,13 +36,26 @@ module readout
 );
 
   localparam int unsigned RING_W = GRID_ACC_W;
+  localparam int unsigned SLICE_W = 16;
+  localparam int unsigned SLICES = RING_W / SLICE_W;
   localparam int unsigned TERM_W = 49;
-  localparam int unsigned PART_W = 42;
+  localparam int unsigned TERM_ROWS = 2 * TRIG_W + 1;
+  localparam int unsigned M1_ROWS = 4;
+  localparam int unsigned FOLD_LOW_W = FOLD_W / 2;
+  localparam int unsigned FOLD_HIGH_W = FOLD_W - FOLD_LOW_W;
   localparam logic [4:0] SLOT_LAST_READ = 5'(N_OFFSETS - 1);
   localparam logic [4:0] SLOT_LAST_MAC = 5'(N_OFFSETS);
   localparam logic [4:0] SLOT_END = 5'(N_OFFSETS + 1);
   localparam logic signed [31:0] SAT_MAX = 32'sh7FFF_FFFF;
   localparam logic signed [31:0] SAT_MIN = 32'sh8000_0000;
+
+  // A fold accumulator in two halves. The carry out of the low half is held
+  // and enters the high half with the next addition, or when the fold is read.
+  typedef struct packed {
+    logic [FOLD_HIGH_W-1:0] high;
+    logic                   carry;
+    logic [FOLD_LOW_W-1:0]  low;
+  } fold_t;
 
   // schedule
   logic        active_q;
@@ -58,16 +75,16 @@ module readout
   logic [4:0]  rd_valid_q;
   logic [4:0]  rd_group_q;
   logic [63:0] ro_in_q;
-  logic signed [FOLD_W-1:0] fold_i_a_q;
-  logic signed [FOLD_W-1:0] fold_q_a_q;
-  logic signed [FOLD_W-1:0] fold_i_b_q;
-  logic signed [FOLD_W-1:0] fold_q_b_q;
+  fold_t       fold_i_a_q;
+  fold_t       fold_q_a_q;
+  fold_t       fold_i_b_q;
+  fold_t       fold_q_b_q;
   logic signed [FOLD_W-1:0] hold_i_a_q;
   logic signed [FOLD_W-1:0] hold_q_a_q;
   logic signed [FOLD_W-1:0] hold_i_b_q;
   logic signed [FOLD_W-1:0] hold_q_b_q;
 
-  // phase generator and table
+  // phase generator, table and operands
   logic [15:0] ds_a_q;
   logic [15:0] ds_b_q;
   logic [15:0] step_a_q;
@@ -85,31 +102,41 @@ module readout
   logic        p1_group_q;
   logic        p1_first_q;
   logic        p1_zero_q;
-  logic [10:0] p2_sin_mag_q;
-  logic [10:0] p2_cos_mag_q;
   logic        p2_sin_neg_q;
   logic        p2_cos_neg_q;
   logic        p2_valid_q;
   logic        p2_group_q;
-  logic        p2_first_q;
   logic        p2_zero_q;
   logic signed [TRIG_W-1:0] p3_sin_q;
   logic signed [TRIG_W-1:0] p3_cos_q;
+  logic signed [FOLD_W-1:0] p3_f_i_q;
+  logic signed [FOLD_W-1:0] p3_f_q_q;
   logic        p3_valid_q;
-  logic        p3_group_q;
   logic        p3_zero_q;
 
-  // multiply-accumulate
-  logic signed [PART_W-1:0] m1_cos_hi_q;
-  logic signed [PART_W-1:0] m1_cos_lo_q;
-  logic signed [PART_W-1:0] m1_sin_hi_q;
-  logic signed [PART_W-1:0] m1_sin_lo_q;
+  // multiply-accumulate; slice k of the term and of the ring works k cycles
+  // after slice 0
+  logic [M1_ROWS-1:0][TERM_W-1:0] m1_rows_q;
   logic        m1_valid_q;
   logic        m1_zero_q;
-  logic signed [TERM_W-1:0] m2_term_q;
+  logic [SLICE_W-1:0] m2_term_q;
+  logic        m2_carry_q;
+  logic [1:0][TERM_W-1:SLICE_W] m2_upper_q;
   logic        m2_valid_q;
   logic        m2_zero_q;
-  logic signed [RING_W-1:0] ring_q [N_GRID];
+  logic [SLICE_W-1:0] t1_term_q;
+  logic        t1_carry_q;
+  logic [1:0][TERM_W-1:2*SLICE_W] t1_upper_q;
+  logic        t1_valid_q;
+  logic [SLICE_W-1:0] t2_term_q;
+  logic        t2_carry_q;
+  logic [1:0]  t2_upper_q;
+  logic        t2_valid_q;
+  logic        t3_sign_q;
+  logic        t3_valid_q;
+  logic [SLICES-1:1] ring_add_q;
+  logic [SLICES-1:1] ring_zero_q;
+  logic [SLICES-2:0] ring_carry_q;
 
   // publish
   logic        pub_active_q;
@@ -141,25 +168,57 @@ module readout
   logic [7:0]  offset;
   logic [10:0] sin_rom;
   logic [10:0] cos_rom;
-  logic signed [FOLD_W-1:0] f_i;
-  logic signed [FOLD_W-1:0] f_q;
-  logic signed [TERM_W-1:0] hi_sum;
-  logic signed [TERM_W-1:0] lo_sum;
-  logic        ring_shift;
+  logic [TRIG_W-1:0][TERM_W-1:0] cos_rows;
+  logic [TRIG_W-1:0][TERM_W-1:0] sin_rows;
+  logic [TERM_W-1:0] cos_offset;
+  logic [TERM_W-1:0] sin_offset;
+  logic [TERM_W-1:0] constant_row;
+  logic [TERM_ROWS-1:0][TERM_W-1:0] term_rows;
+  logic [M1_ROWS-1:0][TERM_W-1:0] m1_rows;
+  logic [1:0][TERM_W-1:0] term_pair;
+  logic [SLICE_W:0] m2_slice;
+  logic [SLICE_W:0] t1_slice;
+  logic [SLICE_W:0] t2_slice;
+  logic [SLICES-1:0][SLICE_W-1:0] ring_term;
+  logic [SLICES-1:0] ring_add;
+  logic [SLICES-1:0] ring_zero;
+  logic [SLICES-1:0] ring_carry_in;
+  logic [SLICES-1:0][SLICE_W:0] ring_sum;
+  logic [SLICES-1:0][SLICE_W-1:0] ring_head;
   logic        pub_rotate;
-  logic signed [RING_W-1:0] ring_head;
-  logic signed [RING_W-1:0] ring_in;
+  logic [RING_W-1:0] ring_value;
   logic        sat_high;
   logic        sat_low;
   logic [31:0] sat_value;
+
+  // one addition of a 32-bit entry into a fold accumulator
+  function automatic fold_t fold_add(input fold_t acc, input logic [31:0] value);
+    fold_t next;
+    logic [FOLD_W-1:0] addend;
+    logic [FOLD_LOW_W:0] low;
+    addend = FOLD_W'($signed(value));
+    low = {1'b0, acc.low} + {1'b0, addend[FOLD_LOW_W-1:0]};
+    next.low = low[FOLD_LOW_W-1:0];
+    next.carry = low[FOLD_LOW_W];
+    next.high = acc.high + addend[FOLD_W-1:FOLD_LOW_W] + FOLD_HIGH_W'(acc.carry);
+    return next;
+  endfunction
+
+  // value of a fold accumulator, with its held carry
+  function automatic logic [FOLD_W-1:0] fold_value(input fold_t acc);
+    logic [FOLD_HIGH_W-1:0] high;
+    high = acc.high + FOLD_HIGH_W'(acc.carry);
+    return {high, acc.low};
+  endfunction
 
   // schedule
   assign read_cycle = active_q && (slot_q <= SLOT_LAST_READ) && (cyc_q[5:4] == 2'b01);
   assign mac_cycle = active_q && (slot_q != 5'd0) && (slot_q <= SLOT_LAST_MAC);
   assign slot_end = cyc_q == 6'd63;
-  assign pipe_busy = p0_valid_q || p1_valid_q || p2_valid_q || p3_valid_q || m1_valid_q || m2_valid_q;
+  assign pipe_busy = p0_valid_q || p1_valid_q || p2_valid_q || p3_valid_q || m1_valid_q || m2_valid_q ||
+                     t1_valid_q || t2_valid_q || t3_valid_q;
   assign round_end = active_q && (slot_q == SLOT_END) && !pipe_busy;
-  assign setup_step = active_q && (slot_q == 5'd0) && (cyc_q == 6'd2);
+  assign setup_step = active_q && (slot_q == 5'd0) && (cyc_q == 6'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -245,8 +304,10 @@ module readout
     ro_in_q <= chain;
   end
 
-  // fold: group a is s = d, group b is s = d - 8
-  assign f_load = p2_valid_q && p2_first_q;
+  // Fold: group a is s = d, group b is s = d - 8. The folds of offset k are
+  // complete by cycle 37 of their slot and move to the hold registers in cycle
+  // 2 of the next, a cycle before the first operand of that slot is taken.
+  assign f_load = p1_valid_q && p1_first_q;
   assign fold_clear = f_load || (active_q && (slot_q == 5'd0) && (cyc_q == 6'd0));
   assign fold_a_en = (rd_valid_q[4] && !rd_group_q[4]) || fold_clear;
   assign fold_b_en = (rd_valid_q[4] && rd_group_q[4]) || fold_clear;
@@ -281,8 +342,8 @@ module readout
       fold_i_a_q <= '0;
       fold_q_a_q <= '0;
     end else begin
-      fold_i_a_q <= fold_i_a_q + FOLD_W'($signed(ro_in_q[31:0]));
-      fold_q_a_q <= fold_q_a_q + FOLD_W'($signed(ro_in_q[63:32]));
+      fold_i_a_q <= fold_add(fold_i_a_q, ro_in_q[31:0]);
+      fold_q_a_q <= fold_add(fold_q_a_q, ro_in_q[63:32]);
     end
   end
 
@@ -291,24 +352,26 @@ module readout
       fold_i_b_q <= '0;
       fold_q_b_q <= '0;
     end else begin
-      fold_i_b_q <= fold_i_b_q + FOLD_W'($signed(ro_in_q[31:0]));
-      fold_q_b_q <= fold_q_b_q + FOLD_W'($signed(ro_in_q[63:32]));
+      fold_i_b_q <= fold_add(fold_i_b_q, ro_in_q[31:0]);
+      fold_q_b_q <= fold_add(fold_q_b_q, ro_in_q[63:32]);
     end
   end
 
   // fold of one offset, held for its 64 MACs
   always_ff @(posedge hold_gclk) begin
-    hold_i_a_q <= fold_i_a_q;
-    hold_q_a_q <= fold_q_a_q;
-    hold_i_b_q <= fold_i_b_q;
-    hold_q_b_q <= fold_q_b_q;
+    hold_i_a_q <= fold_value(fold_i_a_q);
+    hold_q_a_q <= fold_value(fold_q_a_q);
+    hold_i_b_q <= fold_value(fold_i_b_q);
+    hold_q_b_q <= fold_value(fold_q_b_q);
   end
 
   // phase steps: DISP_STEP*s*k with s = d and s = d - 8
   always_ff @(posedge clk) begin
     if (active_q && (slot_q == 5'd0) && (cyc_q == 6'd1)) begin
       ds_a_q <= 16'(disp_copy_q * 16'(round_q));
-      ds_b_q <= 16'(disp_copy_q * 16'(round_q)) - {disp_copy_q[12:0], 3'd0};
+    end
+    if (active_q && (slot_q == 5'd0) && (cyc_q == 6'd2)) begin
+      ds_b_q <= ds_a_q - {disp_copy_q[12:0], 3'd0};
     end
   end
 
@@ -350,20 +413,20 @@ module readout
     p1_cos_neg_q <= cos_quadrant[1];
   end
 
-  // P2: table
+  // P2: table; its registers are the stage's
   trig_rom u_sin_rom (
+    .clk   (clk),
     .addr  (p1_sin_addr_q),
     .value (sin_rom)
   );
 
   trig_rom u_cos_rom (
+    .clk   (clk),
     .addr  (p1_cos_addr_q),
     .value (cos_rom)
   );
 
   always_ff @(posedge clk) begin
-    p2_sin_mag_q <= sin_rom;
-    p2_cos_mag_q <= cos_rom;
     p2_sin_neg_q <= p1_sin_neg_q;
     p2_cos_neg_q <= p1_cos_neg_q;
   end
@@ -371,15 +434,30 @@ module readout
   // P3: signed table values
   always_ff @(posedge clk) begin
     if (p2_sin_neg_q) begin
-      p3_sin_q <= -$signed({1'b0, p2_sin_mag_q});
+      p3_sin_q <= -$signed({1'b0, sin_rom});
     end else begin
-      p3_sin_q <= $signed({1'b0, p2_sin_mag_q});
+      p3_sin_q <= $signed({1'b0, sin_rom});
     end
     if (p2_cos_neg_q) begin
-      p3_cos_q <= -$signed({1'b0, p2_cos_mag_q});
+      p3_cos_q <= -$signed({1'b0, cos_rom});
     end else begin
-      p3_cos_q <= $signed({1'b0, p2_cos_mag_q});
+      p3_cos_q <= $signed({1'b0, cos_rom});
     end
+  end
+
+  // P3: operands, the held fold of the point's group
+  logic p3_gclk;
+
+  lpm_clock_gate u_cg_p3 (
+    .clk     (clk),
+    .en      (p2_valid_q),
+    .test_en (scan_en),
+    .gclk    (p3_gclk)
+  );
+
+  always_ff @(posedge p3_gclk) begin
+    p3_f_i_q <= p2_group_q ? hold_i_b_q : hold_i_a_q;
+    p3_f_q_q <= p2_group_q ? hold_q_b_q : hold_q_a_q;
   end
 
   // pipeline tags
@@ -391,6 +469,9 @@ module readout
       p3_valid_q <= 1'b0;
       m1_valid_q <= 1'b0;
       m2_valid_q <= 1'b0;
+      t1_valid_q <= 1'b0;
+      t2_valid_q <= 1'b0;
+      t3_valid_q <= 1'b0;
     end else begin
       p0_valid_q <= mac_cycle;
       p1_valid_q <= p0_valid_q;
@@ -398,6 +479,9 @@ module readout
       p3_valid_q <= p2_valid_q;
       m1_valid_q <= p3_valid_q;
       m2_valid_q <= m1_valid_q;
+      t1_valid_q <= m2_valid_q;
+      t2_valid_q <= t1_valid_q;
+      t3_valid_q <= t2_valid_q;
     end
   end
 
@@ -409,20 +493,54 @@ module readout
     p1_first_q <= p0_first_q;
     p1_zero_q <= p0_zero_q;
     p2_group_q <= p1_group_q;
-    p2_first_q <= p1_first_q;
     p2_zero_q <= p1_zero_q;
-    p3_group_q <= p2_group_q;
     p3_zero_q <= p2_zero_q;
     m1_zero_q <= p3_zero_q;
     m2_zero_q <= m1_zero_q;
   end
 
-  // M1: each 12-bit table value split into a signed high and unsigned low part
-  assign f_i = p3_group_q ? hold_i_b_q : hold_i_a_q;
-  assign f_q = p3_group_q ? hold_q_b_q : hold_q_a_q;
+  // M1: F_I*COS + F_Q*SIN as four rows; the sign corrections of both
+  // products are constants and enter the tree as one row
+  product_rows #(
+    .X_WIDTH   (FOLD_W),
+    .Y_WIDTH   (TRIG_W),
+    .OUT_WIDTH (TERM_W),
+    .NEGATE    (1'b0)
+  ) u_cos_rows (
+    .x      (p3_f_i_q),
+    .y      (p3_cos_q),
+    .rows   (cos_rows),
+    .offset (cos_offset)
+  );
+
+  product_rows #(
+    .X_WIDTH   (FOLD_W),
+    .Y_WIDTH   (TRIG_W),
+    .OUT_WIDTH (TERM_W),
+    .NEGATE    (1'b0)
+  ) u_sin_rows (
+    .x      (p3_f_q_q),
+    .y      (p3_sin_q),
+    .rows   (sin_rows),
+    .offset (sin_offset)
+  );
+
+  assign constant_row = cos_offset + sin_offset;
+  assign term_rows = {constant_row, sin_rows, cos_rows};
+
+  carry_save_tree #(
+    .ROWS     (TERM_ROWS),
+    .WIDTH    (TERM_W),
+    .OUT_ROWS (M1_ROWS)
+  ) u_m1_tree (
+    .rows_in  (term_rows),
+    .rows_out (m1_rows)
+  );
 
   logic m1_gclk;
   logic m2_gclk;
+  logic t1_gclk;
+  logic t2_gclk;
 
   lpm_clock_gate u_cg_m1 (
     .clk     (clk),
@@ -438,41 +556,116 @@ module readout
     .gclk    (m2_gclk)
   );
 
-  always_ff @(posedge m1_gclk) begin
-    m1_cos_hi_q <= PART_W'(f_i) * PART_W'($signed(p3_cos_q[11:6]));
-    m1_cos_lo_q <= PART_W'(f_i) * PART_W'($signed({1'b0, p3_cos_q[5:0]}));
-    m1_sin_hi_q <= PART_W'(f_q) * PART_W'($signed(p3_sin_q[11:6]));
-    m1_sin_lo_q <= PART_W'(f_q) * PART_W'($signed({1'b0, p3_sin_q[5:0]}));
-  end
-
-  // M2: F_I*COS + F_Q*SIN
-  assign hi_sum = TERM_W'(m1_cos_hi_q) + TERM_W'(m1_sin_hi_q);
-  assign lo_sum = TERM_W'(m1_cos_lo_q) + TERM_W'(m1_sin_lo_q);
-
-  always_ff @(posedge m2_gclk) begin
-    m2_term_q <= (hi_sum <<< 6) + lo_sum;
-  end
-
-  // grid ring: the head takes the term and re-enters at the tail
-  assign pub_rotate = pub_active_q && (pub_count_q != 6'd32);
-  assign ring_shift = (m2_valid_q && member_q) || pub_rotate;
-  assign ring_head = m2_zero_q ? '0 : ring_q[0];
-  assign ring_in = pub_rotate ? ring_q[0] : ring_head + RING_W'(m2_term_q);
-
-  logic ring_gclk;
-
-  lpm_clock_gate u_cg_ring (
+  lpm_clock_gate u_cg_t1 (
     .clk     (clk),
-    .en      (ring_shift),
+    .en      (m2_valid_q),
     .test_en (scan_en),
-    .gclk    (ring_gclk)
+    .gclk    (t1_gclk)
   );
 
-  always_ff @(posedge ring_gclk) begin
-    for (int j = 0; j < N_GRID - 1; j++) begin
-      ring_q[j] <= ring_q[j + 1];
+  lpm_clock_gate u_cg_t2 (
+    .clk     (clk),
+    .en      (t1_valid_q),
+    .test_en (scan_en),
+    .gclk    (t2_gclk)
+  );
+
+  always_ff @(posedge m1_gclk) begin
+    m1_rows_q <= m1_rows;
+  end
+
+  // M2: the last two rows of the tree and the term's bits 15:0
+  carry_save_tree #(
+    .ROWS     (M1_ROWS),
+    .WIDTH    (TERM_W),
+    .OUT_ROWS (2)
+  ) u_m2_tree (
+    .rows_in  (m1_rows_q),
+    .rows_out (term_pair)
+  );
+
+  assign m2_slice = {1'b0, term_pair[0][SLICE_W-1:0]} + {1'b0, term_pair[1][SLICE_W-1:0]};
+
+  // the two rows above bit 15 wait for the later slices
+  always_ff @(posedge m2_gclk) begin
+    m2_term_q <= m2_slice[SLICE_W-1:0];
+    m2_carry_q <= m2_slice[SLICE_W];
+    m2_upper_q[0] <= term_pair[0][TERM_W-1:SLICE_W];
+    m2_upper_q[1] <= term_pair[1][TERM_W-1:SLICE_W];
+  end
+
+  // T1 and T2: the term's bits 31:16 and 47:32
+  assign t1_slice = {1'b0, m2_upper_q[0][2*SLICE_W-1:SLICE_W]} + {1'b0, m2_upper_q[1][2*SLICE_W-1:SLICE_W]} +
+                    (SLICE_W+1)'(m2_carry_q);
+  assign t2_slice = {1'b0, t1_upper_q[0][3*SLICE_W-1:2*SLICE_W]} + {1'b0, t1_upper_q[1][3*SLICE_W-1:2*SLICE_W]} +
+                    (SLICE_W+1)'(t1_carry_q);
+
+  always_ff @(posedge t1_gclk) begin
+    t1_term_q <= t1_slice[SLICE_W-1:0];
+    t1_carry_q <= t1_slice[SLICE_W];
+    t1_upper_q[0] <= m2_upper_q[0][TERM_W-1:2*SLICE_W];
+    t1_upper_q[1] <= m2_upper_q[1][TERM_W-1:2*SLICE_W];
+  end
+
+  always_ff @(posedge t2_gclk) begin
+    t2_term_q <= t2_slice[SLICE_W-1:0];
+    t2_carry_q <= t2_slice[SLICE_W];
+    t2_upper_q[0] <= t1_upper_q[0][TERM_W-1];
+    t2_upper_q[1] <= t1_upper_q[1][TERM_W-1];
+  end
+
+  // T3: the term's sign, bit 48, which fills bits 63:48
+  always_ff @(posedge clk) begin
+    t3_sign_q <= t2_upper_q[0] ^ t2_upper_q[1] ^ t2_carry_q;
+  end
+
+  // Grid ring in four slices. A slice adds its part of the term and the
+  // carry of the slice below, and passes its own carry up through a
+  // register. At rest the slices are aligned; the publish turns them together.
+  assign pub_rotate = pub_active_q && (pub_count_q != 6'd32);
+  assign ring_term = {{SLICE_W{t3_sign_q}}, t2_term_q, t1_term_q, m2_term_q};
+  assign ring_add = {ring_add_q, m2_valid_q && member_q};
+  assign ring_zero = {ring_zero_q, m2_zero_q};
+  assign ring_carry_in = {ring_carry_q, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_add_q <= '0;
+    end else begin
+      ring_add_q <= ring_add[SLICES-2:0];
     end
-    ring_q[N_GRID - 1] <= ring_in;
+  end
+
+  always_ff @(posedge clk) begin
+    ring_zero_q <= ring_zero[SLICES-2:0];
+    for (int k = 0; k < SLICES - 1; k++) begin
+      ring_carry_q[k] <= ring_sum[k][SLICE_W];
+    end
+  end
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_ring
+    logic [SLICE_W-1:0] entry_q [N_GRID];
+    logic [SLICE_W-1:0] tail;
+    logic               gclk;
+
+    assign ring_head[k] = ring_zero[k] ? '0 : entry_q[0];
+    assign ring_sum[k] = {1'b0, ring_head[k]} + {1'b0, ring_term[k]} + (SLICE_W+1)'(ring_carry_in[k]);
+    assign tail = pub_rotate ? entry_q[0] : ring_sum[k][SLICE_W-1:0];
+    assign ring_value[k*SLICE_W +: SLICE_W] = entry_q[0];
+
+    lpm_clock_gate u_cg_ring (
+      .clk     (clk),
+      .en      (ring_add[k] || pub_rotate),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      for (int j = 0; j < N_GRID - 1; j++) begin
+        entry_q[j] <= entry_q[j + 1];
+      end
+      entry_q[N_GRID - 1] <= tail;
+    end
   end
 
   // publish: shift, saturate, shift into the result bank
@@ -503,9 +696,10 @@ module readout
     end
   end
 
+
   always_ff @(posedge clk) begin
     if (pub_rotate) begin
-      s1_value_q <= ring_q[0] >>> pub_shift_q;
+      s1_value_q <= $signed(ring_value) >>> pub_shift_q;
     end
   end
 
