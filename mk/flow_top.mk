@@ -8,8 +8,10 @@ TOP := lpm_top
 TOP_BUILD := $(BUILD)/$(TOP)
 TOP_THREADS := 4
 TOP_SDC ?= constraints/$(TOP).sdc
+# The readout's products use the partition's row and carry-save modules.
 TOP_RTL := rtl/common/lpm_pkg.sv \
            $(sort $(filter-out rtl/common/lpm_pkg.sv,$(wildcard rtl/common/*.sv))) \
+           rtl/band/product_rows.sv rtl/band/carry_save_tree.sv \
            $(sort $(wildcard rtl/top/*.sv))
 TOP_BAND_VIEWS ?= $(BUILD)/lpm_band
 TOP_BAND_LEF := $(TOP_BAND_VIEWS)/lpm_band.lef
@@ -47,11 +49,10 @@ place-top: $(TOP_BUILD)/placed.def
 report-top: $(TOP_REPORTS)/timing_summary.txt
 
 # Synthesis
-# The partition is a macro: its RTL stays out, and its Liberty is read last.
-# The synthesis script finds a macro's Liberty in the platform's library folder,
-# so the partition's is named by its path from there. No module is kept apart.
+# The partition is a macro: its RTL stays out, and its Liberty, given by path,
+# is read last. No module is kept apart.
 
-TOP_SYNTH_SCRIPT := $(wildcard tools/*/synth_partition.tcl)
+TOP_SYNTH_SCRIPT := $(SYNTH_SCRIPT)
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(TOP_BAND_LIB) $(TOP_SYNTH_SCRIPT)
 
 $(TOP_BUILD)/stamps/synth.sha: FORCE
@@ -61,9 +62,8 @@ $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/stamps/synth.sha
 	mkdir -p $(TOP_BUILD)/synth $(TOP_BUILD)/logs
 	printf '%s\n' $(abspath $(TOP_RTL)) > $(TOP_BUILD)/synth/files.f
 	cp $(TOP_SDC) $(TOP_BUILD)/synth/$(TOP).sdc
-	band_lib=$$(realpath --relative-to=$(FLOW_HOME)/platforms/asap7/lib/NLDM $(abspath $(TOP_BAND_LIB:.lib=))); \
 	$(call top_timed,synth,$(SYNTH_EXE) $(TOP_SYNTH_SCRIPT) $(TOP) $(TOP_BUILD)/synth/files.f \
-	  $(TOP_BUILD)/synth/$(TOP).sdc $(TOP_BUILD)/synth $(TOP_THREADS) rst_n "$$band_lib" "")
+	  $(TOP_BUILD)/synth/$(TOP).sdc $(TOP_BUILD)/synth $(TOP_THREADS) rst_n "$(abspath $(TOP_BAND_LIB))" "")
 	cp $(TOP_BUILD)/synth/synth.v $@
 
 # Floorplan: die from the partition's outline, partitions, taps and power grid
@@ -89,10 +89,11 @@ $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/stamps/floorplan.sha
 	cp $(TOP_RESULTS)/bumps.txt $(TOP_BUILD)/bumps.txt
 	cp $(TOP_DEFS)/2_4_floorplan_pdn.def $@
 
-# Placement: first placement and scan stitch, pins by region, timing-driven placement
+# Placement: first placement and scan stitch, pins by region, port registers at their partitions, timing-driven placement
 
 TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.def flow/$(TOP)/config.mk flow/$(TOP)/pins.tcl \
-  flow/$(TOP)/scan_chains.tcl flow/$(TOP)/keep_channels.tcl flow/common/scan_stitch.tcl
+  flow/$(TOP)/scan_chains.tcl flow/$(TOP)/port_registers.tcl flow/$(TOP)/after_global_place.tcl \
+  flow/$(TOP)/keep_channels.tcl flow/common/scan_stitch.tcl
 
 $(TOP_BUILD)/stamps/place.sha: $(TOP_BUILD)/floorplan.def FORCE
 	@$(STAMP) $@ $(TOP_PLACE_INPUTS) \

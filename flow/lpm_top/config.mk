@@ -57,9 +57,12 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 
 # Placement
-# The chains are stitched by the locations of the first placement.
+# The chains are stitched by the locations of the first placement. The
+# registers in front of the partitions' inputs are held beside those pins
+# through the timing-driven placement.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/keep_channels.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/after_global_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
