@@ -16,7 +16,7 @@ SIM_BAND_RUNS := rounds faults
 SIM_TOP_RUNS := regs workload single average frames full clear stop reset
 SIM_LONG_RUNS := full_long
 
-SIM_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS)
+SIM_VERILATOR_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS)
 
 .PHONY: sim-band sim-top sim-long
 
