@@ -1,5 +1,5 @@
 # Sign-off of the top lpm_top with eight hardened lpm_band. Build paths are listed in doc/constraints.rst.
-include = "signoff/lpm_top.limits.toml"
+include = ["signoff/lpm_top.limits.toml", "signoff/lpm_top_power.toml"]
 design = "design.json"
 
 # The partition's abstract and timing views; -D band_views=FOLDER points at others.
@@ -52,11 +52,11 @@ name = ["clk_core", "clk_mgmt", "rst_n"]
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 
+# The tester reads the chains only in shift, whose budget the locked limits
+# give; in func the scan ports keep a bound with no outside share.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_pct = [0, 30]
-output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -110,3 +110,8 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift the tester holds rst_n inactive; it still reaches only the two reset synchronizers"
+
+# The bump feed points are generated from the floorplan and committed
+[[rebuilt]]
+committed = "signoff/lpm_top_power.toml"
+built = "build/lpm_top/power_sources.toml"
