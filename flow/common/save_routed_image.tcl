@@ -11,9 +11,16 @@ proc image_draw { path } {
   gui::set_display_controls "Misc/Instances/*" visible true
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 1200 $path
+  save_image -width $::image_width $path
 }
-foreach lef $::env(LPM_IMAGE_LEFS) { read_lef $lef }
+set ::image_width 1200
+if { [info exists ::env(LPM_IMAGE_WIDTH)] } {
+  set ::image_width $::env(LPM_IMAGE_WIDTH)
+}
+
+foreach lef $::env(LPM_IMAGE_LEFS) {
+  read_lef $lef
+}
 read_def $::env(LPM_IMAGE_DEF)
 gui::show "image_draw $::env(LPM_IMAGE_PNG)" false
 exit
