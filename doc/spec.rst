@@ -255,7 +255,9 @@ Modes of operation
 ``shift``
     Both clocks at 10 ns; ``scan_en`` is high and timed as an input.
 
-Scan. Every flop is a scan flop. Each partition has one chain. At the top,
+Scan. Every flop is a scan flop, except the four flops of the two reset
+synchronizers: they need an asynchronous reset, and the kit's scan flop has
+none. Each partition has one chain. At the top,
 chain ``c`` (0 to 7) runs through a share of the top's ``clk_core`` flops and
 then partition ``c``; chain 8 holds the ``clk_mgmt`` flops. A lockup latch sits
 where a chain passes from one clock tree to another, and no chain ends on a
