@@ -17,6 +17,8 @@ module lpm_band_tb;
   localparam int ROUND_MAX_CYCLES = 4750;
   // a read that meets a frame's 32 capture writes waits for the last one
   localparam int MAX_COLLISION_STALLS = 32;
+  // the first sweep reads the capture SRAM at T+261
+  localparam int SWEEP_START = 261;
   localparam int ERROR_LIMIT = 20;
 
   // clock and reset
@@ -296,6 +298,24 @@ module lpm_band_tb;
     bc_data = '0;
   endtask
 
+  // one capture write at edge write_edge: bc_valid is registered in the
+  // partition input register one edge before
+  task automatic capture_write_at(input longint write_edge, input int half, input int word,
+                                  input logic [255:0] data);
+    while (cycle < write_edge - 2) begin
+      @(negedge clk_core);
+    end
+    if (cycle != write_edge - 2) fail("bench: a capture write was asked for an edge already passed");
+    bc_valid = 1'b1;
+    bc_addr = {half[0], word[4:0]};
+    bc_data = data;
+    half_words[half][word] = data;
+    @(negedge clk_core);
+    bc_valid = 1'b0;
+    bc_addr = '0;
+    bc_data = '0;
+  endtask
+
   // sq_go is driven now and registered at the next edge G
   task automatic start_round(input int round, input int half, input logic [31:0] partner [BAND_BINS]);
     partner_bins = partner;
@@ -401,6 +421,7 @@ module lpm_band_tb;
   // sq_err, capture collisions and a reset in the middle of a round
   task automatic test_faults();
     longint last_edge;
+    longint first_sweep_read;
     int clean_length;
     int length;
     int errors_seen;
@@ -451,6 +472,24 @@ module lpm_band_tb;
     read_round(3, 0, 1'b0);
     run_round("round 0 from the half written during the sweeps", 0, 1, full_partner, full_expect, length);
     read_round(0, 0, 1'b0);
+
+    // single capture writes, as a frame with gaps between its beats gives:
+    // one meets the read of bin 128 in sweep 5 and holds the sweeps one
+    // cycle, the other falls between two reads in sweep 10 and holds nothing.
+    // The hold is odd, unlike the burst's 32 cycles above, so every later
+    // bank write moves by an odd number of cycles.
+    start_round(3, 0, round3_partner);
+    first_sweep_read = go_edge + 1 + SWEEP_START;
+    capture_write_at(first_sweep_read + 4 * BAND_BINS + 128, 1, 7, full_own[7]);
+    // one cycle later for the hold
+    capture_write_at(first_sweep_read + 9 * BAND_BINS + 77 + 1, 1, 20, full_own[20]);
+    finish_round(3, round3_expect, length);
+    check_round_length("round 3 with two single capture writes", length);
+    if (length != clean_length + 1) begin
+      fail($sformatf("two single capture writes, one on a sweep read, stalled the round %0d cycles, expected 1",
+                     length - clean_length));
+    end
+    read_round(3, 0, 1'b0);
 
     // reset during the transfer, then during the sweeps, each followed by a clean round
     for (int i = 0; i < 2; i++) begin
