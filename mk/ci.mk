@@ -19,6 +19,9 @@ ci-targets: $(BAND_BUILD)/placed.def
 	$(PYTHON) scripts/checks/pending_gate.py -- $(PYTHON) scripts/checks/floorplan_targets.py \
 	  --def $(BAND_BUILD)/placed.def --config flow/lpm_band/config.mk $(BAND_LEF_ARGS)
 
-ci-early: $(BAND_BUILD)/placed.def synth-top
+# The top is synthesized against the partition's timing view, so the
+# partition's back end runs first (about two minutes).
+ci-early: $(BAND_BUILD)/placed.def views-band
+	$(MAKE) --no-print-directory synth-top equiv-top
 	$(SIGNOFF) run signoff/lpm_band.toml --early $(BAND_BUILD)/placed.def --out $(CI_OUT)/band_early
 	$(SIGNOFF) run signoff/lpm_top.toml --early $(TOP_BUILD)/synth/lpm_top.v --out $(CI_OUT)/top_early
