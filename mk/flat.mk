@@ -1,0 +1,101 @@
+# Flat timing and clock report of both levels, and the IR drop of both levels added (flat-timing, flat-clock, ir-sum)
+#
+# The top is taken once its routed netlist exists; until then the partition
+# is timed alone, and its ports stand for the top. Each timing session loads
+# one mode at one corner: make -j4 flat-timing runs the four side by side.
+
+FLOW_HOME ?= /opt/orfs/flow
+FLAT_PYTHON ?= python3
+FLAT_BUILD ?= $(BUILD)/flat
+FLAT_THREADS ?= 1
+FLAT_PATHS ?= 10
+
+# Timer: OpenSTA by default, as sign-off times; tools/ may add others, which
+# FLAT_ENGINE names.
+FLAT_ENGINE ?= sta
+FLAT_RUN_sta = sta -no_splash -threads $(FLAT_THREADS) -exit
+-include $(wildcard tools/*/flat.mk)
+FLAT_RUN = $(FLAT_RUN_$(FLAT_ENGINE))
+
+# Levels
+FLAT_BLOCK := lpm_band
+FLAT_BLOCK_NETLIST ?= $(BUILD)/lpm_band/final/lpm_band.v
+FLAT_BLOCK_SPEF_ss ?= $(BUILD)/lpm_band/final/lpm_band_ss.spef
+FLAT_BLOCK_SPEF_ff ?= $(BUILD)/lpm_band/final/lpm_band_ff.spef
+FLAT_TOP_NETLIST ?= $(BUILD)/lpm_top/final/lpm_top.v
+FLAT_TOP_SPEF_ss ?= $(BUILD)/lpm_top/final/lpm_top_ss.spef
+FLAT_TOP_SPEF_ff ?= $(BUILD)/lpm_top/final/lpm_top_ff.spef
+FLAT_DESIGN ?= $(if $(wildcard $(FLAT_TOP_NETLIST)),lpm_top,$(FLAT_BLOCK))
+
+ifeq ($(FLAT_DESIGN),$(FLAT_BLOCK))
+FLAT_NETLISTS := $(FLAT_BLOCK_NETLIST)
+flat_spef = $(FLAT_BLOCK_SPEF_$(1))
+else
+FLAT_NETLISTS := $(FLAT_BLOCK_NETLIST) $(FLAT_TOP_NETLIST)
+flat_spef = $(FLAT_TOP_SPEF_$(1))
+endif
+FLAT_SDC_func ?= constraints/$(FLAT_DESIGN).sdc
+FLAT_SDC_shift ?= constraints/$(FLAT_DESIGN)_shift.sdc
+
+# Liberty of one corner (SS or FF): the kit's three flavours, as the flows
+# read them, and the SRAMs' typical views, which serve both corners.
+FLAT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_SRAMS := fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64
+flat_liberty = $(foreach vt,L R SL,$(FLAT_NLDM)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(FLAT_NLDM)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(FLAT_NLDM)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(FLAT_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(FLAT_NLDM)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) \
+  $(foreach sram,$(FLAT_SRAMS),$(FLAT_NLDM)/$(sram).lib)
+
+# the inputs of one session: mode, corner tag (ss or ff)
+FLAT_CORNER_ss := SS
+FLAT_CORNER_ff := FF
+flat_inputs = FLAT_TOP=$(FLAT_DESIGN) FLAT_BLOCK=$(FLAT_BLOCK) FLAT_MODE=$(1) \
+  FLAT_CORNER=$(FLAT_CORNER_$(2)) FLAT_LIBERTY="$(call flat_liberty,$(FLAT_CORNER_$(2)))" \
+  FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEF=$(call flat_spef,$(2)) \
+  FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF_$(2)) FLAT_SDC=$(FLAT_SDC_$(1))
+
+FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
+
+.PHONY: flat-timing flat-clock ir-sum FORCE
+FORCE:
+
+# Timing: one session a mode and corner, then the report
+flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/timing/$(session).txt)
+	$(FLAT_PYTHON) scripts/flat/timing_report.py $^ --out $(FLAT_BUILD)/flat_timing.txt
+
+$(FLAT_BUILD)/timing/%.txt: FORCE
+	@test -n "$(FLAT_RUN)" || { echo "flat timing: no timer for FLAT_ENGINE=$(FLAT_ENGINE)"; exit 1; }
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "flat timing $* of $(FLAT_DESIGN) ($(FLAT_ENGINE)), log $(@D)/$*.log"
+	@$(call flat_inputs,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
+	FLAT_OUT=$@ FLAT_PATHS=$(FLAT_PATHS) \
+	  $(FLAT_RUN) scripts/flat/flat_timing.tcl > $(@D)/$*.log 2>&1; \
+	status=$$?; grep -E '^(FLAT-ERROR|flat timing)' $(@D)/$*.log; \
+	test $$status -eq 0 -a -s $@ || { echo "flat timing $*: failed, see $(@D)/$*.log"; exit 1; }
+
+# Clock: arrivals at nominal SS and derated in func, then the report
+flat-clock: $(FLAT_BUILD)/clock/arrivals.tsv
+	$(FLAT_PYTHON) scripts/flat/clock_report.py $< --out $(FLAT_BUILD)/flat_clock.txt
+
+$(FLAT_BUILD)/clock/arrivals.tsv: FORCE
+	@test -n "$(FLAT_RUN)" || { echo "flat clock: no timer for FLAT_ENGINE=$(FLAT_ENGINE)"; exit 1; }
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "flat clock of $(FLAT_DESIGN) ($(FLAT_ENGINE)), log $(@D)/arrivals.log"
+	@$(call flat_inputs,func,ss) FLAT_CLOCK=clk_core FLAT_OUT=$@ \
+	  $(FLAT_RUN) scripts/flat/flat_clock.tcl > $(@D)/arrivals.log 2>&1; \
+	status=$$?; grep -E '^(FLAT-ERROR|flat clock)' $(@D)/arrivals.log; \
+	test $$status -eq 0 -a -s $@ || { echo "flat clock: failed, see $(@D)/arrivals.log"; exit 1; }
+
+# IR drop: the top's drop at the partitions' pins plus the partition's worst,
+# from the two levels' sign-off runs
+FLAT_TOP_IR ?= $(BUILD)/signoff/lpm_top/ir
+FLAT_BLOCK_IR ?= $(BUILD)/signoff/lpm_band/ir
+
+ir-sum:
+	mkdir -p $(FLAT_BUILD)
+	$(FLAT_PYTHON) scripts/flat/ir_sum.py --top-ir $(FLAT_TOP_IR) --band-ir $(FLAT_BLOCK_IR) \
+	  --out $(FLAT_BUILD)/ir_sum.txt
