@@ -26,13 +26,16 @@ set_timing_derate -late 1.05
 source /opt/signoff/sdc.tcl
 
 # DSP interface on clk_core
-# The chip balances the DSP's flops to 595 ps of insertion. Our budgets count
-# from the mean arrival at our own registers, so the launch and capture at the
-# DSP lie later by the difference. Before the tree that difference is the
-# plan's, and ideal clocks read 0, so the planned insertion stands in for both.
+# The chip balances the DSP's flops to 595 ps of insertion at the slow corner.
+# Our budgets count from the mean arrival at our own registers, so the launch
+# and capture at the DSP lie later by the difference D. At another corner the
+# chip's tree is faster in the same proportion as ours, so D scales with our
+# own insertion there: D = own * (595 / own_slow - 1). own_slow is measured on
+# the routed top and kept in a generated file beside this one. Before the tree
+# ideal clocks read 0, and the plan's insertion stands in for both.
 set dsp_insertion 595.0
 set planned_insertion 540.0
-set own_insertion $planned_insertion
+set offset [expr {$dsp_insertion - $planned_insertion}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   # With several corners loaded, as in the flow, the slow one gives the figure.
   # A scene is a name in some timers and an object with a name in others.
@@ -45,12 +48,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
       set slow_scene $name
     }
   }
-  set measured [mean_clock_arrival clk_core $slow_scene]
-  if {$measured > 0.0} {
-    set own_insertion $measured
+  set own_insertion [mean_clock_arrival clk_core $slow_scene]
+  if {$own_insertion > 0.0 && $slow_scene ne ""} {
+    set offset [expr {$dsp_insertion - $own_insertion}]
+  } elseif {$own_insertion > 0.0} {
+    set insertion_file constraints/lpm_top_insertion.tcl
+    if {![file exists $insertion_file]} {
+      error "$insertion_file is missing: it gives the slow corner's insertion for D"
+    }
+    source $insertion_file
+    set offset [expr {$own_insertion * ($dsp_insertion / $slow_corner_insertion - 1.0)}]
   }
 }
-set offset [expr {$dsp_insertion - $own_insertion}]
 set core [at_mean_arrival clk_core]
 
 set ingress [get_ports {ig_valid ig_sof ig_data*}]

@@ -54,6 +54,23 @@ the tree, D comes from ``mean_clock_arrival clk_core``. With several corners
 loaded, as in the flow, the slow corner's figure is taken. Ideal clocks read
 0, so the planned 540 ps stands in for them too.
 
+The 595 ps is a slow-corner figure. At the fast corner the chip's tree is
+faster in the same proportion as ours, so D shrinks with it:
+
+    D = own * (595 ps / own_slow - 1)
+
+where ``own`` is our mean insertion at the corner being timed and
+``own_slow`` the same at the slow corner. Sign-off times one corner a session,
+so ``own_slow`` is measured on the routed top (``make insertion-top``) and
+kept in the generated file ``constraints/lpm_top_insertion.tcl``, which
+sign-off's ``rebuilt`` check holds equal to a fresh measurement. The first
+routed top read 459.7 ps at its port registers, so D is 135 ps at SS. The
+first flat timing at FF, with D taken as 595 ps minus the fast corner's own
+273 ps (322 ps), missed setup by 26.7 ps on ``ig_valid`` and hold by 161 ps on
+``snap_req``: a chip tree at its slow-corner insertion against our tree at
+its fast one, which no chip corner gives. With the scaled D (about 76 ps at
+FF) flat timing at FF reads +163 ps of setup and +9.4 ps of hold.
+
 =========================== ============== ============== ==============
 ports                       max            min            planned values
 =========================== ============== ============== ==============

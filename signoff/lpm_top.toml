@@ -115,3 +115,8 @@ reason = "in shift the tester holds rst_n inactive; it still reaches only the tw
 [[rebuilt]]
 committed = "signoff/lpm_top_power.toml"
 built = "build/lpm_top/power_sources.toml"
+
+# The slow corner's insertion at the port registers, measured on the routed top
+[[rebuilt]]
+committed = "constraints/lpm_top_insertion.tcl"
+built = "build/lpm_top/final/insertion.tcl"
