@@ -82,18 +82,18 @@ set_output_delay {*}$mgmt -min 0 $register_outputs
 
 # Scan chains
 # Chains 0 to 7 run on clk_core and chain 8 on clk_mgmt. The tester reads the
-# chains only in shift mode, whose file gives them the tester's budget. Here
-# they keep a bound of one period with no outside share, since the last
-# partition flop's path crosses the spine to the south pins.
+# chains only in shift, whose file gives them the tester's budget. Here they
+# keep 10% of their clock's period outside, since the last partition flop's
+# path crosses the spine to the south pins.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core -max 0 $core_scan_in
+set_input_delay {*}$core -max [expr {0.10 * $core_period}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -max [expr {0.10 * $core_period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$mgmt -max 0 [get_ports {scan_in[8]}]
+set_input_delay {*}$mgmt -max [expr {0.10 * $mgmt_period}] [get_ports {scan_in[8]}]
 set_input_delay {*}$mgmt -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$mgmt -max 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$mgmt -max [expr {0.10 * $mgmt_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$mgmt -min 0 [get_ports {scan_out[8]}]
 
 # Register crossing, clk_mgmt to clk_core

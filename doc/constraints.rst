@@ -137,8 +137,8 @@ Scan ports
 
 The specification's limits give the scan ports only their shift budget, 30% of
 the 10 ns period. In func we still time them, so that no chain end is left
-unconstrained, but with no outside share at the top (delay 0): the tester reads
-the chains only in shift. The first placement of the top showed why a 30%
+unconstrained, but with only 10% of the period outside the top: the tester
+reads the chains only in shift. The first placement of the top showed why a 30%
 outside share does not fit: the last flop of a partition's chain reaches the
 south pins in the centre channel over up to 240 um of spine, and with the
 partition keeping 70% of the period this missed by 465 ps. The partition now

@@ -53,10 +53,12 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 
 # The tester reads the chains only in shift, whose budget the locked limits
-# give; in func the scan ports keep a bound with no outside share.
+# give; in func the scan ports keep 10% of their clock's period outside.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
