@@ -196,15 +196,27 @@ module band_ctl (
   assign round = round_q;
   assign half = half_q;
 
+  // The checks arm at the first reset: before it every register holds an
+  // arbitrary value, as in a gate-level run from a random start.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // crossbar latency at the sender: capture read at T, word register at T+1,
   // send register at T+2
   read_to_word : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     read_send && (bin_q[2:0] == 3'd0) |=> word_load && send1_q
   ) else $error("word register not loaded one edge after the capture read");
 
   word_to_send : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     word_load && send1_q |=> send_load && (bin2_q[2:0] == 3'd0)
   ) else $error("send register not loaded one edge after the word register");
 

@@ -40,9 +40,21 @@ module cap_wr (
   assign write_addr = addr_q;
   assign write_data = data_q;
 
+  // The checks arm at the first reset: before it every register holds an
+  // arbitrary value, as in a gate-level run from a random start.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // broadcast latency: bc_valid from E2, E3 at t+3, SRAM write at t+4
   e2_to_write : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     bc_valid |=> write
   ) else $error("capture write not one edge after E3");
 

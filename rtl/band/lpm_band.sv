@@ -263,20 +263,32 @@ module lpm_band
   logic unused_scan_in;
   assign unused_scan_in = scan_in;
 
+  // The checks arm at the first reset: before it every register holds an
+  // arbitrary value, as in a gate-level run from a random start.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The first capture read of a transfer is at T = G+1; the word and send
   // register segments are checked in band_ctl and xbar_tx.
   command_to_read : assert property (
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (!rst_n || !checks_armed)
     sq_go && sq_done |=> read_send && capture_read && (capture_read_addr == {half, 5'd0})
   ) else $error("first capture read of the transfer is not one edge after sq_go");
 
   no_write_while_sending : assert property (
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (!rst_n || !checks_armed)
     read_send || xo_valid |-> !capture_write
   ) else $error("capture write while the partition is sending");
 
   no_partner_write_while_sweeping : assert property (
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (!rst_n || !checks_armed)
     partner_write |-> !partner_read
   ) else $error("partner write met a sweep read");
 

@@ -76,10 +76,22 @@ module xbar_rx (
   assign write_data = {input_data_q, pair_data_q};
   assign buffer_full = write & (input_bin_q[7:1] == 7'd127);
 
+  // The checks arm at the first reset: before it every register holds an
+  // arbitrary value, as in a gate-level run from a random start.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // An odd bin on xi_data (rotator register) loads the input register at the
   // next edge and is written with its pair one edge after that.
   odd_bin_to_write : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     xi_valid && count_q[0] |=> write
   ) else $error("partner write not two edges after the odd bin");
 

@@ -35,8 +35,20 @@ module xbar_tx (
   assign xo_valid = valid_q;
   assign xo_data = data_q;
 
+  // The checks arm at the first reset: before it every register holds an
+  // arbitrary value, as in a gate-level run from a random start.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   send_to_port : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     send_load |=> xo_valid
   ) else $error("xo_valid not high after the send register loads");
 

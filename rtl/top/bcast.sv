@@ -45,6 +45,18 @@ module bcast
     e1_data_q <= e0_data;
   end
 
+  // The checks arm at the first reset: before it every register holds an
+  // arbitrary value, as in a gate-level run from a random start.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // E2 tap registers, one per partition pair
   for (genvar c = 0; c < 4; c++) begin : g_tap
     logic              tap_en;
@@ -69,7 +81,7 @@ module bcast
     assign bc_addr[c] = addr_q;
     assign bc_data[c] = data_q;
 
-    a_e1_to_e2: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_e1_to_e2: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       (e1_valid_q && (e1_beat_q[6:5] == 2'(c))) |=> (data_q == $past(e1_data_q)) && (addr_q == $past({e1_half_q, e1_beat_q[4:0]})));
   end
 
@@ -87,13 +99,13 @@ module bcast
   assign bc_valid = bc_valid_q;
 
   // E0 to E1, E1 to the partition port
-  a_e0_to_e1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_e0_to_e1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     e0_valid |=> e1_valid_q && (e1_data_q == $past(e0_data)) && (e1_beat_q == $past(e0_beat)) && (e1_half_q == $past(e0_half)));
 
-  a_e1_to_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_e1_to_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     e1_valid_q |=> bc_valid_q[$past(e1_beat_q[7:5])]);
 
-  a_one_strobe: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_strobe: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $onehot0(bc_valid_q));
 
 endmodule

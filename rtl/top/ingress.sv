@@ -384,14 +384,26 @@ module ingress
   assign frame_error = frame_error_q;
   assign err_count = err_count_q;
 
+  // The checks arm at the first reset: before it every register holds an
+  // arbitrary value, as in a gate-level run from a random start.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // pins to E0
-  a_pin_to_e0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_pin_to_e0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (take && next.write) |=> e0_valid_q && (e0_data_q == $past(ig_data)) && (e0_beat_q == $past(beat_q) || $past(next.start_frame)));
 
-  a_blackout_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_blackout_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     blackout |=> !ig_ready_q);
 
-  a_request_pulse: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_request_pulse: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     snap_req_q |=> !snap_req_q);
 
 endmodule

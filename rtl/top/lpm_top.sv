@@ -480,22 +480,34 @@ module lpm_top (
   assign unused_scan_in = scan_in[8];
   assign scan_out = {1'b0, band_scan_out};
 
+  // The checks arm at the first reset: before it every register holds an
+  // arbitrary value, as in a gate-level run from a random start.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (xbar_rst_n !== 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // latency checks at the partition ports
   for (genvar p = 0; p < 8; p++) begin : g_check
     // crossbar: one edge from the source's send register to the rotator register
-    a_xbar_send: assert property (@(posedge clk_core) disable iff (xbar_rst_n !== 1'b1)
+    a_xbar_send: assert property (@(posedge clk_core) disable iff (xbar_rst_n !== 1'b1 || !checks_armed)
       xo_valid[3'(p + sq_round[p])] |=> xi_valid[p] && (xi_data[p] == $past(xo_data[3'(p + sq_round[p])])));
 
-    a_xbar_only: assert property (@(posedge clk_core) disable iff (xbar_rst_n !== 1'b1)
+    a_xbar_only: assert property (@(posedge clk_core) disable iff (xbar_rst_n !== 1'b1 || !checks_armed)
       xi_valid[p] |-> $past(xo_valid[3'(p + sq_round[p])]));
 
     // Blackout: a strobe in cycle x is the partition's write strobe in cycle
     // x+1, which must miss the transfer's read strobes from cycle G and the
     // send register's cycles up to the last xo_valid.
-    a_blackout_go: assert property (@(posedge clk_core) disable iff (bcast_rst_n !== 1'b1)
+    a_blackout_go: assert property (@(posedge clk_core) disable iff (bcast_rst_n !== 1'b1 || !checks_armed)
       bc_valid[p] |-> !sq_go[p] && !$past(sq_go[p]) && !$past(sq_go[p], 2));
 
-    a_blackout_send: assert property (@(posedge clk_core) disable iff (bcast_rst_n !== 1'b1)
+    a_blackout_send: assert property (@(posedge clk_core) disable iff (bcast_rst_n !== 1'b1 || !checks_armed)
       $past(bc_valid[p]) |-> !xo_valid[p]);
   end
 

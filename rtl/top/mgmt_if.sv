@@ -118,7 +118,19 @@ module mgmt_if (
   assign reg_ack = reg_ack_q;
   assign reg_rdata = rdata_q & {32{reg_ack_q}};
 
-  a_ack_needs_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks arm at the first reset: before it every register holds an
+  // arbitrary value, as in a gate-level run from a random start.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_ack_needs_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $rose(reg_ack_q) |-> $past(reg_req));
 
 endmodule

@@ -741,19 +741,31 @@ module readout
   // The result bank has no reset; GRID reads its reset value 0 until the first publish.
   assign grid_rdata = published_q ? result_q[grid_index] : 32'd0;
 
+  // The checks arm at the first reset: before it every register holds an
+  // arbitrary value, as in a gate-level run from a random start.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // readout port timing: ro_valid three edges after ro_en, zero data otherwise
   for (genvar p = 0; p < 8; p++) begin : g_check
-    a_ro_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_ro_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       ro_valid[p] == $past(ro_en_q[p], 3));
 
-    a_ro_zero: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_ro_zero: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       !ro_valid[p] |-> (ro_data[p] == 64'd0));
   end
 
-  a_start_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_start_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     ro_start |-> ro_idle);
 
-  a_fold_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_fold_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(fold_clear && rd_valid_q[4]));
 
 endmodule

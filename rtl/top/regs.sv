@@ -237,7 +237,19 @@ module regs
   assign result_shift = result_shift_q;
   assign frame_timeout = frame_timeout_q;
 
-  a_one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks arm at the first reset: before it every register holds an
+  // arbitrary value, as in a gate-level run from a random start.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     acc_valid_q |=> !acc_valid_q);
 
 endmodule

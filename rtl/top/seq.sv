@@ -374,16 +374,28 @@ module seq
   assign snap_count = snap_count_q;
   assign last_cycles = last_cycles_q;
 
+  // The checks arm at the first reset: before it every register holds an
+  // arbitrary value, as in a gate-level run from a random start.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // command checks
   for (genvar p = 0; p < 8; p++) begin : g_check
-    a_go_when_done: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_go_when_done: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       port_go_q[p] |-> sq_done[p]);
   end
 
-  a_go_in_blackout: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_go_in_blackout: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     go_q |-> blackout_q);
 
-  a_one_busy_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_busy_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !((half_q[0] == BUSY) && (half_q[1] == BUSY)));
 
 endmodule
