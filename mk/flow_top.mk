@@ -127,3 +127,182 @@ $(TOP_REPORTS)/timing_summary.txt: $(TOP_BUILD)/stamps/report.sha
 	  $(TOP_ORFS) run OPENROAD_EXE=$$(command -v $(IMAGE_EXE)) RUN_SCRIPT=$(ROOT)/flow/$(TOP)/save_image.tcl \
 	  RUN_LOG_NAME_STEM=image > $(TOP_BUILD)/logs/image.log 2>&1
 	cat $@
+
+# Back end: detailed placement, the clock tree across both levels, global and
+# detailed route, fill, final timing on extracted parasitics, GDS with the
+# partition merged in. Its settings add flow/lpm_top/back_end.mk to
+# config.mk, so the stages before keep theirs.
+
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_FLOW_REPORTS := $(TOP_WORK)/reports/asap7/$(TOP)/base
+TOP_SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
+TOP_BAND_LIB_FAST := $(TOP_BAND_VIEWS)/lpm_band_ff.lib
+TOP_BAND_GDS ?= $(BUILD)/lpm_band/final/lpm_band.gds
+TOP_BAND_FIGURES ?= $(BUILD)/lpm_band/reports/final/figures.json
+TOP_BACK_THREADS := 6
+TOP_BACK_CONFIG := flow/$(TOP)/config.mk flow/$(TOP)/back_end.mk
+
+TOP_BACK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(TOP)/back_end.mk \
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
+  SYNTH_NETLIST_FILES=$(ROOT)/$(TOP_BUILD)/synth/$(TOP).v \
+  SDC_FILE=$(ROOT)/$(TOP_BUILD)/synth/$(TOP).sdc \
+  LPM_BAND_LEF=$(abspath $(TOP_BAND_LEF)) LPM_BAND_LIB=$(abspath $(TOP_BAND_LIB)) \
+  LPM_BAND_LIB_FAST=$(abspath $(TOP_BAND_LIB_FAST)) LPM_BAND_GDS=$(abspath $(TOP_BAND_GDS)) \
+  LPM_TOP_SDC=$(ROOT)/$(TOP_SDC) LPM_TOP_SHIFT_SDC=$(ROOT)/$(TOP_SHIFT_SDC) \
+  LPM_BAND_FIGURES=$(ROOT)/$(TOP_BAND_FIGURES) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_BACK_THREADS)
+
+# writes the DEF of one saved step of the back end
+top_back_def = ODB_FILE=$(TOP_RESULTS)/$(1).odb DEF_FILE=$(ROOT)/$(TOP_DEFS)/$(1).def \
+  $(PNR_EXE) -threads $(TOP_BACK_THREADS) -exit $(FLOW_HOME)/scripts/write_def.tcl \
+  > $(TOP_BUILD)/logs/def_$(1).log 2>&1
+
+# figures of one saved step: report folder, database, constraints, parasitics
+top_report = mkdir -p $(TOP_REPORTS)/$(1); \
+  LPM_STAGE_ODB=$(2) LPM_STAGE_SDC=$(3) LPM_PARASITICS=$(4) \
+  LPM_REPORT_DIR=$(ROOT)/$(TOP_REPORTS)/$(1) \
+  LPM_SPEF_SLOW=$(ROOT)/$(TOP_FINAL)/$(TOP)_ss.spef LPM_SPEF_FAST=$(ROOT)/$(TOP_FINAL)/$(TOP)_ff.spef \
+  $(TOP_BACK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(TOP)/report_stage.tcl \
+  RUN_LOG_NAME_STEM=report_$(1) > $(TOP_BUILD)/logs/report_$(1).log 2>&1; \
+  grep -E 'FLW-098[0-9]' $(TOP_BUILD)/logs/report_$(1).log; test -s $(TOP_REPORTS)/$(1)/figures.json
+
+# the own area checks of a DEF; a miss is printed, and the stage goes on
+TOP_CHECK_LEFS := $(addprefix --lef ,$(BAND_LEFS) $(TOP_BAND_LEF))
+top_checks = for check in "slvt_share.py $(2) --name top_slvt_share_pct" \
+  "hold_buffers.py $(2) --name top_hold_buffer_area_pct $(TOP_CHECK_LEFS)" \
+  "channels.py $(2) --lef $(TOP_BAND_LEF)"; do \
+  $(FLOW_PYTHON) scripts/checks/$$check; done > $(TOP_REPORTS)/$(1)/checks.txt 2>&1; \
+  cat $(TOP_REPORTS)/$(1)/checks.txt
+
+TOP_STAGE_REPORT := flow/$(TOP)/report_stage.tcl flow/$(TOP)/clock_figures.tcl \
+  flow/common/clock_report.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_BAND_LIB) $(TOP_BAND_LIB_FAST) \
+  $(TOP_BAND_FIGURES)
+
+.PHONY: detail-place-top cts-top grt-top route-top fill-top final-top gds-top image-top back-end-top
+
+detail-place-top: $(TOP_BUILD)/detail_placed.def
+cts-top: $(TOP_BUILD)/cts.def
+grt-top: $(TOP_BUILD)/grt.def
+route-top: $(TOP_BUILD)/routed.def
+fill-top: $(TOP_BUILD)/filled.def
+final-top: $(TOP_FINAL)/$(TOP).def
+gds-top: $(TOP_FINAL)/$(TOP).gds
+image-top: $(TOP_BUILD)/routed.png
+back-end-top: gds-top image-top
+
+# Detailed placement: design repair (slew, capacitance, fanout) and legalization
+
+TOP_DETAIL_PLACE_INPUTS := $(TOP_BUILD)/placed.def $(TOP_BACK_CONFIG) $(TOP_BAND_LIB_FAST)
+
+$(TOP_BUILD)/stamps/detail_place.sha: $(TOP_BUILD)/placed.def FORCE
+	@$(STAMP) $@ $(TOP_DETAIL_PLACE_INPUTS) --product $(TOP_RESULTS)/3_place.odb
+
+$(TOP_BUILD)/detail_placed.def: $(TOP_BUILD)/stamps/detail_place.sha
+	$(call top_timed,detail_place,$(TOP_BACK_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call top_back_def,3_4_place_resized)
+	$(call top_back_def,3_5_place_dp)
+	cp $(TOP_DEFS)/3_5_place_dp.def $@
+
+# Clock tree of both levels, then in its hook the port budgets against the
+# tree and setup and hold repair
+
+TOP_CTS_INPUTS := $(TOP_BUILD)/detail_placed.def $(TOP_SDC) $(TOP_BACK_CONFIG) \
+  flow/$(TOP)/cts_prepare.tcl flow/$(TOP)/cts_repair.tcl flow/$(TOP)/clock_trunk.tcl \
+  flow/$(TOP)/scan_enable_hold.tcl $(TOP_STAGE_REPORT)
+
+$(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/detail_placed.def FORCE
+	@$(STAMP) $@ $(TOP_CTS_INPUTS) --product $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_BUILD)/cts.def: $(TOP_BUILD)/stamps/cts.sha
+	$(call top_timed,cts,$(TOP_BACK_ORFS) do-4_1_cts do-4_cts)
+	$(call top_back_def,4_1_tree)
+	$(call top_back_def,4_1_cts)
+	$(call top_report,tree,4_1_tree.odb,4_1_tree.sdc,placement)
+	$(call top_report,cts,4_cts.odb,4_cts.sdc,placement)
+	$(call top_checks,cts,$(TOP_DEFS)/4_1_cts.def)
+	cp $(TOP_DEFS)/4_1_cts.def $@
+
+# Global route, with its repair and antenna repair
+
+TOP_GRT_INPUTS := $(TOP_BUILD)/cts.def $(TOP_BACK_CONFIG) $(TOP_STAGE_REPORT)
+
+$(TOP_BUILD)/stamps/grt.sha: $(TOP_BUILD)/cts.def FORCE
+	@$(STAMP) $@ $(TOP_GRT_INPUTS) --product $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_BUILD)/grt.def: $(TOP_BUILD)/stamps/grt.sha
+	$(call top_timed,grt,$(TOP_BACK_ORFS) do-5_1_grt)
+	$(call top_back_def,5_1_grt)
+	mkdir -p $(TOP_REPORTS)/grt
+	grep -E -A 14 'GRT-9038|GRT-0096|GRT-9011' $(TOP_BUILD)/logs/grt.log > $(TOP_REPORTS)/grt/congestion.txt
+	grep -E 'GRT-9038|GRT-9011' $(TOP_BUILD)/logs/grt.log | tail -2
+	$(call top_report,grt,5_1_grt.odb,5_1_grt.sdc,global_routing)
+	$(call top_checks,grt,$(TOP_DEFS)/5_1_grt.def)
+	cp $(TOP_DEFS)/5_1_grt.def $@
+
+# Detailed route, with antenna repair and, in its hook, repair on extracted parasitics
+
+TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.def $(TOP_BACK_CONFIG) flow/$(TOP)/route_repair.tcl $(TOP_SDC)
+
+$(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/grt.def FORCE
+	@$(STAMP) $@ $(TOP_ROUTE_INPUTS) --product $(TOP_RESULTS)/5_2_route.odb
+
+$(TOP_BUILD)/routed.def: $(TOP_BUILD)/stamps/route.sha
+	$(call top_timed,route,$(TOP_BACK_ORFS) do-5_2_route)
+	$(call top_back_def,5_2_route)
+	mkdir -p $(TOP_REPORTS)/route
+	cp $(TOP_FLOW_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/route/drc.rpt
+	cp $(TOP_FLOW_REPORTS)/drt_antennas.log $(TOP_REPORTS)/route/antennas.log
+	echo "drc_violations $$(grep -c '^violation type' $(TOP_REPORTS)/route/drc.rpt)" \
+	  | tee $(TOP_REPORTS)/route/drc_count.txt
+	cp $(TOP_DEFS)/5_2_route.def $@
+
+# Fill: filler cells in the rows; the kit has no metal fill rules
+
+TOP_FILL_INPUTS := $(TOP_BUILD)/routed.def $(TOP_BACK_CONFIG)
+
+$(TOP_BUILD)/stamps/fill.sha: $(TOP_BUILD)/routed.def FORCE
+	@$(STAMP) $@ $(TOP_FILL_INPUTS) --product $(TOP_RESULTS)/6_1_fill.odb
+
+$(TOP_BUILD)/filled.def: $(TOP_BUILD)/stamps/fill.sha
+	$(call top_timed,fill,$(TOP_BACK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill \
+	  do-6_1_fill.sdc do-6_final.sdc)
+	$(call top_back_def,6_1_fill)
+	cp $(TOP_DEFS)/6_1_fill.def $@
+
+# Final: the flow's report writes the final database, DEF, netlist and
+# parasitics, and runs its drop analysis of the mesh; the own report times
+# both corners and both modes on the extracted parasitics, each read for its
+# corner. ASAP7 has one set of extraction rules, so both corners' files hold
+# the same extraction.
+
+TOP_FINAL_INPUTS := $(TOP_BUILD)/filled.def $(TOP_BACK_CONFIG) flow/$(TOP)/final_prepare.tcl \
+  $(TOP_STAGE_REPORT)
+
+$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/filled.def FORCE
+	@$(STAMP) $@ $(TOP_FINAL_INPUTS) --product $(TOP_RESULTS)/6_final.odb
+
+$(TOP_FINAL)/$(TOP).def: $(TOP_BUILD)/stamps/final.sha
+	mkdir -p $(TOP_FINAL)
+	$(call top_timed,final,$(TOP_BACK_ORFS) do-6_report)
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/$(TOP)_ss.spef
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/$(TOP)_ff.spef
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/$(TOP).v
+	$(call top_report,final,6_final.odb,6_final.sdc,extracted)
+	$(call top_checks,final,$(TOP_RESULTS)/6_final.def)
+	cp $(TOP_RESULTS)/6_final.def $@
+
+# GDS: the flow's merge of the kit's cells and the partition's layout
+
+$(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(TOP_BAND_GDS)
+	$(call top_timed,gds,$(TOP_BACK_ORFS) do-gds)
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# Picture of the routed top
+
+$(TOP_BUILD)/routed.png: $(TOP_FINAL)/$(TOP).def flow/common/save_routed_image.tcl
+	QT_QPA_PLATFORM=offscreen LPM_IMAGE_LEFS="$(BAND_LEFS) $(abspath $(TOP_BAND_LEF))" \
+	LPM_IMAGE_DEF=$(ROOT)/$(TOP_FINAL)/$(TOP).def LPM_IMAGE_PNG=$(ROOT)/$@ \
+	  $(IMAGE_EXE) -threads $(TOP_BACK_THREADS) -no_init $(ROOT)/flow/common/save_routed_image.tcl \
+	  > $(TOP_BUILD)/logs/routed_image.log 2>&1
+	test -s $@

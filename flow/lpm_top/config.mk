@@ -65,7 +65,10 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/after_global_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.60
+# The readout packed to about 55% at a density of 0.60, and the global
+# routes then crossed it 1 to 2 tracks over the adjusted capacity on about 50
+# gcell edges. The spine is about a fifth full, so 0.50 costs no room.
+export PLACE_DENSITY = 0.50
 
 # Routing layers
 # Top signals stay on M2 to M7; M8 and M9 carry the supply only.

@@ -12,34 +12,43 @@ proc band_instance { index } {
   return $inst
 }
 
-proc snap_down { value step } {
-  return [expr { floor($value / $step + 1e-6) * $step }]
-}
-
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set core_west [micron [$core xMin]]
 set core_south [micron [$core yMin]]
-set core_width [micron [$core dx]]
 set core_height [micron [$core dy]]
 set row [lindex [$block getRows] 0]
-set site_width [micron [[$row getSite] getWidth]]
 
 set band [[band_instance 0] getMaster]
 set band_width [micron [$band getWidth]]
 set band_height [micron [$band getHeight]]
 
-# Columns spread evenly; the channels take what the core has beyond four partitions.
-set channel [expr { ($core_width - 4 * $band_width) / 3.0 }]
+# Columns
+# A partition's pins lie on its own M5 tracks, which start where the top's
+# do. Its origin therefore goes on a multiple of the M5 pitch from the die's
+# corner, and on the sites: on a multiple of both. The outer columns go as
+# far out as the core allows on that step, the inner ones evenly between, and
+# the channels take what is left.
+proc common_step { a b } {
+  set x $a
+  set y $b
+  while { $y != 0 } {
+    set r [expr { $x % $y }]
+    set x $y
+    set y $r
+  }
+  return [expr { $a / $x * $b }]
+}
+
+set m5_pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+set step [common_step [[$row getSite] getWidth] $m5_pitch]
+set first [expr { int(ceil(double([$core xMin]) / $step)) * $step }]
+set last [expr { int(floor(double([$core xMax] - [$band getWidth]) / $step)) * $step }]
 set north_y [expr { $core_south + $core_height - $band_height }]
 
 # North row u_band0..3 mirrored about x so their pins face the spine; south row u_band4..7 as drawn
 foreach index {0 1 2 3 4 5 6 7} {
   set column [expr { $index % 4 }]
-  set x [expr { $core_west + [snap_down [expr { $column * ($band_width + $channel) }] $site_width] }]
-  if { $column == 3 } {
-    set x [expr { $core_west + $core_width - $band_width }]
-  }
+  set x [micron [expr { $first + round(($last - $first) * $column / 3.0 / $step) * $step }]]
   if { $index < 4 } {
     place_macro -macro_name u_band$index -location [list $x $north_y] -orientation MX -exact
   } else {

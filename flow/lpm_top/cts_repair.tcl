@@ -1,0 +1,55 @@
+# After the clock tree of lpm_top: partition clock pins balanced, trunk to the planned arrival, port budgets against the tree, setup and hold repair, scan_en hold in shift, legalization
+
+source [file join [file dirname [info script]] clock_trunk.tcl]
+source [file join [file dirname [info script]] scan_enable_hold.tcl]
+
+# Clock figures are nominal, as the plan gives them.
+set slow [lindex $::env(CORNERS) 0]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+lassign [clock_report_sinks clk_core] flops band_pins
+
+# Lockup latches and partition clock pins
+lockup_to_band_net $band_pins
+band_pin_balance $band_pins $flops \
+  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  $slow clk_core $::env(LPM_BAND_LIB)
+
+# Trunk
+# The DSP's flops are clocked at 595 ps, and the port budgets count from the
+# mean arrival at our registers. The tree builder reaches the partition pins
+# in about 215 ps, and the ingress paths then missed setup by 80 ps after
+# repair.
+# Buffers along the trunk in the centre channel bring the latest partition
+# pin to LPM_BAND_PIN_TARGET_PS, within the plan's 290 ps up to the pins.
+# The trunk is common to every register of the clock, so no path between
+# them changes.
+trunk_delay clk_core $band_pins \
+  {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} 4 \
+  $::env(LPM_BAND_PIN_TARGET_PS) 2.0 $slow clk_core
+detailed_placement
+estimate_parasitics -placement
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
+
+# Port budgets
+# The constraints count port delays from the mean clock arrival at the
+# registers; read again with the tree built, they take a reference pin.
+set ::clock_tree_built 1
+source $::env(LPM_TOP_SDC)
+estimate_parasitics -placement
+
+# Repair
+# Hold is repaired on the data paths; the tree stays as built.
+repair_timing_helper
+detailed_placement
+
+# Scan enable
+# After the repair, which would resize or remove the tree of scan_en as it
+# stands under func. The margin is 40 ps: the estimates put the long nets of
+# the tree up to 30 ps later at FF than the extracted layout does.
+scan_enable_hold scan_en HB4xp67_ASAP7_75t_L 16 40.0 $::env(LPM_TOP_SHIFT_SDC) $::env(LPM_TOP_SDC)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement

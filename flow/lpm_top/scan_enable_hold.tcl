@@ -1,0 +1,88 @@
+# Hold of scan_en in shift: delay cells between the port and its tree, as many as the shift constraints ask for
+
+# The worst hold slack of the paths from a port in a scene, or {} if none.
+proc port_hold_slack { port_name scene } {
+  set paths [find_timing_paths -from [get_ports $port_name] -path_delay min -scenes $scene \
+    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if { [llength $paths] == 0 } {
+    return {}
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc port_worst_hold { port_name scenes } {
+  set worst {}
+  foreach scene $scenes {
+    set slack [port_hold_slack $port_name $scene]
+    if { $slack != {} && ($worst == {} || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The buffers and delay cells of a port's tree.
+proc port_tree_cells { port_name } {
+  set cells {}
+  set queue [list [[[ord::get_db_block] findBTerm $port_name] getNet]]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      lappend cells [$inst getName]
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# In shift, scan_en has a budget against each clock, and both clocks run at
+# the same period, so the early tree of clk_mgmt launches it into the late
+# tree of clk_core. Delay cells beside the port, one at a time, until its
+# hold slack at every corner reaches the margin. Shift runs at 100 MHz, so
+# the setup side has nanoseconds to spare. Func holds scan_en at 0 and never
+# sees these paths, so its repairs would resize or remove the tree's
+# buffers: they are kept as they stand. The session's constraints are func
+# again at the end.
+proc scan_enable_hold { port_name delay_cell max_cells margin shift_sdc func_sdc } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
+
+  unset_case_analysis [get_ports $port_name]
+  source $shift_sdc
+  estimate_parasitics -placement
+  set before [port_worst_hold $port_name $::env(CORNERS)]
+  set slack $before
+  set count 0
+  while { $slack != {} && $slack < $margin && $count < $max_cells } {
+    set net [[$bterm getNet] getName]
+    insert_buffer -buffer_cell $delay_cell -net [get_nets $net] -location $location \
+      -buffer_name "scan_enable_hold_${count}" -net_name "scan_enable_hold_${count}"
+    incr count
+    estimate_parasitics -placement
+    set slack [port_worst_hold $port_name $::env(CORNERS)]
+  }
+  source $func_sdc
+  estimate_parasitics -placement
+  set_dont_touch [get_cells [port_tree_cells $port_name]]
+
+  if { $slack == {} } {
+    utl::error FLW 996 "scan enable hold: no timed path from $port_name in shift"
+  }
+  utl::info FLW 997 [format "scan enable hold: %d %s after %s, shift hold from %.1f to %.1f ps" \
+    $count $delay_cell $port_name $before $slack]
+  if { $slack < $margin } {
+    utl::warn FLW 998 [format "scan enable hold: %.1f ps after %d cells, under the margin of %.1f ps" \
+      $slack $count $margin]
+  }
+}
