@@ -14,4 +14,6 @@ band-place-1              lpm_band global placement         +13.1     0         
 top-place-1               lpm_top  global placement         -465.1    -20,604   n/a       20 edges   n/a   n/a            ``top_place_1.rst``
 band-route-1              lpm_band routed, GDS, sign-off    +16.9     0         +6.3      0          0     10,669.8 core  ``band_route_1.rst``
 band-signoff-1            lpm_band SIGNOFF PASS             +40.6     0         +6.3      0          0     3,059.8 cells  ``signoff/lpm_band.txt``
+top-place-2               lpm_top  global placement         +16.1     0         n/a       n/a        n/a   n/a            ``top_route_1.rst``
+top-route-1               lpm_top  routed, GDS              0.0       0         +9.6      0          0     4,367.0 cells  ``top_route_1.rst``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
