@@ -1,4 +1,4 @@
-# Top lpm_top through global placement: synthesis with the partition as a macro, floorplan, power grid, pins and placement
+# Top lpm_top: synthesis with the partition as a macro, floorplan, power grid, pins, placement, and the back end to GDS
 #
 # Each stage is redone when the content of its inputs changes, through the
 # stamps of scripts/flow/content_stamp.py. The partition's abstract is taken

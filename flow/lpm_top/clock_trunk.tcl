@@ -358,3 +358,65 @@ proc trunk_delay { port_name pins masters max_count target tolerance scene clock
   utl::info FLW 994 [format "clock: trunk %s with %d %s, latest partition pin from %.1f to %.1f ps against %.1f" \
     [$net getName] $count [expr { $master == "" ? "buffers" : $master }] $before $after $target]
 }
+
+# Leaves of the top's flops
+
+# The top's flops grouped by the net that clocks them: net -> pins.
+proc top_leaf_groups { flops } {
+  set groups [dict create]
+  foreach pin $flops {
+    dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  return $groups
+}
+
+# {min max} of the late arrivals at a group's pins.
+proc top_leaf_range { scene pins clock_name } {
+  lassign [clock_report_spread $scene $pins $clock_name 1] count low mean high
+  return [list $low $high]
+}
+
+# On the extracted layout, long branches of the tree come out up to 20 ps
+# faster than the estimates that the tree was balanced on, and their flops
+# fall behind the partitions' flop arrival. A leaf whose earliest flop lies
+# more than tolerance ahead of the partitions' mean gets a weaker buffer of
+# the same threshold voltage, the one that brings that flop nearest the mean
+# while its latest stays within tolerance after it. Needs parasitics that
+# stay as they are when a cell changes, as an extraction does.
+proc top_leaf_trim { flops band_pins scene clock_name lib_file tolerance strengths } {
+  set table [band_tree_table $lib_file max $clock_name]
+  set bands [band_arrivals $scene $band_pins $clock_name $table 1.05]
+  set band_mean [clock_report_mean [dict_values $bands flops_ps]]
+  set trimmed 0
+  dict for {net_name pins} [top_leaf_groups $flops] {
+    lassign [top_leaf_range $scene $pins $clock_name] low high
+    if { $low - $band_mean >= -$tolerance } {
+      continue
+    }
+    set driver [clock_driver [[ord::get_db_block] findNet $net_name]]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set leaf [$driver getInst]
+    set built [[$leaf getMaster] getName]
+    if { [$leaf isDoNotTouch] || ![regexp {^BUF(x[0-9a-z]+)_(ASAP7_75t_\w+)$} $built -> size flavour] } {
+      continue
+    }
+    set best [list [expr { abs($low - $band_mean) }] $built $low]
+    foreach weaker [lrange $strengths 0 [expr { [lsearch -exact $strengths $size] - 1 }]] {
+      set master "BUF${weaker}_$flavour"
+      $leaf swapMaster [[ord::get_db] findMaster $master]
+      lassign [top_leaf_range $scene $pins $clock_name] try_low try_high
+      if { $try_high - $band_mean <= $tolerance && abs($try_low - $band_mean) < [lindex $best 0] } {
+        set best [list [expr { abs($try_low - $band_mean) }] $master $try_low]
+      }
+    }
+    $leaf swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    if { [lindex $best 1] != $built } {
+      incr trimmed
+    }
+    utl::info FLW 978 [format "clock: leaf %s (%d flops) from %.1f to %.1f ps against the partitions' %.1f, %s" \
+      [$leaf getName] [llength $pins] $low [lindex $best 2] $band_mean [lindex $best 1]]
+  }
+  return $trimmed
+}

@@ -1,4 +1,4 @@
-# After the clock tree of lpm_top: partition clock pins balanced, trunk to the planned arrival, port budgets against the tree, setup and hold repair, scan_en hold in shift, legalization
+# After the clock tree of lpm_top: partition clock pins balanced, trunk to the planned arrival, port budgets against the tree, scan_en hold in shift, setup and hold repair, legalization
 
 source [file join [file dirname [info script]] clock_trunk.tcl]
 source [file join [file dirname [info script]] scan_enable_hold.tcl]
@@ -40,16 +40,18 @@ set ::clock_tree_built 1
 source $::env(LPM_TOP_SDC)
 estimate_parasitics -placement
 
+# Scan enable
+# The tree of scan_en is kept as placement buffered it, with a buffer at each
+# load that lies far from its driver, since the repairs under func, where
+# scan_en is held at 0, would resize or remove its buffers. The margin is
+# 40 ps: the estimates put the long nets of the tree up to 30 ps later at FF
+# than the extracted layout does.
+port_tree_far_loads scan_en 80.0 BUFx4_ASAP7_75t_L
+scan_enable_hold scan_en HB4xp67_ASAP7_75t_L 16 40.0 $::env(LPM_TOP_SHIFT_SDC) $::env(LPM_TOP_SDC)
+
 # Repair
 # Hold is repaired on the data paths; the tree stays as built.
 repair_timing_helper
-detailed_placement
-
-# Scan enable
-# After the repair, which would resize or remove the tree of scan_en as it
-# stands under func. The margin is 40 ps: the estimates put the long nets of
-# the tree up to 30 ps later at FF than the extracted layout does.
-scan_enable_hold scan_en HB4xp67_ASAP7_75t_L 16 40.0 $::env(LPM_TOP_SHIFT_SDC) $::env(LPM_TOP_SDC)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -7,6 +7,8 @@
 set route_setup_margin 5.0
 set route_hold_margin 5.0
 
+source [file join [file dirname [info script]] clock_trunk.tcl]
+
 # The extraction reaches the timer through a SPEF file, as in the final report.
 proc route_extract { } {
   define_process_corner -ext_model_index 0 X
@@ -55,6 +57,60 @@ proc route_changed_nets { snapshot } {
   return [dict values $changed]
 }
 
+# Pins over their slew limit in any scene, from the timer's report.
+proc route_slew_pins { } {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# The next stronger buffer of the same threshold voltage, or "".
+proc route_stronger_buffer { master_name strengths } {
+  if { ![regexp {^BUF(x[0-9a-z]+)_(ASAP7_75t_\w+)$} $master_name -> size flavour] } {
+    return ""
+  }
+  set at [lsearch -exact $strengths $size]
+  if { $at < 0 || $at == [llength $strengths] - 1 } {
+    return ""
+  }
+  return "BUF[lindex $strengths [expr { $at + 1 }]]_$flavour"
+}
+
+# The repairs before routing saw estimated wires; a few long buffered nets of
+# the spine come out of the extraction over the slew limit. Their buffers get
+# the next stronger cell, round by round. repair_design would mend them too,
+# but on the extraction it also buffers some 3,000 nets over the partitions
+# against neighbours' switching, which no limit asks for.
+proc route_slew_repair { rounds } {
+  set strengths {x2 x3 x4 x5 x6f x8 x10 x12 x16f}
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set pins [route_slew_pins]
+    if { [llength $pins] == 0 } {
+      break
+    }
+    set changed 0
+    foreach name $pins {
+      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        set stronger [route_stronger_buffer [[$inst getMaster] getName] $strengths]
+        if { $stronger != "" && ![$inst isDoNotTouch] } {
+          $inst swapMaster [[ord::get_db] findMaster $stronger]
+          incr changed
+        }
+      }
+    }
+    utl::info FLW 980 "route repair: [llength $pins] pins over the slew limit, $changed buffers made stronger"
+    if { $changed == 0 } {
+      break
+    }
+  }
+}
+
 # Parasitics of the routed layout, and the constraints read again on them
 # for the mean clock arrival; reading the parasitics again gives the timer
 # the drivers that the constraints set.
@@ -67,7 +123,19 @@ report_worst_slack -min -digits 1
 
 set before [route_snapshot]
 global_route -start_incremental
+
+# Leaves of the top's flops, nominal at SS, aiming 15 ps inside the plan's
+# 20 around the partitions' mean flop arrival
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+lassign [clock_report_sinks clk_core] flops band_pins
+top_leaf_trim $flops $band_pins [lindex $::env(CORNERS) 0] clk_core $::env(LPM_BAND_LIB) 15.0 \
+  {x2 x3 x4 x5 x6f x8 x10 x12 x16f}
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
 repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin -verbose
+route_slew_repair 3
 detailed_placement
 
 # The wires of the changed nets go; the incremental global route and the

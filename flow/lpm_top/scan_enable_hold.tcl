@@ -44,6 +44,48 @@ proc port_tree_cells { port_name } {
   return $cells
 }
 
+# A buffer midway to each load of a port's tree that lies further than
+# max_distance (microns, along x and y) from its driver. Repairs leave the
+# nets of a port under case analysis as they are, so the tree that placement
+# built keeps a few loads far out: one clock gate's test enable sat 200 um
+# from its driver, with 380 ps of slew against the limit of 320 once routed.
+proc port_tree_far_loads { port_name max_distance buffer_cell } {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  foreach name [port_tree_cells $port_name] {
+    lappend nets [[[$block findInst $name] findITerm Y] getNet]
+  }
+  set count 0
+  foreach net $nets {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [$driver getAvgXY] ok x0 y0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if { [ord::dbu_to_microns [expr { abs($x - $x0) + abs($y - $y0) }]] <= $max_distance } {
+        continue
+      }
+      set middle [list [ord::dbu_to_microns [expr { ($x + $x0) / 2 }]] \
+        [ord::dbu_to_microns [expr { ($y + $y0) / 2 }]]]
+      insert_buffer -buffer_cell $buffer_cell -load_pins [list [sta::db_to_sta_pin $iterm]] \
+        -location $middle \
+        -buffer_name "scan_enable_far_${count}" -net_name "scan_enable_far_${count}"
+      incr count
+    }
+  }
+  utl::info FLW 979 "scan enable: $count loads further than $max_distance um from their driver get a buffer midway"
+}
+
 # In shift, scan_en has a budget against each clock, and both clocks run at
 # the same period, so the early tree of clk_mgmt launches it into the late
 # tree of clk_core. Delay cells beside the port, one at a time, until its

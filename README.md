@@ -92,16 +92,22 @@ with pytest runs the model's and the scripts' tests.
 
 ## Open work
 
-* The top's whole sign-off run: its first run (started on the routed top of
-  commit bbb8334) passed slack, placement, grid, macros, structure, bench,
-  coverage and rebuilt, and failed electrical on one clock gate's test-enable
-  slew (`u_bcast.g_tap[3].u_cg_tap.u_icg/SE`, 0.81 ns against 0.32 ns) and,
-  before the assertion change, gatesim and the equivalence of the
-  partitions' `scan_in` pins. These stand in `signoff/pending`.
-* The summed IR drop of both levels (`make ir-sum`) needs the top's sign-off
-  ir results.
+* The top's whole sign-off run (`runs/signoff/lpm_top.txt`, 44 minutes) ends
+  in SIGNOFF FAIL with 26 checks passing, slack, clocks, electrical, sdc, ir,
+  drc and lvs among them (setup 0.0 ps at SS with TNS 0, hold +9.5 ps at FF,
+  top-alone drop 1.53% VDD and 1.91% VSS). What remains:
+  * equiv and rtl: the partitions' `scan_in` pins are stitched through the
+    top's flops in layout, which the comparison with the netlist does not
+    accept (pending);
+  * record: the top's figures are not yet in `runs/signoff.csv`;
+  * two pending rows that no longer fail must be removed before the next
+    run (done in `signoff/pending` of this commit).
+* The summed static drop of both levels (`make ir-sum`) is 2.38% on VSS
+  against 2%: the top's VSS bumps (55 against 72 for VDD) need a denser
+  lattice.
+* Global route of the top ends with 5 gcell edges one track over the derated
+  capacity; detailed routing is clean.
 * Mutants: the top keeps six survivors (27 of 30 and 17 of 20, above the
   bars); each is explained in `doc/verification.rst`.
-* Scan capture is not simulated; only the shift (`make scan-flush-band`,
-  `scan-flush-top`) is.
+* Scan capture is not simulated; only the shift is.
 * RTL freeze has not been declared.
