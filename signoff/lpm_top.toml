@@ -64,10 +64,10 @@ load_ff = 10
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_band*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after global placement; scan_out is tied low in the RTL"
+reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after global placement; scan_out is tied low in the RTL. Each partition's scan_in pin is fed by the top's part of its chain through a lockup latch, where the RTL ties it to the port; inside the partition, scan_in reaches only the SI pin of the first flop of its chain (through buffers), which the flop selects only with scan_en = 1, so in func the pin is held at 0 in both netlists"
 
 [[allow]]
 what = "latch"
