@@ -15,9 +15,11 @@ ci-function:
 	$(SIGNOFF) run signoff/lpm_band.toml --only lock,design,bench,mutants --out $(CI_OUT)/band_function
 	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
 
-ci-targets: $(BAND_BUILD)/placed.def
+# Judged after legalization: global placement takes the SRAMs' halos and
+# hold-buffer strips as density only, and legalization keeps them free.
+ci-targets: $(BAND_BUILD)/detail_placed.def
 	$(PYTHON) scripts/checks/pending_gate.py -- $(PYTHON) scripts/checks/floorplan_targets.py \
-	  --def $(BAND_BUILD)/placed.def --config flow/lpm_band/config.mk $(BAND_LEF_ARGS)
+	  --def $(BAND_BUILD)/detail_placed.def --config flow/lpm_band/config.mk $(BAND_LEF_ARGS)
 
 # The top is synthesized against the partition's timing view, so the
 # partition's back end runs first (about two minutes).

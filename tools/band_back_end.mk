@@ -75,7 +75,7 @@ $(BAND_BUILD)/detail_placed.def: $(BAND_BUILD)/stamps/detail_place.sha
 # the tree, and setup and hold repair
 
 BAND_CTS_INPUTS := $(BAND_BUILD)/detail_placed.def $(BAND_SDC) flow/$(BAND)/config.mk \
-  flow/$(BAND)/cts_prepare.tcl flow/$(BAND)/cts_repair.tcl flow/common/sram_clock.tcl \
+  flow/$(BAND)/cts_prepare.tcl flow/$(BAND)/cts_repair.tcl flow/common/sram_clock.tcl flow/common/macro_util.tcl \
   flow/common/scan_enable_tree.tcl $(BAND_STAGE_REPORT)
 
 $(BAND_BUILD)/stamps/cts.sha: $(BAND_BUILD)/detail_placed.def FORCE

@@ -118,7 +118,7 @@ $(BAND_BUILD)/floorplan.def: $(BAND_BUILD)/stamps/floorplan.sha
 
 BAND_PLACE_INPUTS := $(BAND_BUILD)/floorplan.def $(BAND_BUILD)/synth.sdc flow/$(BAND)/config.mk \
   flow/$(BAND)/first_place.tcl flow/$(BAND)/global_place.tcl \
-  flow/common/scan_stitch.tcl flow/common/scan_enable_tree.tcl \
+  flow/common/scan_stitch.tcl flow/common/scan_enable_tree.tcl flow/common/macro_util.tcl \
   flow/common/report_place.tcl flow/common/save_image.tcl
 
 $(BAND_BUILD)/stamps/place.sha: $(BAND_BUILD)/floorplan.def FORCE

@@ -77,9 +77,12 @@ proc macro_pin_side { inst } {
   return $best
 }
 
-# A soft blockage along the pin side of a macro, beyond the rows' halo, wide
-# enough for buffers_per_input buffers at each input at the given fill.
-# Global placement leaves it free; hold repair and legalization may use it.
+# A placement blockage along the pin side of a macro, beyond the rows' halo,
+# wide enough for buffers_per_input buffers at each input at the given fill.
+# Global placement takes it as density only, so after it the blockage is cut
+# into rows for legalization (macro_blockages_for_legalization); the clock
+# tree step removes it (macro_release_blockages) before hold repair places
+# its buffers there.
 proc macro_hold_room { inst row_halo buffers_per_input buffer_master fill } {
   set inputs 0
   foreach iterm [$inst getITerms] {
@@ -110,7 +113,110 @@ proc macro_hold_room { inst row_halo buffers_per_input buffer_master fill } {
     north { set region [list $x0 [expr { $y1 + $row_halo }] $x1 [expr { $y1 + $row_halo + $depth }]] }
     south { set region [list $x0 [expr { $y0 - $row_halo - $depth }] $x1 [expr { $y0 - $row_halo }]] }
   }
-  create_blockage -region $region -soft
+  create_blockage -region $region
   utl::info FLW 142 [format "hold room: %s, %d inputs, %.2f um deep on its %s side" \
     [$inst getName] $inputs $depth $side]
+}
+
+# A placement blockage over a macro and its rows' halo, for global placement.
+# The halo has no rows, so legalization keeps cells out of it in any case.
+proc macro_halo_blockage { inst halo_x halo_y } {
+  set box [$inst getBBox]
+  set region [list \
+    [expr { [ord::dbu_to_microns [$box xMin]] - $halo_x }] \
+    [expr { [ord::dbu_to_microns [$box yMin]] - $halo_y }] \
+    [expr { [ord::dbu_to_microns [$box xMax]] + $halo_x }] \
+    [expr { [ord::dbu_to_microns [$box yMax]] + $halo_y }]]
+  create_blockage -region $region
+}
+
+# The parts of a row's span x0..x1 (dbu) that no fixed cell of the row covers.
+proc macro_free_spans { row_box x0 x1 fixed_boxes } {
+  set spans [list [list $x0 $x1]]
+  foreach box $fixed_boxes {
+    lassign $box fx0 fy0 fx1 fy1
+    if { $fy1 <= [$row_box yMin] || $fy0 >= [$row_box yMax] } {
+      continue
+    }
+    set kept {}
+    foreach span $spans {
+      lassign $span s0 s1
+      if { $fx1 <= $s0 || $fx0 >= $s1 } {
+        lappend kept $span
+        continue
+      }
+      if { $fx0 > $s0 } {
+        lappend kept [list $s0 $fx0]
+      }
+      if { $fx1 < $s1 } {
+        lappend kept [list $fx1 $s1]
+      }
+    }
+    set spans $kept
+  }
+  return $spans
+}
+
+# Fixed standard cells (taps and end cells) whose boxes overlap a box.
+proc macro_fixed_cells_in { box } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![$inst isFixed] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set cell [$inst getBBox]
+    if { [$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax] \
+      || [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax] } {
+      continue
+    }
+    lappend found [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+  }
+  return $found
+}
+
+# Legalization fails on fixed taps and end cells under a hard blockage. So
+# each blockage turns soft, which legalization ignores but which still marks
+# the strip, and a hard blockage a row covers its rows around those cells;
+# parts without rows (the halos) need none, as no cell is legal there.
+proc macro_blockages_for_legalization { } {
+  set block [ord::get_db_block]
+  set made 0
+  set hard {}
+  foreach blockage [$block getBlockages] {
+    if { ![$blockage isSoft] } {
+      lappend hard $blockage
+    }
+  }
+  foreach blockage $hard {
+    set box [$blockage getBBox]
+    set fixed [macro_fixed_cells_in $box]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if { [$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax] } {
+        continue
+      }
+      set x0 [expr { max([$box xMin], [$row_box xMin]) }]
+      set x1 [expr { min([$box xMax], [$row_box xMax]) }]
+      if { $x1 <= $x0 } {
+        continue
+      }
+      foreach span [macro_free_spans $row_box $x0 $x1 $fixed] {
+        lassign $span s0 s1
+        odb::dbBlockage_create $block $s0 [$row_box yMin] $s1 [$row_box yMax]
+        incr made
+      }
+    }
+    $blockage setSoft
+  }
+  utl::info FLW 144 "$made row blockages keep legalization out of the SRAMs' strips"
+}
+
+# Removes every placement blockage of the block and says how many.
+proc macro_release_blockages { } {
+  set count 0
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+    incr count
+  }
+  utl::info FLW 143 "released $count placement blockages"
 }

@@ -33,8 +33,11 @@ estimate_parasitics -placement
 scan_enable_delay scan_en HB4xp67_ASAP7_75t_L 2 BUFx8_ASAP7_75t_L
 
 # Repair
-# Hold is repaired on the data paths; the tree stays as built.
-repair_timing_helper
+# Hold is repaired on the data paths; the tree stays as built. Setup repair
+# changes only cells of failing paths: sizing every cell together swapped
+# 6,163 cells' threshold voltage for a 0.8 ps miss, which took the SLVT share
+# from 4% to 19%.
+repair_timing_helper -few_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -44,10 +44,12 @@ proc lpm_band_macro_place { } {
   macro_place_at $bank_x $bank_x_x $core_y0 MY
   macro_place_at $bank_y $bank_y_x $core_y0 R0
 
-  # Room for about five hold buffers at each input, beyond the rows' halo
+  # Room for about five hold buffers at each input, beyond the rows' halo;
+  # placement is kept out of the halos and of that room.
   set row_halo $::env(MACRO_ROWS_HALO_X)
   foreach inst [list $capture $partner $bank_x $bank_y] {
     macro_hold_room $inst $row_halo 5 BUFx2_ASAP7_75t_L 0.6
+    macro_halo_blockage $inst $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)
   }
 
   set channel_a [expr { $partner_x - $core_x0 - [macro_width $capture] }]
