@@ -261,9 +261,17 @@ none. Each partition has one chain. At the top,
 chain ``c`` (0 to 7) runs through a share of the top's ``clk_core`` flops and
 then partition ``c``; chain 8 holds the ``clk_mgmt`` flops. A lockup latch sits
 where a chain passes from one clock tree to another, and no chain ends on a
-synchronizer's first stage. Capture pulses one clock domain at a time:
-``clk_mgmt`` and ``clk_core`` are never captured in the same pattern, because
-the crossings carry no hold check.
+synchronizer's first stage.
+
+Scan capture. Each capture pulses one clock domain only, ``clk_core`` or
+``clk_mgmt``; the other clock is held low. ``scan_en`` is low for exactly that
+one pulse: it falls after the last shift edge of the load and rises before the
+first shift edge of the unload. The lockup latches and the partitions' flops
+belong to ``clk_core``. Reason: the crossings between the two domains carry no
+hold check in any mode. If both clocks pulsed in one capture, a ``clk_mgmt``
+flag launched from its short tree would reach a ``clk_core`` flop whose edge
+arrives up to 595 ps later, and that flop would capture the new value instead
+of the one that the pattern predicts.
 
 Clock gating. ASAP7 integrated clock gates, behind the wrapper
 ``lpm_clock_gate``, gate the wide enabled registers: tap registers, the

@@ -1,4 +1,5 @@
-# Own gate-level checks: scan chain flush of the partition and the top, four-state reset of the top
+# Own gate-level checks: scan chain flush of the partition and the top, scan
+# capture of the top, four-state reset of the top
 #
 # Sign-off neither traces the scan chains nor looks for unknown outputs after
 # reset, so these targets do. Each writes a fresh run folder under
@@ -21,11 +22,15 @@ SCAN_BAND_ORDER ?= $(BUILD)/lpm_band/scan_chain.txt
 SCAN_BAND_LEF ?= $(BUILD)/lpm_band/lpm_band.lef
 SCAN_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/lpm_top/final/lpm_top.def) $(BUILD)/lpm_top/placed.def)
 SCAN_TOP_ORDER ?= $(BUILD)/lpm_top/scan_chains.txt
+# Plusargs added to the capture bench, only for the runs that must fail
+# (Verification, section Scan capture)
+SCAN_CAPTURE_PLUSARGS ?=
 # Files that replace the RTL files of the same name in the reset check
 XPROP_PATCHED ?=
 
 SCAN_BAND_RUN := $(VERIFY_BUILD)/scan_band
 SCAN_TOP_RUN := $(VERIFY_BUILD)/scan_top
+SCAN_CAPTURE_RUN := $(VERIFY_BUILD)/capture_top
 XPROP_TOP_RUN := $(VERIFY_BUILD)/xprop_top
 
 VERIFY_RTL := rtl/common/lpm_pkg.sv \
@@ -42,6 +47,11 @@ XPROP_NETLIST_FILES := $(filter-out rtl/band/lpm_band.sv,$(filter-out $(addprefi
 # asynchronous flops have no scan twin.
 SCAN_TOP_OUTSIDE := 'u_rst_sync.u_core_sync.*' 'u_rst_sync.u_mgmt_sync.*'
 SCAN_TOP_CHAINS := $(foreach c,0 1 2 3 4 5 6 7 8,--chain 'scan_in[$(c)]:scan_out[$(c)]')
+# The capture bench's clock domains, numbered in this order, and the memory
+# models (master:word array:read register) that it fills, since no chain holds them
+SCAN_TOP_CLOCKS := --clock clk_core --clock clk_mgmt
+SCAN_TOP_MEMORIES := fakeram7_64x256:words_q:rd_out fakeram7_128x64:words_q:rd_out \
+  fakeregfile_128x64:words_q:rdata_out
 
 # fails, naming each missing file and what makes it
 # $(1) target, $(2) files, $(3) what makes them
@@ -72,7 +82,7 @@ verify_step_log = $(call verify_step,$(1),$(2),$(3)); status=$$?; cat $(1)/$(2).
 # last verdict is BENCH PASS. Its summary lines are shown.
 # $(1) run folder, $(2) file list, $(3) bench, $(4) step
 verify_bench = $(call verify_step,$(1),$(4),$(call verify_simulate,$(2),$(3))) \
-  && { grep -E '^(chain [0-9]|[0-9]+ samples|BENCH)' $(1)/$(4).log | sed 's/^/$(4): /'; } \
+  && { grep -E '^(chain [0-9]|[0-9]+ samples|pattern [0-9]|BENCH)' $(1)/$(4).log | sed 's/^/$(4): /'; } \
   && grep -qx 'BENCH PASS' $(1)/$(4).log && ! grep -q 'BENCH FAIL' $(1)/$(4).log \
   || { echo "$(4): FAIL, see $(1)/$(4).log"; tail -12 $(1)/$(4).log; false; }
 
@@ -80,7 +90,7 @@ verify_bench = $(call verify_step,$(1),$(4),$(call verify_simulate,$(2),$(3))) \
 verify_end = cat $(1)/times.txt; if [ $$failed -ne 0 ]; then echo "$(2): FAIL"; else echo "$(2): PASS"; fi; \
   exit $$failed
 
-.PHONY: scan-flush-band scan-flush-top xprop-top
+.PHONY: scan-flush-band scan-flush-top scan-capture-top xprop-top
 
 # Partition: the routed netlist in shift mode. The expected length is the
 # number of flops that the flow's chain file lists, and the expected
@@ -121,6 +131,30 @@ scan-flush-top:
 	  echo "-f $(SCAN_TOP_RUN)/chains.args"; } > $(SCAN_TOP_RUN)/files.f; \
 	$(call verify_bench,$(SCAN_TOP_RUN),$(SCAN_TOP_RUN)/files.f,scan_flush_top_tb,flush) || failed=1; \
 	$(call verify_end,$(SCAN_TOP_RUN),$@)
+
+# Top: capture of the same netlist, one clock domain a capture pulse. The
+# trace also writes the bench's tables: each chained flop's place, domain
+# and inversion, and an include that samples each flop's D pin.
+scan-capture-top:
+	@$(call verify_require,$@,$(SCAN_TOP_DEF) $(SCAN_TOP_ORDER),make place-top)
+	@$(call verify_require,$@,$(SCAN_BAND_NETLIST) $(SCAN_BAND_LEF),make back-end-band)
+	@$(call verify_fresh,$(SCAN_CAPTURE_RUN))
+	@$(call verify_cells,$(SCAN_CAPTURE_RUN))
+	@failed=0; \
+	echo "layout $(SCAN_TOP_DEF)"; \
+	$(call verify_step_tail,$(SCAN_CAPTURE_RUN),netlist,$(call verify_layout_netlist,$(VERIFY_CELL_LEFS) $(SCAN_BAND_LEF),$(SCAN_TOP_DEF),$(SCAN_CAPTURE_RUN)/lpm_top.v)) \
+	  || failed=1; \
+	$(call verify_step_log,$(SCAN_CAPTURE_RUN),trace,$(VERIFY_PYTHON) tests/scan/trace_chains.py $(SCAN_CAPTURE_RUN)/lpm_top.v \
+	  $(SCAN_BAND_NETLIST) --top lpm_top $(SCAN_TOP_CHAINS) --order $(SCAN_TOP_ORDER) \
+	  $(addprefix --outside ,$(SCAN_TOP_OUTSIDE)) --plusargs $(SCAN_CAPTURE_RUN)/chains.args \
+	  --capture $(SCAN_CAPTURE_RUN)/capture_tables $(SCAN_TOP_CLOCKS) $(addprefix --memory ,$(SCAN_TOP_MEMORIES))) \
+	  || failed=1; \
+	{ cat $(SCAN_CAPTURE_RUN)/cells.f; printf '%s\n' $(SCAN_CAPTURE_RUN)/lpm_top.v $(SCAN_BAND_NETLIST) $(VERIFY_SRAM_MODELS) \
+	  tests/scan/scan_capture_top_tb.sv; \
+	  echo "+incdir+$(SCAN_CAPTURE_RUN)"; echo "-f $(SCAN_CAPTURE_RUN)/chains.args"; \
+	  $(if $(SCAN_CAPTURE_PLUSARGS),printf '%s\n' $(SCAN_CAPTURE_PLUSARGS);) } > $(SCAN_CAPTURE_RUN)/files.f; \
+	$(call verify_bench,$(SCAN_CAPTURE_RUN),$(SCAN_CAPTURE_RUN)/files.f,scan_capture_top_tb,capture) || failed=1; \
+	$(call verify_end,$(SCAN_CAPTURE_RUN),$@)
 
 # Reset from every register unknown: the top's RTL, then the top's RTL with
 # the partitions' routed netlist, which must exist

@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Scan chains of a structural netlist, traced from each scan output back to its scan input; writes the flush bench's plusargs."""
+"""Scan chains of a structural netlist, traced from each scan output back to its scan input; writes the flush bench's plusargs.
+
+With --capture it also writes the capture bench's tables: PREFIX.svh, an
+include that samples every chained flop's D pin and every clock gate's enable
+through hierarchical references, and PREFIX.mem, a row a chained flop with its
+chain, position, clock domain, inversion from D to the scan output and
+nearest clock gate. The tables are written only when the trace passes."""
 
 import argparse
 import fnmatch
@@ -151,6 +157,13 @@ class Tracer:
 
     def trace(self, module_name, output_port):
         """(input port, [stage names at this level], flop count, inversions, [scan flop names with their path])."""
+        return self._walked(module_name, output_port)[:5]
+
+    def flop_inversions(self, module_name, output_port):
+        """[inversions mod 2 from each scan flop's QN to the output port], in the order of trace's flops."""
+        return self._walked(module_name, output_port)[5]
+
+    def _walked(self, module_name, output_port):
         key = (module_name, output_port)
         if key not in self.cache:
             self.cache[key] = self._walk(self.modules[module_name], output_port)
@@ -159,6 +172,7 @@ class Tracer:
     def _walk(self, module, output_port):
         stages = []
         flops = []
+        flop_inversions = []
         length = 0
         inversions = 0
         net = output_port
@@ -172,8 +186,11 @@ class Tracer:
             instance, pin = module.drivers[net]
             if instance.master in self.modules:
                 sub_input, _, sub_length, sub_inversions, sub_flops = self.trace(instance.master, pin)
+                sub_flop_inversions = self.flop_inversions(instance.master, pin)
                 stages.append(instance.name)
-                flops.extend(f"{instance.name}/{name}" for name in sub_flops)
+                # backwards, like the rest of this list until the reverse below
+                flops.extend(f"{instance.name}/{name}" for name in reversed(sub_flops))
+                flop_inversions.extend((value + inversions) % 2 for value in reversed(sub_flop_inversions))
                 length += sub_length
                 inversions += sub_inversions
                 net = instance.pins[sub_input]
@@ -184,6 +201,7 @@ class Tracer:
             if cell_kind == "scan_flop":
                 stages.append(instance.name)
                 flops.append(instance.name)
+                flop_inversions.append(inversions % 2)
                 length += 1
                 inversions += 1
             if cell_kind == "latch":
@@ -193,7 +211,8 @@ class Tracer:
             net = instance.pins["A" if instance.master == "assign" else data_pin(instance.master)]
         stages.reverse()
         flops.reverse()
-        return net, stages, length, inversions % 2, flops
+        flop_inversions.reverse()
+        return net, stages, length, inversions % 2, flops, flop_inversions
 
     def scan_flop_count(self, module_name):
         count = 0
@@ -259,6 +278,194 @@ def first_difference(listed, traced):
     return min(len(listed), len(traced))
 
 
+class ClockTracer:
+    """Clock of each flop, latch and clock gate, traced back to an input port of the top."""
+
+    def __init__(self, modules):
+        self.modules = modules
+        self.cache = {}
+
+    def source(self, module, net):
+        """(input port, [clock gates from the net upwards], inversions) within one module."""
+        gates = []
+        inversions = 0
+        seen = set()
+        while net not in module.inputs:
+            if net in seen:
+                raise TraceError(f"{module.name}: clock loop at net {net}")
+            seen.add(net)
+            if net not in module.drivers:
+                raise TraceError(f"{module.name}: clock net {net} has no driver")
+            instance, _ = module.drivers[net]
+            cell_kind = "buffer" if instance.master == "assign" else kind(instance.master)
+            if instance.master in self.modules or cell_kind not in ("buffer", "inverter", "clock_gate"):
+                raise TraceError(f"{module.name}: clock net {net} comes from {instance.master} {instance.name}")
+            if cell_kind == "inverter":
+                inversions += 1
+            if cell_kind == "clock_gate":
+                gates.append(instance.name)
+                net = instance.pins["CLK"]
+            else:
+                net = instance.pins["A"]
+        return net, gates, inversions
+
+    def clocked(self, module_name):
+        """{path: (input port, [clock gates with their path, nearest first], inversions)} of the module's clocked cells."""
+        if module_name in self.cache:
+            return self.cache[module_name]
+        module = self.modules[module_name]
+        found = {}
+        for instance in module.instances:
+            if instance.master in self.modules:
+                for path, (port, gates, inversions) in self.clocked(instance.master).items():
+                    outer_port, outer_gates, outer_inversions = self.source(module, instance.pins[port])
+                    found[f"{instance.name}/{path}"] = (outer_port,
+                                                        [f"{instance.name}/{gate}" for gate in gates] + outer_gates,
+                                                        inversions + outer_inversions)
+            elif kind(instance.master) in ("scan_flop", "flop", "latch", "clock_gate"):
+                found[instance.name] = self.source(module, instance.pins["CLK"])
+        self.cache[module_name] = found
+        return found
+
+
+def memory_paths(modules, module_name, masters, prefix=""):
+    """[(path, master)] of the instances whose master is one of the memories."""
+    found = []
+    for instance in modules[module_name].instances:
+        if instance.master in modules:
+            found.extend(memory_paths(modules, instance.master, masters, f"{prefix}{instance.name}/"))
+        elif instance.master in masters:
+            found.append((f"{prefix}{instance.name}", instance.master))
+    return found
+
+
+def parse_memory(text):
+    """'MASTER:ARRAY:READ' as (master, word array, read register) of a memory model."""
+    master, array, read = text.split(":")
+    return master, array, read
+
+
+def sv_path(scope, path):
+    """Hierarchical reference in SystemVerilog to a cell of path 'a/b', escaping names that need it."""
+    names = [scope]
+    for name in path.split("/"):
+        names.append(name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} ")
+    return ".".join(names)
+
+
+class CaptureRow:
+    def __init__(self, path, chain, position, d_inversion):
+        self.path = path
+        self.chain = chain
+        self.position = position
+        self.d_inversion = d_inversion
+        self.domain = None
+        self.gate = None
+
+
+def assign_clocks(rows, clocked, clocks, latches):
+    """Domain and nearest clock gate of each row; [(gate path, upstream gate)] ordered upstream first.
+
+    Fails on a flop or lockup latch whose clock is none of the clocks or is inverted."""
+    every_gate = {gate for _, gates, _ in clocked.values() for gate in gates}
+    # a gate after the gates upstream of it
+    gate_order = sorted(every_gate, key=lambda gate: (len(clocked[gate][1]), gate))
+    gate_index = {gate: index for index, gate in enumerate(gate_order)}
+    for path in [row.path for row in rows] + latches:
+        port, _, inversions = clocked[path]
+        if port not in clocks:
+            raise TraceError(f"clock of {path} is {port}, none of {' '.join(clocks)}")
+        if inversions % 2:
+            raise TraceError(f"clock of {path} is inverted")
+    for row in rows:
+        port, gates, _ = clocked[row.path]
+        row.domain = clocks.index(port)
+        row.gate = gate_index[gates[0]] if gates else None
+    return [(gate, gate_index[clocked[gate][1][0]] if clocked[gate][1] else None) for gate in gate_order]
+
+
+def table_line(row):
+    """A row of the .mem table: {chain 8, position 24, domain 8, D to scan output inversion 8, gate 16} in hex."""
+    gate = 0xFFFF if row.gate is None else row.gate
+    value = (row.chain << 56) | (row.position << 32) | (row.domain << 24) | (row.d_inversion << 16) | gate
+    return f"{value:016x} // {row.path}"
+
+
+def gate_line(index, gate, upstream, scope):
+    enable = f"{sv_path(scope, gate)}.ENA | {sv_path(scope, gate)}.SE"
+    if upstream is None:
+        return f"  capture_gate_on[{index}] = {enable};"
+    return f"  capture_gate_on[{index}] = ({enable}) & capture_gate_on[{upstream}];"
+
+
+def memory_lines(memories, models, scope):
+    lines = []
+    for path, master in memories:
+        array, read = models[master]
+        memory = sv_path(scope, path)
+        lines.append(f"  foreach ({memory}.{array}[word]) begin")
+        lines.append(f"    {memory}.{array}[word] = capture_random_word();")
+        lines.append("  end")
+        lines.append(f"  {memory}.{read} = capture_random_word();")
+    return lines
+
+
+def write_capture(prefix, rows, gates, memories, models, scope, sources):
+    """PREFIX.svh and PREFIX.mem for the capture bench."""
+    header = f"// generated by tests/scan/trace_chains.py from {' '.join(sources)}"
+    include = [header,
+               f"localparam int CAPTURE_FLOPS = {len(rows)};",
+               f"localparam int CAPTURE_GATES = {len(gates)};",
+               "logic capture_d [CAPTURE_FLOPS];",
+               f"logic capture_gate_on [{max(len(gates), 1)}];",
+               "",
+               "// each chained flop's D and each clock gate's enable, sampled while the clocks are low",
+               "task automatic capture_sample();"]
+    include.extend(gate_line(index, gate, upstream, scope) for index, (gate, upstream) in enumerate(gates))
+    include.extend(f"  capture_d[{index}] = {sv_path(scope, row.path)}.D;" for index, row in enumerate(rows))
+    include.extend(["endtask", "", "// known words and read registers in the memories, which no chain holds",
+                    "task automatic capture_fill_memories();"])
+    include.extend(memory_lines(memories, models, scope))
+    include.append("endtask")
+    Path(f"{prefix}.svh").write_text("\n".join(include) + "\n")
+    table = [header] + [table_line(row) for row in rows]
+    Path(f"{prefix}.mem").write_text("\n".join(table) + "\n")
+
+
+def capture_tables(arguments, modules, tracer):
+    """Checks the clocks and writes the capture tables; returns the number of findings."""
+    rows = []
+    latches = []
+    masters = {instance.name: instance.master for instance in modules[arguments.top].instances}
+    for index, (_, scan_output) in enumerate(arguments.chain):
+        _, stages, _, _, flops = tracer.trace(arguments.top, scan_output)
+        inversions = tracer.flop_inversions(arguments.top, scan_output)
+        rows.extend(CaptureRow(path, index, position, (inversion + 1) % 2)
+                    for position, (path, inversion) in enumerate(zip(flops, inversions)))
+        latches.extend(stage for stage in stages if kind(masters.get(stage, "")) == "latch")
+    clocked = ClockTracer(modules).clocked(arguments.top)
+    try:
+        gates = assign_clocks(rows, clocked, arguments.clock, latches)
+    except TraceError as error:
+        print(f"TRACE FAIL capture: {error}")
+        return 1
+    for index in range(len(arguments.chain)):
+        counts = [sum(1 for row in rows if row.chain == index and row.domain == domain)
+                  for domain in range(len(arguments.clock))]
+        print(f"capture chain {index}: " + ", ".join(f"{name} {count}" for name, count in zip(arguments.clock, counts)))
+    for latch in latches:
+        print(f"  lockup latch {latch} on {clocked[latch][0]}")
+    models = {master: (array, read) for master, array, read in arguments.memory}
+    memories = memory_paths(modules, arguments.top, models)
+    write_capture(arguments.capture, rows, gates, memories, models, arguments.capture_scope, arguments.netlists)
+    print(f"capture tables {arguments.capture}.svh, .mem: {len(rows)} flops, {len(gates)} clock gates, "
+          f"{len(memories)} memories")
+    if arguments.memory and not memories:
+        print("TRACE FAIL capture: no instance of the memories given")
+        return 1
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlists", nargs="+", help="structural Verilog; blocks that the top instantiates as well")
@@ -269,6 +476,12 @@ def main():
     parser.add_argument("--outside", action="append", default=[],
                         help="pattern of a flop or latch that may stay off every chain")
     parser.add_argument("--plusargs", required=True, help="file of plusargs written for the bench")
+    parser.add_argument("--capture", help="prefix of the capture bench's tables, PREFIX.svh and PREFIX.mem")
+    parser.add_argument("--capture-scope", default="u_top", help="the capture bench's instance of the top")
+    parser.add_argument("--clock", action="append", default=[],
+                        help="clock input of the top, one a domain, numbered in order; with --capture")
+    parser.add_argument("--memory", action="append", default=[], type=parse_memory,
+                        help="MASTER:ARRAY:READ, a memory model that the capture bench fills")
     arguments = parser.parse_args()
 
     modules = {}
@@ -334,6 +547,11 @@ def main():
     for name in allowed:
         print(f"  off chains: {name}")
 
+    if arguments.capture and not failures:
+        failures += capture_tables(arguments, modules, tracer)
+        plusargs.append(f"+capture_table={Path(arguments.capture).absolute()}.mem")
+    elif arguments.capture:
+        print("TRACE FAIL capture tables not written")
     Path(arguments.plusargs).write_text("\n".join(plusargs) + "\n")
     if failures:
         print(f"TRACE FAIL {failures} findings")
