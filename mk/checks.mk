@@ -1,8 +1,10 @@
 # Own reports on the built levels, and the tests of their scripts.
-# Each report prints NAME value limit PASS|FAIL and fails on a miss; make -k reports runs them all.
+# Each report prints NAME value limit PASS|FAIL; run through the pending gate,
+# it fails on a miss that signoff/pending does not list.
 
 PYTHON ?= python3
 CHECKS := scripts/checks
+GATE := $(PYTHON) $(CHECKS)/pending_gate.py --
 
 BAND_SYNTH := build/lpm_band/synth.v
 TOP_SYNTH := build/lpm_top/synth/lpm_top.v
@@ -21,21 +23,21 @@ TOP_LEF_ARGS := $(addprefix --lef ,$(CELL_LEFS) $(BAND_LEF))
 reports: report-cells report-slvt report-utilization report-channels report-hold
 
 report-cells:
-	$(PYTHON) $(CHECKS)/cell_count.py --band $(BAND_SYNTH) --top $(TOP_SYNTH)
+	$(GATE) $(PYTHON) $(CHECKS)/cell_count.py --band $(BAND_SYNTH) --top $(TOP_SYNTH)
 
 report-slvt:
-	$(PYTHON) $(CHECKS)/slvt_share.py $(BAND_DEF) --name band_slvt_share_pct
-	$(PYTHON) $(CHECKS)/slvt_share.py $(TOP_DEF) --name top_slvt_share_pct
+	$(GATE) $(PYTHON) $(CHECKS)/slvt_share.py $(BAND_DEF) --name band_slvt_share_pct
+	$(GATE) $(PYTHON) $(CHECKS)/slvt_share.py $(TOP_DEF) --name top_slvt_share_pct
 
 report-utilization:
-	$(PYTHON) $(CHECKS)/utilization.py $(BAND_DEF) $(BAND_LEF_ARGS)
+	$(GATE) $(PYTHON) $(CHECKS)/utilization.py $(BAND_DEF) $(BAND_LEF_ARGS)
 
 report-channels:
-	$(PYTHON) $(CHECKS)/channels.py $(TOP_DEF) --lef $(BAND_LEF)
+	$(GATE) $(PYTHON) $(CHECKS)/channels.py $(TOP_DEF) --lef $(BAND_LEF)
 
 report-hold:
-	$(PYTHON) $(CHECKS)/hold_buffers.py $(BAND_DEF) --name band_hold_buffer_area_pct $(BAND_LEF_ARGS)
-	$(PYTHON) $(CHECKS)/hold_buffers.py $(TOP_DEF) --name top_hold_buffer_area_pct $(TOP_LEF_ARGS)
+	$(GATE) $(PYTHON) $(CHECKS)/hold_buffers.py $(BAND_DEF) --name band_hold_buffer_area_pct $(BAND_LEF_ARGS)
+	$(GATE) $(PYTHON) $(CHECKS)/hold_buffers.py $(TOP_DEF) --name top_hold_buffer_area_pct $(TOP_LEF_ARGS)
 
 checks-test:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/checks

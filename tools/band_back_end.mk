@@ -166,13 +166,14 @@ $(BAND_FINAL)/$(BAND).gds: $(BAND_FINAL)/$(BAND).def
 # Abstract views: the LEF, and one Liberty view a corner, each written in a
 # session with that corner alone, from constraints without the drivers. The
 # LEF's obstructions on the pins' layers, M5 and M6, are cut back from the
-# pins.
+# pins, and its M6 supply stripes are described as segments, so that the top's
+# drop analysis draws the partition's current along them.
 
 BAND_VIEW_CORNERS := slow:ss typical:tt fast:ff
 BAND_VIEWS_SDC := $(BAND_BUILD)/views/$(BAND)_views.sdc
 
 $(BAND_BUILD)/$(BAND).lef: $(BAND_FINAL)/$(BAND).def $(BAND_SDC) flow/common/write_views.tcl \
-  flow/common/clock_report.tcl scripts/flow/abstract_obstruction.py
+  flow/common/clock_report.tcl scripts/flow/abstract_obstruction.py scripts/flow/supply_segments.py
 	mkdir -p $(BAND_BUILD)/views
 	grep -v '^set_driving_cell' $(BAND_SDC) > $(BAND_VIEWS_SDC)
 	start=$$($(STAGE_CLOCK)); \
@@ -190,4 +191,6 @@ $(BAND_BUILD)/$(BAND).lef: $(BAND_FINAL)/$(BAND).def $(BAND_SDC) flow/common/wri
 	done; \
 	echo "views $$(( $$($(STAGE_CLOCK)) - start )) s" >> $(BAND_TIMES)
 	$(FLOW_PYTHON) scripts/flow/abstract_obstruction.py $(BAND_BUILD)/views/$(BAND)_ss.lef \
-	  --out $@ --layer M5 --layer M6
+	  --out $(BAND_BUILD)/views/$(BAND)_cleared.lef --layer M5 --layer M6
+	$(FLOW_PYTHON) scripts/flow/supply_segments.py $(BAND_BUILD)/views/$(BAND)_cleared.lef \
+	  --out $@ --net VDD --net VSS --layer M6

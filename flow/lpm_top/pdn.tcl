@@ -7,13 +7,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump lattice
-# VDD bumps sit on a square lattice of LPM_BUMP_PITCH_UM centred on the die, and VSS
-# bumps on the same lattice shifted by half a pitch in x and y. M8 and M9 straps
-# alternate VDD and VSS every tenth of the bump pitch, and each bump sits midway
-# between two straps of its own net, so a pad of LPM_BUMP_PAD_UM covers both.
+# VDD bumps sit on a square lattice of LPM_BUMP_PITCH_UM, and VSS bumps on the
+# same lattice shifted by half a pitch in x and y; the two together are centred
+# on the die, so that both rails get as many bumps. M8 and M9 straps alternate
+# VDD and VSS every tenth of the bump pitch, and each bump sits midway between
+# two straps of its own net, so a pad of LPM_BUMP_PAD_UM covers both.
 proc bump_origin { length pitch pad } {
-  set intervals [expr { floor(($length - $pad) / $pitch) }]
-  return [expr { ($length - $intervals * $pitch) / 2.0 }]
+  set intervals [expr { floor(($length - $pad - $pitch / 2.0) / $pitch) }]
+  return [expr { ($length - $intervals * $pitch - $pitch / 2.0) / 2.0 }]
 }
 
 proc strap_offset { bump pitch width } {
