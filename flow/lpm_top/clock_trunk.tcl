@@ -173,13 +173,13 @@ proc band_nearest { all_options target } {
   return $chosen
 }
 
-# Of the choices, the worse of the pins' spread and the gap between the top's
-# flops and the partitions' flops, in ps.
-proc band_score { chosen top_mean } {
+# Of the choices, the worse of the pins' spread and the gap between the
+# partitions' flops and their target, in ps.
+proc band_score { chosen target } {
   set pins [lmap option $chosen { lindex $option 2 }]
   set flops [lmap option $chosen { lindex $option 3 }]
   set spread [expr { [tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins] }]
-  set gap [expr { abs($top_mean - [tcl::mathop::+ {*}$flops] / [llength $flops]) }]
+  set gap [expr { abs($target - [tcl::mathop::+ {*}$flops] / [llength $flops]) }]
   return [expr { max($spread, $gap) }]
 }
 
@@ -189,10 +189,14 @@ proc band_score { chosen top_mean } {
 # flops ahead of the partitions' own. Each group of pins keeps its leaf, gets
 # another cell there, or gets one more buffer; of the targets that the
 # options give, the one with the smallest spread of the pins and gap to the
-# top's flops stands, and each group takes its option nearest it.
-proc band_pin_balance { pins flops leaf_masters buffer_masters scene clock_name lib_file } {
+# target stands, and each group takes its option nearest it. The target is
+# the top's flops' mean plus lead_ps: extracted after routing, the partition
+# pins come out that much earlier against the top's flops than on the
+# estimates here.
+proc band_pin_balance { pins flops leaf_masters buffer_masters scene clock_name lib_file lead_ps } {
   set table [band_tree_table $lib_file max $clock_name]
   lassign [clock_report_spread $scene $flops $clock_name 1] count top_min top_mean top_max
+  set top_mean [expr { $top_mean + $lead_ps }]
   set groups [band_pin_groups $pins]
   set all_options {}
   dict for {net_name group_pins} $groups {

@@ -14,7 +14,7 @@ lockup_to_band_net $band_pins
 band_pin_balance $band_pins $flops \
   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  $slow clk_core $::env(LPM_BAND_LIB)
+  $slow clk_core $::env(LPM_BAND_LIB) $::env(LPM_BAND_PIN_LEAD_PS)
 
 # Trunk
 # The DSP's flops are clocked at 595 ps, and the port budgets count from the
