@@ -85,8 +85,12 @@ proc route_stronger_buffer { master_name strengths } {
 # the spine come out of the extraction over the slew limit. Their buffers get
 # the next stronger cell, round by round. repair_design would mend them too,
 # but on the extraction it also buffers some 3,000 nets over the partitions
-# against neighbours' switching, which no limit asks for.
-proc route_slew_repair { rounds } {
+# against neighbours' switching, which no limit asks for. The limit here is
+# limit_ps, under the cells' 320 ps: sign-off's own extraction, after the
+# changed nets are routed again, read a 185 um net 6.5 ps over 320 ps where
+# this extraction had it under.
+proc route_slew_repair { rounds limit_ps } {
+  set_max_transition $limit_ps [current_design]
   set strengths {x2 x3 x4 x5 x6f x8 x10 x12 x16f}
   for { set round 0 } { $round < $rounds } { incr round } {
     set pins [route_slew_pins]
@@ -135,7 +139,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin -verbose
-route_slew_repair 3
+route_slew_repair 3 304.0
 detailed_placement
 
 # The wires of the changed nets go; the incremental global route and the
