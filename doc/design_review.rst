@@ -19,7 +19,7 @@ DR-1  Single shot at AVG_LOG2 = 0 never          high     Each round's readout s
       publishes: round 7 was read out in the              that ends it, round 7 included; a snapshot
       next snapshot's round 0, which never                completes when its round 7 readout ends.
       starts.
-DR-2  DISP_STEP written during a snapshot mixed  medium   Configuration is copied at window start and  top bench, run ``avgcfg``         closed
+DR-2  DISP_STEP written during a snapshot mixed  medium   Configuration is copied at window start and  top bench, run ``average``        closed
       two phase maps in one average.                      used until the publish.
 DR-3  One lane needs 68,144 cycles a snapshot    high     N_LANES = 2; the planned size follows the    first synthesis cell count and    closed
       against 38,000.                                     first synthesis, nothing padded or cut.      ``FIGURE snapshot_cycles``
@@ -31,15 +31,15 @@ DR-6  A frame without ig_sof, a short frame or   high     FRAME_TIMEOUT, drop co
       no frame hung the sequencer.                        re-request; stop abandons an owed frame.
 DR-7  Unrequested beats landed in a waiting      high     One frame for each snap_req, bound at its    top bench, run ``frames``         closed
       half.                                               ig_sof; other beats are not written.
-DR-8  A 56-bit grid accumulator wrapped at       high     64-bit accumulators; AVG_LOG2 at most 8;     top bench ``fullscale`` (AVG 0),  closed
+DR-8  A 56-bit grid accumulator wrapped at       high     64-bit accumulators; AVG_LOG2 at most 8;     top bench ``full`` (AVG 0),       closed
       AVG_LOG2 = 5 at full scale.                         saturating publish.                          long run at AVG_LOG2 = 8
-DR-9  Scan capture of both clocks in one         medium   Capture pulses one clock domain at a time.   scan shift simulation             open
+DR-9  Scan capture of both clocks in one         medium   Capture pulses one clock domain at a time.   scan capture simulation           closed
       pattern raced across the crossings.
 DR-10 A four-stage lane misses 0.853 ns.         high     At least five stages, multipliers split      placed timing of lpm_band at SS   closed
                                                           between compression and final adder.
-DR-11 The IR budget was given to each level      high     1.5% top plus 0.5% partition, bumps about    sign-off ir at both levels and    open
+DR-11 The IR budget was given to each level      high     1.5% top plus 0.5% partition, bumps about    sign-off ir at both levels and    closed
       though the drops add.                               40 um apart, full M8/M9 mesh.                the summed report
-DR-12 The skew budget was spent twice.           medium   SRAM clock pins balanced with the flops;     flat clock report                 open
+DR-12 The skew budget was spent twice.           medium   SRAM clock pins balanced with the flops;     flat clock report                 closed
                                                           40 ps partition, 20 ps between partition
                                                           pins, 20 ps top to partition flops.
 ===== ========================================== ======== ============================================ ================================= ===========
@@ -50,7 +50,7 @@ Second round
 ===== ========================================== ======== ============================================ ================================= ===========
 case  failing case                               severity fix                                          test or run                       state
 ===== ========================================== ======== ============================================ ================================= ===========
-R-1   Offsets k = 0 and the self round s = 0     high     Offsets are k = 1 .. 16 at entry k-1, and    model tests ``test_no_pedestal``, closed
+R-1   Offsets k = 0 and the self round s = 0     high     Offsets are k = 1 .. 16 at entry k-1, and    model test ``test_pedestal``,     closed
       give real, positive products that add the           round 0 is not mapped.                       top bench against the model
       same pedestal to every grid point, over
       100 times the distance signal for random
@@ -87,13 +87,31 @@ Evidence
   the long run ``full_long`` (``make sim-long``: 256 full-scale snapshots at
   ``AVG_LOG2 = 8``, shifts 28 and 0; 359 s), both against the model.
 * DR-10: placed timing of ``lpm_band`` +13.1 ps at SS (run band-place-1) with
-  a seven-stage lane; sign-off setup +40.6 ps with 4.1% SLVT cells
-  (run band-signoff-1).
+  a seven-stage lane; sign-off setup +33.8 ps with 4.6% SLVT cells
+  (run band-signoff-2).
 * R-1: model test ``test_pedestal`` (the grid of equal-magnitude random bins
   has no pedestal; k = 0 or s = 0 would add one 38 to 83 times its rms), and
   every bench publish compared with the model.
 * R-4: run ``clear``. R-5: run ``stop``.
-* DR-9 stays open: the scan flush checks shift only; a capture simulation has
-  not been written. DR-11 and DR-12 stay open until the top is routed: the
-  partition's own drop is 0.47% (run band-signoff-1), and the flat clock
-  report across both levels needs the routed top.
+* DR-9: ``make scan-capture-top`` on the routed top (tree of commit 017530b):
+  four patterns, each pulsing ``clk_core`` or ``clk_mgmt`` alone, every flop
+  of the other domain keeps its load and every flop of the pulsed domain
+  captures its D; with both clocks in one capture (``+capture_both``) the
+  request synchronizer's first stage captures the ``clk_mgmt`` flag and the
+  run fails. The rule stands in the specification (Modes of operation, Scan
+  capture).
+* DR-11: sign-off ``ir`` of the partition 0.40% VDD and 0.48% VSS (run
+  band-signoff-2), of the top 0.39% VDD and 0.42% VSS with 72 bumps a rail
+  40 um apart on a full M8/M9 mesh (run top-signoff-1); ``make ir-sum``
+  adds the top's drop at each partition to the partition's worst: 0.65% VDD
+  and 0.75% VSS against 2%, the top's share 0.25% and 0.27% against 1.5%.
+  The top's analysis draws each partition's current along its M6 stripes,
+  which the abstract describes as segments (run top-route-2).
+* DR-12: ``make flat-clock`` on the routed levels, nominal SS: skew inside a
+  partition 12.1 ps (budget 40), partition pins spread 5.3 ps (20), top
+  flops -16.1 to +17.5 ps from the partitions' mean flop arrival (20);
+  whole domain 33.7 ps against 100, insertion 509.9 ps against 595. At FF:
+  12.4, 7.9 and 14.6 ps, whole domain 24.0 ps, insertion 300.2 ps. The SRAM
+  clock pins lie inside the partitions' flop range at FF (287.0 to 298.4 ps
+  against 280.4 to 299.9) and end 0.2 ps after it at SS (487.4 to 503.6
+  against 483.0 to 503.4).

@@ -61,24 +61,25 @@ and ``scan_en`` is low for that one pulse only.
 * A pattern that unloads fewer than all flops, captures none, changes none
   or leaves no flop unpulsed fails as too weak.
 
-Result, run of ``make scan-capture-top`` on the routed top (simulator seed
-1): BENCH PASS, no error in any check.
+Result, run of ``make scan-capture-top`` on the routed top of commit
+017530b (simulator seed 1): BENCH PASS, no error in any check.
 
 ======== ========== ============== =============== ================= ===========
 pattern  pulsed     (a) not pulsed (b) captured    (b) held by gate  changed
 ======== ========== ============== =============== ================= ===========
-0        clk_core   71             19,273          15,868            9,385
-1        clk_mgmt   35,141         71              0                 2
-2        clk_core   71             19,233          15,908            9,389
-3        clk_mgmt   35,141         71              0                 20
+0        clk_core   71             17,986          17,155            8,768
+1        clk_mgmt   35,141         71              0                 3
+2        clk_core   71             17,384          17,757            8,363
+3        clk_mgmt   35,141         71              0                 4
 ======== ========== ============== =============== ================= ===========
 
 "Changed" counts the captured flops whose new value differs from their load.
-The run takes about 10 s: netlist 0.3 s, trace 2.4 s, simulation 7.1 s,
+The run takes about 10 s: netlist 0.3 s, trace 2.4 s, simulation 6.8 s,
 against the limit of 120 s a step.
 
-Runs that must fail, each seen to fail (BENCH FAIL, the target exits 2).
-Each adds plusargs to the passing run, with the same inputs, through
+Runs that must fail, each seen to fail (BENCH FAIL, the target exits 2) on
+the routed top of commit 4aa9c85. Each adds plusargs to the passing run,
+with the same inputs, through
 ``make scan-capture-top SCAN_CAPTURE_PLUSARGS=...``:
 
 * ``+capture_both``: every capture pulses both clocks, ``clk_core`` 0.6 ns
@@ -133,10 +134,10 @@ Known weaknesses
 
 * Scan capture is simulated with zero delay and four random patterns, two a
   domain. It checks the capture of each flop against its own D, not the
-  circuit's timing. In each ``clk_core`` capture about 45% of the
+  circuit's timing. In each ``clk_core`` capture about half of the
   ``clk_core`` flops sit behind a clock gate whose enable is low, so they
-  show only that they keep their bit. The ``clk_mgmt`` captures change 2 and
-  20 of the 71 flops. The outputs at the pins are not compared.
+  show only that they keep their bit. The ``clk_mgmt`` captures change 3 and
+  4 of the 71 flops. The outputs at the pins are not compared.
 * The RTL's assertions arm at the first reset each module sees; before it
   they are off, since every register holds an arbitrary value.
 * The reset check starts from X with idle inputs only; resets in mid-traffic

@@ -76,19 +76,25 @@ $(FLAT_BUILD)/timing/%.txt: FORCE
 	status=$$?; grep -E '^(FLAT-ERROR|flat timing)' $(@D)/$*.log; \
 	test $$status -eq 0 -a -s $@ || { echo "flat timing $*: failed, see $(@D)/$*.log"; exit 1; }
 
-# Clock: arrivals at nominal SS and derated in func, then the report
-flat-clock: $(FLAT_BUILD)/clock/arrivals.tsv
-	$(FLAT_PYTHON) scripts/flat/clock_report.py $< --out $(FLAT_BUILD)/flat_clock.txt
+# Clock: arrivals in func, nominal and derated, at SS and at FF, one session
+# a corner, then a report of each (flat_clock.txt at SS, flat_clock_ff.txt)
+flat-clock: $(FLAT_BUILD)/clock/arrivals_ss.tsv $(FLAT_BUILD)/clock/arrivals_ff.tsv
+	status=0; \
+	$(FLAT_PYTHON) scripts/flat/clock_report.py $(FLAT_BUILD)/clock/arrivals_ss.tsv --corner SS \
+	  --out $(FLAT_BUILD)/flat_clock.txt || status=1; \
+	$(FLAT_PYTHON) scripts/flat/clock_report.py $(FLAT_BUILD)/clock/arrivals_ff.tsv --corner FF \
+	  --out $(FLAT_BUILD)/flat_clock_ff.txt || status=1; \
+	exit $$status
 
-$(FLAT_BUILD)/clock/arrivals.tsv: FORCE
+$(FLAT_BUILD)/clock/arrivals_%.tsv: FORCE
 	@test -n "$(FLAT_RUN)" || { echo "flat clock: no timer for FLAT_ENGINE=$(FLAT_ENGINE)"; exit 1; }
 	@mkdir -p $(@D)
 	@rm -f $@
-	@echo "flat clock of $(FLAT_DESIGN) ($(FLAT_ENGINE)), log $(@D)/arrivals.log"
-	@$(call flat_inputs,func,ss) FLAT_CLOCK=clk_core FLAT_OUT=$@ \
-	  $(FLAT_RUN) scripts/flat/flat_clock.tcl > $(@D)/arrivals.log 2>&1; \
-	status=$$?; grep -E '^(FLAT-ERROR|flat clock)' $(@D)/arrivals.log; \
-	test $$status -eq 0 -a -s $@ || { echo "flat clock: failed, see $(@D)/arrivals.log"; exit 1; }
+	@echo "flat clock $* of $(FLAT_DESIGN) ($(FLAT_ENGINE)), log $(@D)/arrivals_$*.log"
+	@$(call flat_inputs,func,$*) FLAT_CLOCK=clk_core FLAT_OUT=$@ \
+	  $(FLAT_RUN) scripts/flat/flat_clock.tcl > $(@D)/arrivals_$*.log 2>&1; \
+	status=$$?; grep -E '^(FLAT-ERROR|flat clock)' $(@D)/arrivals_$*.log; \
+	test $$status -eq 0 -a -s $@ || { echo "flat clock $*: failed, see $(@D)/arrivals_$*.log"; exit 1; }
 
 # IR drop: the top's drop at the partitions' pins plus the partition's worst,
 # from the two levels' sign-off runs

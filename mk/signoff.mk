@@ -12,7 +12,10 @@ signoff: signoff-band signoff-top own-checks handoff
 signoff-band: back-end-band
 	$(SIGNOFF) run signoff/lpm_band.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: back-end-top signoff-band
+# The top's run compares two generated files with their committed copies:
+# the bump feed points (report-top) and the insertion at the port registers
+# (insertion-top).
+signoff-top: back-end-top report-top insertion-top signoff-band
 	$(SIGNOFF) run signoff/lpm_top.toml -j $(SIGNOFF_JOBS)
 
 # each own check runs even when an earlier one fails; the target fails if any did

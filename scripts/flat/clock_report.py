@@ -74,7 +74,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("arrivals", help="arrivals of flat_clock.tcl")
     parser.add_argument("--out", required=True, help="text report to write")
+    parser.add_argument("--corner", default="SS", help="corner of the arrivals; figures of another than SS get its name")
     args = parser.parse_args()
+    suffix = "" if args.corner == "SS" else f"_{args.corner.lower()}"
 
     if not Path(args.arrivals).is_file():
         print(f"flat clock: arrivals {args.arrivals} are missing", file=sys.stderr)
@@ -89,7 +91,7 @@ def main():
     alone = any(row["level"] == design for row in rows)
 
     lines = [f"Flat clock report: {header.lstrip('# ')}",
-             "late arrival in ps from the clock pin at nominal SS, propagated; derated with the constraints' 5%",
+             f"late arrival in ps from the clock pin at nominal {args.corner}, propagated; derated with the constraints' 5%",
              ""]
     lines += class_table(rows)
     lines.append("")
@@ -148,6 +150,7 @@ def main():
             else not_applicable("flat_top_offset_ps", TOP_OFFSET_LIMIT, "no top flops on the clock"),
         ]
 
+    figures = [line.replace("_ps ", f"_ps{suffix} ", 1) for line in figures]
     report = lines + figures
     Path(args.out).write_text("\n".join(report) + "\n")
     print("\n".join(report))
