@@ -13,7 +13,11 @@ run                       level    stage reached            WNS (ps)  TNS (ps)  
 band-place-1              lpm_band global placement         +13.1     0         n/a       n/a        n/a   2,509.6 cells  ``band_place_1.rst``
 top-place-1               lpm_top  global placement         -465.1    -20,604   n/a       20 edges   n/a   n/a            ``top_place_1.rst``
 band-route-1              lpm_band routed, GDS, sign-off    +16.9     0         +6.3      0          0     10,669.8 core  ``band_route_1.rst``
-band-signoff-1            lpm_band SIGNOFF PASS             +40.6     0         +6.3      0          0     3,059.8 cells  ``signoff/lpm_band.txt``
+band-signoff-1            lpm_band SIGNOFF PASS             +40.6     0         +6.3      0          0     3,059.8 cells  ``band_route_1.rst``
 top-place-2               lpm_top  global placement         +16.1     0         n/a       n/a        n/a   n/a            ``top_route_1.rst``
 top-route-1               lpm_top  routed, GDS              0.0       0         +9.6      0          0     4,367.0 cells  ``top_route_1.rst``
+band-route-2              lpm_band routed, GDS              +14.1     0         +8.9      1 edge     0     3,099.8 cells  ``band_route_2.rst``
+band-signoff-2            lpm_band SIGNOFF PASS             +33.8     0         +8.7      1 edge     0     3,055.4 cells  ``signoff/lpm_band.txt``
+top-route-2               lpm_top  routed, GDS              0.0       0         +9.6      2 edges    0     4,338.8 cells  ``top_route_2.rst``
+top-signoff-1             lpm_top  SIGNOFF PASS             0.0       0         +9.4      2 edges    0     4,338.8 cells  ``signoff/lpm_top.txt``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
