@@ -64,7 +64,8 @@ where ``own`` is our mean insertion at the corner being timed and
 so ``own_slow`` is measured on the routed top (``make insertion-top``) and
 kept in the generated file ``constraints/lpm_top_insertion.tcl``, which
 sign-off's ``rebuilt`` check holds equal to a fresh measurement. The first
-routed top read 459.7 ps at its port registers, so D is 135 ps at SS. The
+routed top read 459.7 ps at its port registers, so D was 135 ps at SS; the
+signed-off top (run top-signoff-1) reads 486.1 ps, so D is 109 ps. The
 first flat timing at FF, with D taken as 595 ps minus the fast corner's own
 273 ps (322 ps), missed setup by 26.7 ps on ``ig_valid`` and hold by 161 ps on
 ``snap_req``: a chip tree at its slow-corner insertion against our tree at

@@ -64,10 +64,18 @@ scan ports, shift at 10 ns      3.0 ns       3.0 ns
 Power
 =====
 
-The supply comes from a bump array on M9, 40 um apart on each rail. The feed
-points are in ``signoff/lpm_top_power.toml``. The static drop budget is 2% of
-each rail from bump to transistor, split as 1.5% at the top (to the partitions'
-M6 supply pins) and 0.5% inside a partition.
+The supply comes from a bump array on M9, 40 um apart on each rail, 72 bumps
+of each rail with 16 um pads; the VSS lattice sits half a pitch from the VDD
+lattice in x and y. The feed points are in ``signoff/lpm_top_power.toml``.
+The static drop budget is 2% of each rail from bump to transistor, split as
+1.5% at the top (to the partitions' M6 supply pins) and 0.5% inside a
+partition.
+
+The partition's abstract describes each of its M6 supply stripes as 2.7 um
+segments that overlap by 0.1 um: the same metal, written so that the top's
+drop analysis, which draws a block's current at the middle of each of its
+pin shapes, draws the partition's current along the stripes rather than on
+its centre line.
 
 Scan
 ====

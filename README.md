@@ -117,7 +117,7 @@ with pytest runs the model's and the scripts' tests.
 | `scripts/` | own reports and checks, flow helpers |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, constraints, design review, integration |
-| `runs/` | run table and run records, sign-off excerpts |
+| `runs/` | run table and run records, sign-off excerpts, copies of the flat reports |
 | `tests/` | tests of the model and scripts, own gate-level checks |
 
 ## Open work and known weaknesses
