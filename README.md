@@ -55,6 +55,14 @@ FF the fast):
 | mutants | at least 85% all, 70% control | partition 100% / 100%, top 90% / 85% | each level's sign-off |
 | cells | about 25,000 a partition, 16,000 top, 216,000 in all | 16,681 / 20,135 / 153,556 after synthesis (sign-off `size` and `levels`); placed 20,381 a partition and 29,210 at the top, 192,258 in all | each level's sign-off |
 
+Flat timing against the levels' own sign-off (same layouts): at FF the
+worst hold is +8.9 ps flat, inside a partition (`u_own_stream` taps),
+against +8.7 ps in the partition's run and +9.4 ps in the top's, which times
+the partitions by their views; at SS setup is 0.0 ps flat and in the top's
+run (the same lockup latch) and +33.8 ps in the partition's. No path fails
+in any mode or corner flat (TNS 0), and the worst cross-level paths have
++32.6 ps of setup at SS and +48.8 ps of hold at FF (`runs/flat/flat_timing.txt`).
+
 The planned sizes were estimates. The partition is 33% under 25,000 cells
 after synthesis, because its carry-save trees map onto full-adder cells; the
 top is 26% over 16,000, mostly the readout's 64-bit grid ring and result
