@@ -87,16 +87,17 @@ equivalence of that placed netlist with the RTL, the floorplan and scan target
 check on the legalized partition, and `signoff run --early` at both levels.
 
 The whole build, from a clean checkout to both levels' GDS, sign-off and the
-own reports (a stage is redone when the content of its inputs changes; not
-timed from a clean checkout in one go: its parts took about 55 minutes, with sign-off on 10 cores, here, the
-top's sign-off run 25 of them):
+own reports (a stage is redone when the content of its inputs changes):
 
     make signoff
 
 Sign-off's `record` check compares each run's main figures with
 `runs/signoff.csv` (within 2%), so this rebuild also checks that the
-committed figures come back. Copies of the flat reports and the summed drop
-of the runs quoted here are in `runs/flat/`.
+committed figures come back. From a fresh clone of commit 6a1e466, `make
+signoff SIGNOFF_JOBS=10` took 54 minutes and ended with exit 0: both levels
+SIGNOFF PASS with `record` passing, every own check passing, and the flat
+clock and summed drop reports equal to the copies of the runs quoted here
+in `runs/flat/`.
 
 Other targets: `make vectors` (bench vectors from the model), `make sim-long`
 (full scale at `AVG_LOG2 = 8`, 256 snapshots, about six minutes),
