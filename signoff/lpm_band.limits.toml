@@ -25,3 +25,7 @@ name = "clk_core"                  # scan shift at 100 MHz
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+[[goal]]
+figure = "die_area_um2"            # outline at 54% utilization: 5,580 um2 of placed cells (tree, repair and taps in) and SRAMs
+max = 11250                        # on the first signed-off layout, / 0.54 = 10,334 um2 of core, plus its 2.16 um margin

@@ -66,3 +66,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_snapshot_cycles"   # throughput: a snapshot is reduced in at most 38,000 cycles
 max = 38000
+
+[[goal]]
+figure = "die_area_um2"            # the partitions' 54% outline (at most 11,250 um2, about 111.6 x 100.8 um), four across with
+max = 118000                       # channels of at most 12 um, two high about the spine: about 117,600 um2 with a 40.5 um spine
