@@ -9,19 +9,23 @@ SIGNOFF_JOBS ?= 6
 signoff: signoff-band signoff-top own-checks handoff
 	@echo "make signoff: done; see build/signoff/*/report.json and the own checks above"
 
-signoff-band: back-end-band
+# The partition's run compares its hand-off views and constraints, as the
+# hand-off copies them (handoff-text-band), with their committed copies in
+# handoff/.
+signoff-band: back-end-band handoff-text-band
 	$(SIGNOFF) run signoff/lpm_band.toml -j $(SIGNOFF_JOBS)
 
-# The top's run compares two generated files with their committed copies:
-# the bump feed points (report-top) and the insertion at the port registers
-# (insertion-top).
-signoff-top: back-end-top report-top insertion-top signoff-band
+# The top's run compares generated files with their committed copies: the
+# bump feed points (report-top), the insertion at the port registers
+# (insertion-top), and the hand-off views and constraints (handoff-text-top)
+# in handoff/.
+signoff-top: back-end-top report-top insertion-top handoff-text-top signoff-band
 	$(SIGNOFF) run signoff/lpm_top.toml -j $(SIGNOFF_JOBS)
 
 # each own check runs even when an earlier one fails; the target fails if any did
 own-checks: back-end-band back-end-top
 	failed=0; \
-	for target in reports scan-flush-band scan-flush-top scan-capture-top xprop-top flat-timing flat-clock ir-sum; do \
+	for target in reports scan-flush-band scan-flush-top scan-capture-top scan-capture-band xprop-top flat-timing flat-clock ir-sum; do \
 	  $(MAKE) --no-print-directory $$target || failed=1; \
 	done; \
 	exit $$failed

@@ -87,3 +87,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and the chain is stitched after global placement; scan_out is tied low in the RTL"
+
+# Faults of the own checks
+# The partition's core grown by 36 rows (9.72 um) with the same cells, in a
+# copy of its final DEF (tests/faults/grow_core.py).
+[[fault]]
+name = "utilization_core_grown"
+build = "python3 tests/faults/grow_core.py build/lpm_band/final/lpm_band.def --rows 36"
+command = "make report-utilization"
+says = "pending_gate: band_utilization_pct missed, NOT PENDING"
+needs = ["build/lpm_band/final/lpm_band.def"]
+
+# The hand-off views and constraints of the partition, committed under
+# handoff/ (make handoff-commit), as make handoff-text-band copies them from
+# the views that views-band writes and from constraints/
+[[rebuilt]]
+committed = "handoff/lpm_band.lef"
+built = "build/handoff/lpm_band.lef"
+
+[[rebuilt]]
+committed = "handoff/lpm_band_ss.lib"
+built = "build/handoff/lpm_band_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/lpm_band_tt.lib"
+built = "build/handoff/lpm_band_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/lpm_band_ff.lib"
+built = "build/handoff/lpm_band_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/lpm_band.sdc"
+built = "build/handoff/lpm_band.sdc"
+
+[[rebuilt]]
+committed = "handoff/lpm_band_shift.sdc"
+built = "build/handoff/lpm_band_shift.sdc"

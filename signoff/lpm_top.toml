@@ -122,3 +122,85 @@ built = "build/lpm_top/power_sources.toml"
 [[rebuilt]]
 committed = "constraints/lpm_top_insertion.tcl"
 built = "build/lpm_top/final/insertion.tcl"
+
+# Faults of the own checks
+# Each damages a copy of a built file (scripts in tests/faults/) or the RTL,
+# and the own check, run on the copy, must fail. A report's "says" is the
+# pending gate's line, or the figure's limit with FAIL where no gate runs.
+# The summed IR drop has none yet: it reads the sign-off runs' ir folders,
+# which a copy of the project leaves out (tests/faults/lower_top_supply.py
+# is the fault for it once they are kept elsewhere).
+[[fault]]
+name = "flat_clock_partition_late"
+build = "python3 tests/faults/shift_arrivals.py build/flat/clock/arrivals_ss.tsv --level u_band3 --ps 120"
+command = "make flat-clock -o build/flat/clock/arrivals_ss.tsv -o build/flat/clock/arrivals_ff.tsv"
+says = " 100 FAIL"                 # flat_skew_ps over 100 ps
+needs = ["build/flat/clock/arrivals_ss.tsv", "build/flat/clock/arrivals_ff.tsv"]
+
+[[fault]]
+name = "channels_partition_moved"
+build = "python3 tests/faults/move_instance.py build/lpm_top/final/lpm_top.def --instance u_band2 --dx 3"
+command = "make report-channels"
+says = "pending_gate: channel_width_um missed, NOT PENDING"
+needs = ["build/lpm_top/final/lpm_top.def"]
+
+[[fault]]
+name = "hold_buffers_tripled"
+build = "python3 tests/faults/add_hold_buffers.py build/lpm_band/final/lpm_band.def --copies 2"
+command = "make report-hold"
+says = "pending_gate: band_hold_buffer_area_pct missed, NOT PENDING"
+needs = ["build/lpm_band/final/lpm_band.def", "build/lpm_top/final/lpm_top.def"]
+
+[[fault]]
+name = "slvt_buffers"
+build = "python3 tests/faults/swap_to_slvt.py build/lpm_top/final/lpm_top.def"
+command = "make report-slvt"
+says = "pending_gate: top_slvt_share_pct missed, NOT PENDING"
+needs = ["build/lpm_band/final/lpm_band.def", "build/lpm_top/final/lpm_top.def"]
+
+[[fault]]
+name = "cells_without_full_adders"
+build = "python3 tests/faults/split_full_adders.py build/lpm_band/synth.v"
+command = "make report-cells"
+says = "pending_gate: band_cells missed, NOT PENDING"
+needs = ["build/lpm_band/synth.v", "build/lpm_top/synth/lpm_top.v",
+         "build/lpm_band/final/lpm_band.def", "build/lpm_top/final/lpm_top.def"]
+
+[[fault]]
+patch = "tests/faults/xbar_seven_cycles.patch"
+fails = "bench"
+
+# The hand-off views and constraints of the top, committed under handoff/
+# (make handoff-commit), as make handoff-text-top copies them from the views
+# that views-top writes and from constraints/
+[[rebuilt]]
+committed = "handoff/lpm_top.lef"
+built = "build/handoff/lpm_top.lef"
+
+[[rebuilt]]
+committed = "handoff/lpm_top_func_ss.lib"
+built = "build/handoff/lpm_top_func_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/lpm_top_func_ff.lib"
+built = "build/handoff/lpm_top_func_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/lpm_top_shift_ss.lib"
+built = "build/handoff/lpm_top_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/lpm_top_shift_ff.lib"
+built = "build/handoff/lpm_top_shift_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/lpm_top.sdc"
+built = "build/handoff/lpm_top.sdc"
+
+[[rebuilt]]
+committed = "handoff/lpm_top_shift.sdc"
+built = "build/handoff/lpm_top_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/lpm_top_insertion.tcl"
+built = "build/handoff/lpm_top_insertion.tcl"
