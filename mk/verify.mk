@@ -1,5 +1,5 @@
-# Own gate-level checks: scan chain flush of the partition and the top, scan
-# capture of the top, four-state reset of the top
+# Own gate-level checks: scan chain flush and scan capture of the partition
+# and the top, four-state reset of the top
 #
 # Sign-off neither traces the scan chains nor looks for unknown outputs after
 # reset, so these targets do. Each writes a fresh run folder under
@@ -22,7 +22,7 @@ SCAN_BAND_ORDER ?= $(BUILD)/lpm_band/scan_chain.txt
 SCAN_BAND_LEF ?= $(BUILD)/lpm_band/lpm_band.lef
 SCAN_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/lpm_top/final/lpm_top.def) $(BUILD)/lpm_top/placed.def)
 SCAN_TOP_ORDER ?= $(BUILD)/lpm_top/scan_chains.txt
-# Plusargs added to the capture bench, only for the runs that must fail
+# Plusargs added to either capture bench, only for the runs that must fail
 # (Verification, section Scan capture)
 SCAN_CAPTURE_PLUSARGS ?=
 # Files that replace the RTL files of the same name in the reset check
@@ -31,6 +31,7 @@ XPROP_PATCHED ?=
 SCAN_BAND_RUN := $(VERIFY_BUILD)/scan_band
 SCAN_TOP_RUN := $(VERIFY_BUILD)/scan_top
 SCAN_CAPTURE_RUN := $(VERIFY_BUILD)/capture_top
+SCAN_CAPTURE_BAND_RUN := $(VERIFY_BUILD)/capture_band
 XPROP_TOP_RUN := $(VERIFY_BUILD)/xprop_top
 
 VERIFY_RTL := rtl/common/lpm_pkg.sv \
@@ -50,8 +51,16 @@ SCAN_TOP_CHAINS := $(foreach c,0 1 2 3 4 5 6 7 8,--chain 'scan_in[$(c)]:scan_out
 # The capture bench's clock domains, numbered in this order, and the memory
 # models (master:word array:read register) that it fills, since no chain holds them
 SCAN_TOP_CLOCKS := --clock clk_core --clock clk_mgmt
-SCAN_TOP_MEMORIES := fakeram7_64x256:words_q:rd_out fakeram7_128x64:words_q:rd_out \
+SCAN_CAPTURE_MEMORIES := fakeram7_64x256:words_q:rd_out fakeram7_128x64:words_q:rd_out \
   fakeregfile_128x64:words_q:rdata_out
+# The search for loads that open the clock gates: the functional inputs that
+# the bench drives and the inputs held in capture (clocks are held low). At
+# the top it also looks for loads that change each clk_mgmt flop, which has
+# no clock gate and whose random captures change few flops.
+SCAN_TOP_CAPTURE_PORTS := $(addprefix --capture-input ,ig_valid ig_sof ig_data reg_req reg_we reg_addr reg_wdata) \
+  --capture-fixed scan_en=0 --capture-fixed rst_n=1 --capture-change clk_mgmt
+SCAN_BAND_CAPTURE_PORTS := $(addprefix --capture-input ,rst_n bc_valid bc_addr bc_data xi_valid xi_data \
+  sq_go sq_round sq_half ro_en ro_addr) --capture-fixed scan_en=0
 
 # fails, naming each missing file and what makes it
 # $(1) target, $(2) files, $(3) what makes them
@@ -82,7 +91,7 @@ verify_step_log = $(call verify_step,$(1),$(2),$(3)); status=$$?; cat $(1)/$(2).
 # last verdict is BENCH PASS. Its summary lines are shown.
 # $(1) run folder, $(2) file list, $(3) bench, $(4) step
 verify_bench = $(call verify_step,$(1),$(4),$(call verify_simulate,$(2),$(3))) \
-  && { grep -E '^(chain [0-9]|[0-9]+ samples|pattern [0-9]|BENCH)' $(1)/$(4).log | sed 's/^/$(4): /'; } \
+  && { grep -E '^(chain [0-9]|[0-9]+ samples|first load|pattern [0-9]|clock gate|changed flops|BENCH)' $(1)/$(4).log | sed 's/^/$(4): /'; } \
   && grep -qx 'BENCH PASS' $(1)/$(4).log && ! grep -q 'BENCH FAIL' $(1)/$(4).log \
   || { echo "$(4): FAIL, see $(1)/$(4).log"; tail -12 $(1)/$(4).log; false; }
 
@@ -90,7 +99,7 @@ verify_bench = $(call verify_step,$(1),$(4),$(call verify_simulate,$(2),$(3))) \
 verify_end = cat $(1)/times.txt; if [ $$failed -ne 0 ]; then echo "$(2): FAIL"; else echo "$(2): PASS"; fi; \
   exit $$failed
 
-.PHONY: scan-flush-band scan-flush-top scan-capture-top xprop-top
+.PHONY: scan-flush-band scan-flush-top scan-capture-band scan-capture-top xprop-top
 
 # Partition: the routed netlist in shift mode. The expected length is the
 # number of flops that the flow's chain file lists, and the expected
@@ -147,14 +156,36 @@ scan-capture-top:
 	$(call verify_step_log,$(SCAN_CAPTURE_RUN),trace,$(VERIFY_PYTHON) tests/scan/trace_chains.py $(SCAN_CAPTURE_RUN)/lpm_top.v \
 	  $(SCAN_BAND_NETLIST) --top lpm_top $(SCAN_TOP_CHAINS) --order $(SCAN_TOP_ORDER) \
 	  $(addprefix --outside ,$(SCAN_TOP_OUTSIDE)) --plusargs $(SCAN_CAPTURE_RUN)/chains.args \
-	  --capture $(SCAN_CAPTURE_RUN)/capture_tables $(SCAN_TOP_CLOCKS) $(addprefix --memory ,$(SCAN_TOP_MEMORIES))) \
+	  --capture $(SCAN_CAPTURE_RUN)/capture_tables $(SCAN_TOP_CLOCKS) $(addprefix --memory ,$(SCAN_CAPTURE_MEMORIES)) \
+	  --cell-models $(VERIFY_KIT_MODELS) $(SCAN_TOP_CAPTURE_PORTS)) \
 	  || failed=1; \
 	{ cat $(SCAN_CAPTURE_RUN)/cells.f; printf '%s\n' $(SCAN_CAPTURE_RUN)/lpm_top.v $(SCAN_BAND_NETLIST) $(VERIFY_SRAM_MODELS) \
 	  tests/scan/scan_capture_top_tb.sv; \
-	  echo "+incdir+$(SCAN_CAPTURE_RUN)"; echo "-f $(SCAN_CAPTURE_RUN)/chains.args"; \
+	  echo "+incdir+$(SCAN_CAPTURE_RUN)"; echo "+incdir+tests/scan"; echo "-f $(SCAN_CAPTURE_RUN)/chains.args"; \
 	  $(if $(SCAN_CAPTURE_PLUSARGS),printf '%s\n' $(SCAN_CAPTURE_PLUSARGS);) } > $(SCAN_CAPTURE_RUN)/files.f; \
 	$(call verify_bench,$(SCAN_CAPTURE_RUN),$(SCAN_CAPTURE_RUN)/files.f,scan_capture_top_tb,capture) || failed=1; \
 	$(call verify_end,$(SCAN_CAPTURE_RUN),$@)
+
+# Partition: capture of the routed netlist, one chain and one clock domain,
+# with the same tables, solved loads and checks as the top
+scan-capture-band:
+	@$(call verify_require,$@,$(SCAN_BAND_NETLIST) $(SCAN_BAND_ORDER),make back-end-band)
+	@$(call verify_fresh,$(SCAN_CAPTURE_BAND_RUN))
+	@$(call verify_cells,$(SCAN_CAPTURE_BAND_RUN))
+	@failed=0; \
+	echo "netlist $(SCAN_BAND_NETLIST)"; \
+	$(call verify_step_log,$(SCAN_CAPTURE_BAND_RUN),trace,$(VERIFY_PYTHON) tests/scan/trace_chains.py $(SCAN_BAND_NETLIST) \
+	  --top lpm_band --chain scan_in:scan_out --order $(SCAN_BAND_ORDER) \
+	  --plusargs $(SCAN_CAPTURE_BAND_RUN)/chains.args --capture $(SCAN_CAPTURE_BAND_RUN)/capture_tables \
+	  --capture-scope u_band --clock clk_core $(addprefix --memory ,$(SCAN_CAPTURE_MEMORIES)) \
+	  --cell-models $(VERIFY_KIT_MODELS) $(SCAN_BAND_CAPTURE_PORTS)) \
+	  || failed=1; \
+	{ cat $(SCAN_CAPTURE_BAND_RUN)/cells.f; printf '%s\n' $(SCAN_BAND_NETLIST) $(VERIFY_SRAM_MODELS) \
+	  tests/scan/scan_capture_band_tb.sv; \
+	  echo "+incdir+$(SCAN_CAPTURE_BAND_RUN)"; echo "+incdir+tests/scan"; echo "-f $(SCAN_CAPTURE_BAND_RUN)/chains.args"; \
+	  $(if $(SCAN_CAPTURE_PLUSARGS),printf '%s\n' $(SCAN_CAPTURE_PLUSARGS);) } > $(SCAN_CAPTURE_BAND_RUN)/files.f; \
+	$(call verify_bench,$(SCAN_CAPTURE_BAND_RUN),$(SCAN_CAPTURE_BAND_RUN)/files.f,scan_capture_band_tb,capture) || failed=1; \
+	$(call verify_end,$(SCAN_CAPTURE_BAND_RUN),$@)
 
 # Reset from every register unknown: the top's RTL, then the top's RTL with
 # the partitions' routed netlist, which must exist

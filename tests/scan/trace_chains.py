@@ -5,13 +5,19 @@ With --capture it also writes the capture bench's tables: PREFIX.svh, an
 include that samples every chained flop's D pin and every clock gate's enable
 through hierarchical references, and PREFIX.mem, a row a chained flop with its
 chain, position, clock domain, inversion from D to the scan output and
-nearest clock gate. The tables are written only when the trace passes."""
+nearest clock gate. The include also holds the solved loads of
+gate_patterns.py, which open every clock gate that the search can open (and,
+for each clock given with --capture-change, change every flop of that domain
+that it can), and a task that forces a gate's enable low for the runs that
+must fail. The tables are written only when the trace passes."""
 
 import argparse
 import fnmatch
 import re
 import sys
 from pathlib import Path
+
+import gate_patterns
 
 # cells by master prefix
 SCAN_FLOP = ("SDFH",)
@@ -43,6 +49,7 @@ class Module:
         self.name = name
         self.inputs = set()
         self.outputs = set()
+        self.widths = {}
         self.instances = []
         self.drivers = {}
 
@@ -93,6 +100,8 @@ def read_statement(module, statement):
         target = module.inputs if declared.group(1) == "input" else module.outputs
         for name in names:
             target.update(expand_port(declared.group(2), name))
+            if declared.group(2):
+                module.widths[name] = tuple(int(bound) for bound in declared.group(2).strip("[]").split(":"))
         return
     if words[0] == "assign":
         left, right = statement[len("assign"):].split("=", 1)
@@ -271,6 +280,18 @@ def listed_length(stages, module, tracer):
     return length
 
 
+def chain_makeup(top_name, module, stages, flops):
+    """'822 in lpm_top, 3570 in u_band0; 1 lockup latch': where a chain's flops are, and its latches."""
+    masters = {instance.name: instance.master for instance in module.instances}
+    counts = {}
+    for flop in flops:
+        owner = flop.split("/")[0] if "/" in flop else top_name
+        counts[owner] = counts.get(owner, 0) + 1
+    parts = [f"{count} in {owner}" for owner, count in counts.items()]
+    latches = sum(1 for stage in stages if kind(masters.get(stage, "")) == "latch")
+    return f"{', '.join(parts)}; {latches} lockup latch{'es' if latches != 1 else ''}"
+
+
 def first_difference(listed, traced):
     for index, (one, other) in enumerate(zip(listed, traced)):
         if one != other:
@@ -345,6 +366,14 @@ def parse_memory(text):
     return master, array, read
 
 
+def parse_fixed(text):
+    """'scan_en=0' as ('scan_en', 0)."""
+    name, value = text.split("=")
+    if value not in ("0", "1"):
+        raise argparse.ArgumentTypeError(f"{text}: the value is 0 or 1")
+    return name, int(value)
+
+
 def sv_path(scope, path):
     """Hierarchical reference in SystemVerilog to a cell of path 'a/b', escaping names that need it."""
     names = [scope]
@@ -410,17 +439,80 @@ def memory_lines(memories, models, scope):
     return lines
 
 
-def write_capture(prefix, rows, gates, memories, models, scope, sources):
-    """PREFIX.svh and PREFIX.mem for the capture bench."""
+def sv_array(kind, name, values):
+    """An unpacked array with its values; one element of 0 when there are none."""
+    return f"{kind} {name} [{max(len(values), 1)}] = '{{{', '.join(values) or '0'}}};"
+
+
+def gate_table_lines(gates, domains):
+    names = [f'"{gate}"' for gate, _ in gates]
+    return [sv_array("string", "capture_gate_name", names or ['""']),
+            sv_array("int", "capture_gate_domain", [str(domain) for domain in domains])]
+
+
+def label_order(label):
+    """Inputs before flops, flops by row."""
+    source, name = label
+    return (source == "flop", name if source == "flop" else 0, str(name))
+
+
+def solved_lines(patterns, graph, gate_count):
+    """Each solved load: the flops' QN values by table row, the input bits, the gates that it opens and
+    the flops that it changes."""
+    lines = [f"localparam int CAPTURE_SOLVED = {len(patterns)};",
+             sv_array("int", "capture_solved_domain", [str(pattern.domain) for pattern in patterns]),
+             "logic capture_want [int];",
+             "logic capture_change [int];",
+             f"logic capture_claim [{max(gate_count, 1)}];",
+             "",
+             "// the solved load's flop values (QN by table row), input bits, the gates that it opens and",
+             "// the flops (by table row) whose D differs from their load",
+             "task automatic capture_solved(input int pattern);",
+             "  capture_want.delete();",
+             "  capture_change.delete();",
+             "  foreach (capture_claim[gate]) begin",
+             "    capture_claim[gate] = 1'b0;",
+             "  end",
+             "  case (pattern)"]
+    for number, pattern in enumerate(patterns):
+        lines.append(f"    {number}: begin")
+        for node, value in sorted(pattern.assigned.items(), key=lambda item: label_order(graph.label[item[0]])):
+            source, name = graph.label[node]
+            target = f"capture_want[{name}]" if source == "flop" else name
+            lines.append(f"      {target} = 1'b{value};")
+        lines.extend(f"      capture_claim[{gate}] = 1'b1;" for gate in pattern.opens)
+        lines.extend(f"      capture_change[{row}] = 1'b1;" for row in pattern.changes)
+        lines.append("    end")
+    lines.extend(["    default: ;", "  endcase", "endtask"])
+    return lines
+
+
+def close_lines(gates, scope):
+    """A task that forces a clock gate's enable low, or releases it."""
+    lines = ["", "// forces the enable of a clock gate low, for the runs that must fail",
+             "task automatic capture_close_gate(input int gate, input logic closed);", "  case (gate)"]
+    for index, (gate, _) in enumerate(gates):
+        enable = f"{sv_path(scope, gate)}.ENA"
+        lines.append(f"    {index}: if (closed) force {enable} = 1'b0; else release {enable};")
+    lines.extend(["    default: ;", "  endcase", "endtask"])
+    return lines
+
+
+def write_capture(prefix, rows, gates, memories, models, scope, sources, solved):
+    """PREFIX.svh and PREFIX.mem for the capture bench; solved is (patterns, graph, gate domains)."""
+    patterns, graph, domains = solved
     header = f"// generated by tests/scan/trace_chains.py from {' '.join(sources)}"
     include = [header,
                f"localparam int CAPTURE_FLOPS = {len(rows)};",
                f"localparam int CAPTURE_GATES = {len(gates)};",
                "logic capture_d [CAPTURE_FLOPS];",
-               f"logic capture_gate_on [{max(len(gates), 1)}];",
-               "",
-               "// each chained flop's D and each clock gate's enable, sampled while the clocks are low",
-               "task automatic capture_sample();"]
+               f"logic capture_gate_on [{max(len(gates), 1)}];"]
+    include.extend(gate_table_lines(gates, domains))
+    include.extend(solved_lines(patterns, graph, len(gates)))
+    include.extend(close_lines(gates, scope))
+    include.extend(["",
+                    "// each chained flop's D and each clock gate's enable, sampled while the clocks are low",
+                    "task automatic capture_sample();"])
     include.extend(gate_line(index, gate, upstream, scope) for index, (gate, upstream) in enumerate(gates))
     include.extend(f"  capture_d[{index}] = {sv_path(scope, row.path)}.D;" for index, row in enumerate(rows))
     include.extend(["endtask", "", "// known words and read registers in the memories, which no chain holds",
@@ -430,6 +522,83 @@ def write_capture(prefix, rows, gates, memories, models, scope, sources):
     Path(f"{prefix}.svh").write_text("\n".join(include) + "\n")
     table = [header] + [table_line(row) for row in rows]
     Path(f"{prefix}.mem").write_text("\n".join(table) + "\n")
+
+
+def gate_chains(gates, clocked, clocks):
+    """[domain] of each clock gate and [[indices of the gates upstream of it, nearest first]]."""
+    index = {gate: number for number, (gate, _) in enumerate(gates)}
+    domains = []
+    chains = []
+    for gate, _ in gates:
+        port, upstream, inversions = clocked[gate]
+        if port not in clocks:
+            raise TraceError(f"clock of gate {gate} is {port}, none of {' '.join(clocks)}")
+        if inversions % 2:
+            raise TraceError(f"clock of gate {gate} is inverted")
+        domains.append(clocks.index(port))
+        chains.append([index[other] for other in upstream])
+    return domains, chains
+
+
+def capture_ports(arguments, top):
+    """(free input bits, {fixed input bit: value}) of the top for the search."""
+    free = set()
+    for name in arguments.capture_input:
+        bits = expand_port(f"[{top.widths[name][0]}:{top.widths[name][1]}]", name) if name in top.widths else [name]
+        missing = [bit for bit in bits if bit not in top.inputs]
+        if missing:
+            raise TraceError(f"--capture-input {name}: {top.name} has no input {missing[0]}")
+        free.update(bits)
+    fixed = {clock: 0 for clock in arguments.clock}
+    for name, value in arguments.capture_fixed:
+        if name not in top.inputs:
+            raise TraceError(f"--capture-fixed {name}: {top.name} has no such input")
+        fixed[name] = value
+    return free, fixed
+
+
+def cone_summary(graph):
+    """What the search's cones hold: variables, and the sources that it takes as unknown."""
+    flops = inputs = 0
+    unknown = {}
+    for node, node_kind in enumerate(graph.kind):
+        label = graph.label[node]
+        if node_kind == gate_patterns.VARIABLE:
+            flops += label[0] == "flop"
+            inputs += label[0] == "port"
+        elif node_kind == gate_patterns.OPEN:
+            name = gate_patterns.base_name(label[1]) if label[0] == "cell" else f"{label[0]} {label[1]}"
+            unknown[name] = unknown.get(name, 0) + 1
+    listed = ", ".join(f"{name} {count}" for name, count in sorted(unknown.items())) or "none"
+    return (f"capture cones: {len(graph.kind)} nodes, {flops} flops and {inputs} input bits to set; "
+            f"unknown: {listed}")
+
+
+def solve_loads(arguments, modules, rows, gates, domains, chains):
+    """Solved loads that open the clock gates and change the flops of --capture-change domains:
+    (patterns, graph); prints what each load does."""
+    functions = gate_patterns.read_cell_functions(arguments.cell_models)
+    free, fixed = capture_ports(arguments, modules[arguments.top])
+    flop_rows = {row.path: number for number, row in enumerate(rows)}
+    builder = gate_patterns.ConeBuilder(modules, arguments.top, functions, flop_rows, free, fixed)
+    paths = [(gate, chain) for (gate, _), chain in zip(gates, chains)]
+    change_domains = [arguments.clock.index(clock) for clock in arguments.capture_change]
+    changes = [(row.path, number, row.domain) for number, row in enumerate(rows) if row.domain in change_domains]
+    patterns, unreached = gate_patterns.find_patterns(builder, paths, domains, changes)
+    print(cone_summary(builder.graph))
+    counts = [domains.count(domain) for domain in range(len(arguments.clock))]
+    print(f"capture clock gates {len(gates)}: " +
+          ", ".join(f"{name} {count}" for name, count in zip(arguments.clock, counts)))
+    for number, pattern in enumerate(patterns):
+        flops = sum(1 for node in pattern.assigned if builder.graph.label[node][0] == "flop")
+        print(f"capture solved load {number} on {arguments.clock[pattern.domain]}: opens {len(pattern.opens)} of "
+              f"{counts[pattern.domain]} gates, changes {len(pattern.changes)} flops; "
+              f"sets {flops} flops and {len(pattern.assigned) - flops} input bits")
+    for goal in unreached:
+        name = gates[goal.index][0] if goal.kind == "gate" else rows[goal.index].path
+        print(f"capture {'gate' if goal.kind == 'gate' else 'flop'} {name}: no load found that "
+              f"{'opens' if goal.kind == 'gate' else 'changes'} it")
+    return patterns, builder.graph
 
 
 def capture_tables(arguments, modules, tracer):
@@ -446,7 +615,9 @@ def capture_tables(arguments, modules, tracer):
     clocked = ClockTracer(modules).clocked(arguments.top)
     try:
         gates = assign_clocks(rows, clocked, arguments.clock, latches)
-    except TraceError as error:
+        domains, chains = gate_chains(gates, clocked, arguments.clock)
+        patterns, graph = solve_loads(arguments, modules, rows, gates, domains, chains)
+    except (TraceError, gate_patterns.PatternError) as error:
         print(f"TRACE FAIL capture: {error}")
         return 1
     for index in range(len(arguments.chain)):
@@ -457,7 +628,8 @@ def capture_tables(arguments, modules, tracer):
         print(f"  lockup latch {latch} on {clocked[latch][0]}")
     models = {master: (array, read) for master, array, read in arguments.memory}
     memories = memory_paths(modules, arguments.top, models)
-    write_capture(arguments.capture, rows, gates, memories, models, arguments.capture_scope, arguments.netlists)
+    write_capture(arguments.capture, rows, gates, memories, models, arguments.capture_scope, arguments.netlists,
+                  (patterns, graph, domains))
     print(f"capture tables {arguments.capture}.svh, .mem: {len(rows)} flops, {len(gates)} clock gates, "
           f"{len(memories)} memories")
     if arguments.memory and not memories:
@@ -482,6 +654,13 @@ def main():
                         help="clock input of the top, one a domain, numbered in order; with --capture")
     parser.add_argument("--memory", action="append", default=[], type=parse_memory,
                         help="MASTER:ARRAY:READ, a memory model that the capture bench fills")
+    parser.add_argument("--cell-models", help="the kit's folder of Verilog cell models; with --capture")
+    parser.add_argument("--capture-input", action="append", default=[],
+                        help="functional input of the top that the capture bench drives, a bus by its name")
+    parser.add_argument("--capture-fixed", action="append", default=[], type=parse_fixed,
+                        help="NAME=VALUE, an input of the top held at the value in capture")
+    parser.add_argument("--capture-change", action="append", default=[],
+                        help="a clock of --clock whose flops get solved loads that change each of them")
     arguments = parser.parse_args()
 
     modules = {}
@@ -518,7 +697,7 @@ def main():
             continue
         plusargs.append(f"+inversion{index}={inversion}")
         print(f"chain {index} {scan_input} to {scan_output}: {length} flops traced, {expected_length} listed, "
-              f"inversion {inversion}")
+              f"inversion {inversion}; {chain_makeup(arguments.top, top, stages, flops)}")
         if reached != scan_input:
             print(f"TRACE FAIL chain {index}: {scan_output} starts at {reached}, not {scan_input}")
             failures += 1
@@ -547,6 +726,13 @@ def main():
     for name in allowed:
         print(f"  off chains: {name}")
 
+    if arguments.capture and not arguments.cell_models:
+        print("TRACE FAIL --capture needs --cell-models")
+        failures += 1
+    for clock in arguments.capture_change:
+        if clock not in arguments.clock:
+            print(f"TRACE FAIL --capture-change {clock} is none of the clocks")
+            failures += 1
     if arguments.capture and not failures:
         failures += capture_tables(arguments, modules, tracer)
         plusargs.append(f"+capture_table={Path(arguments.capture).absolute()}.mem")
