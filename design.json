@@ -69,7 +69,8 @@
       "+test=full",
       "+test=clear",
       "+test=stop",
-      "+test=reset"
+      "+test=reset",
+      "+test=first_access"
     ]
   },
   "spec": "doc/spec.rst",

@@ -92,6 +92,13 @@ module lpm_top_tb;
     cycle <= cycle + 1;
   end
 
+  // clk_mgmt rising edges so far
+  longint mgmt_edge = 0;
+
+  always @(posedge clk_mgmt) begin
+    mgmt_edge <= mgmt_edge + 1;
+  end
+
   // design under test
 
   logic ig_valid = 1'b0;
@@ -264,6 +271,8 @@ module lpm_top_tb;
 
   longint ack_cycle = 0;
   realtime ack_time = 0;
+  longint raise_edge = 0;
+  longint ack_edge = 0;
 
   task automatic reg_access(input logic we, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
@@ -273,6 +282,7 @@ module lpm_top_tb;
     reg_addr = addr;
     reg_wdata = we ? wdata : 32'd0;
     reg_req = 1'b1;
+    raise_edge = mgmt_edge;
     waited = 0;
     do begin
       @(negedge clk_mgmt);
@@ -281,6 +291,7 @@ module lpm_top_tb;
     rdata = reg_rdata;
     ack_cycle = cycle;
     ack_time = $realtime;
+    ack_edge = mgmt_edge;
     if (reg_ack !== 1'b1) begin
       fail($sformatf("no reg_ack for the access to %h", addr));
     end
@@ -722,6 +733,10 @@ module lpm_top_tb;
 
   task automatic wait_core(input int count);
     repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_mgmt(input int count);
+    repeat (count) @(negedge clk_mgmt);
   endtask
 
   task automatic wait_until_cycle(input longint target);
@@ -1346,6 +1361,112 @@ module lpm_top_tb;
     end
   endtask
 
+  // The first access after a reset (Cessnock-LPM interface, Reset and Register
+  // port). The management side leaves reset at the second clk_mgmt edge after
+  // the release (two flops, synchronous release) and takes no request until the
+  // core's ready flag has crossed through a two-flop flag synchronizer, which
+  // samples from the third edge on. A request held through the release is
+  // therefore taken at the fifth edge at the earliest, where a ready port takes
+  // one at the first edge that sees it, and its reg_ack comes at least four
+  // edges later than the shortest access of a ready port would from the release.
+  localparam int CLOCK_PHASES = 64;
+  localparam int READY_EDGES = 4;
+  localparam int RELEASE_RESETS = 16;
+  localparam int PORT_SETTLE_MGMT = 20;
+
+  // shortest latency, in clk_mgmt edges from the raise of reg_req to the edge
+  // that raises reg_ack, over all phases of the two clocks. At the specified
+  // frequencies the edges repeat every 64 clk_mgmt cycles.
+  task automatic measure_ready_access(output int shortest, output int longest);
+    bit seen_phase [CLOCK_PHASES];
+    int phases;
+    int latency;
+    int phase;
+    phases = 0;
+    shortest = 1 << 30;
+    longest = 0;
+    for (int i = 0; i < 8 * CLOCK_PHASES && phases < CLOCK_PHASES; i++) begin
+      if (seen_phase[int'((mgmt_edge + 2) % CLOCK_PHASES)]) begin
+        @(negedge clk_mgmt);
+        continue;
+      end
+      if (i % 2 == 0) begin
+        check_read(ADDR_ID, ID_VALUE, "ID in a timed access");
+      end else begin
+        reg_write(ADDR_DISP_STEP, 32'(16'h0100 + i));
+      end
+      phase = int'((raise_edge + 1) % CLOCK_PHASES);
+      if (!seen_phase[phase]) begin
+        seen_phase[phase] = 1'b1;
+        phases++;
+      end
+      latency = int'(ack_edge - raise_edge);
+      if (latency < shortest) shortest = latency;
+      if (latency > longest) longest = latency;
+    end
+    if (phases != CLOCK_PHASES) begin
+      fail($sformatf("bench: timed accesses met %0d of %0d clock phases", phases, CLOCK_PHASES));
+    end
+  endtask
+
+  task automatic test_first_access();
+    int shortest;
+    int longest;
+    int earliest;
+    int latest;
+    wait_mgmt(PORT_SETTLE_MGMT);
+    measure_ready_access(shortest, longest);
+    $display("ready port: reg_ack %0d to %0d clk_mgmt edges after reg_req", shortest, longest);
+
+    // a request raised in reset and held through the release, at 16 phases
+    earliest = 1 << 30;
+    latest = 0;
+    for (int r = 0; r < RELEASE_RESETS; r++) begin
+      logic we;
+      logic [15:0] addr;
+      logic [31:0] value;
+      logic [31:0] rdata;
+      longint release_edge;
+      int latency;
+      we = r[0];
+      addr = we ? ADDR_DISP_STEP : ADDR_ID;
+      value = 32'(16'h2000 + r);
+      release_edge = -1;
+      @(negedge clk_mgmt);
+      fork
+        begin
+          rst_n = 1'b0;
+          #(RESET_MIN_NS + 0.2 + 0.61 * r);
+          rst_n = 1'b1;
+          release_edge = mgmt_edge;
+        end
+        begin
+          #(2.0 * MGMT_PERIOD_NS);
+          reg_access(we, addr, value, rdata);
+        end
+      join
+      if (release_edge < 0 || raise_edge >= release_edge) begin
+        fail($sformatf("bench: reset %0d: the request was not raised in the reset", r));
+      end
+      latency = int'(ack_edge - release_edge);
+      if (latency < earliest) earliest = latency;
+      if (latency > latest) latest = latency;
+      if (latency < shortest + READY_EDGES) begin
+        fail($sformatf("reset %0d: reg_ack %0d clk_mgmt edges after the release, expected at least %0d",
+                       r, latency, shortest + READY_EDGES));
+      end
+      if (!we && rdata !== ID_VALUE) begin
+        fail($sformatf("reset %0d: read %h from ID after the release", r, rdata));
+      end
+      if (we) begin
+        check_read(ADDR_DISP_STEP, value, $sformatf("DISP_STEP written through reset %0d", r));
+      end
+    end
+    $display("%0d requests held through a release: reg_ack %0d to %0d clk_mgmt edges after it, bound %0d",
+             RELEASE_RESETS, earliest, latest, shortest + READY_EDGES);
+    check_read(ADDR_CTRL, 32'd0, "CTRL after the resets");
+  endtask
+
   // watchdog
 
   int cycle_limit = 400000;
@@ -1374,6 +1495,7 @@ module lpm_top_tb;
       "frames": cycle_limit = 120000;
       "full": cycle_limit = 120000;
       "reset": cycle_limit = 80000;
+      "first_access": cycle_limit = 40000;
       "stop": cycle_limit = 240000;
       "full_long": cycle_limit = 21000000;
       default: cycle_limit = 200000;
@@ -1394,6 +1516,7 @@ module lpm_top_tb;
       "clear": test_clear();
       "stop": test_stop();
       "reset": test_reset();
+      "first_access": test_first_access();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_core(10);
