@@ -36,6 +36,12 @@ def snap_up(value, step):
     return math.ceil(round(value / step, 6)) * step
 
 
+def phase_up(value, pitch, phase):
+    """Smallest value at least as large whose remainder modulo pitch is phase."""
+    steps = math.ceil(round((value - phase) / pitch, 6))
+    return round(steps * pitch + phase, 6)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -47,6 +53,10 @@ def main():
                         help="core width minus core height, in um")
     parser.add_argument("--min-core-width", type=float, default=0.0)
     parser.add_argument("--margin", type=float, required=True, help="die to core, in um")
+    parser.add_argument("--strap-pitch", type=float, default=0.0,
+                        help="pitch of the core's vertical straps, in um")
+    parser.add_argument("--width-phase", type=float, default=0.0,
+                        help="core width modulo the strap pitch, in um")
     parser.add_argument("--site-width", type=float, required=True)
     parser.add_argument("--row-height", type=float, required=True)
     parser.add_argument("--plain-flop", default="DFFHQN")
@@ -73,7 +83,9 @@ def main():
     width = max(width, args.min_core_width)
     height = core_area / width
     width = snap_up(width, args.site_width)
-    height = snap_up(height, args.row_height)
+    if args.strap_pitch > 0.0:
+        width = phase_up(width, args.strap_pitch, args.width_phase)
+    height = snap_up(core_area / width, args.row_height)
 
     margin = args.margin
     core = (margin, margin, margin + width, margin + height)
