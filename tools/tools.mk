@@ -86,12 +86,21 @@ BAND_FLOORPLAN_INPUTS := $(BAND_BUILD)/synth.v $(BAND_BUILD)/synth.sdc \
   scripts/flow/outline.py scripts/flow/cell_mix.py
 
 # The partition is sized from the synthesized cells: 54% utilization of the
-# cells after scan, with 18% growth for the clock tree (3%), timing repair
-# (7%) and hold buffers (8%), plus the SRAMs. The core is at least as wide as
-# the row of SRAMs (66.7 um), channel B (12 um) and 25 um of channel A. The
-# margin of 2.16 um puts the core's corner on both the rows and the M4 tracks.
-BAND_OUTLINE := --utilization 0.54 --growth 0.18 --width-over-height 11 \
-  --min-core-width 104 --margin 2.16 --site-width 0.054 --row-height 0.27
+# cells after scan, with the growth measured on the first signed-off layout
+# (run band-route-2: 3,099.8 um2 of placed cells, tree, repair and taps in,
+# against 2,769.9 um2 after the scan swap, so 12%), plus the SRAMs. The core
+# is at least as wide as the row of SRAMs (66.7 um), channel B (12 um) and
+# 25 um of channel A. The margin of 2.16 um puts the core's corner on both
+# the rows and the M4 tracks.
+#
+# The east SRAMs sit at the core's east edge, so the core width sets where
+# their M4 pins fall between the core's M5 straps (5.4 um pitch). A core
+# 1.5 um narrower than the first layout's put bank Y's pins 1.3 um from a
+# strap's M2 to M5 via stack, and detailed routing left 327 violations
+# there. The width keeps the first layout's phase, 0.864 um.
+BAND_OUTLINE := --utilization 0.54 --growth 0.12 --width-over-height 11 \
+  --min-core-width 104 --margin 2.16 --site-width 0.054 --row-height 0.27 \
+  --strap-pitch 5.4 --width-phase 0.864
 
 $(BAND_BUILD)/stamps/floorplan.sha: $(BAND_BUILD)/synth.v FORCE
 	@$(STAMP) $@ $(BAND_FLOORPLAN_INPUTS) --setting outline="$(BAND_OUTLINE)" \
