@@ -92,7 +92,8 @@ $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/stamps/floorplan.sha
 # Placement: first placement and scan stitch, pins by region, port registers at their partitions, timing-driven placement
 
 TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.def flow/$(TOP)/config.mk flow/$(TOP)/pins.tcl \
-  flow/$(TOP)/scan_chains.tcl flow/$(TOP)/port_registers.tcl flow/$(TOP)/after_global_place.tcl \
+  flow/$(TOP)/scan_chains.tcl flow/$(TOP)/port_registers.tcl flow/$(TOP)/partition_inputs.tcl \
+  flow/$(TOP)/after_global_place.tcl \
   flow/$(TOP)/keep_channels.tcl flow/common/scan_stitch.tcl
 
 $(TOP_BUILD)/stamps/place.sha: $(TOP_BUILD)/floorplan.def FORCE

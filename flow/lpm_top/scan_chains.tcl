@@ -5,6 +5,7 @@
 # c's own chain to scan_out[c]. Chain 8 holds the clk_mgmt flops.
 
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+source [file join [file dirname [info script]] partition_inputs.tcl]
 
 # Items {inst x y} of the scan flops that a clock reaches
 proc clock_scan_items { clock } {
@@ -53,6 +54,61 @@ proc ordered_insts { items } {
   return $insts
 }
 
+# The chain's last top flop drives an input of its own partition only, so
+# that the placement hook for partition inputs holds it beside the
+# partition's pins; of those, the one whose pins lie nearest scan_in. The
+# lockup latch beside scan_in then opens after its data has arrived and
+# borrows no time in func. With the serpentine's own last flop, up to
+# 200 um away, the latch's D arrived after it opened; with the flop nearest
+# scan_in at the first placement, two chains ended on the ingress pin
+# registers, which the placer then took to the west edge.
+proc chain_end_register { band_registers band scan_pin } {
+  lassign [$scan_pin getAvgXY] ok pin_x pin_y
+  set best "NULL"
+  set best_distance -1
+  dict for {register pins} $band_registers {
+    if { ![string match SDFH* [[$register getMaster] getName]] } {
+      continue
+    }
+    set own 1
+    set x_sum 0
+    set y_sum 0
+    foreach pin $pins {
+      lassign $pin x y pin_band
+      if { $pin_band != $band } {
+        set own 0
+      }
+      set x_sum [expr { $x_sum + $x }]
+      set y_sum [expr { $y_sum + $y }]
+    }
+    if { !$own } {
+      continue
+    }
+    set count [llength $pins]
+    set distance [expr { abs($x_sum / $count - $pin_x) + abs($y_sum / $count - $pin_y) }]
+    if { $best_distance < 0 || $distance < $best_distance } {
+      set best $register
+      set best_distance $distance
+    }
+  }
+  if { $best == "NULL" } {
+    utl::error FLW 954 "scan chains: no register drives [$band getName] alone"
+  }
+  utl::info FLW 953 [format "scan chain into %s ends on %s, whose pins are %.1f um from scan_in" \
+    [$band getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  return $best
+}
+
+proc drop_insts { items dropped } {
+  set kept {}
+  foreach item $items {
+    if { [lsearch -exact $dropped [lindex $item 0]] < 0 } {
+      lappend kept $item
+    }
+  }
+  return $kept
+}
+
 proc inst_names { insts } {
   set names {}
   foreach inst $insts {
@@ -82,11 +138,24 @@ set clock_net [[$block findBTerm clk_core] getNet]
 set shares [share_items [clock_scan_items clk_core]]
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 
+# Chain ends, taken out of the shares before the chains are ordered
+set band_registers [port_registers $block]
+set ends {}
+for { set index 0 } { $index < 8 } { incr index } {
+  set band [$block findInst u_band$index]
+  lappend ends [chain_end_register $band_registers $band [$band findITerm scan_in]]
+}
+for { set index 0 } { $index < 8 } { incr index } {
+  lset shares $index [drop_insts [lindex $shares $index] $ends]
+}
+
 # Chains 0 to 7
 for { set index 0 } { $index < 8 } { incr index } {
   set port_net [scan_port_net $block "scan_in\[$index\]"]
-  [[$block findInst u_band$index] findITerm scan_in] disconnect
+  set band_pin [[$block findInst u_band$index] findITerm scan_in]
   set insts [ordered_insts [lindex $shares $index]]
+  lappend insts [lindex $ends $index]
+  $band_pin disconnect
   set last_net [scan_connect $insts $port_net]
   lockup_into_band $block $index $last_net $clock_net
   puts $chain_file "chain $index [inst_names $insts] u_band${index}_scan_lockup u_band$index"
