@@ -263,9 +263,22 @@ proc lockup_to_band_net { band_pins } {
 
 # Trunk
 
+# Where a clock net starts: its driving buffer, or the port for the port's
+# own net.
+proc clock_net_start { net } {
+  set driver [clock_driver $net]
+  if { $driver != "NULL" } {
+    return [clock_centre [$driver getInst]]
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
 # The trunk: nets from the clock port on which one buffer drives the next,
 # down to the first branch. Returns the longest of them, the one that runs
-# down the centre channel.
+# down the centre channel. The port's own net counts too: where the tree
+# builder branches right at its root buffer, it is the only one.
 proc trunk_net { port_name } {
   set net [[[ord::get_db_block] findBTerm $port_name] getNet]
   set best "NULL"
@@ -279,15 +292,12 @@ proc trunk_net { port_name } {
     if { ![clock_is_buffer $load] } {
       break
     }
-    set driver [clock_driver $net]
-    if { $driver != "NULL" } {
-      lassign [clock_centre [$driver getInst]] x0 y0
-      lassign [clock_centre $load] x1 y1
-      set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
-      if { $length > $best_length } {
-        set best $net
-        set best_length $length
-      }
+    lassign [clock_net_start $net] x0 y0
+    lassign [clock_centre $load] x1 y1
+    set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+    if { $length > $best_length } {
+      set best $net
+      set best_length $length
     }
     set net [clock_output_net $load]
   }
@@ -300,9 +310,8 @@ proc trunk_net { port_name } {
 # Puts count buffers of one cell on the trunk net, evenly spaced from its
 # driver to its load, and returns them from the load upwards.
 proc trunk_chain { net master count } {
-  set driver [[clock_driver $net] getInst]
   set load_iterm [lindex [clock_loads $net] 0]
-  lassign [clock_centre $driver] x0 y0
+  lassign [clock_net_start $net] x0 y0
   lassign [clock_centre [$load_iterm getInst]] x1 y1
   set chain {}
   set pin [sta::db_to_sta_pin $load_iterm]
