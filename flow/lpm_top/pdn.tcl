@@ -43,12 +43,20 @@ set m9_offset [strap_offset [expr { $bump_x - [micron [$core xMin]] }] $mesh_pit
 set m8_offset [strap_offset [expr { $bump_y - [micron [$core yMin]] }] $mesh_pitch $mesh_width]
 
 # Core grid
-# M1/M2 rails feed the top's cells; M5 and M6 straps lift them to M7 in the spine and
+# M1/M2 rails feed the top's cells; M3 and M6 straps lift them to M7 in the spine and
 # channels. M7 crosses the partitions vertically, M8 and M9 carry the supply only.
+# The vertical straps are on M3, not M5: an M5 strap's via stack down to the
+# M2 rails takes an M4 track at every other row, and with M5 straps the
+# spine's global routes ended a track over on M2, M4 and M6 at 3 to 28
+# gcell edges, each within 0.35 um of a strap (run top-route-3). From M3 the
+# stacks up to M6 stand only where the M6 straps cross, and they are one cut
+# wide, on the M4 tracks: as full arrays under the 0.288 um M6 straps, their
+# M4 pads took six tracks each, and the rows of the M6 straps ended 10
+# tracks over on M4.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid top -layer M3 -width 0.09 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset 0.6
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $m8_offset
@@ -57,8 +65,8 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset
 # Vias
 # Cut pitches on V6 and V8 keep pdngen's via arrays within the deck's cut spacing.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M2 M3}
+add_pdn_connect -grid top -layers {M3 M6} -max_rows 1 -max_columns 1 -ongrid {M4 M5}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
