@@ -69,6 +69,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # routes then crossed it 1 to 2 tracks over the adjusted capacity on about 50
 # gcell edges. The spine is about a fifth full, so 0.50 costs no room.
 export PLACE_DENSITY = 0.50
+# The placer swells cells until the global routes fill the derated tracks
+# (demand over capacity 1.0); the tree, the repairs and the hold buffers add
+# wires after it. At 1.0 the spine's readout ended global routing 10 to 28
+# tracks over on M2, M4 and M6, a track or two on each edge, at spots that
+# moved from run to run; at 0.9 and 0.85, 3 tracks on 3 edges. The placer aims at 0.8.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 
 # Routing layers
 # Top signals stay on M2 to M7; M8 and M9 carry the supply only.
