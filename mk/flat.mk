@@ -97,11 +97,27 @@ $(FLAT_BUILD)/clock/arrivals_%.tsv: FORCE
 	test $$status -eq 0 -a -s $@ || { echo "flat clock $*: failed, see $(@D)/arrivals_$*.log"; exit 1; }
 
 # IR drop: the top's drop at the partitions' pins plus the partition's worst,
-# from the two levels' sign-off runs
-FLAT_TOP_IR ?= $(BUILD)/signoff/lpm_top/ir
-FLAT_BLOCK_IR ?= $(BUILD)/signoff/lpm_band/ir
+# from the two levels' sign-off runs. ir-keep copies each rail's voltages and
+# log out of the sign-off folders (a sign-off run empties its folder, and a
+# copy of the project for sign-off's faults holds only their reports);
+# ir-sum reads the kept copies, through the pending gate.
+FLAT_SIGNOFF_TOP_IR ?= $(BUILD)/signoff/lpm_top/ir
+FLAT_SIGNOFF_BLOCK_IR ?= $(BUILD)/signoff/lpm_band/ir
+FLAT_TOP_IR ?= $(FLAT_BUILD)/ir/lpm_top
+FLAT_BLOCK_IR ?= $(FLAT_BUILD)/ir/lpm_band
+
+.PHONY: ir-keep
+ir-keep:
+	rm -rf $(FLAT_TOP_IR) $(FLAT_BLOCK_IR)
+	mkdir -p $(FLAT_TOP_IR) $(FLAT_BLOCK_IR)
+	for net in VDD VSS; do \
+	  for part in voltage.csv log; do \
+	    cp $(FLAT_SIGNOFF_TOP_IR)/$$net.$$part $(FLAT_TOP_IR)/ || exit 1; \
+	    cp $(FLAT_SIGNOFF_BLOCK_IR)/$$net.$$part $(FLAT_BLOCK_IR)/ || exit 1; \
+	  done; \
+	done
 
 ir-sum:
 	mkdir -p $(FLAT_BUILD)
-	$(FLAT_PYTHON) scripts/flat/ir_sum.py --top-ir $(FLAT_TOP_IR) --band-ir $(FLAT_BLOCK_IR) \
+	$(GATE) $(FLAT_PYTHON) scripts/flat/ir_sum.py --top-ir $(FLAT_TOP_IR) --band-ir $(FLAT_BLOCK_IR) \
 	  --out $(FLAT_BUILD)/ir_sum.txt

@@ -25,7 +25,7 @@ signoff-top: back-end-top report-top insertion-top handoff-text-top signoff-band
 # each own check runs even when an earlier one fails; the target fails if any did
 own-checks: back-end-band back-end-top
 	failed=0; \
-	for target in reports scan-flush-band scan-flush-top scan-capture-top scan-capture-band xprop-top flat-timing flat-clock ir-sum; do \
+	for target in reports scan-flush-band scan-flush-top scan-capture-top scan-capture-band xprop-top flat-timing flat-clock ir-keep ir-sum; do \
 	  $(MAKE) --no-print-directory $$target || failed=1; \
 	done; \
 	exit $$failed

@@ -127,9 +127,8 @@ built = "build/lpm_top/final/insertion.tcl"
 # Each damages a copy of a built file (scripts in tests/faults/) or the RTL,
 # and the own check, run on the copy, must fail. A report's "says" is the
 # pending gate's line, or the figure's limit with FAIL where no gate runs.
-# The summed IR drop has none yet: it reads the sign-off runs' ir folders,
-# which a copy of the project leaves out (tests/faults/lower_top_supply.py
-# is the fault for it once they are kept elsewhere).
+# The summed IR drop reads the copies that make ir-keep takes of the
+# sign-off runs' voltages, which a copy of the project leaves out otherwise.
 [[fault]]
 name = "flat_clock_partition_late"
 build = "python3 tests/faults/shift_arrivals.py build/flat/clock/arrivals_ss.tsv --level u_band3 --ps 120"
@@ -165,6 +164,16 @@ command = "make report-cells"
 says = "pending_gate: band_cells missed, NOT PENDING"
 needs = ["build/lpm_band/synth.v", "build/lpm_top/synth/lpm_top.v",
          "build/lpm_band/final/lpm_band.def", "build/lpm_top/final/lpm_top.def"]
+
+[[fault]]
+name = "ir_top_supply_low"
+build = "python3 tests/faults/lower_top_supply.py build/flat/ir/lpm_top/VDD.voltage.csv --instance u_band3 --mv 15"
+command = "make ir-sum"
+says = "pending_gate: ir_sum_VDD_pct missed, NOT PENDING"
+needs = ["build/flat/ir/lpm_top/VDD.voltage.csv", "build/flat/ir/lpm_top/VDD.log",
+         "build/flat/ir/lpm_top/VSS.voltage.csv", "build/flat/ir/lpm_top/VSS.log",
+         "build/flat/ir/lpm_band/VDD.voltage.csv", "build/flat/ir/lpm_band/VDD.log",
+         "build/flat/ir/lpm_band/VSS.voltage.csv", "build/flat/ir/lpm_band/VSS.log"]
 
 [[fault]]
 patch = "tests/faults/xbar_seven_cycles.patch"
