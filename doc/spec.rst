@@ -261,7 +261,11 @@ none. Each partition has one chain. At the top,
 chain ``c`` (0 to 7) runs through a share of the top's ``clk_core`` flops and
 then partition ``c``; chain 8 holds the ``clk_mgmt`` flops. A lockup latch sits
 where a chain passes from one clock tree to another, and no chain ends on a
-synchronizer's first stage.
+synchronizer's first stage. The top's part of chain ``c`` ends on a register
+that drives partition ``c`` alone and sits beside its pins (the round command
+register ``u_seq.port_round_q`` of that partition), and the lockup latch sits
+beside the partition's ``scan_in``. In func the path into the latch is then
+short, so the latch opens after its data has arrived and borrows no time.
 
 Scan capture. Each capture pulses one clock domain only, ``clk_core`` or
 ``clk_mgmt``; the other clock is held low. ``scan_en`` is low for exactly that
@@ -296,21 +300,26 @@ register port sit on the north edge in the centre channel; scan sits on the
 south edge in the centre channel.
 
 Partition outline. The outline comes from 54% utilization of the standard
-cells after scan, grown by 18% for the clock tree and repair, plus the four
-SRAMs:
+cells after scan, grown by 12% for the clock tree, repair and taps, plus the
+four SRAMs. The 12% is the growth measured on the first signed-off layout
+(3,099.8 um2 of placed cells against 2,769.9 um2 after the scan swap):
 
 =============================== ============
 item                            area (um2)
 =============================== ============
 cells after synthesis           2,509.6
 scan flops (swap)               260.3
-growth for tree and repair      498.6
+growth for tree and repair      332.4
 SRAMs                           2,479.0
-core at 54%                     10,669.8
+core at 54%                     10,346.4
 =============================== ============
 
-The core is 108.86 x 98.01 um inside a die of 113.18 x 102.33 um (first
-synthesis and floorplan of the partition flow, ``make floorplan-band``). The
+The core is 108.86 x 95.04 um inside a die of 113.18 x 99.36 um (11,246 um2
+against the outline goal of 11,250 um2). The core's width keeps a fixed
+remainder (0.864 um) modulo the 5.4 um pitch of the core's vertical straps.
+The two banks sit at the east edge, so this remainder sets where their M4 pins
+fall between the straps; a core 1.5 um narrower put bank Y's pins 1.3 um
+from a strap's via stack, and detailed routing did not close there. The
 four SRAMs sit flush on the south edge: the capture SRAM (33.25 x 46.8 um) at
 the west end nearest the broadcast input, then the partner buffer, then banks
 X and Y nearest the lanes and the readout pins. Their pins, all on one side on
@@ -319,9 +328,15 @@ an input) in front of each pin side. Every signal pin of the partition is on
 its north edge on M5 and M6, grouped west to east as ``bc_*``, ``xo``/``xi``,
 reset, ``sq_*`` and scan, then ``ro_*``, with ``clk_core`` at the centre.
 
+The top's die is 486.22 x 240.30 um (116,838 um2 against the outline goal
+of 118,000 um2): four partitions and three 10.8 um channels wide, two
+partitions and the 40.5 um spine tall, with a margin of two rows.
+
 Layers. Partitions route on M1 to M6 and bring their supply out as M6 straps.
-The top routes signals on M1 to M7; its M7 straps land on the partitions' M6
-pins, and M8 and M9 form a mesh fed from a bump array at 40 um a rail (plan
+The top routes signals on M1 to M7. In the spine and channels its rails rise
+on M3 straps (5.4 um apart) and M6 straps to M7, with one-cut via stacks from
+M3 to M6, so that the supply takes few M4 tracks from the spine's buses. Its
+M7 straps land on the partitions' M6 pins, and M8 and M9 form a mesh fed from a bump array at 40 um a rail (plan
 figure, from the static IR budget: 1.5% at the top plus 0.5% in a partition).
 
 Clocking
