@@ -12,63 +12,42 @@ SRAMs each.
 
 ## Status
 
-* **RTL freeze** is declared at commit 0553779 ("Arm the RTL's assertions at
-  the first reset"), the last change to `rtl/`. From there on an RTL change
-  needs a reason from a report, a review or a failing test, named in its
-  commit.
-* **`lpm_band` is signed off**: `signoff run signoff/lpm_band.toml` gives
-  SIGNOFF PASS (27 checks) on the tree of commit 017530b, layout from
-  `make back-end-band` (excerpt `runs/signoff/lpm_band.txt`, figures in
-  `runs/signoff.csv`).
-* **`lpm_top` is signed off**: `signoff run signoff/lpm_top.toml` gives
-  SIGNOFF PASS (30 checks) on the same tree, with the partition's run as its
-  `levels` input (excerpt `runs/signoff/lpm_top.txt`). Both levels' DRC
-  decks ran on windows drawn by sign-off: 245 of the top's 1,225 and 36 of
-  the partition's 132, with no violation; other seeds draw other windows.
-* The project's own checks pass on the same layouts: flat timing and flat
-  clock of both levels, summed IR drop, scan flush of every chain at both
-  levels, scan capture at the top, the four-state reset check, and the area
-  reports (`make own-checks`). Open items stand in `signoff/pending`: only
-  the cell counts against the plan's estimates.
+Figures below are from the layouts of commit a8b1d89 (54% outline), runs
+band-signoff-3 and top-signoff-2 (`signoff run ... -j 10 --record`) and the
+own checks run on the same layouts. The routed picture of the top above is
+still the first outline's; the placed pictures in `doc/images/` are new.
 
-Figures of the routed levels, each from the run named (tree of commit
-017530b unless the run says otherwise; SS is the slow corner with 5% OCV,
-FF the fast):
+* **RTL freeze** at commit 0553779; RTL unchanged since.
+* **`lpm_band`: SIGNOFF PASS** (30 checks, goals included): die 11,246 um2
+  against the goal of 11,250 um2, utilization 54.1%, setup +20.2 ps SS,
+  hold +9.0 ps FF, IR 0.51% VDD / 0.48% VSS, 40.6 mW.
+* **`lpm_top`: SIGNOFF PASS** (31 checks, goals included): die 116,838 um2
+  against 118,000 um2, func setup +13.2 ps at SS on `ig_data[220]` into
+  `u_ingress.e0_data_q[220]` (a port endpoint; the lockup latches no longer
+  borrow, since each top chain now ends on a register beside its partition's
+  `scan_in`), hold +10.4 ps, IR 0.72% / 0.56%, mutants 28/30 and 17/20,
+  coverage 98.95% / 98.1%, 331 mW. Faults: 7 of 7 caught (run of
+  `--only faults` after commit c8e1305).
+* **Own checks** pass (reports, scan flush and capture at both levels, reset
+  check, flat timing, flat clock, summed IR through the pending gate).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core, partition | 0.853333 ns at SS and FF | setup +33.8 ps SS, hold +8.7 ps FF | partition sign-off |
-| clk_core, top alone | 0.853333 ns at SS and FF | setup 0.0 ps SS (a lockup latch that borrows), +160.9 ps FF; hold +29.1 ps SS, +9.4 ps FF; shift setup +671.3 ps SS | top sign-off |
-| flat timing, both levels, func and shift | no negative slack | func: SS setup 0.0 ps (a lockup latch's borrow), hold +29.4 ps; FF setup +159.5 ps, hold +8.9 ps. Shift: SS setup +667.6 ps, FF hold +8.9 ps. Worst cross-level setup +32.6 ps, hold +48.8 ps (FF) | `make flat-timing` |
-| throughput | at most 38,000 cycles a snapshot | 35,024 cycles | bench run `workload` |
-| clock insertion, both levels | at most 595 ps | 509.9 ps at SS, 300.2 ps at FF (nominal) | `make flat-clock` |
-| skew over the whole domain | at most 100 ps | 33.7 ps at SS, 24.0 ps at FF | `make flat-clock` |
-| skew split (design review DR-12) | 40 ps in a partition, 20 ps among partition pins, 20 ps top flops to partition flops | 12.1 ps, 5.3 ps, 17.5 ps (SS) | `make flat-clock` |
-| static IR drop, partition | 2% (plan: 0.5%) | 0.40% VDD, 0.48% VSS | partition sign-off |
-| static IR drop, top | 2% (plan: 1.5%) | 0.39% VDD, 0.42% VSS (72 bumps a rail) | top sign-off |
-| static IR drop, both levels summed | 2% | 0.65% VDD, 0.75% VSS (top's share at the partitions 0.25% and 0.27%) | `make ir-sum` on both sign-off runs |
-| partition utilization | 54% | 52.3% | `make reports` |
-| channels between partitions | at most 12 um | 10.37 to 10.80 um | `make reports` |
-| hold buffers | under 10% of cell area | 5.41% partition, 4.46% top | `make reports` |
-| SLVT share | at most 28% of cells | 4.6% partition, 4.1% top | `make reports` |
-| coverage | at least 90% of lines and branches | partition 99.1% / 98.6%, top 98.95% / 98.1% | each level's sign-off |
-| mutants | at least 85% all, 70% control | partition 100% / 100%, top 90% / 85% | each level's sign-off |
-| cells | about 25,000 a partition, 16,000 top, 216,000 in all | 16,681 / 20,135 / 153,556 after synthesis (sign-off `size` and `levels`); placed 20,381 a partition and 29,210 at the top, 192,258 in all | each level's sign-off |
-
-Flat timing against the levels' own sign-off (same layouts): at FF the
-worst hold is +8.9 ps flat, inside a partition (`u_own_stream` taps),
-against +8.7 ps in the partition's run and +9.4 ps in the top's, which times
-the partitions by their views; at SS setup is 0.0 ps flat and in the top's
-run (the same lockup latch) and +33.8 ps in the partition's. No path fails
-in any mode or corner flat (TNS 0), and the worst cross-level paths have
-+32.6 ps of setup at SS and +48.8 ps of hold at FF (`runs/flat/flat_timing.txt`).
-
-The planned sizes were estimates. The partition is 33% under 25,000 cells
-after synthesis, because its carry-save trees map onto full-adder cells; the
-top is 26% over 16,000, mostly the readout's 64-bit grid ring and result
-bank. Placed, with hold buffers, the clock trees and repair, the design has
-192,258 cells, 11% under the 216,000. Nothing was padded; the cell counts
-against the plan stay open in `signoff/pending`.
+| clk_core, partition | 0.853333 ns | setup +20.2 ps SS, hold +9.0 ps FF | band-signoff-3 |
+| clk_core, top | 0.853333 ns | setup +13.2 ps SS (port endpoint), hold +10.4 ps | top-signoff-2 |
+| flat timing, both levels | no negative slack | func SS setup +5.0 ps, hold +29.5 ps; FF hold +9.7 ps, setup +193.1 ps; shift SS setup +594.6 ps | `make flat-timing` |
+| throughput | 38,000 cycles | 35,024 cycles | bench `workload` |
+| insertion, both levels | 595 ps | 505.1 ps SS, 294.1 ps FF | `make flat-clock` |
+| skew, whole domain | 100 ps | 35.3 ps SS, 25.0 ps FF | `make flat-clock` |
+| skew split (DR-12) | 40 / 20 / 20 ps | 19.2 / 9.1 / 18.7 ps SS | `make flat-clock` |
+| IR summed | 2% | 0.667% VDD, 0.676% VSS | `make ir-sum` |
+| IR split (plan) | 1.5% top, 0.5% partition | top 0.159% / 0.197%; partition 0.508% VDD (open), 0.479% VSS | `make ir-sum` |
+| partition outline | 11,250 um2 | 11,246 um2, utilization 54.1% | band-signoff-3, `make reports` |
+| top outline | 118,000 um2 | 116,838 um2 | top-signoff-2 |
+| channels | 12 um | 10.37 to 10.80 um | `make reports` |
+| hold buffers | 10% of cell area | 5.79% partition, 3.58% top | `make reports` |
+| SLVT | 28% of cells | 4.5% partition, 5.3% top | `make reports` |
+| cells (corrected plan) | 16,700 / 20,100 / 192,000 placed | 16,685 / 20,144 / 193,625 placed | `make reports` |
 
 How each figure came about, and what failed on the way, is in `runs/`
 (`runs/README.rst`, with one record a run).
@@ -131,23 +110,17 @@ with pytest runs the model's and the scripts' tests.
 
 ## Open work and known weaknesses
 
-* The cell counts after synthesis differ from the plan's estimates by more
-  than 25% at both levels (pending, see Status).
-* The top's setup slack at SS is 0.0 ps: the worst path ends on a lockup
-  latch into a partition, which borrows time; the worst path across the
-  levels has +32.6 ps (flat timing). Sign-off's figure does not show the
-  margin of the paths into flops.
-* Global routing of the top ends with 2 tracks over the derated capacity on
-  2 gcell edges, the partition's with 1 on 1; none is short of real tracks,
-  and detailed routing is clean at both levels.
-* The summed IR drop relies on the partition's abstract describing its M6
-  supply stripes as 2.7 um segments: sign-off's analysis draws a block's
-  current at the middle of each pin shape, and with whole stripes the top
-  read 1.53% VDD and 1.91% VSS, nearly all of it along the stripes to the
-  partition's centre line (runs top-route-2).
-* Mutants: the top keeps three survivors of 30 in all and three of 20 in
-  control (above the bars), the same six in every run so far; each is
-  explained in `doc/verification.rst`, and none has a better test yet.
-* Scan capture is simulated with zero delay and four patterns; about half of
-  the `clk_core` flops sit behind a clock gate that is off in those
-  patterns (`doc/verification.rst`).
+* Global routing of the top ends 1 track over the derated capacity on 2
+  gcell edges (M4; every edge has free real tracks, detailed routing is
+  clean). Straps on M3 with one-cut stacks, and routability aimed at 0.8,
+  took it from 3 to 28 edges down to 2, but it is not zero. The partition
+  ends with none.
+* The partition's own IR drop is 0.508% of VDD against the plan's 0.5%
+  share (pending row); the summed drop meets 2% with a wide margin.
+* Release 1.0 is not made: `signoff run --release`, the fresh-clone
+  `make signoff` and `make handoff` were not run on this commit.
+* `doc/verification.rst` and `doc/integration.rst` still quote figures of
+  the first outline in places; the scan capture and mutant sections there
+  describe the previous checks.
+* The top's remaining mutant survivors (11, 18, 93, 97, 99) have no killing
+  test; no allowed stimulus reaches them in a bench run.
