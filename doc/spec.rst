@@ -316,7 +316,8 @@ core at 54%                     10,346.4
 
 The core is 108.86 x 95.04 um inside a die of 113.18 x 99.36 um (11,246 um2
 against the outline goal of 11,250 um2). The core's width keeps a fixed
-remainder (0.864 um) modulo the 5.4 um pitch of the core's vertical straps.
+remainder (0.864 um) modulo 5.4 um, twice the 2.7 um pitch of the core's
+vertical M5 straps.
 The two banks sit at the east edge, so this remainder sets where their M4 pins
 fall between the straps; a core 1.5 um narrower put bank Y's pins 1.3 um
 from a strap's via stack, and detailed routing did not close there. The
@@ -333,6 +334,8 @@ of 118,000 um2): four partitions and three 10.8 um channels wide, two
 partitions and the 40.5 um spine tall, with a margin of two rows.
 
 Layers. Partitions route on M1 to M6 and bring their supply out as M6 straps.
+Their M5 straps stand 2.7 um apart, so that no row end beside an SRAM is
+far from a strap of each rail.
 The top routes signals on M1 to M7. In the spine and channels its rails rise
 on M3 straps (5.4 um apart) and M6 straps to M7, with one-cut via stacks from
 M3 to M6, so that the supply takes few M4 tracks from the spine's buses. Its

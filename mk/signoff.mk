@@ -3,6 +3,8 @@
 # then the project's own checks. Its failures are the next work.
 
 SIGNOFF_JOBS ?= 6
+# extra flags for both runs, such as --record or --release
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-band signoff-top own-checks
 
@@ -13,14 +15,14 @@ signoff: signoff-band signoff-top own-checks handoff
 # hand-off copies them (handoff-text-band), with their committed copies in
 # handoff/.
 signoff-band: back-end-band handoff-text-band
-	$(SIGNOFF) run signoff/lpm_band.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/lpm_band.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The top's run compares generated files with their committed copies: the
 # bump feed points (report-top), the insertion at the port registers
 # (insertion-top), and the hand-off views and constraints (handoff-text-top)
 # in handoff/.
 signoff-top: back-end-top report-top insertion-top handoff-text-top signoff-band
-	$(SIGNOFF) run signoff/lpm_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/lpm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # each own check runs even when an earlier one fails; the target fails if any did
 own-checks: back-end-band back-end-top

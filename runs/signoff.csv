@@ -1,27 +1,27 @@
 name,figure,value
-lpm_band,cell_area_um2,3073.23
+lpm_band,cell_area_um2,3081.29
 lpm_band,core_area_um2,10346.4
 lpm_band,die_area_um2,11246
 lpm_band,excepted_endpoints,0
 lpm_band,exceptions,1
-lpm_band,hold_slack_ns,0.009044
+lpm_band,hold_slack_ns,0.009336
 lpm_band,period_ns,0.853333
-lpm_band,power_mw,40.6028
-lpm_band,setup_slack_ns,0.020151
+lpm_band,power_mw,41.0074
+lpm_band,setup_slack_ns,0.046242
 lpm_band,synth_cells,16681
 lpm_band,timed_endpoints,18890
-lpm_band,wire_length_um,116011
+lpm_band,wire_length_um,116030
 lpm_top,bench_snapshot_cycles,35024
-lpm_top,cell_area_um2,4326.05
+lpm_top,cell_area_um2,4319.27
 lpm_top,core_area_um2,116054
 lpm_top,die_area_um2,116838
 lpm_top,excepted_endpoints,280
 lpm_top,exceptions,13
-lpm_top,hold_slack_ns,0.010388
+lpm_top,hold_slack_ns,0.009462
 lpm_top,max_delays_ns,0.853
 lpm_top,period_ns,0.853333
-lpm_top,power_mw,331.047
-lpm_top,setup_slack_ns,0.013217
-lpm_top,synth_cells,20144
+lpm_top,power_mw,334.171
+lpm_top,setup_slack_ns,0.006939
+lpm_top,synth_cells,20091
 lpm_top,timed_endpoints,38356
-lpm_top,wire_length_um,539138
+lpm_top,wire_length_um,532134

@@ -45,12 +45,14 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 # plan's 290 ps up to the pins. The extracted layout has the pins up to
 # 10 ps earlier than the estimates that the trunk is built on.
 export LPM_BAND_PIN_TARGET_PS = 288
-# Extracted, the partition pins also come out about 6 ps earlier against the
-# top's flops than on those estimates (7 ps on the routed top of commit
-# 14488a2, with the top's flops then 10 ps early to 23 ps late against the
-# partitions' flops). The pins are balanced that much later than the top's
-# flops' mean, so that the top's flops straddle the partitions' once routed.
-export LPM_BAND_PIN_LEAD_PS = 6
+# The pins are balanced LPM_BAND_PIN_LEAD_PS later than the top's flops'
+# mean, so that the top's flops straddle the partitions' flops once routed.
+# With the partition's M5 straps at 5.4 um the extraction put the pins about
+# 6 ps earlier than the estimates, and the lead was 6 ps. With the straps at
+# 2.7 um the partitions' flops came out later: at a lead of 6 ps the top's
+# flops were 31.3 ps early to 0.7 ps late against them at SS, over the plan's
+# 20 ps. At -9 ps they are 19.4 ps early to 12.7 ps late (make flat-clock).
+export LPM_BAND_PIN_LEAD_PS = -9
 
 # Global route
 # No repair on the global routes: their estimates put the clock 25 to 45 ps
