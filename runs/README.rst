@@ -7,6 +7,11 @@ OCV in func unless the column says FF; hold is at FF. Each run has a record
 beside this file. ``runs/signoff.csv`` holds the figures that sign-off's
 ``record`` check compares.
 
+A routed run's figures are those of the flow's last stage, on the flow's
+own extraction. A sign-off row gives the global route overflow of the layout
+that it judged. Sign-off reports no TNS, so its rows show 0 where the worst
+slack is positive.
+
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
 run                       level    stage reached            WNS (ps)  TNS (ps)  hold (ps) overflow   DRC   area (um2)     record
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
@@ -20,4 +25,12 @@ band-route-2              lpm_band routed, GDS              +14.1     0         
 band-signoff-2            lpm_band SIGNOFF PASS             +33.8     0         +8.7      1 edge     0     3,055.4 cells  ``signoff/lpm_band.txt``
 top-route-2               lpm_top  routed, GDS              0.0       0         +9.6      2 edges    0     4,338.8 cells  ``top_route_2.rst``
 top-signoff-1             lpm_top  SIGNOFF PASS             0.0       0         +9.4      2 edges    0     4,338.8 cells  ``signoff/lpm_top.txt``
+band-route-3              lpm_band routed, GDS              +9.9      0         +9.7      0          0     10,346.4 core  ``outline_54.rst``
+band-signoff-3            lpm_band SIGNOFF PASS             +20.2     0         +9.0      0          0     11,246.0 die   ``outline_54.rst``
+top-route-3               lpm_top  routed, GDS              +2.9      0         +11.0     2 edges    0     4,326.0 cells  ``top_route_3.rst``
+top-signoff-2             lpm_top  SIGNOFF PASS             +13.2     0         +10.4     2 edges    0     116,837.7 die  ``outline_54.rst``
+band-route-4              lpm_band routed, GDS              +32.1     0         +8.1      0          0     10,346.4 core  ``band_route_4.rst``
+band-signoff-4            lpm_band SIGNOFF PASS             +46.2     0         +9.3      0          0     11,246.0 die   ``band_route_4.rst``
+top-route-4               lpm_top  routed, GDS              +5.1      0         +9.7      7 edges    0     4,319.3 cells  ``top_route_4.rst``
+top-signoff-3             lpm_top  SIGNOFF PASS             +6.9      0         +9.5      7 edges    0     116,837.7 die  ``top_route_4.rst``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
