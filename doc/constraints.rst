@@ -64,13 +64,16 @@ where ``own`` is our mean insertion at the corner being timed and
 so ``own_slow`` is measured on the routed top (``make insertion-top``) and
 kept in the generated file ``constraints/lpm_top_insertion.tcl``, which
 sign-off's ``rebuilt`` check holds equal to a fresh measurement. The first
-routed top read 459.7 ps at its port registers, so D was 135 ps at SS; the
-signed-off top (run top-signoff-1) reads 486.1 ps, so D is 109 ps. The
-first flat timing at FF, with D taken as 595 ps minus the fast corner's own
-273 ps (322 ps), missed setup by 26.7 ps on ``ig_valid`` and hold by 161 ps on
-``snap_req``: a chip tree at its slow-corner insertion against our tree at
-its fast one, which no chip corner gives. With the scaled D (about 76 ps at
-FF) flat timing at FF reads +163 ps of setup and +9.4 ps of hold.
+routed top read 459.7 ps at its port registers, so D was 135 ps at SS. For
+the signed-off top of commit 53925f7 the file holds 476.5 ps, so D is
+118.5 ps at that mean. Sign-off reads the same mean as 478.7 ps and applies
+119.1 ps at SS, 87.4 ps at TT and 69.5 ps at FF (top-signoff-3). The first
+flat timing at FF, with D taken as 595 ps minus the fast corner's own
+273 ps (322 ps), missed setup by 26.7 ps on ``ig_valid`` and hold by 161 ps
+on ``snap_req``: a chip tree at its slow-corner insertion against our tree
+at its fast one, which no chip corner gives. With the scaled D, flat timing
+at FF on the layouts of commit 53925f7 reads +210.5 ps of setup and +8.1 ps
+of hold (``make flat-timing``).
 
 =========================== ============== ============== ==============
 ports                       max            min            planned values
@@ -217,8 +220,16 @@ when its input is missing.
 ================================ ====================================================== ===================
 figure                           measured                                               limit
 ================================ ====================================================== ===================
-``band_cells``, ``top_cells``,   kit cells and SRAMs in each synthesized netlist,       25,000, 16,000,
-``all_levels_cells``             8 partitions plus the top                              216,000, within 25%
+``band_cells``                   kit cells and SRAMs in the partition's synthesized     16,700, within 25%
+                                 netlist
+``top_cells``                    kit cells in the top's synthesized netlist, the        20,100, within 25%
+                                 partitions left out
+``all_levels_cells``             8 partitions plus the top, after synthesis             153,700, within 25%
+``all_levels_placed_cells``      standard cells and SRAMs of the partition's final      192,000, within 25%
+                                 DEF eight times plus the top's, taps, end cells,
+                                 fill and decap left out
+``band_instances``               partition instances in the top's synthesized netlist   8
+``placed_band_instances``        partition instances in the top's final DEF             8
 ``*_slvt_share_pct``             cells named ``*_SL`` over all kit cells, fill,         at most 28%
                                  decap and taps aside
 ``band_utilization_pct``         placed cells with taps, tree and repair buffers,       54% within 3 points
@@ -227,6 +238,12 @@ figure                           measured                                       
 ``*_hold_buffer_area_pct``       instances named ``hold*`` over standard cell area      under 10%
 ================================ ====================================================== ===================
 
+Cell counts are compared with the corrected plan, about 16,700 cells a
+partition and 20,100 at the top after synthesis, and about 192,000 placed
+in all, with the 32 SRAMs. The first synthesis of the partition came out 33%
+under the planned 25,000 cells, since the lanes' carry-save trees map onto
+full-adder cells, and the plan was corrected to it (Design review, DR-3).
+Each count prints its deviation from the plan as ``NAME_deviation_pct``.
 The 25% window on cell counts is our reading of "far from the estimate" in
 Cessnock-LPM architecture, section 2. A count outside it means the planned
 size is corrected, not the design. ``make checks-test`` runs the scripts on

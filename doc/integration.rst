@@ -10,12 +10,13 @@ port budgets are derived in Constraints and budgets. This note repeats from
 them only what the integration needs.
 
 Every figure that a run produced stands in a table, with the run beside it.
-The current figures come from the layouts of commit 017530b. They were read
-from the sign-off runs band-signoff-2 (partition) and top-signoff-1 (top),
-and from the project's flat reports on the same layouts (``make
-flat-clock``, ``make flat-timing`` and ``make ir-sum``). When the layouts
-are rebuilt, the tables are renewed and the text stays. SS is the slow
-corner with 5% OCV, TT the typical and FF the fast corner.
+The current figures come from the layouts of commit 53925f7, with the
+partition at 54% utilization. They were read from the sign-off runs
+band-signoff-4 (partition) and top-signoff-3 (top), and from the project's
+own reports on the same layouts (``make flat-clock``, ``make flat-timing``,
+``make ir-sum`` and the gate-level checks). When the layouts are rebuilt,
+the tables are renewed and the text stays. SS is the slow corner with 5%
+OCV, TT the typical and FF the fast corner.
 
 The design
 ==========
@@ -37,12 +38,14 @@ bump array on M9. The macro has 365 signal and clock pins.
 =============================== ================================= ===================
 item                            value                             run
 =============================== ================================= ===================
-outline of ``lpm_top``          486.216 x 246.240 um              top-signoff-1
-outline of ``lpm_band``         113.184 x 102.330 um, 8 copies    band-signoff-2
-placed cells                    29,210 top, 20,381 a partition    top-signoff-1,
-                                                                  band-signoff-2
-power on the workload at TT     330.4 mW                          top-signoff-1
-snapshot throughput             35,024 cycles (limit 38,000)      top-signoff-1,
+outline of ``lpm_top``          486.216 x 240.300 um              top-signoff-3
+                                (116,838 um2)
+outline of ``lpm_band``         113.184 x 99.360 um               band-signoff-4
+                                (11,246 um2), 8 copies
+placed cells                    28,584 top, 20,496 a partition    top-signoff-3,
+                                                                  band-signoff-4
+power on the workload at TT     334.2 mW                          top-signoff-3
+snapshot throughput             35,024 cycles (limit 38,000)      top-signoff-3,
                                                                   bench run
                                                                   ``workload``
 =============================== ================================= ===================
@@ -71,8 +74,8 @@ What the chip may assume
 
 * Every output comes from a register, ``reg_rdata`` through one gate with
   ``reg_ack``'s register. ``ig_data`` and the register port's inputs enter
-  registers at the pin. ``ig_valid`` and ``ig_sof`` only
-  select the next state of the ingress frame machine (section Ports).
+  registers at the pin. ``ig_valid`` and ``ig_sof`` only select the next
+  state of the ingress frame machine (section Ports).
 * The insertion of ``clk_core`` from our pin to any flop or SRAM clock pin is
   at most 595 ps, and the skew over the whole domain at most 100 ps, at SS
   and at FF.
@@ -93,7 +96,8 @@ serves both levels. A trunk runs down the centre channel to the spine, and a
 balanced tree along the spine reaches the eight partition clock pins and the
 top's own leaf clusters. The SRAM clock pins are balanced with the flops.
 The specification caps the insertion from our pin to any sink at 595 ps and
-the skew over the whole domain at 100 ps.
+the skew over the whole domain at 100 ps. The chip's tree balances the DSP's
+launching equalizer to the same 595 ps.
 
 The table gives the insertion from our ``clk_core`` pin, nominal and
 propagated, as min / mean / max in ps for each class of sink.
@@ -101,33 +105,43 @@ propagated, as min / mean / max in ps for each class of sink.
 =============================== ======== ========================= =========================
 sinks                           count    SS                        FF
 =============================== ======== ========================= =========================
-partition flops                 28,560   483.0 / 492.3 / 503.4     280.4 / 290.8 / 299.9
-top flops                       6,583    476.2 / 493.5 / 509.9     276.2 / 287.6 / 300.2
-``fakeram7_128x64`` ``clk``     8        487.4 / 491.8 / 496.0     289.6 / 293.6 / 296.7
-``fakeram7_64x256`` ``clk``     8        489.4 / 493.8 / 498.0     290.6 / 294.6 / 297.7
-``fakeregfile_128x64`` ``rclk`` 16       488.5 / 496.1 / 503.6     287.0 / 293.2 / 298.4
-``fakeregfile_128x64`` ``wclk`` 16       488.5 / 496.1 / 503.6     287.0 / 293.1 / 298.4
-partition clock pins            8        281.7 / 284.4 / 287.0     168.3 / 172.7 / 176.1
+partition flops                 28,560   470.6 / 481.9 / 492.9     274.4 / 283.5 / 291.6
+top flops                       6,583    462.5 / 484.5 / 494.6     266.1 / 280.2 / 288.2
+``fakeram7_128x64`` ``clk``     8        473.7 / 478.9 / 484.3     281.4 / 285.2 / 288.8
+``fakeram7_64x256`` ``clk``     8        475.1 / 480.3 / 485.6     281.2 / 285.1 / 288.7
+``fakeregfile_128x64`` ``rclk`` 16       471.7 / 479.9 / 488.4     275.1 / 280.9 / 286.4
+``fakeregfile_128x64`` ``wclk`` 16       471.3 / 480.2 / 489.4     274.9 / 280.3 / 285.4
+partition clock pins            8        271.9 / 276.4 / 281.6     163.1 / 167.1 / 170.2
 =============================== ======== ========================= =========================
+
+All rows come from ``make flat-clock`` on both levels flat. The summary below
+takes the 35,191 flop and SRAM clock pins together. The latest sink is a top
+flop at SS (``u_readout.result_q[17][27]``) and a partition flop at FF
+(``u_band4/u_xbar_tx.data_q[7]``). The mean over all sinks comes from the
+arrival files that ``make flat-clock`` writes. The top's flops lie 19.4 ps
+(SS) and 17.3 ps (FF) at most from the partitions' mean flop arrival,
+against a budget of 20 ps (Cessnock-LPM specification, section Clocking).
 
 =============================================== ============ ============ ======================
 figure                                          SS           FF           run
 =============================================== ============ ============ ======================
-insertion to any sink, nominal (limit 595 ps)   509.9 ps     300.2 ps     ``make flat-clock``
-insertion to any sink, derated 5%, not judged   535.4 ps     315.2 ps     ``make flat-clock``
-skew over the whole domain (limit 100 ps)       33.7 ps      24.0 ps      ``make flat-clock``
+mean insertion over all flops and SRAMs         482.4 ps     282.9 ps     ``make flat-clock``
+earliest sink (a top flop)                      462.5 ps     266.1 ps     ``make flat-clock``
+latest sink, limit 595 ps                       494.6 ps     291.6 ps     ``make flat-clock``
+latest sink, derated 5%, not judged             519.4 ps     306.2 ps     ``make flat-clock``
+skew over the whole domain, limit 100 ps        32.2 ps      25.5 ps      ``make flat-clock``
+margin of the latest sink to the DSP's 595 ps   100.4 ps                  ``make flat-clock``
 =============================================== ============ ============ ======================
 
 The DSP side
 ------------
 
-The chip's tree balances the DSP's launching equalizer to 595 ps. Our
-constraints read this as the DSP's flops seeing each edge 595 ps after our
-``clk_core`` pin at the slow corner. The port budgets count from the mean
-arrival at our own registers, so the DSP launches and captures later than
-that reference by
+Our constraints read the 595 ps as the DSP's flops seeing each edge 595 ps
+after our ``clk_core`` pin at the slow corner. The port budgets count from
+the mean arrival at our own port registers, which lies below the 595 ps, so
+the DSP launches and captures later than that reference by
 
-    D = 595 ps - (mean arrival at our registers)
+    D = 595 ps - (mean arrival at our port registers)
 
 At TT and FF we assume that the chip's tree is faster in the same
 proportion as ours, so D scales with our own insertion,
@@ -145,16 +159,18 @@ for D = 0.
 
 Sign-off times one corner a session. It takes ``own`` from its own timing
 of the layout and ``own_slow`` from the file, so the DSP arrival that it
-assumed is the mean plus D of the table below. At SS this lies a few ps
-above 595 ps, which is the safe side.
+assumed is the mean plus D of the table below. At SS this lies 2.8 ps above
+595 ps, which is the safe side, because sign-off reads our port registers'
+mean 2.2 ps later than the insertion file does. Against a DSP at exactly
+595 ps the ingress inputs' setup at SS would keep 9.7 ps instead of 6.9 ps.
 
 =============================================== ============ ============ ============ ==========================
 figure                                          SS           TT           FF           run
 =============================================== ============ ============ ============ ==========================
-``own_slow`` in the insertion file              486.1 ps                               ``make insertion-top``
-mean arrival at our registers (``own``)         488.7 ps     360.5 ps     287.2 ps     top-signoff-1
-D in the applied constraints                    109.5 ps     80.8 ps      64.3 ps      top-signoff-1
-DSP flops' arrival assumed (``own`` + D)        598.2 ps     441.2 ps     351.6 ps     top-signoff-1
+``own_slow`` in the insertion file              476.5 ps                               ``make insertion-top``
+mean arrival at our port registers (``own``)    478.7 ps     351.6 ps     279.4 ps     top-signoff-3
+D in the applied constraints                    119.1 ps     87.4 ps      69.5 ps      top-signoff-3
+DSP flops' arrival assumed (``own`` + D)        597.8 ps     439.1 ps     348.8 ps     top-signoff-3
 =============================================== ============ ============ ============ ==========================
 
 What the chip must do. The chip's tree delivers ``clk_core`` so that the
@@ -164,47 +180,51 @@ SS, and at the assumed figures of the last row at TT and FF.
 What happens if the chip's figure differs. If the DSP's flops see the edge
 later than assumed, the setup of the ingress inputs and the hold of the
 outputs at the DSP lose the difference. If they see it earlier, nothing is
-lost down to our registers' mean arrival, since the other two sides assume
-D = 0. Below that mean D turns negative, and the hold of the ingress inputs
-and the setup of the outputs lose the difference. The margin of each side
-stands in the first table below. The second gives the window of DSP
+lost down to our port registers' mean arrival, since the other two sides
+assume D = 0. Below that mean D turns negative, and the hold of the ingress
+inputs and the setup of the outputs lose the difference. The margin of each
+side stands in the first table below. The second gives the window of DSP
 arrivals that the current layout tolerates, taken from the first.
 
-The margin table gives the worst slack of each DSP port's paths in the
-top's sign-off, in func, in ps.
+The margin table gives the worst slack of the DSP ports' paths in the top's
+sign-off, in func, in ps, from the timing table of top-signoff-3, which
+lists each endpoint's worst path. ``ig_valid`` and ``ig_sof`` reach the
+same frame machine registers, so their row gives the worst of the two.
 
-=================== ================ ========= ========= ========= ==============
-port                check            side      SS        FF        run
-=================== ================ ========= ========= ========= ==============
-``ig_valid``        input setup      carries D 14.2      208.7     top-signoff-1
-``ig_sof``          input setup      carries D 57.1      231.5     top-signoff-1
-``ig_data``         input setup      carries D 47.4      235.4     top-signoff-1
-``ig_ready``        output hold      carries D 190.8     100.0     top-signoff-1
-``snap_req``        output hold      carries D 215.0     107.4     top-signoff-1
-``ig_valid``        input hold       plain     75.2      46.2      top-signoff-1
-``ig_sof``          input hold       plain     64.2      39.4      top-signoff-1
-``ig_data``         input hold       plain     56.9      18.5      top-signoff-1
-``ig_ready``        output setup     plain     75.2      237.8     top-signoff-1
-``snap_req``        output setup     plain     63.6      229.9     top-signoff-1
-=================== ================ ========= ========= ========= ==============
+====================== ================ ========= ========= ========= ======================================== ==============
+ports                  check            side      SS        FF        worst path at SS                         run
+====================== ================ ========= ========= ========= ======================================== ==============
+``ig_valid ig_sof``    input setup      carries D 6.9       210.2     ``ig_valid`` to                          top-signoff-3
+                                                                      ``u_ingress.idle_count_q[6]``
+``ig_data``            input setup      carries D 32.3      219.5     ``ig_data[114]`` to                      top-signoff-3
+                                                                      ``u_ingress.e0_data_q[114]``
+``ig_ready``           output hold      carries D 180.2     94.4      ``u_ingress.ig_ready_q``                 top-signoff-3
+``snap_req``           output hold      carries D 206.7     93.4      ``u_ingress.snap_req_q``                 top-signoff-3
+``ig_valid ig_sof``    input hold       plain     76.9      43.4      ``ig_valid`` to ``u_ingress.owed_q``     top-signoff-3
+``ig_data``            input hold       plain     37.3      28.7      ``ig_data[78]`` to                       top-signoff-3
+                                                                      ``u_ingress.e0_data_q[78]``
+``ig_ready``           output setup     plain     70.0      245.2     ``u_ingress.ig_ready_q``                 top-signoff-3
+``snap_req``           output setup     plain     63.1      244.1     ``u_ingress.snap_req_q``                 top-signoff-3
+====================== ================ ========= ========= ========= ======================================== ==============
 
 The window table gives the DSP flops' arrival after our pin, in ps. The
-earliest is our mean less the smallest plain slack. The latest is the
-assumed arrival plus the smallest slack that carries D.
+earliest is our port registers' mean less the smallest plain slack. The
+latest is the assumed arrival plus the smallest slack that carries D.
 
 ======== ============ ============ ============ =======================================
 corner   earliest     assumed      latest       run
 ======== ============ ============ ============ =======================================
-SS       431.8        598.2        612.4        top-signoff-1, from the tables above
-FF       268.7        351.6        451.6        top-signoff-1, from the tables above
+SS       441.4        597.8        604.7        top-signoff-3, from the tables above
+FF       250.7        348.8        442.3        top-signoff-3, from the tables above
 ======== ============ ============ ============ =======================================
 
-The tight end is the setup of ``ig_valid`` at SS. It and ``ig_sof`` select
-the frame machine's next state, so they pass more logic than ``ig_data``.
-A chip figure other than 595 ps needs the ports timed again with that
-figure in place of 595 ps (``dsp_insertion`` in the top's SDC), in the top's
-sign-off and in the flat timing. Inside the window the current layout would
-pass. Outside it the layout has to change.
+The tight end is the setup of ``ig_valid`` at SS, which is also the worst
+setup of the whole top in func (Known weaknesses). ``ig_valid`` and
+``ig_sof`` select the frame machine's next state, so they pass more logic
+than ``ig_data``. A chip figure other than 595 ps needs the ports timed
+again with that figure in place of 595 ps (``dsp_insertion`` in the top's
+SDC), in the top's sign-off and in the flat timing. Inside the window the
+current layout would pass. Outside it the layout has to change.
 
 ``clk_mgmt``
 ------------
@@ -217,7 +237,7 @@ budgets. The register port's budgets count from the mean arrival at our
 =============================================== ============ ============ ============ ==============
 figure                                          SS           TT           FF           run
 =============================================== ============ ============ ============ ==============
-mean ``clk_mgmt`` arrival at our registers      139.2 ps     98.1 ps      75.6 ps      top-signoff-1
+mean ``clk_mgmt`` arrival at our registers      130.5 ps     98.1 ps      79.6 ps      top-signoff-3
 =============================================== ============ ============ ============ ==============
 
 Nothing in the chip may time ``clk_mgmt`` against ``clk_core``. The only
@@ -231,20 +251,23 @@ Ports
 The ingress pins sit on the west edge within the spine's span, in bit order
 from south to north, so that the broadcast runs east along the spine. The
 clocks, the reset and the register port sit on the north edge in the centre
-channel. Scan sits on the south edge in the centre channel.
+channel. Scan sits on the south edge in the centre channel. The spans give
+the pin centres in the abstract.
 
-========= ======= ========================= ============== ===========================================
-edge      layer   span (um)                 run            pins
-========= ======= ========================= ============== ===========================================
-west      M4      y 103.884 to 128.748      top-signoff-1  ``ig_valid``, ``ig_sof``, ``ig_data[0]`` to
-                                                           ``ig_data[255]``, ``ig_ready``, ``snap_req``
-north     M7      x 243.216                 top-signoff-1  ``clk_core``
-north     M5, M7  x 239.052 to 247.312      top-signoff-1  ``clk_mgmt``, ``rst_n``, ``reg_*``
-south     M5, M7  x 239.052 to 247.312      top-signoff-1  ``scan_en``, ``scan_in[8:0]``,
-                                                           ``scan_out[8:0]``
-die       M9      the M8/M9 mesh            top-signoff-1  ``VDD``, ``VSS`` (the M9 straps, fed at the
-                                                           bumps of section Power)
-========= ======= ========================= ============== ===========================================
+========= ======= ========================= ================== ===========================================
+edge      layer   span (um)                 source             pins
+========= ======= ========================= ================== ===========================================
+west      M4      y 114.444 to 139.308      abstract of        ``ig_valid``, ``ig_sof``, ``ig_data[0]`` to
+                                            commit 53925f7     ``ig_data[255]``, ``ig_ready``, ``snap_req``
+north     M7      x 243.216                 abstract of        ``clk_core``
+                                            commit 53925f7
+north     M5, M7  x 239.052 to 247.312      abstract of        ``clk_mgmt``, ``rst_n``, ``reg_*``
+                                            commit 53925f7
+south     M5, M7  x 239.052 to 247.312      abstract of        ``scan_en``, ``scan_in[8:0]``,
+                                            commit 53925f7     ``scan_out[8:0]``
+die       M8, M9  the M8/M9 mesh            abstract of        ``VDD``, ``VSS`` (every M8 and M9 strap,
+                                            commit 53925f7     fed at the bumps of section Power)
+========= ======= ========================= ================== ===========================================
 
 Budgets in func, from ``constraints/lpm_top.sdc``. Every delay counts from
 the mean arrival of its clock at our registers. Every input, the clock pins
@@ -284,6 +307,10 @@ Notes on the table:
   since each synchronizer releases on its own clock.
 * ``reg_addr[1:0]`` and ``reg_wdata[31:16]`` reach no register. The chip
   still drives them.
+
+The register port's worst slacks in func are 1,883.6 ps of input setup and
+1,898.0 ps of output setup at SS, and 32.7 ps of input hold and 101.2 ps of
+output hold at FF (top-signoff-3).
 
 In shift both clocks run at 10 ns. Every port then gets the tester's 30% of
 the period, 3.0 ns of input or output delay with a minimum of 0, against the
@@ -340,10 +367,12 @@ bench check runs the same runs.
 =========== ====================================================================== ================
 bench       runs                                                                   run
 =========== ====================================================================== ================
-top         ``regs``, ``workload``, ``single``, ``average``, ``frames``, ``full``, top-signoff-1,
-            ``clear``, ``stop``, ``reset``, each BENCH PASS                        bench check
-partition   ``rounds``, ``faults``, each BENCH PASS                                band-signoff-2,
+top         ``regs``, ``workload``, ``single``, ``average``, ``frames``, ``full``, top-signoff-3,
+            ``clear``, ``stop``, ``reset``, ``first_access``, each BENCH PASS      bench check
+partition   ``rounds``, ``faults``, each BENCH PASS                                band-signoff-4,
                                                                                    bench check
+top, fault  crossbar made 7 cycles long (``tests/faults/xbar_seven_cycles.patch``) top-signoff-3,
+            fails run ``workload`` at ``a_xbar_send``                              faults check
 =========== ====================================================================== ================
 
 The long run ``full_long`` (``make sim-long``, full scale at
@@ -389,11 +418,15 @@ clocks must run while ``rst_n`` is low.
 ======================== ============================== ===================================================
 result                   run                            check
 ======================== ============================== ===================================================
-BENCH PASS               top-signoff-1, bench check     bench run ``reset``, resets in mid-traffic and in
-                                                        every phase of the register handshake, at RTL
-pass                     layouts of commit 017530b      ``make xprop-top``, no control output unknown
-                                                        after a 40 ns reset from X, idle inputs only
-+763.9 ps                top-signoff-1                  recovery of ``rst_n`` to the synchronizers, SS
+BENCH PASS               top-signoff-3, bench check     bench runs ``reset`` (resets in mid-traffic and in
+                                                        every phase of the register handshake) and
+                                                        ``first_access`` (an access held through the
+                                                        release), at RTL
+BENCH PASS               ``make xprop-top``, layouts    no control output unknown after a 40 ns reset from
+                         of commit 53925f7              X, idle inputs only, at RTL and with the routed
+                                                        partition netlist (27 samples in reset, 3,044
+                                                        after it)
++782.8 ps                top-signoff-3                  recovery of ``rst_n`` to the synchronizers, SS
 ======================== ============================== ===================================================
 
 Scan
@@ -407,27 +440,36 @@ nine chains.
 * Chain ``c`` for ``c = 0 .. 7`` runs from ``scan_in[c]`` through the top's
   ``clk_core`` flops on partition ``c``'s side of the die, then the lockup
   latch ``u_band<c>_scan_lockup`` and partition ``c``'s own chain, to
-  ``scan_out[c]``. The partition's chain starts at ``u_xbar_tx.valid_q``.
+  ``scan_out[c]``. The top's part ends on the round command register of
+  partition ``c`` (``u_seq.port_round_q``), which sits beside the
+  partition's pins, and the latch sits beside its ``scan_in``. The
+  partition's chain starts at ``u_xbar_tx.valid_q``.
 * Chain 8 runs from ``scan_in[8]`` through the ``clk_mgmt`` flops to
   ``scan_out[8]``. No chain ends on a synchronizer's first stage.
 * Each lockup latch is a ``DLLx1_ASAP7_75t_L`` on ``clk_core``, open while
   the clock is low. It holds the top's last bit for half a cycle, so that the
-  partition's later clock cannot take the next one.
+  partition's later clock cannot take the next one. In func the path into
+  the latch is short, so the latch borrows no time (setup +84.9 ps at SS
+  into ``u_band1_scan_lockup``, the least of the eight, top-signoff-3).
 * The scan flop has an inverted output only, so the chains invert at
   places. Patterns come from the routed netlists and the chain files, since
   the RTL ties ``scan_out`` low and stitches no chain.
 
-The chain lengths come from the chain files that the layouts write,
-``scan_chains.txt`` of the top and ``scan_chain.txt`` of the partition.
+The chain lengths come from the trace of the routed netlists by ``make
+scan-flush-top``, which agrees with the chain files that the layouts write
+(``scan_chains.txt`` of the top and ``scan_chain.txt`` of the partition).
 
-======= ========== ========== ============= ================ ============ ==========================
-chain   clock      top flops  lockup latch  partition flops  length       run
-======= ========== ========== ============= ================ ============ ==========================
-0 to 2  clk_core   822        1             3,570            4,392 flops  layouts of commit 017530b
-3 to 7  clk_core   823        1             3,570            4,393 flops  layouts of commit 017530b
-8       clk_mgmt   71         none          none             71 flops     layouts of commit 017530b
-all                6,652      8             28,560           35,212 flops layouts of commit 017530b
-======= ========== ========== ============= ================ ============ ==========================
+========== ========== ========== ============= ================ ============ ===========================
+chain      clock      top flops  lockup latch  partition flops  length       run
+========== ========== ========== ============= ================ ============ ===========================
+0          clk_core   819        1             3,570            4,389 flops  ``make scan-flush-top``,
+                                                                             layouts of commit 53925f7
+1, 2       clk_core   823        1             3,570            4,393 flops  same
+3, 5, 6, 7 clk_core   824        1             3,570            4,394 flops  same
+4          clk_core   820        1             3,570            4,390 flops  same
+8          clk_mgmt   71         none          none             71 flops     same
+all                   6,652      8             28,560           35,212 flops same
+========== ========== ========== ============= ================ ============ ===========================
 
 Rules for the tester and the chip's test logic:
 
@@ -444,15 +486,29 @@ Rules for the tester and the chip's test logic:
 * ``scan_en`` is timed only at the shift period, and held at 0 in func.
   Capture at speed is not timed.
 
+The capture checks simulate the routed netlists with zero delay under these
+rules. Each domain captures loads that are solved to open the clock gates,
+then fully random ones. The checks compare every flop's capture with its own
+D, every flop of the other domain with its load, and ``scan_out`` bit by bit
+in every shift cycle (Verification).
+
 ======================== ============================== ===================================================
 result                   run                            check
 ======================== ============================== ===================================================
-+667.6 ps                ``make flat-timing``           shift setup at SS, both levels flat
-+8.9 ps                  ``make flat-timing``           shift hold at FF, both levels flat
-pass                     layouts of commit 017530b      ``make scan-flush-band``, ``make scan-flush-top``,
-                                                        every chain traced and flushed at gate level
-BENCH PASS               routed top of commit 017530b,  ``make scan-capture-top``, four patterns, one
-                         simulator seed 1               domain a pulse, zero delay
++610.1 ps                top-signoff-3                  shift setup at SS, partitions by their views
++602.8 ps                ``make flat-timing``           shift setup at SS, both levels flat
++8.1 ps                  ``make flat-timing``           shift hold at FF, both levels flat
+pass, 0 errors           ``make scan-flush-band``,      every chain traced and flushed at gate level
+                         ``make scan-flush-top``,
+                         layouts of commit 53925f7
+BENCH PASS               ``make scan-capture-top``,     11 captures (6 ``clk_core``, 5 ``clk_mgmt``),
+                         layouts of commit 53925f7,     210 of 210 clock gates open in at least one,
+                         simulator seed 1               33,427 of 35,141 ``clk_core`` flops and 71 of 71
+                                                        ``clk_mgmt`` flops capture a new value at least
+                                                        once, 0 errors
+BENCH PASS               ``make scan-capture-band``,    3 captures, 24 of 24 clock gates open in at least
+                         layouts of commit 53925f7,     one, 2,493 of 3,570 flops capture a new value at
+                         simulator seed 1               least once, 0 errors
 ======================== ============================== ===================================================
 
 Power
@@ -461,10 +517,10 @@ Power
 The supply comes in on M9 from a bump array with a pitch of 40 um on each
 rail and pads of 16 um. The pitch is the plan's figure, from the static IR
 budget. The VSS lattice sits half a pitch from the VDD lattice in x and in
-y, and the two are centred on the die together. M8 and M9 straps of 1.6 um alternate
-VDD and VSS every 4 um, so each bump sits midway between two M9 straps of
-its own net, and its pad covers both. The macro's ``VDD`` and ``VSS`` pins
-are those M9 straps. M7 straps land on the partitions' M6 supply pins.
+y. M8 and M9 straps of 1.6 um alternate VDD and VSS every 4 um, so each bump
+sits midway between two M9 straps of its own net, and its pad covers both.
+The macro's ``VDD`` and ``VSS`` pins are the M8 and M9 straps. M7 straps
+land on the partitions' M6 supply pins.
 
 The bump map stands in ``signoff/lpm_top_power.toml``, which
 ``flow/lpm_top/power_sources.py`` generates from the placed top and the
@@ -475,15 +531,20 @@ straps of its net under the pad.
 =============================== ================================= ================================= ==============
 item                            VDD                               VSS                               run
 =============================== ================================= ================================= ==============
-bumps                           72, 12 columns of 6               72, 12 columns of 6               top-signoff-1
-bump centres, x                 13.108 + 40 i um, i = 0 .. 11     33.108 + 40 i um, i = 0 .. 11     top-signoff-1
-bump centres, y                 13.120 + 40 j um, j = 0 .. 5      33.120 + 40 j um, j = 0 .. 5      top-signoff-1
-feed points in sign-off         8 a bump, 576 in all              8 a bump, 576 in all              top-signoff-1
+bumps                           72, 12 columns of 6               72, 12 columns of 6               top-signoff-3
+bump centres, x                 13.108 + 40 i um, i = 0 .. 11     33.108 + 40 i um, i = 0 .. 11     top-signoff-3
+bump centres, y                 10.150 + 40 j um, j = 0 .. 5      30.150 + 40 j um, j = 0 .. 5      top-signoff-3
+feed points in sign-off         8 a bump, 576 in all              8 a bump, 576 in all              top-signoff-3
 =============================== ================================= ================================= ==============
 
 The chip puts a bump of the right net on each site, or feeds the M9 straps
 at each site from its own grid. A different bump map changes the drop, and
-our drop figures then have to be run again.
+our drop figures then have to be run again. Every pad lies inside the die.
+The top row of VSS bumps has its centres at y 230.15 um, so its pads end
+2.15 um inside the north edge of the 240.3 um die, and the bottom row of
+VDD pads ends 2.15 um inside the south edge. The bump map of commit 53925f7
+was generated again for this die. The one before it still held the first
+outline's sites, on a die 246.24 um tall.
 
 The rail currents on the workload follow from sign-off's power at TT and
 the supply of 0.7 V that its drop analysis uses.
@@ -491,13 +552,13 @@ the supply of 0.7 V that its drop analysis uses.
 ======================================================= ============================== ==============================
 figure                                                  value                          run
 ======================================================= ============================== ==============================
-power of the macro                                      330.4 mW                       top-signoff-1
-of which the partitions, at their own run's power       324.3 mW (8 x 40.54 mW)        top-signoff-1, band-signoff-2
-of which the top's own cells                            6.1 mW                         top-signoff-1
-current of each rail                                    472 mA                         top-signoff-1
-current of each rail into one partition                 57.9 mA                        band-signoff-2
-mean current a bump                                     6.6 mA                         top-signoff-1
-largest current in one segment of the grid              2.53 mA VDD, 2.27 mA VSS       top-signoff-1, not judged
+power of the macro                                      334.2 mW                       top-signoff-3
+of which the partitions, at their own run's power       328.1 mW (8 x 41.01 mW)        top-signoff-3, band-signoff-4
+of which the top's own cells                            6.1 mW                         top-signoff-3
+current of each rail                                    477 mA                         top-signoff-3
+current of each rail into one partition                 58.6 mA                        band-signoff-4
+mean current a bump                                     6.6 mA                         top-signoff-3
+largest current in one segment of the grid              3.45 mA VDD, 2.90 mA VSS       top-signoff-3, not judged
 ======================================================= ============================== ==============================
 
 The static drop is analyzed with ideal sources at the bumps for the top
@@ -507,22 +568,29 @@ partition, the top's drop at its pins to the partition's own worst drop.
 ======================================================= ============================ ============================ =================
 figure                                                  VDD                          VSS                          run
 ======================================================= ============================ ============================ =================
-top alone                                               2.74 mV (0.39%)              2.91 mV (0.42%)              top-signoff-1
-partition alone                                         2.82 mV (0.40%)              3.39 mV (0.48%)              band-signoff-2
-top's share at the partitions' pins, worst              1.736 mV (0.248%),           1.870 mV (0.267%),           ``make ir-sum``
-                                                        ``u_band3``                  ``u_band4``
-both levels summed, worst                               4.556 mV (0.651%),           5.256 mV (0.751%),           ``make ir-sum``
-                                                        ``u_band3``                  ``u_band4``
+top alone, worst anywhere                               6.37 mV (0.91%)              4.62 mV (0.66%)              top-signoff-3
+partition alone                                         2.25 mV (0.32%)              3.00 mV (0.43%)              band-signoff-4
+top's share at the partitions' pins, worst              1.282 mV (0.183%),           1.558 mV (0.223%),           ``make ir-sum``
+                                                        ``u_band0``                  ``u_band4``
+both levels summed, worst                               3.536 mV (0.505%),           4.555 mV (0.651%),           ``make ir-sum``
+                                                        ``u_band0``                  ``u_band4``
 requirement, pad to transistor                          14.0 mV (2%)                 14.0 mV (2%)                 requirements
-left to the chip                                        9.44 mV (1.35%)              8.74 mV (1.25%)              2% less the sum
+left to the chip                                        10.46 mV (1.49%)             9.45 mV (1.35%)              2% less the sum
 ======================================================= ============================ ============================ =================
 
 The requirements allow 2% of each rail from the pad to the transistor.
 Sign-off places ideal sources at our bump sites, so our figures count the
 drop from the bump site to the transistor. What the sum leaves is the
-chip's share between its pads and our bump sites. The plan split the 2% as
-1.5% at the top and 0.5% in a partition (Design review, DR-11). The chip's
-share above follows the measured drop, not that split.
+chip's share between its pads and our bump sites. The top's worst drop
+lies at clock buffers in the spine, away from the partitions' pins, so it
+does not add to a partition's drop. The plan split the 2% as 1.5% at the
+top and 0.5% in a partition (Design review, DR-11). Both levels keep to it.
+The top's share at the partitions' pins is 0.183% of VDD and 0.223% of VSS,
+and the partition's own drop is 0.322% and 0.428%. The chip's share above
+follows the measured drop, not that split.
+
+``make ir-sum`` reads the copies of the two sign-off runs' voltages that
+``make ir-keep`` takes.
 
 The analysis is static, on one workload at TT. The activity comes from a
 run without cell delays, so glitch power is left out, and the SRAMs' power
@@ -583,88 +651,169 @@ Known weaknesses
 * **One set of parasitics.** The kit's extraction gives one set of
   parasitics, and every corner is timed with it. The SS and FF parasitic
   files of each level are the same.
-* **Top's setup figure.** The top's worst setup at SS is 0.0 ps, on a path
-  that ends on the lockup latch into ``u_band0``, which borrows time.
-  Sign-off's figure does not show the margin of the paths into flops,
-  which the table below gives. The ingress port ``ig_valid`` has the least
-  margin of the DSP ports (section Clock).
+* **Thin margin at the ingress.** The top's worst setup in func at SS ends
+  at a port endpoint, +6.9 ps from ``ig_valid`` into
+  ``u_ingress.idle_count_q[6]``. Each top chain ends on a register beside
+  its partition's ``scan_in``, so the lockup latches borrow nothing and do
+  not set the figure. The worst path into a flop from inside the top
+  reads +16.8 ps in sign-off. This margin, with the 2.8 ps by which
+  sign-off's assumed DSP arrival lies above 595 ps, is all that a later
+  chip tree may take from the ingress (section Clock).
 * **Partitions timed by their views.** The top's sign-off times each
   partition by its Liberty view, which leaves out the paths inside it.
-  Both levels flat are timed by the project's own ``make flat-timing``.
-  The partitions' cross-level hold budget of -35 ps is an estimate
-  (Constraints and budgets, section Partition port budgets).
+  Both levels flat are timed by the project's own ``make flat-timing``,
+  whose worst setup at SS, +5.3 ps, lies on a path inside the top that
+  sign-off reads at +31.6 ps. The partitions' cross-level hold budget of
+  -35 ps is an estimate (Constraints and budgets, section Partition port
+  budgets).
 * **The DSP side at TT and FF.** D at TT and FF rests on the assumption
   that the chip's tree scales with ours. The chip confirms its own figures.
-* **Scan capture.** The capture check simulates with zero delay and four
-  random patterns, two a domain. It checks each flop's capture against its
-  own D, not the circuit's timing. In each ``clk_core`` capture about half
-  of the ``clk_core`` flops sit behind a clock gate whose enable is low, so
-  they show only that they keep their bit. The outputs at the pins are not
-  compared. No test patterns have been generated and no fault coverage
-  has been measured.
-* **Global routing.** Global routing ends with tracks over the derated
-  capacity on a few gcell edges. None is short of real tracks, and detailed
-  routing is clean at both levels.
-* **Mutants.** The top's bench leaves three drawn mutants alive, each
-  explained in Verification, section Mutant survivors. The one that touches
-  integration is ``u_mgmt_if.u_ready_sync`` stuck at 1. It only moves the
-  acknowledge of a request held through the release, which the interface
-  does not bound.
+* **Scan capture.** The capture checks simulate with zero delay. They check
+  each flop's capture against its own D, not the circuit's timing, and
+  capture at speed is not timed. Every clock gate opens in at least one
+  capture, but 1,714 of the 35,141 ``clk_core`` flops never capture a value
+  other than their load. No test patterns have been generated and no fault
+  coverage has been measured.
+* **Global routing.** Global routing of the top ends 1 track over the
+  derated capacity on 7 gcell edges, 2 on M2, 3 on M4 and 2 on M6. Its
+  tightest area lies in the spine beside the crossbar's output
+  multiplexers. No edge is short of real tracks, and detailed routing is
+  clean at both levels. The partition ends with none. Over four placement
+  seeds the same settings ended with 2 to 10 edges (run top-route-4).
+* **Mutants.** The top's bench leaves five drawn mutants alive (28 of 30
+  caught, 17 of 20 in control logic). No port sequence that the
+  specification allows shows any of them (Verification, section Mutant
+  survivors).
+
+  - The reset value of ``u_regs.band_error_q`` stuck at 0. Only ``sq_err``
+    sets the bit, and the sequencer never causes it.
+  - ``partner_stream.read_request`` stuck at 1. A capture write still wins
+    the port.
+  - Bit 16 of the publish counter stuck at 0. It needs 65,536 publishes.
+  - A lane's ``valid4_q`` without its reset. It would show only after a
+    partition reset of one cycle.
+  - ``ds_a_q`` loaded one cycle early. It matters only for a snapshot that
+    the window drops anyway.
 
 ============================================================ ================================================== ===========================
 figure                                                       value                                              run
 ============================================================ ================================================== ===========================
-worst setup at the top, SS                                   0.0 ps, ``u_readout.result_q[18][0]`` to           top-signoff-1
-                                                             ``u_band0_scan_lockup``
-worst setup into a flop at the top, SS                       +10.2 ps, ``u_readout.round_q[1]`` to              top-signoff-1
-                                                             ``u_readout.ds_a_q[15]``
-worst setup across the levels, SS                            +32.6 ps                                           ``make flat-timing``
-worst hold, FF                                               +8.9 ps flat, inside a partition                   ``make flat-timing``
-DRC windows checked, no violation                            245 of 1,225 top, 36 of 132 partition              top-signoff-1,
-                                                                                                                band-signoff-2
-markers in rules that stock blocks break, not judged         283,824 in 16 rules top, 12,416 in 11 partition    top-signoff-1,
-                                                                                                                band-signoff-2
-global routing over the derated capacity                     2 tracks on 2 edges top, 1 on 1 partition          top-signoff-1,
-                                                                                                                band-signoff-2
-mutants caught at the top                                    27 of 30, 17 of 20 in control                      top-signoff-1
-``clk_core`` flops held by a gate in the two core captures   17,155 and 17,757 of 35,141                        ``make scan-capture-top``
-``clk_mgmt`` flops changed in the two mgmt captures          3 and 4 of 71                                      ``make scan-capture-top``
+worst setup at the top, func, SS                             +6.9 ps, ``ig_valid`` to                           top-signoff-3
+                                                             ``u_ingress.idle_count_q[6]``
+worst setup into a flop from inside the top, func, SS        +16.8 ps, ``u_readout.ring_zero_q[2]`` to          top-signoff-3
+                                                             ``u_readout.g_ring[2].entry_q[31][15]``
+worst setup into a lockup latch, func, SS                    +84.9 ps, ``u_seq.port_round_q[3]`` to             top-signoff-3
+                                                             ``u_band1_scan_lockup``
+worst hold at the top, FF                                    +9.5 ps, ``u_mgmt_if.rdata_q[0]`` to               top-signoff-3
+                                                             ``u_mgmt_if.rdata_q[1]`` (scan input)
+worst setup across the levels, func, SS                      +5.3 ps, ``u_readout.p3_sin_q[3]`` to              ``make flat-timing``
+                                                             ``u_readout.m1_rows_q[14]``, inside the top
+worst hold across the levels, FF                             +8.1 ps, inside a partition                        ``make flat-timing``
+DRC windows checked, no violation                            245 of 1,225 top, 36 of 120 partition              top-signoff-3,
+                                                                                                                band-signoff-4
+markers in rules that stock blocks break, not judged         274,173 in 16 rules top, 18,967 in 11 partition    top-signoff-3,
+                                                                                                                band-signoff-4
+global routing over the derated capacity                     1 track on 7 edges top, none partition             top-route-4,
+                                                                                                                band-route-4
+mutants caught at the top                                    28 of 30, 17 of 20 in control                      top-signoff-3
+``clk_core`` flops that never capture a new value            1,714 of 35,141                                    ``make scan-capture-top``
 ============================================================ ================================================== ===========================
 
 Hand-off views
 ==============
 
-.. note::
+``make handoff`` gathers the views of both levels from a full build into
+``build/handoff/``. ``make signoff`` builds both levels, signs them off and
+ends with it. It fails on a missing or empty file, and on a top GDS that
+does not hold the partition's layout, as the partition's own GDS has it, in
+all eight instances. It writes ``build/handoff/MANIFEST.txt`` with each
+file's size in bytes and its SHA-256. The text views are also committed in
+``handoff/``, and sign-off's ``rebuilt`` check holds them equal to the ones
+just built (Hand-off text views). The Cessnock-LPM release notes, section
+Views, give the manifest of the release build. ``make handoff`` has not
+been run on the layouts of commit 53925f7.
 
-   Placeholder. This section is replaced when the hand-off views, their
-   target and their manifest are complete. It records what ``mk/handoff.mk``
-   holds now.
+======================================== ================================================== ======================
+file                                     content                                            make target
+======================================== ================================================== ======================
+``lpm_top.gds``                          the top with the eight partitions merged in        ``gds-top``
+``lpm_top.v``                            routed netlist of the top, partitions as instances ``final-top``
+``lpm_top_ss.spef``, ``_ff``             extracted parasitics of the top                    ``final-top``
+``lpm_top.lef``                          abstract of the top: signal pins on the west edge  ``views-top``
+                                         on M4 and on the north and south edges on M5 and
+                                         M7, obstructions on M1 to M7, ``VDD`` and ``VSS``
+                                         on every M8 and M9 strap
+``lpm_top_func_ss.lib``, ``_func_ff``    timing models of the top in func, one session a    ``views-top``
+                                         corner
+``lpm_top_shift_ss.lib``, ``_shift_ff``  timing models of the top in shift, one session a   ``views-top``
+                                         corner
+``lpm_top.sdc``, ``lpm_top_shift.sdc``   constraints of the top, func and shift             ``handoff-text-top``
+``lpm_top_insertion.tcl``                slow-corner insertion that ``lpm_top.sdc`` reads   ``handoff-text-top``
+``lpm_band.gds``                         routed partition                                   ``gds-band``
+``lpm_band.v``                           routed netlist of the partition                    ``final-band``
+``lpm_band_ss.spef``, ``_ff``            extracted parasitics of the partition              ``final-band``
+``lpm_band.lef``                         partition abstract, signal pins on M5 and M6 at    ``views-band``
+                                         the north edge, supply pins on M6 as segments
+``lpm_band_ss.lib``, ``_tt``, ``_ff``    partition timing views, one session a corner       ``views-band``
+``lpm_band.sdc``, ``lpm_band_shift.sdc`` constraints of the partition, func and shift       ``handoff-text-band``
+======================================== ================================================== ======================
 
-``make handoff`` copies the views of a full build (``make signoff`` builds
-both levels first) into ``build/handoff/``. A view that is missing or empty
-fails the target.
+``handoff-text-top`` and ``handoff-text-band`` copy the constraints headed by
+a line that names their source, and the LEF and Liberty views without the
+comment line in which the layout tool names itself.
 
-=========================================== ==================================================
-file                                        content
-=========================================== ==================================================
-``lpm_top.gds``                             routed top
-``lpm_top.v``                               routed netlist of the top, partitions as instances
-``lpm_top_ss.spef``, ``lpm_top_ff.spef``    extracted parasitics of the top
-``lpm_top.sdc``, ``lpm_top_shift.sdc``      constraints of the top, func and shift
-``lpm_band.gds``                            routed partition
-``lpm_band.v``                              routed netlist of the partition
-``lpm_band_ss.spef``, ``lpm_band_ff.spef``  extracted parasitics of the partition
-``lpm_band.lef``                            partition abstract, with the segmented M6 supply
-                                            stripes
-``lpm_band_ss.lib``, ``_tt``, ``_ff``       partition timing views, one corner a session
-``lpm_band.sdc``, ``lpm_band_shift.sdc``    constraints of the partition, func and shift
-=========================================== ==================================================
+The top's models are written from the routed, extracted top with one corner
+loaded and the partitions' view of that corner, from the mode's constraints
+without ``set_driving_cell`` and ``set_load``, with propagated clocks and no
+source latency. Their clock tree paths are nominal, from a ``clk_core`` pin
+with no driver and no slew. The session fails when the model's tree paths at
+the lowest slew lie more than 1 ps from the earliest and latest nominal
+arrival at the sinks. Figures of ``make views-top`` on the layouts of commit
+53925f7 (``build/lpm_top/views/insertion_*.txt``), in ps. Func and shift
+give the same.
 
-Not among them yet:
+============================================= ================ ================
+``clk_core``                                  SS               FF
+============================================= ================ ================
+model ``max_clock_tree_path``, lowest slew    486.5            288.2
+model ``min_clock_tree_path``, lowest slew    254.9            154.1
+top flops (6,583), nominal                    442.3 to 486.5   256.5 to 284.6
+partitions' flops by their view, nominal      444.2 to 485.4   262.7 to 288.2
+lockup latches (8), nominal, earliest         254.9            154.1
+top flops, derated by 5%                      420.2 to 510.9   243.7 to 298.9
+model ``minimum_period``                      848.2            477.0
+============================================= ================ ================
 
-* a manifest of the views,
-* an abstract and timing views of ``lpm_top`` itself,
-* ``constraints/lpm_top_insertion.tcl`` and sign-off's SDC procedures
-  (``at_mean_arrival``, ``mean_clock_arrival``), which ``lpm_top.sdc``
-  sources,
-* the bump map ``signoff/lpm_top_power.toml`` and the chain files.
+The model's ``clk_mgmt`` tree paths read 118.1 to 123.5 ps at SS and 73.3
+to 76.8 ps at FF. The abstract's check (same run) found all 365 signal pins
+on an edge and clear of obstructions, 30 M8 straps of ``VDD`` and 29 of
+``VSS``, 60 M9 straps of each, and at least two straps of its own net under
+the 16 um pad of each of the 144 bumps.
+
+What the integration must know:
+
+* ``min_clock_tree_path`` is set by the lockup latches beside the partition
+  pins, 187.4 ps (SS) and 102.4 ps (FF) before the earliest flop. The flops
+  of both levels lie within 44.2 ps at SS and 31.7 ps at FF. A chip flow
+  that takes the block's insertion from the model's tree paths before its
+  own tree is built should take the flops' figures above.
+* The model's tree starts at a pin with no driver, and its figures lie up
+  to 26 ps below those of section Clock, which drive ``clk_core`` with
+  ``BUFx4_ASAP7_75t_R`` as the constraints do. Section Clock's figures are
+  the ones that our constraints and sign-off assume.
+* The models have setup and hold arcs on ``rst_n`` against both clocks. Our
+  constraints bound ``rst_n`` to one core period with
+  ``-ignore_clock_latency`` and do not check its removal, and the model
+  writer leaves such exceptions out. The chip sets the same two exceptions.
+* A model's ``area`` is its cells' area (48,263.8 um2 for the top). The
+  outline is the LEF's ``SIZE``, 486.216 x 240.3 um.
+* The top's GDS holds the shapes of the cells that both levels use twice,
+  with the same geometry, since the merge adds the partition's copy of each
+  cell to the top's own. ``make handoff``'s GDS check notes them and
+  accepts them.
+* The constraints source sign-off's SDC procedures (``/opt/signoff/sdc.tcl``).
+  ``lpm_top.sdc`` takes D from the built tree only where
+  ``::clock_tree_built`` is 1, and otherwise from the plan's 540 ps
+  (D = 55 ps). With the tree built and no loaded corner named as the slow
+  one, it reads ``constraints/lpm_top_insertion.tcl`` by that relative path,
+  so the chip keeps the hand-off's copy there (section Clock).

@@ -3,141 +3,447 @@ Verification
 ============
 
 The benches are written from the specification and the interface document,
-not from the RTL. The top bench (``tb/lpm_top_tb.sv``) has nine runs and the
-band bench (``tb/lpm_band_tb.sv``) two; each publish is compared with the
-Python model's per-frame grid sums. ``make sim-top sim-band`` runs them with
-the RTL's assertions on, which check both fixed latencies stage by stage. The
-long run ``make sim-long`` checks full scale at ``AVG_LOG2 = 8``.
+not from the RTL. The top bench (``tb/lpm_top_tb.sv``) has ten runs
+(``regs``, ``workload``, ``single``, ``average``, ``frames``, ``full``,
+``clear``, ``stop``, ``reset`` and ``first_access``, as ``design.json``
+lists them) and the band bench (``tb/lpm_band_tb.sv``) two (``rounds`` and
+``faults``). Each publish is compared with the Python model's per-frame grid
+sums. ``make sim-top sim-band`` runs them with the RTL's assertions on, which
+check both fixed latencies stage by stage. The long run ``make sim-long``
+checks full scale at ``AVG_LOG2 = 8``.
 
 Own checks
 ==========
 
-================================= ==========================================================
-target                            what it checks
-================================= ==========================================================
-``make model-test``               the model against hand-worked cases (86 tests)
-``make checks-test``              the own report scripts, each with a failing case
-``make scan-flush-band``, ``-top`` every chain traced and flushed at gate level in shift
-``make scan-capture-top``         the top's capture, one clock domain a pulse, at gate level
-``make xprop-top``                no control output unknown after a 40 ns reset from X
-``make equiv-band``, ``-top``     the placed partition and the synthesized top against RTL
-``make flat-timing``, ``-clock``  both levels flat, at SS and FF, func and shift
-``make ir-sum``                   the two levels' drops added at the partitions' pins
-``make ci-targets``               the legalized partition against floorplan and scan targets
-================================= ==========================================================
+Sign-off runs the benches, coverage and mutants. The checks below are the
+project's own. The faults below and the runs that must fail in the section
+Scan capture show them failing on bad inputs.
+
+===================================== ===============================================================
+target                                what it checks
+===================================== ===============================================================
+``make model-test``                   the model against hand-worked cases (86 tests)
+``make checks-test``                  the own report scripts, each with a failing case (63 tests)
+``make reports``                      cell counts against the corrected plan, SLVT share,
+                                      utilization, channel widths and hold-buffer area, through the
+                                      pending gate
+``make scan-flush-band``, ``-top``    every chain traced and flushed at gate level in shift
+``make scan-capture-band``, ``-top``  capture at gate level with every clock gate opened, one clock
+                                      domain a pulse, each bit compared at ``scan_out``
+``make xprop-top``                    no control output unknown after a 40 ns reset from X
+``make equiv-band``, ``-top``         the placed partition and the synthesized top against RTL
+``make flat-timing``, ``-clock``      both levels flat, at SS and FF, func and shift
+``make ir-keep``                      keeps copies of the sign-off runs' voltage files, which the
+                                      summed drop reads
+``make ir-sum``                       the two levels' drops added at the partitions' pins
+``make ci-targets``                   the legalized partition against floorplan and scan targets
+``make own-checks``                   the list in ``mk/signoff.mk``: ``reports``, both scan flushes
+                                      and captures, ``xprop-top``, ``flat-timing``, ``flat-clock``,
+                                      ``ir-keep`` and ``ir-sum``; each runs even when an earlier
+                                      one fails
+sign-off's ``[[fault]]`` entries      ``signoff run signoff/NAME.toml --only faults``: each fault
+                                      below turns its check from pass to fail
+===================================== ===============================================================
+
+Faults of the own checks
+------------------------
+
+Each ``[[fault]]`` of ``signoff/lpm_top.toml`` and ``signoff/lpm_band.toml``
+damages a copy of a built file (scripts in ``tests/faults/``) or of the RTL.
+Sign-off plants it in a copy of the project and runs the named check, which
+must pass without the fault and fail with it.
+
+============================== ======= ==================================================== ===================================
+fault                          level   damage                                               check that fails
+============================== ======= ==================================================== ===================================
+``flat_clock_partition_late``  top     ``u_band3``'s flops 120 ps later in the flat clock's ``make flat-clock``, skew over 100 ps
+                                       SS arrivals
+``channels_partition_moved``   top     ``u_band2`` moved 3 um in the top's DEF              ``make report-channels``
+``hold_buffers_tripled``       top     two more copies of each hold buffer in the           ``make report-hold``
+                                       partition's DEF
+``slvt_buffers``               top     every buffer of the top's DEF taken from SLVT        ``make report-slvt``
+``cells_without_full_adders``  top     every full adder of the partition's synthesized      ``make report-cells``
+                                       netlist mapped onto three gates
+``ir_top_supply_low``          top     the top's VDD 15 mV lower at ``u_band3``'s pins      ``make ir-sum``
+``xbar_seven_cycles``          top     RTL patch: one more register stage in the crossbar   bench run ``workload``
+                                                                                            (latency assertion)
+``utilization_core_grown``     band    the partition's core grown by 36 rows in its DEF     ``make report-utilization``
+============================== ======= ==================================================== ===================================
+
+At the top, 7 of 7 faults were caught in top-signoff-3. The partition's one
+fault was caught in band-signoff-4.
 
 Scan capture
 ============
 
-``make scan-capture-top`` simulates capture on the netlist of the top's
-latest layout with the partitions' routed netlist inside, with zero delay,
-under the rule of the Cessnock-LPM specification (Modes of operation, Scan
-capture): each capture pulses one clock domain, the other clock stays low,
-and ``scan_en`` is low for that one pulse only.
+``make scan-capture-top`` and ``make scan-capture-band`` simulate capture
+with zero delay under the rule of the Cessnock-LPM specification (Modes of
+operation, Scan capture). Each capture pulses one clock domain, the other
+clock stays low, and ``scan_en`` is low for that one pulse only. The top
+runs on the netlist of its latest layout with the partitions' routed netlist
+inside. The partition runs on its routed netlist alone, with one chain and
+one domain, ``clk_core``. Both targets use the same checks
+(``tests/scan/scan_capture_checks.svh``) and are on the own-checks list.
 
-* The trace of ``make scan-flush-top`` runs again and also writes the bench's
-  tables: for each of the 35,212 chained flops its chain, its position, its
-  clock domain, the inversion from its D pin to the scan output (the SDFH
-  flop has QN only) and the nearest clock gate on its clock path. Domains come
-  from each clock pin traced back through buffers and clock gates to
-  ``clk_core`` or ``clk_mgmt``. Chains 0 to 7 hold 35,141 ``clk_core``
-  flops, chain 8 the 71 ``clk_mgmt`` flops, and the eight lockup latches are
-  on ``clk_core``.
-* Each pattern shifts a random load into the nine chains (``scan_en`` high,
-  both clocks at 10 ns), pulses one clock once with ``scan_en`` low, then
-  unloads while the next load goes in. Four patterns: ``clk_core``,
-  ``clk_mgmt``, ``clk_core``, ``clk_mgmt``. The functional inputs take random
-  values for each pattern; ``rst_n`` is held high.
+Tables and chains
+-----------------
+
+The trace of the scan flush runs again at the start of each run and writes
+the bench's tables. For each chained flop they give its chain, its position,
+its clock domain, the inversion from its D pin to the scan output (the SDFH
+flop has QN only) and the nearest clock gate on its clock path. Domains come
+from each clock pin traced back through buffers and clock gates to
+``clk_core`` or ``clk_mgmt``. Everything comes from the netlist and the
+flow's chain file at run time, so a rebuilt layout needs no change.
+
+The trace prints each chain with its ports, its flops and its lockup
+latches. The runs quoted here are on the layouts of commit 53925f7, whose
+final DEFs carry the SHA-256 that band-signoff-4 and top-signoff-3 list. The
+partition's netlist comes from the same final stage.
+
+======= ============== =============== ====== ============= ================= ======== =========
+level   ``scan_in``    ``scan_out``    flops  top flops     partition flops   lockup   inverts
+                                                                              latches
+======= ============== =============== ====== ============= ================= ======== =========
+top     ``scan_in[0]`` ``scan_out[0]`` 4,389  819           3,570 ``u_band0`` 1        yes
+top     ``scan_in[1]`` ``scan_out[1]`` 4,393  823           3,570 ``u_band1`` 1        yes
+top     ``scan_in[2]`` ``scan_out[2]`` 4,393  823           3,570 ``u_band2`` 1        yes
+top     ``scan_in[3]`` ``scan_out[3]`` 4,394  824           3,570 ``u_band3`` 1        no
+top     ``scan_in[4]`` ``scan_out[4]`` 4,390  820           3,570 ``u_band4`` 1        no
+top     ``scan_in[5]`` ``scan_out[5]`` 4,394  824           3,570 ``u_band5`` 1        no
+top     ``scan_in[6]`` ``scan_out[6]`` 4,394  824           3,570 ``u_band6`` 1        no
+top     ``scan_in[7]`` ``scan_out[7]`` 4,394  824           3,570 ``u_band7`` 1        no
+top     ``scan_in[8]`` ``scan_out[8]`` 71     71 clk_mgmt   none              0        yes
+band    ``scan_in``    ``scan_out``    3,570  none          3,570             0        no
+======= ============== =============== ====== ============= ================= ======== =========
+
+Chains 0 to 7 hold the 35,141 ``clk_core`` flops of the top and chain 8 the
+71 ``clk_mgmt`` flops. The lockup latch of chain ``c`` is
+``u_band<c>_scan_lockup``, on ``clk_core``. The four flops of the reset
+synchronizers are the only sequential cells off the chains.
+
+Loads that open the clock gates
+-------------------------------
+
+In a capture ``scan_en`` is low, so a clock gate is open only if its ENA is
+high at the edge. ``tests/scan/gate_patterns.py`` traces each gate's ENA and
+SE, and those of the gates before it, back through the combinational cells
+to chained flops, functional inputs and constants. The cells' functions come
+from the kit's Verilog models that the simulation runs. Memory outputs,
+latches and flops off the chains count as unknown, so a solved load opens
+its gates whatever they hold. PODEM on three-valued logic then finds flop
+values and input bits that set the enables high. The gates are packed into
+as few loads as a greedy first fit finds, hardest first, and each load then
+opens every further gate that its values allow. At the top the same search
+also looks for loads that give each ``clk_mgmt`` flop a D other than its
+load, since that domain has no clock gate and random loads change few of its
+flops. A gate or flop that no load reaches is printed by the trace, and the
+bench then fails on it in check (d).
+
+A solved load sets only the flops and input bits that it needs, and every
+other bit is random. Each domain captures its solved loads and then two fully
+random loads, and the domains take turns. The random loads keep many gates
+closed, so they also check that a flop behind a closed gate keeps its bit.
+
+Checks
+------
+
+Each load goes in with ``scan_en`` high and both clocks at 10 ns, while the
+previous capture unloads. Every bit is checked at the ``scan_out`` ports,
+with the chain's inversions, against the trace's table.
+
 * Check (a): every flop of the domain that was not pulsed unloads the bit it
-  was loaded with. Check (b): every flop of the pulsed domain unloads the
-  value of its D pin, sampled through a hierarchical reference 1 ns before
-  the capture edge; a flop behind a clock gate whose enable (ENA or SE) was
-  low at that time keeps its loaded bit. Check (c): no unloaded bit is X or
-  Z. D is sampled on all 35,212 flops, the partitions' included; none is
-  left out.
-* The memories are on no chain. After the first load the bench gives their
-  words and read registers random known values through hierarchical
-  references, so that no X reaches a flop from them.
-* A pattern that unloads fewer than all flops, captures none, changes none
-  or leaves no flop unpulsed fails as too weak.
+  was loaded with.
+* Check (b): every flop of the pulsed domain unloads the value of its D pin,
+  sampled through a hierarchical reference 1 ns before the capture edge. A
+  flop behind a clock gate whose enable (ENA or SE, and those of the gates
+  before it) was low at that time keeps its loaded bit.
+* Check (c): no unloaded bit is X or Z.
+* Check (d): every clock gate that the trace claims open for a solved load
+  is open at its capture, and every flop that it claims to change captures
+  a value other than its load. Over the run, every clock gate is open in at
+  least one capture of its domain, or the run fails and names the gates.
+* Check (e): once a chain's own flops have left, its ``scan_out`` carries
+  the new load's bits with the chain's inversion until the longest chain is
+  loaded. So every bit that a ``scan_out`` port shows in a shift cycle is
+  compared, in the first load too.
 
-Result, run of ``make scan-capture-top`` on the routed top of commit
-017530b (simulator seed 1): BENCH PASS, no error in any check.
+D is sampled on every chained flop, the partitions' flops included. The
+memories are on no chain. After the first load the bench gives their words
+and read registers random known values through hierarchical references, so
+that no X reaches a flop from them. At the top ``rst_n`` is held high. At
+the partition ``rst_n`` is a functional input, high unless a solved load
+sets it. A pattern that unloads fewer than all flops, captures none or
+changes none fails as too weak, and so does a pattern of the top that leaves
+no flop unpulsed.
 
-======== ========== ============== =============== ================= ===========
-pattern  pulsed     (a) not pulsed (b) captured    (b) held by gate  changed
-======== ========== ============== =============== ================= ===========
-0        clk_core   71             17,986          17,155            8,768
-1        clk_mgmt   35,141         71              0                 3
-2        clk_core   71             17,384          17,757            8,363
-3        clk_mgmt   35,141         71              0                 4
-======== ========== ============== =============== ================= ===========
+Results
+-------
 
-"Changed" counts the captured flops whose new value differs from their load.
-The run takes about 10 s: netlist 0.3 s, trace 2.4 s, simulation 6.8 s,
-against the limit of 120 s a step.
+Run of ``make scan-capture-top`` in the own checks on the layouts of commit
+53925f7 (simulator seed 1, 3 threads): BENCH PASS. The search found 7 solved
+loads (4 on ``clk_core``, 3 on ``clk_mgmt``) in a cone of 2,311 nodes with
+534 flops and 32 input bits to set, whose only unknown source is one flop of
+the reset synchronizers. Each ``clk_core`` load sets 242 flops and opens 207 of the
+210 clock gates. It leaves closed three of the four tap gates
+``u_bcast.g_tap[0]`` to ``g_tap[3]``, whose enables are decoded from the
+same flops, so a load opens one of them. No check found an error in any
+pattern.
 
-Runs that must fail, each seen to fail (BENCH FAIL, the target exits 2) on
-the routed top of commit 4aa9c85. Each adds plusargs to the passing run,
-with the same inputs, through
-``make scan-capture-top SCAN_CAPTURE_PLUSARGS=...``:
+======= ========== ======== ============== ============ ========= ========== ============
+pattern pulsed     load     not pulsed     from D       changed   held       gates open
+======= ========== ======== ============== ============ ========= ========== ============
+0       clk_core   solved 0 71             34,355       16,996    786        207 of 210
+1       clk_mgmt   solved 1 35,141         71           4         0          none there
+2       clk_core   solved 3 71             34,355       16,977    786        207 of 210
+3       clk_mgmt   solved 2 35,141         71           39        0          none there
+4       clk_core   solved 4 71             34,355       16,925    786        207 of 210
+5       clk_mgmt   solved 6 35,141         71           37        0          none there
+6       clk_core   solved 5 71             34,355       16,892    786        207 of 210
+7       clk_mgmt   random   35,141         71           5         0          none there
+8       clk_core   random   71             20,313       9,970     14,828     107 of 210
+9       clk_mgmt   random   35,141         71           21        0          none there
+10      clk_core   random   71             20,196       9,894     14,945     103 of 210
+======= ========== ======== ============== ============ ========= ========== ============
+
+"Not pulsed" counts the flops of check (a). In check (b), "from D" counts
+the flops captured from their D pin, "changed" those of them whose new value
+differs from their load, and "held" the flops behind a closed gate. All 210
+gates were open in at least one capture. ``u_bcast.g_tap[0]`` was open in 2
+of the 6 ``clk_core`` captures, the other three tap gates in 1, and every
+other gate in 4 to 6. The run's log does not say which loads opened
+``g_tap[0]``. The solved ``clk_mgmt`` loads changed 4, 39 and 37 flops,
+which include the 4, 35 and 34 that the search claimed. All 71 ``clk_mgmt``
+flops changed at least once, against 5 and 21 of 71 in the random captures.
+33,427 of the 35,141 ``clk_core`` flops changed at least once. Check (e)
+compared 4,334 bits a load (5 on chain 0, one each on chains 1 and 2, 4 on
+chain 4 and 4,323 on chain 8), 52,008 in the 12 loads. The run took 16.5 s:
+netlist 0.3 s, trace and search 2.9 s, simulation 13.3 s, against the limit
+of 120 s a step.
+
+Run of ``make scan-capture-band`` in the same own checks (simulator seed 1,
+3 threads): BENCH PASS, no error in any check. The cone has 186 nodes and no
+unknown source. One solved load sets 26 flops, ``bc_valid`` and
+``xi_valid``, and opens all 24 clock gates.
+
+======= ======== ============ ========= ========== ============
+pattern load     from D       changed   held       gates open
+======= ======== ============ ========= ========== ============
+0       solved 0 3,570        1,767     0          24 of 24
+1       random   1,344        651       2,226      12 of 24
+2       random   1,882        933       1,688      9 of 24
+======= ======== ============ ========= ========== ============
+
+2,493 of the 3,570 flops changed at least once. Every bit of the one chain
+belongs to a flop, so check (e) has no bit to compare here. The run took
+1.6 s: trace and search 0.5 s, simulation 1.1 s.
+
+Runs that must fail
+-------------------
+
+The runs below were made on a copy of the layouts taken before the last
+build of the top for commit 53925f7 (simulator seed 1, 2 threads). The
+copy's partition netlist is the signed-off one. Its top is an earlier build
+on the same partition, whose cone has 2,304 nodes against 2,311. Both
+targets passed on that copy first, with the same chains, 7 and 1 solved
+loads and 210 and 24 clock gates. The tables of both levels were equal to
+those of the passing runs above, but for the line that names their source.
+Each run failed (BENCH FAIL or TRACE FAIL, the target exits 2). Each changes
+one input of the passing run through a make variable, most of them through
+plusargs with ``make scan-capture-top SCAN_CAPTURE_PLUSARGS=...`` or the
+same variable on ``scan-capture-band``. Gate and row numbers are those of the run's tables.
+
+Top:
 
 * ``+capture_both``: every capture pulses both clocks, ``clk_core`` 0.6 ns
-  after ``clk_mgmt``, as a tester's skewed clocks would, and the bench
-  expects both domains captured from D as sampled before the first edge.
-  Pattern 0 fails check (b) on ``u_regs.u_req_sync.meta_q``, the
-  ``clk_core`` synchronizer of the register request, whose D changed between
-  the two edges: it captured the ``clk_mgmt`` flag launched 0.6 ns earlier
-  (1 error; the other three patterns moved no ``clk_core`` D).
-* ``+flip_expected=35000``: the expected bit of one flop of partition 7
-  (table row 35000) is inverted. Each of the four patterns fails once, in (b)
-  for the two ``clk_core`` captures and in (a) for the two ``clk_mgmt``
-  captures (4 errors).
+  after ``clk_mgmt``, and the bench expects both domains captured from D as
+  sampled before the first edge. Pattern 10 fails check (b) on
+  ``u_regs.u_req_sync.meta_q``, the ``clk_core`` synchronizer of the register
+  request, whose D changed between the two edges (1 error).
+* ``+flip_expected=35000``: the expected bit of row 35000
+  (``u_band7/g_lane[1].u_lane.p1_im_rows_q[4]``) is inverted. Each of the 11
+  patterns fails once, in check (b) for the 6 ``clk_core`` captures and in
+  check (a) for the 5 ``clk_mgmt`` captures (11 errors).
 * ``+unknown_inputs``: the functional inputs are X instead of random. Each
-  ``clk_core`` capture unloads 256 X bits from the pin register of
-  ``ig_data`` (check (c), 512 errors).
+  ``clk_core`` capture unloads 256 to 259 X bits, most of them from the pin
+  register of ``ig_data`` (``u_ingress.e0_data_q``), the rest from the
+  ingress state (check (c), 1,548 errors).
+* ``SCAN_TOP_ORDER`` set to a copy of the chain file with the first two flops
+  of chain 8 (``u_mgmt_if.rdata_q[19]`` and ``u_mgmt_if.rdata_q[18]``)
+  exchanged: the trace fails at stage 0 of chain 8, so no tables are written
+  and the bench does not compile.
+* ``+swap_rows=0:2``: the table's chain positions of rows 0
+  (``u_ingress.e0_data_q[15]``) and 2 (``u_ingress.e0_data_q[43]``) are
+  exchanged. Patterns 4, 8 and 10 fail check (b) with 2 errors each (6
+  errors).
+* ``+close_gate=193``: the ENA of ``u_bcast.g_tap[1].u_cg_tap.u_icg``, which
+  only solved load 3 opens, is forced low after the sample and before the
+  edge. Pattern 2 fails check (b) on 128 flops of that tap register, which
+  kept their load (128 errors).
+* ``+close_gate=193 +close_gate_at_sample``: the same gate is forced low
+  before the sample. Pattern 2 fails check (d), since the trace claims the
+  gate open (1 error), and the gate is open in no capture, which fails the
+  run as well. With gate 192 (``g_tap[0]``) only check (d) fails, since one
+  random load also opens that gate.
+* ``+flip_scan_out=8:100``: the expected bit of ``scan_out[8]`` in shift
+  cycle 100 is inverted. That bit is bit 29 of the new load, so the first
+  load and each of the 11 unloads fail check (e) once (12 errors).
+* ``+random_only``: the solved loads are left out, so each domain captures
+  two random loads. 68 of the 210 gates are open in no capture, 61 in the
+  partitions and 7 at the top (``u_bcast.g_tap[0]`` to ``g_tap[2]``,
+  ``u_bcast.u_cg_e1``, ``u_readout.u_cg_p3``, ``u_readout.u_cg_t1`` and
+  ``u_readout.u_cg_t2``).
 
-Two broken tables fail as well: a chain file with the first two flops of
-chain 8 exchanged (``SCAN_TOP_ORDER`` set to the changed copy) fails the
-trace at stage 0 of chain 8, so no tables are written and the bench does not
-compile; and the run's table with the positions of rows 0 and 2 exchanged,
-simulated again from the run's file list, fails pattern 2 with 2 errors in
-check (b).
+Partition:
+
+* ``SCAN_BAND_ORDER`` set to a copy of the chain file with its first two
+  flops (``g_lane[1].u_lane.p1_im_rows_q[26]`` and
+  ``g_lane[1].u_lane.p1_im_rows_q[9]``) exchanged: the trace fails at stage
+  0, so no tables are written and the bench does not compile.
+* ``+swap_rows=0:2``: the table's chain positions of rows 0
+  (``g_lane[1].u_lane.p1_im_rows_q[26]``) and 2
+  (``g_lane[1].u_lane.p1_im_rows_q[27]``) are exchanged. Pattern 0 fails
+  check (b) (2 errors).
+* ``+close_gate=16``: the ENA of ``u_cap_wr.u_gate.u_icg`` is forced low
+  after the sample in the capture of solved load 0. Pattern 0 fails
+  check (b) on 125 flops of ``u_cap_wr`` (125 errors).
+* ``+flip_scan_out=0:100``: the expected bit of ``scan_out`` in shift cycle
+  100 (``g_lane[1].u_lane.q_re_rows_q[78]``) is inverted. Each of the 3
+  patterns fails check (b) once (3 errors).
+* ``+unknown_inputs``: the functional inputs are X. The three patterns
+  unload 393, 419 and 382 X bits (check (c), 1,194 errors).
+* ``+random_only``: the solved load is left out. 4 of the 24 gates are open
+  in no capture.
+
+Each run wrote its own folder through ``VERIFY_BUILD``, and the changed
+chain files were copies beside them.
+
+What is left out
+----------------
+
+* Timing. The runs have zero delay and check each flop against its own D
+  as the netlist computes it. They show that the chains, the clock gates and
+  the domains capture and hold as the tables predict, not that the logic is
+  right: equivalence covers the logic, the timing checks cover the timing.
+* Fault coverage. The loads are solved to open the clock gates and to change
+  the ``clk_mgmt`` flops, not to detect stuck-at or transition faults. No
+  ATPG runs and there is no fault coverage figure.
+* The functional outputs at the pins (``ig_ready``, ``snap_req``,
+  ``reg_ack`` and ``reg_rdata`` at the top, ``xo_*``, ``sq_*`` and ``ro_*``
+  at the partition) are not compared. Only the ``scan_out`` ports are.
+* The search takes memory outputs and the reset synchronizers as unknown. A
+  gate whose enable needs a known memory word would stay closed and fail
+  check (d). None does in these netlists.
+* Each tap gate of the top is open in one or two captures only, because the
+  four enables are decoded from the same flops.
+* 1,714 ``clk_core`` flops of the top and 1,077 of the partition never
+  changed in any capture. The search looks for a change of each flop in
+  ``clk_mgmt`` only.
+* One simulator seed. The random bits of every load come from it.
 
 Mutant survivors
 ================
 
-The band bench catches every drawn mutant (30 of 30, 20 of 20 in control
-logic) since its ``faults`` run added two single capture writes, one meeting
-a sweep read. The top bench catches 27 of 30 and 17 of 20. No port can show
-the six survivors under the specification:
+The band bench catches every drawn mutant, 30 of 30 and 20 of 20 in control
+logic (band-signoff-4), since its ``faults`` run added two single capture
+writes, one meeting a sweep read. The top bench caught 27 of 30 and 17 of 20
+with its first nine runs (top-signoff-1), and the same six mutants survived
+every sign-off run up to then. The run ``first_access`` catches one of them.
+With it the top bench catches 28 of 30 (93.3%) and 17 of 20 in control logic
+(85%) in top-signoff-3. Coverage at the top is 98.95% of lines (1,037 of
+1,048) and 98.12% of branches (418 of 426) in top-signoff-3, and the ten
+runs take 28.7 s of simulation there.
 
-* ``u_regs.band_error_q`` reset value stuck at 0: only ``sq_err`` sets the
-  bit, and the sequencer never sends ``sq_go`` before all ``sq_done`` are
-  high, so no port sequence produces ``sq_err``.
-* ``partner_stream.read_request`` stuck at 1: a write still wins the port,
-  and the extra reads fetch a word that is already held or replaced before
-  use.
-* ``u_mgmt_if.u_ready_sync`` stuck at 1: the core always leaves reset before
-  the management side does, so only the acknowledge of a request held through
-  the release comes about two ``clk_mgmt`` cycles earlier, which the interface
-  does not bound.
-* bit 16 of ``result_seq_q + 1`` stuck at 0: it needs 65,536 publishes.
-* a lane's ``valid4_q`` not reset: it would show only with a partition reset
-  of one cycle, and the minimum reset is about 46 core cycles.
-* ``ds_a_q`` loaded one cycle early: the result differs only when a window
-  starts in the cycle after the readout starts, and that start drops the
-  snapshot from the window anyway.
+Run ``first_access``
+--------------------
+
+It checks the first register access after a reset, as the Cessnock-LPM
+interface states it (Reset, Register port). The management side leaves
+reset at the second ``clk_mgmt`` edge after the release of ``rst_n``. It
+takes no request until the core's ready flag has crossed into ``clk_mgmt``
+through a two-flop flag synchronizer, which samples from the third edge on.
+A request held through the release is therefore taken at the fifth edge at
+the earliest, where a ready port takes a request at the first edge that
+sees it. Its ``reg_ack`` must come at least four edges later than the
+shortest access of a ready port would.
+
+* The run first times reads of ``ID`` and writes of ``DISP_STEP`` on the
+  ready port until one has been raised at each of the 64 phases of the two
+  clocks (their edges repeat every 64 ``clk_mgmt`` cycles at the specified
+  frequencies). It takes the shortest time from the raise of ``reg_req`` to
+  the edge that raises ``reg_ack``.
+* It then applies 16 resets of at least 40 ns, with the release moved by
+  0.61 ns each time. In each one a read of ``ID`` or a write of
+  ``DISP_STEP`` is raised during the reset and held. The check is that
+  ``reg_ack`` comes at least four edges after the release more than that
+  shortest time, that a read returns ``ID`` and that a write has taken
+  effect.
+
+In a run of the bench as ``make sim-top`` builds it (Verilator, 2 threads)
+on the tree of commit fddf0ec, every access of the ready port took 4 edges,
+so the bound was 8 edges, and every held request was acknowledged 8 edges
+after the release. The run took 4,531 core cycles and 0.05 s. It passes on
+the synthesized and the final netlist of the top from all four starts of
+sign-off's ``gatesim`` check in top-signoff-3.
+
+It kills survivor 23, ``u_mgmt_if.u_ready_sync.sync_q`` stuck at 1, which
+top-signoff-3 reports as caught by ``test=first_access``. The check was seen
+to fail on a copy of the RTL in a build folder, in which the output of
+``u_mgmt_if.u_ready_sync`` was tied to 1. There each of the 16 held
+requests was acknowledged 6 edges after the release, so the run ended with
+16 errors and BENCH FAIL, while the ``reset`` run still passed on that copy.
+
+Survivors that stay
+-------------------
+
+No stimulus that the specification allows reaches the other five within a
+bench run. A bench may not reach inside ``dut``, by the bench rules of
+sign-off's function checks, so no bench forces a partition's port or
+deposits a register. Such a reference would also fail to build on the
+flattened netlists that the gatesim and mutants checks simulate.
+
+* 11, the value after ``if (!rst_n)`` in the logic of
+  ``u_regs.band_error_q`` stuck at 0. It shows only once the bit is set,
+  and only ``sq_err`` sets ``STATUS.band_error``. A partition pulses
+  ``sq_err`` only for an ``sq_go`` that arrives while its round runs. The
+  sequencer sends ``sq_go`` only after all eight ``sq_done`` are high, and
+  a reset clears the command pipeline and sets every ``sq_done`` on one
+  edge. No port sequence therefore produces ``sq_err``.
+* 18, ``u_band3.u_partner_stream.read_request`` stuck at 1. In a sweep
+  the extra reads come at odd bins and while the front end holds, and fetch
+  the word that the tap line is already taking. Outside the sweeps they
+  fetch words that are replaced before the first sweep read, and a partner
+  write, which comes only in the transfer, still wins the port.
+* 93, bit 16 of ``result_seq_q + 1`` stuck at 0. It needs 65,536
+  publishes, each of at least one snapshot of 35,024 cycles (bench run
+  ``workload``), that is about 2.3 billion core cycles. The RTL bench
+  simulates about 45 us a second (run ``workload`` in the build of
+  ``make sim-top``), so that run would take about 12 hours.
+* 97, ``valid4_q`` of a lane not reset. In reset it loads ``valid3_q``,
+  which is reset, so it is clear after two reset cycles. The partition's
+  reset comes from the pin through the reset pipeline and lasts at least
+  46 core cycles (40 ns). The top's ports give no reset of one cycle.
+* 99, ``ds_a_q`` loaded in cycle 0 of the readout instead of cycle 1. The
+  loaded value differs only when a window starts in that cycle, one cycle
+  after the readout starts. A window start then drops the snapshot from its
+  window (Cessnock-LPM interface, Averaging windows), and a snapshot that is
+  not a member adds nothing to the grid. A publish cannot start a window in
+  that cycle, because the next readout starts only after the publish ends.
 
 Known weaknesses
 ================
 
-* Scan capture is simulated with zero delay and four random patterns, two a
-  domain. It checks the capture of each flop against its own D, not the
-  circuit's timing. In each ``clk_core`` capture about half of the
-  ``clk_core`` flops sit behind a clock gate whose enable is low, so they
-  show only that they keep their bit. The ``clk_mgmt`` captures change 3 and
-  4 of the 71 flops. The outputs at the pins are not compared.
+* Scan capture is simulated with zero delay and one seed. It checks the
+  capture of each flop against its own D, not the circuit's timing, and
+  compares only the ``scan_out`` ports, not the functional outputs. Every
+  clock gate is opened in some capture, but the loads are not ATPG patterns
+  and there is no fault coverage figure. 1,714 ``clk_core`` flops of the top
+  and 1,077 of the partition never change in any capture.
+* The scan capture runs that must fail ran on the signed-off partition but
+  on an earlier build of the top, not on the top of commit 53925f7 (section
+  Scan capture).
+* The top's five mutant survivors (11, 18, 93, 97, 99) have no killing test.
+  No allowed stimulus reaches them in a bench run.
 * The RTL's assertions arm at the first reset each module sees; before it
   they are off, since every register holds an arbitrary value.
 * The reset check starts from X with idle inputs only; resets in mid-traffic

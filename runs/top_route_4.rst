@@ -116,3 +116,7 @@ flat clock, SS insertion / skew   505.1 / 35.3 ps    494.6 / 32.2 ps
 
 The top was synthesized again, since its synthesis reads the partition's
 slow view, which changed with band-route-4.
+
+The pin placer places the ingress pins from the first placement, so they
+moved with it: on the west edge they now span y = 114.4 to 139.3 um, where
+top-route-3 had them at 100.9 to 125.8 um, both within the spine.

@@ -12,42 +12,41 @@ SRAMs each.
 
 ## Status
 
-Figures below are from the layouts of commit a8b1d89 (54% outline), runs
-band-signoff-3 and top-signoff-2 (`signoff run ... -j 10 --record`) and the
-own checks run on the same layouts. The routed picture of the top above is
-still the first outline's; the placed pictures in `doc/images/` are new.
+Figures below are from the layouts of commit 53925f7, runs band-signoff-4
+and top-signoff-3 (`signoff run ... -j 10 --record`) and the own checks run
+on the same layouts (`make own-checks`). The pictures in `doc/images/` are
+of the same layouts.
 
 * **RTL freeze** at commit 0553779; RTL unchanged since.
 * **`lpm_band`: SIGNOFF PASS** (30 checks, goals included): die 11,246 um2
-  against the goal of 11,250 um2, utilization 54.1%, setup +20.2 ps SS,
-  hold +9.0 ps FF, IR 0.51% VDD / 0.48% VSS, 40.6 mW.
+  against the goal of 11,250 um2, utilization 54.1%, setup +46.2 ps SS,
+  hold +9.3 ps FF, IR 0.322% VDD / 0.428% VSS, 41.0 mW, mutants 30/30 and
+  20/20.
 * **`lpm_top`: SIGNOFF PASS** (31 checks, goals included): die 116,838 um2
-  against 118,000 um2, func setup +13.2 ps at SS on `ig_data[220]` into
-  `u_ingress.e0_data_q[220]` (a port endpoint; the lockup latches no longer
-  borrow, since each top chain now ends on a register beside its partition's
-  `scan_in`), hold +10.4 ps, IR 0.72% / 0.56%, mutants 28/30 and 17/20,
-  coverage 98.95% / 98.1%, 331 mW. Faults: 7 of 7 caught (run of
-  `--only faults` after commit c8e1305).
+  against 118,000 um2, func setup +6.9 ps at SS on `ig_valid` into
+  `u_ingress.idle_count_q[6]` (a port endpoint), hold +9.5 ps FF, IR of the
+  top alone 0.91% / 0.66%, mutants 28/30 and 17/20, coverage 98.95% /
+  98.12%, 334.2 mW, faults 7 of 7 caught.
 * **Own checks** pass (reports, scan flush and capture at both levels, reset
-  check, flat timing, flat clock, summed IR through the pending gate).
+  check, flat timing, flat clock, summed IR). The pending list is empty.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core, partition | 0.853333 ns | setup +20.2 ps SS, hold +9.0 ps FF | band-signoff-3 |
-| clk_core, top | 0.853333 ns | setup +13.2 ps SS (port endpoint), hold +10.4 ps | top-signoff-2 |
-| flat timing, both levels | no negative slack | func SS setup +5.0 ps, hold +29.5 ps; FF hold +9.7 ps, setup +193.1 ps; shift SS setup +594.6 ps | `make flat-timing` |
+| clk_core, partition | 0.853333 ns | setup +46.2 ps SS, hold +9.3 ps FF | band-signoff-4 |
+| clk_core, top | 0.853333 ns | setup +6.9 ps SS (port endpoint), hold +9.5 ps FF | top-signoff-3 |
+| flat timing, both levels | no negative slack | func SS setup +5.3 ps, hold +25.9 ps; FF hold +8.1 ps, setup +210.5 ps; shift SS setup +602.8 ps | `make flat-timing` |
 | throughput | 38,000 cycles | 35,024 cycles | bench `workload` |
-| insertion, both levels | 595 ps | 505.1 ps SS, 294.1 ps FF | `make flat-clock` |
-| skew, whole domain | 100 ps | 35.3 ps SS, 25.0 ps FF | `make flat-clock` |
-| skew split (DR-12) | 40 / 20 / 20 ps | 19.2 / 9.1 / 18.7 ps SS | `make flat-clock` |
-| IR summed | 2% | 0.667% VDD, 0.676% VSS | `make ir-sum` |
-| IR split (plan) | 1.5% top, 0.5% partition | top 0.159% / 0.197%; partition 0.508% VDD (open), 0.479% VSS | `make ir-sum` |
-| partition outline | 11,250 um2 | 11,246 um2, utilization 54.1% | band-signoff-3, `make reports` |
-| top outline | 118,000 um2 | 116,838 um2 | top-signoff-2 |
+| insertion, both levels | 595 ps | 494.6 ps SS, 291.6 ps FF | `make flat-clock` |
+| skew, whole domain | 100 ps | 32.2 ps SS, 25.5 ps FF | `make flat-clock` |
+| skew split (DR-12) | 40 / 20 / 20 ps | 11.7 / 9.6 / 19.4 ps SS, 9.8 / 7.2 / 17.3 ps FF | `make flat-clock` |
+| IR summed | 2% | 0.505% VDD, 0.651% VSS | `make ir-sum` |
+| IR split (plan) | 1.5% top, 0.5% partition | top 0.183% / 0.223%, partition 0.322% / 0.428% | `make ir-sum` |
+| partition outline | 11,250 um2 | 11,246 um2, utilization 54.1% | band-signoff-4, `make reports` |
+| top outline | 118,000 um2 | 116,838 um2 | top-signoff-3 |
 | channels | 12 um | 10.37 to 10.80 um | `make reports` |
-| hold buffers | 10% of cell area | 5.79% partition, 3.58% top | `make reports` |
-| SLVT | 28% of cells | 4.5% partition, 5.3% top | `make reports` |
-| cells (corrected plan) | 16,700 / 20,100 / 192,000 placed | 16,685 / 20,144 / 193,625 placed | `make reports` |
+| hold buffers | 10% of cell area | 5.50% partition, 3.39% top | `make reports` |
+| SLVT | 28% of cells | 16.8% partition, 5.1% top | `make reports` |
+| cells (corrected plan) | 16,700 / 20,100 / 192,000 placed | 16,685 / 20,091 / 192,584 placed | `make reports` |
 
 How each figure came about, and what failed on the way, is in `runs/`
 (`runs/README.rst`, with one record a run).
@@ -110,17 +109,16 @@ with pytest runs the model's and the scripts' tests.
 
 ## Open work and known weaknesses
 
-* Global routing of the top ends 1 track over the derated capacity on 2
-  gcell edges (M4; every edge has free real tracks, detailed routing is
-  clean). Straps on M3 with one-cut stacks, and routability aimed at 0.8,
-  took it from 3 to 28 edges down to 2, but it is not zero. The partition
-  ends with none.
-* The partition's own IR drop is 0.508% of VDD against the plan's 0.5%
-  share (pending row); the summed drop meets 2% with a wide margin.
-* Release 1.0 is not made: `signoff run --release`, the fresh-clone
-  `make signoff` and `make handoff` were not run on this commit.
-* `doc/verification.rst` and `doc/integration.rst` still quote figures of
-  the first outline in places; the scan capture and mutant sections there
-  describe the previous checks.
-* The top's remaining mutant survivors (11, 18, 93, 97, 99) have no killing
-  test; no allowed stimulus reaches them in a bench run.
+* Global routing of the top ends 1 track over the derated capacity on 7
+  gcell edges in the signed-off layout (2 to 10 edges over four placement
+  seeds, `runs/top_route_4.rst`). No edge is short of real tracks, and
+  detailed routing is clean. The partition ends with none. The crowding
+  is at the crossbar's output muxes and the broadcast taps in the middle of
+  the spine, and no setting tried moved it clearly below the spread between
+  seeds.
+* The top's five remaining mutant survivors (11, 18, 93, 97, 99) have no
+  killing test. No stimulus that the specification allows reaches them in a
+  bench run; `doc/verification.rst` gives the argument for each.
+* Figures that rest on the SRAMs' typical-only views, derated by 10%, are
+  estimates. DRC runs on the windows that sign-off draws, not on the whole
+  die. `doc/integration.rst` lists the other weaknesses.
