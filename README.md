@@ -12,8 +12,9 @@ SRAMs each.
 
 ## Status
 
-Figures below are from the layouts of commit 53925f7, runs band-signoff-4
-and top-signoff-3 (`signoff run ... -j 10 --record`) and the own checks run
+Release 1.0 is commit eba5474, and both levels are signed off. Figures
+below are from the layouts of commit 53925f7, which the release build
+made again unchanged, runs band-signoff-4 and top-signoff-3 (`signoff run ... -j 10 --record`) and the own checks run
 on the same layouts (`make own-checks`). The pictures in `doc/images/` are
 of the same layouts.
 
@@ -71,11 +72,15 @@ own reports (a stage is redone when the content of its inputs changes):
 
 Sign-off's `record` check compares each run's main figures with
 `runs/signoff.csv` (within 2%), so this rebuild also checks that the
-committed figures come back. From a fresh clone of commit 6a1e466, `make
-signoff SIGNOFF_JOBS=10` took 54 minutes and ended with exit 0: both levels
-SIGNOFF PASS with `record` passing, every own check passing, and the flat
-clock and summed drop reports equal to the copies of the runs quoted here
-in `runs/flat/`.
+committed figures come back.
+
+**Release 1.0** is commit eba5474 (`doc/release_notes.rst`). From a fresh
+clone of it, `make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release` took 64
+minutes (2026-12-23, 18:36 to 19:41 UTC) and ended with exit 0: `SIGNOFF
+PASS lpm_band: 31 passed` and `SIGNOFF PASS lpm_top: 32 passed` with the
+release bars, `lock` and `record` included, every own check passing, and
+`make handoff` writing its manifest of 22 views. The flat clock and summed
+drop reports equal the copies in `runs/flat/`.
 
 Other targets: `make vectors` (bench vectors from the model), `make sim-long`
 (full scale at `AVG_LOG2 = 8`, 256 snapshots, about six minutes),
