@@ -333,6 +333,33 @@ The top's die is 486.22 x 240.30 um (116,838 um2 against the outline goal
 of 118,000 um2): four partitions and three 10.8 um channels wide, two
 partitions and the 40.5 um spine tall, with a margin of two rows.
 
+Spine placement. The spine is about a fifth full, but every horizontal wire
+of the top must cross it, so the cells are placed to spread those wires over
+its rows:
+
+* Each register that drives a partition's input is held at the spine's edge
+  beside that pin during global placement. A register that feeds both
+  partitions of a column (the broadcast taps) is held between them.
+* The logic that serves one held register alone goes with it. For the
+  crossbar this puts each destination's 8:1 mux at its own tap, as the plan
+  draws it, and not at the mean of the eight sources that all muxes share.
+* Each bus is spread over a band of rows by bit (bit mod 16): the taps over
+  the middle half of the spine, the crossbar's muxes over the quarter inside
+  each edge. The buses' trunks then run in the rows of their pins.
+* The readout chain is built as a chain: one OR gate a column takes in the
+  column's two partitions, from both ends of the spine towards ``ro_in_q``.
+  Synthesis gives a balanced tree instead, whose eight inputs each ran to the
+  register on a wire of their own.
+* A soft blockage over the middle half of the spine at each column's
+  crossbar pins keeps other logic out of the rows that carry the source bus
+  down to that column's muxes.
+* The placement density is 0.40.
+
+With these the global routes of the top end with no gcell edge over the
+derated capacity (the platform's 25% on M2 to M7), and the busiest line
+across the spine is crossed by 1,260 route guides on M2, M4 and M6, where
+the balanced tree and the gathered muxes gave 1,632 (run top-route-5).
+
 Layers. Partitions route on M1 to M6 and bring their supply out as M6 straps.
 Their M5 straps stand 2.7 um apart, so that no row end beside an SRAM is
 far from a strap of each rail.

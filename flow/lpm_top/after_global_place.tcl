@@ -1,15 +1,14 @@
 # After global placement of lpm_top: the port registers go back to the placer, and logic leaves the channels
 
-# port_registers.tcl held them as FIRM; no other register of the library is
-# FIRM. The partitions are FIRM too, and their timing views are sequential.
+# port_registers.tcl held the port registers and their own input logic as
+# FIRM; no other library cell is FIRM. The partitions are FIRM too.
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if { [$inst getPlacementStatus] == "FIRM" && [$master isSequential] && [$master getType] == "CORE" } {
+  if { [$inst getPlacementStatus] == "FIRM" && [[$inst getMaster] getType] == "CORE" } {
     $inst setPlacementStatus PLACED
     incr released
   }
 }
-utl::info FLW 973 "$released port registers released to the placer"
+utl::info FLW 973 "$released held cells released to the placer"
 
 source [file join [file dirname [info script]] keep_channels.tcl]

@@ -34,8 +34,9 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export LPM_CHANNEL_UM = 10.8
 export LPM_SPINE_UM = 40.5
 
-# Scan flops in place of plain flops, before the partitions are placed
-export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+# Scan flops in place of plain flops, and the readout chain, before the
+# partitions are placed
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
 
 # Partitions
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
@@ -67,8 +68,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # The readout packed to about 55% at a density of 0.60, and the global
 # routes then crossed it 1 to 2 tracks over the adjusted capacity on about 50
-# gcell edges. The spine is about a fifth full, so 0.50 costs no room.
-export PLACE_DENSITY = 0.50
+# gcell edges. The spine is about a fifth full, so a lower density costs no
+# room. At 0.50, with the held crossbar logic and the readout chain, 1 to 6
+# edges stayed a track over on four placement seeds; at 0.40, 0 to 3.
+export PLACE_DENSITY = 0.40
 # The placer swells cells until the global routes fill the derated tracks
 # (demand over capacity 1.0); the tree, the repairs and the hold buffers add
 # wires after it. At 1.0 the spine's readout ended global routing 10 to 28

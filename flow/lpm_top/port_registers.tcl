@@ -1,4 +1,4 @@
-# Before the timing-driven placement of lpm_top: registers that drive a partition's inputs go into the spine beside those pins, held there while the placer runs
+# Before the timing-driven placement of lpm_top: registers that drive a partition's inputs, and the logic that serves each alone, go into the spine beside those pins, held there while the placer runs
 
 # Each such register is the top's last stage before a partition (rotator,
 # tap, command, reset and readout-enable registers). Its input and output nets
@@ -84,24 +84,55 @@ proc fit_in_gap { gap x width origin site } {
   return [expr { min(max($snapped, $low), $high) }]
 }
 
-# Rows in order of distance from the side's edge of the spine
-proc rows_from_edge { rows side spine_low spine_high } {
+# Rows in order of distance from the line y
+proc rows_from_line { rows line } {
   set keyed {}
-  set middle [expr { ($spine_low + $spine_high) / 2 }]
   foreach entry $rows {
     set y [lindex $entry 1]
-    switch $side {
-      north { set distance [expr { $spine_high - $y }] }
-      south { set distance [expr { $y - $spine_low }] }
-      default { set distance [expr { abs($y - $middle) }] }
-    }
-    lappend keyed [list $distance $entry]
+    lappend keyed [list [expr { abs($y - $line) }] $entry]
   }
   set ordered {}
   foreach item [lsort -integer -index 0 $keyed] {
     lappend ordered [lindex $item 1]
   }
   return $ordered
+}
+
+# The bit of a register: the last index in its name, or 0
+proc register_bit { inst } {
+  if { [regexp {\[(\d+)\\?\][^\[]*$} [$inst getName] -> bit] } {
+    return $bit
+  }
+  return 0
+}
+
+# The line along which a cell is placed, in dbu. A register beside one row's
+# partitions goes to the spine's edge on that side. The buses that run to the
+# held cells take the rows of their pins, so the bits of a bus are spread
+# over a band of rows, bit by bit: the cells of a register between a
+# column's two partitions over the middle half of the spine, and the logic of
+# a register at an edge over the quarter of the spine inside that edge.
+proc place_line { side bit kind spine_low spine_high } {
+  set height [expr { $spine_high - $spine_low }]
+  set slot [expr { ($bit % 16) / 15.0 }]
+  set edge_gap [ord::microns_to_dbu 1.0]
+  switch $side {
+    north {
+      if { $kind == "register" } {
+        return $spine_high
+      }
+      return [expr { int($spine_high - $edge_gap - $slot * ($height / 4 - $edge_gap)) }]
+    }
+    south {
+      if { $kind == "register" } {
+        return $spine_low
+      }
+      return [expr { int($spine_low + $edge_gap + $slot * ($height / 4 - $edge_gap)) }]
+    }
+    default {
+      return [expr { int($spine_low + $height / 4 + $slot * $height / 2) }]
+    }
+  }
 }
 
 set block [ord::get_db_block]
@@ -129,15 +160,14 @@ dict for {register pins} [port_registers $block] {
   lappend targets [list $register [expr { $x_sum / [llength $pins] }] $side]
 }
 
-# Each register takes the free place nearest its target, over the nearest rows.
-# A row further from the edge costs as much as 4 um along it.
-set rows_searched 24
-set row_cost [ord::microns_to_dbu 4.0]
-set placed [dict create north 0 south 0 middle 0]
-foreach target [lsort -integer -index 1 $targets] {
-  lassign $target register x side
-  set width [[$register getMaster] getWidth]
-  set ordered [rows_from_edge $rows $side $spine_low $spine_high]
+# The free place nearest x over the rows nearest the line, taken out of the
+# rows, as {row start y orient}, or {} if none is left. A row further from
+# the line costs as much as 4 um along it.
+proc take_place { rows_name width x line site } {
+  upvar 1 $rows_name rows
+  set rows_searched 24
+  set row_cost [ord::microns_to_dbu 4.0]
+  set ordered [rows_from_line $rows $line]
   set best {}
   set rank 0
   foreach entry [lrange $ordered 0 [expr { $rows_searched - 1 }]] {
@@ -156,14 +186,9 @@ foreach target [lsort -integer -index 1 $targets] {
     incr rank
   }
   if { $best == {} } {
-    utl::warn FLW 971 "no room in the spine for [$register getName]"
-    continue
+    return {}
   }
   lassign $best cost row start y orient
-  $register setLocation $start $y
-  $register setOrient $orient
-  $register setPlacementStatus FIRM
-  dict incr placed $side
   set index 0
   foreach entry $rows {
     if { [lindex $entry 0] == $row } {
@@ -172,6 +197,137 @@ foreach target [lsort -integer -index 1 $targets] {
     }
     incr index
   }
+  return [list $row $start $y $orient]
+}
+
+proc hold_at { inst place } {
+  lassign $place row start y orient
+  $inst setLocation $start $y
+  $inst setOrient $orient
+  $inst setPlacementStatus FIRM
+}
+
+# Logic that serves one register alone: the cells of its D input's cone whose
+# outputs reach nothing else, back to registers, ports and shared nets.
+proc exclusive_cone { register } {
+  set members [dict create $register 1]
+  set cells {}
+  set data [$register findITerm D]
+  if { $data == "NULL" || [$data getNet] == "NULL" } {
+    return {}
+  }
+  set queue [list [$data getNet]]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set driver [driver_iterm $net]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if { [dict exists $members $inst] || [$master getType] != "CORE" || [is_register $master] } {
+      continue
+    }
+    set exclusive 1
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] && ![dict exists $members [$load getInst]] } {
+        set exclusive 0
+        break
+      }
+    }
+    if { !$exclusive } {
+      continue
+    }
+    dict set members $inst 1
+    lappend cells $inst
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+# Each register takes the free place nearest its target.
+set placed [dict create north 0 south 0 middle 0]
+set held_targets {}
+foreach target [lsort -integer -index 1 $targets] {
+  lassign $target register x side
+  set width [[$register getMaster] getWidth]
+  set line [place_line $side [register_bit $register] register $spine_low $spine_high]
+  set place [take_place rows $width $x $line $site]
+  if { $place == {} } {
+    utl::warn FLW 971 "no room in the spine for [$register getName]"
+    continue
+  }
+  hold_at $register $place
+  dict incr placed $side
+  lappend held_targets [list $register [lindex $place 1] $side]
 }
 utl::info FLW 972 [format "port registers held beside their partitions: %d north, %d south, %d between a column's two" \
   [dict get $placed north] [dict get $placed south] [dict get $placed middle]]
+
+# The logic that serves one held register alone goes with it, on the line of
+# its bit. Without this the placer pulled each destination's crossbar mux to
+# the mean of the eight sources that it shares with the other destinations,
+# so the muxes of all eight taps gathered in one column and their outputs
+# ran back along the spine.
+set cone_cells 0
+foreach target $held_targets {
+  lassign $target register x side
+  set line [place_line $side [register_bit $register] logic $spine_low $spine_high]
+  foreach cell [exclusive_cone $register] {
+    set place [take_place rows [[$cell getMaster] getWidth] $x $line $site]
+    if { $place == {} } {
+      utl::warn FLW 974 "no room in the spine for [$cell getName] beside [$register getName]"
+      continue
+    }
+    hold_at $cell $place
+    incr cone_cells
+  }
+}
+utl::info FLW 975 "cells of the held registers' own input logic held beside them: $cone_cells"
+
+# Crossbar windows
+# Every bit of the crossbar's source bus comes down to each column's muxes,
+# between the column's crossbar pins, so the rows there carry the whole bus
+# across. The placer left the readout's multiplier in one such window, and
+# the global routes crossed it a track over the derated capacity. A soft
+# blockage over the middle half of the spine keeps other logic out of each
+# window; the crossbar's held cells stand in the quarters beside the edges.
+# Over the whole spine it did worse: the buffers and inverters at the pins
+# were pushed out of the window, and 8 to 46 edges were over.
+proc crossbar_span { band } {
+  set low {}
+  set high {}
+  foreach iterm [$band getITerms] {
+    if { ![regexp {^x[io]_} [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    set box [$iterm getBBox]
+    if { $low == {} || [$box xMin] < $low } {
+      set low [$box xMin]
+    }
+    if { $high == {} || [$box xMax] > $high } {
+      set high [$box xMax]
+    }
+  }
+  return [list $low $high]
+}
+
+set window_margin [ord::microns_to_dbu 2.0]
+set spine_quarter [expr { ($spine_high - $spine_low) / 4 }]
+foreach north {u_band0 u_band1 u_band2 u_band3} {
+  lassign [crossbar_span [$block findInst $north]] low high
+  set blockage [odb::dbBlockage_create $block [expr { $low - $window_margin }] \
+    [expr { $spine_low + $spine_quarter }] [expr { $high + $window_margin }] \
+    [expr { $spine_high - $spine_quarter }]]
+  $blockage setSoft
+  utl::info FLW 976 [format "crossbar window of %s's column: x %.2f to %.2f um" $north \
+    [ord::dbu_to_microns [expr { $low - $window_margin }]] [ord::dbu_to_microns [expr { $high + $window_margin }]]]
+}
