@@ -308,3 +308,15 @@ $(TOP_BUILD)/routed.png: $(TOP_FINAL)/$(TOP).def flow/common/save_routed_image.t
 	  $(IMAGE_EXE) -threads $(TOP_BACK_THREADS) -no_init $(ROOT)/flow/common/save_routed_image.tcl \
 	  > $(TOP_BUILD)/logs/routed_image.log 2>&1
 	test -s $@
+
+# Horizontal demand in the spine from the global routes: the guides that cross
+# each line across it, and a picture of the guides over each gcell. The spine
+# lies between y = 99.8 and 140.4 um; the band takes about a gcell more each side.
+
+TOP_ROUTE_GUIDE := $(TOP_RESULTS)/route.guide
+
+.PHONY: route-demand-top
+route-demand-top: $(TOP_BUILD)/grt.def
+	$(FLOW_PYTHON) scripts/flow/route_demand.py $(TOP_ROUTE_GUIDE) --y-low 99.0 --y-high 141.0 \
+	  --png $(TOP_REPORTS)/route_demand.png > $(TOP_REPORTS)/route_demand.txt
+	cat $(TOP_REPORTS)/route_demand.txt
