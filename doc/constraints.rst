@@ -65,14 +65,14 @@ so ``own_slow`` is measured on the routed top (``make insertion-top``) and
 kept in the generated file ``constraints/lpm_top_insertion.tcl``, which
 sign-off's ``rebuilt`` check holds equal to a fresh measurement. The first
 routed top read 459.7 ps at its port registers, so D was 135 ps at SS. For
-the signed-off top of commit 53925f7 the file holds 476.5 ps, so D is
-118.5 ps at that mean. Sign-off reads the same mean as 478.7 ps and applies
-119.1 ps at SS, 87.4 ps at TT and 69.5 ps at FF (top-signoff-3). The first
+the signed-off top of commit b4cefee the file holds 459.8 ps, so D is
+135.2 ps at that mean. Sign-off reads the same mean as 463.5 ps and applies
+136.3 ps at SS, 100.5 ps at TT and 80.4 ps at FF (top-signoff-4). The first
 flat timing at FF, with D taken as 595 ps minus the fast corner's own
 273 ps (322 ps), missed setup by 26.7 ps on ``ig_valid`` and hold by 161 ps
 on ``snap_req``: a chip tree at its slow-corner insertion against our tree
 at its fast one, which no chip corner gives. With the scaled D, flat timing
-at FF on the layouts of commit 53925f7 reads +210.5 ps of setup and +8.1 ps
+at FF on the layouts of commit b4cefee reads +215.1 ps of setup and +8.1 ps
 of hold (``make flat-timing``).
 
 =========================== ============== ============== ==============

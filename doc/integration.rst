@@ -10,9 +10,9 @@ port budgets are derived in Constraints and budgets. This note repeats from
 them only what the integration needs.
 
 Every figure that a run produced stands in a table, with the run beside it.
-The current figures come from the layouts of commit 53925f7, with the
+The current figures come from the layouts of commit b4cefee, with the
 partition at 54% utilization. They were read from the sign-off runs
-band-signoff-4 (partition) and top-signoff-3 (top), and from the project's
+band-signoff-5 (partition) and top-signoff-4 (top), and from the project's
 own reports on the same layouts (``make flat-clock``, ``make flat-timing``,
 ``make ir-sum`` and the gate-level checks). When the layouts are rebuilt,
 the tables are renewed and the text stays. SS is the slow corner with 5%
@@ -38,14 +38,14 @@ bump array on M9. The macro has 365 signal and clock pins.
 =============================== ================================= ===================
 item                            value                             run
 =============================== ================================= ===================
-outline of ``lpm_top``          486.216 x 240.300 um              top-signoff-3
+outline of ``lpm_top``          486.216 x 240.300 um              top-signoff-4
                                 (116,838 um2)
-outline of ``lpm_band``         113.184 x 99.360 um               band-signoff-4
+outline of ``lpm_band``         113.184 x 99.360 um               band-signoff-5
                                 (11,246 um2), 8 copies
-placed cells                    28,584 top, 20,496 a partition    top-signoff-3,
-                                                                  band-signoff-4
-power on the workload at TT     334.2 mW                          top-signoff-3
-snapshot throughput             35,024 cycles (limit 38,000)      top-signoff-3,
+placed cells                    29,459 top, 20,496 a partition    top-signoff-4,
+                                                                  band-signoff-5
+power on the workload at TT     334.4 mW                          top-signoff-4
+snapshot throughput             35,024 cycles (limit 38,000)      top-signoff-4,
                                                                   bench run
                                                                   ``workload``
 =============================== ================================= ===================
@@ -105,32 +105,33 @@ propagated, as min / mean / max in ps for each class of sink.
 =============================== ======== ========================= =========================
 sinks                           count    SS                        FF
 =============================== ======== ========================= =========================
-partition flops                 28,560   470.6 / 481.9 / 492.9     274.4 / 283.5 / 291.6
-top flops                       6,583    462.5 / 484.5 / 494.6     266.1 / 280.2 / 288.2
-``fakeram7_128x64`` ``clk``     8        473.7 / 478.9 / 484.3     281.4 / 285.2 / 288.8
-``fakeram7_64x256`` ``clk``     8        475.1 / 480.3 / 485.6     281.2 / 285.1 / 288.7
-``fakeregfile_128x64`` ``rclk`` 16       471.7 / 479.9 / 488.4     275.1 / 280.9 / 286.4
-``fakeregfile_128x64`` ``wclk`` 16       471.3 / 480.2 / 489.4     274.9 / 280.3 / 285.4
-partition clock pins            8        271.9 / 276.4 / 281.6     163.1 / 167.1 / 170.2
+partition flops                 28,560   461.5 / 471.1 / 482.8     271.2 / 280.3 / 290.1
+top flops                       6,583    454.4 / 467.8 / 478.8     263.0 / 274.0 / 281.3
+``fakeram7_128x64`` ``clk``     8        464.6 / 468.0 / 474.2     278.2 / 282.0 / 287.3
+``fakeram7_64x256`` ``clk``     8        465.9 / 469.4 / 475.6     278.1 / 281.9 / 287.2
+``fakeregfile_128x64`` ``rclk`` 16       462.6 / 469.1 / 478.3     271.9 / 277.6 / 284.9
+``fakeregfile_128x64`` ``wclk`` 16       462.1 / 469.4 / 479.3     271.7 / 277.1 / 284.0
+partition clock pins            8        259.9 / 262.5 / 267.0     158.7 / 162.0 / 166.5
 =============================== ======== ========================= =========================
 
 All rows come from ``make flat-clock`` on both levels flat. The summary below
-takes the 35,191 flop and SRAM clock pins together. The latest sink is a top
-flop at SS (``u_readout.result_q[17][27]``) and a partition flop at FF
-(``u_band4/u_xbar_tx.data_q[7]``). The mean over all sinks comes from the
-arrival files that ``make flat-clock`` writes. The top's flops lie 19.4 ps
-(SS) and 17.3 ps (FF) at most from the partitions' mean flop arrival,
-against a budget of 20 ps (Cessnock-LPM specification, section Clocking).
+takes the 35,191 flop and SRAM clock pins together. The latest sink is a
+partition flop at both corners (``u_band4/u_xbar_tx.data_q[7]``), and the
+earliest a top flop (``u_bcast.e1_data_q[132]``). The mean over all sinks
+comes from the arrival files that ``make flat-clock`` writes. The top's
+flops lie 16.6 ps (SS) and 17.3 ps (FF) at most from the partitions' mean
+flop arrival, against a budget of 20 ps (Cessnock-LPM specification,
+section Clocking).
 
 =============================================== ============ ============ ======================
 figure                                          SS           FF           run
 =============================================== ============ ============ ======================
-mean insertion over all flops and SRAMs         482.4 ps     282.9 ps     ``make flat-clock``
-earliest sink (a top flop)                      462.5 ps     266.1 ps     ``make flat-clock``
-latest sink, limit 595 ps                       494.6 ps     291.6 ps     ``make flat-clock``
-latest sink, derated 5%, not judged             519.4 ps     306.2 ps     ``make flat-clock``
-skew over the whole domain, limit 100 ps        32.2 ps      25.5 ps      ``make flat-clock``
-margin of the latest sink to the DSP's 595 ps   100.4 ps                  ``make flat-clock``
+mean insertion over all flops and SRAMs         470.4 ps     279.1 ps     ``make flat-clock``
+earliest sink (a top flop)                      454.4 ps     263.0 ps     ``make flat-clock``
+latest sink, limit 595 ps                       482.8 ps     290.1 ps     ``make flat-clock``
+latest sink, derated 5%, not judged             507.0 ps     304.6 ps     ``make flat-clock``
+skew over the whole domain, limit 100 ps        28.4 ps      27.2 ps      ``make flat-clock``
+margin of the latest sink to the DSP's 595 ps   112.2 ps                  ``make flat-clock``
 =============================================== ============ ============ ======================
 
 The DSP side
@@ -159,18 +160,18 @@ for D = 0.
 
 Sign-off times one corner a session. It takes ``own`` from its own timing
 of the layout and ``own_slow`` from the file, so the DSP arrival that it
-assumed is the mean plus D of the table below. At SS this lies 2.8 ps above
+assumed is the mean plus D of the table below. At SS this lies 4.8 ps above
 595 ps, which is the safe side, because sign-off reads our port registers'
-mean 2.2 ps later than the insertion file does. Against a DSP at exactly
-595 ps the ingress inputs' setup at SS would keep 9.7 ps instead of 6.9 ps.
+mean 3.7 ps later than the insertion file does. Against a DSP at exactly
+595 ps the ingress inputs' setup at SS would keep 30.7 ps instead of 25.9 ps.
 
 =============================================== ============ ============ ============ ==========================
 figure                                          SS           TT           FF           run
 =============================================== ============ ============ ============ ==========================
-``own_slow`` in the insertion file              476.5 ps                               ``make insertion-top``
-mean arrival at our port registers (``own``)    478.7 ps     351.6 ps     279.4 ps     top-signoff-3
-D in the applied constraints                    119.1 ps     87.4 ps      69.5 ps      top-signoff-3
-DSP flops' arrival assumed (``own`` + D)        597.8 ps     439.1 ps     348.8 ps     top-signoff-3
+``own_slow`` in the insertion file              459.8 ps                               ``make insertion-top``
+mean arrival at our port registers (``own``)    463.5 ps     341.8 ps     273.3 ps     top-signoff-4
+D in the applied constraints                    136.3 ps     100.5 ps     80.4 ps      top-signoff-4
+DSP flops' arrival assumed (``own`` + D)        599.8 ps     442.3 ps     353.7 ps     top-signoff-4
 =============================================== ============ ============ ============ ==========================
 
 What the chip must do. The chip's tree delivers ``clk_core`` so that the
@@ -187,24 +188,25 @@ side stands in the first table below. The second gives the window of DSP
 arrivals that the current layout tolerates, taken from the first.
 
 The margin table gives the worst slack of the DSP ports' paths in the top's
-sign-off, in func, in ps, from the timing table of top-signoff-3, which
+sign-off, in func, in ps, from the timing table of top-signoff-4, which
 lists each endpoint's worst path. ``ig_valid`` and ``ig_sof`` reach the
 same frame machine registers, so their row gives the worst of the two.
 
 ====================== ================ ========= ========= ========= ======================================== ==============
 ports                  check            side      SS        FF        worst path at SS                         run
 ====================== ================ ========= ========= ========= ======================================== ==============
-``ig_valid ig_sof``    input setup      carries D 6.9       210.2     ``ig_valid`` to                          top-signoff-3
-                                                                      ``u_ingress.idle_count_q[6]``
-``ig_data``            input setup      carries D 32.3      219.5     ``ig_data[114]`` to                      top-signoff-3
-                                                                      ``u_ingress.e0_data_q[114]``
-``ig_ready``           output hold      carries D 180.2     94.4      ``u_ingress.ig_ready_q``                 top-signoff-3
-``snap_req``           output hold      carries D 206.7     93.4      ``u_ingress.snap_req_q``                 top-signoff-3
-``ig_valid ig_sof``    input hold       plain     76.9      43.4      ``ig_valid`` to ``u_ingress.owed_q``     top-signoff-3
-``ig_data``            input hold       plain     37.3      28.7      ``ig_data[78]`` to                       top-signoff-3
-                                                                      ``u_ingress.e0_data_q[78]``
-``ig_ready``           output setup     plain     70.0      245.2     ``u_ingress.ig_ready_q``                 top-signoff-3
-``snap_req``           output setup     plain     63.1      244.1     ``u_ingress.snap_req_q``                 top-signoff-3
+``ig_valid ig_sof``    input setup      carries D 25.9      219.4     ``ig_sof`` to                            top-signoff-4
+                                                                      ``u_ingress.beat_q[0]``
+``ig_data``            input setup      carries D 32.3      237.9     ``ig_data[25]`` to                       top-signoff-4
+                                                                      ``u_ingress.e0_data_q[25]``
+``ig_ready``           output hold      carries D 155.6     73.3      ``u_ingress.ig_ready_q``                 top-signoff-4
+``snap_req``           output hold      carries D 183.7     81.7      ``u_ingress.snap_req_q``                 top-signoff-4
+``ig_valid ig_sof``    input hold       plain     64.6      31.5      ``ig_sof`` to                            top-signoff-4
+                                                                      ``u_ingress.frame_half_q``
+``ig_data``            input hold       plain     56.2      17.7      ``ig_data[231]`` to                      top-signoff-4
+                                                                      ``u_ingress.e0_data_q[231]``
+``ig_ready``           output setup     plain     63.3      254.6     ``u_ingress.ig_ready_q``                 top-signoff-4
+``snap_req``           output setup     plain     52.4      246.7     ``u_ingress.snap_req_q``                 top-signoff-4
 ====================== ================ ========= ========= ========= ======================================== ==============
 
 The window table gives the DSP flops' arrival after our pin, in ps. The
@@ -214,11 +216,11 @@ latest is the assumed arrival plus the smallest slack that carries D.
 ======== ============ ============ ============ =======================================
 corner   earliest     assumed      latest       run
 ======== ============ ============ ============ =======================================
-SS       441.4        597.8        604.7        top-signoff-3, from the tables above
-FF       250.7        348.8        442.3        top-signoff-3, from the tables above
+SS       411.1        599.8        625.7        top-signoff-4, from the tables above
+FF       255.6        353.7        427.0        top-signoff-4, from the tables above
 ======== ============ ============ ============ =======================================
 
-The tight end is the setup of ``ig_valid`` at SS, which is also the worst
+The tight end is the setup of ``ig_sof`` at SS, which is also the worst
 setup of the whole top in func (Known weaknesses). ``ig_valid`` and
 ``ig_sof`` select the frame machine's next state, so they pass more logic
 than ``ig_data``. A chip figure other than 595 ps needs the ports timed
@@ -237,7 +239,7 @@ budgets. The register port's budgets count from the mean arrival at our
 =============================================== ============ ============ ============ ==============
 figure                                          SS           TT           FF           run
 =============================================== ============ ============ ============ ==============
-mean ``clk_mgmt`` arrival at our registers      130.5 ps     98.1 ps      79.6 ps      top-signoff-3
+mean ``clk_mgmt`` arrival at our registers      133.3 ps     101.1 ps     82.7 ps      top-signoff-4
 =============================================== ============ ============ ============ ==============
 
 Nothing in the chip may time ``clk_mgmt`` against ``clk_core``. The only
@@ -258,15 +260,15 @@ the pin centres in the abstract.
 edge      layer   span (um)                 source             pins
 ========= ======= ========================= ================== ===========================================
 west      M4      y 114.444 to 139.308      abstract of        ``ig_valid``, ``ig_sof``, ``ig_data[0]`` to
-                                            commit 53925f7     ``ig_data[255]``, ``ig_ready``, ``snap_req``
+                                            commit b4cefee     ``ig_data[255]``, ``ig_ready``, ``snap_req``
 north     M7      x 243.216                 abstract of        ``clk_core``
-                                            commit 53925f7
+                                            commit b4cefee
 north     M5, M7  x 239.052 to 247.312      abstract of        ``clk_mgmt``, ``rst_n``, ``reg_*``
-                                            commit 53925f7
+                                            commit b4cefee
 south     M5, M7  x 239.052 to 247.312      abstract of        ``scan_en``, ``scan_in[8:0]``,
-                                            commit 53925f7     ``scan_out[8:0]``
+                                            commit b4cefee     ``scan_out[8:0]``
 die       M8, M9  the M8/M9 mesh            abstract of        ``VDD``, ``VSS`` (every M8 and M9 strap,
-                                            commit 53925f7     fed at the bumps of section Power)
+                                            commit b4cefee     fed at the bumps of section Power)
 ========= ======= ========================= ================== ===========================================
 
 Budgets in func, from ``constraints/lpm_top.sdc``. Every delay counts from
@@ -308,9 +310,9 @@ Notes on the table:
 * ``reg_addr[1:0]`` and ``reg_wdata[31:16]`` reach no register. The chip
   still drives them.
 
-The register port's worst slacks in func are 1,883.6 ps of input setup and
-1,898.0 ps of output setup at SS, and 32.7 ps of input hold and 101.2 ps of
-output hold at FF (top-signoff-3).
+The register port's worst slacks in func are 1,937.4 ps of input setup and
+1,978.3 ps of output setup at SS, and 31.6 ps of input hold and 108.8 ps of
+output hold at FF (top-signoff-4).
 
 In shift both clocks run at 10 ns. Every port then gets the tester's 30% of
 the period, 3.0 ns of input or output delay with a minimum of 0, against the
@@ -367,11 +369,11 @@ bench check runs the same runs.
 =========== ====================================================================== ================
 bench       runs                                                                   run
 =========== ====================================================================== ================
-top         ``regs``, ``workload``, ``single``, ``average``, ``frames``, ``full``, top-signoff-3,
+top         ``regs``, ``workload``, ``single``, ``average``, ``frames``, ``full``, top-signoff-4,
             ``clear``, ``stop``, ``reset``, ``first_access``, each BENCH PASS      bench check
-partition   ``rounds``, ``faults``, each BENCH PASS                                band-signoff-4,
+partition   ``rounds``, ``faults``, each BENCH PASS                                band-signoff-5,
                                                                                    bench check
-top, fault  crossbar made 7 cycles long (``tests/faults/xbar_seven_cycles.patch``) top-signoff-3,
+top, fault  crossbar made 7 cycles long (``tests/faults/xbar_seven_cycles.patch``) top-signoff-4,
             fails run ``workload`` at ``a_xbar_send``                              faults check
 =========== ====================================================================== ================
 
@@ -418,15 +420,15 @@ clocks must run while ``rst_n`` is low.
 ======================== ============================== ===================================================
 result                   run                            check
 ======================== ============================== ===================================================
-BENCH PASS               top-signoff-3, bench check     bench runs ``reset`` (resets in mid-traffic and in
+BENCH PASS               top-signoff-4, bench check     bench runs ``reset`` (resets in mid-traffic and in
                                                         every phase of the register handshake) and
                                                         ``first_access`` (an access held through the
                                                         release), at RTL
 BENCH PASS               ``make xprop-top``, layouts    no control output unknown after a 40 ns reset from
-                         of commit 53925f7              X, idle inputs only, at RTL and with the routed
+                         of commit b4cefee              X, idle inputs only, at RTL and with the routed
                                                         partition netlist (27 samples in reset, 3,044
                                                         after it)
-+782.8 ps                top-signoff-3                  recovery of ``rst_n`` to the synchronizers, SS
++780.0 ps                top-signoff-4                  recovery of ``rst_n`` to the synchronizers, SS
 ======================== ============================== ===================================================
 
 Scan
@@ -449,8 +451,8 @@ nine chains.
 * Each lockup latch is a ``DLLx1_ASAP7_75t_L`` on ``clk_core``, open while
   the clock is low. It holds the top's last bit for half a cycle, so that the
   partition's later clock cannot take the next one. In func the path into
-  the latch is short, so the latch borrows no time (setup +84.9 ps at SS
-  into ``u_band1_scan_lockup``, the least of the eight, top-signoff-3).
+  the latch is short, so the latch borrows no time (setup +74.0 ps at SS
+  into ``u_band0_scan_lockup``, the least of the eight, top-signoff-4).
 * The scan flop has an inverted output only, so the chains invert at
   places. Patterns come from the routed netlists and the chain files, since
   the RTL ties ``scan_out`` low and stitches no chain.
@@ -463,7 +465,7 @@ scan-flush-top``, which agrees with the chain files that the layouts write
 chain      clock      top flops  lockup latch  partition flops  length       run
 ========== ========== ========== ============= ================ ============ ===========================
 0          clk_core   819        1             3,570            4,389 flops  ``make scan-flush-top``,
-                                                                             layouts of commit 53925f7
+                                                                             layouts of commit b4cefee
 1, 2       clk_core   823        1             3,570            4,393 flops  same
 3, 5, 6, 7 clk_core   824        1             3,570            4,394 flops  same
 4          clk_core   820        1             3,570            4,390 flops  same
@@ -495,19 +497,19 @@ in every shift cycle (Verification).
 ======================== ============================== ===================================================
 result                   run                            check
 ======================== ============================== ===================================================
-+610.1 ps                top-signoff-3                  shift setup at SS, partitions by their views
-+602.8 ps                ``make flat-timing``           shift setup at SS, both levels flat
++578.7 ps                top-signoff-4                  shift setup at SS, partitions by their views
++567.8 ps                ``make flat-timing``           shift setup at SS, both levels flat
 +8.1 ps                  ``make flat-timing``           shift hold at FF, both levels flat
 pass, 0 errors           ``make scan-flush-band``,      every chain traced and flushed at gate level
                          ``make scan-flush-top``,
-                         layouts of commit 53925f7
+                         layouts of commit b4cefee
 BENCH PASS               ``make scan-capture-top``,     11 captures (6 ``clk_core``, 5 ``clk_mgmt``),
-                         layouts of commit 53925f7,     210 of 210 clock gates open in at least one,
-                         simulator seed 1               33,427 of 35,141 ``clk_core`` flops and 71 of 71
+                         layouts of commit b4cefee,     210 of 210 clock gates open in at least one,
+                         simulator seed 1               33,408 of 35,141 ``clk_core`` flops and 71 of 71
                                                         ``clk_mgmt`` flops capture a new value at least
                                                         once, 0 errors
 BENCH PASS               ``make scan-capture-band``,    3 captures, 24 of 24 clock gates open in at least
-                         layouts of commit 53925f7,     one, 2,493 of 3,570 flops capture a new value at
+                         layouts of commit b4cefee,     one, 2,493 of 3,570 flops capture a new value at
                          simulator seed 1               least once, 0 errors
 ======================== ============================== ===================================================
 
@@ -531,10 +533,10 @@ straps of its net under the pad.
 =============================== ================================= ================================= ==============
 item                            VDD                               VSS                               run
 =============================== ================================= ================================= ==============
-bumps                           72, 12 columns of 6               72, 12 columns of 6               top-signoff-3
-bump centres, x                 13.108 + 40 i um, i = 0 .. 11     33.108 + 40 i um, i = 0 .. 11     top-signoff-3
-bump centres, y                 10.150 + 40 j um, j = 0 .. 5      30.150 + 40 j um, j = 0 .. 5      top-signoff-3
-feed points in sign-off         8 a bump, 576 in all              8 a bump, 576 in all              top-signoff-3
+bumps                           72, 12 columns of 6               72, 12 columns of 6               top-signoff-4
+bump centres, x                 13.108 + 40 i um, i = 0 .. 11     33.108 + 40 i um, i = 0 .. 11     top-signoff-4
+bump centres, y                 10.150 + 40 j um, j = 0 .. 5      30.150 + 40 j um, j = 0 .. 5      top-signoff-4
+feed points in sign-off         8 a bump, 576 in all              8 a bump, 576 in all              top-signoff-4
 =============================== ================================= ================================= ==============
 
 The chip puts a bump of the right net on each site, or feeds the M9 straps
@@ -552,13 +554,13 @@ the supply of 0.7 V that its drop analysis uses.
 ======================================================= ============================== ==============================
 figure                                                  value                          run
 ======================================================= ============================== ==============================
-power of the macro                                      334.2 mW                       top-signoff-3
-of which the partitions, at their own run's power       328.1 mW (8 x 41.01 mW)        top-signoff-3, band-signoff-4
-of which the top's own cells                            6.1 mW                         top-signoff-3
-current of each rail                                    477 mA                         top-signoff-3
-current of each rail into one partition                 58.6 mA                        band-signoff-4
-mean current a bump                                     6.6 mA                         top-signoff-3
-largest current in one segment of the grid              3.45 mA VDD, 2.90 mA VSS       top-signoff-3, not judged
+power of the macro                                      334.4 mW                       top-signoff-4
+of which the partitions, at their own run's power       328.1 mW (8 x 41.01 mW)        top-signoff-4, band-signoff-5
+of which the top's own cells                            6.3 mW                         top-signoff-4
+current of each rail                                    478 mA                         top-signoff-4
+current of each rail into one partition                 58.6 mA                        band-signoff-5
+mean current a bump                                     6.6 mA                         top-signoff-4
+largest current in one segment of the grid              3.45 mA VDD, 2.89 mA VSS       top-signoff-4, not judged
 ======================================================= ============================== ==============================
 
 The static drop is analyzed with ideal sources at the bumps for the top
@@ -568,8 +570,8 @@ partition, the top's drop at its pins to the partition's own worst drop.
 ======================================================= ============================ ============================ =================
 figure                                                  VDD                          VSS                          run
 ======================================================= ============================ ============================ =================
-top alone, worst anywhere                               6.37 mV (0.91%)              4.62 mV (0.66%)              top-signoff-3
-partition alone                                         2.25 mV (0.32%)              3.00 mV (0.43%)              band-signoff-4
+top alone, worst anywhere                               4.89 mV (0.70%)              3.71 mV (0.53%)              top-signoff-4
+partition alone                                         2.25 mV (0.32%)              3.00 mV (0.43%)              band-signoff-5
 top's share at the partitions' pins, worst              1.282 mV (0.183%),           1.558 mV (0.223%),           ``make ir-sum``
                                                         ``u_band0``                  ``u_band4``
 both levels summed, worst                               3.536 mV (0.505%),           4.555 mV (0.651%),           ``make ir-sum``
@@ -582,7 +584,8 @@ The requirements allow 2% of each rail from the pad to the transistor.
 Sign-off places ideal sources at our bump sites, so our figures count the
 drop from the bump site to the transistor. What the sum leaves is the
 chip's share between its pads and our bump sites. The top's worst drop
-lies at clock buffers in the spine, away from the partitions' pins, so it
+lies at cells of the spine (VDD at a gate 1.3 um from the north row's pins,
+VSS at a clock buffer mid-spine), not at the partitions' supply pins, so it
 does not add to a partition's drop. The plan split the 2% as 1.5% at the
 top and 0.5% in a partition (Design review, DR-11). Both levels keep to it.
 The top's share at the partitions' pins is 0.183% of VDD and 0.223% of VSS,
@@ -651,19 +654,20 @@ Known weaknesses
 * **One set of parasitics.** The kit's extraction gives one set of
   parasitics, and every corner is timed with it. The SS and FF parasitic
   files of each level are the same.
-* **Thin margin at the ingress.** The top's worst setup in func at SS ends
-  at a port endpoint, +6.9 ps from ``ig_valid`` into
-  ``u_ingress.idle_count_q[6]``. Each top chain ends on a register beside
+* **Margin at the ingress.** The top's worst setup in func at SS ends
+  at a port endpoint, +25.9 ps from ``ig_sof`` into
+  ``u_ingress.beat_q[0]``. Each top chain ends on a register beside
   its partition's ``scan_in``, so the lockup latches borrow nothing and do
   not set the figure. The worst path into a flop from inside the top
-  reads +16.8 ps in sign-off. This margin, with the 2.8 ps by which
+  reads +27.5 ps in sign-off. This margin, with the 4.8 ps by which
   sign-off's assumed DSP arrival lies above 595 ps, is all that a later
   chip tree may take from the ingress (section Clock).
 * **Partitions timed by their views.** The top's sign-off times each
   partition by its Liberty view, which leaves out the paths inside it.
   Both levels flat are timed by the project's own ``make flat-timing``,
-  whose worst setup at SS, +5.3 ps, lies on a path inside the top that
-  sign-off reads at +31.6 ps. The partitions' cross-level hold budget of
+  whose worst setup at SS, +21.2 ps, lies on the input path from
+  ``ig_data[82]`` into ``u_ingress.e0_data_q[82]``, which sign-off reads
+  at +33.3 ps. The partitions' cross-level hold budget of
   -35 ps is an estimate (Constraints and budgets, section Partition port
   budgets).
 * **The DSP side at TT and FF.** D at TT and FF rests on the assumption
@@ -671,15 +675,14 @@ Known weaknesses
 * **Scan capture.** The capture checks simulate with zero delay. They check
   each flop's capture against its own D, not the circuit's timing, and
   capture at speed is not timed. Every clock gate opens in at least one
-  capture, but 1,714 of the 35,141 ``clk_core`` flops never capture a value
+  capture, but 1,733 of the 35,141 ``clk_core`` flops never capture a value
   other than their load. No test patterns have been generated and no fault
   coverage has been measured.
-* **Global routing.** Global routing of the top ends 1 track over the
-  derated capacity on 7 gcell edges, 2 on M2, 3 on M4 and 2 on M6. Its
-  tightest area lies in the spine beside the crossbar's output
-  multiplexers. No edge is short of real tracks, and detailed routing is
-  clean at both levels. The partition ends with none. Over four placement
-  seeds the same settings ended with 2 to 10 edges (run top-route-4).
+* **Global routing.** Global routing ends with no gcell edge over the
+  derated capacity at both levels. The top's placement keeps to that at
+  the flow's placement seed, not at every seed: over seeds 1 to 7 it
+  ended with 0, 14, 0, 0, 1, 1 and 0 edges a track over (run top-route-5).
+  Detailed routing is clean at both levels.
 * **Mutants.** The top's bench leaves five drawn mutants alive (28 of 30
   caught, 17 of 20 in control logic). No port sequence that the
   specification allows shows any of them (Verification, section Mutant
@@ -698,25 +701,25 @@ Known weaknesses
 ============================================================ ================================================== ===========================
 figure                                                       value                                              run
 ============================================================ ================================================== ===========================
-worst setup at the top, func, SS                             +6.9 ps, ``ig_valid`` to                           top-signoff-3
-                                                             ``u_ingress.idle_count_q[6]``
-worst setup into a flop from inside the top, func, SS        +16.8 ps, ``u_readout.ring_zero_q[2]`` to          top-signoff-3
-                                                             ``u_readout.g_ring[2].entry_q[31][15]``
-worst setup into a lockup latch, func, SS                    +84.9 ps, ``u_seq.port_round_q[3]`` to             top-signoff-3
-                                                             ``u_band1_scan_lockup``
-worst hold at the top, FF                                    +9.5 ps, ``u_mgmt_if.rdata_q[0]`` to               top-signoff-3
-                                                             ``u_mgmt_if.rdata_q[1]`` (scan input)
-worst setup across the levels, func, SS                      +5.3 ps, ``u_readout.p3_sin_q[3]`` to              ``make flat-timing``
-                                                             ``u_readout.m1_rows_q[14]``, inside the top
+worst setup at the top, func, SS                             +25.9 ps, ``ig_sof`` to                            top-signoff-4
+                                                             ``u_ingress.beat_q[0]``
+worst setup into a flop from inside the top, func, SS        +27.5 ps, ``u_readout.round_q[1]`` to              top-signoff-4
+                                                             ``u_readout.ds_a_q[15]``
+worst setup into a lockup latch, func, SS                    +74.0 ps, ``u_seq.port_round_q[0]`` to             top-signoff-4
+                                                             ``u_band0_scan_lockup``
+worst hold at the top, FF                                    +10.0 ps, ``u_mgmt_if.rdata_q[25]`` to             top-signoff-4
+                                                             ``u_mgmt_if.rdata_q[24]`` (scan input)
+worst setup across the levels, func, SS                      +21.2 ps, ``ig_data[82]`` to                       ``make flat-timing``
+                                                             ``u_ingress.e0_data_q[82]``, a port path
 worst hold across the levels, FF                             +8.1 ps, inside a partition                        ``make flat-timing``
-DRC windows checked, no violation                            245 of 1,225 top, 36 of 120 partition              top-signoff-3,
-                                                                                                                band-signoff-4
-markers in rules that stock blocks break, not judged         274,173 in 16 rules top, 18,967 in 11 partition    top-signoff-3,
-                                                                                                                band-signoff-4
-global routing over the derated capacity                     1 track on 7 edges top, none partition             top-route-4,
+DRC windows checked, no violation                            245 of 1,225 top, 36 of 120 partition              top-signoff-4,
+                                                                                                                band-signoff-5
+markers in rules that stock blocks break, not judged         272,771 in 15 rules top, 18,967 in 11 partition    top-signoff-4,
+                                                                                                                band-signoff-5
+global routing over the derated capacity                     none, top and partition                            top-route-5,
                                                                                                                 band-route-4
-mutants caught at the top                                    28 of 30, 17 of 20 in control                      top-signoff-3
-``clk_core`` flops that never capture a new value            1,714 of 35,141                                    ``make scan-capture-top``
+mutants caught at the top                                    28 of 30, 17 of 20 in control                      top-signoff-4
+``clk_core`` flops that never capture a new value            1,733 of 35,141                                    ``make scan-capture-top``
 ============================================================ ================================================== ===========================
 
 Hand-off views
@@ -730,8 +733,10 @@ all eight instances. It writes ``build/handoff/MANIFEST.txt`` with each
 file's size in bytes and its SHA-256. The text views are also committed in
 ``handoff/``, and sign-off's ``rebuilt`` check holds them equal to the ones
 just built (Hand-off text views). The Cessnock-LPM release notes, section
-Views, give the manifest of the release build. ``make handoff`` has not
-been run on the layouts of commit 53925f7.
+Views, give the manifest of the release build, which was made on the
+layouts of commit 53925f7. ``make handoff`` ran on the layouts of commit
+b4cefee at the end of the ``make signoff`` of top-signoff-4. No release has
+been made of them.
 
 ======================================== ================================================== ======================
 file                                     content                                            make target
@@ -769,23 +774,23 @@ source latency. Their clock tree paths are nominal, from a ``clk_core`` pin
 with no driver and no slew. The session fails when the model's tree paths at
 the lowest slew lie more than 1 ps from the earliest and latest nominal
 arrival at the sinks. Figures of ``make views-top`` on the layouts of commit
-53925f7 (``build/lpm_top/views/insertion_*.txt``), in ps. Func and shift
+b4cefee (``build/lpm_top/views/insertion_*.txt``), in ps. Func and shift
 give the same.
 
 ============================================= ================ ================
 ``clk_core``                                  SS               FF
 ============================================= ================ ================
-model ``max_clock_tree_path``, lowest slew    486.5            288.2
-model ``min_clock_tree_path``, lowest slew    254.9            154.1
-top flops (6,583), nominal                    442.3 to 486.5   256.5 to 284.6
-partitions' flops by their view, nominal      444.2 to 485.4   262.7 to 288.2
-lockup latches (8), nominal, earliest         254.9            154.1
-top flops, derated by 5%                      420.2 to 510.9   243.7 to 298.9
-model ``minimum_period``                      848.2            477.0
+model ``max_clock_tree_path``, lowest slew    467.4            283.6
+model ``min_clock_tree_path``, lowest slew    236.6            146.5
+top flops (6,583), nominal                    426.3 to 462.9   249.4 to 274.5
+partitions' flops by their view, nominal      428.7 to 467.4   256.3 to 283.6
+lockup latches (8), nominal, earliest         236.6            146.5
+top flops, derated by 5%                      405.0 to 486.1   237.0 to 288.2
+model ``minimum_period``                      830.5            478.4
 ============================================= ================ ================
 
-The model's ``clk_mgmt`` tree paths read 118.1 to 123.5 ps at SS and 73.3
-to 76.8 ps at FF. The abstract's check (same run) found all 365 signal pins
+The model's ``clk_mgmt`` tree paths read 116.3 to 121.1 ps at SS and 72.7
+to 76.0 ps at FF. The abstract's check (same run) found all 365 signal pins
 on an edge and clear of obstructions, 30 M8 straps of ``VDD`` and 29 of
 ``VSS``, 60 M9 straps of each, and at least two straps of its own net under
 the 16 um pad of each of the 144 bumps.
@@ -793,19 +798,19 @@ the 16 um pad of each of the 144 bumps.
 What the integration must know:
 
 * ``min_clock_tree_path`` is set by the lockup latches beside the partition
-  pins, 187.4 ps (SS) and 102.4 ps (FF) before the earliest flop. The flops
-  of both levels lie within 44.2 ps at SS and 31.7 ps at FF. A chip flow
+  pins, 189.7 ps (SS) and 102.9 ps (FF) before the earliest flop. The flops
+  of both levels lie within 41.1 ps at SS and 34.2 ps at FF. A chip flow
   that takes the block's insertion from the model's tree paths before its
   own tree is built should take the flops' figures above.
 * The model's tree starts at a pin with no driver, and its figures lie up
-  to 26 ps below those of section Clock, which drive ``clk_core`` with
+  to 28 ps below those of section Clock, which drive ``clk_core`` with
   ``BUFx4_ASAP7_75t_R`` as the constraints do. Section Clock's figures are
   the ones that our constraints and sign-off assume.
 * The models have setup and hold arcs on ``rst_n`` against both clocks. Our
   constraints bound ``rst_n`` to one core period with
   ``-ignore_clock_latency`` and do not check its removal, and the model
   writer leaves such exceptions out. The chip sets the same two exceptions.
-* A model's ``area`` is its cells' area (48,263.8 um2 for the top). The
+* A model's ``area`` is its cells' area (48,320.0 um2 for the top). The
   outline is the LEF's ``SIZE``, 486.216 x 240.3 um.
 * The top's GDS holds the shapes of the cells that both levels use twice,
   with the same geometry, since the merge adds the partition's copy of each

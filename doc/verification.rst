@@ -70,8 +70,8 @@ fault                          level   damage                                   
 ``utilization_core_grown``     band    the partition's core grown by 36 rows in its DEF     ``make report-utilization``
 ============================== ======= ==================================================== ===================================
 
-At the top, 7 of 7 faults were caught in top-signoff-3. The partition's one
-fault was caught in band-signoff-4.
+At the top, 7 of 7 faults were caught in top-signoff-4. The partition's one
+fault was caught in band-signoff-5.
 
 Scan capture
 ============
@@ -97,8 +97,8 @@ from each clock pin traced back through buffers and clock gates to
 flow's chain file at run time, so a rebuilt layout needs no change.
 
 The trace prints each chain with its ports, its flops and its lockup
-latches. The runs quoted here are on the layouts of commit 53925f7, whose
-final DEFs carry the SHA-256 that band-signoff-4 and top-signoff-3 list. The
+latches. The runs quoted here are on the layouts of commit b4cefee, whose
+final DEFs carry the SHA-256 that band-signoff-5 and top-signoff-4 list. The
 partition's netlist comes from the same final stage.
 
 ======= ============== =============== ====== ============= ================= ======== =========
@@ -181,8 +181,8 @@ Results
 -------
 
 Run of ``make scan-capture-top`` in the own checks on the layouts of commit
-53925f7 (simulator seed 1, 3 threads): BENCH PASS. The search found 7 solved
-loads (4 on ``clk_core``, 3 on ``clk_mgmt``) in a cone of 2,311 nodes with
+b4cefee (simulator seed 1, 3 threads): BENCH PASS. The search found 7 solved
+loads (4 on ``clk_core``, 3 on ``clk_mgmt``) in a cone of 2,314 nodes with
 534 flops and 32 input bits to set, whose only unknown source is one flop of
 the reset synchronizers. Each ``clk_core`` load sets 242 flops and opens 207 of the
 210 clock gates. It leaves closed three of the four tap gates
@@ -193,32 +193,31 @@ pattern.
 ======= ========== ======== ============== ============ ========= ========== ============
 pattern pulsed     load     not pulsed     from D       changed   held       gates open
 ======= ========== ======== ============== ============ ========= ========== ============
-0       clk_core   solved 0 71             34,355       16,996    786        207 of 210
+0       clk_core   solved 0 71             34,355       17,014    786        207 of 210
 1       clk_mgmt   solved 1 35,141         71           4         0          none there
-2       clk_core   solved 3 71             34,355       16,977    786        207 of 210
-3       clk_mgmt   solved 2 35,141         71           39        0          none there
-4       clk_core   solved 4 71             34,355       16,925    786        207 of 210
+2       clk_core   solved 3 71             34,355       16,959    786        207 of 210
+3       clk_mgmt   solved 2 35,141         71           37        0          none there
+4       clk_core   solved 4 71             34,355       16,979    786        207 of 210
 5       clk_mgmt   solved 6 35,141         71           37        0          none there
-6       clk_core   solved 5 71             34,355       16,892    786        207 of 210
-7       clk_mgmt   random   35,141         71           5         0          none there
-8       clk_core   random   71             20,313       9,970     14,828     107 of 210
-9       clk_mgmt   random   35,141         71           21        0          none there
-10      clk_core   random   71             20,196       9,894     14,945     103 of 210
+6       clk_core   solved 5 71             34,355       16,939    786        207 of 210
+7       clk_mgmt   random   35,141         71           4         0          none there
+8       clk_core   random   71             20,036       9,910     15,105     102 of 210
+9       clk_mgmt   random   35,141         71           1         0          none there
+10      clk_core   random   71             19,994       9,767     15,147     99 of 210
 ======= ========== ======== ============== ============ ========= ========== ============
 
 "Not pulsed" counts the flops of check (a). In check (b), "from D" counts
 the flops captured from their D pin, "changed" those of them whose new value
 differs from their load, and "held" the flops behind a closed gate. All 210
-gates were open in at least one capture. ``u_bcast.g_tap[0]`` was open in 2
-of the 6 ``clk_core`` captures, the other three tap gates in 1, and every
-other gate in 4 to 6. The run's log does not say which loads opened
-``g_tap[0]``. The solved ``clk_mgmt`` loads changed 4, 39 and 37 flops,
-which include the 4, 35 and 34 that the search claimed. All 71 ``clk_mgmt``
-flops changed at least once, against 5 and 21 of 71 in the random captures.
-33,427 of the 35,141 ``clk_core`` flops changed at least once. Check (e)
+gates were open in at least one capture. The run's log does not say which
+capture opened which gate. The solved ``clk_mgmt`` loads changed 4, 37 and
+37 flops, which include the 4, 35 and 34 that the search claimed. All 71
+``clk_mgmt`` flops changed at least once, against 4 and 1 of 71 in the
+random captures. 33,408 of the 35,141 ``clk_core`` flops changed at least
+once. Check (e)
 compared 4,334 bits a load (5 on chain 0, one each on chains 1 and 2, 4 on
-chain 4 and 4,323 on chain 8), 52,008 in the 12 loads. The run took 16.5 s:
-netlist 0.3 s, trace and search 2.9 s, simulation 13.3 s, against the limit
+chain 4 and 4,323 on chain 8), 52,008 in the 12 loads. The run took 18.0 s:
+netlist 0.3 s, trace and search 3.7 s, simulation 14.0 s, against the limit
 of 120 s a step.
 
 Run of ``make scan-capture-band`` in the same own checks (simulator seed 1,
@@ -334,9 +333,10 @@ What is left out
 * The search takes memory outputs and the reset synchronizers as unknown. A
   gate whose enable needs a known memory word would stay closed and fail
   check (d). None does in these netlists.
-* Each tap gate of the top is open in one or two captures only, because the
-  four enables are decoded from the same flops.
-* 1,714 ``clk_core`` flops of the top and 1,077 of the partition never
+* In the run on commit 53925f7 each tap gate of the top was open in one or
+  two captures only, because the four enables are decoded from the same
+  flops.
+* 1,733 ``clk_core`` flops of the top and 1,077 of the partition never
   changed in any capture. The search looks for a change of each flop in
   ``clk_mgmt`` only.
 * One simulator seed. The random bits of every load come from it.
@@ -345,14 +345,14 @@ Mutant survivors
 ================
 
 The band bench catches every drawn mutant, 30 of 30 and 20 of 20 in control
-logic (band-signoff-4), since its ``faults`` run added two single capture
+logic (band-signoff-5), since its ``faults`` run added two single capture
 writes, one meeting a sweep read. The top bench caught 27 of 30 and 17 of 20
 with its first nine runs (top-signoff-1), and the same six mutants survived
 every sign-off run up to then. The run ``first_access`` catches one of them.
 With it the top bench catches 28 of 30 (93.3%) and 17 of 20 in control logic
-(85%) in top-signoff-3. Coverage at the top is 98.95% of lines (1,037 of
-1,048) and 98.12% of branches (418 of 426) in top-signoff-3, and the ten
-runs take 28.7 s of simulation there.
+(85%) in top-signoff-4. Coverage at the top is 98.95% of lines (1,037 of
+1,048) and 98.12% of branches (418 of 426) in top-signoff-4, and the ten
+runs take 26.6 s of simulation there.
 
 Run ``first_access``
 --------------------
@@ -384,10 +384,10 @@ on the tree of commit fddf0ec, every access of the ready port took 4 edges,
 so the bound was 8 edges, and every held request was acknowledged 8 edges
 after the release. The run took 4,531 core cycles and 0.05 s. It passes on
 the synthesized and the final netlist of the top from all four starts of
-sign-off's ``gatesim`` check in top-signoff-3.
+sign-off's ``gatesim`` check in top-signoff-4.
 
 It kills survivor 23, ``u_mgmt_if.u_ready_sync.sync_q`` stuck at 1, which
-top-signoff-3 reports as caught by ``test=first_access``. The check was seen
+top-signoff-4 reports as caught by ``test=first_access``. The check was seen
 to fail on a copy of the RTL in a build folder, in which the output of
 ``u_mgmt_if.u_ready_sync`` was tied to 1. There each of the 16 held
 requests was acknowledged 6 edges after the release, so the run ended with
@@ -437,11 +437,11 @@ Known weaknesses
   capture of each flop against its own D, not the circuit's timing, and
   compares only the ``scan_out`` ports, not the functional outputs. Every
   clock gate is opened in some capture, but the loads are not ATPG patterns
-  and there is no fault coverage figure. 1,714 ``clk_core`` flops of the top
+  and there is no fault coverage figure. 1,733 ``clk_core`` flops of the top
   and 1,077 of the partition never change in any capture.
 * The scan capture runs that must fail ran on the signed-off partition but
-  on an earlier build of the top, not on the top of commit 53925f7 (section
-  Scan capture).
+  on an earlier build of the top, not on the top of commit 53925f7 or of
+  commit b4cefee (section Scan capture).
 * The top's five mutant survivors (11, 18, 93, 97, 99) have no killing test.
   No allowed stimulus reaches them in a bench run.
 * The RTL's assertions arm at the first reset each module sees; before it

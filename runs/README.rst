@@ -10,7 +10,8 @@ beside this file. ``runs/signoff.csv`` holds the figures that sign-off's
 A routed run's figures are those of the flow's last stage, on the flow's
 own extraction. A sign-off row gives the global route overflow of the layout
 that it judged. Sign-off reports no TNS, so its rows show 0 where the worst
-slack is positive.
+slack is positive. band-signoff-5 judged the layout of band-route-4 again,
+on the commit of top-signoff-4.
 
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
 run                       level    stage reached            WNS (ps)  TNS (ps)  hold (ps) overflow   DRC   area (um2)     record
@@ -33,4 +34,7 @@ band-route-4              lpm_band routed, GDS              +32.1     0         
 band-signoff-4            lpm_band SIGNOFF PASS             +46.2     0         +9.3      0          0     11,246.0 die   ``band_route_4.rst``
 top-route-4               lpm_top  routed, GDS              +5.1      0         +9.7      7 edges    0     4,319.3 cells  ``top_route_4.rst``
 top-signoff-3             lpm_top  SIGNOFF PASS             +6.9      0         +9.5      7 edges    0     116,837.7 die  ``top_route_4.rst``
+top-route-5               lpm_top  routed, GDS              +17.3     0         -6.8      0          0     4,375.5 cells  ``top_route_5.rst``
+band-signoff-5            lpm_band SIGNOFF PASS             +46.2     0         +9.3      0          0     11,246.0 die   ``signoff/lpm_band.txt``
+top-signoff-4             lpm_top  SIGNOFF PASS             +25.9     0         +10.0     0          0     116,837.7 die  ``top_route_5.rst``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================

@@ -12,42 +12,46 @@ SRAMs each.
 
 ## Status
 
-Release 1.0 is commit eba5474, and both levels are signed off. Figures
-below are from the layouts of commit 53925f7, which the release build
-made again unchanged, runs band-signoff-4 and top-signoff-3 (`signoff run ... -j 10 --record`) and the own checks run
-on the same layouts (`make own-checks`). The pictures in `doc/images/` are
-of the same layouts.
+Both levels are signed off on commit b4cefee, whose top was placed again so
+that its global routes end with no overflow. Figures below are from the
+layouts of that commit, runs band-signoff-5 and top-signoff-4 (`make signoff
+SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`, 2026-12-23) and the own checks of the
+same run. The partition's layout is the one of release 1.0; the top's is new.
+The pictures in `doc/images/` are of the same layouts. Release 1.0 is commit
+eba5474 (below); no release has been made of the new top.
 
 * **RTL freeze** at commit 0553779; RTL unchanged since.
 * **`lpm_band`: SIGNOFF PASS** (30 checks, goals included): die 11,246 um2
   against the goal of 11,250 um2, utilization 54.1%, setup +46.2 ps SS,
   hold +9.3 ps FF, IR 0.322% VDD / 0.428% VSS, 41.0 mW, mutants 30/30 and
-  20/20.
+  20/20, global routing with no overflow.
 * **`lpm_top`: SIGNOFF PASS** (31 checks, goals included): die 116,838 um2
-  against 118,000 um2, func setup +6.9 ps at SS on `ig_valid` into
-  `u_ingress.idle_count_q[6]` (a port endpoint), hold +9.5 ps FF, IR of the
-  top alone 0.91% / 0.66%, mutants 28/30 and 17/20, coverage 98.95% /
-  98.12%, 334.2 mW, faults 7 of 7 caught.
+  against 118,000 um2, func setup +25.9 ps at SS on `ig_sof` into
+  `u_ingress.beat_q[0]` (a port endpoint), hold +10.0 ps FF, IR of the
+  top alone 0.70% / 0.53%, mutants 28/30 and 17/20, coverage 98.95% /
+  98.12%, 334.4 mW, faults 7 of 7 caught, global routing with no overflow
+  (was 7 gcell edges a track over, `runs/top_route_5.rst`).
 * **Own checks** pass (reports, scan flush and capture at both levels, reset
   check, flat timing, flat clock, summed IR). The pending list is empty.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core, partition | 0.853333 ns | setup +46.2 ps SS, hold +9.3 ps FF | band-signoff-4 |
-| clk_core, top | 0.853333 ns | setup +6.9 ps SS (port endpoint), hold +9.5 ps FF | top-signoff-3 |
-| flat timing, both levels | no negative slack | func SS setup +5.3 ps, hold +25.9 ps; FF hold +8.1 ps, setup +210.5 ps; shift SS setup +602.8 ps | `make flat-timing` |
+| clk_core, partition | 0.853333 ns | setup +46.2 ps SS, hold +9.3 ps FF | band-signoff-5 |
+| clk_core, top | 0.853333 ns | setup +25.9 ps SS (port endpoint), hold +10.0 ps FF | top-signoff-4 |
+| flat timing, both levels | no negative slack | func SS setup +21.2 ps, hold +25.9 ps; FF hold +8.1 ps, setup +215.1 ps; shift SS setup +567.8 ps | `make flat-timing` |
 | throughput | 38,000 cycles | 35,024 cycles | bench `workload` |
-| insertion, both levels | 595 ps | 494.6 ps SS, 291.6 ps FF | `make flat-clock` |
-| skew, whole domain | 100 ps | 32.2 ps SS, 25.5 ps FF | `make flat-clock` |
-| skew split (DR-12) | 40 / 20 / 20 ps | 11.7 / 9.6 / 19.4 ps SS, 9.8 / 7.2 / 17.3 ps FF | `make flat-clock` |
+| insertion, both levels | 595 ps | 482.8 ps SS, 290.1 ps FF | `make flat-clock` |
+| skew, whole domain | 100 ps | 28.4 ps SS, 27.2 ps FF | `make flat-clock` |
+| skew split (DR-12) | 40 / 20 / 20 ps | 11.7 / 7.2 / 16.6 ps SS, 9.8 / 7.8 / 17.3 ps FF | `make flat-clock` |
 | IR summed | 2% | 0.505% VDD, 0.651% VSS | `make ir-sum` |
 | IR split (plan) | 1.5% top, 0.5% partition | top 0.183% / 0.223%, partition 0.322% / 0.428% | `make ir-sum` |
-| partition outline | 11,250 um2 | 11,246 um2, utilization 54.1% | band-signoff-4, `make reports` |
-| top outline | 118,000 um2 | 116,838 um2 | top-signoff-3 |
+| partition outline | 11,250 um2 | 11,246 um2, utilization 54.1% | band-signoff-5, `make reports` |
+| top outline | 118,000 um2 | 116,838 um2 | top-signoff-4 |
+| global route overflow | none | 0 gcell edges at both levels | flow logs of commit b4cefee |
 | channels | 12 um | 10.37 to 10.80 um | `make reports` |
 | hold buffers | 10% of cell area | 5.50% partition, 3.39% top | `make reports` |
-| SLVT | 28% of cells | 16.8% partition, 5.1% top | `make reports` |
-| cells (corrected plan) | 16,700 / 20,100 / 192,000 placed | 16,685 / 20,091 / 192,584 placed | `make reports` |
+| SLVT | 28% of cells | 16.8% partition, 6.7% top | `make reports` |
+| cells (corrected plan) | 16,700 / 20,100 / 192,000 placed | 16,685 / 20,091 / 193,459 placed | `make reports` |
 
 How each figure came about, and what failed on the way, is in `runs/`
 (`runs/README.rst`, with one record a run).
@@ -74,7 +78,9 @@ Sign-off's `record` check compares each run's main figures with
 `runs/signoff.csv` (within 2%), so this rebuild also checks that the
 committed figures come back.
 
-**Release 1.0** is commit eba5474 (`doc/release_notes.rst`). From a fresh
+**Release 1.0** is commit eba5474 (`doc/release_notes.rst`), with the
+layouts of commit 53925f7 (top-signoff-3: func setup +6.9 ps at SS, 7
+gcell edges over at global route). From a fresh
 clone of it, `make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release` took 64
 minutes (2026-12-23, 18:36 to 19:41 UTC) and ended with exit 0: `SIGNOFF
 PASS lpm_band: 31 passed` and `SIGNOFF PASS lpm_top: 32 passed` with the
@@ -114,13 +120,18 @@ with pytest runs the model's and the scripts' tests.
 
 ## Open work and known weaknesses
 
-* Global routing of the top ends 1 track over the derated capacity on 7
-  gcell edges in the signed-off layout (2 to 10 edges over four placement
-  seeds, `runs/top_route_4.rst`). No edge is short of real tracks, and
-  detailed routing is clean. The partition ends with none. The crowding
-  is at the crossbar's output muxes and the broadcast taps in the middle of
-  the spine, and no setting tried moved it clearly below the spread between
-  seeds.
+* The top's global routes end with no overflow at the flow's placement
+  seed, but not at every seed: over seeds 1 to 7 the kept placement ended
+  with 0, 14, 0, 0, 1, 1 and 0 gcell edges a track over the derated
+  capacity (`runs/top_route_5.rst`). Detailed routing was clean in every
+  run that went that far.
+* The flow's own final report of the top reads -6.8 ps of hold at FF on
+  `ig_ready`, since its two-corner session applies the slow corner's
+  widening D at FF too. Sign-off, one corner a session, reads +73.3 ps on
+  that output and +10.0 ps worst.
+* Release 1.0 and its hand-off package predate the new top placement. The
+  views in `handoff/` are of commit b4cefee; `make handoff` builds them,
+  and no fresh-clone release run has been made of them.
 * The top's five remaining mutant survivors (11, 18, 93, 97, 99) have no
   killing test. No stimulus that the specification allows reaches them in a
   bench run; `doc/verification.rst` gives the argument for each.
