@@ -27,11 +27,12 @@ At x = 172 um the partitions' outputs gave 616 crossings, where the 256 bits
 of the crossbar's source bus need 256. Two structures made the rest:
 
 * The crossbar muxes. Each destination's 8:1 mux shares its eight source
-  nets with the seven others, so the placer put all 64 x 8 mux cells of
-  the eight destinations at column 2 (x = 164 to 182 um), and their outputs
-  ran back along the spine to the rotator registers, which are held beside
-  each partition's pins. Bit 5 of ``u_band6``, for one, drove eight
-  ``AO222x2`` cells, all between x = 164.6 and 181.4 um.
+  nets with the seven others, so the placer pulled the muxes of all eight
+  destinations to column 2, and their outputs ran back along the spine to
+  the rotator registers, which are held beside each partition's pins. Bit
+  5 of ``u_band1`` and bit 5 of ``u_band6``, the two that we traced, each
+  drove eight mux cells (``AO222x2`` and ``AO332x1``), one a destination,
+  all between x = 164.6 and 182.1 um.
 * The readout chain. Synthesis builds each of the 64 bits as one OR of the
   north row, one of the south row and one of the two, all beside
   ``u_readout.ro_in_q``, so each partition's ``ro_data`` bit ran there on
@@ -39,8 +40,10 @@ of the crossbar's source bus need 256. Two structures made the rest:
   of the table below) these gave 270 crossings at x = 290 um, where a chain
   needs 64.
 
-The map of guides a gcell (``runs/images/top_route_4_demand.png``) also
-showed the buses in a few rows beside the held registers, with nearly empty
+The map of guides a gcell (``runs/images/top_route_4_demand.png``) shows
+the crowding at column 2 and the buses in bands of rows. Once the muxes
+stood at their taps, the map showed three bands, along both edges of the
+spine and along its middle, beside the held registers, with nearly empty
 rows between them.
 
 Fixes
@@ -71,8 +74,8 @@ but spread the crossings evenly along the spine. Spreading each bus over
 a band of rows by its bit (``bit mod 16``) cut the wire to 579,470 um. In
 seed 1 the readout's multiplier then sat in column 3's crossbar window,
 where six edges were over; the soft blockages over the middle half of the
-spine at each window keep it out. Blocking the whole height pushed the
-buffers and inverters at the crossbar pins out of the window and did worse.
+spine at each window keep it out. Blocking the whole height did worse on
+all four seeds; we did not trace why.
 The kept placement is the last but one row (``flow/lpm_top/port_registers.tcl``,
 ``readout_chain.tcl``, ``PLACE_DENSITY = 0.40``). Its spread over seeds is
 not closed: seed 2 ends 14 edges over, beside a crossbar window.

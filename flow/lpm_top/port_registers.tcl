@@ -300,8 +300,7 @@ utl::info FLW 975 "cells of the held registers' own input logic held beside them
 # the global routes crossed it a track over the derated capacity. A soft
 # blockage over the middle half of the spine keeps other logic out of each
 # window; the crossbar's held cells stand in the quarters beside the edges.
-# Over the whole spine it did worse: the buffers and inverters at the pins
-# were pushed out of the window, and 8 to 46 edges were over.
+# Over the whole spine it did worse: 8 to 46 edges were over.
 proc crossbar_span { band } {
   set low {}
   set high {}
