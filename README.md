@@ -27,17 +27,17 @@ eba5474 (below); no release has been made of the new top.
   20/20, global routing with no overflow.
 * **`lpm_top`: SIGNOFF PASS** (31 checks, goals included): die 116,838 um2
   against 118,000 um2, func setup +25.9 ps at SS on `ig_sof` into
-  `u_ingress.beat_q[0]` (a port endpoint), hold +10.0 ps FF, IR of the
-  top alone 0.70% / 0.53%, mutants 28/30 and 17/20, coverage 98.95% /
-  98.12%, 334.4 mW, faults 7 of 7 caught, global routing with no overflow
-  (was 7 gcell edges a track over, `runs/top_route_5.rst`).
+  `u_ingress.beat_q[0]` (a flop endpoint, on a path from a port), hold
+  +10.0 ps FF, IR of the top alone 0.70% / 0.53%, mutants 28/30 and 17/20,
+  coverage 98.95% / 98.12%, 334.4 mW, faults 7 of 7 caught, global routing
+  with no overflow (was 7 gcell edges a track over, `runs/top_route_5.rst`).
 * **Own checks** pass (reports, scan flush and capture at both levels, reset
   check, flat timing, flat clock, summed IR). The pending list is empty.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core, partition | 0.853333 ns | setup +46.2 ps SS, hold +9.3 ps FF | band-signoff-5 |
-| clk_core, top | 0.853333 ns | setup +25.9 ps SS (port endpoint), hold +10.0 ps FF | top-signoff-4 |
+| clk_core, top | 0.853333 ns | setup +25.9 ps SS (input path into a flop), hold +10.0 ps FF | top-signoff-4 |
 | flat timing, both levels | no negative slack | func SS setup +21.2 ps, hold +25.9 ps; FF hold +8.1 ps, setup +215.1 ps; shift SS setup +567.8 ps | `make flat-timing` |
 | throughput | 38,000 cycles | 35,024 cycles | bench `workload` |
 | insertion, both levels | 595 ps | 482.8 ps SS, 290.1 ps FF | `make flat-clock` |
@@ -123,8 +123,8 @@ with pytest runs the model's and the scripts' tests.
 * The top's global routes end with no overflow at the flow's placement
   seed, but not at every seed: over seeds 1 to 7 the kept placement ended
   with 0, 14, 0, 0, 1, 1 and 0 gcell edges a track over the derated
-  capacity (`runs/top_route_5.rst`). Detailed routing was clean in every
-  run that went that far.
+  capacity (`runs/top_route_5.rst`). The other seeds were judged at
+  global route only; the kept layout's detailed routing is clean.
 * The flow's own final report of the top reads -6.8 ps of hold at FF on
   `ig_ready`, since its two-corner session applies the slow corner's
   widening D at FF too. Sign-off, one corner a session, reads +73.3 ps on
