@@ -78,6 +78,16 @@ Sign-off's `record` check compares each run's main figures with
 `runs/signoff.csv` (within 2%), so this rebuild also checks that the
 committed figures come back.
 
+From a fresh clone of commit 5407e63 (the layouts of b4cefee, with only a
+comment and the run record changed), `make signoff SIGNOFF_JOBS=10` took 62
+minutes (2026-12-23, 23:29 to 2026-12-24, 00:32 UTC) and ended with exit 0:
+`SIGNOFF PASS lpm_band: 31 passed` and `SIGNOFF PASS lpm_top: 32 passed`,
+`lock` and `record` included, every own check passing and `make handoff`
+writing its manifest. The top's final DEF has the same SHA-256 as the
+signed-off build, and the flat clock, flat timing and summed drop reports
+equal the copies in `runs/flat/` but for their run times; the GDS checksums
+differ only in the files' date stamps, as in the release build.
+
 **Release 1.0** is commit eba5474 (`doc/release_notes.rst`), with the
 layouts of commit 53925f7 (top-signoff-3: func setup +6.9 ps at SS, 7
 gcell edges over at global route). From a fresh
