@@ -733,10 +733,8 @@ all eight instances. It writes ``build/handoff/MANIFEST.txt`` with each
 file's size in bytes and its SHA-256. The text views are also committed in
 ``handoff/``, and sign-off's ``rebuilt`` check holds them equal to the ones
 just built (Hand-off text views). The Cessnock-LPM release notes, section
-Views, give the manifest of the release build, which was made on the
-layouts of commit 53925f7. ``make handoff`` ran on the layouts of commit
-b4cefee at the end of the ``make signoff`` of top-signoff-4. No release has
-been made of them.
+Views, give the manifest of the release 1.1 build, which was made from a
+fresh clone of the release commit 3f4808c, on the layouts of commit b4cefee.
 
 ======================================== ================================================== ======================
 file                                     content                                            make target

@@ -2,17 +2,17 @@
 Cessnock-LPM release notes
 ============================
 
-Release 1.0
+Release 1.1
 ===========
 
 What the release is
 -------------------
 
 Cessnock-LPM is the longitudinal power monitor of the 1.6T coherent DSP,
-built in ASAP7 at 1.171875 GHz. Release 1.0 hands it to the DSP chip's
+built in ASAP7 at 1.171875 GHz. Release 1.1 hands it to the DSP chip's
 integration as one hard macro, ``lpm_top``. The macro holds the top's own
 logic and eight copies, ``u_band0`` to ``u_band7``, of the hardened
-partition ``lpm_band``, with four SRAMs each.
+partition ``lpm_band``, with four SRAMs each. It replaces release 1.0.
 
 Both levels are signed off at their own level. The partition's sign-off
 runs ``signoff/lpm_band.toml``. The top's runs ``signoff/lpm_top.toml``, times
@@ -29,17 +29,46 @@ The release holds:
   Verification and the Cessnock-LPM integration note, which says what the
   chip must meet and may assume.
 
+Changes since release 1.0
+-------------------------
+
+The partition's layout is that of release 1.0. Every view of the partition
+has the checksum that it had in release 1.0, except the GDS file, which has
+the same size and was written again with a new date. The RTL and the
+constraints are unchanged. The top was placed again so that its
+global routes end with no overflow (run top-route-5):
+
+* Each port register is placed with its own input logic, and the crossbar's
+  muxes sit at their taps, in bit-sliced lines along the spine.
+* The readout's 64-bit OR tree is rebuilt as a chain with one OR gate a
+  column.
+* Soft blockages keep the middle of the spine free at each column's
+  crossbar pins, and the placement density is 0.40 (was 0.50).
+
+Global routing of the top now ends with no gcell edge over the derated
+capacity (was 7 edges a track over), and the worst setup at the top in
+func at SS rose from +6.9 ps to +25.9 ps. The slow-corner insertion at the
+top's port registers, from which the constraints widen the port budgets by
+D, fell from 476.5 ps to 459.8 ps, so D at SS grew to 136.3 ps (Cessnock-LPM
+integration note, section Clock). The top's abstract and timing models were
+written again from the new layout, and the register port's pins on the
+north edge changed order (Cessnock-LPM integration note, section Ports).
+
 Release commit
 --------------
 
-* Release commit: eba5474 (release 1.0). Later commits change documents
-  only.
-* Fresh clone and start of ``make signoff``: 2026-12-23 18:36:56 UTC.
-* End of ``make signoff``: 2026-12-23 19:41:16 UTC, 64 minutes, exit 0.
+* Release commit: 3f4808c (release 1.1), with the layouts of commit
+  b4cefee. The commits between them change documents and run records
+  only. Later commits change documents only.
+* Fresh clone and start of ``make signoff``: 2026-12-24 01:49:46 UTC.
+* End of ``make signoff``: 2026-12-24 02:46:10 UTC, 56 minutes, exit 0.
 * Partition, with ``--release``: ``SIGNOFF PASS lpm_band: 31 passed; not
   applicable: frozen, antenna, levels``.
 * Top, with ``--release``: ``SIGNOFF PASS lpm_top: 32 passed; not
   applicable: frozen, antenna``.
+* The two runs are band-release-1.1 and top-release-1.1 in the table of
+  runs. Their excerpts are ``runs/signoff/lpm_band_release.txt`` and
+  ``runs/signoff/lpm_top_release.txt``.
 
 How the release is reproduced
 -----------------------------
@@ -64,17 +93,16 @@ them. The second command writes the table of section Views from the
 manifest that ``make handoff`` wrote. The release needs SIGNOFF PASS from
 both runs and every own check passing.
 
-The build came back as committed. Both runs' ``record`` checks passed (the
-main figures within 2% of ``runs/signoff.csv``), every own check passed,
-and the flat clock and summed drop reports equal the copies in
-``runs/flat/``. The flat timing report differs only in its run times. An
-earlier fresh clone, of commit 53925f7, built the same 22 views: every
-file has the same checksum except the two GDS files, whose records differ
-only in their time stamps (the same SHA-256 with the dates of the library
-and structure headers left out).
+The build came back as committed. Both runs' ``record`` checks passed,
+every own check passed, and the flat clock and summed drop reports equal
+the copies in ``runs/flat/``. The flat timing report differs only in its
+run times. Of the 22 views, 20 have the same checksum as those of the
+build of top-signoff-4. The two GDS files differ only in their time stamps:
+with the dates of the library and structure headers left out, each has the
+same SHA-256 as before.
 
 Views
-=====
+-----
 
 ``make handoff`` gathers 22 files into ``build/handoff/``: the GDS, routed
 netlist and SS and FF parasitics of each level, the top's abstract and four
@@ -92,13 +120,122 @@ manifest, and its first line, a comment, names the manifest, the commit it
 was built from and its number of files. The script fails, and writes
 nothing, on a manifest that can't be read or lists no file, and on a line
 that it can't parse. ``make checks-test`` runs it on good and bad manifests
-(``tests/checks/test_release_views.py``). Run by hand on a manifest whose
-line lacked its checksum, it exited 1 and wrote no table.
+(``tests/checks/test_release_views.py``).
 
 .. include:: release_views.inc
 
 Figures
-=======
+-------
+
+Figures of the layouts of commit b4cefee. The release runs above gave the
+same sign-off figures as band-signoff-5 and top-signoff-4, which ran with
+``--record`` on the tree of that commit. The own reports ran on the same
+layouts.
+
+================================== ======================== ================================================ ======================
+figure                             limit                    measured                                         run
+================================== ======================== ================================================ ======================
+verdict, partition                 SIGNOFF PASS             SIGNOFF PASS, 31 checks, release bars            band-release-1.1
+verdict, top                       SIGNOFF PASS             SIGNOFF PASS, 32 checks, release bars            top-release-1.1
+``clk_core`` period                0.853333 ns              setup +46.2 ps SS, hold +9.3 ps FF               band-signoff-5
+``clk_core`` period, top           0.853333 ns              setup +25.9 ps SS (``ig_sof`` to                 top-signoff-4
+                                                            ``u_ingress.beat_q[0]``), hold +10.0 ps FF
+flat timing, both levels           no negative slack        func: setup +21.2 ps SS, +215.1 ps FF, hold      ``make flat-timing``
+                                                            +25.9 ps SS, +8.1 ps FF. shift: setup
+                                                            +567.8 ps SS, hold +8.1 ps FF
+throughput                         38,000 cycles            35,024 cycles a snapshot                         top-signoff-4, bench
+                                                                                                             run ``workload``
+insertion, both levels             595 ps                   482.8 ps SS, 290.1 ps FF                         ``make flat-clock``
+skew, whole domain                 100 ps                   28.4 ps SS, 27.2 ps FF                           ``make flat-clock``
+skew split (DR-12)                 40 / 20 / 20 ps          11.7 / 7.2 / 16.6 ps SS, inside a partition,     ``make flat-clock``
+                                                            among the partition pins, top flops against
+                                                            the partitions' mean
+static drop, both levels summed    2% of 0.7 V              0.505% VDD, 0.651% VSS                           ``make ir-sum``
+static drop, top's share           1.5% (plan)              0.183% VDD, 0.223% VSS                           ``make ir-sum``
+static drop, partition's share     0.5% (plan)              0.322% VDD, 0.428% VSS                           ``make ir-sum``,
+                                                                                                             band-signoff-5
+static drop, top alone             2%                       0.70% VDD, 0.53% VSS                             top-signoff-4
+power on the workload, TT          none                     334.4 mW macro, 41.0 mW a partition              top-signoff-4,
+                                                                                                             band-signoff-5
+partition outline                  11,250 um2 (goal)        11,246 um2, utilization 54.1%                    band-signoff-5
+top outline                        118,000 um2 (goal)       116,838 um2 (486.216 x 240.300 um)               top-signoff-4
+global routing overflow            none                     0 gcell edges, top and partition                 top-route-5,
+                                                                                                             band-route-4
+channels between partitions        12 um                    10.37 to 10.80 um                                ``make reports``
+hold buffers                       10% of cell area         5.50% partition, 3.39% top                       ``make reports``
+SLVT cells                         28% of cells             16.8% partition, 6.7% top                        ``make reports``
+cells, corrected plan              16,700 / 20,100 /        16,685 / 20,091 / 193,459 placed                 ``make reports``
+                                   192,000 placed
+coverage, top                      90%                      lines 98.95%, branches 98.12%                    top-signoff-4
+coverage, partition                90%                      lines 99.12%, branches 98.61%                    band-signoff-5
+mutants caught, top                85%, 70% in control      28 of 30, 17 of 20                               top-signoff-4
+mutants caught, partition          85%, 70% in control      30 of 30, 20 of 20                               band-signoff-5
+faults of the own checks           every one caught         7 of 7 top, 1 of 1 partition                     top-signoff-4,
+                                                                                                             band-signoff-5
+DRC in the windows drawn           0 violations             0 in 245 of 1,225 windows top, 0 in 36 of 120    top-signoff-4,
+                                                            partition                                        band-signoff-5
+================================== ======================== ================================================ ======================
+
+The own gate-level checks passed on the same layouts: ``make scan-flush-band``,
+``scan-flush-top``, ``scan-capture-band``, ``scan-capture-top`` and
+``xprop-top``. The Cessnock-LPM integration note gives the clock, port, scan
+and power figures that the chip needs, each with its run.
+
+What is open
+------------
+
+* Global routing of the top ends with no overflow at the flow's placement
+  seed, not at every seed: over seeds 1 to 7 it ended with 0, 14, 0, 0, 1,
+  1 and 0 gcell edges a track over the derated capacity (run top-route-5).
+  The other seeds were judged at global routing only.
+* The top's five surviving mutants have no killing test. No port sequence
+  that the specification allows reaches them.
+* What was not run: a DRC of the whole die, a dynamic drop and current
+  density analysis, test pattern generation and fault coverage, and timing
+  of scan capture at speed.
+
+Known weaknesses
+----------------
+
+The Cessnock-LPM integration note, section Known weaknesses, gives each with
+its figures and runs:
+
+* segmented supply stripes in the partition's abstract;
+* SRAM views, typical only, derated by 10%;
+* DRC only on the windows that sign-off draws;
+* one set of parasitics for every corner;
+* the setup margin at the ingress;
+* partitions timed by their views in the top's sign-off;
+* the DSP side at TT and FF, assumed to scale with our tree;
+* scan capture simulated with zero delay;
+* global routing free of overflow at one placement seed;
+* the top's surviving mutants.
+
+Release 1.0
+===========
+
+Release 1.0 had the same RTL, partition and constraints, and the top's
+earlier placement. It was built and judged by the same two commands.
+
+Release commit
+--------------
+
+* Release commit: eba5474 (release 1.0). Later commits change documents
+  only.
+* Fresh clone and start of ``make signoff``: 2026-12-23 18:36:56 UTC.
+* End of ``make signoff``: 2026-12-23 19:41:16 UTC, 64 minutes, exit 0.
+* Partition, with ``--release``: ``SIGNOFF PASS lpm_band: 31 passed; not
+  applicable: frozen, antenna, levels``.
+* Top, with ``--release``: ``SIGNOFF PASS lpm_top: 32 passed; not
+  applicable: frozen, antenna``.
+
+Views
+-----
+
+.. include:: release_views_1_0.inc
+
+Figures
+-------
 
 Figures of the layouts of commit 53925f7, with the partition at 54%
 utilization. Sign-off runs band-signoff-4 and top-signoff-3 ran with
@@ -151,8 +288,8 @@ The own gate-level checks passed on the same layouts: ``make scan-flush-band``,
 ``xprop-top``. The Cessnock-LPM integration note gives the clock, port, scan
 and power figures that the chip needs, each with its run.
 
-What is open
-============
+What was open
+-------------
 
 * Global routing of the top ends 1 track over the derated capacity on 7
   gcell edges. No edge is short of real tracks, and detailed routing is
@@ -162,20 +299,3 @@ What is open
 * What was not run: a DRC of the whole die, a dynamic drop and current
   density analysis, test pattern generation and fault coverage, and timing
   of scan capture at speed.
-
-Known weaknesses
-================
-
-The Cessnock-LPM integration note, section Known weaknesses, gives each with
-its figures and runs:
-
-* segmented supply stripes in the partition's abstract;
-* SRAM views, typical only, derated by 10%;
-* DRC only on the windows that sign-off draws;
-* one set of parasitics for every corner;
-* the thin setup margin at the ingress;
-* partitions timed by their views in the top's sign-off;
-* the DSP side at TT and FF, assumed to scale with our tree;
-* scan capture simulated with zero delay;
-* global routing over the derated capacity;
-* the top's surviving mutants.

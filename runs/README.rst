@@ -11,7 +11,10 @@ A routed run's figures are those of the flow's last stage, on the flow's
 own extraction. A sign-off row gives the global route overflow of the layout
 that it judged. Sign-off reports no TNS, so its rows show 0 where the worst
 slack is positive. band-signoff-5 judged the layout of band-route-4 again,
-on the commit of top-signoff-4.
+on the commit of top-signoff-4. band-release-1.1 and top-release-1.1 are
+the release build of commit 3f4808c from a fresh clone, with
+``--release``: the layouts came back as those of band-route-4 and
+top-route-5.
 
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
 run                       level    stage reached            WNS (ps)  TNS (ps)  hold (ps) overflow   DRC   area (um2)     record
@@ -37,4 +40,6 @@ top-signoff-3             lpm_top  SIGNOFF PASS             +6.9      0         
 top-route-5               lpm_top  routed, GDS              +17.3     0         -6.8      0          0     4,375.5 cells  ``top_route_5.rst``
 band-signoff-5            lpm_band SIGNOFF PASS             +46.2     0         +9.3      0          0     11,246.0 die   ``signoff/lpm_band.txt``
 top-signoff-4             lpm_top  SIGNOFF PASS             +25.9     0         +10.0     0          0     116,837.7 die  ``top_route_5.rst``
+band-release-1.1          lpm_band SIGNOFF PASS, release    +46.2     0         +9.3      0          0     11,246.0 die   ``signoff/lpm_band_release.txt``
+top-release-1.1           lpm_top  SIGNOFF PASS, release    +25.9     0         +10.0     0          0     116,837.7 die  ``signoff/lpm_top_release.txt``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================

@@ -16,9 +16,8 @@ Both levels are signed off on commit b4cefee, whose top was placed again so
 that its global routes end with no overflow. Figures below are from the
 layouts of that commit, runs band-signoff-5 and top-signoff-4 (`make signoff
 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`, 2026-12-23) and the own checks of the
-same run. The partition's layout is the one of release 1.0; the top's is new.
-The pictures in `doc/images/` are of the same layouts. Release 1.0 is commit
-eba5474 (below); no release has been made of the new top.
+same run. The pictures in `doc/images/` are of the same layouts. Release 1.1
+is commit 3f4808c, with these layouts (below).
 
 * **RTL freeze** at commit 0553779; RTL unchanged since.
 * **`lpm_band`: SIGNOFF PASS** (30 checks, goals included): die 11,246 um2
@@ -78,25 +77,21 @@ Sign-off's `record` check compares each run's main figures with
 `runs/signoff.csv` (within 2%), so this rebuild also checks that the
 committed figures come back.
 
-From a fresh clone of commit 5407e63 (the layouts of b4cefee, with only a
-comment and the run record changed), `make signoff SIGNOFF_JOBS=10` took 62
-minutes (2026-12-23, 23:29 to 2026-12-24, 00:32 UTC) and ended with exit 0:
-`SIGNOFF PASS lpm_band: 31 passed` and `SIGNOFF PASS lpm_top: 32 passed`,
-`lock` and `record` included, every own check passing and `make handoff`
-writing its manifest. The top's final DEF has the same SHA-256 as the
-signed-off build, and the flat clock, flat timing and summed drop reports
-equal the copies in `runs/flat/` but for their run times; the GDS checksums
-differ only in the files' date stamps, as in the release build.
-
-**Release 1.0** is commit eba5474 (`doc/release_notes.rst`), with the
-layouts of commit 53925f7 (top-signoff-3: func setup +6.9 ps at SS, 7
-gcell edges over at global route). From a fresh
-clone of it, `make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release` took 64
-minutes (2026-12-23, 18:36 to 19:41 UTC) and ended with exit 0: `SIGNOFF
+**Release 1.1** is commit 3f4808c (tag `release-1.1`,
+`doc/release_notes.rst`), with the layouts of commit b4cefee. From a fresh
+clone of it, `make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release` took 56
+minutes (2026-12-24, 01:49 to 02:46 UTC) and ended with exit 0: `SIGNOFF
 PASS lpm_band: 31 passed` and `SIGNOFF PASS lpm_top: 32 passed` with the
 release bars, `lock` and `record` included, every own check passing, and
-`make handoff` writing its manifest of 22 views. The flat clock and summed
-drop reports equal the copies in `runs/flat/`.
+`make handoff` writing its manifest of 22 views (excerpts in
+`runs/signoff/*_release.txt`). The flat clock and summed drop reports equal
+the copies in `runs/flat/`, and the flat timing report differs only in its
+run times. Of the 22 views, 20 have the checksums of the top-signoff-4
+build; the two GDS files differ only in their date stamps.
+
+Release 1.0 (commit eba5474) had the top's earlier placement (top-signoff-3:
+func setup +6.9 ps at SS, 7 gcell edges over at global route). Release 1.1
+replaces it.
 
 Other targets: `make vectors` (bench vectors from the model), `make sim-long`
 (full scale at `AVG_LOG2 = 8`, 256 snapshots, about six minutes),
@@ -139,9 +134,6 @@ with pytest runs the model's and the scripts' tests.
   `ig_ready`, since its two-corner session applies the slow corner's
   widening D at FF too. Sign-off, one corner a session, reads +73.3 ps on
   that output and +10.0 ps worst.
-* Release 1.0 and its hand-off package predate the new top placement. The
-  views in `handoff/` are of commit b4cefee; `make handoff` builds them,
-  and no fresh-clone release run has been made of them.
 * The top's five remaining mutant survivors (11, 18, 93, 97, 99) have no
   killing test. No stimulus that the specification allows reaches them in a
   bench run; `doc/verification.rst` gives the argument for each.
