@@ -34,8 +34,9 @@ Changes since release 1.0
 
 The partition's layout is that of release 1.0. Every view of the partition
 has the checksum that it had in release 1.0, except the GDS file, which has
-the same size and was written again with a new date. The RTL and the
-constraints are unchanged. The top was placed again so that its
+the same size and was written again with a new date. The RTL is
+unchanged, and so are the constraints but for the generated insertion file
+that the top's constraints read (below). The top was placed again so that its
 global routes end with no overflow (run top-route-5):
 
 * Each port register is placed with its own input logic, and the crossbar's
