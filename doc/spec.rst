@@ -369,6 +369,69 @@ M3 to M6, so that the supply takes few M4 tracks from the spine's buses. Its
 M7 straps land on the partitions' M6 pins, and M8 and M9 form a mesh fed from a bump array at 40 um a rail (plan
 figure, from the static IR budget: 1.5% at the top plus 0.5% in a partition).
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a later fix can be made in
+metal only, once the base layers are frozen. A cluster holds enough to build
+a register bit with a load enable and a two-level cone in front of it:
+
+=========== ========================= ===== ==========================================
+kind        cell                      count use
+=========== ========================= ===== ==========================================
+flop        ``SDFHx1_ASAP7_75t_L``    2     the design's own scan flop
+flop        ``SDFHx2_ASAP7_75t_L``    1     a flop for a longer load
+NAND2       ``NAND2x1``, ``NAND2x2``  2, 1  cone
+NOR2        ``NOR2x1``, ``NOR2x2``    2, 1  cone
+inverter    ``INVx1``, ``INVx3``      3, 1  ``QN`` to ``Q``, mux select, cone
+buffer      ``BUFx2``, ``BUFx4``      1, 1  a longer net, a slow path's hold
+AO22        ``AO22x1``                2     2:1 mux (the kit has no mux cell)
+AOI21/OAI21 ``AOI21x1``, ``OAI21x1``  1, 1  cone
+AOI22/OAI22 ``AOI22x1``, ``OAI22x1``  1, 1  cone
+XOR2/XNOR2  ``XOR2x1``, ``XNOR2x1``   1, 1  compare, parity
+tie         ``TIELOx1``               4     holds the cluster's inputs low
+=========== ========================= ===== ==========================================
+
+All cells are of the LVT flavour (``_L``), the flavour of the design's
+flops. A load enable takes one flop, one AO22 and two inverters, so a
+cluster holds two enabled bits, or one with a cone of up to six gates.
+
+Every input of a spare is tied low through its cluster's own ``TIELOx1``
+cells, at most 16 pins a tie, and every output is left open. A spare flop's
+``CLK``, ``D``, ``SE`` and ``SI`` are tied low like the rest: the flop loads
+no clock net, is no sink of the tree and stays out of the scan chains. A
+change that uses one connects ``CLK`` to a leaf net of the tree nearby and
+leaves ``SE`` low, so the new bit is not scanned. Spares are named
+``spare_cNN_<kind>_<n>`` and their ties ``spare_cNN_tielo_<n>``. They are
+placed FIXED after the power grid (``flow/common/spare_cells.tcl``), two sites
+apart so that the router can reach every pin, and marked dont_touch, ties and
+tie nets included, so that repair and the tree leave them alone. The flops
+are not marked, since a dont_touch flop stops the tree builder; nothing else
+touches them.
+
+Each standard cell must lie within 40 um (Manhattan) of a cluster's centre,
+so that a patch wire stays short, and the spares must be at least 1% of a
+level's placed standard cells.
+
+* ``lpm_band``: a grid of four columns and three rows over the core (27.2 x
+  31.7 um pitch). A grid point on an SRAM, grown by 3 um, moves to the
+  nearest free point beside or above it, or is dropped when that is more
+  than a quarter pitch away: the points on the capture SRAM and on the
+  partner buffer are dropped, since their neighbours reach the SRAMs' edges.
+  Ten clusters of 23 spares remain (``flow/lpm_band/spare_cells.tcl``). The
+  hold-buffer strips beside the SRAMs stay free.
+* ``lpm_top``: fourteen clusters on the spine's centre line, 34.6 um apart.
+  The spine is 40.5 um tall, so a cell at its edge is 20.3 um from the line
+  and at most 17.3 um along it from a cluster. The centre channel carries the
+  ports at both die edges, and their buffers line it from the spine to the
+  edge, so it gets two clusters in each half, 40 and 80 um from the spine.
+  The plain channels get none. Spares keep clear of the top's M3 straps,
+  which the legalizer does not allow over a cell's pins
+  (``flow/lpm_top/spare_cells.tcl``).
+
+``make report-spares`` checks both levels' final layouts against these
+rules, and ``make spare-leakage`` gives the spares' leakage at SS.
+
 Clocking
 ========
 

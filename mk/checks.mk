@@ -18,9 +18,9 @@ SRAM_LEFS := $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeram7_128x64.lef $(KIT
 BAND_LEF_ARGS := $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS))
 TOP_LEF_ARGS := $(addprefix --lef ,$(CELL_LEFS) $(BAND_LEF))
 
-.PHONY: reports report-cells report-slvt report-utilization report-channels report-hold checks-test
+.PHONY: reports report-cells report-slvt report-utilization report-channels report-hold report-spares checks-test
 
-reports: report-cells report-slvt report-utilization report-channels report-hold
+reports: report-cells report-slvt report-utilization report-channels report-hold report-spares
 
 report-cells:
 	$(GATE) $(PYTHON) $(CHECKS)/cell_count.py --band $(BAND_SYNTH) --top $(TOP_SYNTH)
@@ -38,6 +38,10 @@ report-channels:
 report-hold:
 	$(GATE) $(PYTHON) $(CHECKS)/hold_buffers.py $(BAND_DEF) --name band_hold_buffer_area_pct $(BAND_LEF_ARGS)
 	$(GATE) $(PYTHON) $(CHECKS)/hold_buffers.py $(TOP_DEF) --name top_hold_buffer_area_pct $(TOP_LEF_ARGS)
+
+report-spares:
+	$(GATE) $(PYTHON) $(CHECKS)/spare_cells.py $(BAND_DEF) --level band $(BAND_LEF_ARGS)
+	$(GATE) $(PYTHON) $(CHECKS)/spare_cells.py $(TOP_DEF) --level top $(TOP_LEF_ARGS)
 
 checks-test:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/checks

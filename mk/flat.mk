@@ -58,7 +58,7 @@ flat_inputs = FLAT_TOP=$(FLAT_DESIGN) FLAT_BLOCK=$(FLAT_BLOCK) FLAT_MODE=$(1) \
 
 FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
 
-.PHONY: flat-timing flat-clock ir-sum FORCE
+.PHONY: flat-timing flat-clock ir-sum spare-leakage FORCE
 FORCE:
 
 # Timing: one session a mode and corner, then the report
@@ -121,3 +121,15 @@ ir-sum:
 	mkdir -p $(FLAT_BUILD)
 	$(GATE) $(FLAT_PYTHON) scripts/flat/ir_sum.py --top-ir $(FLAT_TOP_IR) --band-ir $(FLAT_BLOCK_IR) \
 	  --out $(FLAT_BUILD)/ir_sum.txt
+
+# Leakage of the spare cells at SS, a partition's, the top's and the whole
+# design's, from the final netlists
+spare-leakage:
+	@test -n "$(FLAT_RUN)" || { echo "spare leakage: no timer for FLAT_ENGINE=$(FLAT_ENGINE)"; exit 1; }
+	@mkdir -p $(FLAT_BUILD)
+	@rm -f $(FLAT_BUILD)/spare_leakage.txt
+	@$(call flat_inputs,func,ss) FLAT_OUT=$(FLAT_BUILD)/spare_leakage.txt \
+	  $(FLAT_RUN) scripts/flat/spare_leakage.tcl > $(FLAT_BUILD)/spare_leakage.log 2>&1; \
+	status=$$?; grep -E '^(FLAT-ERROR|flat spare)' $(FLAT_BUILD)/spare_leakage.log; \
+	test $$status -eq 0 -a -s $(FLAT_BUILD)/spare_leakage.txt || { echo "spare leakage: failed, see $(FLAT_BUILD)/spare_leakage.log"; exit 1; }
+	cat $(FLAT_BUILD)/spare_leakage.txt

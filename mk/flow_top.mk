@@ -70,7 +70,8 @@ $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/stamps/synth.sha
 
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/$(TOP).v $(TOP_BUILD)/synth/$(TOP).sdc $(TOP_BAND_LEF) \
   flow/$(TOP)/config.mk flow/$(TOP)/floorplan.tcl flow/$(TOP)/scan_swap.tcl flow/$(TOP)/partitions.tcl \
-  flow/$(TOP)/tapcell.tcl flow/$(TOP)/pdn.tcl flow/common/scan_swap.tcl \
+  flow/$(TOP)/tapcell.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/spare_cells.tcl flow/common/spare_cells.tcl \
+  flow/common/scan_swap.tcl \
   flow/$(TOP)/post_floorplan.tcl flow/$(TOP)/readout_chain.tcl
 
 $(TOP_BUILD)/stamps/floorplan.sha: $(TOP_BUILD)/synth/$(TOP).v FORCE

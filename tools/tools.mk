@@ -81,7 +81,7 @@ $(BAND_BUILD)/synth.v: $(BAND_BUILD)/stamps/synth.sha
 
 BAND_FLOORPLAN_INPUTS := $(BAND_BUILD)/synth.v $(BAND_BUILD)/synth.sdc \
   flow/$(BAND)/config.mk flow/$(BAND)/floorplan.tcl flow/$(BAND)/macro_place.tcl \
-  flow/$(BAND)/pin_place.tcl flow/$(BAND)/pdn.tcl \
+  flow/$(BAND)/pin_place.tcl flow/$(BAND)/pdn.tcl flow/$(BAND)/spare_cells.tcl flow/common/spare_cells.tcl \
   flow/common/scan_swap.tcl flow/common/macro_util.tcl flow/common/pin_util.tcl \
   scripts/flow/outline.py scripts/flow/cell_mix.py
 

@@ -5,9 +5,13 @@
 # east half. With an even number of rows in each half it starts and ends near
 # the middle of that edge.
 
+# Spare flops stay out of the chains.
 proc scan_flops_matching { master_pattern } {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match spare_* [$inst getName]] } {
+      continue
+    }
     if { [string match $master_pattern [[$inst getMaster] getName]] } {
       lappend flops $inst
     }

@@ -49,6 +49,7 @@ export POST_FLOORPLAN_TCL = $(LPM_BAND_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LPM_BAND_FLOW)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(LPM_BAND_FLOW)/pin_place.tcl
 export PDN_TCL = $(LPM_BAND_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(LPM_BAND_FLOW)/spare_cells.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -1,9 +1,12 @@
 # After global placement of lpm_top: the port registers go back to the placer, and logic leaves the channels
 
 # port_registers.tcl held the port registers and their own input logic as
-# FIRM; no other library cell is FIRM. The partitions are FIRM too.
+# FIRM. The partitions and the spare cells are FIRM too, and stay so.
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    continue
+  }
   if { [$inst getPlacementStatus] == "FIRM" && [[$inst getMaster] getType] == "CORE" } {
     $inst setPlacementStatus PLACED
     incr released

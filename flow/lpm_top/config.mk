@@ -49,6 +49,7 @@ export MACRO_PLACE_HALO = 0 0
 # Taps and power grid
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/spare_cells.tcl
 export LPM_BUMP_PITCH_UM = 40
 export LPM_BUMP_PAD_UM = 16
 
