@@ -160,14 +160,22 @@ top_back_def = ODB_FILE=$(TOP_RESULTS)/$(1).odb DEF_FILE=$(ROOT)/$(TOP_DEFS)/$(1
   $(PNR_EXE) -threads $(TOP_BACK_THREADS) -exit $(FLOW_HOME)/scripts/write_def.tcl \
   > $(TOP_BUILD)/logs/def_$(1).log 2>&1
 
-# figures of one saved step: report folder, database, constraints, parasitics
-top_report = mkdir -p $(TOP_REPORTS)/$(1); \
-  LPM_STAGE_ODB=$(2) LPM_STAGE_SDC=$(3) LPM_PARASITICS=$(4) \
+# figures of one saved step: report folder, database, parasitics. Each
+# corner is timed in a session of its own (log report_STEP_CORNER.log), as
+# sign-off does: the top's SDC widens its DSP port delays by a D that it
+# takes for the corner loaded, and a session with both corners would time
+# the fast one with the slow one's D. The sessions' figures are then merged
+# into figures.json.
+TOP_REPORT_CORNERS := slow fast
+top_report = mkdir -p $(TOP_REPORTS)/$(1); rm -f $(TOP_REPORTS)/$(1)/figures*.json; \
+  for corner in $(TOP_REPORT_CORNERS); do \
+  LPM_STAGE_ODB=$(2) LPM_PARASITICS=$(3) LPM_SLOW_CORNER=$(firstword $(TOP_REPORT_CORNERS)) \
   LPM_REPORT_DIR=$(ROOT)/$(TOP_REPORTS)/$(1) \
   LPM_SPEF_SLOW=$(ROOT)/$(TOP_FINAL)/$(TOP)_ss.spef LPM_SPEF_FAST=$(ROOT)/$(TOP_FINAL)/$(TOP)_ff.spef \
-  $(TOP_BACK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(TOP)/report_stage.tcl \
-  RUN_LOG_NAME_STEM=report_$(1) > $(TOP_BUILD)/logs/report_$(1).log 2>&1; \
-  grep -E 'FLW-098[0-9]' $(TOP_BUILD)/logs/report_$(1).log; test -s $(TOP_REPORTS)/$(1)/figures.json
+  $(TOP_BACK_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(ROOT)/flow/$(TOP)/report_stage.tcl \
+  RUN_LOG_NAME_STEM=report_$(1)_$$corner > $(TOP_BUILD)/logs/report_$(1)_$$corner.log 2>&1; \
+  grep -E 'FLW-098[0-9]|ERROR' $(TOP_BUILD)/logs/report_$(1)_$$corner.log; done; \
+  $(FLOW_PYTHON) scripts/flow/stage_figures.py $(TOP_REPORTS)/$(1) $(TOP_REPORT_CORNERS)
 
 # the own area checks of a DEF; a miss is printed, and the stage goes on
 TOP_CHECK_LEFS := $(addprefix --lef ,$(BAND_LEFS) $(TOP_BAND_LEF))
@@ -178,7 +186,7 @@ top_checks = for check in "slvt_share.py $(2) --name top_slvt_share_pct" \
   cat $(TOP_REPORTS)/$(1)/checks.txt
 
 TOP_STAGE_REPORT := flow/$(TOP)/report_stage.tcl flow/$(TOP)/clock_figures.tcl \
-  flow/common/clock_report.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_BAND_LIB) $(TOP_BAND_LIB_FAST) \
+  flow/common/clock_report.tcl scripts/flow/stage_figures.py $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_BAND_LIB) $(TOP_BAND_LIB_FAST) \
   $(TOP_BAND_FIGURES)
 
 .PHONY: detail-place-top cts-top grt-top route-top fill-top final-top gds-top image-top back-end-top
@@ -220,8 +228,8 @@ $(TOP_BUILD)/cts.def: $(TOP_BUILD)/stamps/cts.sha
 	$(call top_timed,cts,$(TOP_BACK_ORFS) do-4_1_cts do-4_cts)
 	$(call top_back_def,4_1_tree)
 	$(call top_back_def,4_1_cts)
-	$(call top_report,tree,4_1_tree.odb,4_1_tree.sdc,placement)
-	$(call top_report,cts,4_cts.odb,4_cts.sdc,placement)
+	$(call top_report,tree,4_1_tree.odb,placement)
+	$(call top_report,cts,4_cts.odb,placement)
 	$(call top_checks,cts,$(TOP_DEFS)/4_1_cts.def)
 	cp $(TOP_DEFS)/4_1_cts.def $@
 
@@ -238,7 +246,7 @@ $(TOP_BUILD)/grt.def: $(TOP_BUILD)/stamps/grt.sha
 	mkdir -p $(TOP_REPORTS)/grt
 	grep -E -A 14 'GRT-9038|GRT-0096|GRT-9011' $(TOP_BUILD)/logs/grt.log > $(TOP_REPORTS)/grt/congestion.txt
 	grep -E 'GRT-9038|GRT-9011' $(TOP_BUILD)/logs/grt.log | tail -2
-	$(call top_report,grt,5_1_grt.odb,5_1_grt.sdc,global_routing)
+	$(call top_report,grt,5_1_grt.odb,global_routing)
 	$(call top_checks,grt,$(TOP_DEFS)/5_1_grt.def)
 	cp $(TOP_DEFS)/5_1_grt.def $@
 
@@ -274,12 +282,13 @@ $(TOP_BUILD)/filled.def: $(TOP_BUILD)/stamps/fill.sha
 
 # Final: the flow's report writes the final database, DEF, netlist and
 # parasitics, and runs its drop analysis of the mesh; the own report times
-# both corners and both modes on the extracted parasitics, each read for its
-# corner. ASAP7 has one set of extraction rules, so both corners' files hold
+# both modes on the extracted parasitics, each corner in a session of its
+# own. ASAP7 has one set of extraction rules, so both corners' files hold
 # the same extraction.
 
+# The fast corner's session takes D from the committed insertion file.
 TOP_FINAL_INPUTS := $(TOP_BUILD)/filled.def $(TOP_BACK_CONFIG) flow/$(TOP)/final_prepare.tcl \
-  $(TOP_STAGE_REPORT)
+  $(TOP_STAGE_REPORT) constraints/$(TOP)_insertion.tcl
 
 $(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/filled.def FORCE
 	@$(STAMP) $@ $(TOP_FINAL_INPUTS) --product $(TOP_RESULTS)/6_final.odb
@@ -290,7 +299,7 @@ $(TOP_FINAL)/$(TOP).def: $(TOP_BUILD)/stamps/final.sha
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/$(TOP)_ss.spef
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/$(TOP)_ff.spef
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/$(TOP).v
-	$(call top_report,final,6_final.odb,6_final.sdc,extracted)
+	$(call top_report,final,6_final.odb,extracted)
 	$(call top_checks,final,$(TOP_RESULTS)/6_final.def)
 	cp $(TOP_RESULTS)/6_final.def $@
 
