@@ -233,7 +233,9 @@ $(TOP_BUILD)/cts.def: $(TOP_BUILD)/stamps/cts.sha
 	$(call top_checks,cts,$(TOP_DEFS)/4_1_cts.def)
 	cp $(TOP_DEFS)/4_1_cts.def $@
 
-# Global route, with its repair and antenna repair
+# Global route, with its repair and antenna repair. The router's final
+# overflow is read from its final congestion report: its last GRT-9038 line
+# can be an earlier iteration's.
 
 TOP_GRT_INPUTS := $(TOP_BUILD)/cts.def $(TOP_BACK_CONFIG) $(TOP_STAGE_REPORT)
 
@@ -244,8 +246,9 @@ $(TOP_BUILD)/grt.def: $(TOP_BUILD)/stamps/grt.sha
 	$(call top_timed,grt,$(TOP_BACK_ORFS) do-5_1_grt)
 	$(call top_back_def,5_1_grt)
 	mkdir -p $(TOP_REPORTS)/grt
-	grep -E -A 14 'GRT-9038|GRT-0096|GRT-9011' $(TOP_BUILD)/logs/grt.log > $(TOP_REPORTS)/grt/congestion.txt
-	grep -E 'GRT-9038|GRT-9011' $(TOP_BUILD)/logs/grt.log | tail -2
+	grep -E -A 14 'GRT-9038|GRT-9010|GRT-0096|GRT-9011' $(TOP_BUILD)/logs/grt.log > $(TOP_REPORTS)/grt/congestion.txt
+	$(FLOW_PYTHON) scripts/flow/grt_overflow.py $(TOP_BUILD)/logs/grt.log > $(TOP_REPORTS)/grt/overflow.txt
+	cat $(TOP_REPORTS)/grt/overflow.txt
 	$(call top_report,grt,5_1_grt.odb,global_routing)
 	$(call top_checks,grt,$(TOP_DEFS)/5_1_grt.def)
 	cp $(TOP_DEFS)/5_1_grt.def $@

@@ -90,7 +90,9 @@ $(BAND_BUILD)/cts.def: $(BAND_BUILD)/stamps/cts.sha
 	$(call band_checks,cts,$(BAND_DEFS)/4_1_cts.def)
 	cp $(BAND_DEFS)/4_1_cts.def $@
 
-# Global route, with its repair and antenna repair
+# Global route, with its repair and antenna repair. The router's final
+# overflow is read from its final congestion report: its last GRT-9038 line
+# can be an earlier iteration's.
 
 BAND_GRT_INPUTS := $(BAND_BUILD)/cts.def flow/$(BAND)/config.mk $(BAND_STAGE_REPORT)
 
@@ -101,8 +103,9 @@ $(BAND_BUILD)/grt.def: $(BAND_BUILD)/stamps/grt.sha
 	$(call band_steps,grt,do-5_1_grt)
 	$(call band_def,5_1_grt)
 	mkdir -p $(BAND_REPORTS)/grt
-	grep -E -A 12 'GRT-9038|GRT-0096|GRT-9011' $(BAND_BUILD)/logs/grt.log > $(BAND_REPORTS)/grt/congestion.txt
-	grep -E 'GRT-9038|GRT-9011' $(BAND_BUILD)/logs/grt.log | tail -2
+	grep -E -A 12 'GRT-9038|GRT-9010|GRT-0096|GRT-9011' $(BAND_BUILD)/logs/grt.log > $(BAND_REPORTS)/grt/congestion.txt
+	$(FLOW_PYTHON) scripts/flow/grt_overflow.py $(BAND_BUILD)/logs/grt.log > $(BAND_REPORTS)/grt/overflow.txt
+	cat $(BAND_REPORTS)/grt/overflow.txt
 	$(call band_report,grt,5_1_grt.odb,5_1_grt.sdc,global_routing)
 	$(call band_checks,grt,$(BAND_DEFS)/5_1_grt.def)
 	cp $(BAND_DEFS)/5_1_grt.def $@
