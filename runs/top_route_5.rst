@@ -106,7 +106,9 @@ In the flow's two-corner session the top's SDC takes the widening D from
 the slow corner (134.7 ps) at both corners; sign-off, one corner a session,
 scales it to the fast corner's insertion (80.4 ps), where ``ig_ready``
 passes. Hold repair in the flow stops there (RSZ-0064) because padding the
-output further would cost its setup.
+output further would cost its setup. Timed one corner a session, the same
+layout reads +10.0 ps of hold at FF in the flow's report
+(``runs/flow_reports.rst``).
 
 Results
 =======

@@ -130,10 +130,13 @@ with pytest runs the model's and the scripts' tests.
   with 0, 14, 0, 0, 1, 1 and 0 gcell edges a track over the derated
   capacity (`runs/top_route_5.rst`). The other seeds were judged at
   global route only; the kept layout's detailed routing is clean.
-* The flow's own final report of the top reads -6.8 ps of hold at FF on
-  `ig_ready`, since its two-corner session applies the slow corner's
-  widening D at FF too. Sign-off, one corner a session, reads +73.3 ps on
-  that output and +10.0 ps worst.
+* The flow's own final report of the top now times each corner in a
+  session of its own, with that corner's widening D, and reads +10.0 ps of
+  hold at FF, as sign-off does (`runs/flow_reports.rst`; it read -6.8 ps
+  with both corners in one session). On `ig_ready` it reads +48.5 ps at FF
+  where sign-off reads +73.3 ps: the flow's timer counts the output's -D
+  from its reference register's late clock arrival, OpenSTA from the early
+  one (+70.2 ps in an OpenSTA session on the same files).
 * The top's five remaining mutant survivors (11, 18, 93, 97, 99) have no
   killing test. No stimulus that the specification allows reaches them in a
   bench run; `doc/verification.rst` gives the argument for each.
