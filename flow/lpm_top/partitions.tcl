@@ -71,29 +71,6 @@ foreach {left right} {0 1 1 2 2 3 4 5 5 6 6 7} {
   block_gap $left $right
 }
 
-# The plain channels hold cells only within 16 um of the spine: the spare
-# cells on the spine's centre line reach 40 um, and half the spine is 20.3 um.
-# Beyond that, a hard blockage sends repair's buffers to the spine or to the
-# centre channel, which has spares of its own.
-proc block_channel_end { left right reach } {
-  set box_left [[band_instance $left] getBBox]
-  set box_right [[band_instance $right] getBBox]
-  set spine_low [[band_instance 4] getBBox]
-  set spine_high [[band_instance 0] getBBox]
-  if { $left < 4 } {
-    set y0 [expr { [$spine_high yMin] + [ord::microns_to_dbu $reach] }]
-    set y1 [$box_left yMax]
-  } else {
-    set y0 [$box_left yMin]
-    set y1 [expr { [$spine_low yMax] - [ord::microns_to_dbu $reach] }]
-  }
-  odb::dbBlockage_create [ord::get_db_block] [$box_left xMax] $y0 [$box_right xMin] $y1
-}
-
-foreach {left right} {0 1 2 3 4 5 6 7} {
-  block_channel_end $left $right 16.0
-}
-
 foreach index {0 1 2 3 4 5 6 7} {
   set box [[band_instance $index] getBBox]
   utl::info FLW 912 [format "u_band%d at (%.3f, %.3f) %s" $index \
