@@ -3,7 +3,7 @@
 IMAGE_LEFS_BAND = $(BAND_LEFS)
 IMAGE_WIDTH := 500
 
-.PHONY: images images-placed
+.PHONY: images images-placed images-spares
 
 images: $(BAND_BUILD)/final/lpm_band.def $(TOP_BUILD)/routed.png
 	mkdir -p doc/images $(BUILD)/images
@@ -18,3 +18,11 @@ images-placed: $(BAND_BUILD)/placed.def $(TOP_BUILD)/placed.def
 	mkdir -p doc/images
 	convert $(BAND_BUILD)/placed.png -resize 600x doc/images/lpm_band_placed.png
 	convert $(TOP_BUILD)/placed.png -resize 1000x doc/images/lpm_top_placed.png
+
+# the spare clusters of both final layouts, with each cluster's 40 um reach
+images-spares: $(BAND_BUILD)/final/lpm_band.def $(TOP_BUILD)/final/lpm_top.def
+	mkdir -p doc/images
+	$(PYTHON) scripts/flow/spare_map.py $(BAND_BUILD)/final/lpm_band.def $(BAND_LEF_ARGS) \
+	  --png doc/images/lpm_band_spares.png --width 600
+	$(PYTHON) scripts/flow/spare_map.py $(TOP_BUILD)/final/lpm_top.def $(TOP_LEF_ARGS) \
+	  --png doc/images/lpm_top_spares.png --width 1000

@@ -12,13 +12,13 @@ flat_link [flat_setting FLAT_NETLISTS] $top
 set instances [flat_block_instances $top $block]
 set corner [sta::cmd_scene]
 
-# Leakage in W of the leaf cells under a hierarchical pattern, and how many
-# of them are spares
+# Leakage in W of the leaf cells that a pattern names, and how many of them
+# are spares
 proc leakage_of { pattern corner } {
   set all 0.0
   set spares 0.0
   set spare_count 0
-  foreach cell [get_cells -hierarchical -quiet $pattern] {
+  foreach cell [get_cells -quiet $pattern] {
     if { [get_property $cell is_hierarchical] } {
       continue
     }
@@ -38,6 +38,9 @@ set design_all 0.0
 set design_spares 0.0
 if { [llength $instances] > 0 } {
   lassign [leakage_of [lindex $instances 0]/* $corner] block_all block_spares block_count
+  if { $block_all <= 0.0 } {
+    flat_fail "no leakage found in [lindex $instances 0]"
+  }
   set copies [llength $instances]
   puts $out [format "%s: %d spare and tie cells, %.3f uW of %.1f uW a partition (%.2f%%), %d partitions" $block \
     $block_count [expr { 1e6 * $block_spares }] [expr { 1e6 * $block_all }] \
@@ -58,6 +61,9 @@ foreach cell [get_cells -quiet *] {
     set top_spares [expr { $top_spares + $leakage }]
     incr top_count
   }
+}
+if { $top_all <= 0.0 } {
+  flat_fail "no leakage found in $top"
 }
 puts $out [format "%s: %d spare and tie cells, %.3f uW of %.1f uW of its own cells (%.2f%%)" $top $top_count \
   [expr { 1e6 * $top_spares }] [expr { 1e6 * $top_all }] [expr { 100.0 * $top_spares / $top_all }]]
