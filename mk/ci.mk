@@ -9,7 +9,7 @@ CI_OUT := build/ci
 ci: ci-tests ci-function ci-flow equiv-band ci-targets ci-early
 	@echo "ci: every step passed"
 
-ci-tests: model-test checks-test sim-band sim-top
+ci-tests: model-test checks-test eco-test sim-band sim-top
 
 ci-function:
 	$(SIGNOFF) run signoff/lpm_band.toml --only lock,design,bench,mutants --out $(CI_OUT)/band_function

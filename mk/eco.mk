@@ -1,0 +1,152 @@
+# Metal-only ECO of a routed, signed-off level: a change description on the base's final database, routed incrementally, to GDS in a folder of its own
+#
+#   make eco-band ECO=NAME          change eco/NAME/change.tcl on lpm_band
+#   make eco-top ECO=NAME           the same on lpm_top
+#   make eco-signoff-band ECO=NAME  the ECO sign-off subset (signoff/lpm_band_eco.toml)
+#   make eco-signoff-top ECO=NAME   the same for lpm_top (signoff/lpm_top_eco.toml)
+#
+# The stages (flow/eco/) read a copy of the base's 6_final.odb, apply the
+# change inside an incremental global route, destroy the touched nets'
+# wires, route them in detail and fill. The flow's own final report and GDS
+# merge then run on that 6_1_fill.odb as the variant eco_NAME, in
+# build/LEVEL/eco/NAME/orfs. Nothing is written into the base's folders:
+# the base's files are checksummed before the stages and checked after them.
+# ECO_BAND_BASE and ECO_TOP_BASE name another base's results folder, and
+# ECO_CHANGE another description.
+
+ECO ?=
+ECO_CHANGE ?= eco/$(ECO)/change.tcl
+ECO_THREADS := 4
+ECO_VARIANT = eco_$(ECO)
+ECO_STAGES := apply route fill
+ECO_SCRIPTS := flow/eco/change_reader.tcl flow/eco/cell_guard.tcl $(addprefix flow/eco/,$(addsuffix .tcl,$(ECO_STAGES)))
+ECO_SIGNOFF_SUBSET := frozen,equiv,routing,slack,drc,lvs
+ECO_SIGNOFF_OUT := build/signoff_eco
+ECO_SIGNOFF_JOBS := $(ECO_THREADS)
+
+ECO_BAND_BASE ?= $(BAND_RESULTS)
+ECO_BAND_OUT = $(BAND_BUILD)/eco/$(ECO)
+ECO_BAND_WORK = $(ROOT)/$(ECO_BAND_OUT)/orfs
+ECO_BAND_RESULTS = $(ECO_BAND_WORK)/results/asap7/$(BAND)/$(ECO_VARIANT)
+ECO_BAND_START ?= $(BAND_FINAL)/$(BAND).def
+
+ECO_TOP_BASE ?= $(TOP_RESULTS)
+ECO_TOP_OUT = $(TOP_BUILD)/eco/$(ECO)
+ECO_TOP_WORK = $(ROOT)/$(ECO_TOP_OUT)/orfs
+ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_TOP_START ?= $(TOP_FINAL)/$(TOP).def
+
+ECO_BAND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(BAND)/config.mk \
+  WORK_HOME=$(ECO_BAND_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+  SYNTH_NETLIST_FILES=$(ROOT)/$(BAND_BUILD)/synth.v \
+  SDC_FILE=$(ROOT)/$(BAND_BUILD)/synth.sdc \
+  LPM_OUTLINE=$(ROOT)/$(BAND_BUILD)/outline.mk \
+  LPM_BAND_SDC=$(ROOT)/$(BAND_SDC) LPM_BAND_SHIFT_SDC=$(ROOT)/$(BAND_SHIFT_SDC) LPM_HOLD_DELAY_CELLS=1 \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS)
+
+ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(TOP)/back_end.mk \
+  WORK_HOME=$(ECO_TOP_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+  SYNTH_NETLIST_FILES=$(ROOT)/$(TOP_BUILD)/synth/$(TOP).v \
+  SDC_FILE=$(ROOT)/$(TOP_BUILD)/synth/$(TOP).sdc \
+  LPM_BAND_LEF=$(abspath $(TOP_BAND_LEF)) LPM_BAND_LIB=$(abspath $(TOP_BAND_LIB)) \
+  LPM_BAND_LIB_FAST=$(abspath $(TOP_BAND_LIB_FAST)) LPM_BAND_GDS=$(abspath $(TOP_BAND_GDS)) \
+  LPM_TOP_SDC=$(ROOT)/$(TOP_SDC) LPM_TOP_SHIFT_SDC=$(ROOT)/$(TOP_SHIFT_SDC) \
+  LPM_BAND_FIGURES=$(ROOT)/$(TOP_BAND_FIGURES) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS)
+
+# the base's files whose checksums an ECO run must leave as they are:
+# level, base results folder
+eco_base_files = $(wildcard $(2)/6_final.* $(2)/6_1_fill.* $(2)/5_2_route.odb $(BUILD)/$(1)/final/$(1).*)
+
+# starts an ECO run of a level: output folder, base results folder, variant
+# results folder, level. The base's database and constraints are copied in
+# as the variant's start.
+eco_start = test -n "$(ECO)" || { echo "eco: give ECO=NAME, for eco/NAME/change.tcl"; exit 1; }; \
+  rm -rf $(1)/orfs $(1)/logs; mkdir -p $(1)/logs $(3); \
+  sha256sum $(call eco_base_files,$(4),$(2)) > $(1)/base.sha256; \
+  cp $(2)/6_final.odb $(3)/eco_0_base.odb; \
+  cp $(2)/6_final.sdc $(3)/eco_0_base.sdc; \
+  cp $(2)/6_final.sdc $(3)/6_1_fill.sdc; \
+  : > $(1)/stage_times.txt
+
+# runs one ECO stage script or flow step into its log and times it: output
+# folder, log name, command
+eco_timed = start=$$($(STAGE_CLOCK)); $(3) > $(1)/logs/$(2).log 2>&1; status=$$?; \
+  echo "$(2) $$(( $$($(STAGE_CLOCK)) - start )) s" >> $(1)/stage_times.txt; \
+  grep -E '^eco:|FLW-0[0-9]+|ERROR|Error' $(1)/logs/$(2).log; exit $$status
+
+# runs one stage script of flow/eco: output folder, stage, ORFS call
+eco_stage = $(call eco_timed,$(1),$(2),LPM_ECO_CHANGE=$(ROOT)/$(ECO_CHANGE) \
+  $(3) run RUN_SCRIPT=$(ROOT)/flow/eco/$(2).tcl RUN_LOG_NAME_STEM=eco_$(2))
+
+# copies the variant's final views next to its change record: output
+# folder, variant results folder, level
+eco_views = cp $(2)/6_final.def $(1)/$(3).def; cp $(2)/6_final.v $(1)/$(3).v; \
+  cp $(2)/6_final.spef $(1)/$(3)_ss.spef; cp $(2)/6_final.spef $(1)/$(3)_ff.spef; \
+  cp $(2)/6_final.gds $(1)/$(3).gds; cp $(2)/eco_nets.txt $(1)/eco_nets.txt; \
+  cp $(ECO_CHANGE) $(1)/change.tcl
+
+.PHONY: eco-band eco-top eco-signoff-band eco-signoff-top eco-test
+
+eco-band: $(ECO_BAND_OUT)/$(BAND).gds
+eco-top: $(ECO_TOP_OUT)/$(TOP).gds
+
+# The partition's ECO. Its final step's parasitics serve both corners, as
+# in the base (one set of extraction rules on ASAP7).
+
+$(ECO_BAND_OUT)/stamps/eco.sha: FORCE
+	@test -n "$(ECO)" || { echo "eco: give ECO=NAME, for eco/NAME/change.tcl"; exit 1; }
+	@$(STAMP) $@ $(ECO_CHANGE) $(ECO_SCRIPTS) flow/$(BAND)/config.mk \
+	  $(ECO_BAND_BASE)/6_final.odb $(ECO_BAND_BASE)/6_final.sdc --product $(ECO_BAND_OUT)/$(BAND).gds
+
+$(ECO_BAND_OUT)/$(BAND).gds: $(ECO_BAND_OUT)/stamps/eco.sha
+	$(call eco_start,$(ECO_BAND_OUT),$(ECO_BAND_BASE),$(ECO_BAND_RESULTS),$(BAND))
+	$(call eco_stage,$(ECO_BAND_OUT),apply,$(ECO_BAND_ORFS))
+	$(call eco_stage,$(ECO_BAND_OUT),route,$(ECO_BAND_ORFS))
+	$(call eco_stage,$(ECO_BAND_OUT),fill,$(ECO_BAND_ORFS))
+	$(call eco_timed,$(ECO_BAND_OUT),final,$(ECO_BAND_ORFS) do-6_report)
+	$(call eco_timed,$(ECO_BAND_OUT),gds,$(ECO_BAND_ORFS) do-gds)
+	cp $(ECO_BAND_WORK)/reports/asap7/$(BAND)/$(ECO_VARIANT)/eco_route_drc.rpt $(ECO_BAND_OUT)/route_drc.rpt
+	$(call eco_views,$(ECO_BAND_OUT),$(ECO_BAND_RESULTS),$(BAND))
+	sha256sum --check --quiet $(ECO_BAND_OUT)/base.sha256
+	@echo "eco: base files unchanged ($$(wc -l < $(ECO_BAND_OUT)/base.sha256) checked)"
+
+# The top's ECO, with the base partition's views and GDS
+
+$(ECO_TOP_OUT)/stamps/eco.sha: FORCE
+	@test -n "$(ECO)" || { echo "eco: give ECO=NAME, for eco/NAME/change.tcl"; exit 1; }
+	@$(STAMP) $@ $(ECO_CHANGE) $(ECO_SCRIPTS) $(TOP_BACK_CONFIG) flow/$(TOP)/final_prepare.tcl \
+	  $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_BASE)/6_final.sdc $(TOP_BAND_GDS) \
+	  --product $(ECO_TOP_OUT)/$(TOP).gds
+
+$(ECO_TOP_OUT)/$(TOP).gds: $(ECO_TOP_OUT)/stamps/eco.sha
+	$(call eco_start,$(ECO_TOP_OUT),$(ECO_TOP_BASE),$(ECO_TOP_RESULTS),$(TOP))
+	$(call eco_stage,$(ECO_TOP_OUT),apply,$(ECO_TOP_ORFS))
+	$(call eco_stage,$(ECO_TOP_OUT),route,$(ECO_TOP_ORFS))
+	$(call eco_stage,$(ECO_TOP_OUT),fill,$(ECO_TOP_ORFS))
+	$(call eco_timed,$(ECO_TOP_OUT),final,$(ECO_TOP_ORFS) do-6_report)
+	$(call eco_timed,$(ECO_TOP_OUT),gds,$(ECO_TOP_ORFS) do-gds)
+	cp $(ECO_TOP_WORK)/reports/asap7/$(TOP)/$(ECO_VARIANT)/eco_route_drc.rpt $(ECO_TOP_OUT)/route_drc.rpt
+	$(call eco_views,$(ECO_TOP_OUT),$(ECO_TOP_RESULTS),$(TOP))
+	sha256sum --check --quiet $(ECO_TOP_OUT)/base.sha256
+	@echo "eco: base files unchanged ($$(wc -l < $(ECO_TOP_OUT)/base.sha256) checked)"
+
+# Sign-off of an ECO variant: the frozen subset, with its own output folder.
+# The start DEF is the base's final DEF unless ECO_BAND_START or
+# ECO_TOP_START names another.
+
+eco-signoff-band:
+	@test -n "$(ECO)" || { echo "eco: give ECO=NAME"; exit 1; }
+	$(SIGNOFF) run signoff/$(BAND)_eco.toml -j $(ECO_SIGNOFF_JOBS) -D eco=$(ECO) -D start=$(ECO_BAND_START) \
+	  --only $(ECO_SIGNOFF_SUBSET) --out $(ECO_SIGNOFF_OUT)/$(BAND)
+
+eco-signoff-top:
+	@test -n "$(ECO)" || { echo "eco: give ECO=NAME"; exit 1; }
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(ECO_SIGNOFF_JOBS) -D eco=$(ECO) -D start=$(ECO_TOP_START) \
+	  --only $(ECO_SIGNOFF_SUBSET) --out $(ECO_SIGNOFF_OUT)/$(TOP)
+
+# Tests of the change reader: good and refused descriptions
+eco-test:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/eco

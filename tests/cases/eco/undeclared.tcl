@@ -1,0 +1,2 @@
+# Refused: no declaration
+eco_disconnect u_inv A
