@@ -1,0 +1,102 @@
+# Sign-off of an ECO variant of the partition lpm_band (mk/eco.mk): the same
+# locked limits, the variant's final views, and what the change must keep of
+# its start. -D eco=NAME names the variant, -D start=DEF its start.
+include = "signoff/lpm_band.limits.toml"
+design = "designs/lpm_band.json"
+
+[vars]
+eco = "none"
+start = "build/lpm_band/final/lpm_band.def"
+
+# The change is functional only through cloned gates, so the base's
+# synthesized netlist stays the reference.
+[files]
+synth = "build/lpm_band/synth.v"
+def = "build/lpm_band/eco/$eco/lpm_band.def"
+gds = "build/lpm_band/eco/$eco/lpm_band.gds"
+
+[frozen]
+start = "$start"
+keep = ["logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "a metal-only change on spares placed in the base: the base layers, the cells and their places, the pins and the outline stay; only sizes, buffers, inverter pairs, cloned gates and swaps of like pins may differ in the logic"
+[[mode]]
+name = "func"
+sdc = ["constraints/lpm_band.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpm_band_shift.sdc"]
+
+# SRAMs: the kit's views, our models
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Port budgets: the top's share of the period (doc/constraints.rst). The -min
+# of -35 ps is the hold margin for the tree that the levels do not share.
+[[timing.port]]
+name = ["clk_core"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["bc_*", "xi_*", "sq_go", "sq_round*", "sq_half", "rst_n"]
+modes = ["func"]
+input_ns = [-0.035, 0.341]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ro_en", "ro_addr*"]
+modes = ["func"]
+input_ns = [-0.035, 0.426]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["xo_*", "ro_valid", "ro_data*"]
+modes = ["func"]
+output_ns = [-0.035, 0.554]
+load_ff = 10
+
+[[timing.port]]
+name = ["sq_done", "sq_err"]
+modes = ["func"]
+output_ns = [-0.035, 0.512]
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.035, 3.0]
+output_ns = [-0.035, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and the chain is stitched after global placement; scan_out is tied low in the RTL"
+
