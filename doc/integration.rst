@@ -820,3 +820,93 @@ What the integration must know:
   (D = 55 ps). With the tree built and no loaded corner named as the slow
   one, it reads ``constraints/lpm_top_insertion.tcl`` by that relative path,
   so the chip keeps the hand-off's copy there (section Clock).
+
+Metal-only changes
+==================
+
+A change to a signed-off level after its base layers are fixed is made in
+the metal layers only, on spare cells that the base already holds. The
+spares follow one naming rule: ``spare_<cluster>_<kind>_<n>``, placed
+``FIXED``, each input tied to a ``TIELOx1`` named
+``spare_<cluster>_tielo_<n>``, the output unconnected. The frozen design's
+RTL, constraints and flow scripts stay as they are, so that ``make``
+rebuilds the base. The change is a description on the base's database.
+
+How a change is made
+--------------------
+
+1. Write ``eco/NAME/change.tcl``. It declares ``eco_metal_only 1`` and then
+   uses only ``eco_disconnect INST PIN``, ``eco_connect INST PIN NET`` and
+   ``eco_size INST MASTER`` (``eco/README.rst``). The reader
+   (``flow/eco/change_reader.tcl``) runs it in a safe Tcl interpreter, in
+   which any other command, a cell creation or a move among them, is
+   unknown and stops the run. ``eco_size`` is refused under
+   ``eco_metal_only 1``.
+2. Run ``make eco-band ECO=NAME`` or ``make eco-top ECO=NAME``
+   (``mk/eco.mk``). The stages, one script each in ``flow/eco/``:
+
+   ============ ==============================================================
+   stage        what it does
+   ============ ==============================================================
+   ``apply``    reads a copy of the base's ``6_final.odb``, checks every step
+                against the database, applies the steps inside
+                ``global_route -start_incremental`` and ``-end_incremental``,
+                and destroys the wires of every touched net first
+   ``route``    ``detailed_route`` of the nets left without wires; antennas
+                only by metal bridges (``-bridge_antennas``). On DRT-1231 the
+                named nets' wires are destroyed and the route runs again
+   ``fill``     ``filler_placement`` in the rows, ``global_connect``; writes
+                the variant's ``6_1_fill.odb``
+   ``final``    the flow's ``do-6_report``: final DEF, Verilog and SPEF
+   ``gds``      the flow's ``do-gds`` merge
+   ============ ==============================================================
+
+   After ``apply``, ``route`` and ``fill`` a guard compares every cell's
+   master, place, orientation and status with the base's and stops the run
+   on any difference. The variant is the flow variant ``eco_NAME`` in
+   ``build/LEVEL/eco/NAME/orfs``. Its DEF, Verilog, SPEF (``_ss`` and
+   ``_ff``, one extraction as in the base), GDS, the touched nets and the
+   router's report are copied to ``build/LEVEL/eco/NAME/``. The run
+   checksums the base's final files before the stages and fails if any of
+   them changed after. The top's ECO uses the base partition's views and
+   GDS.
+3. Run ``make eco-signoff-band ECO=NAME`` or ``make eco-signoff-top
+   ECO=NAME``. Each runs ``signoff run signoff/LEVEL_eco.toml --only
+   frozen,equiv,routing,slack,drc,lvs`` into ``build/signoff_eco/LEVEL``.
+
+The sign-off configuration of a variant includes the level's locked limits
+file, so its limits are those of the base. Its ``[files]`` name the
+variant's DEF and GDS, and the base's synthesized netlist, against which
+``equiv`` proves the variant. Its ``[frozen]`` table holds the change to
+the start, the base's final DEF:
+
+=============== ==============================================================
+kept            what may not differ from the start
+=============== ==============================================================
+``logic``       the netlist, but for sizes, buffers, inverter pairs, cloned
+                gates and swaps of like pins; registers keep their names
+``placement``   no start cell moved or removed
+``base_layers`` the same cells in the same places, fill included
+``pins``        the pins' shapes
+``pin_order``   each pin's edge and order
+``outline``     die and core
+=============== ==============================================================
+
+A spare that takes over part of a gate's fanout, with its inputs on the
+same nets as that gate's, is a cloned gate for ``logic``. A spare wired to
+other nets is a functional change, which ``logic`` does not hold and which
+needs its RTL change as a patch in ``eco/NAME/`` (not yet part of the
+stage).
+
+What is not covered yet
+-----------------------
+
+* The stage writes no LEF or Liberty view of a changed partition, and the
+  top is not timed against a changed partition.
+* A change on the partition changes the layout of all eight instances; the
+  top's GDS must then be merged again with the variant's partition GDS
+  (``TOP_BAND_GDS``).
+* The DRT-1231 retry has not yet been needed in a run.
+
+Trials of the stage at each level are recorded in ``runs/``. The trials on
+the release base are run once the spare clusters are in it.
