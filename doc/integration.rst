@@ -894,9 +894,17 @@ kept            what may not differ from the start
 
 A spare that takes over part of a gate's fanout, with its inputs on the
 same nets as that gate's, is a cloned gate for ``logic``. A spare wired to
-other nets is a functional change, which ``logic`` does not hold and which
-needs its RTL change as a patch in ``eco/NAME/`` (not yet part of the
-stage).
+other nets is a functional change, which ``logic`` does not allow. Such a
+change also carries its RTL or bench change as ``eco/NAME/rtl.patch``, a
+diff from the project's root that may change files of ``rtl/`` and ``tb/``
+but add none. ``make eco-synth-band ECO=NAME`` (or ``eco-synth-top``)
+applies it to a copy of ``rtl/`` and ``tb/`` in
+``build/LEVEL/eco/NAME/src`` and synthesizes the copy as the base is
+synthesized; the ECO sign-off targets then give ``equiv`` that netlist as
+the reference. The repository's RTL stays as it is. Its sign-off needs a
+configuration of its own for that trial, with ``logic`` taken out of
+``keep`` and the reason written beside it; ``equiv`` against the patched
+copy's netlist then holds the function.
 
 What is not covered yet
 -----------------------
@@ -908,5 +916,7 @@ What is not covered yet
   (``TOP_BAND_GDS``).
 * The DRT-1231 retry has not yet been needed in a run.
 
-Trials of the stage at each level are recorded in ``runs/``. The trials on
-the release base are run once the spare clusters are in it.
+Trials of the stage at each level are recorded in ``runs/``. The first,
+on scratch copies of the release layouts with spare cells added, is
+``runs/eco_trial_1.rst``. The trials on the release base are run once the
+spare clusters are in it.

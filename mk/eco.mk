@@ -13,6 +13,12 @@
 # the base's files are checksummed before the stages and checked after them.
 # ECO_BAND_BASE and ECO_TOP_BASE name another base's results folder, and
 # ECO_CHANGE another description.
+#
+# A functional change also has eco/NAME/rtl.patch, a diff from the project's
+# root (git diff) that may change files of rtl/ and tb/ but add none.
+# make eco-synth-band (or -top) applies it to a copy of rtl/ and tb/ in
+# build/LEVEL/eco/NAME/src and synthesizes the copy as the base is
+# synthesized; the ECO sign-off then proves the variant against that netlist.
 
 ECO ?=
 ECO_CHANGE ?= eco/$(ECO)/change.tcl
@@ -23,18 +29,23 @@ ECO_SCRIPTS := flow/eco/change_reader.tcl flow/eco/cell_guard.tcl $(addprefix fl
 ECO_SIGNOFF_SUBSET := frozen,equiv,routing,slack,drc,lvs
 ECO_SIGNOFF_OUT := build/signoff_eco
 ECO_SIGNOFF_JOBS := $(ECO_THREADS)
+ECO_PATCH ?= eco/$(ECO)/rtl.patch
 
 ECO_BAND_BASE ?= $(BAND_RESULTS)
 ECO_BAND_OUT = $(BAND_BUILD)/eco/$(ECO)
 ECO_BAND_WORK = $(ROOT)/$(ECO_BAND_OUT)/orfs
 ECO_BAND_RESULTS = $(ECO_BAND_WORK)/results/asap7/$(BAND)/$(ECO_VARIANT)
 ECO_BAND_START ?= $(BAND_FINAL)/$(BAND).def
+ECO_BAND_SYNTH_DIR = $(ECO_BAND_OUT)/synth
+ECO_BAND_SYNTH = $(if $(wildcard $(ECO_PATCH)),$(ECO_BAND_SYNTH_DIR)/synth.v,$(BAND_BUILD)/synth.v)
 
 ECO_TOP_BASE ?= $(TOP_RESULTS)
 ECO_TOP_OUT = $(TOP_BUILD)/eco/$(ECO)
 ECO_TOP_WORK = $(ROOT)/$(ECO_TOP_OUT)/orfs
 ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
 ECO_TOP_START ?= $(TOP_FINAL)/$(TOP).def
+ECO_TOP_SYNTH_DIR = $(ECO_TOP_OUT)/synth
+ECO_TOP_SYNTH = $(if $(wildcard $(ECO_PATCH)),$(ECO_TOP_SYNTH_DIR)/$(TOP).v,$(TOP_BUILD)/synth/$(TOP).v)
 
 ECO_BAND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(BAND)/config.mk \
@@ -58,7 +69,8 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # the base's files whose checksums an ECO run must leave as they are:
 # level, base results folder
-eco_base_files = $(wildcard $(2)/6_final.* $(2)/6_1_fill.* $(2)/5_2_route.odb $(BUILD)/$(1)/final/$(1).*)
+eco_base_files = $(wildcard $(2)/6_final.* $(2)/6_1_fill.* $(2)/5_2_route.odb \
+  $(BUILD)/$(1)/final/* $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_*.lib)
 
 # starts an ECO run of a level: output folder, base results folder, variant
 # results folder, level. The base's database and constraints are copied in
@@ -88,7 +100,7 @@ eco_views = cp $(2)/6_final.def $(1)/$(3).def; cp $(2)/6_final.v $(1)/$(3).v; \
   cp $(2)/6_final.gds $(1)/$(3).gds; cp $(2)/eco_nets.txt $(1)/eco_nets.txt; \
   cp $(ECO_CHANGE) $(1)/change.tcl
 
-.PHONY: eco-band eco-top eco-signoff-band eco-signoff-top eco-test
+.PHONY: eco-band eco-top eco-synth-band eco-synth-top eco-signoff-band eco-signoff-top eco-test
 
 eco-band: $(ECO_BAND_OUT)/$(BAND).gds
 eco-top: $(ECO_TOP_OUT)/$(TOP).gds
@@ -133,18 +145,49 @@ $(ECO_TOP_OUT)/$(TOP).gds: $(ECO_TOP_OUT)/stamps/eco.sha
 	sha256sum --check --quiet $(ECO_TOP_OUT)/base.sha256
 	@echo "eco: base files unchanged ($$(wc -l < $(ECO_TOP_OUT)/base.sha256) checked)"
 
+# Functional changes: the patched copy of the sources, synthesized as the
+# base is (tools/tools.mk, mk/flow_top.mk). The file lists are the base's.
+
+# copies rtl/ and tb/ into a folder and applies the ECO's patch there
+eco_patched_copy = test -f $(ECO_PATCH) || { echo "eco: no patch $(ECO_PATCH)"; exit 1; }; \
+  rm -rf $(1); mkdir -p $(1); cp -r rtl tb $(1)/; \
+  patch --directory=$(1) -p1 --forward --batch --no-backup-if-mismatch < $(ECO_PATCH)
+
+eco-synth-band:
+	$(call eco_patched_copy,$(ECO_BAND_OUT)/src)
+	mkdir -p $(ECO_BAND_SYNTH_DIR)
+	printf '%s\n' $(abspath $(addprefix $(ECO_BAND_OUT)/src/,$(BAND_RTL))) > $(ECO_BAND_SYNTH_DIR)/files.f
+	cp $(BAND_SDC) $(ECO_BAND_SYNTH_DIR)/synth.sdc
+	$(SYNTH_EXE) $(SYNTH_SCRIPT) $(BAND) $(ECO_BAND_SYNTH_DIR)/files.f $(ECO_BAND_SYNTH_DIR)/synth.sdc \
+	  $(ECO_BAND_SYNTH_DIR) $(ECO_THREADS) rst_n "$(BAND_MACROS)" "$(BAND_KEPT_MODULES)" \
+	  > $(ECO_BAND_SYNTH_DIR)/synth.log 2>&1
+	test -s $(ECO_BAND_SYNTH_DIR)/synth.v
+
+eco-synth-top:
+	$(call eco_patched_copy,$(ECO_TOP_OUT)/src)
+	mkdir -p $(ECO_TOP_SYNTH_DIR)
+	printf '%s\n' $(abspath $(addprefix $(ECO_TOP_OUT)/src/,$(TOP_RTL))) > $(ECO_TOP_SYNTH_DIR)/files.f
+	cp $(TOP_SDC) $(ECO_TOP_SYNTH_DIR)/$(TOP).sdc
+	$(SYNTH_EXE) $(TOP_SYNTH_SCRIPT) $(TOP) $(ECO_TOP_SYNTH_DIR)/files.f $(ECO_TOP_SYNTH_DIR)/$(TOP).sdc \
+	  $(ECO_TOP_SYNTH_DIR) $(ECO_THREADS) rst_n "$(abspath $(TOP_BAND_LIB))" "" \
+	  > $(ECO_TOP_SYNTH_DIR)/synth.log 2>&1
+	cp $(ECO_TOP_SYNTH_DIR)/synth.v $(ECO_TOP_SYNTH_DIR)/$(TOP).v
+
 # Sign-off of an ECO variant: the frozen subset, with its own output folder.
 # The start DEF is the base's final DEF unless ECO_BAND_START or
-# ECO_TOP_START names another.
+# ECO_TOP_START names another. The reference netlist is the patched copy's
+# where the ECO has a patch, else the base's.
 
 eco-signoff-band:
 	@test -n "$(ECO)" || { echo "eco: give ECO=NAME"; exit 1; }
 	$(SIGNOFF) run signoff/$(BAND)_eco.toml -j $(ECO_SIGNOFF_JOBS) -D eco=$(ECO) -D start=$(ECO_BAND_START) \
+	  -D synth=$(ECO_BAND_SYNTH) \
 	  --only $(ECO_SIGNOFF_SUBSET) --out $(ECO_SIGNOFF_OUT)/$(BAND)
 
 eco-signoff-top:
 	@test -n "$(ECO)" || { echo "eco: give ECO=NAME"; exit 1; }
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(ECO_SIGNOFF_JOBS) -D eco=$(ECO) -D start=$(ECO_TOP_START) \
+	  -D synth=$(ECO_TOP_SYNTH) \
 	  --only $(ECO_SIGNOFF_SUBSET) --out $(ECO_SIGNOFF_OUT)/$(TOP)
 
 # Tests of the change reader: good and refused descriptions

@@ -14,7 +14,10 @@ slack is positive. band-signoff-5 judged the layout of band-route-4 again,
 on the commit of top-signoff-4. band-release-1.1 and top-release-1.1 are
 the release build of commit 3f4808c from a fresh clone, with
 ``--release``: the layouts came back as those of band-route-4 and
-top-route-5.
+top-route-5. eco-trial-band-1 and eco-trial-top-1 ran the metal-only ECO
+stage on scratch copies of those layouts with spare cells added, and
+judged the variants with ``--only frozen,equiv,routing,slack,drc,lvs``
+(SIGNOFF PARTIAL, all six passing).
 
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
 run                       level    stage reached            WNS (ps)  TNS (ps)  hold (ps) overflow   DRC   area (um2)     record
@@ -42,4 +45,6 @@ band-signoff-5            lpm_band SIGNOFF PASS             +46.2     0         
 top-signoff-4             lpm_top  SIGNOFF PASS             +25.9     0         +10.0     0          0     116,837.7 die  ``top_route_5.rst``
 band-release-1.1          lpm_band SIGNOFF PASS, release    +46.2     0         +9.3      0          0     11,246.0 die   ``signoff/lpm_band_release.txt``
 top-release-1.1           lpm_top  SIGNOFF PASS, release    +25.9     0         +10.0     0          0     116,837.7 die  ``signoff/lpm_top_release.txt``
+eco-trial-band-1          lpm_band ECO trial, frozen subset +46.2     0         +9.3      n/a        0     n/a            ``eco_trial_1.rst``
+eco-trial-top-1           lpm_top  ECO trial, frozen subset +25.9     0         +10.0     n/a        0     n/a            ``eco_trial_1.rst``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================

@@ -1,17 +1,19 @@
 # Sign-off of an ECO variant of the partition lpm_band (mk/eco.mk): the same
 # locked limits, the variant's final views, and what the change must keep of
-# its start. -D eco=NAME names the variant, -D start=DEF its start.
+# its start. -D eco=NAME names the variant, -D start=DEF its start, and
+# -D synth=V its reference netlist.
 include = "signoff/lpm_band.limits.toml"
 design = "designs/lpm_band.json"
 
 [vars]
 eco = "none"
 start = "build/lpm_band/final/lpm_band.def"
-
-# The change is functional only through cloned gates, so the base's
-# synthesized netlist stays the reference.
-[files]
 synth = "build/lpm_band/synth.v"
+
+# The reference netlist: the base's, or for a functional change the
+# patched copy's (-D synth, make eco-synth-band or eco-synth-top).
+[files]
+synth = "$synth"
 def = "build/lpm_band/eco/$eco/lpm_band.def"
 gds = "build/lpm_band/eco/$eco/lpm_band.gds"
 
@@ -19,6 +21,7 @@ gds = "build/lpm_band/eco/$eco/lpm_band.gds"
 start = "$start"
 keep = ["logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "a metal-only change on spares placed in the base: the base layers, the cells and their places, the pins and the outline stay; only sizes, buffers, inverter pairs, cloned gates and swaps of like pins may differ in the logic"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lpm_band.sdc"]

@@ -1,7 +1,7 @@
 # Sign-off of an ECO variant of the top lpm_top (mk/eco.mk): the same locked
 # limits, the variant's final views with the base partition, and what the
 # change must keep of its start. -D eco=NAME names the variant, -D start=DEF
-# its start.
+# its start, -D synth=V its reference netlist.
 include = ["signoff/lpm_top.limits.toml", "signoff/lpm_top_power.toml"]
 design = "design.json"
 
@@ -10,11 +10,12 @@ design = "design.json"
 band_views = "build/lpm_band"
 eco = "none"
 start = "build/lpm_top/final/lpm_top.def"
-
-# The change is functional only through cloned gates, so the base's
-# synthesized netlist stays the reference.
-[files]
 synth = "build/lpm_top/synth/lpm_top.v"
+
+# The reference netlist: the base's, or for a functional change the
+# patched copy's (-D synth, make eco-synth-band or eco-synth-top).
+[files]
+synth = "$synth"
 def = "build/lpm_top/eco/$eco/lpm_top.def"
 gds = "build/lpm_top/eco/$eco/lpm_top.gds"
 
@@ -22,6 +23,7 @@ gds = "build/lpm_top/eco/$eco/lpm_top.gds"
 start = "$start"
 keep = ["logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "a metal-only change on spares placed in the base: the base layers, the cells and their places, the pins and the outline stay; only sizes, buffers, inverter pairs, cloned gates and swaps of like pins may differ in the logic"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lpm_top.sdc"]

@@ -97,6 +97,13 @@ Other targets: `make vectors` (bench vectors from the model), `make sim-long`
 (full scale at `AVG_LOG2 = 8`, 256 snapshots, about six minutes),
 `make back-end-band`, `make place-top`, `make reports`.
 
+Metal-only changes after the freeze: `make eco-band ECO=NAME` or `make
+eco-top ECO=NAME` applies `eco/NAME/change.tcl` to the level's signed-off
+database and writes the variant to `build/LEVEL/eco/NAME/`; `make
+eco-signoff-band ECO=NAME` or `make eco-signoff-top ECO=NAME` judges it with
+the frozen sign-off subset (`doc/integration.rst`, section Metal-only
+changes; trial in `runs/eco_trial_1.rst`).
+
 ## Tools
 
 The project needs the `signoff` command (version 1.6d): it is the sign-off of
