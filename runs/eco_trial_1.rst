@@ -31,14 +31,14 @@ Change
 A cloned gate at each cluster, with a change description of the form of
 ``eco/README.rst`` (kept beside the scratch base):
 
-============ ================================== ==================================
-level        NAND2 clone (spare_c01_nand2_1)    INV clone (spare_c02_inv_1)
-============ ================================== ==================================
-``lpm_band`` of ``_21653_``, takes ``_21656_/B`` of ``_20355_``, takes ``_21115_/C``
-                                                and ``_21111_/C``
-``lpm_top``  of ``_25650_``, takes ``_25651_/A1`` of ``_21906_``, takes ``_21911_/B``
-             and ``_25652_/A1``
-============ ================================== ==================================
+============ ========================================== ==========================================
+level        NAND2 clone (``spare_c01_nand2_1``)        INV clone (``spare_c02_inv_1``)
+============ ========================================== ==========================================
+``lpm_band`` of ``_21653_``; takes ``_21656_/B``        of ``_20355_``; takes ``_21115_/C`` and
+                                                        ``_21111_/C``
+``lpm_top``  of ``_25650_``; takes ``_25651_/A1`` and   of ``_21906_``; takes ``_21911_/B``
+             ``_25652_/A1``
+============ ========================================== ==========================================
 
 Each spare's inputs are taken off its tie net and put on the nets of the
 original gate's inputs; its output drives a new net with the moved loads.
