@@ -821,6 +821,49 @@ What the integration must know:
   one, it reads ``constraints/lpm_top_insertion.tcl`` by that relative path,
   so the chip keeps the hand-off's copy there (section Clock).
 
+Spare cells
+===========
+
+Both levels hold spare cells for metal-only changes. Each cluster has two
+``SDFHx1`` and one ``SDFHx2`` flop, three NAND2 and three NOR2 (two ``x1``
+and one ``x2`` each), four inverters (three ``INVx1``, one ``INVx3``),
+``BUFx2`` and ``BUFx4``, two ``AO22x1`` (the 2:1 mux, with an inverter on
+the select), ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+and ``XNOR2x1``, all LVT, and four ``TIELOx1`` that hold every spare input
+low. The outputs are open. The flops' ``CLK``, ``SE`` and ``SI`` are tied
+low too, so a spare flop is outside the clock tree and the scan chains
+until a change connects it.
+
+============== ======== ====== =============== ============== ===============
+level          clusters spares share of cells  farthest cell  leakage at SS
+============== ======== ====== =============== ============== ===============
+``lpm_band``   10       230    1.11%           29.3 um        2.56 uW a copy
+``lpm_top``    18       414    1.42%           37.4 um        4.60 uW
+============== ======== ====== =============== ============== ===============
+
+Figures from ``make report-spares`` and ``make spare-leakage`` on the
+layouts of band-route-5 and top-route-6 (``runs/spare_cells.rst``). In the
+partition the clusters stand on a grid clear of the SRAMs. At the top they
+stand on the spine's centre line and, two a side, in the centre channel,
+whose port buffers run to the die's edges. The plain channels hold none,
+and no cell is placed in them beyond 16 um from the spine.
+
+.. figure:: images/lpm_band_spares.png
+   :width: 50%
+
+   ``lpm_band``: SRAMs grey, cells blue, spare clusters red, each cluster's
+   40 um reach outlined.
+
+.. figure:: images/lpm_top_spares.png
+   :width: 100%
+
+   ``lpm_top``: the partitions grey, the spine's cells blue, spare clusters
+   red with their 40 um reach.
+
+A spare flop that a change uses must have ``CLK`` moved onto a leaf net of
+the tree nearby, ``D`` onto its data and ``SE`` left low. Its clock arrival
+then follows that leaf, and the change's sign-off times it.
+
 Metal-only changes
 ==================
 
