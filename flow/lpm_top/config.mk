@@ -76,11 +76,14 @@ export PLACE_DENSITY = 0.40
 # (demand over capacity 1.0); the tree, the repairs and the hold buffers add
 # wires after it. At 1.0 the spine's readout ended global routing 10 to 28
 # tracks over on M2, M4 and M6, a track or two on each edge, at spots that
-# moved from run to run; at 0.9 and 0.85, 3 tracks on 3 edges. The placer aims at 0.8.
+# moved from run to run; at 0.9 and 0.85, 3 tracks on 3 edges. At 0.8,
+# once the crossbar windows' cells stayed put, 1 to 3 edges stayed over on
+# three of six placement seeds; at 0.7 on one of seven (top-route-6).
+# The placer aims at 0.7.
 # LPM_PLACE_SEED is the placer's seed (-random_seed, default 1); OR_SEED
 # reaches detailed routing alone. mk/seeds_top.mk builds other seeds.
 LPM_PLACE_SEED ?= 1
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8 -random_seed $(LPM_PLACE_SEED)
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7 -random_seed $(LPM_PLACE_SEED)
 
 # Routing layers
 # Top signals stay on M2 to M7; M8 and M9 carry the supply only.

@@ -1,4 +1,4 @@
-# Before the timing-driven placement of lpm_top: registers that drive a partition's inputs, and the logic that serves each alone, go into the spine beside those pins, held there while the placer runs
+# Before the timing-driven placement of lpm_top: registers that drive a partition's inputs, the logic that serves each alone, and the readout chain's gates go into the spine beside their pins, held there while the placer runs
 
 # Each such register is the top's last stage before a partition (rotator,
 # tap, command, reset and readout-enable registers). Its input and output nets
@@ -330,3 +330,38 @@ foreach north {u_band0 u_band1 u_band2 u_band3} {
   utl::info FLW 976 [format "crossbar window of %s's column: x %.2f to %.2f um" $north \
     [ord::dbu_to_microns [expr { $low - $window_margin }]] [ord::dbu_to_microns [expr { $high + $window_margin }]]]
 }
+
+# Readout chain
+# Each column's chain gate (readout_chain.tcl) ORs the ro_data bit of its
+# north and south partitions, whose pins face each other across the spine
+# at the same x. Pulled alike from both edges, the placer put the 64 gates
+# of every column at one edge or the other as the seed fell (seed 1 north,
+# seed 2 south), and the chain's wires then ran along that edge past the
+# crossbar's held registers. Each gate is held at its pins' x, even bits in
+# the north quarter and odd bits in the south, each on the line of its bit.
+# On the middle half, with the buses' bands, seed 1 ended 1 to 4 edges over.
+set chain_columns {{u_band0 u_band4} {u_band1 u_band5} {u_band2 u_band6} {u_band3 u_band7}}
+set chain_gates 0
+for { set bit 0 } { $bit < 64 } { incr bit } {
+  foreach column {0 1 2 3} bands $chain_columns {
+    set gate [$block findInst "ro_chain_b${bit}_g${column}"]
+    if { $gate == "NULL" } {
+      utl::error FLW 977 "readout chain: no gate ro_chain_b${bit}_g${column}"
+    }
+    set x_sum 0
+    foreach band $bands {
+      set box [[[$block findInst $band] findITerm "ro_data\[$bit\]"] getBBox]
+      set x_sum [expr { $x_sum + ([$box xMin] + [$box xMax]) / 2 }]
+    }
+    set side [expr { $bit % 2 == 0 ? "north" : "south" }]
+    set line [place_line $side $bit logic $spine_low $spine_high]
+    set place [take_place rows [[$gate getMaster] getWidth] [expr { $x_sum / 2 }] $line $site]
+    if { $place == {} } {
+      utl::warn FLW 963 "no room in the spine for [$gate getName]"
+      continue
+    }
+    hold_at $gate $place
+    incr chain_gates
+  }
+}
+utl::info FLW 964 "readout chain gates held by their pins, even bits north and odd bits south: $chain_gates"
