@@ -42,4 +42,5 @@ band-signoff-5            lpm_band SIGNOFF PASS             +46.2     0         
 top-signoff-4             lpm_top  SIGNOFF PASS             +25.9     0         +10.0     0          0     116,837.7 die  ``top_route_5.rst``
 band-release-1.1          lpm_band SIGNOFF PASS, release    +46.2     0         +9.3      0          0     11,246.0 die   ``signoff/lpm_band_release.txt``
 top-release-1.1           lpm_top  SIGNOFF PASS, release    +25.9     0         +10.0     0          0     116,837.7 die  ``signoff/lpm_top_release.txt``
+top-route-6               lpm_top  routed, GDS              +15.3     0         -10.8     0          0     4,368.6 cells  ``top_route_6.rst``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
