@@ -47,4 +47,5 @@ band-release-1.1          lpm_band SIGNOFF PASS, release    +46.2     0         
 top-release-1.1           lpm_top  SIGNOFF PASS, release    +25.9     0         +10.0     0          0     116,837.7 die  ``signoff/lpm_top_release.txt``
 eco-trial-band-1          lpm_band ECO trial, frozen subset +46.2     0         +9.3      n/a        0     n/a            ``eco_trial_1.rst``
 eco-trial-top-1           lpm_top  ECO trial, frozen subset +25.9     0         +10.0     n/a        0     n/a            ``eco_trial_1.rst``
+top-route-6               lpm_top  routed, GDS              +15.3     0         -10.8     0          0     4,368.6 cells  ``top_route_6.rst``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
