@@ -55,11 +55,15 @@ $(TOP_SEED_BUILD)/seed%/summary.txt: $(TOP_SEED_BUILD)/seed%/stamp.sha
 	$(foreach step,$(TOP_SEED_BACK_STEPS),$(call top_seed_step,$(TOP_BACK_ORFS),$*,$(step),back_end))
 	grep -E -A 14 'GRT-9038|GRT-0096|GRT-9011' $(call top_seed_logs,$*)/5_1_grt.log \
 	  > $(TOP_SEED_BUILD)/seed$*/congestion.txt
+	rm -rf $(TOP_SEED_BUILD)/seed$*/grt
 	mkdir -p $(TOP_SEED_BUILD)/seed$*/grt
-	LPM_STAGE_ODB=5_1_grt.odb LPM_STAGE_SDC=5_1_grt.sdc LPM_PARASITICS=global_routing \
+	for corner in $(TOP_REPORT_CORNERS); do \
+	  LPM_STAGE_ODB=5_1_grt.odb LPM_PARASITICS=global_routing LPM_SLOW_CORNER=$(firstword $(TOP_REPORT_CORNERS)) \
 	  LPM_REPORT_DIR=$(ROOT)/$(TOP_SEED_BUILD)/seed$*/grt \
-	  $(TOP_BACK_ORFS) $(call top_seed_vars,$*) run RUN_SCRIPT=$(ROOT)/flow/$(TOP)/report_stage.tcl \
-	  RUN_LOG_NAME_STEM=report_grt > $(TOP_SEED_BUILD)/seed$*/report_grt.log 2>&1
+	  $(TOP_BACK_ORFS) $(call top_seed_vars,$*) CORNERS=$$corner run RUN_SCRIPT=$(ROOT)/flow/$(TOP)/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=report_grt_$$corner > $(TOP_SEED_BUILD)/seed$*/report_grt_$$corner.log 2>&1 || exit 1; \
+	done
+	$(FLOW_PYTHON) scripts/flow/stage_figures.py $(TOP_SEED_BUILD)/seed$*/grt $(TOP_REPORT_CORNERS)
 	$(FLOW_PYTHON) scripts/flow/route_demand.py $(call top_seed_results,$*)/route.guide --y-low 99.0 --y-high 141.0 \
 	  --png $(TOP_SEED_BUILD)/seed$*/route_demand.png > $(TOP_SEED_BUILD)/seed$*/route_demand.txt
 	$(FLOW_PYTHON) scripts/flow/seed_summary.py $* $(call top_seed_logs,$*)/5_1_grt.log \
