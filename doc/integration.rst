@@ -838,11 +838,11 @@ until a change connects it.
 level          clusters spares share of cells  farthest cell  leakage at SS
 ============== ======== ====== =============== ============== ===============
 ``lpm_band``   10       230    1.11%           29.3 um        2.56 uW a copy
-``lpm_top``    18       414    1.42%           37.4 um        4.60 uW
+``lpm_top``    18       414    1.40%           37.2 um        4.60 uW
 ============== ======== ====== =============== ============== ===============
 
 Figures from ``make report-spares`` and ``make spare-leakage`` on the
-layouts of band-route-5 and top-route-6 (``runs/spare_cells.rst``). In the
+layouts of band-route-5 and top-route-7 (``runs/spare_cells.rst``). In the
 partition the clusters stand on a grid clear of the SRAMs. At the top they
 stand on the spine's centre line and, two a side, in the centre channel,
 whose port buffers run to the die's edges. The plain channels hold none,

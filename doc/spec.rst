@@ -349,16 +349,25 @@ its rows:
 * The readout chain is built as a chain: one OR gate a column takes in the
   column's two partitions, from both ends of the spine towards ``ro_in_q``.
   Synthesis gives a balanced tree instead, whose eight inputs each ran to the
-  register on a wire of their own.
+  register on a wire of their own. Each chain gate is held through global
+  placement at the mean x of its two ``ro_data`` pins, even bits in the
+  north quarter of the spine and odd bits in the south, so that each edge
+  carries half of the chain. Left free, the placer put all of a column's
+  gates at one edge, and the seed chose which.
 * A soft blockage over the middle half of the spine at each column's
   crossbar pins keeps other logic out of the rows that carry the source bus
-  down to that column's muxes.
-* The placement density is 0.40.
+  down to that column's muxes. Cells that the placer leaves inside it stay
+  where they are; only cells in the channels are moved, to the spine.
+* The placement density is 0.40, and the placer's routability target is
+  0.7, so that it swells cells in crowded gcells early enough to leave room
+  for the tree, the repairs and the hold buffers.
 
 With these the global routes of the top end with no gcell edge over the
-derated capacity (the platform's 25% on M2 to M7), and the busiest line
-across the spine is crossed by 1,260 route guides on M2, M4 and M6, where
-the balanced tree and the gathered muxes gave 1,632 (run top-route-5).
+derated capacity (the platform's 25% on M2 to M7) at each of the placer's
+seeds 1 to 7 (runs top-route-6 and top-route-7), where the flow's seed is 1.
+In top-route-5 the busiest line across the spine was crossed by 1,260
+route guides on M2, M4 and M6, where the balanced tree and the gathered
+muxes gave 1,632.
 
 Layers. Partitions route on M1 to M6 and bring their supply out as M6 straps.
 Their M5 straps stand 2.7 um apart, so that no row end beside an SRAM is

@@ -45,8 +45,10 @@ XPROP_NETLIST_FILES := $(filter-out rtl/band/lpm_band.sv,$(filter-out $(addprefi
   $(XPROP_PATCHED) $(VERIFY_SRAM_MODELS)
 
 # Scan chains that may leave a flop out: the reset synchronizers, whose
-# asynchronous flops have no scan twin.
-SCAN_TOP_OUTSIDE := 'u_rst_sync.u_core_sync.*' 'u_rst_sync.u_mgmt_sync.*'
+# asynchronous flops have no scan twin, and the spare flops, whose clock and
+# scan pins are tied low until a metal-only change uses them.
+SCAN_SPARE_OUTSIDE := '*spare_c*_sdfh*'
+SCAN_TOP_OUTSIDE := 'u_rst_sync.u_core_sync.*' 'u_rst_sync.u_mgmt_sync.*' $(SCAN_SPARE_OUTSIDE)
 SCAN_TOP_CHAINS := $(foreach c,0 1 2 3 4 5 6 7 8,--chain 'scan_in[$(c)]:scan_out[$(c)]')
 # The capture bench's clock domains, numbered in this order, and the memory
 # models (master:word array:read register) that it fills, since no chain holds them
@@ -112,7 +114,7 @@ scan-flush-band:
 	@failed=0; \
 	$(call verify_step_log,$(SCAN_BAND_RUN),trace,$(VERIFY_PYTHON) tests/scan/trace_chains.py $(SCAN_BAND_NETLIST) \
 	  --top lpm_band --chain scan_in:scan_out --order $(SCAN_BAND_ORDER) \
-	  --plusargs $(SCAN_BAND_RUN)/chains.args) \
+	  $(addprefix --outside ,$(SCAN_SPARE_OUTSIDE)) --plusargs $(SCAN_BAND_RUN)/chains.args) \
 	  || failed=1; \
 	{ cat $(SCAN_BAND_RUN)/cells.f; printf '%s\n' $(SCAN_BAND_NETLIST) $(VERIFY_SRAM_MODELS) \
 	  tests/scan/scan_flush_lane.sv tests/scan/scan_flush_band_tb.sv; \
@@ -175,7 +177,7 @@ scan-capture-band:
 	@failed=0; \
 	echo "netlist $(SCAN_BAND_NETLIST)"; \
 	$(call verify_step_log,$(SCAN_CAPTURE_BAND_RUN),trace,$(VERIFY_PYTHON) tests/scan/trace_chains.py $(SCAN_BAND_NETLIST) \
-	  --top lpm_band --chain scan_in:scan_out --order $(SCAN_BAND_ORDER) \
+	  --top lpm_band --chain scan_in:scan_out --order $(SCAN_BAND_ORDER) $(addprefix --outside ,$(SCAN_SPARE_OUTSIDE)) \
 	  --plusargs $(SCAN_CAPTURE_BAND_RUN)/chains.args --capture $(SCAN_CAPTURE_BAND_RUN)/capture_tables \
 	  --capture-scope u_band --clock clk_core $(addprefix --memory ,$(SCAN_CAPTURE_MEMORIES)) \
 	  --cell-models $(VERIFY_KIT_MODELS) $(SCAN_BAND_CAPTURE_PORTS)) \

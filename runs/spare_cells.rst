@@ -2,10 +2,12 @@
 spare-cells
 ===========
 
-Back ends band-route-5 and top-route-6 put spare-cell clusters into both
+Back ends band-route-5 and top-route-7 put spare-cell clusters into both
 levels, so that a fix after the base layers are frozen can be made in metal
 only. The RTL, the constraints and the outlines are unchanged. The plan is in
-the specification (Floorplan, Spare cells).
+the specification (Floorplan, Spare cells). top-route-7 also holds the
+placement fix of top-route-6 (``top_route_6.rst``); the faults below were
+found on the way, on the top placed as in top-route-5.
 
 Placement
 =========
@@ -38,28 +40,29 @@ Results
 =======
 
 Flow figures of the final stage, one corner a session. Spare figures from
-``make report-spares`` and ``make spare-leakage`` on the same layouts.
+``make report-spares`` and ``make spare-leakage`` on the same layouts
+(band-route-5, top-route-7).
 
 ================================== =============== ===============
 figure                             lpm_band        lpm_top
 ================================== =============== ===============
 clusters                           10              18
 spares (ties aside)                230             414
-share of placed standard cells     1.11%           1.42%
-farthest cell from a cluster       29.3 um         37.4 um
+share of placed standard cells     1.11%           1.40%
+farthest cell from a cluster       29.3 um         37.2 um
 utilization with / without spares  54.3% / 54.0%   n/a
 spare leakage at SS                2.56 uW a copy  4.60 uW
-share of the level's leakage       0.36%           2.46%
+share of the level's leakage       0.36%           2.52%
 global route overflow (final)      0               0
 detailed route violations          0               0
-setup at SS                        +18.7 ps        +19.4 ps
-hold at FF                         +9.0 ps         +10.8 ps
+setup at SS                        +18.7 ps        +18.0 ps
+hold at FF                         +9.0 ps         +10.9 ps
 ================================== =============== ===============
 
-The spares of the whole design leak 25.0 uW at SS, 0.43% of its 5,806.7 uW.
-Before the spares, band-route-4's flow figures were +32.1 ps and +8.1 ps;
-the partition's setup margin went down by 13 ps, which sign-off reads again
-(see the run table).
+The spares of the whole design leak 25.0 uW at SS, 0.43% of its 5,802.5 uW.
+Before the spares, band-route-4's flow figures were +32.1 ps and +8.1 ps.
+Sign-off reads the partition's setup at +34.8 ps (band-signoff-6), against
++46.2 ps before the spares (band-signoff-5).
 
 Not checked: whether every cluster can be reached by a patch wire without
 new congestion (the trials in ``eco_trials.rst`` route one change a level).

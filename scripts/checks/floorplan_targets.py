@@ -20,6 +20,8 @@ TOP_LAYER = 6
 SYNC_FIRST_STAGE = "*sync*meta*"
 
 SCAN_FLOP = re.compile(r"^SDF[HL]")
+# spare cells of metal-only changes, tied off and outside the chain
+SPARE = re.compile(r"^spare_c\d+_")
 PLAIN_FLOP = re.compile(r"^DFF")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -599,7 +601,9 @@ def check_srams(report, design, halo):
 # Scan
 
 def check_scan(report, design, scan_in, scan_out, scan_enable, no_end):
-    flops = {name for name, c in design.cells.items() if SCAN_FLOP.match(c.cell)}
+    scan_flops = {name for name, c in design.cells.items() if SCAN_FLOP.match(c.cell)}
+    spares = {name for name in scan_flops if SPARE.match(plain(name))}
+    flops = scan_flops - spares
     plain_flops = sorted(plain(name) for name, c in design.cells.items() if PLAIN_FLOP.match(c.cell))
     report.figure("scan_plain_flops", len(plain_flops), 0, not plain_flops,
                   [f"{name} is not a scan flop" for name in plain_flops])
@@ -610,6 +614,7 @@ def check_scan(report, design, scan_in, scan_out, scan_enable, no_end):
     report.figure("scan_chain_flops", len(chain), len(flops), bool(flops) and not misses, misses)
 
     check_scan_enable(report, design, scan_enable, flops)
+    check_spare_flops(report, design, scan_enable, spares, set(chain))
 
     ends = [chain[0], chain[-1]] if chain else []
     barred = sorted({plain(name) for name in ends if fnmatch.fnmatchcase(plain(name), no_end)})
@@ -669,6 +674,17 @@ def check_scan_enable(report, design, scan_enable, flops):
             misses.append(f"{plain(name)}/SE is not driven from {scan_enable}")
     count = len([name for name in needed if name in direct and name not in inverted])
     report.figure("scan_enable_reached", count, len(needed), bool(needed) and not misses, misses)
+
+
+def check_spare_flops(report, design, scan_enable, spares, chained):
+    """Spare flops stay off the chain and away from the scan enable, since their pins are tied low."""
+    reached = set()
+    if scan_enable in design.pins:
+        reached = {instance for instance, pin, _ in design.reach(design.net_of.get(("PIN", scan_enable)))
+                   if pin == "SE"}
+    misses = [f"{plain(name)} is on the chain" for name in sorted(spares & chained)]
+    misses += [f"{plain(name)}/SE is driven from {scan_enable}" for name in sorted(spares & reached)]
+    report.figure("scan_spare_flops_outside", len(spares) - len(misses), len(spares), not misses, misses)
 
 
 # Routing layers

@@ -235,3 +235,19 @@ def test_missing_def():
     assert code == 1
     assert not figures
     assert "no_such.def" in error
+
+
+def test_spare_flop_tied_off_stays_outside():
+    code, figures, _, _ = run("spare_tied.def")
+    assert code == 0
+    assert figures["scan_chain_flops"] == ("3", "3", "PASS")
+    assert figures["scan_enable_reached"] == ("4", "4", "PASS")
+    assert figures["scan_spare_flops_outside"] == ("1", "1", "PASS")
+
+
+def test_spare_flop_on_scan_enable():
+    code, figures, out, _ = run("spare_scan_enable.def")
+    assert code == 1
+    assert figures["scan_spare_flops_outside"] == ("0", "1", "FAIL")
+    assert "spare_c00_sdfhx1_0/SE is driven from scan_en" in out
+    assert failing(figures) == ["scan_spare_flops_outside"]

@@ -158,8 +158,9 @@ def index_drivers(module, modules):
 class Tracer:
     """Walks a chain backwards and records its stages in shift order."""
 
-    def __init__(self, modules):
+    def __init__(self, modules, outside=()):
         self.modules = modules
+        self.outside = list(outside)
         self.cache = {}
         for module in modules.values():
             index_drivers(module, modules)
@@ -224,11 +225,12 @@ class Tracer:
         return net, stages, length, inversions % 2, flops, flop_inversions
 
     def scan_flop_count(self, module_name):
+        """Scan flops under the module, those that may stay off every chain aside."""
         count = 0
         for instance in self.modules[module_name].instances:
             if instance.master in self.modules:
                 count += self.scan_flop_count(instance.master)
-            elif kind(instance.master) == "scan_flop":
+            elif kind(instance.master) == "scan_flop" and not is_outside(instance.name, self.outside):
                 count += 1
         return count
 
@@ -299,11 +301,19 @@ def first_difference(listed, traced):
     return min(len(listed), len(traced))
 
 
-class ClockTracer:
-    """Clock of each flop, latch and clock gate, traced back to an input port of the top."""
+def is_outside(name, patterns):
+    """A cell that may stay off every chain (--outside), by its name at its own level."""
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
 
-    def __init__(self, modules):
+
+class ClockTracer:
+    """Clock of each flop, latch and clock gate, traced back to an input port of the top.
+
+    Cells that may stay off every chain are left out: a spare flop's clock is tied low."""
+
+    def __init__(self, modules, outside=()):
         self.modules = modules
+        self.outside = list(outside)
         self.cache = {}
 
     def source(self, module, net):
@@ -344,6 +354,8 @@ class ClockTracer:
                                                         [f"{instance.name}/{gate}" for gate in gates] + outer_gates,
                                                         inversions + outer_inversions)
             elif kind(instance.master) in ("scan_flop", "flop", "latch", "clock_gate"):
+                if is_outside(instance.name, self.outside):
+                    continue
                 found[instance.name] = self.source(module, instance.pins["CLK"])
         self.cache[module_name] = found
         return found
@@ -612,7 +624,7 @@ def capture_tables(arguments, modules, tracer):
         rows.extend(CaptureRow(path, index, position, (inversion + 1) % 2)
                     for position, (path, inversion) in enumerate(zip(flops, inversions)))
         latches.extend(stage for stage in stages if kind(masters.get(stage, "")) == "latch")
-    clocked = ClockTracer(modules).clocked(arguments.top)
+    clocked = ClockTracer(modules, arguments.outside).clocked(arguments.top)
     try:
         gates = assign_clocks(rows, clocked, arguments.clock, latches)
         domains, chains = gate_chains(gates, clocked, arguments.clock)
@@ -669,7 +681,7 @@ def main():
     if arguments.top not in modules:
         print(f"TRACE FAIL no module {arguments.top} in {' '.join(arguments.netlists)}")
         return 1
-    tracer = Tracer(modules)
+    tracer = Tracer(modules, arguments.outside)
     top = modules[arguments.top]
     listed = read_chain_file(arguments.order)
     if len(listed) != len(arguments.chain):
