@@ -58,7 +58,7 @@ flat_inputs = FLAT_TOP=$(FLAT_DESIGN) FLAT_BLOCK=$(FLAT_BLOCK) FLAT_MODE=$(1) \
 
 FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
 
-.PHONY: flat-timing flat-clock ir-sum spare-leakage FORCE
+.PHONY: flat-timing flat-clock ir-sum spare-leakage through-slack FORCE
 FORCE:
 
 # Timing: one session a mode and corner, then the report
@@ -133,3 +133,22 @@ spare-leakage:
 	status=$$?; grep -E '^(FLAT-ERROR|flat spare)' $(FLAT_BUILD)/spare_leakage.log; \
 	test $$status -eq 0 -a -s $(FLAT_BUILD)/spare_leakage.txt || { echo "spare leakage: failed, see $(FLAT_BUILD)/spare_leakage.log"; exit 1; }
 	cat $(FLAT_BUILD)/spare_leakage.txt
+
+# Worst slack through named pins of one level, mode func, at SS and at FF:
+# make through-slack FLAT_DESIGN=lpm_band FLAT_THROUGH="a/B c/Y" [FLAT_BLOCK_NETLIST=...]
+# (the ECO trials compare a base with its variant this way)
+FLAT_THROUGH ?=
+THROUGH_OUT ?= $(FLAT_BUILD)/through
+through-slack:
+	@test -n "$(FLAT_THROUGH)" || { echo "through slack: give FLAT_THROUGH"; exit 1; }
+	@mkdir -p $(THROUGH_OUT)
+	@$(call through_session,ss)
+	@$(call through_session,ff)
+
+# one corner's session of through-slack: ss or ff
+through_session = rm -f $(THROUGH_OUT)/$(1).txt; \
+  $(call flat_inputs,func,$(1)) FLAT_OUT=$(THROUGH_OUT)/$(1).txt FLAT_THROUGH="$(FLAT_THROUGH)" \
+  $(FLAT_RUN) scripts/flat/through_slack.tcl > $(THROUGH_OUT)/$(1).log 2>&1; \
+  test -s $(THROUGH_OUT)/$(1).txt || { grep FLAT-ERROR $(THROUGH_OUT)/$(1).log; \
+  echo "through slack: failed, see $(THROUGH_OUT)/$(1).log"; exit 1; }; \
+  cat $(THROUGH_OUT)/$(1).txt
