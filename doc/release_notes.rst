@@ -2,8 +2,148 @@
 Cessnock-LPM release notes
 ============================
 
+Release 1.2
+===========
+
+What the release is
+-------------------
+
+Release 1.2 hands Cessnock-LPM to the DSP chip's integration as the hard
+macro ``lpm_top``, with eight copies of the hardened partition ``lpm_band``,
+as release 1.1 did. It replaces release 1.1. Its function, RTL and
+constraints are those of release 1.1; its layouts hold spare cells at both
+levels, so that a fix after the base layers are frozen can be made in
+metal only, and the top is placed so that its global routes no longer hang
+on one placement seed.
+
+Changes since release 1.1
+-------------------------
+
+* **Spare cells.** Both levels hold clusters of tied-off spare cells: 10
+  clusters of 23 spares in each partition and 18 at the top, 1.11% and
+  1.40% of the placed standard cells, every standard cell within 40 um of a
+  cluster (Cessnock-LPM specification, section Spare cells; Cessnock-LPM
+  integration note, section Spare cells). Their leakage at SS is 25.0 uW in
+  all, 0.43% of the design's. The plain channels of the top hold no cell
+  beyond 16 um from the spine.
+* **Metal-only changes.** ``make eco-band`` and ``make eco-top`` apply a
+  change description to the level's signed-off database, and ``make
+  eco-signoff-band`` and ``make eco-signoff-top`` judge the variant with
+  sign-off's frozen check (Cessnock-LPM integration note, section Metal-only
+  changes). One trial at each level kept every cell in place
+  (``runs/eco_trials.rst``); no ECO is part of this release.
+* **Top placement.** The readout chain's gates are held by their pins, half
+  at each edge of the spine, cells that the placer leaves in a crossbar
+  window stay there, and the placer's routability target is 0.7. Global
+  routing of the top now ends with no overflow at placement seeds 1 to 6 and
+  two gcell edges over at seed 7, where release 1.1 gave 14 at seed 2 (runs
+  top-route-6 and top-route-7). The flow's seed is 1.
+* **Flow reports.** The flow's stage reports of the top time each corner in
+  a session of its own, and the global route stage prints the router's
+  final overflow.
+* **Views.** Every view of both levels was written again from the new
+  layouts. The partition's abstract (LEF) is unchanged. The slow-corner
+  insertion at the top's port registers, from which the top's constraints
+  widen the port budgets, is 462.0 ps (459.8 ps in release 1.1).
+
+Release commit
+--------------
+
+The release is built from a fresh clone of the release commit by the
+commands below, with ``--release``. The commit, the times and the verdicts
+of that build are recorded here once it has run.
+
+How the release is reproduced
+-----------------------------
+
+By the two commands of release 1.1 (below), from a fresh clone of the
+release commit beside the folder of locked limits.
+
+Views
+-----
+
+The views are those of release 1.1, listed below, written again from the
+new layouts. Their table, with each file's checksum, is generated from the
+release build's manifest once that build has run.
+
+Figures
+-------
+
+Figures of the layouts of commit 50be546, signed off as band-signoff-6 and
+top-signoff-5 with ``--record``. The own reports ran on the same layouts.
+
+================================== ======================== ================================================ ======================
+figure                             limit                    measured                                         run
+================================== ======================== ================================================ ======================
+verdict, partition                 SIGNOFF PASS             see section Release commit                       band-release-1.2
+verdict, top                       SIGNOFF PASS             see section Release commit                       top-release-1.2
+``clk_core`` period                0.853333 ns              setup +34.8 ps SS, hold +8.9 ps FF               band-signoff-6
+``clk_core`` period, top           0.853333 ns              setup +27.7 ps SS (``u_readout.cyc_q[5]`` to     top-signoff-5
+                                                            ``u_readout.phi_q[15]``), hold +10.5 ps FF
+flat timing, both levels           no negative slack        func: setup +18.5 ps SS, +214.3 ps FF, hold      ``make flat-timing``
+                                                            +28.8 ps SS, +9.0 ps FF. shift: setup
+                                                            +575.8 ps SS, hold +9.0 ps FF
+throughput                         38,000 cycles            35,024 cycles a snapshot                         top-signoff-5, bench
+                                                                                                             run ``workload``
+insertion, both levels             595 ps                   481.8 ps SS, 289.7 ps FF                         ``make flat-clock``
+skew, whole domain                 100 ps                   23.8 ps SS, 25.0 ps FF                           ``make flat-clock``
+skew split (DR-12)                 40 / 20 / 20 ps          13.5 / 5.7 / 12.8 ps SS, inside a partition,     ``make flat-clock``
+                                                            among the partition pins, top flops against
+                                                            the partitions' mean
+static drop, both levels summed    2% of 0.7 V              0.503% VDD, 0.654% VSS                           ``make ir-sum``
+static drop, top's share           1.5% (plan)              0.181% VDD, 0.221% VSS                           ``make ir-sum``
+static drop, partition's share     0.5% (plan)              0.322% VDD, 0.434% VSS                           ``make ir-sum``,
+                                                                                                             band-signoff-6
+static drop, top alone             2%                       0.69% VDD, 0.49% VSS                             top-signoff-5
+power on the workload, TT          none                     331.4 mW macro, 40.6 mW a partition              top-signoff-5,
+                                                                                                             band-signoff-6
+spare leakage, SS                  none                     2.56 uW a partition, 4.60 uW top, 25.0 uW in     ``make spare-leakage``
+                                                            all (0.43% of the design's leakage)
+spare cells                        1% of placed cells,      1.11% and 29.3 um partition, 1.40% and 37.2 um   ``make report-spares``
+                                   40 um reach              top
+partition outline                  11,250 um2 (goal)        11,246 um2, utilization 54.3% (54.0% without     band-signoff-6
+                                                            spares)
+top outline                        118,000 um2 (goal)       116,838 um2 (486.216 x 240.300 um)               top-signoff-5
+global routing overflow            none                     0 gcell edges, top and partition; top at         top-route-7,
+                                                            placement seeds 1 to 7: 0, 0, 0, 0, 0, 0, 2      band-route-5
+channels between partitions        12 um                    10.37 to 10.80 um                                ``make reports``
+hold buffers                       10% of cell area         5.46% partition, 3.14% top                       ``make reports``
+SLVT cells                         28% of cells             4.4% partition, 6.0% top                         ``make reports``
+cells, corrected plan              16,700 / 20,100 /        16,685 / 20,132 / 195,701 placed                 ``make reports``
+                                   192,000 placed
+coverage, top                      90%                      lines 98.95%, branches 98.12%                    top-signoff-5
+coverage, partition                90%                      lines 99.12%, branches 98.61%                    band-signoff-6
+mutants caught, top                85%, 70% in control      28 of 30, 17 of 20                               top-signoff-5
+mutants caught, partition          85%, 70% in control      30 of 30, 20 of 20                               band-signoff-6
+faults of the own checks           every one caught         7 of 7 top, 1 of 1 partition                     top-signoff-5,
+                                                                                                             band-signoff-6
+DRC in the windows drawn           0 violations             0 in 245 of 1,225 windows top, 0 in 36 of 120    top-signoff-5,
+                                                            partition                                        band-signoff-6
+================================== ======================== ================================================ ======================
+
+The own gate-level checks passed on the same layouts: ``make scan-flush-band``,
+``scan-flush-top``, ``scan-capture-band``, ``scan-capture-top`` and
+``xprop-top``. Flat timing counts 294 unclocked registers, the spare flops,
+whose clocks are tied low.
+
+What is open
+------------
+
+* Global routing of the top ends two gcell edges over the derated capacity
+  at placement seed 7 (M4, real tracks free); seeds 1 to 6 end with none.
+* The top's five surviving mutants have no killing test. No port sequence
+  that the specification allows reaches them.
+* The spare flops and a functional change with an RTL patch have not been
+  tried in the ECO stage.
+* What was not run: a DRC of the whole die, a dynamic drop and current
+  density analysis, test pattern generation and fault coverage, and timing
+  of scan capture at speed.
+
 Release 1.1
 ===========
+
+Release 1.1 had the same RTL and constraints, and layouts without spare
+cells.
 
 What the release is
 -------------------
@@ -123,7 +263,7 @@ nothing, on a manifest that can't be read or lists no file, and on a line
 that it can't parse. ``make checks-test`` runs it on good and bad manifests
 (``tests/checks/test_release_views.py``).
 
-.. include:: release_views.inc
+.. include:: release_views_1_1.inc
 
 Figures
 -------

@@ -17,7 +17,9 @@ the release build of commit 3f4808c from a fresh clone, with
 top-route-5. eco-trial-band-1 and eco-trial-top-1 ran the metal-only ECO
 stage on scratch copies of those layouts with spare cells added, and
 judged the variants with ``--only frozen,equiv,routing,slack,drc,lvs``
-(SIGNOFF PARTIAL, all six passing).
+(SIGNOFF PARTIAL, all six passing). band-route-5 and top-route-7 hold the
+spare cells and are the layouts of release 1.2; eco-trial-band-2 and
+eco-trial-top-2 ran the stage on them.
 
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
 run                       level    stage reached            WNS (ps)  TNS (ps)  hold (ps) overflow   DRC   area (um2)     record
@@ -48,4 +50,10 @@ top-release-1.1           lpm_top  SIGNOFF PASS, release    +25.9     0         
 eco-trial-band-1          lpm_band ECO trial, frozen subset +46.2     0         +9.3      n/a        0     n/a            ``eco_trial_1.rst``
 eco-trial-top-1           lpm_top  ECO trial, frozen subset +25.9     0         +10.0     n/a        0     n/a            ``eco_trial_1.rst``
 top-route-6               lpm_top  routed, GDS              +15.3     0         -10.8     0          0     4,368.6 cells  ``top_route_6.rst``
+band-route-5              lpm_band routed, GDS, spares      +18.7     0         +9.0      0          0     3,141.7 cells  ``spare_cells.rst``
+band-signoff-6            lpm_band SIGNOFF PASS             +34.8     0         +8.9      0          0     11,246.0 die   ``signoff/lpm_band.txt``
+eco-trial-band-2          lpm_band ECO trial, frozen subset +34.8     0         +8.9      n/a        0     n/a            ``eco_trials.rst``
+top-route-7               lpm_top  routed, GDS, spares      +18.0     0         +10.9     0          0     4,396.9 cells  ``top_route_7.rst``
+top-signoff-5             lpm_top  SIGNOFF PASS             +27.7     0         +10.5     0          0     116,837.7 die  ``signoff/lpm_top.txt``
+eco-trial-top-2           lpm_top  ECO trial, frozen subset +27.7     0         +10.5     n/a        0     n/a            ``eco_trials.rst``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================

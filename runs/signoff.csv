@@ -12,16 +12,16 @@ lpm_band,synth_cells,16681
 lpm_band,timed_endpoints,18890
 lpm_band,wire_length_um,116196
 lpm_top,bench_snapshot_cycles,35024
-lpm_top,cell_area_um2,4375.47
+lpm_top,cell_area_um2,4396.88
 lpm_top,core_area_um2,116054
 lpm_top,die_area_um2,116838
 lpm_top,excepted_endpoints,280
 lpm_top,exceptions,13
-lpm_top,hold_slack_ns,0.010016
+lpm_top,hold_slack_ns,0.010531
 lpm_top,max_delays_ns,0.853
 lpm_top,period_ns,0.853333
-lpm_top,power_mw,334.36
-lpm_top,setup_slack_ns,0.025939
-lpm_top,synth_cells,20091
+lpm_top,power_mw,331.368
+lpm_top,setup_slack_ns,0.027736
+lpm_top,synth_cells,20132
 lpm_top,timed_endpoints,38356
-lpm_top,wire_length_um,526094
+lpm_top,wire_length_um,524115
