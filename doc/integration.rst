@@ -10,11 +10,14 @@ port budgets are derived in Constraints and budgets. This note repeats from
 them only what the integration needs.
 
 Every figure that a run produced stands in a table, with the run beside it.
-The current figures come from the layouts of commit b4cefee, with the
-partition at 54% utilization. They were read from the sign-off runs
-band-signoff-5 (partition) and top-signoff-4 (top), and from the project's
-own reports on the same layouts (``make flat-clock``, ``make flat-timing``,
-``make ir-sum`` and the gate-level checks). When the layouts are rebuilt,
+The current figures come from the layouts of release 1.2, commit 50be546,
+which hold spare cells at both levels (back ends band-route-5 and
+top-route-7), with the partition at 54.3% utilization (54.0% without the
+spares). They were read from the sign-off runs band-signoff-6 (partition,
+on the tree of commit 31c436b, whose partition is the same) and
+top-signoff-5 (top), and from the project's own reports on the same layouts
+(``make flat-clock``, ``make flat-timing``, ``make ir-sum``, ``make
+views-top`` and the gate-level checks). When the layouts are rebuilt,
 the tables are renewed and the text stays. SS is the slow corner with 5%
 OCV, TT the typical and FF the fast corner.
 
@@ -38,14 +41,14 @@ bump array on M9. The macro has 365 signal and clock pins.
 =============================== ================================= ===================
 item                            value                             run
 =============================== ================================= ===================
-outline of ``lpm_top``          486.216 x 240.300 um              top-signoff-4
+outline of ``lpm_top``          486.216 x 240.300 um              top-signoff-5
                                 (116,838 um2)
-outline of ``lpm_band``         113.184 x 99.360 um               band-signoff-5
+outline of ``lpm_band``         113.184 x 99.360 um               band-signoff-6
                                 (11,246 um2), 8 copies
-placed cells                    29,459 top, 20,496 a partition    top-signoff-4,
-                                                                  band-signoff-5
-power on the workload at TT     334.4 mW                          top-signoff-4
-snapshot throughput             35,024 cycles (limit 38,000)      top-signoff-4,
+placed cells                    29,589 top, 20,760 a partition    top-signoff-5,
+                                                                  band-signoff-6
+power on the workload at TT     331.4 mW                          top-signoff-5
+snapshot throughput             35,024 cycles (limit 38,000)      top-signoff-5,
                                                                   bench run
                                                                   ``workload``
 =============================== ================================= ===================
@@ -105,33 +108,36 @@ propagated, as min / mean / max in ps for each class of sink.
 =============================== ======== ========================= =========================
 sinks                           count    SS                        FF
 =============================== ======== ========================= =========================
-partition flops                 28,560   461.5 / 471.1 / 482.8     271.2 / 280.3 / 290.1
-top flops                       6,583    454.4 / 467.8 / 478.8     263.0 / 274.0 / 281.3
-``fakeram7_128x64`` ``clk``     8        464.6 / 468.0 / 474.2     278.2 / 282.0 / 287.3
-``fakeram7_64x256`` ``clk``     8        465.9 / 469.4 / 475.6     278.1 / 281.9 / 287.2
-``fakeregfile_128x64`` ``rclk`` 16       462.6 / 469.1 / 478.3     271.9 / 277.6 / 284.9
-``fakeregfile_128x64`` ``wclk`` 16       462.1 / 469.4 / 479.3     271.7 / 277.1 / 284.0
-partition clock pins            8        259.9 / 262.5 / 267.0     158.7 / 162.0 / 166.5
+partition flops                 28,560   457.9 / 471.7 / 480.8     265.0 / 276.1 / 288.2
+top flops                       6,583    458.8 / 468.9 / 474.7     264.7 / 270.9 / 275.3
+``fakeram7_128x64`` ``clk``     8        467.3 / 472.2 / 477.6     273.0 / 278.6 / 285.2
+``fakeram7_64x256`` ``clk``     8        466.4 / 471.3 / 476.6     268.8 / 274.4 / 281.0
+``fakeregfile_128x64`` ``rclk`` 16       464.6 / 472.5 / 480.9     274.1 / 281.1 / 289.1
+``fakeregfile_128x64`` ``wclk`` 16       467.0 / 474.2 / 481.8     275.8 / 282.2 / 289.7
+partition clock pins            8        255.4 / 258.0 / 261.1     149.3 / 155.4 / 162.2
 =============================== ======== ========================= =========================
 
 All rows come from ``make flat-clock`` on both levels flat. The summary below
-takes the 35,191 flop and SRAM clock pins together. The latest sink is a
-partition flop at both corners (``u_band4/u_xbar_tx.data_q[7]``), and the
-earliest a top flop (``u_bcast.e1_data_q[132]``). The mean over all sinks
-comes from the arrival files that ``make flat-clock`` writes. The top's
-flops lie 16.6 ps (SS) and 17.3 ps (FF) at most from the partitions' mean
-flop arrival, against a budget of 20 ps (Cessnock-LPM specification,
-section Clocking).
+takes the 35,191 flop and SRAM clock pins together. The latest sink is
+the ``wclk`` of a partition's ``fakeregfile_128x64`` at both corners
+(``u_band6/g_lane[0].u_bank.u_ram`` at SS, ``u_band4/g_lane[0].u_bank.u_ram``
+at FF). The earliest is a partition flop at SS
+(``u_band3/u_xbar_rx.pair_data_q[10]``) and a top flop at FF
+(``u_readout.g_ring[3].entry_q[26][4]``). The mean over all sinks comes
+from the arrival files that ``make flat-clock`` writes. The top's flops lie
+12.8 ps (SS) and 11.3 ps (FF) at most from the partitions' mean flop
+arrival, against a budget of 20 ps (Cessnock-LPM specification, section
+Clocking).
 
 =============================================== ============ ============ ======================
 figure                                          SS           FF           run
 =============================================== ============ ============ ======================
-mean insertion over all flops and SRAMs         470.4 ps     279.1 ps     ``make flat-clock``
-earliest sink (a top flop)                      454.4 ps     263.0 ps     ``make flat-clock``
-latest sink, limit 595 ps                       482.8 ps     290.1 ps     ``make flat-clock``
-latest sink, derated 5%, not judged             507.0 ps     304.6 ps     ``make flat-clock``
-skew over the whole domain, limit 100 ps        28.4 ps      27.2 ps      ``make flat-clock``
-margin of the latest sink to the DSP's 595 ps   112.2 ps                  ``make flat-clock``
+mean insertion over all flops and SRAMs         471.1 ps     275.1 ps     ``make flat-clock``
+earliest sink                                   457.9 ps     264.7 ps     ``make flat-clock``
+latest sink, limit 595 ps                       481.8 ps     289.7 ps     ``make flat-clock``
+latest sink, derated 5%, not judged             505.8 ps     304.2 ps     ``make flat-clock``
+skew over the whole domain, limit 100 ps        23.8 ps      25.0 ps      ``make flat-clock``
+margin of the latest sink to the DSP's 595 ps   113.2 ps                  ``make flat-clock``
 =============================================== ============ ============ ======================
 
 The DSP side
@@ -160,18 +166,18 @@ for D = 0.
 
 Sign-off times one corner a session. It takes ``own`` from its own timing
 of the layout and ``own_slow`` from the file, so the DSP arrival that it
-assumed is the mean plus D of the table below. At SS this lies 4.8 ps above
+assumed is the mean plus D of the table below. At SS this lies 3.3 ps above
 595 ps, which is the safe side, because sign-off reads our port registers'
-mean 3.7 ps later than the insertion file does. Against a DSP at exactly
-595 ps the ingress inputs' setup at SS would keep 30.7 ps instead of 25.9 ps.
+mean 2.6 ps later than the insertion file does. Against a DSP at exactly
+595 ps the ingress inputs' setup at SS would keep 35.0 ps instead of 31.7 ps.
 
 =============================================== ============ ============ ============ ==========================
 figure                                          SS           TT           FF           run
 =============================================== ============ ============ ============ ==========================
-``own_slow`` in the insertion file              459.8 ps                               ``make insertion-top``
-mean arrival at our port registers (``own``)    463.5 ps     341.8 ps     273.3 ps     top-signoff-4
-D in the applied constraints                    136.3 ps     100.5 ps     80.4 ps      top-signoff-4
-DSP flops' arrival assumed (``own`` + D)        599.8 ps     442.3 ps     353.7 ps     top-signoff-4
+``own_slow`` in the insertion file              462.0 ps                               ``make insertion-top``
+mean arrival at our port registers (``own``)    464.6 ps     340.6 ps     270.7 ps     top-signoff-5
+D in the applied constraints                    133.7 ps     98.0 ps      77.9 ps      top-signoff-5
+DSP flops' arrival assumed (``own`` + D)        598.3 ps     438.6 ps     348.7 ps     top-signoff-5
 =============================================== ============ ============ ============ ==========================
 
 What the chip must do. The chip's tree delivers ``clk_core`` so that the
@@ -188,25 +194,25 @@ side stands in the first table below. The second gives the window of DSP
 arrivals that the current layout tolerates, taken from the first.
 
 The margin table gives the worst slack of the DSP ports' paths in the top's
-sign-off, in func, in ps, from the timing table of top-signoff-4, which
+sign-off, in func, in ps, from the timing table of top-signoff-5, which
 lists each endpoint's worst path. ``ig_valid`` and ``ig_sof`` reach the
 same frame machine registers, so their row gives the worst of the two.
 
 ====================== ================ ========= ========= ========= ======================================== ==============
 ports                  check            side      SS        FF        worst path at SS                         run
 ====================== ================ ========= ========= ========= ======================================== ==============
-``ig_valid ig_sof``    input setup      carries D 25.9      219.4     ``ig_sof`` to                            top-signoff-4
-                                                                      ``u_ingress.beat_q[0]``
-``ig_data``            input setup      carries D 32.3      237.9     ``ig_data[25]`` to                       top-signoff-4
-                                                                      ``u_ingress.e0_data_q[25]``
-``ig_ready``           output hold      carries D 155.6     73.3      ``u_ingress.ig_ready_q``                 top-signoff-4
-``snap_req``           output hold      carries D 183.7     81.7      ``u_ingress.snap_req_q``                 top-signoff-4
-``ig_valid ig_sof``    input hold       plain     64.6      31.5      ``ig_sof`` to                            top-signoff-4
-                                                                      ``u_ingress.frame_half_q``
-``ig_data``            input hold       plain     56.2      17.7      ``ig_data[231]`` to                      top-signoff-4
-                                                                      ``u_ingress.e0_data_q[231]``
-``ig_ready``           output setup     plain     63.3      254.6     ``u_ingress.ig_ready_q``                 top-signoff-4
-``snap_req``           output setup     plain     52.4      246.7     ``u_ingress.snap_req_q``                 top-signoff-4
+``ig_valid ig_sof``    input setup      carries D 34.3      221.9     ``ig_sof`` to                            top-signoff-5
+                                                                      ``u_ingress.owed_q``
+``ig_data``            input setup      carries D 31.7      259.9     ``ig_data[147]`` to                      top-signoff-5
+                                                                      ``u_ingress.e0_data_q[147]``
+``ig_ready``           output hold      carries D 176.2     89.7      ``u_ingress.ig_ready_q``                 top-signoff-5
+``snap_req``           output hold      carries D 194.3     88.1      ``u_ingress.snap_req_q``                 top-signoff-5
+``ig_valid ig_sof``    input hold       plain     55.4      29.2      ``ig_sof`` to                            top-signoff-5
+                                                                      ``u_ingress.bind_q``
+``ig_data``            input hold       plain     60.2      29.3      ``ig_data[202]`` to                      top-signoff-5
+                                                                      ``u_ingress.e0_data_q[202]``
+``ig_ready``           output setup     plain     60.9      242.1     ``u_ingress.ig_ready_q``                 top-signoff-5
+``snap_req``           output setup     plain     53.1      236.3     ``u_ingress.snap_req_q``                 top-signoff-5
 ====================== ================ ========= ========= ========= ======================================== ==============
 
 The window table gives the DSP flops' arrival after our pin, in ps. The
@@ -216,17 +222,20 @@ latest is the assumed arrival plus the smallest slack that carries D.
 ======== ============ ============ ============ =======================================
 corner   earliest     assumed      latest       run
 ======== ============ ============ ============ =======================================
-SS       411.1        599.8        625.7        top-signoff-4, from the tables above
-FF       255.6        353.7        427.0        top-signoff-4, from the tables above
+SS       411.5        598.3        630.0        top-signoff-5, from the tables above
+FF       241.5        348.7        436.8        top-signoff-5, from the tables above
 ======== ============ ============ ============ =======================================
 
-The tight end is the setup of ``ig_sof`` at SS, which is also the worst
-setup of the whole top in func (Known weaknesses). ``ig_valid`` and
-``ig_sof`` select the frame machine's next state, so they pass more logic
-than ``ig_data``. A chip figure other than 595 ps needs the ports timed
-again with that figure in place of 595 ps (``dsp_insertion`` in the top's
-SDC), in the top's sign-off and in the flat timing. Inside the window the
-current layout would pass. Outside it the layout has to change.
+The tight end is the setup of ``ig_data`` at SS, 31.7 ps into
+``u_ingress.e0_data_q[147]``, with ``ig_sof`` at 34.3 ps. Neither is the
+worst setup of the whole top in func, which lies inside the readout (Known
+weaknesses). ``ig_valid`` and ``ig_sof`` select the frame machine's next
+state, so they pass more logic than ``ig_data``, yet in this layout
+``ig_sof`` keeps 2.6 ps more slack. A chip figure other than 595 ps needs
+the ports timed again with that figure in place of 595 ps
+(``dsp_insertion`` in the top's SDC), in the top's sign-off and in the flat
+timing. Inside the window the current layout would pass. Outside it the
+layout has to change.
 
 ``clk_mgmt``
 ------------
@@ -239,7 +248,7 @@ budgets. The register port's budgets count from the mean arrival at our
 =============================================== ============ ============ ============ ==============
 figure                                          SS           TT           FF           run
 =============================================== ============ ============ ============ ==============
-mean ``clk_mgmt`` arrival at our registers      133.3 ps     101.1 ps     82.7 ps      top-signoff-4
+mean ``clk_mgmt`` arrival at our registers      124.7 ps     95.4 ps      78.3 ps      top-signoff-5
 =============================================== ============ ============ ============ ==============
 
 Nothing in the chip may time ``clk_mgmt`` against ``clk_core``. The only
@@ -260,15 +269,15 @@ the pin centres in the abstract.
 edge      layer   span (um)                 source             pins
 ========= ======= ========================= ================== ===========================================
 west      M4      y 114.444 to 139.308      abstract of        ``ig_valid``, ``ig_sof``, ``ig_data[0]`` to
-                                            commit b4cefee     ``ig_data[255]``, ``ig_ready``, ``snap_req``
+                                            commit 50be546     ``ig_data[255]``, ``ig_ready``, ``snap_req``
 north     M7      x 243.216                 abstract of        ``clk_core``
-                                            commit b4cefee
+                                            commit 50be546
 north     M5, M7  x 239.052 to 247.312      abstract of        ``clk_mgmt``, ``rst_n``, ``reg_*``
-                                            commit b4cefee
+                                            commit 50be546
 south     M5, M7  x 239.052 to 247.312      abstract of        ``scan_en``, ``scan_in[8:0]``,
-                                            commit b4cefee     ``scan_out[8:0]``
+                                            commit 50be546     ``scan_out[8:0]``
 die       M8, M9  the M8/M9 mesh            abstract of        ``VDD``, ``VSS`` (every M8 and M9 strap,
-                                            commit b4cefee     fed at the bumps of section Power)
+                                            commit 50be546     fed at the bumps of section Power)
 ========= ======= ========================= ================== ===========================================
 
 Budgets in func, from ``constraints/lpm_top.sdc``. Every delay counts from
@@ -310,9 +319,9 @@ Notes on the table:
 * ``reg_addr[1:0]`` and ``reg_wdata[31:16]`` reach no register. The chip
   still drives them.
 
-The register port's worst slacks in func are 1,937.4 ps of input setup and
-1,978.3 ps of output setup at SS, and 31.6 ps of input hold and 108.8 ps of
-output hold at FF (top-signoff-4).
+The register port's worst slacks in func are 1,962.8 ps of input setup and
+1,953.2 ps of output setup at SS, and 32.7 ps of input hold and 102.9 ps of
+output hold at FF (top-signoff-5).
 
 In shift both clocks run at 10 ns. Every port then gets the tester's 30% of
 the period, 3.0 ns of input or output delay with a minimum of 0, against the
@@ -369,11 +378,11 @@ bench check runs the same runs.
 =========== ====================================================================== ================
 bench       runs                                                                   run
 =========== ====================================================================== ================
-top         ``regs``, ``workload``, ``single``, ``average``, ``frames``, ``full``, top-signoff-4,
+top         ``regs``, ``workload``, ``single``, ``average``, ``frames``, ``full``, top-signoff-5,
             ``clear``, ``stop``, ``reset``, ``first_access``, each BENCH PASS      bench check
-partition   ``rounds``, ``faults``, each BENCH PASS                                band-signoff-5,
+partition   ``rounds``, ``faults``, each BENCH PASS                                band-signoff-6,
                                                                                    bench check
-top, fault  crossbar made 7 cycles long (``tests/faults/xbar_seven_cycles.patch``) top-signoff-4,
+top, fault  crossbar made 7 cycles long (``tests/faults/xbar_seven_cycles.patch``) top-signoff-5,
             fails run ``workload`` at ``a_xbar_send``                              faults check
 =========== ====================================================================== ================
 
@@ -420,15 +429,15 @@ clocks must run while ``rst_n`` is low.
 ======================== ============================== ===================================================
 result                   run                            check
 ======================== ============================== ===================================================
-BENCH PASS               top-signoff-4, bench check     bench runs ``reset`` (resets in mid-traffic and in
+BENCH PASS               top-signoff-5, bench check     bench runs ``reset`` (resets in mid-traffic and in
                                                         every phase of the register handshake) and
                                                         ``first_access`` (an access held through the
                                                         release), at RTL
 BENCH PASS               ``make xprop-top``, layouts    no control output unknown after a 40 ns reset from
-                         of commit b4cefee              X, idle inputs only, at RTL and with the routed
+                         of commit 50be546              X, idle inputs only, at RTL and with the routed
                                                         partition netlist (27 samples in reset, 3,044
                                                         after it)
-+780.0 ps                top-signoff-4                  recovery of ``rst_n`` to the synchronizers, SS
++782.2 ps                top-signoff-5                  recovery of ``rst_n`` to the synchronizers, SS
 ======================== ============================== ===================================================
 
 Scan
@@ -436,8 +445,10 @@ Scan
 
 Every flop is a scan flop, except the four flops of the two reset
 synchronizers, which need an asynchronous reset that the kit's scan flop
-lacks (Cessnock-LPM specification, section Modes of operation). There are
-nine chains.
+lacks (Cessnock-LPM specification, section Modes of operation), and the
+spare flops, which stay off the chains with their clock and scan pins tied
+low (section Spare cells). Timing counts the 294 spare flops as unclocked
+registers. There are nine chains.
 
 * Chain ``c`` for ``c = 0 .. 7`` runs from ``scan_in[c]`` through the top's
   ``clk_core`` flops on partition ``c``'s side of the die, then the lockup
@@ -451,8 +462,8 @@ nine chains.
 * Each lockup latch is a ``DLLx1_ASAP7_75t_L`` on ``clk_core``, open while
   the clock is low. It holds the top's last bit for half a cycle, so that the
   partition's later clock cannot take the next one. In func the path into
-  the latch is short, so the latch borrows no time (setup +74.0 ps at SS
-  into ``u_band0_scan_lockup``, the least of the eight, top-signoff-4).
+  the latch is short, so the latch borrows no time (setup +79.9 ps at SS
+  into ``u_band5_scan_lockup``, the least of the eight, top-signoff-5).
 * The scan flop has an inverted output only, so the chains invert at
   places. Patterns come from the routed netlists and the chain files, since
   the RTL ties ``scan_out`` low and stitches no chain.
@@ -465,7 +476,7 @@ scan-flush-top``, which agrees with the chain files that the layouts write
 chain      clock      top flops  lockup latch  partition flops  length       run
 ========== ========== ========== ============= ================ ============ ===========================
 0          clk_core   819        1             3,570            4,389 flops  ``make scan-flush-top``,
-                                                                             layouts of commit b4cefee
+                                                                             layouts of commit 50be546
 1, 2       clk_core   823        1             3,570            4,393 flops  same
 3, 5, 6, 7 clk_core   824        1             3,570            4,394 flops  same
 4          clk_core   820        1             3,570            4,390 flops  same
@@ -497,19 +508,19 @@ in every shift cycle (Verification).
 ======================== ============================== ===================================================
 result                   run                            check
 ======================== ============================== ===================================================
-+578.7 ps                top-signoff-4                  shift setup at SS, partitions by their views
-+567.8 ps                ``make flat-timing``           shift setup at SS, both levels flat
-+8.1 ps                  ``make flat-timing``           shift hold at FF, both levels flat
++583.4 ps                top-signoff-5                  shift setup at SS, partitions by their views
++575.8 ps                ``make flat-timing``           shift setup at SS, both levels flat
++9.0 ps                  ``make flat-timing``           shift hold at FF, both levels flat
 pass, 0 errors           ``make scan-flush-band``,      every chain traced and flushed at gate level
                          ``make scan-flush-top``,
-                         layouts of commit b4cefee
+                         layouts of commit 50be546
 BENCH PASS               ``make scan-capture-top``,     11 captures (6 ``clk_core``, 5 ``clk_mgmt``),
-                         layouts of commit b4cefee,     210 of 210 clock gates open in at least one,
-                         simulator seed 1               33,408 of 35,141 ``clk_core`` flops and 71 of 71
+                         layouts of commit 50be546,     210 of 210 clock gates open in at least one,
+                         simulator seed 1               33,468 of 35,141 ``clk_core`` flops and 71 of 71
                                                         ``clk_mgmt`` flops capture a new value at least
                                                         once, 0 errors
 BENCH PASS               ``make scan-capture-band``,    3 captures, 24 of 24 clock gates open in at least
-                         layouts of commit b4cefee,     one, 2,493 of 3,570 flops capture a new value at
+                         layouts of commit 50be546,     one, 2,696 of 3,570 flops capture a new value at
                          simulator seed 1               least once, 0 errors
 ======================== ============================== ===================================================
 
@@ -533,10 +544,10 @@ straps of its net under the pad.
 =============================== ================================= ================================= ==============
 item                            VDD                               VSS                               run
 =============================== ================================= ================================= ==============
-bumps                           72, 12 columns of 6               72, 12 columns of 6               top-signoff-4
-bump centres, x                 13.108 + 40 i um, i = 0 .. 11     33.108 + 40 i um, i = 0 .. 11     top-signoff-4
-bump centres, y                 10.150 + 40 j um, j = 0 .. 5      30.150 + 40 j um, j = 0 .. 5      top-signoff-4
-feed points in sign-off         8 a bump, 576 in all              8 a bump, 576 in all              top-signoff-4
+bumps                           72, 12 columns of 6               72, 12 columns of 6               top-signoff-5
+bump centres, x                 13.108 + 40 i um, i = 0 .. 11     33.108 + 40 i um, i = 0 .. 11     top-signoff-5
+bump centres, y                 10.150 + 40 j um, j = 0 .. 5      30.150 + 40 j um, j = 0 .. 5      top-signoff-5
+feed points in sign-off         8 a bump, 576 in all              8 a bump, 576 in all              top-signoff-5
 =============================== ================================= ================================= ==============
 
 The chip puts a bump of the right net on each site, or feeds the M9 straps
@@ -554,13 +565,13 @@ the supply of 0.7 V that its drop analysis uses.
 ======================================================= ============================== ==============================
 figure                                                  value                          run
 ======================================================= ============================== ==============================
-power of the macro                                      334.4 mW                       top-signoff-4
-of which the partitions, at their own run's power       328.1 mW (8 x 41.01 mW)        top-signoff-4, band-signoff-5
-of which the top's own cells                            6.3 mW                         top-signoff-4
-current of each rail                                    478 mA                         top-signoff-4
-current of each rail into one partition                 58.6 mA                        band-signoff-5
-mean current a bump                                     6.6 mA                         top-signoff-4
-largest current in one segment of the grid              3.45 mA VDD, 2.89 mA VSS       top-signoff-4, not judged
+power of the macro                                      331.4 mW                       top-signoff-5
+of which the partitions, at their own run's power       325.0 mW (8 x 40.63 mW)        top-signoff-5, band-signoff-6
+of which the top's own cells                            6.3 mW                         top-signoff-5
+current of each rail                                    473 mA                         top-signoff-5
+current of each rail into one partition                 58.0 mA                        band-signoff-6
+mean current a bump                                     6.6 mA                         top-signoff-5
+largest current in one segment of the grid              3.42 mA VDD, 2.87 mA VSS       top-signoff-5, not judged
 ======================================================= ============================== ==============================
 
 The static drop is analyzed with ideal sources at the bumps for the top
@@ -570,26 +581,27 @@ partition, the top's drop at its pins to the partition's own worst drop.
 ======================================================= ============================ ============================ =================
 figure                                                  VDD                          VSS                          run
 ======================================================= ============================ ============================ =================
-top alone, worst anywhere                               4.89 mV (0.70%)              3.71 mV (0.53%)              top-signoff-4
-partition alone                                         2.25 mV (0.32%)              3.00 mV (0.43%)              band-signoff-5
-top's share at the partitions' pins, worst              1.282 mV (0.183%),           1.558 mV (0.223%),           ``make ir-sum``
+top alone, worst anywhere                               4.84 mV (0.69%)              3.45 mV (0.49%)              top-signoff-5
+partition alone                                         2.25 mV (0.32%)              3.04 mV (0.43%)              band-signoff-6
+top's share at the partitions' pins, worst              1.270 mV (0.181%),           1.544 mV (0.221%),           ``make ir-sum``
                                                         ``u_band0``                  ``u_band4``
-both levels summed, worst                               3.536 mV (0.505%),           4.555 mV (0.651%),           ``make ir-sum``
+both levels summed, worst                               3.524 mV (0.503%),           4.579 mV (0.654%),           ``make ir-sum``
                                                         ``u_band0``                  ``u_band4``
 requirement, pad to transistor                          14.0 mV (2%)                 14.0 mV (2%)                 requirements
-left to the chip                                        10.46 mV (1.49%)             9.45 mV (1.35%)              2% less the sum
+left to the chip                                        10.48 mV (1.50%)             9.42 mV (1.35%)              2% less the sum
 ======================================================= ============================ ============================ =================
 
 The requirements allow 2% of each rail from the pad to the transistor.
 Sign-off places ideal sources at our bump sites, so our figures count the
 drop from the bump site to the transistor. What the sum leaves is the
 chip's share between its pads and our bump sites. The top's worst drop
-lies at cells of the spine (VDD at a gate 1.3 um from the north row's pins,
-VSS at a clock buffer mid-spine), not at the partitions' supply pins, so it
+lies at cells of the spine (VDD at a clock buffer 1.35 um from the south
+row's pins, VSS at a clock buffer at the spine's west end, beside the
+ingress pins), not at the partitions' supply pins, so it
 does not add to a partition's drop. The plan split the 2% as 1.5% at the
 top and 0.5% in a partition (Design review, DR-11). Both levels keep to it.
-The top's share at the partitions' pins is 0.183% of VDD and 0.223% of VSS,
-and the partition's own drop is 0.322% and 0.428%. The chip's share above
+The top's share at the partitions' pins is 0.181% of VDD and 0.221% of VSS,
+and the partition's own drop is 0.322% and 0.434%. The chip's share above
 follows the measured drop, not that split.
 
 ``make ir-sum`` reads the copies of the two sign-off runs' voltages that
@@ -654,34 +666,35 @@ Known weaknesses
 * **One set of parasitics.** The kit's extraction gives one set of
   parasitics, and every corner is timed with it. The SS and FF parasitic
   files of each level are the same.
-* **Margin at the ingress.** The top's worst setup in func at SS ends
-  at a port endpoint, +25.9 ps from ``ig_sof`` into
-  ``u_ingress.beat_q[0]``. Each top chain ends on a register beside
-  its partition's ``scan_in``, so the lockup latches borrow nothing and do
-  not set the figure. The worst path into a flop from inside the top
-  reads +27.5 ps in sign-off. This margin, with the 4.8 ps by which
-  sign-off's assumed DSP arrival lies above 595 ps, is all that a later
-  chip tree may take from the ingress (section Clock).
+* **Margin at the ingress.** The ingress's worst setup in func at SS is
+  +31.7 ps, from ``ig_data[147]`` into ``u_ingress.e0_data_q[147]``
+  (``ig_sof`` +34.3 ps into ``u_ingress.owed_q``). The top's worst setup
+  in func at SS lies inside the top, +27.7 ps from ``u_readout.cyc_q[5]``
+  into ``u_readout.phi_q[15]`` in sign-off. Each top chain ends on a
+  register beside its partition's ``scan_in``, so the lockup latches
+  borrow nothing and do not set the figure. The ingress margin, with the
+  3.3 ps by which sign-off's assumed DSP arrival lies above 595 ps, is all
+  that a later chip tree may take from the ingress (section Clock).
 * **Partitions timed by their views.** The top's sign-off times each
   partition by its Liberty view, which leaves out the paths inside it.
   Both levels flat are timed by the project's own ``make flat-timing``,
-  whose worst setup at SS, +21.2 ps, lies on the input path from
-  ``ig_data[82]`` into ``u_ingress.e0_data_q[82]``, which sign-off reads
-  at +33.3 ps. The partitions' cross-level hold budget of
-  -35 ps is an estimate (Constraints and budgets, section Partition port
-  budgets).
+  whose worst setup at SS, +18.5 ps, lies on the path from
+  ``u_readout.cyc_q[5]`` into ``u_readout.phi_q[15]`` inside the top,
+  which sign-off reads at +27.7 ps. The partitions' cross-level hold
+  budget of -35 ps is an estimate (Constraints and budgets, section
+  Partition port budgets).
 * **The DSP side at TT and FF.** D at TT and FF rests on the assumption
   that the chip's tree scales with ours. The chip confirms its own figures.
 * **Scan capture.** The capture checks simulate with zero delay. They check
   each flop's capture against its own D, not the circuit's timing, and
   capture at speed is not timed. Every clock gate opens in at least one
-  capture, but 1,733 of the 35,141 ``clk_core`` flops never capture a value
+  capture, but 1,673 of the 35,141 ``clk_core`` flops never capture a value
   other than their load. No test patterns have been generated and no fault
   coverage has been measured.
 * **Global routing.** Global routing ends with no gcell edge over the
   derated capacity at both levels. The top's placement keeps to that at
   the flow's placement seed, not at every seed: over seeds 1 to 7 it
-  ended with 0, 14, 0, 0, 1, 1 and 0 edges a track over (run top-route-5).
+  ended with 0, 0, 0, 0, 0, 0 and 2 edges a track over (run top-route-7).
   Detailed routing is clean at both levels.
 * **Mutants.** The top's bench leaves five drawn mutants alive (28 of 30
   caught, 17 of 20 in control logic). No port sequence that the
@@ -701,25 +714,27 @@ Known weaknesses
 ============================================================ ================================================== ===========================
 figure                                                       value                                              run
 ============================================================ ================================================== ===========================
-worst setup at the top, func, SS                             +25.9 ps, ``ig_sof`` to                            top-signoff-4
-                                                             ``u_ingress.beat_q[0]``
-worst setup into a flop from inside the top, func, SS        +27.5 ps, ``u_readout.round_q[1]`` to              top-signoff-4
-                                                             ``u_readout.ds_a_q[15]``
-worst setup into a lockup latch, func, SS                    +74.0 ps, ``u_seq.port_round_q[0]`` to             top-signoff-4
-                                                             ``u_band0_scan_lockup``
-worst hold at the top, FF                                    +10.0 ps, ``u_mgmt_if.rdata_q[25]`` to             top-signoff-4
-                                                             ``u_mgmt_if.rdata_q[24]`` (scan input)
-worst setup across the levels, func, SS                      +21.2 ps, ``ig_data[82]`` to                       ``make flat-timing``
-                                                             ``u_ingress.e0_data_q[82]``, a port path
-worst hold across the levels, FF                             +8.1 ps, inside a partition                        ``make flat-timing``
-DRC windows checked, no violation                            245 of 1,225 top, 36 of 120 partition              top-signoff-4,
-                                                                                                                band-signoff-5
-markers in rules that stock blocks break, not judged         272,771 in 15 rules top, 18,967 in 11 partition    top-signoff-4,
-                                                                                                                band-signoff-5
-global routing over the derated capacity                     none, top and partition                            top-route-5,
-                                                                                                                band-route-4
-mutants caught at the top                                    28 of 30, 17 of 20 in control                      top-signoff-4
-``clk_core`` flops that never capture a new value            1,733 of 35,141                                    ``make scan-capture-top``
+worst setup at the top, func, SS                             +27.7 ps, ``u_readout.cyc_q[5]`` to                top-signoff-5
+                                                             ``u_readout.phi_q[15]``
+worst setup into a flop from inside the top, func, SS        +27.7 ps, ``u_readout.cyc_q[5]`` to                top-signoff-5
+                                                             ``u_readout.phi_q[15]``
+worst setup into a lockup latch, func, SS                    +79.9 ps, ``u_seq.port_round_q[15]`` to            top-signoff-5
+                                                             ``u_band5_scan_lockup``
+worst hold at the top, FF                                    +10.5 ps,                                          top-signoff-5
+                                                             ``u_readout.g_ring[1].entry_q[0][1]`` to
+                                                             ``u_readout.g_ring[1].entry_q[1][4]`` (scan
+                                                             input)
+worst setup across the levels, func, SS                      +18.5 ps, ``u_readout.cyc_q[5]`` to                ``make flat-timing``
+                                                             ``u_readout.phi_q[15]``, inside the top
+worst hold across the levels, FF                             +9.0 ps, inside a partition                        ``make flat-timing``
+DRC windows checked, no violation                            245 of 1,225 top, 36 of 120 partition              top-signoff-5,
+                                                                                                                band-signoff-6
+markers in rules that stock blocks break, not judged         271,402 in 15 rules top, 19,569 in 11 partition    top-signoff-5,
+                                                                                                                band-signoff-6
+global routing over the derated capacity                     none, top and partition                            top-route-7,
+                                                                                                                band-route-5
+mutants caught at the top                                    28 of 30, 17 of 20 in control                      top-signoff-5
+``clk_core`` flops that never capture a new value            1,673 of 35,141                                    ``make scan-capture-top``
 ============================================================ ================================================== ===========================
 
 Hand-off views
@@ -772,23 +787,23 @@ source latency. Their clock tree paths are nominal, from a ``clk_core`` pin
 with no driver and no slew. The session fails when the model's tree paths at
 the lowest slew lie more than 1 ps from the earliest and latest nominal
 arrival at the sinks. Figures of ``make views-top`` on the layouts of commit
-b4cefee (``build/lpm_top/views/insertion_*.txt``), in ps. Func and shift
+50be546 (``build/lpm_top/views/insertion_*.txt``), in ps. Func and shift
 give the same.
 
 ============================================= ================ ================
 ``clk_core``                                  SS               FF
 ============================================= ================ ================
-model ``max_clock_tree_path``, lowest slew    467.4            283.6
-model ``min_clock_tree_path``, lowest slew    236.6            146.5
-top flops (6,583), nominal                    426.3 to 462.9   249.4 to 274.5
-partitions' flops by their view, nominal      428.7 to 467.4   256.3 to 283.6
-lockup latches (8), nominal, earliest         236.6            146.5
-top flops, derated by 5%                      405.0 to 486.1   237.0 to 288.2
-model ``minimum_period``                      830.5            478.4
+model ``max_clock_tree_path``, lowest slew    470.0            284.6
+model ``min_clock_tree_path``, lowest slew    237.1            139.9
+top flops (6,583), nominal                    437.8 to 463.0   253.9 to 270.4
+partitions' flops by their view, nominal      431.8 to 469.9   254.5 to 284.6
+lockup latches (8), nominal, earliest         237.1            139.9
+top flops, derated by 5%                      415.9 to 486.2   241.2 to 283.9
+model ``minimum_period``                      835.4            468.8
 ============================================= ================ ================
 
-The model's ``clk_mgmt`` tree paths read 116.3 to 121.1 ps at SS and 72.7
-to 76.0 ps at FF. The abstract's check (same run) found all 365 signal pins
+The model's ``clk_mgmt`` tree paths read 111.4 to 116.0 ps at SS and 71.2
+to 74.3 ps at FF. The abstract's check (same run) found all 365 signal pins
 on an edge and clear of obstructions, 30 M8 straps of ``VDD`` and 29 of
 ``VSS``, 60 M9 straps of each, and at least two straps of its own net under
 the 16 um pad of each of the 144 bumps.
@@ -796,19 +811,19 @@ the 16 um pad of each of the 144 bumps.
 What the integration must know:
 
 * ``min_clock_tree_path`` is set by the lockup latches beside the partition
-  pins, 189.7 ps (SS) and 102.9 ps (FF) before the earliest flop. The flops
-  of both levels lie within 41.1 ps at SS and 34.2 ps at FF. A chip flow
+  pins, 194.7 ps (SS) and 114.0 ps (FF) before the earliest flop. The flops
+  of both levels lie within 38.1 ps at SS and 30.7 ps at FF. A chip flow
   that takes the block's insertion from the model's tree paths before its
   own tree is built should take the flops' figures above.
 * The model's tree starts at a pin with no driver, and its figures lie up
-  to 28 ps below those of section Clock, which drive ``clk_core`` with
+  to 26 ps below those of section Clock, which drive ``clk_core`` with
   ``BUFx4_ASAP7_75t_R`` as the constraints do. Section Clock's figures are
   the ones that our constraints and sign-off assume.
 * The models have setup and hold arcs on ``rst_n`` against both clocks. Our
   constraints bound ``rst_n`` to one core period with
   ``-ignore_clock_latency`` and do not check its removal, and the model
   writer leaves such exceptions out. The chip sets the same two exceptions.
-* A model's ``area`` is its cells' area (48,320.0 um2 for the top). The
+* A model's ``area`` is its cells' area (48,491.2 um2 for the top). The
   outline is the LEF's ``SIZE``, 486.216 x 240.3 um.
 * The top's GDS holds the shapes of the cells that both levels use twice,
   with the same geometry, since the merge adds the partition's copy of each
@@ -960,6 +975,8 @@ What is not covered yet
 * The DRT-1231 retry has not yet been needed in a run.
 
 Trials of the stage at each level are recorded in ``runs/``. The first,
-on scratch copies of the release layouts with spare cells added, is
-``runs/eco_trial_1.rst``. The trials on the release base are run once the
-spare clusters are in it.
+on scratch copies of the release 1.1 layouts with spare cells added, is
+``runs/eco_trial_1.rst``. The trials on the release 1.2 layouts, which hold
+the spare clusters, are in ``runs/eco_trials.rst``: ``band_nand2_clone``
+on the partition passed the frozen subset, 6 of 6 checks PASS, and the
+result of ``top_inv_clone`` on the top is recorded there.

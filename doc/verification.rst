@@ -180,6 +180,14 @@ no flop unpulsed.
 Results
 -------
 
+On the layouts of release 1.2 (commit 50be546, with spare cells), both runs
+gave BENCH PASS with no error in any check. The spare flops (54 at the top,
+30 a partition) are allowed off the chains, since their clock and scan pins
+are tied low, and are not captured. At the top 33,468 of the 35,141
+``clk_core`` flops and all 71 ``clk_mgmt`` flops changed at least once; in
+the partition 2,696 of the 3,570 flops did. The tables below are of the
+earlier run, on the layouts of commit b4cefee (release 1.1).
+
 Run of ``make scan-capture-top`` in the own checks on the layouts of commit
 b4cefee (simulator seed 1, 3 threads): BENCH PASS. The search found 7 solved
 loads (4 on ``clk_core``, 3 on ``clk_mgmt``) in a cone of 2,314 nodes with
@@ -336,8 +344,9 @@ What is left out
 * In the run on commit 53925f7 each tap gate of the top was open in one or
   two captures only, because the four enables are decoded from the same
   flops.
-* 1,733 ``clk_core`` flops of the top and 1,077 of the partition never
-  changed in any capture. The search looks for a change of each flop in
+* 1,673 ``clk_core`` flops of the top and 874 of the partition never
+  changed in any capture on the layouts of release 1.2 (1,733 and 1,077 on
+  those of release 1.1). The search looks for a change of each flop in
   ``clk_mgmt`` only.
 * One simulator seed. The random bits of every load come from it.
 
@@ -437,8 +446,8 @@ Known weaknesses
   capture of each flop against its own D, not the circuit's timing, and
   compares only the ``scan_out`` ports, not the functional outputs. Every
   clock gate is opened in some capture, but the loads are not ATPG patterns
-  and there is no fault coverage figure. 1,733 ``clk_core`` flops of the top
-  and 1,077 of the partition never change in any capture.
+  and there is no fault coverage figure. 1,673 ``clk_core`` flops of the top
+  and 874 of the partition never change in any capture (release 1.2).
 * The scan capture runs that must fail ran on the signed-off partition but
   on an earlier build of the top, not on the top of commit 53925f7 or of
   commit b4cefee (section Scan capture).
