@@ -748,8 +748,8 @@ all eight instances. It writes ``build/handoff/MANIFEST.txt`` with each
 file's size in bytes and its SHA-256. The text views are also committed in
 ``handoff/``, and sign-off's ``rebuilt`` check holds them equal to the ones
 just built (Hand-off text views). The Cessnock-LPM release notes, section
-Views, give the manifest of the release 1.1 build, which was made from a
-fresh clone of the release commit 3f4808c, on the layouts of commit b4cefee.
+Views, give the manifest of the release 1.2 build, which was made from a
+fresh clone of the release commit 43d769e, on the layouts of commit 50be546.
 
 ======================================== ================================================== ======================
 file                                     content                                            make target

@@ -19,7 +19,10 @@ stage on scratch copies of those layouts with spare cells added, and
 judged the variants with ``--only frozen,equiv,routing,slack,drc,lvs``
 (SIGNOFF PARTIAL, all six passing). band-route-5 and top-route-7 hold the
 spare cells and are the layouts of release 1.2; eco-trial-band-2 and
-eco-trial-top-2 ran the stage on them.
+eco-trial-top-2 ran the stage on them. band-release-1.2 and top-release-1.2
+are the release build of commit 43d769e from a fresh clone, with
+``--release``: the layouts came back as those of band-route-5 and
+top-route-7.
 
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
 run                       level    stage reached            WNS (ps)  TNS (ps)  hold (ps) overflow   DRC   area (um2)     record
@@ -56,4 +59,6 @@ eco-trial-band-2          lpm_band ECO trial, frozen subset +34.8     0         
 top-route-7               lpm_top  routed, GDS, spares      +18.0     0         +10.9     0          0     4,396.9 cells  ``top_route_7.rst``
 top-signoff-5             lpm_top  SIGNOFF PASS             +27.7     0         +10.5     0          0     116,837.7 die  ``signoff/lpm_top.txt``
 eco-trial-top-2           lpm_top  ECO trial, frozen subset +27.7     0         +10.5     n/a        0     n/a            ``eco_trials.rst``
+band-release-1.2          lpm_band SIGNOFF PASS, release    +34.8     0         +8.9      0          0     11,246.0 die   ``signoff/lpm_band_release.txt``
+top-release-1.2           lpm_top  SIGNOFF PASS, release    +27.7     0         +10.5     0          0     116,837.7 die  ``signoff/lpm_top_release.txt``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================

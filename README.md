@@ -16,7 +16,8 @@ Both levels hold spare-cell clusters for metal-only changes and are signed
 off on the layouts of commit 50be546: runs band-signoff-6 (on the tree of
 commit 31c436b, whose partition is the same) and top-signoff-5, each
 `signoff run ... --record` on 2026-12-24, and the own checks of the same
-layouts. The pictures in `doc/images/` are of the same layouts.
+layouts. Release 1.2 (commit 43d769e, below) built them again from a fresh
+clone with the same figures. The pictures in `doc/images/` are of the same layouts.
 
 * **RTL freeze** at commit 0553779; RTL unchanged since.
 * **`lpm_band`: SIGNOFF PASS** (30 checks, goals included): die 11,246 um2
@@ -89,9 +90,16 @@ Sign-off's `record` check compares each run's main figures with
 `runs/signoff.csv` (within 2%), so this rebuild also checks that the
 committed figures come back.
 
-**Release 1.2** is built from a fresh clone by `make signoff
-SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release` (`doc/release_notes.rst`, which
-records the release commit, the build's times and its verdicts).
+**Release 1.2** is commit 43d769e (tag `release-1.2`,
+`doc/release_notes.rst`), with the layouts of commit 50be546. From a fresh
+clone of it, `make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release` took 59
+minutes (2026-12-24, 07:38 to 08:37 UTC) and ended with exit 0: `SIGNOFF
+PASS lpm_band: 31 passed` and `SIGNOFF PASS lpm_top: 32 passed` with the
+release bars, `lock`, `rebuilt` and `record` included, every own check
+passing, and `make handoff` writing its manifest of 22 views (excerpts in
+`runs/signoff/*_release.txt`). Both levels' final DEF and netlist have the
+checksums of the signed-off build, and the flat clock and summed drop
+reports equal the copies in `runs/flat/`.
 
 Release 1.1 (commit 3f4808c) had the same RTL and constraints, layouts
 without spare cells, and a top whose global routes ended 14 gcell edges
