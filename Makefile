@@ -5,6 +5,13 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := build
 
+# The top, and its released layout: release 1.2's base layout with the
+# metal-only change of release 1.3 (eco/status_overrun, mk/eco.mk)
+TOP := lpm_top
+TOP_BUILD := $(BUILD)/$(TOP)
+TOP_ECO := status_overrun
+TOP_RELEASE := $(TOP_BUILD)/eco/$(TOP_ECO)
+
 .PHONY: all help
 all: help
 

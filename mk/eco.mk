@@ -15,12 +15,19 @@
 # ECO_CHANGE another description.
 #
 # A functional change also has eco/NAME/rtl.patch, a diff from the project's
-# root (git diff) that may change files of rtl/ and tb/ but add none.
-# make eco-synth-band (or -top) applies it to a copy of rtl/ and tb/ in
-# build/LEVEL/eco/NAME/src and synthesizes the copy as the base is
-# synthesized; the ECO sign-off then proves the variant against that netlist.
+# root (git diff) of files in rtl/, tb/ and design.json. make eco-src-top
+# applies it to a copy of them in build/LEVEL/eco/NAME/src, whose design.json
+# then names the copy's sources; make eco-synth-band (or -top) synthesizes
+# the copy as the base is synthesized, and sign-off proves the variant
+# against that netlist.
+#
+# A description made for one base lists that base's final DEF and netlist in
+# eco/NAME/base.sha256; the run stops before its first stage when the
+# rebuilt base has other checksums.
+#
+# ECO defaults to the top's released change (TOP_ECO in the Makefile).
 
-ECO ?=
+ECO ?= $(TOP_ECO)
 ECO_CHANGE ?= eco/$(ECO)/change.tcl
 ECO_THREADS := 4
 ECO_VARIANT = eco_$(ECO)
@@ -30,6 +37,7 @@ ECO_SIGNOFF_SUBSET := frozen,equiv,routing,slack,drc,lvs
 ECO_SIGNOFF_OUT := build/signoff_eco
 ECO_SIGNOFF_JOBS := $(ECO_THREADS)
 ECO_PATCH ?= eco/$(ECO)/rtl.patch
+ECO_BASE_SUMS = eco/$(ECO)/base.sha256
 
 ECO_BAND_BASE ?= $(BAND_RESULTS)
 ECO_BAND_OUT = $(BAND_BUILD)/eco/$(ECO)
@@ -83,6 +91,12 @@ eco_start = test -n "$(ECO)" || { echo "eco: give ECO=NAME, for eco/NAME/change.
   cp $(2)/6_final.sdc $(3)/6_1_fill.sdc; \
   : > $(1)/stage_times.txt
 
+# stops unless the base has the checksums that the description lists
+eco_base_check = if [ -f $(ECO_BASE_SUMS) ]; then \
+  sha256sum --check --strict $(ECO_BASE_SUMS) \
+  || { echo "eco: the base differs from $(ECO_BASE_SUMS); stopped"; exit 1; }; \
+  echo "eco: base as in $(ECO_BASE_SUMS)"; fi
+
 # runs one ECO stage script or flow step into its log and times it: output
 # folder, log name, command
 eco_timed = start=$$($(STAGE_CLOCK)); $(3) > $(1)/logs/$(2).log 2>&1; status=$$?; \
@@ -127,13 +141,14 @@ $(ECO_BAND_OUT)/$(BAND).gds: $(ECO_BAND_OUT)/stamps/eco.sha
 
 # The top's ECO, with the base partition's views and GDS
 
-$(ECO_TOP_OUT)/stamps/eco.sha: FORCE
+$(ECO_TOP_OUT)/stamps/eco.sha: FORCE | $(TOP_BUILD)/final/$(TOP).gds
 	@test -n "$(ECO)" || { echo "eco: give ECO=NAME, for eco/NAME/change.tcl"; exit 1; }
 	@$(STAMP) $@ $(ECO_CHANGE) $(ECO_SCRIPTS) $(TOP_BACK_CONFIG) flow/$(TOP)/final_prepare.tcl \
-	  $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_BASE)/6_final.sdc $(TOP_BAND_GDS) \
+	  $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_BASE)/6_final.sdc $(TOP_BAND_GDS) $(wildcard $(ECO_BASE_SUMS)) \
 	  --product $(ECO_TOP_OUT)/$(TOP).gds
 
 $(ECO_TOP_OUT)/$(TOP).gds: $(ECO_TOP_OUT)/stamps/eco.sha
+	@$(call eco_base_check)
 	$(call eco_start,$(ECO_TOP_OUT),$(ECO_TOP_BASE),$(ECO_TOP_RESULTS),$(TOP))
 	$(call eco_stage,$(ECO_TOP_OUT),apply,$(ECO_TOP_ORFS))
 	$(call eco_stage,$(ECO_TOP_OUT),route,$(ECO_TOP_ORFS))
@@ -148,10 +163,14 @@ $(ECO_TOP_OUT)/$(TOP).gds: $(ECO_TOP_OUT)/stamps/eco.sha
 # Functional changes: the patched copy of the sources, synthesized as the
 # base is (tools/tools.mk, mk/flow_top.mk). The file lists are the base's.
 
-# copies rtl/ and tb/ into a folder and applies the ECO's patch there
+# copies rtl/, tb/ and design.json into a folder, applies the ECO's patch
+# there and points the copy's design.json at the copy
 eco_patched_copy = test -f $(ECO_PATCH) || { echo "eco: no patch $(ECO_PATCH)"; exit 1; }; \
-  rm -rf $(1); mkdir -p $(1); cp -r rtl tb $(1)/; \
-  patch --directory=$(1) -p1 --forward --batch --no-backup-if-mismatch < $(ECO_PATCH)
+  rm -rf $(1); mkdir -p $(1); cp -r rtl tb design.json $(1)/; \
+  patch --directory=$(1) -p1 --forward --batch --no-backup-if-mismatch < $(ECO_PATCH) \
+  && $(FLOW_PYTHON) scripts/flow/eco_design.py $(1)/design.json --prefix $(1)
+
+ECO_SOURCES = design.json $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/models/*.sv tb/vectors/*))
 
 eco-synth-band:
 	$(call eco_patched_copy,$(ECO_BAND_OUT)/src)
@@ -163,8 +182,23 @@ eco-synth-band:
 	  > $(ECO_BAND_SYNTH_DIR)/synth.log 2>&1
 	test -s $(ECO_BAND_SYNTH_DIR)/synth.v
 
-eco-synth-top:
+# The top's patched copy, redone when the patch or a copied file changes
+.PHONY: eco-src-top
+eco-src-top: $(ECO_TOP_OUT)/src/design.json
+
+$(ECO_TOP_OUT)/stamps/src.sha: FORCE
+	@$(STAMP) $@ $(ECO_PATCH) $(ECO_SOURCES) scripts/flow/eco_design.py --product $(ECO_TOP_OUT)/src/design.json
+
+$(ECO_TOP_OUT)/src/design.json: $(ECO_TOP_OUT)/stamps/src.sha
 	$(call eco_patched_copy,$(ECO_TOP_OUT)/src)
+
+eco-synth-top: $(ECO_TOP_SYNTH_DIR)/$(TOP).v
+
+$(ECO_TOP_OUT)/stamps/synth.sha: $(ECO_TOP_OUT)/src/design.json FORCE
+	@$(STAMP) $@ $(addprefix $(ECO_TOP_OUT)/src/,$(TOP_RTL)) $(TOP_SDC) $(TOP_BAND_LIB) $(TOP_SYNTH_SCRIPT) \
+	  --product $(ECO_TOP_SYNTH_DIR)/$(TOP).v
+
+$(ECO_TOP_SYNTH_DIR)/$(TOP).v: $(ECO_TOP_OUT)/stamps/synth.sha
 	mkdir -p $(ECO_TOP_SYNTH_DIR)
 	printf '%s\n' $(abspath $(addprefix $(ECO_TOP_OUT)/src/,$(TOP_RTL))) > $(ECO_TOP_SYNTH_DIR)/files.f
 	cp $(TOP_SDC) $(ECO_TOP_SYNTH_DIR)/$(TOP).sdc

@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Spare-cell clusters of one level from its placed or routed DEF and the cells' LEFs: share of placed standard cells, reach from every standard cell to the nearest cluster, each cluster's contents, and their ties. Prints one line a figure; exit 1 on any miss."""
+"""Spare-cell clusters of one level from its placed or routed DEF and the cells' LEFs: share of placed standard cells, reach from every standard cell to the nearest cluster, each cluster's contents, and their ties. Prints one line a figure; exit 1 on any miss.
+
+After a metal-only change (--change, its description), the spares that it
+names are in use: they leave the spare counts and the reach, their pins are
+not held to the ties, and the clusters that it used are not held to the
+required contents. Every spare that is not tied must be named there, and
+every spare named there must be wired. What is left of each kind is printed."""
 
 import argparse
 import re
@@ -68,8 +74,9 @@ def plain(name):
 
 
 class Level:
-    def __init__(self, design, macros):
+    def __init__(self, design, macros, used=()):
         self.spares = defaultdict(list)  # cluster: [(kind, component)]
+        self.used = defaultdict(list)  # cluster: [(kind, component)] that a change wired
         self.ties = defaultdict(list)
         self.cells = []
         for component in design.components:
@@ -85,6 +92,8 @@ class Level:
                 self.cells.append(component)
             elif match[2] in TIE_KINDS:
                 self.ties[match[1]].append(component)
+            elif plain(component.name) in used:
+                self.used[match[1]].append((match[2], component))
             else:
                 self.spares[match[1]].append((match[2], component))
 
@@ -120,9 +129,11 @@ def reach(level, macros):
 
 
 def incomplete_clusters(level):
-    """[cluster: missing kinds] of the clusters that lack a required kind."""
+    """[cluster: missing kinds] of the clusters that lack a required kind; clusters that a change used aside."""
     misses = []
     for cluster, items in sorted(level.spares.items()):
+        if cluster in level.used:
+            continue
         missing = []
         for prefix, needed in REQUIRED.items():
             have = sum(1 for kind, _ in items if kind.startswith(prefix))
@@ -158,24 +169,69 @@ def connection_faults(level, directions, net_pins):
     return faults
 
 
+def used_spares(paths):
+    """Names of the spares (ties aside) that the change descriptions name."""
+    names = set()
+    for path in paths:
+        for name in re.findall(r"\bspare_c\d+_[a-z0-9]+_\d+\b", files.read_text(path)):
+            match = SPARE.match(name)
+            if match and match[2] not in TIE_KINDS:
+                names.add(name)
+    return names
+
+
+def use_faults(level, directions, net_pins):
+    """[instance] of spares that a change names but left on their ties."""
+    tie_nets = set()
+    for components in level.ties.values():
+        for component in components:
+            for pin, direction in directions.get(component.cell, {}).items():
+                if direction == "OUTPUT" and net_pins.get((component.name, pin)):
+                    tie_nets.add(net_pins[(component.name, pin)])
+    faults = []
+    for items in level.used.values():
+        for _, component in items:
+            wired = [pin for pin, direction in directions.get(component.cell, {}).items()
+                     if (direction == "OUTPUT" and net_pins.get((component.name, pin)))
+                     or (direction != "OUTPUT" and net_pins.get((component.name, pin)) not in tie_nets)]
+            if not wired:
+                faults.append(f"{plain(component.name)} is named by the change but still tied")
+    return faults
+
+
+def kinds_left(level):
+    """{kind: count} of the spares not in use."""
+    left = defaultdict(int)
+    for items in level.spares.values():
+        for kind, _ in items:
+            left[kind] += 1
+    return dict(sorted(left.items()))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True, help="a LEF with cells or macros; repeat")
     parser.add_argument("--level", required=True, help="prefix of the figures' names (band, top)")
+    parser.add_argument("--change", action="append", default=[],
+                        help="a metal-only change's description, whose named spares are in use; repeat")
     args = parser.parse_args()
 
     try:
         macros, _ = files.read_lef(args.lef)
         design = files.Def(args.def_file)
-        level = Level(design, macros)
+        used = used_spares(args.change)
+        level = Level(design, macros, used)
         directions = read_pin_directions(args.lef)
         net_pins = read_net_pins(args.def_file)
         spares = level.spare_count()
-        placed = spares + len(level.cells) + sum(len(ties) for ties in level.ties.values())
+        in_use = sum(len(items) for items in level.used.values())
+        placed = spares + in_use + len(level.cells) + sum(len(ties) for ties in level.ties.values())
         worst, worst_cell = reach(level, macros)
         incomplete = incomplete_clusters(level)
-        faults = connection_faults(level, directions, net_pins)
+        faults = connection_faults(level, directions, net_pins) + use_faults(level, directions, net_pins)
+        found = {plain(component.name) for items in level.used.values() for _, component in items}
+        faults += [f"{name} is named by the change but is no spare of the layout" for name in sorted(used - found)]
     except files.FormatError as error:
         print(f"spare_cells: {error}", file=sys.stderr)
         return 1
@@ -188,10 +244,18 @@ def main():
         (f"{args.level}_spare_clusters_incomplete", f"{len(incomplete)}", "0", not incomplete),
         (f"{args.level}_spare_pins_miswired", f"{len(faults)}", "0", not faults),
     ]
+    if args.change:
+        results.append((f"{args.level}_spares_in_use", f"{in_use}", "-", True))
     for name, value, limit, passed in results:
         print(files.line(name, value, limit, passed))
     print(f"# {spares} spares and {placed} placed standard cells (fill, decap and taps aside); "
           f"farthest cell {worst_cell}", file=sys.stderr)
+    for cluster, items in sorted(level.used.items()):
+        names = ", ".join(plain(component.name) for _, component in items)
+        print(f"# in use in {cluster}: {names}", file=sys.stderr)
+    if args.change:
+        left = ", ".join(f"{kind} {count}" for kind, count in kinds_left(level).items())
+        print(f"# spares left: {left}", file=sys.stderr)
     for text in (incomplete + faults)[:20]:
         print(f"# {text}", file=sys.stderr)
     return 0 if all(result[3] for result in results) else 1

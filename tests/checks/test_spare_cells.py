@@ -78,13 +78,17 @@ def write_def(path, clusters, logic, with_nets=True):
     path.write_text("\n".join(lines) + "\n")
 
 
-def run(tmp_path, clusters, logic, **options):
+def run(tmp_path, clusters, logic, change=None, **options):
     lef = tmp_path / "cells.lef"
     design = tmp_path / "level.def"
     write_lef(lef)
     write_def(design, clusters, logic, **options)
-    done = subprocess.run([sys.executable, str(SCRIPT), str(design), "--lef", str(lef), "--level", "band"],
-                          capture_output=True, text=True, timeout=60)
+    command = [sys.executable, str(SCRIPT), str(design), "--lef", str(lef), "--level", "band"]
+    if change is not None:
+        description = tmp_path / "change.tcl"
+        description.write_text(change)
+        command += ["--change", str(description)]
+    done = subprocess.run(command, capture_output=True, text=True, timeout=60)
     figures = {}
     for text in done.stdout.splitlines():
         words = text.split()
@@ -140,3 +144,29 @@ def test_no_nets_section_fails(tmp_path):
     code, figures = run(tmp_path, GOOD_CLUSTERS, GOOD_LOGIC, with_nets=False)
     assert code == 1
     assert figures == {}
+
+
+# A change that wires the NAND2 of cluster 0 (input B off its tie, output driving)
+USED_CLUSTERS = [(25, 20, {"untie": (("nand2x1", "B"),), "drive": ("nand2x1",)}), (75, 20, {})]
+
+
+def test_change_names_the_wired_spare(tmp_path):
+    change = "eco_connect spare_c00_nand2x1_1 B some_net\neco_connect spare_c00_nand2x1_1 Y other_net\n"
+    code, figures = run(tmp_path, USED_CLUSTERS, GOOD_LOGIC, change=change)
+    assert code == 0
+    assert figures["band_spare_pins_miswired"] == ("0", "PASS")
+    assert figures["band_spares_in_use"] == ("1", "PASS")
+    assert figures["band_spare_clusters_incomplete"] == ("0", "PASS")
+
+
+def test_wired_spare_missing_from_the_change(tmp_path):
+    code, figures = run(tmp_path, USED_CLUSTERS, GOOD_LOGIC, change="eco_metal_only 1\n")
+    assert code == 1
+    assert figures["band_spare_pins_miswired"] == ("2", "FAIL")
+
+
+def test_change_names_a_spare_left_tied(tmp_path):
+    change = "eco_connect spare_c01_nor2x1_2 A some_net\n"
+    code, figures = run(tmp_path, GOOD_CLUSTERS, GOOD_LOGIC, change=change)
+    assert code == 1
+    assert figures["band_spare_pins_miswired"] == ("1", "FAIL")

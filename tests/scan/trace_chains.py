@@ -158,12 +158,18 @@ def index_drivers(module, modules):
 class Tracer:
     """Walks a chain backwards and records its stages in shift order."""
 
-    def __init__(self, modules, outside=()):
+    def __init__(self, modules, outside=(), inside=(), top=None):
         self.modules = modules
         self.outside = list(outside)
+        self.inside = list(inside)
+        self.top = top
         self.cache = {}
         for module in modules.values():
             index_drivers(module, modules)
+
+    def inside_of(self, module_name):
+        """--inside names the top's own cells."""
+        return self.inside if module_name == self.top else ()
 
     def trace(self, module_name, output_port):
         """(input port, [stage names at this level], flop count, inversions, [scan flop names with their path])."""
@@ -230,7 +236,8 @@ class Tracer:
         for instance in self.modules[module_name].instances:
             if instance.master in self.modules:
                 count += self.scan_flop_count(instance.master)
-            elif kind(instance.master) == "scan_flop" and not is_outside(instance.name, self.outside):
+            elif kind(instance.master) == "scan_flop" and not is_outside(instance.name, self.outside,
+                                                                          self.inside_of(module_name)):
                 count += 1
         return count
 
@@ -301,8 +308,10 @@ def first_difference(listed, traced):
     return min(len(listed), len(traced))
 
 
-def is_outside(name, patterns):
-    """A cell that may stay off every chain (--outside), by its name at its own level."""
+def is_outside(name, patterns, inside=()):
+    """A cell that may stay off every chain (--outside), by its name at its own level, unless a change put it on one (--inside)."""
+    if name in inside:
+        return False
     return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
 
 
@@ -311,9 +320,11 @@ class ClockTracer:
 
     Cells that may stay off every chain are left out: a spare flop's clock is tied low."""
 
-    def __init__(self, modules, outside=()):
+    def __init__(self, modules, outside=(), inside=(), top=None):
         self.modules = modules
         self.outside = list(outside)
+        self.inside = list(inside)
+        self.top = top
         self.cache = {}
 
     def source(self, module, net):
@@ -354,7 +365,7 @@ class ClockTracer:
                                                         [f"{instance.name}/{gate}" for gate in gates] + outer_gates,
                                                         inversions + outer_inversions)
             elif kind(instance.master) in ("scan_flop", "flop", "latch", "clock_gate"):
-                if is_outside(instance.name, self.outside):
+                if is_outside(instance.name, self.outside, self.inside if module_name == self.top else ()):
                     continue
                 found[instance.name] = self.source(module, instance.pins["CLK"])
         self.cache[module_name] = found
@@ -624,7 +635,7 @@ def capture_tables(arguments, modules, tracer):
         rows.extend(CaptureRow(path, index, position, (inversion + 1) % 2)
                     for position, (path, inversion) in enumerate(zip(flops, inversions)))
         latches.extend(stage for stage in stages if kind(masters.get(stage, "")) == "latch")
-    clocked = ClockTracer(modules, arguments.outside).clocked(arguments.top)
+    clocked = ClockTracer(modules, arguments.outside, arguments.inside, arguments.top).clocked(arguments.top)
     try:
         gates = assign_clocks(rows, clocked, arguments.clock, latches)
         domains, chains = gate_chains(gates, clocked, arguments.clock)
@@ -659,6 +670,8 @@ def main():
     parser.add_argument("--order", required=True, help="the flow's chain file")
     parser.add_argument("--outside", action="append", default=[],
                         help="pattern of a flop or latch that may stay off every chain")
+    parser.add_argument("--inside", action="append", default=[],
+                        help="a flop of the top that --outside matches but a metal-only change put on a chain")
     parser.add_argument("--plusargs", required=True, help="file of plusargs written for the bench")
     parser.add_argument("--capture", help="prefix of the capture bench's tables, PREFIX.svh and PREFIX.mem")
     parser.add_argument("--capture-scope", default="u_top", help="the capture bench's instance of the top")
@@ -681,7 +694,7 @@ def main():
     if arguments.top not in modules:
         print(f"TRACE FAIL no module {arguments.top} in {' '.join(arguments.netlists)}")
         return 1
-    tracer = Tracer(modules, arguments.outside)
+    tracer = Tracer(modules, arguments.outside, arguments.inside, arguments.top)
     top = modules[arguments.top]
     listed = read_chain_file(arguments.order)
     if len(listed) != len(arguments.chain):
@@ -726,7 +739,7 @@ def main():
     cells = tracer.sequential_cells(arguments.top)
     off_chain = [name for name in cells if name not in chained]
     allowed = [name for name in off_chain
-               if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.outside)]
+               if is_outside(name, arguments.outside, arguments.inside)]
     missing = [name for name in off_chain if name not in allowed]
     for name in missing[:REPORT_LIMIT]:
         print(f"TRACE FAIL {name} is on no chain")
