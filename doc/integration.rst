@@ -447,8 +447,9 @@ Every flop is a scan flop, except the four flops of the two reset
 synchronizers, which need an asynchronous reset that the kit's scan flop
 lacks (Cessnock-LPM specification, section Modes of operation), and the
 spare flops, which stay off the chains with their clock and scan pins tied
-low (section Spare cells). Timing counts the 294 spare flops as unclocked
-registers. There are nine chains.
+low (section Spare cells). Timing counts the 293 unused spare flops as
+unclocked registers; release 1.3 put one spare flop on chain 1 (section
+Release 1.3: the overrun bit). There are nine chains.
 
 * Chain ``c`` for ``c = 0 .. 7`` runs from ``scan_in[c]`` through the top's
   ``clk_core`` flops on partition ``c``'s side of the die, then the lockup
@@ -476,12 +477,13 @@ scan-flush-top``, which agrees with the chain files that the layouts write
 chain      clock      top flops  lockup latch  partition flops  length       run
 ========== ========== ========== ============= ================ ============ ===========================
 0          clk_core   819        1             3,570            4,389 flops  ``make scan-flush-top``,
-                                                                             layouts of commit 50be546
-1, 2       clk_core   823        1             3,570            4,393 flops  same
+                                                                             released top of release 1.3
+1          clk_core   824        1             3,570            4,394 flops  same (4,393 in release 1.2)
+2          clk_core   823        1             3,570            4,393 flops  same
 3, 5, 6, 7 clk_core   824        1             3,570            4,394 flops  same
 4          clk_core   820        1             3,570            4,390 flops  same
 8          clk_mgmt   71         none          none             71 flops     same
-all                   6,652      8             28,560           35,212 flops same
+all                   6,653      8             28,560           35,213 flops same
 ========== ========== ========== ============= ================ ============ ===========================
 
 Rules for the tester and the chip's test logic:
@@ -953,16 +955,17 @@ kept            what may not differ from the start
 A spare that takes over part of a gate's fanout, with its inputs on the
 same nets as that gate's, is a cloned gate for ``logic``. A spare wired to
 other nets is a functional change, which ``logic`` does not allow. Such a
-change also carries its RTL or bench change as ``eco/NAME/rtl.patch``, a
-diff from the project's root that may change files of ``rtl/`` and ``tb/``
-but add none. ``make eco-synth-band ECO=NAME`` (or ``eco-synth-top``)
-applies it to a copy of ``rtl/`` and ``tb/`` in
-``build/LEVEL/eco/NAME/src`` and synthesizes the copy as the base is
-synthesized; the ECO sign-off targets then give ``equiv`` that netlist as
-the reference. The repository's RTL stays as it is. Its sign-off needs a
-configuration of its own for that trial, with ``logic`` taken out of
-``keep`` and the reason written beside it; ``equiv`` against the patched
-copy's netlist then holds the function.
+change also carries its RTL and bench change as ``eco/NAME/rtl.patch``, a
+diff from the project's root of files in ``rtl/``, ``tb/`` and
+``design.json``. ``make eco-src-top`` applies it to a copy in
+``build/LEVEL/eco/NAME/src`` whose ``design.json`` names the copy's
+sources, and ``make eco-synth-top`` synthesizes the copy as the base is
+synthesized. The repository's RTL stays as it is. The change's sign-off
+takes ``logic`` out of ``keep``, with the reason written beside it, and
+``equiv`` against the patched copy's netlist holds the function instead.
+A change made for one base lists the base's final DEF and netlist in
+``eco/NAME/base.sha256``, and the run stops before its first stage when
+the rebuilt base has other checksums.
 
 What is not covered yet
 -----------------------
@@ -973,6 +976,7 @@ What is not covered yet
   top's GDS must then be merged again with the variant's partition GDS
   (``TOP_BAND_GDS``).
 * The DRT-1231 retry has not yet been needed in a run.
+* A functional change on the partition has not been made.
 
 Trials of the stage at each level are recorded in ``runs/``. The first,
 on scratch copies of the release 1.1 layouts with spare cells added, is
@@ -980,3 +984,42 @@ on scratch copies of the release 1.1 layouts with spare cells added, is
 the spare clusters, are in ``runs/eco_trials.rst``: ``band_nand2_clone``
 on the partition passed the frozen subset, 6 of 6 checks PASS, and the
 result of ``top_inv_clone`` on the top is recorded there.
+
+Release 1.3: the overrun bit
+============================
+
+Release 1.3 of ``lpm_top`` is release 1.2's base layout with one
+functional change in metal only, ``eco/status_overrun``: the sticky bit
+``STATUS.result_overrun`` (bit 4, W1C) and the ID ``0x4C504D02``, whose
+low byte is the register map's revision (interface description, section
+Registers). The partition is release 1.2's. ``make release-top`` rebuilds
+the base, checks its final DEF and netlist against release 1.2's
+checksums, applies the change and writes the released layout to
+``build/lpm_top/eco/status_overrun/``, from which sign-off, the own checks
+and the hand-off views are taken.
+
+* **Cells.** 13 spares of the clusters c05 and c06 on the spine's centre
+  line, all within 40 um of the register file's cells: the register on
+  ``spare_c05_sdfhx1_0``, its next state and reset in five gates, read bit
+  4 in two, the ID's bits 0 and 1 in five. No other cell is added, moved,
+  resized or removed. 401 spares are left, 35 ``SDFHx1`` and 18 ``SDFHx2``
+  among them; the table of kinds left is in ``runs/eco_release_1_3.rst``.
+* **Clock.** The register hangs on ``clknet_leaf_185_clk_core``, whose
+  sinks arrive at the top flops' mean. It arrives at 469.5 ps at SS and
+  272.5 ps at FF. The flat clock figures are those of release 1.2:
+  insertion 481.8 ps, skew 23.8 ps, split 13.5 / 5.7 / 12.8 ps at SS.
+* **Scan.** The register joins chain 1 by metal, between
+  ``u_readout.result_seq_q[8]`` and ``u_readout.result_seq_q[6]``, with
+  their scan enable. Chain 1 grows from 4,393 to 4,394 flops, 824 of them
+  at the top; the other chains are as in the table of section Scan.
+* **Timing.** The read data bit 4 path loses 126 ps of setup through the
+  AO22 in c05 and keeps +46.4 ps at SS in the flat timing; the new
+  register's D has +268.5 ps of setup at SS and +47.9 ps of hold at FF.
+  No fix was needed.
+* **What the sign-off holds.** ``[frozen]`` keeps ``placement``,
+  ``base_layers``, ``pins``, ``pin_order`` and ``outline`` of the rebuilt
+  base. ``equiv`` proves the layout against the resynthesized 1.3 RTL, and
+  the bench, gate-level run, coverage and mutants run on the patched copy.
+
+The figures are those of the runs in ``runs/eco_release_1_3.rst``.
+

@@ -27,3 +27,43 @@ of the base's final netlist. A change is made on spare cells
 (``spare_<cluster>_<kind>_<n>``): disconnect the spare's inputs from their
 tie cell, connect them to the wanted nets, connect its output to a new net,
 and move the loads onto that net.
+
+A functional change also has ``rtl.patch``: a ``git diff`` from the
+project's root of files in ``rtl/``, ``tb/`` and ``design.json``. The
+frozen RTL and bench stay as committed, so that make rebuilds the base;
+``make eco-src-top`` applies the patch to a copy in
+``build/lpm_top/eco/NAME/src`` and points the copy's ``design.json`` at the
+copy (``scripts/flow/eco_design.py``), and ``make eco-synth-top``
+synthesizes the copy as the base is synthesized. Sign-off then proves the
+changed layout against that netlist and runs the bench on the copy.
+
+A change made for one base lists that base's final DEF and netlist in
+``base.sha256`` (``sha256sum`` format, paths from the project's root). The
+ECO run checks them before its first stage and stops if the rebuilt base
+differs. A change that puts a spare flop on a scan chain lists it in
+``scan.txt`` as ``after PREVIOUS NEW``; ``scripts/flow/eco_scan_order.py``
+writes the variant's chain file from the flow's, which the scan benches
+hold the traced chains to.
+
+Release change
+==============
+
+``status_overrun`` is the change of release 1.3 of ``lpm_top``: the sticky
+bit ``STATUS.result_overrun`` and the ID's revision byte 0x02, built from 13
+spares of the top's clusters c05 and c06 on release 1.2's base. It is
+``TOP_ECO`` in the Makefile, so ``make release-top`` builds it and
+``signoff/lpm_top.toml`` judges it. Its files:
+
+==================== ===================================================
+file                 content
+==================== ===================================================
+``change.tcl``       the spare cells' connections
+``rtl.patch``        the RTL, bench and design description of release 1.3
+``base.sha256``      release 1.2's final DEF and netlist of the top
+``scan.txt``         the new flop's place on scan chain 1
+==================== ===================================================
+
+Two wrong copies of the description, ``tests/cases/eco/wrong_address`` and
+``tests/cases/eco/base_layer_swap``, are the bad inputs that sign-off's
+``equiv`` and ``frozen`` checks were seen to fail on (run record
+``runs/eco_release_1_3.rst``).

@@ -8,12 +8,14 @@ design = "build/lpm_top/eco/status_overrun/src/design.json"
 # The partition's abstract and timing views; -D band_views=FOLDER points at others.
 [vars]
 band_views = "build/lpm_band"
+# the released layout's folder; -D layout=FOLDER judges another variant of the change
+layout = "build/lpm_top/eco/status_overrun"
 
 # The reference netlist is the patched copy's synthesis (make eco-synth-top).
 [files]
 synth = "build/lpm_top/eco/status_overrun/synth/lpm_top.v"
-def = "build/lpm_top/eco/status_overrun/lpm_top.def"
-gds = "build/lpm_top/eco/status_overrun/lpm_top.gds"
+def = "$layout/lpm_top.def"
+gds = "$layout/lpm_top.gds"
 
 # What the change keeps of the rebuilt base, whose final DEF and netlist
 # have release 1.2's checksums (eco/status_overrun/base.sha256)
