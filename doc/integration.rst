@@ -626,10 +626,12 @@ every field, reset value and race.
 ========= ================ ======= ===========================================
 address   name             access  content
 ========= ================ ======= ===========================================
-0x0000    ID               RO      block identifier, 0x4C504D01
+0x0000    ID               RO      block identifier, 0x4C504D02 (revision
+                                   0x02; 0x01 up to release 1.2)
 0x0004    CTRL             RW      run, single, clear
 0x0008    STATUS           RO/W1C  busy, result_valid, frame_error,
-                                   band_error
+                                   band_error, result_overrun (revision
+                                   0x02 on)
 0x000C    DISP_STEP        RW      phase step of the map
 0x0010    AVG_LOG2         RW      window of 2^AVG_LOG2 snapshots, at most 8
 0x0014    RESULT_SHIFT     RW      right shift at publish

@@ -153,8 +153,9 @@ Modes
   start again from zero with the next member, and the configuration is copied.
   The first result after a clear holds only whole snapshots of one
   configuration. In a single window the block requests what the new window
-  still needs. Published ``GRID`` values and ``STATUS.result_valid`` are not
-  changed by a clear.
+  still needs. Published ``GRID`` values and the STATUS bits
+  ``result_valid``, ``frame_error``, ``band_error`` and ``result_overrun``
+  are not changed by a clear.
 * Stop (``CTRL.run`` written 0 while it is 1). No frame is requested after the
   write. A frame that is owed or arriving is drained (DISCARD, with the owed
   frame still taken and dropped silently; a frame in progress is dropped with
@@ -180,13 +181,15 @@ ignored.
 ========= ============== ====== ============ ==========================================
 address   name           access reset        content
 ========= ============== ====== ============ ==========================================
-0x0000    ID             RO     0x4C504D01   block identifier
+0x0000    ID             RO     0x4C504D02   block identifier: [31:8] 0x4C504D
+                                             ("LPM"); [7:0] revision, 0x02
 0x0004    CTRL           RW     0            [0] run; [1] single (write 1 to start,
                                              reads 1 while the window is open);
                                              [2] clear (write 1, reads 0)
 0x0008    STATUS         RO/W1C 0            [0] busy (RO); [1] result_valid; [2]
-                                             frame_error; [3] band_error; bits 1 to 3
-                                             are cleared by writing 1
+                                             frame_error; [3] band_error; [4]
+                                             result_overrun; bits 1 to 4 are cleared
+                                             by writing 1
 0x000C    DISP_STEP      RW     0            [15:0] phase step per unit of s*k*j
 0x0010    AVG_LOG2       RW     0            [3:0] window of 2^AVG_LOG2 snapshots;
                                              a value over 8 is stored as 8
@@ -202,9 +205,23 @@ address   name           access reset        content
 ========= ============== ====== ============ ==========================================
 
 ``STATUS.result_valid`` is set by each publish. ``STATUS.band_error`` is set when
-a partition pulses ``sq_err``. No register holds more than 16 writable bits,
-so only ``reg_wdata[15:0]`` crosses into the core. ``GRID`` reads 0 until the
-first publish.
+a partition pulses ``sq_err``. ``STATUS.result_overrun`` is set by a publish
+that finds ``STATUS.result_valid`` still set: software did not clear
+``result_valid`` after the previous result, so that result was overwritten
+unread. A write of 1 to ``result_valid`` before the publish, or in the same
+core cycle, counts as read in time. No register holds more than 16 writable
+bits, so only ``reg_wdata[15:0]`` crosses into the core. ``GRID`` reads 0
+until the first publish.
+
+Bits 1 to 4 of ``STATUS`` are sticky: an event sets the bit, a write of 1 to
+the bit clears it, and a write of 0 leaves it. Reset clears them, and
+``CTRL.clear`` changes none of them. The exact rule of each bit in each core
+cycle is in the Cessnock-LPM specification, section Status bits.
+
+The low byte of ``ID`` is the revision of the register map. Revision 0x01
+(``ID = 0x4C504D01``, releases up to 1.2) has no ``result_overrun``: there
+``STATUS[4]`` reads 0. Revision 0x02 (from release 1.3) adds it. Software
+that supports both reads ``ID`` first.
 
 Register port
 =============
@@ -235,9 +252,14 @@ has crossed into ``clk_mgmt``.
 
 Two accesses to one register have a fixed order, because only one access is
 open at a time. A register write and a core event in the same cycle resolve as
-follows: a W1C write and a setting event on the same STATUS bit leave the bit
-set; a write of ``CTRL.run = 0`` and a request in the same cycle suppress the
-request.
+follows:
+
+* a W1C write and a setting event on the same STATUS bit leave the bit set;
+* a W1C write of ``result_valid`` in the same cycle as a publish leaves
+  ``result_valid`` set and does not set ``result_overrun``: the previous
+  result counts as read in time;
+* a write of ``CTRL.run = 0`` and a request in the same cycle suppress the
+  request.
 
 Reset
 =====

@@ -199,6 +199,45 @@ Then a word every two cycles until bins 254 and 255 at ``T+260``. Both latencies
 are checked by assertions in the RTL, one for each stage, on every transfer and
 every beat of the benches.
 
+Status bits
+===========
+
+``STATUS`` holds four sticky bits and ``busy``, all registers on
+``clk_core`` in ``regs``. In each core cycle let ``w`` be bits 4:1 of the
+data of a ``STATUS`` write done in that cycle (0 when there is none), and
+let the events be those of the same cycle:
+
+* ``publish``: the publish pulse of a window, in the cycle after the edge
+  at which ``RESULT_SEQ`` counts;
+* ``drop``: a frame is dropped and counted (Cessnock-LPM interface, Frames);
+* ``sq_err``: any partition pulses ``sq_err``.
+
+At the edge that ends the cycle:
+
+=========================== =================================================================
+bit                         next value
+=========================== =================================================================
+``result_valid`` [1]        ``(result_valid and not w[1]) or publish``
+``frame_error`` [2]         ``(frame_error and not w[2]) or drop``
+``band_error`` [3]          ``(band_error and not w[3]) or sq_err``
+``result_overrun`` [4]      ``(result_overrun and not w[4]) or``
+                            ``(publish and result_valid and not w[1])``
+=========================== =================================================================
+
+So an event wins over a W1C of its own bit in the same cycle, and a W1C of
+``result_valid`` in the cycle of a publish counts as a clear in time: the
+publish finds no unread result. A publish that finds ``result_valid`` set
+from an earlier publish sets ``result_overrun``. Reset clears all four bits.
+``CTRL.clear`` changes none of them, and a write of 0 to a bit leaves it.
+``busy`` (bit 0) is read-only and follows its conditions one cycle late
+(Cessnock-LPM interface, Modes). A read returns the bits as they are at the
+start of the cycle in which it is done.
+
+``ID`` reads ``0x4C504D02``: ``0x4C504D`` ("LPM") and the revision 0x02 in
+bits 7:0. Revision 0x01, releases up to 1.2, had no ``result_overrun``
+(``STATUS[4]`` read 0). The reference model's ``status_next`` and
+``LPM_ID`` (``model/lpm_model.py``) state the same rules.
+
 Partition interface
 ===================
 
