@@ -1,4 +1,5 @@
-"""Bit-accurate reference model of the monitor, from frame to published grid.
+"""Bit-accurate reference model of the monitor, from frame to published grid,
+and the register-level rules of STATUS's sticky bits and of ID.
 
 Every value is an exact integer. Widths that the design relies on are checked
 on every call, so a wrong width claim raises instead of wrapping silently.
@@ -340,3 +341,58 @@ def publish(accumulators, result_shift):
         raise ValueError("RESULT_SHIFT is 6 bits")
     require_width(accumulators, GRID_ACCUMULATOR_BITS, "grid accumulator")
     return [sat32(value >> result_shift) for value in accumulators]
+
+
+# Registers: ID and the sticky bits of STATUS, one core cycle at a time
+
+LPM_ID = 0x4C504D02
+LPM_ID_BASE = 0x4C504D00
+REVISION_MASK = 0xFF
+ADDR_STATUS = 0x0008
+ADDR_WORD_MASK = 0xFFFC
+
+STATUS_BUSY = 1 << 0
+STATUS_RESULT_VALID = 1 << 1
+STATUS_FRAME_ERROR = 1 << 2
+STATUS_BAND_ERROR = 1 << 3
+STATUS_RESULT_OVERRUN = 1 << 4
+STATUS_STICKY = STATUS_RESULT_VALID | STATUS_FRAME_ERROR | STATUS_BAND_ERROR | STATUS_RESULT_OVERRUN
+STATUS_RESET = 0
+
+
+def id_revision(id_value):
+    """Revision byte of an ID value: 0x01 up to release 1.2, 0x02 from 1.3."""
+    if id_value & ~REVISION_MASK != LPM_ID_BASE:
+        raise ValueError(f"{id_value:#010x} is not a Cessnock-LPM identifier")
+    return id_value & REVISION_MASK
+
+
+def w1c_mask(address, wdata):
+    """Sticky bits that a register write clears: bits 4:1 of a STATUS write."""
+    if address & ADDR_WORD_MASK != ADDR_STATUS:
+        return 0
+    return wdata & STATUS_STICKY
+
+
+def status_next(sticky, w1c=0, publish=False, drop=False, sq_err=False):
+    """Sticky bits at the edge that ends a core cycle.
+
+    sticky holds the bits at the start of the cycle, w1c the bits written 1
+    to STATUS in the cycle, and publish, drop and sq_err the set events of
+    the cycle. An event wins over a clear of its own bit. A clear of
+    result_valid in the cycle of a publish counts as read in time, so that
+    publish sets no overrun.
+    """
+    if sticky & ~STATUS_STICKY:
+        raise ValueError(f"STATUS {sticky:#x} has bits that are not sticky")
+    kept = sticky & ~(w1c & STATUS_STICKY)
+    result = kept
+    if publish:
+        result |= STATUS_RESULT_VALID
+        if kept & STATUS_RESULT_VALID:
+            result |= STATUS_RESULT_OVERRUN
+    if drop:
+        result |= STATUS_FRAME_ERROR
+    if sq_err:
+        result |= STATUS_BAND_ERROR
+    return result
