@@ -12,6 +12,20 @@ sums. ``make sim-top sim-band`` runs them with the RTL's assertions on, which
 check both fixed latencies stage by stage. The long run ``make sim-long``
 checks full scale at ``AVG_LOG2 = 8``.
 
+Release 1.3's bench is the patched copy of ``eco/status_overrun/rtl.patch``
+(``make eco-src-top``). It adds the run ``overrun`` and expects, in
+``workload``, the overrun of its two unread publishes. ``overrun`` reads the
+ID, the reset value of ``STATUS``, an overrun, a clear well before a
+publish, ``CTRL.clear`` and a W1C of bit 4. For the same-cycle rules it
+holds each frame until a planned core cycle, so that the publish moves by
+exactly one core cycle from trial to trial against one STATUS write. A
+write before or in the publish cycle leaves ``result_valid`` 1 and
+``result_overrun`` 0, one after it the reverse; the run fails on the
+outcome (1, 1) and ends only after it has seen the step between two
+neighbouring trials, so one trial wrote in the publish cycle. The trial at
+that offset then writes bit 4 in the cycle of an overrun, which must leave
+it set. Sign-off runs it on the RTL copy and on the changed top's netlist.
+
 Own checks
 ==========
 

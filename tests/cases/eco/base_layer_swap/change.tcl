@@ -4,7 +4,7 @@
 #
 # Nets of the base (release 1.2), in the polarity that the base gives them:
 #   _21742_  write_status, a write to STATUS (word address 2) in its access cycle
-#   _11074_  acc_wdata_q[1]          _11096_  acc_wdata_q[4]
+#   _11074_  acc_wdata_q[1]          _01355_  acc_wdata_q[4], low (the flop's QN)
 #   _06593_  publish_done_q, low     _06569_  result_valid_q, low
 #   _11083_  the unit's reset (high in reset, from u_rst_sync.unit_rst_n_q[5])
 #   _06564_  acc_we_q, low           _09162_  acc_addr_q is not STATUS
@@ -43,9 +43,13 @@ spare_input spare_c05_nor2x1_0 A _06593_
 spare_input spare_c05_nor2x1_0 B _06569_
 eco_connect spare_c05_nor2x1_0 Y eco_publish_over_valid
 
-# hold: the bit, unless bit 4 is written with 1
+# hold: the bit, unless bit 4 is written with 1. Bit 4 comes from the
+# flop's QN through an inverter here: the base's INVxp33 (_11096_) cannot
+# drive the 30 um to this cluster within the slew limit.
+spare_input spare_c05_invx3_0 A _01355_
+eco_connect spare_c05_invx3_0 Y eco_wdata4
 spare_input spare_c05_aoi22x1_0 A1 _21742_
-spare_input spare_c05_aoi22x1_0 A2 _11096_
+spare_input spare_c05_aoi22x1_0 A2 eco_wdata4
 spare_input spare_c05_aoi22x1_0 B1 eco_overrun_n
 spare_input spare_c05_aoi22x1_0 B2 eco_overrun_n
 eco_connect spare_c05_aoi22x1_0 Y eco_overrun_hold
