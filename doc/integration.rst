@@ -1000,11 +1000,11 @@ checksums, applies the change and writes the released layout to
 ``build/lpm_top/eco/status_overrun/``, from which sign-off, the own checks
 and the hand-off views are taken.
 
-* **Cells.** 13 spares of the clusters c05 and c06 on the spine's centre
+* **Cells.** 14 spares of the clusters c05 and c06 on the spine's centre
   line, all within 40 um of the register file's cells: the register on
-  ``spare_c05_sdfhx1_0``, its next state and reset in five gates, read bit
+  ``spare_c05_sdfhx1_0``, its next state and reset in six gates, read bit
   4 in two, the ID's bits 0 and 1 in five. No other cell is added, moved,
-  resized or removed. 401 spares are left, 35 ``SDFHx1`` and 18 ``SDFHx2``
+  resized or removed. 400 spares are left, 35 ``SDFHx1`` and 18 ``SDFHx2``
   among them; the table of kinds left is in ``runs/eco_release_1_3.rst``.
 * **Clock.** The register hangs on ``clknet_leaf_185_clk_core``, whose
   sinks arrive at the top flops' mean. It arrives at 469.5 ps at SS and
@@ -1016,8 +1016,11 @@ and the hand-off views are taken.
   at the top; the other chains are as in the table of section Scan.
 * **Timing.** The read data bit 4 path loses 126 ps of setup through the
   AO22 in c05 and keeps +46.4 ps at SS in the flat timing; the new
-  register's D has +268.5 ps of setup at SS and +47.9 ps of hold at FF.
-  No fix was needed.
+  register's D has +268.5 ps of setup at SS and +47.9 ps of hold at FF
+  (first version of the change). The first version drove
+  ``acc_wdata_q[4]`` to c05 from the base's ``INVxp33`` at 0.3376 ns of
+  slew, over the 0.32 ns limit; the released version takes it from the
+  flop's QN through a spare ``INVx3``.
 * **What the sign-off holds.** ``[frozen]`` keeps ``placement``,
   ``base_layers``, ``pins``, ``pin_order`` and ``outline`` of the rebuilt
   base. ``equiv`` proves the layout against the resynthesized 1.3 RTL, and

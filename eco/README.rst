@@ -49,7 +49,7 @@ Release change
 ==============
 
 ``status_overrun`` is the change of release 1.3 of ``lpm_top``: the sticky
-bit ``STATUS.result_overrun`` and the ID's revision byte 0x02, built from 13
+bit ``STATUS.result_overrun`` and the ID's revision byte 0x02, built from 14
 spares of the top's clusters c05 and c06 on release 1.2's base. It is
 ``TOP_ECO`` in the Makefile, so ``make release-top`` builds it and
 ``signoff/lpm_top.toml`` judges it. Its files:

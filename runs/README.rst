@@ -5,7 +5,9 @@ Runs
 One row a run that decided something, failed ones too. Slack is at SS with 5%
 OCV in func unless the column says FF; hold is at FF. Each run has a record
 beside this file. ``runs/signoff.csv`` holds the figures that sign-off's
-``record`` check compares.
+``record`` check compares. ``flat_correlation.rst`` is an analysis of
+release 1.2's flat timing against sign-off's on one path; it changed no
+layout and has no row.
 
 A routed run's figures are those of the flow's last stage, on the flow's
 own extraction. A sign-off row gives the global route overflow of the layout
@@ -61,4 +63,8 @@ top-signoff-5             lpm_top  SIGNOFF PASS             +27.7     0         
 eco-trial-top-2           lpm_top  ECO trial, frozen subset +27.7     0         +10.5     n/a        0     n/a            ``eco_trials.rst``
 band-release-1.2          lpm_band SIGNOFF PASS, release    +34.8     0         +8.9      0          0     11,246.0 die   ``signoff/lpm_band_release.txt``
 top-release-1.2           lpm_top  SIGNOFF PASS, release    +27.7     0         +10.5     0          0     116,837.7 die  ``signoff/lpm_top_release.txt``
+eco-release-1.3           lpm_top  ECO on release 1.2 base  +27.7     0         +10.5     n/a        0     0 cells added  ``eco_release_1_3.rst``
+top-signoff-6             lpm_top  SIGNOFF PASS, 1.3        +27.7     0         +10.5     0          0     116,837.7 die  ``signoff/lpm_top.txt``
+band-release-1.3          lpm_band SIGNOFF PASS, release    +34.8     0         +8.9      0          0     11,246.0 die   ``signoff/lpm_band_release.txt``
+top-release-1.3           lpm_top  SIGNOFF PASS, release    +27.7     0         +10.5     0          0     116,837.7 die  ``signoff/lpm_top_release.txt``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================

@@ -22,7 +22,7 @@ one of them exists, so no decode had to be rebuilt:
 net                 meaning in the base
 =================== ===============================================================
 ``_21742_``         ``write_status``: a write to STATUS in its access cycle
-``_11074_``         ``acc_wdata_q[1]``; ``_11096_`` is ``acc_wdata_q[4]``
+``_11074_``         ``acc_wdata_q[1]``; ``_01355_`` is ``acc_wdata_q[4]``, low (QN)
 ``_06593_``         ``publish_done_q``, low; ``_06569_`` is ``result_valid_q``, low
 ``_11083_``         the unit's synchronous reset, high in reset
 ``_09162_``         ``acc_addr_q`` is not STATUS (word 2)
@@ -39,7 +39,8 @@ bit's complement, so the register keeps the RTL's polarity, and its D is
     D = rst & ( overrun & !(write_status & wdata[4])
               | publish_done & result_valid & !(write_status & wdata[1]) )
 
-in four gates (NAND2, NOR2, AOI22, AOI21) and a NOR2 for the reset. Read
+in four gates (NAND2, NOR2, AOI22, AOI21), an inverter for
+``acc_wdata_q[4]`` and a NOR2 for the reset. Read
 bit 4 gains ``STATUS & overrun & !we`` through a NOR2 and an AO22. ID bit 0
 is cleared and bit 1 set on word 0 through an INV, a NOR2, two NAND2 and an
 AOI21. The spares in use:
@@ -47,8 +48,8 @@ AOI21. The spares in use:
 ======== ========================================================================= ==========
 cluster  spares                                                                    for
 ======== ========================================================================= ==========
-c05      ``sdfhx1_0``, ``nand2x1_0``, ``nor2x1_0``, ``aoi22x1_0``, ``aoi21x1_0``,  the bit,
-         ``nor2x1_1``, ``nor2x2_0``, ``ao22x1_0``                                  read bit 4
+c05      ``sdfhx1_0``, ``nand2x1_0``, ``nor2x1_0``, ``invx3_0``, ``aoi22x1_0``,    the bit,
+         ``aoi21x1_0``, ``nor2x1_1``, ``nor2x2_0``, ``ao22x1_0``                   read bit 4
 c06      ``invx1_0``, ``nor2x1_0``, ``nand2x1_0``, ``aoi21x1_0``, ``nand2x1_1``    ID bits 0, 1
 ======== ========================================================================= ==========
 
@@ -56,9 +57,9 @@ Both clusters lie on the spine's centre line, c05 at x = 189 to 193 um and
 c06 at x = 223 to 228 um, y = 120 um; the register file's cells lie at
 x = 189 to 219 um, y = 117 to 137 um, so every connection is within the
 clusters' 40 um reach. ``make report-spares`` on the released layout reads
-13 spares in use, 401 left, reach 37.1 um (37.2 before) and these left of
+14 spares in use, 400 left, reach 37.1 um (37.2 before) and these left of
 each kind: AO22 35, AOI21 16, AOI22 17, BUFx2 18, BUFx4 18, INVx1 53,
-INVx3 18, NAND2x1 33, NAND2x2 18, NOR2x1 33, NOR2x2 17, OAI21 18, OAI22 18,
+INVx3 17, NAND2x1 33, NAND2x2 18, NOR2x1 33, NOR2x2 17, OAI21 18, OAI22 18,
 SDFHx1 35, SDFHx2 18, XNOR2 18, XOR2 18.
 
 Clock and scan
@@ -76,6 +77,25 @@ hang on the same leaf, with their scan enable ``net795``. Chain 1 grows
 from 4,393 to 4,394 flops (824 at the top). The chain file of the released
 top is the flow's with that one entry (``eco/status_overrun/scan.txt``).
 
+First version and its fix
+==========================
+
+The first version of the description took ``acc_wdata_q[4]`` from the
+base's ``_11096_``, the output of an ``INVxp33`` at x = 210 um, y = 132 um,
+about 30 um from c05. A first sign-off of the changed top (stopped after
+its early checks) failed ``electrical``:
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 138 s
+            fail slew/func/SS: 5 pins over; worst spare_c05_aoi22x1_0/A2 0.3376 ns (at most 0.32), _25579_/B1 0.3374 ns (at most 0.32)
+
+The second version leaves ``_11096_`` as the base has it and takes the bit
+from the flop's QN (``_01355_``) through the spare ``INVx3`` of c05:
+``electrical`` 13 of 13, ``frozen`` 5 of 5 and ``slack`` 42 of 42 passed
+(``signoff run --only electrical,frozen,slack``). The figures below are of
+the second version unless a line says otherwise.
+
 Runs
 ====
 
@@ -90,7 +110,7 @@ Runs
     eco scan: chain 1: 825 -> 826 stages
 
 Timing through the touched pins, flat (``make through-slack``, both levels,
-func, sta), base against released layout:
+func, sta), base against the first version of the change:
 
 ======================= ============== ============== ============== ==============
 pin                     setup SS base  setup SS 1.3   hold FF base   hold FF 1.3
@@ -107,7 +127,9 @@ in c05 and back to ``_23810_``, about 25 um each way. It stays above the
 block's worst path. The ``_23687_/A1`` hold of the base was not read (its
 line is cut off in the base run's log).
 
-Own checks on the released layout:
+Own checks on the first version of the change (the second changes one
+net's driver next to it; the release build's own checks below are of the
+second):
 
 =============================================== ================= =====================
 check                                           release 1.3       release 1.2
@@ -126,20 +148,20 @@ skew split SS (partition, pins, top flops)       13.5 / 5.7 / 12.8 same
 Bad descriptions
 ================
 
-Two wrong copies of the description were run through the same ECO stage
+Two wrong copies of the second version were run through the same ECO stage
 and judged by the release configuration with ``-D layout`` pointing at
 their results:
 
 ::
 
     make eco-top ECO=case_wrong_address ECO_CHANGE=tests/cases/eco/wrong_address/change.tcl
-    signoff run signoff/lpm_top.toml -j 4 -D layout=build/lpm_top/eco/case_wrong_address --only equiv --out ...
-    FAIL  equiv        5 of 6 items passed, 97 s
+    signoff run signoff/lpm_top.toml -j 2 -D layout=build/lpm_top/eco/case_wrong_address --only equiv --out ...
+    FAIL  equiv        5 of 6 items passed, 110 s
             fail registers: 1 of 6657 registers' next states differ from the synthesised netlist: u_regs.rdata_q[4]
 
     make eco-top ECO=case_base_layer_swap ECO_CHANGE=tests/cases/eco/base_layer_swap/change.tcl
-    signoff run signoff/lpm_top.toml -j 4 -D layout=build/lpm_top/eco/case_base_layer_swap --only frozen --out ...
-    FAIL  frozen       4 of 5 items passed, 69 s
+    signoff run signoff/lpm_top.toml -j 2 -D layout=build/lpm_top/eco/case_base_layer_swap --only frozen --out ...
+    FAIL  frozen       4 of 5 items passed, 76 s
             fail base_layers: 2 changes: _23810_ (AO32x1_ASAP7_75t_R gone from 215.46 122.85 MX), _23810_ (AO32x1_ASAP7_75t_L new at 215.46 122.85 MX)
 
 The first puts read bit 4 on CTRL's decode (``_09164_``) in place of
@@ -154,5 +176,5 @@ Not checked
 ===========
 
 * Dynamic power of the new logic, and at-speed capture through it.
-* The 13 spares in use still carry spare names, so ``make spare-leakage``
+* The 14 spares in use still carry spare names, so ``make spare-leakage``
   counts their leakage with the spares'.

@@ -20,8 +20,8 @@ lpm_top,exceptions,13
 lpm_top,hold_slack_ns,0.010531
 lpm_top,max_delays_ns,0.853
 lpm_top,period_ns,0.853333
-lpm_top,power_mw,331.368
+lpm_top,power_mw,331.369
 lpm_top,setup_slack_ns,0.027736
-lpm_top,synth_cells,20132
-lpm_top,timed_endpoints,38356
-lpm_top,wire_length_um,524115
+lpm_top,synth_cells,20120
+lpm_top,timed_endpoints,38361
+lpm_top,wire_length_um,524456

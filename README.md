@@ -12,33 +12,35 @@ SRAMs each.
 
 ## Status
 
-Both levels hold spare-cell clusters for metal-only changes and are signed
-off on the layouts of commit 50be546: runs band-signoff-6 (on the tree of
-commit 31c436b, whose partition is the same) and top-signoff-5, each
-`signoff run ... --record` on 2026-12-24, and the own checks of the same
-layouts. Release 1.2 (commit 43d769e, below) built them again from a fresh
-clone with the same figures. The pictures in `doc/images/` are of the same layouts.
+**Release 1.3** (commit 109d95a, `doc/release_notes.rst`) is release 1.2's
+base layout with one functional change in metal only at the top:
+`STATUS.result_overrun` (bit 4, W1C) and `ID` 0x4C504D02, whose low byte is
+the register map's revision. The change, `eco/status_overrun`, wires 14
+spare cells of the top's clusters c05 and c06; no cell was added, moved,
+resized or removed, and sign-off's frozen check holds the base layers,
+placements, pins and outline of the rebuilt base, whose final DEF and
+netlist have release 1.2's checksums (`runs/eco_release_1_3.rst`). The
+partition is release 1.2's. `rtl/` and `tb/` stay release 1.2's, so that
+make rebuilds the base; release 1.3's RTL and bench are
+`eco/status_overrun/rtl.patch`, applied to a copy (`make eco-src-top`).
 
-* **RTL freeze** at commit 0553779; RTL unchanged since.
-* **`lpm_band`: SIGNOFF PASS** (30 checks, goals included): die 11,246 um2
-  against the goal of 11,250 um2, utilization 54.3% (54.0% without the
-  spares), setup +34.8 ps SS, hold +8.9 ps FF, IR 0.322% VDD / 0.434% VSS,
-  40.6 mW, mutants 30/30 and 20/20, global routing with no overflow.
-* **`lpm_top`: SIGNOFF PASS** (31 checks, goals included): die
-  116,838 um2 against 118,000 um2, func setup +27.7 ps at SS (`u_readout.cyc_q[5]` to
-  `u_readout.phi_q[15]`), hold +10.5 ps FF, IR of the top alone 0.69% /
-  0.49%, mutants 28/30 and 17/20, coverage 98.95% / 98.12%, 331.4 mW,
-  faults 7 of 7 caught, global routing with no
-  overflow at placement seeds 1 to 6 and 2 gcell edges over at seed 7
-  (`runs/top_route_7.rst`; release 1.1 had 14 at seed 2).
-* **Spare cells**: 230 in 10 clusters a partition (1.11% of its placed
-  cells) and 414 in 18 at the top (1.40%), every cell within 40 um of a
-  cluster (`runs/spare_cells.rst`). One metal-only trial at each level
-  kept every cell in place and passed the frozen sign-off subset
-  (`runs/eco_trials.rst`).
-* **Own checks** pass (reports, spare clusters, scan flush and capture at
-  both levels, reset check, flat timing, flat clock, summed IR, spare
-  leakage). The pending list is empty.
+* **`lpm_top` 1.3: SIGNOFF PASS** @TOPREC@ (top-signoff-6, `--record`), and
+  @TOPREL@ with the release bars from a fresh clone (top-release-1.3).
+  Equiv proves the changed layout against the resynthesized 1.3 RTL; the
+  bench, gate-level run, coverage and mutants run on the patched copy.
+* **`lpm_band`: SIGNOFF PASS** (31 checks with the release bars,
+  band-release-1.3), release 1.2's partition built again: die 11,246 um2,
+  utilization 54.3% (54.0% without the spares), setup +34.8 ps SS, hold
+  +8.9 ps FF, IR 0.322% VDD / 0.434% VSS, 40.6 mW.
+* **Checks that fail on bad input:** a wrong copy of the change with read
+  bit 4 on CTRL's address fails `equiv`, and one that swaps a base cell to
+  LVT fails `frozen` (`tests/cases/eco/`, `runs/eco_release_1_3.rst`).
+* **Own checks** pass on the released layouts (reports, spare clusters with
+  the 14 in use, scan flush and capture at both levels with the new flop on
+  chain 1, reset check, flat timing, flat clock, summed IR, spare leakage).
+  The pending list is empty.
+* **Spare cells**: 230 in 10 clusters a partition and 400 left at the top
+  (414 placed), every cell within 40 um of a cluster with spares left.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -61,8 +63,9 @@ clone with the same figures. The pictures in `doc/images/` are of the same layou
 | SLVT | 28% of cells | 4.4% partition, 6.0% top | `make reports` |
 | cells (corrected plan) | 16,700 / 20,100 / 192,000 placed | 16,685 / 20,132 / 195,701 placed | `make reports` |
 
-Flat timing counts 294 unclocked registers: the spare flops (30 a
-partition, 54 at the top), whose clocks are tied low.
+Flat timing counts 293 unclocked registers: the unused spare flops (30 a
+partition, 53 at the top), whose clocks are tied low. Unless a row names
+another run, the figures are of the released layouts, release 1.3.
 
 How each figure came about, and what failed on the way, is in `runs/`
 (`runs/README.rst`, with one record a run).
@@ -89,6 +92,11 @@ own reports (a stage is redone when the content of its inputs changes):
 Sign-off's `record` check compares each run's main figures with
 `runs/signoff.csv` (within 2%), so this rebuild also checks that the
 committed figures come back.
+
+**Release 1.3** is commit 109d95a (`doc/release_notes.rst`). From a fresh
+clone of it beside the locked limits, `make signoff SIGNOFF_JOBS=7
+SIGNOFF_FLAGS=--release` started 2026-12-24 15:38:57 UTC and @RELRESULT@
+(excerpts in `runs/signoff/*_release.txt`).
 
 **Release 1.2** is commit 43d769e (tag `release-1.2`,
 `doc/release_notes.rst`), with the layouts of commit 50be546. From a fresh
@@ -120,8 +128,11 @@ database and writes the variant to `build/LEVEL/eco/NAME/`; `make
 eco-signoff-band ECO=NAME` or `make eco-signoff-top ECO=NAME` judges it with
 the frozen sign-off subset (`doc/integration.rst`, section Metal-only
 changes). The trials on the release's layouts are in `runs/eco_trials.rst`,
-the first one, on scratch copies, in `runs/eco_trial_1.rst`. `make signoff`
-builds no ECO variant: the trials are not part of the release.
+the first one, on scratch copies, in `runs/eco_trial_1.rst`. The top's
+released change is `TOP_ECO` in the Makefile: `make release-top` rebuilds
+the base, checks its checksums and applies the change, and `make signoff`
+judges the result (`eco/README.rst`). The trials are not part of the
+release.
 
 ## Tools
 
@@ -161,8 +172,15 @@ with pytest runs the model's and the scripts' tests.
   arrival, OpenSTA from the early one (`runs/flow_reports.rst`).
 * The spare cells are LVT only, so a clone of an SLVT gate is slower: the
   partition's trial lost 46.5 ps of setup on the moved load, still with
-  +28.0 ps left (`runs/eco_trials.rst`). No trial used a spare flop, and no
-  functional change with an RTL patch was tried on the release's layouts.
+  +28.0 ps left (`runs/eco_trials.rst`). Release 1.3's read data bit 4 lost
+  126 ps of flat setup through its spares and keeps +46.4 ps. No functional
+  change on the partition has been made.
+* The project's flat timing reads the flow's extraction, which holds about
+  10% more capacitance than sign-off's own: on the top's worst path it reads
+  +18.5 ps against sign-off's +27.7 ps, and equals it with sign-off's SPEF
+  (`runs/flat_correlation.rst`). In a flat session the constraints' mean
+  port-register arrival also takes in the partitions' registers, which
+  moves input-port budgets by about 3.7 ps; this was left as it is.
 * The top's five remaining mutant survivors (11, 18, 93, 97, 99) have no
   killing test. No stimulus that the specification allows reaches them in a
   bench run; `doc/verification.rst` gives the argument for each.
