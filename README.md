@@ -24,8 +24,11 @@ partition is release 1.2's. `rtl/` and `tb/` stay release 1.2's, so that
 make rebuilds the base; release 1.3's RTL and bench are
 `eco/status_overrun/rtl.patch`, applied to a copy (`make eco-src-top`).
 
-* **`lpm_top` 1.3: SIGNOFF PASS** @TOPREC@ (top-signoff-6, `--record`), and
-  @TOPREL@ with the release bars from a fresh clone (top-release-1.3).
+* **`lpm_top` 1.3: SIGNOFF PASS** (32 checks, top-signoff-6, `--record`):
+  die 116,838 um2, func setup +27.7 ps at SS (`u_readout.cyc_q[5]` to
+  `u_readout.phi_q[15]`), hold +10.5 ps FF, IR of the top alone 0.69% /
+  0.49%, 331.4 mW, mutants 29/30 and 17/20, coverage 98.95% / 98.12%,
+  faults 7 of 7, frozen 5 of 5 with no base-layer change; and `SIGNOFF PASS lpm_top: 33 passed; not applicable: antenna` with the release bars from a fresh clone (top-release-1.3, `lock`, `rebuilt` and `record` included).
   Equiv proves the changed layout against the resynthesized 1.3 RTL; the
   bench, gate-level run, coverage and mutants run on the patched copy.
 * **`lpm_band`: SIGNOFF PASS** (31 checks with the release bars,
@@ -45,8 +48,8 @@ make rebuilds the base; release 1.3's RTL and bench are
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core, partition | 0.853333 ns | setup +34.8 ps SS, hold +8.9 ps FF | band-signoff-6 |
-| clk_core, top | 0.853333 ns | setup +27.7 ps SS, hold +10.5 ps FF | top-signoff-5 |
-| flat timing, both levels | no negative slack | func SS setup +18.5 ps, hold +28.8 ps; FF hold +9.0 ps, setup +214.3 ps; shift SS setup +575.8 ps | `make flat-timing` |
+| clk_core, top | 0.853333 ns | setup +27.7 ps SS, hold +10.5 ps FF | top-signoff-6 |
+| flat timing, both levels | no negative slack | func SS setup +18.5 ps, hold +28.8 ps; FF hold +9.0 ps, setup +214.3 ps; shift SS setup +575.0 ps | `make flat-timing` |
 | throughput | 38,000 cycles | 35,024 cycles | bench `workload` |
 | insertion, both levels | 595 ps | 481.8 ps SS, 289.7 ps FF | `make flat-clock` |
 | skew, whole domain | 100 ps | 23.8 ps SS, 25.0 ps FF | `make flat-clock` |
@@ -54,10 +57,10 @@ make rebuilds the base; release 1.3's RTL and bench are
 | IR summed | 2% | 0.503% VDD, 0.654% VSS | `make ir-sum` |
 | IR split (plan) | 1.5% top, 0.5% partition | top 0.181% / 0.221%, partition 0.322% / 0.434% | `make ir-sum` |
 | partition outline | 11,250 um2 | 11,246 um2, utilization 54.3% (54.0% without spares) | band-signoff-6, `make reports` |
-| top outline | 118,000 um2 | 116,838 um2 | top-signoff-5 |
+| top outline | 118,000 um2 | 116,838 um2 | top-signoff-6 |
 | global route overflow | none | 0 gcell edges at both levels; top at seeds 1 to 7: 0, 0, 0, 0, 0, 0, 2 | flow logs, `make seeds-top` |
-| spare cells | 1% of placed cells, 40 um reach | 1.11% and 29.3 um partition, 1.40% and 37.2 um top | `make report-spares` |
-| spare leakage, SS | none | 2.56 uW a partition, 4.60 uW top, 0.43% of the design's | `make spare-leakage` |
+| spare cells | 1% of placed cells, 40 um reach | 1.11% and 29.3 um partition, 1.35% and 37.1 um top (14 in use) | `make report-spares` |
+| spare leakage, SS | none | 2.56 uW a partition, 4.62 uW top (the 14 in use included), 0.43% of the design's | `make spare-leakage` |
 | channels | 12 um | 10.37 to 10.80 um | `make reports` |
 | hold buffers | 10% of cell area | 5.46% partition, 3.14% top | `make reports` |
 | SLVT | 28% of cells | 4.4% partition, 6.0% top | `make reports` |
@@ -95,8 +98,14 @@ committed figures come back.
 
 **Release 1.3** is commit 109d95a (`doc/release_notes.rst`). From a fresh
 clone of it beside the locked limits, `make signoff SIGNOFF_JOBS=7
-SIGNOFF_FLAGS=--release` started 2026-12-24 15:38:57 UTC and @RELRESULT@
-(excerpts in `runs/signoff/*_release.txt`).
+SIGNOFF_FLAGS=--release` ran 2026-12-24 15:38:57 to 17:16:13 UTC (97 minutes,
+beside a `--record` run of the top) and ended with exit 0: `SIGNOFF PASS
+lpm_band: 31 passed` and `SIGNOFF PASS lpm_top: 33 passed` with the release
+bars, `lock`, `rebuilt`, `record` and `frozen` included, every own check
+passing, and `make handoff` writing its manifest of 22 views (excerpts in
+`runs/signoff/*_release.txt`, views in `doc/release_views.inc`). The
+rebuilt base passed its checksum check, and the released top's DEF and
+netlist have the SHA-256 of the build that top-signoff-6 judged.
 
 **Release 1.2** is commit 43d769e (tag `release-1.2`,
 `doc/release_notes.rst`), with the layouts of commit 50be546. From a fresh
@@ -181,8 +190,14 @@ with pytest runs the model's and the scripts' tests.
   (`runs/flat_correlation.rst`). In a flat session the constraints' mean
   port-register arrival also takes in the partitions' registers, which
   moves input-port budgets by about 3.7 ps; this was left as it is.
-* The top's five remaining mutant survivors (11, 18, 93, 97, 99) have no
-  killing test. No stimulus that the specification allows reaches them in a
+* The bench's same-cycle trials of `STATUS.result_overrun` rest on the
+  publish following its frame at a fixed distance when nothing else
+  computes, which the interface does not state, and start at an offset
+  measured on this RTL (36,380 core cycles). A W1C of bit 4 is tried in the
+  publish cycle only. No drawn mutant fell in the new logic; copies of the
+  RTL without the in-time term fail the run `overrun`.
+* The top's four mutant survivors in top-signoff-6 (18, 93, 97, 99) have no
+  killing test; mutant 11 of release 1.2 is now proved to change no output. No stimulus that the specification allows reaches them in a
   bench run; `doc/verification.rst` gives the argument for each.
 * Figures that rest on the SRAMs' typical-only views, derated by 10%, are
   estimates. DRC runs on the windows that sign-off draws, not on the whole
