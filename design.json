@@ -70,7 +70,8 @@
       "+test=clear",
       "+test=stop",
       "+test=reset",
-      "+test=first_access"
+      "+test=first_access",
+      "+test=overrun"
     ]
   },
   "spec": "doc/spec.rst",

@@ -29,3 +29,7 @@ uncertainty_ns = [0.010, 0.025]
 [[goal]]
 figure = "die_area_um2"            # outline at 54% utilization: 5,580 um2 of placed cells (tree, repair and taps in) and SRAMs
 max = 11250                        # on the first signed-off layout, / 0.54 = 10,334 um2 of core, plus its 2.16 um margin
+
+[[goal]]
+figure = "power_mw"                # power recovery: at most 28.0 mW on the bench's workload at TT, the fixed 10 mW of the
+max = 28.0                         # SRAMs (power.macro_mw) included; 40.6 mW on the partition of release 1.2 and 1.3

@@ -70,3 +70,7 @@ max = 38000
 [[goal]]
 figure = "die_area_um2"            # the partitions' 54% outline (at most 11,250 um2, about 111.6 x 100.8 um), four across with
 max = 118000                       # channels of at most 12 um, two high about the spine: about 117,600 um2 with a 40.5 um spine
+
+[[goal]]
+figure = "power_mw"                # power recovery: at most 232 mW, eight partitions at their own run's power included;
+max = 232.0                        # 331.4 mW on the top of release 1.2 and 1.3

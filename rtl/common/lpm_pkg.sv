@@ -16,6 +16,7 @@ package lpm_pkg;
   localparam int unsigned GRID_ACC_W = 64;
   localparam int unsigned TRIG_W = 12;
 
-  localparam logic [31:0] LPM_ID = 32'h4C50_4D01;
+  // identifier; the low byte is the revision of the register map
+  localparam logic [31:0] LPM_ID = 32'h4C50_4D02;
 
 endpackage

@@ -72,6 +72,7 @@ module regs
   logic        result_valid_q;
   logic        frame_error_q;
   logic        band_error_q;
+  logic        result_overrun_q;
   logic [15:0] disp_step_q;
   logic [3:0]  avg_log2_q;
   logic [5:0]  result_shift_q;
@@ -154,16 +155,20 @@ module regs
     end
   end
 
-  // sticky status; a setting event wins over a clearing write
+  // sticky status; a setting event wins over a clearing write. An overrun
+  // is a publish over a result that was not cleared by that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid_q <= 1'b0;
       frame_error_q <= 1'b0;
       band_error_q <= 1'b0;
+      result_overrun_q <= 1'b0;
     end else begin
       result_valid_q <= (result_valid_q && !(write_status && acc_wdata_q[1])) || publish_done;
       frame_error_q <= (frame_error_q && !(write_status && acc_wdata_q[2])) || frame_error_set;
       band_error_q <= (band_error_q && !(write_status && acc_wdata_q[3])) || band_error_set;
+      result_overrun_q <= (result_overrun_q && !(write_status && acc_wdata_q[4]))
+                          || (publish_done && result_valid_q && !(write_status && acc_wdata_q[1]));
     end
   end
 
@@ -205,7 +210,7 @@ module regs
       unique case (acc_addr_q)
         ADDR_ID: read_value = LPM_ID;
         ADDR_CTRL: read_value = {30'd0, single_q, run_q};
-        ADDR_STATUS: read_value = {28'd0, band_error_q, frame_error_q, result_valid_q, busy_q};
+        ADDR_STATUS: read_value = {27'd0, result_overrun_q, band_error_q, frame_error_q, result_valid_q, busy_q};
         ADDR_DISP_STEP: read_value = {16'd0, disp_step_q};
         ADDR_AVG_LOG2: read_value = {28'd0, avg_log2_q};
         ADDR_RESULT_SHIFT: read_value = {26'd0, result_shift_q};
