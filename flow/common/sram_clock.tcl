@@ -1,9 +1,9 @@
-# SRAM clock pins: taken off the clock before the tree is built, hung on the register tree after it
+# SRAM clock pins: each behind its own clock gate, whose clock input is taken off the clock before the tree is built and hung on the register tree after it, with a clock buffer at the pin
 
-# Disconnects the clock pin of every macro from its net and returns them as
-# {instance pin net} names.
-proc sram_clock_disconnect { } {
-  set pins {}
+# {gate net macro pin} names of each macro clock pin: the clock gate that
+# drives the pin and the clock net at the gate's clock input.
+proc sram_clock_gates { } {
+  set items {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![[$inst getMaster] isBlock] } {
       continue
@@ -13,12 +13,34 @@ proc sram_clock_disconnect { } {
       if { ![$iterm isClocked] || $net == "NULL" } {
         continue
       }
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-      $iterm disconnect
+      set driver [sram_clock_driver $net]
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if { $driver == "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]] } {
+        utl::error FLW 170 "sram clock: $pin_name is not driven by a clock gate"
+      }
+      set gate [$driver getInst]
+      set clock_net [[$gate findITerm CLK] getNet]
+      if { $clock_net == "NULL" } {
+        utl::error FLW 178 "sram clock: the gate [$gate getName] of $pin_name has no clock"
+      }
+      lappend items [list [$gate getName] [$clock_net getName] [$inst getName] \
+        [[$iterm getMTerm] getName]]
     }
   }
-  utl::info FLW 171 "sram clock: [llength $pins] macro clock pins taken off the clock"
-  return $pins
+  return $items
+}
+
+# Takes the clock input of each SRAM's gate off its net, so that the tree
+# builder neither balances the pin nor builds a branch for it.
+proc sram_clock_disconnect { } {
+  set items [sram_clock_gates]
+  set block [ord::get_db_block]
+  foreach item $items {
+    lassign $item gate_name
+    [[$block findInst $gate_name] findITerm CLK] disconnect
+  }
+  utl::info FLW 171 "sram clock: [llength $items] SRAM clock gates taken off the clock"
+  return $items
 }
 
 proc sram_clock_is_tree_cell { inst } {
@@ -45,9 +67,27 @@ proc sram_clock_output_net { inst } {
   return "NULL"
 }
 
+proc sram_clock_input_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  utl::error FLW 175 "sram clock: [$inst getName] has no input net"
+}
+
+proc sram_clock_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
 # The leaf nets of the ungated tree below a net: nets reached through
-# buffers and inverters alone that drive register clock pins. Clock gates end
-# the search, since an SRAM clock must not be gated.
+# buffers and inverters alone that drive register clock pins. Other clock
+# gates end the search.
 proc sram_clock_leaf_nets { root_net } {
   set leaves {}
   set queue [list $root_net]
@@ -75,15 +115,6 @@ proc sram_clock_leaf_nets { root_net } {
   return $leaves
 }
 
-proc sram_clock_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
 proc sram_clock_centre { box } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] \
     [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -108,50 +139,73 @@ proc sram_clock_nearest_leaf { leaves x y } {
   return $best
 }
 
-# Hangs each saved SRAM clock pin on the register tree. The pin gets a buffer
-# of its own, of the same cell as the nearest leaf driver and fed from that
-# driver's input net, so that it sits at the level of the flops' clusters.
-# Returns {buffer pin} names.
-proc sram_clock_hang { pins } {
+# The nets above a leaf net, nearest first, up to the given number of
+# levels, through tree cells only.
+proc sram_clock_taps { leaf levels } {
+  set taps {}
+  set net $leaf
+  for { set level 0 } { $level < $levels } { incr level } {
+    set driver [sram_clock_driver $net]
+    if { $driver == "NULL" || ![sram_clock_is_tree_cell [$driver getInst]] } {
+      break
+    }
+    set net [sram_clock_input_net [$driver getInst]]
+    lappend taps $net
+  }
+  return $taps
+}
+
+proc sram_clock_move { inst x y } {
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+}
+
+proc sram_clock_connect_gate { gate net } {
+  set clock_input [$gate findITerm CLK]
+  if { [$clock_input getNet] != "NULL" } {
+    $clock_input disconnect
+  }
+  $clock_input connect $net
+}
+
+# Hangs each SRAM's gate on the register tree: its clock input on the net
+# one level above the leaf driver nearest the pin, the gate beside the pin,
+# and a buffer between the gate and the pin, since the gate's cell alone
+# cannot drive the pin within the slew limit. Returns {gate buffer pin leaf}
+# names.
+proc sram_clock_hang { items buffer_master } {
   set block [ord::get_db_block]
   set index 0
   set hung {}
-  foreach item $pins {
-    lassign $item inst_name pin_name net_name
+  foreach item $items {
+    lassign $item gate_name net_name inst_name pin_name
     set root [$block findNet $net_name]
     if { $root == "NULL" } {
       utl::error FLW 172 "sram clock: no net $net_name for $inst_name/$pin_name"
     }
-    set leaves [sram_clock_leaf_nets $root]
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     lassign [sram_clock_centre [$iterm getBBox]] x y
-    set leaf [sram_clock_nearest_leaf $leaves $x $y]
+    set leaf [sram_clock_nearest_leaf [sram_clock_leaf_nets $root] $x $y]
     if { $leaf == "NULL" } {
       utl::error FLW 173 "sram clock: no buffered leaf net below $net_name"
     }
-    set leaf_driver [[sram_clock_driver $leaf] getInst]
-    set parent [sram_clock_input_net $leaf_driver]
-    $iterm connect $parent
+    set taps [sram_clock_taps $leaf 1]
+    if { [llength $taps] == 0 } {
+      utl::error FLW 179 "sram clock: no net above the leaf [$leaf getName]"
+    }
+    set gate [$block findInst $gate_name]
+    sram_clock_connect_gate $gate [lindex $taps 0]
+    sram_clock_move $gate $x $y
     set pin [sta::db_to_sta_pin $iterm]
-    set buffer [insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins [list $pin] \
+    set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [list $pin] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name "sram_clock_${index}" -net_name "sram_clock_${index}"]
-    lappend hung [list [get_full_name $buffer] "$inst_name/$pin_name"]
-    utl::info FLW 174 [format "sram clock: %s/%s below %s, beside %s (%s)" \
-      $inst_name $pin_name [$parent getName] [$leaf_driver getName] \
-      [[$leaf_driver getMaster] getName]]
+    lappend hung [list $gate_name [get_full_name $buffer] "$inst_name/$pin_name" [$leaf getName]]
+    utl::info FLW 174 [format "sram clock: %s/%s through %s below %s" \
+      $inst_name $pin_name $gate_name [[lindex $taps 0] getName]]
     incr index
   }
   return $hung
-}
-
-proc sram_clock_input_net { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-      return [$iterm getNet]
-    }
-  }
-  utl::error FLW 175 "sram clock: [$inst getName] has no input net"
 }
 
 proc sram_clock_late_arrival { scene pin clock_name } {
@@ -163,47 +217,14 @@ proc sram_clock_late_arrival { scene pin clock_name } {
   return [lindex $arrival 1]
 }
 
-proc sram_clock_move { inst x y } {
-  $inst setLocation [expr { int($x) }] [expr { int($y) }]
-  $inst setPlacementStatus PLACED
-}
-
-proc sram_clock_set_master { inst master_name } {
-  $inst swapMaster [[ord::get_db] findMaster $master_name]
-}
-
-# One try: the SRAM pin's late arrival with the given cells and the first
-# buffer's place; a first buffer of "" means the last buffer alone.
-proc sram_clock_try { try last first scene pin clock_name } {
-  lassign $try first_master first_x first_y last_master
-  sram_clock_set_master $last $last_master
-  if { $first_master != "" } {
-    sram_clock_set_master $first $first_master
-    sram_clock_move $first $first_x $first_y
-  }
+# One try {tap gate_x gate_y buffer_master}: the pin's late arrival with the
+# gate on that tap net and at that place, and that buffer at the pin.
+proc sram_clock_try { try gate buffer scene pin clock_name } {
+  lassign $try tap gate_x gate_y buffer_master
+  sram_clock_connect_gate $gate $tap
+  sram_clock_move $gate $gate_x $gate_y
+  $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
   return [sram_clock_late_arrival $scene $pin $clock_name]
-}
-
-# Puts a first buffer ahead of the last one: fed from the net above the
-# last one's input net, driving the last one's input.
-proc sram_clock_add_first { last grand index } {
-  set input_pin [sta::db_to_sta_pin [$last findITerm A]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $input_pin] \
-    -buffer_name "sram_clock_first_${index}" -net_name "sram_clock_first_${index}"
-  set first [[sram_clock_driver [sram_clock_input_net $last]] getInst]
-  set first_input [$first findITerm A]
-  $first_input disconnect
-  $first_input connect $grand
-  return $first
-}
-
-proc sram_clock_remove_first { first last parent } {
-  set net [sram_clock_output_net $first]
-  set last_input [$last findITerm A]
-  $last_input disconnect
-  $last_input connect $parent
-  odb::dbInst_destroy $first
-  odb::dbNet_destroy $net
 }
 
 proc sram_clock_best { best try arrival target } {
@@ -214,64 +235,56 @@ proc sram_clock_best { best try arrival target } {
   return $best
 }
 
-# The first buffer's places: at the driver of the last buffer's input net,
-# and halfway from there to the last buffer.
-proc sram_clock_first_places { parent_driver last } {
-  lassign [sram_clock_centre [$parent_driver getBBox]] from_x from_y
-  lassign [sram_clock_centre [$last getBBox]] to_x to_y
-  return [list [list $from_x $from_y] \
-    [list [expr { ($from_x + $to_x) / 2 }] [expr { ($from_y + $to_y) / 2 }]]]
+# The gate's places for a tap: beside the pin, and halfway from the tap's
+# driver to the pin.
+proc sram_clock_gate_places { tap pin_x pin_y } {
+  lassign [sram_clock_centre [[[sram_clock_driver $tap] getInst] getBBox]] from_x from_y
+  return [list [list $pin_x $pin_y] \
+    [list [expr { ($from_x + $pin_x) / 2 }] [expr { ($from_y + $pin_y) / 2 }]]]
 }
 
-# Balances each SRAM clock pin with the flops. Its last buffer sits at the
-# pin, fed from the net above the nearest leaf driver. A first buffer one
-# level higher may feed it, at the place of that net's driver or halfway to
-# the pin. Of these and of the cells in last_masters and first_masters, the
-# try whose late arrival at the pin comes nearest the flops' mean late
-# arrival in the scene stands. Needs clock_report.tcl.
-proc sram_clock_balance { hung last_masters first_masters scene clock_name } {
+# Balances each SRAM clock pin with the flops. The gate's clock input may
+# sit one or two levels above the leaf drivers, the gate beside the pin or
+# halfway to it, and the buffer at the pin may be any of buffer_masters. Of
+# these tries, the one whose late arrival at the pin comes nearest the
+# flops' mean late arrival in the scene stands; the other scenes' arrivals
+# are reported beside it. Needs clock_report.tcl.
+proc sram_clock_balance { hung buffer_masters scenes clock_name } {
   set block [ord::get_db_block]
+  set scene [lindex $scenes 0]
   lassign [clock_report_sinks $clock_name] flops macros
   estimate_parasitics -placement
-  lassign [clock_report_spread $scene $flops $clock_name 1] count flop_min target flop_max
-  set index 0
+  set targets {}
+  foreach other $scenes {
+    lassign [clock_report_spread $other $flops $clock_name 1] count flop_min mean flop_max
+    dict set targets $other $mean
+  }
+  set target [dict get $targets $scene]
   foreach item $hung {
-    lassign $item last_name pin_name
-    set last [$block findInst $last_name]
+    lassign $item gate_name buffer_name pin_name leaf_name
+    set gate [$block findInst $gate_name]
+    set buffer [$block findInst $buffer_name]
     set pin [get_pins $pin_name]
-    set parent [sram_clock_input_net $last]
-    set parent_driver [[sram_clock_driver $parent] getInst]
+    lassign [sram_clock_centre [[sta::sta_to_db_pin $pin] getBBox]] pin_x pin_y
     set best {}
-    foreach master_name $last_masters {
-      set try [list "" 0 0 $master_name]
-      set arrival [sram_clock_try $try $last "NULL" $scene $pin $clock_name]
-      set best [sram_clock_best $best $try $arrival $target]
-    }
-    if { [sram_clock_is_tree_cell $parent_driver] } {
-      set grand [sram_clock_input_net $parent_driver]
-      set first [sram_clock_add_first $last $grand $index]
-      foreach place [sram_clock_first_places $parent_driver $last] {
-        foreach first_master $first_masters {
-          foreach master_name $last_masters {
-            set try [list $first_master {*}$place $master_name]
-            set arrival [sram_clock_try $try $last $first $scene $pin $clock_name]
-            set best [sram_clock_best $best $try $arrival $target]
-          }
+    foreach tap [sram_clock_taps [$block findNet $leaf_name] 2] {
+      foreach place [sram_clock_gate_places $tap $pin_x $pin_y] {
+        foreach buffer_master $buffer_masters {
+          set try [list $tap {*}$place $buffer_master]
+          set arrival [sram_clock_try $try $gate $buffer $scene $pin $clock_name]
+          set best [sram_clock_best $best $try $arrival $target]
         }
       }
-      if { [lindex $best 1 0] == "" } {
-        sram_clock_remove_first $first $last $parent
-        set first "NULL"
-      }
-    } else {
-      set first "NULL"
     }
     lassign $best gap try
-    set arrival [sram_clock_try $try $last $first $scene $pin $clock_name]
-    set first_cell [expr { [lindex $try 0] == "" ? "none" : [lindex $try 0] }]
-    utl::info FLW 177 [format "sram clock: %s at %.1f ps by %s, first buffer %s; flops' mean %.1f ps" \
-      $pin_name $arrival [lindex $try 3] $first_cell $target]
-    incr index
+    set arrival [sram_clock_try $try $gate $buffer $scene $pin $clock_name]
+    set others {}
+    foreach other [lrange $scenes 1 end] {
+      set late [lindex [clock_report_arrival $other $pin $clock_name] 1]
+      lappend others [format "%s %.1f ps (flops' mean %.1f ps)" $other $late [dict get $targets $other]]
+    }
+    utl::info FLW 177 [format "sram clock: %s at %.1f ps through %s on %s, %s at the pin; flops' mean %.1f ps; %s" \
+      $pin_name $arrival $gate_name [[lindex $try 0] getName] [lindex $try 3] $target [join $others {, }]]
   }
   estimate_parasitics -placement
 }

@@ -1,4 +1,4 @@
-# Before the clock tree of lpm_band: placement blockages released, clock wires on M5 for estimates, SRAM clock pins off the clock
+# Before the clock tree of lpm_band: placement blockages released, clock wires on M5 for estimates, SRAM clock gates off the clock
 
 source [file join [file dirname [info script]] .. common sram_clock.tcl]
 source [file join [file dirname [info script]] .. common macro_util.tcl]
@@ -12,6 +12,6 @@ macro_release_blockages
 set_wire_rc -clock -layer M5
 
 # The tree builder gives macros a tree of their own, clocked well ahead of
-# the flops. The SRAMs are left out of the build and hung on the register
-# tree after it.
-set ::lpm_sram_clock_pins [sram_clock_disconnect]
+# the flops. The SRAMs' clock gates are left out of the build and hung on
+# the register tree after it.
+set ::lpm_sram_clock_gates [sram_clock_disconnect]

@@ -5,13 +5,14 @@ source [file join [file dirname [info script]] .. common clock_report.tcl]
 source [file join [file dirname [info script]] .. common scan_enable_tree.tcl]
 
 # SRAM clock pins
-# Each gets a buffer of its own on the register tree, tapped, placed and
-# sized so that it is clocked with the flops' mean at the slow corner.
-set sram_buffers [sram_clock_hang $::lpm_sram_clock_pins]
-sram_clock_balance $sram_buffers \
-  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  [lindex $::env(CORNERS) 0] clk_core
+# Each SRAM clock pin is behind its own clock gate. The gate's clock input
+# goes one or two levels above the leaf drivers, with a buffer at the pin,
+# placed and sized so that the pin is clocked with the flops' mean at the
+# slow corner.
+set sram_gates [sram_clock_hang $::lpm_sram_clock_gates BUFx4_ASAP7_75t_L]
+sram_clock_balance $sram_gates \
+  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  $::env(CORNERS) clk_core
 detailed_placement
 estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb

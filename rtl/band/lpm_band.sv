@@ -125,6 +125,7 @@ module lpm_band
 
   capture_ram u_capture_ram (
     .clk        (clk_core),
+    .scan_en    (scan_en),
     .write      (capture_write),
     .write_addr (capture_write_addr),
     .write_data (capture_write_data),
@@ -177,6 +178,7 @@ module lpm_band
 
   partner_ram u_partner_ram (
     .clk        (clk_core),
+    .scan_en    (scan_en),
     .write      (partner_write),
     .write_addr (partner_write_addr),
     .write_data (partner_write_data),
@@ -221,6 +223,7 @@ module lpm_band
 
     acc_bank u_bank (
       .clk        (clk_core),
+      .scan_en    (scan_en),
       .write      (bank_write[b]),
       .write_addr (bank_write_addr),
       .write_data (bank_write_data[b]),

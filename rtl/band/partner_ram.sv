@@ -1,6 +1,7 @@
 // Partner buffer, 128 words of two bins. One port: a write wins over a read.
 module partner_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write,
   input  logic [6:0]  write_addr,
   input  logic [63:0] write_data,
@@ -10,13 +11,22 @@ module partner_ram (
 );
 
   logic       ce;
+  logic       ram_clk;
   logic [6:0] addr;
 
   assign ce = write | read;
   assign addr = write ? write_addr : read_addr;
 
-  fakeram7_128x64 u_ram (
+  // The macro's clock pin draws its energy on every edge, access or not.
+  lpm_clock_gate u_gate (
     .clk     (clk),
+    .en      (ce),
+    .test_en (scan_en),
+    .gclk    (ram_clk)
+  );
+
+  fakeram7_128x64 u_ram (
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (write),
     .addr_in (addr),
