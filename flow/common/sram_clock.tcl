@@ -169,10 +169,10 @@ proc sram_clock_connect_gate { gate net } {
 }
 
 # Hangs each SRAM's gate on the register tree: its clock input on the net
-# one level above the leaf driver nearest the pin, the gate beside the pin,
-# and a buffer between the gate and the pin, since the gate's cell alone
-# cannot drive the pin within the slew limit. Returns {gate buffer pin leaf}
-# names.
+# one level above the leaf driver nearest the pin, through a feed buffer,
+# the gate beside the pin, and a buffer between the gate and the pin, since
+# the gate's cell alone cannot drive the pin within the slew limit. Returns
+# {gate feed buffer pin leaf} names.
 proc sram_clock_hang { items buffer_master } {
   set block [ord::get_db_block]
   set index 0
@@ -200,7 +200,11 @@ proc sram_clock_hang { items buffer_master } {
     set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [list $pin] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name "sram_clock_${index}" -net_name "sram_clock_${index}"]
-    lappend hung [list $gate_name [get_full_name $buffer] "$inst_name/$pin_name" [$leaf getName]]
+    set gate_clock [sta::db_to_sta_pin [$gate findITerm CLK]]
+    set feed [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $gate_clock] \
+      -buffer_name "sram_clock_feed_${index}" -net_name "sram_clock_feed_${index}"]
+    lappend hung [list $gate_name [get_full_name $feed] [get_full_name $buffer] \
+      "$inst_name/$pin_name" [$leaf getName]]
     utl::info FLW 174 [format "sram clock: %s/%s through %s below %s" \
       $inst_name $pin_name $gate_name [[lindex $taps 0] getName]]
     incr index
@@ -217,39 +221,94 @@ proc sram_clock_late_arrival { scene pin clock_name } {
   return [lindex $arrival 1]
 }
 
-# One try {tap gate_x gate_y buffer_master}: the pin's late arrival with the
-# gate on that tap net and at that place, and that buffer at the pin.
-proc sram_clock_try { try gate buffer scene pin clock_name } {
-  lassign $try tap gate_x gate_y buffer_master
-  sram_clock_connect_gate $gate $tap
-  sram_clock_move $gate $gate_x $gate_y
-  $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
-  return [sram_clock_late_arrival $scene $pin $clock_name]
+proc sram_clock_set_master { inst master_name } {
+  $inst swapMaster [[ord::get_db] findMaster $master_name]
 }
 
-proc sram_clock_best { best try arrival target } {
-  set gap [expr { abs($arrival - $target) }]
-  if { [llength $best] == 0 || $gap < [lindex $best 0] } {
-    return [list $gap $try $arrival]
+# One try {tap feed_master feed_x feed_y gate_x gate_y buffer_master}: the
+# gate's clock input on the tap net, directly for a feed master of "", or
+# else through the feed buffer at its place, the gate at its place and the
+# buffer at the pin of the given cell. Returns {pin_arrival sibling_arrival}:
+# the late arrival at the pin and at the tap net's sibling pin.
+proc sram_clock_try { try gate feed buffer sibling scene pin clock_name } {
+  lassign $try tap feed_master feed_x feed_y gate_x gate_y buffer_master
+  set feed_input [$feed findITerm A]
+  set feed_net [sram_clock_output_net $feed]
+  if { [$feed_input getNet] != "NULL" } {
+    $feed_input disconnect
+  }
+  if { $feed_master == "" } {
+    sram_clock_connect_gate $gate $tap
+  } else {
+    $feed_input connect $tap
+    sram_clock_connect_gate $gate $feed_net
+    sram_clock_set_master $feed $feed_master
+    sram_clock_move $feed $feed_x $feed_y
+  }
+  sram_clock_move $gate $gate_x $gate_y
+  sram_clock_set_master $buffer $buffer_master
+  set arrival [sram_clock_late_arrival $scene $pin $clock_name]
+  set sibling_arrival 0.0
+  if { $sibling != "NULL" } {
+    set sibling_arrival [lindex [clock_report_arrival $scene $sibling $clock_name] 1]
+  }
+  return [list $arrival $sibling_arrival]
+}
+
+# A load pin of the tap net other than the gate and the feed buffer, whose
+# arrival shows what the gate's branch costs the registers beside it.
+proc sram_clock_sibling { tap gate feed } {
+  foreach iterm [$tap getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && $inst != $gate && $inst != $feed } {
+      return [sta::db_to_sta_pin $iterm]
+    }
+  }
+  return "NULL"
+}
+
+# The cost of a try: its distance from the flops' mean at the pin, plus
+# twice the delay that it adds to the registers beside it on the tap net.
+proc sram_clock_best { best try arrivals target sibling_base } {
+  lassign $arrivals arrival sibling_arrival
+  set cost [expr { abs($arrival - $target) + 2.0 * max(0.0, $sibling_arrival - $sibling_base) }]
+  if { [llength $best] == 0 || $cost < [lindex $best 0] } {
+    return [list $cost $try $arrival]
   }
   return $best
 }
 
-# The gate's places for a tap: beside the pin, and halfway from the tap's
-# driver to the pin.
-proc sram_clock_gate_places { tap pin_x pin_y } {
-  lassign [sram_clock_centre [[[sram_clock_driver $tap] getInst] getBBox]] from_x from_y
-  return [list [list $pin_x $pin_y] \
-    [list [expr { ($from_x + $pin_x) / 2 }] [expr { ($from_y + $pin_y) / 2 }]]]
+# The sibling pin's late arrival with the gate and the feed buffer off the
+# tree.
+proc sram_clock_sibling_base { sibling gate feed scene clock_name } {
+  foreach iterm [list [$feed findITerm A] [$gate findITerm CLK]] {
+    if { [$iterm getNet] != "NULL" } {
+      $iterm disconnect
+    }
+  }
+  if { $sibling == "NULL" } {
+    return 0.0
+  }
+  estimate_parasitics -placement
+  return [lindex [clock_report_arrival $scene $sibling $clock_name] 1]
+}
+
+proc sram_clock_remove_feed { feed gate tap } {
+  set net [sram_clock_output_net $feed]
+  sram_clock_connect_gate $gate $tap
+  odb::dbInst_destroy $feed
+  odb::dbNet_destroy $net
 }
 
 # Balances each SRAM clock pin with the flops. The gate's clock input may
-# sit one or two levels above the leaf drivers, the gate beside the pin or
-# halfway to it, and the buffer at the pin may be any of buffer_masters. Of
-# these tries, the one whose late arrival at the pin comes nearest the
-# flops' mean late arrival in the scene stands; the other scenes' arrivals
-# are reported beside it. Needs clock_report.tcl.
-proc sram_clock_balance { hung buffer_masters scenes clock_name } {
+# sit one to three levels above the leaf driver nearest the pin, directly or
+# through a feed buffer beside the tap net's driver; the gate beside the pin
+# or halfway to it; the buffer at the pin any of buffer_masters. Of these
+# tries, the one whose late arrival at the pin comes nearest the flops' mean
+# late arrival in the scene, with the least delay added to the tap net's
+# other loads, stands. The other scenes' arrivals are reported beside it.
+# Needs clock_report.tcl.
+proc sram_clock_balance { hung feed_masters buffer_masters scenes clock_name } {
   set block [ord::get_db_block]
   set scene [lindex $scenes 0]
   lassign [clock_report_sinks $clock_name] flops macros
@@ -261,30 +320,44 @@ proc sram_clock_balance { hung buffer_masters scenes clock_name } {
   }
   set target [dict get $targets $scene]
   foreach item $hung {
-    lassign $item gate_name buffer_name pin_name leaf_name
+    lassign $item gate_name feed_name buffer_name pin_name leaf_name
     set gate [$block findInst $gate_name]
+    set feed [$block findInst $feed_name]
     set buffer [$block findInst $buffer_name]
     set pin [get_pins $pin_name]
     lassign [sram_clock_centre [[sta::sta_to_db_pin $pin] getBBox]] pin_x pin_y
     set best {}
-    foreach tap [sram_clock_taps [$block findNet $leaf_name] 2] {
-      foreach place [sram_clock_gate_places $tap $pin_x $pin_y] {
-        foreach buffer_master $buffer_masters {
-          set try [list $tap {*}$place $buffer_master]
-          set arrival [sram_clock_try $try $gate $buffer $scene $pin $clock_name]
-          set best [sram_clock_best $best $try $arrival $target]
+    foreach tap [sram_clock_taps [$block findNet $leaf_name] 3] {
+      lassign [sram_clock_centre [[[sram_clock_driver $tap] getInst] getBBox]] tap_x tap_y
+      set half_x [expr { ($tap_x + $pin_x) / 2 }]
+      set half_y [expr { ($tap_y + $pin_y) / 2 }]
+      set sibling [sram_clock_sibling $tap $gate $feed]
+      set sibling_base [sram_clock_sibling_base $sibling $gate $feed $scene $clock_name]
+      foreach feed_master [concat [list ""] $feed_masters] {
+        foreach place [list [list $pin_x $pin_y] [list $half_x $half_y]] {
+          foreach buffer_master $buffer_masters {
+            set try [list $tap $feed_master $tap_x $tap_y {*}$place $buffer_master]
+            set arrivals [sram_clock_try $try $gate $feed $buffer $sibling $scene $pin $clock_name]
+            set best [sram_clock_best $best $try $arrivals $target $sibling_base]
+          }
         }
       }
     }
-    lassign $best gap try
-    set arrival [sram_clock_try $try $gate $buffer $scene $pin $clock_name]
+    lassign $best cost try
+    sram_clock_try $try $gate $feed $buffer "NULL" $scene $pin $clock_name
+    if { [lindex $try 1] == "" } {
+      sram_clock_remove_feed $feed $gate [lindex $try 0]
+    }
+    set arrival [sram_clock_late_arrival $scene $pin $clock_name]
     set others {}
     foreach other [lrange $scenes 1 end] {
       set late [lindex [clock_report_arrival $other $pin $clock_name] 1]
       lappend others [format "%s %.1f ps (flops' mean %.1f ps)" $other $late [dict get $targets $other]]
     }
-    utl::info FLW 177 [format "sram clock: %s at %.1f ps through %s on %s, %s at the pin; flops' mean %.1f ps; %s" \
-      $pin_name $arrival $gate_name [[lindex $try 0] getName] [lindex $try 3] $target [join $others {, }]]
+    set feed_cell [expr { [lindex $try 1] == "" ? "no feed buffer" : "feed [lindex $try 1]" }]
+    utl::info FLW 177 [format "sram clock: %s at %.1f ps through %s on %s, %s, %s at the pin; flops' mean %.1f ps; %s" \
+      $pin_name $arrival $gate_name [[lindex $try 0] getName] $feed_cell [lindex $try 6] $target \
+      [join $others {, }]]
   }
   estimate_parasitics -placement
 }

@@ -6,12 +6,14 @@ source [file join [file dirname [info script]] .. common scan_enable_tree.tcl]
 
 # SRAM clock pins
 # Each SRAM clock pin is behind its own clock gate. The gate's clock input
-# goes one or two levels above the leaf drivers, with a buffer at the pin,
-# placed and sized so that the pin is clocked with the flops' mean at the
-# slow corner.
+# goes one to three levels above the nearest leaf driver, with a buffer at
+# the pin, placed and sized so that the pin is clocked with the flops' mean
+# at the slow corner. A feed buffer beside the tap net's driver keeps the
+# gate's wire off that net: hung directly, four bank gates on one net put
+# the flops of its other branch 20 ps late.
 set sram_gates [sram_clock_hang $::lpm_sram_clock_gates BUFx4_ASAP7_75t_L]
-sram_clock_balance $sram_gates \
-  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+sram_clock_balance $sram_gates {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   $::env(CORNERS) clk_core
 detailed_placement
 estimate_parasitics -placement
