@@ -36,9 +36,19 @@ orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 # Port budgets
 # The constraints count port delays from the mean clock arrival at the
 # registers; read again with the tree built, they take a reference pin.
+# Both corners are loaded, and a port has one delay for both. The DSP's
+# widening D enters setup only through the ingress inputs' -max and hold
+# only through the outputs' -min, so the inputs take D at the slow corner
+# and the outputs at the fast one (::dsp_hold_corner). Hold repair at FF
+# then meets FF's own D, not the slow corner's larger one.
+# At SS the outputs' hold is timed here against FF's smaller D; the stage
+# reports time SS in a session of its own, with SS's D.
+set ::dsp_hold_corner [lindex $::env(CORNERS) end]
 set ::clock_tree_built 1
 source $::env(LPM_TOP_SDC)
 estimate_parasitics -placement
+utl::info FLW 966 [format "port budgets: D %.1f ps on the inputs (%s), %.1f ps on the outputs (%s)" \
+  $offset $slow $hold_offset $::dsp_hold_corner]
 
 # Scan enable
 # The tree of scan_en is kept as placement buffered it, with a buffer at each

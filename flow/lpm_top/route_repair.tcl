@@ -117,11 +117,15 @@ proc route_slew_repair { rounds limit_ps } {
 
 # Parasitics of the routed layout, and the constraints read again on them
 # for the mean clock arrival; reading the parasitics again gives the timer
-# the drivers that the constraints set.
+# the drivers that the constraints set. As after the tree, the outputs' hold
+# side takes D at the fast corner and the inputs' setup side at the slow one.
 route_extract
+set ::dsp_hold_corner [lindex $::env(CORNERS) end]
 set ::clock_tree_built 1
 source $::env(LPM_TOP_SDC)
 read_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+utl::info FLW 967 [format "route repair: D %.1f ps on the inputs (%s), %.1f ps on the outputs (%s)" \
+  $offset [lindex $::env(CORNERS) 0] $hold_offset $::dsp_hold_corner]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -93,7 +93,8 @@ proc port_tree_far_loads { port_name max_distance buffer_cell } {
 # the setup side has nanoseconds to spare. Func holds scan_en at 0 and never
 # sees these paths, so its repairs would resize or remove the tree's
 # buffers: they are kept as they stand. The session's constraints are func
-# again at the end.
+# again at the end, read under the caller's ::dsp_hold_corner, so that the
+# DSP outputs keep the fast corner's D on their hold side. Shift has no D.
 proc scan_enable_hold { port_name delay_cell max_cells margin shift_sdc func_sdc } {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
