@@ -87,6 +87,15 @@ sides are left at the specification's figures, which is the safe direction. If
 our insertion ever exceeds 595 ps, D turns negative and the budgets fall below
 the specification's, which sign-off reports.
 
+So D enters setup only on the inputs and hold only on the outputs. The flow's
+repairs after the tree and after detailed routing load both corners, where a
+port has one delay for both; they set ``::dsp_hold_corner`` to the fast
+corner, and the SDC then gives the outputs' ``-min`` the fast corner's D,
+taken as a session of that corner alone takes it, while the inputs' ``-max``
+keep the slow corner's. Hold at SS on the two outputs is then repaired
+against the smaller D; the stage reports and sign-off time SS alone, with its
+own D. Unset, the variable changes nothing.
+
 The register port (``reg_*``) has 2.5 ns of input and output delay against
 ``clk_mgmt``. The chip does not balance that clock to a figure, so nothing is
 added. In shift every top port gets the tester's 30% of 10 ns, without D.
