@@ -67,6 +67,9 @@ again: with both corners, ``fast`` alone gave the outputs 79.43 ps and
 every other case 116.70 ps on both sides; with one corner, each case gave
 that corner's D on both sides (116.70 ps at SS, 79.43 ps at FF), the
 figures of the stage reports.
+The changed SDC was also read by gatesyn in the plain rebuild below and by
+OpenSTA, with the helper's second branch, in the one-corner sessions under
+Results.
 
 Hold at SS
 ==========
