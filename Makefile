@@ -5,12 +5,10 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := build
 
-# The top, and its released layout: release 1.2's base layout with the
-# metal-only change of release 1.3 (eco/status_overrun, mk/eco.mk)
+# The top and its build folder, which mk/eco.mk names in its targets before
+# mk/flow_top.mk is read
 TOP := lpm_top
 TOP_BUILD := $(BUILD)/$(TOP)
-TOP_ECO := status_overrun
-TOP_RELEASE := $(TOP_BUILD)/eco/$(TOP_ECO)
 
 .PHONY: all help
 all: help

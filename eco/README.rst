@@ -45,20 +45,26 @@ differs. A change that puts a spare flop on a scan chain lists it in
 writes the variant's chain file from the flow's, which the scan benches
 hold the traced chains to.
 
-Release change
-==============
+Release 1.3's change
+====================
 
-``status_overrun`` is the change of release 1.3 of ``lpm_top``: the sticky
-bit ``STATUS.result_overrun`` and the ID's revision byte 0x02, built from 14
-spares of the top's clusters c05 and c06 on release 1.2's base. It is
-``TOP_ECO`` in the Makefile, so ``make release-top`` builds it and
-``signoff/lpm_top.toml`` judges it. Its files:
+``status_overrun`` was the change of release 1.3 of ``lpm_top``: the
+sticky bit ``STATUS.result_overrun`` and the ID's revision byte 0x02,
+built from 14 spares of the top's clusters c05 and c06 on release 1.2's
+base. Its function is now part of ``rtl/`` and ``design.json``, and the
+whole build, sign-off included, takes the top from ``rtl/``. The folder
+stays as the record of release 1.3; no target applies it by default, and
+it no longer applies: ``patch`` finds its RTL change already in ``rtl/``,
+and ``base.sha256`` lists release 1.2's final DEF and netlist, so an ECO
+run on another base stops before its first stage. Release 1.3 is rebuilt
+from its commit, 109d95a. Its files:
 
 ==================== ===================================================
 file                 content
 ==================== ===================================================
 ``change.tcl``       the spare cells' connections
-``rtl.patch``        the RTL, bench and design description of release 1.3
+``rtl.patch``        the RTL, bench and design description of release 1.3,
+                     as a diff from release 1.2's
 ``base.sha256``      release 1.2's final DEF and netlist of the top
 ``scan.txt``         the new flop's place on scan chain 1
 ==================== ===================================================
@@ -66,4 +72,11 @@ file                 content
 Two wrong copies of the description, ``tests/cases/eco/wrong_address`` and
 ``tests/cases/eco/base_layer_swap``, are the bad inputs that sign-off's
 ``equiv`` and ``frozen`` checks were seen to fail on (run record
-``runs/eco_release_1_3.rst``).
+``runs/eco_release_1_3.rst``). They are records too
+(``tests/cases/eco/README.rst``).
+
+The trials ``band_nand2_clone`` and ``top_inv_clone`` name cells and nets
+of release 1.2's netlists (``runs/eco_trials.rst``). The targets run them
+on any base, but on a base synthesized again those names may belong to
+other cells, so a trial on a new base takes its names from that base's
+final netlist first.

@@ -9,8 +9,7 @@ GATE := $(PYTHON) $(CHECKS)/pending_gate.py --
 BAND_SYNTH := build/lpm_band/synth.v
 TOP_SYNTH := build/lpm_top/synth/lpm_top.v
 BAND_DEF := build/lpm_band/final/lpm_band.def
-# the released top (Makefile)
-TOP_DEF := $(TOP_RELEASE)/$(TOP).def
+TOP_DEF := build/lpm_top/final/lpm_top.def
 BAND_LEF := build/lpm_band/lpm_band.lef
 
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -42,7 +41,7 @@ report-hold:
 
 report-spares:
 	$(GATE) $(PYTHON) $(CHECKS)/spare_cells.py $(BAND_DEF) --level band $(BAND_LEF_ARGS)
-	$(GATE) $(PYTHON) $(CHECKS)/spare_cells.py $(TOP_DEF) --level top $(TOP_LEF_ARGS) --change eco/$(TOP_ECO)/change.tcl
+	$(GATE) $(PYTHON) $(CHECKS)/spare_cells.py $(TOP_DEF) --level top $(TOP_LEF_ARGS)
 
 checks-test:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/checks

@@ -11,8 +11,7 @@ ci: ci-tests ci-function ci-flow equiv-band ci-targets ci-early
 
 ci-tests: model-test checks-test eco-test sim-band sim-top
 
-# The top's bench and mutants run on the patched copy of the released top
-ci-function: eco-src-top
+ci-function:
 	$(SIGNOFF) run signoff/lpm_band.toml --only lock,design,bench,mutants --out $(CI_OUT)/band_function
 	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
 
@@ -25,6 +24,6 @@ ci-targets: $(BAND_BUILD)/detail_placed.def
 # The top is synthesized against the partition's timing view, so the
 # partition's back end runs first (about two minutes).
 ci-early: $(BAND_BUILD)/placed.def views-band
-	$(MAKE) --no-print-directory synth-top equiv-top eco-synth-top
+	$(MAKE) --no-print-directory synth-top equiv-top
 	$(SIGNOFF) run signoff/lpm_band.toml --early $(BAND_BUILD)/placed.def --out $(CI_OUT)/band_early
-	$(SIGNOFF) run signoff/lpm_top.toml --early $(TOP_RELEASE)/synth/lpm_top.v --out $(CI_OUT)/top_early
+	$(SIGNOFF) run signoff/lpm_top.toml --early $(TOP_BUILD)/synth/lpm_top.v --out $(CI_OUT)/top_early

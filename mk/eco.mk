@@ -23,11 +23,12 @@
 #
 # A description made for one base lists that base's final DEF and netlist in
 # eco/NAME/base.sha256; the run stops before its first stage when the
-# rebuilt base has other checksums.
-#
-# ECO defaults to the top's released change (TOP_ECO in the Makefile).
+# rebuilt base has other checksums. eco/status_overrun, release 1.3's
+# change on release 1.2's base, is kept as its record: its patch no longer
+# applies to rtl/, which holds its function, and its checksums are release
+# 1.2's, so no target applies it by default.
 
-ECO ?= $(TOP_ECO)
+ECO ?=
 ECO_CHANGE ?= eco/$(ECO)/change.tcl
 ECO_THREADS := 4
 ECO_VARIANT = eco_$(ECO)
@@ -187,6 +188,7 @@ eco-synth-band:
 eco-src-top: $(ECO_TOP_OUT)/src/design.json
 
 $(ECO_TOP_OUT)/stamps/src.sha: FORCE
+	@test -n "$(ECO)" || { echo "eco: give ECO=NAME, for eco/NAME/rtl.patch"; exit 1; }
 	@$(STAMP) $@ $(ECO_PATCH) $(ECO_SOURCES) scripts/flow/eco_design.py --product $(ECO_TOP_OUT)/src/design.json
 
 $(ECO_TOP_OUT)/src/design.json: $(ECO_TOP_OUT)/stamps/src.sha
@@ -195,6 +197,7 @@ $(ECO_TOP_OUT)/src/design.json: $(ECO_TOP_OUT)/stamps/src.sha
 eco-synth-top: $(ECO_TOP_SYNTH_DIR)/$(TOP).v
 
 $(ECO_TOP_OUT)/stamps/synth.sha: $(ECO_TOP_OUT)/src/design.json FORCE
+	@test -n "$(ECO)" || { echo "eco: give ECO=NAME, for eco/NAME/rtl.patch"; exit 1; }
 	@$(STAMP) $@ $(addprefix $(ECO_TOP_OUT)/src/,$(TOP_RTL)) $(TOP_SDC) $(TOP_BAND_LIB) $(TOP_SYNTH_SCRIPT) \
 	  --product $(ECO_TOP_SYNTH_DIR)/$(TOP).v
 

@@ -22,9 +22,9 @@ FLAT_BLOCK := lpm_band
 FLAT_BLOCK_NETLIST ?= $(BUILD)/lpm_band/final/lpm_band.v
 FLAT_BLOCK_SPEF_ss ?= $(BUILD)/lpm_band/final/lpm_band_ss.spef
 FLAT_BLOCK_SPEF_ff ?= $(BUILD)/lpm_band/final/lpm_band_ff.spef
-FLAT_TOP_NETLIST ?= $(TOP_RELEASE)/$(TOP).v
-FLAT_TOP_SPEF_ss ?= $(TOP_RELEASE)/$(TOP)_ss.spef
-FLAT_TOP_SPEF_ff ?= $(TOP_RELEASE)/$(TOP)_ff.spef
+FLAT_TOP_NETLIST ?= $(BUILD)/lpm_top/final/lpm_top.v
+FLAT_TOP_SPEF_ss ?= $(BUILD)/lpm_top/final/lpm_top_ss.spef
+FLAT_TOP_SPEF_ff ?= $(BUILD)/lpm_top/final/lpm_top_ff.spef
 FLAT_DESIGN ?= $(if $(wildcard $(FLAT_TOP_NETLIST)),lpm_top,$(FLAT_BLOCK))
 
 ifeq ($(FLAT_DESIGN),$(FLAT_BLOCK))

@@ -22,7 +22,7 @@ TOP_VIEW_SUPPLY_LAYERS := M8 M9
 TOP_VIEW_SCRIPTS := flow/$(TOP)/write_top_views.tcl flow/$(TOP)/clock_figures.tcl flow/common/clock_report.tcl \
   scripts/flow/views_sdc.py scripts/flow/abstract_obstruction.py scripts/flow/supply_pins.py \
   scripts/flow/check_abstract.py tools/top_views.mk
-TOP_VIEW_INPUTS := $(TOP_RELEASE)/$(TOP).def $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/$(TOP)_insertion.tcl \
+TOP_VIEW_INPUTS := $(TOP_FINAL)/$(TOP).def $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/$(TOP)_insertion.tcl \
   $(TOP_BAND_LIB) $(TOP_BAND_LIB_FAST) $(TOP_BUILD)/bumps.txt $(TOP_VIEW_SCRIPTS)
 
 include tools/top_views.mk
@@ -67,8 +67,8 @@ HANDOFF_TEXT_BAND := $(HANDOFF)/$(BAND).sdc $(HANDOFF)/$(BAND)_shift.sdc \
 HANDOFF_TEXT_TOP := $(HANDOFF)/$(TOP).sdc $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF)/$(TOP)_insertion.tcl \
   $(HANDOFF)/$(TOP).lef $(addprefix $(HANDOFF)/,$(notdir $(TOP_VIEW_LIBS)))
 HANDOFF_TEXT := $(HANDOFF_TEXT_TOP) $(HANDOFF_TEXT_BAND)
-HANDOFF_LAYOUT := $(TOP_RELEASE)/$(TOP).gds $(TOP_RELEASE)/$(TOP).v \
-  $(TOP_RELEASE)/$(TOP)_ss.spef $(TOP_RELEASE)/$(TOP)_ff.spef \
+HANDOFF_LAYOUT := $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).v \
+  $(TOP_FINAL)/$(TOP)_ss.spef $(TOP_FINAL)/$(TOP)_ff.spef \
   $(BAND_FINAL)/$(BAND).gds $(BAND_FINAL)/$(BAND).v \
   $(BAND_FINAL)/$(BAND)_ss.spef $(BAND_FINAL)/$(BAND)_ff.spef
 HANDOFF_FILES := $(HANDOFF_LAYOUT) $(HANDOFF_TEXT)
@@ -115,7 +115,7 @@ handoff: $(HANDOFF_TEXT)
 	for view in $(HANDOFF_FILES); do \
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
-	$(KLAYOUT_PYTHON) scripts/flow/check_gds_merge.py $(TOP_RELEASE)/$(TOP).gds --top $(TOP) \
+	$(KLAYOUT_PYTHON) scripts/flow/check_gds_merge.py $(TOP_FINAL)/$(TOP).gds --top $(TOP) \
 	  --block $(BAND_FINAL)/$(BAND).gds --block-cell $(BAND) --instances 8 --allow-empty 'fake.*' \
 	  > $(HANDOFF_GDS_CHECK); status=$$?; cat $(HANDOFF_GDS_CHECK); exit $$status
 	for view in $(filter-out $(HANDOFF)/%,$(HANDOFF_FILES)); do cp $$view $(HANDOFF)/; done

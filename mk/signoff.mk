@@ -17,15 +17,11 @@ signoff: signoff-band signoff-top own-checks handoff
 signoff-band: back-end-band handoff-text-band
 	$(SIGNOFF) run signoff/lpm_band.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# The top's run judges the released top (release-top): the base layout,
-# rebuilt and checked against its checksums, with its metal-only change, the
-# patched copy of the RTL and bench (eco-src-top) and its synthesis
-# (eco-synth-top), which equiv proves the layout against. It compares
+# The top's run judges the top built from rtl/ (back-end-top). It compares
 # generated files with their committed copies: the bump feed points
 # (report-top), the insertion at the port registers (insertion-top), and the
 # hand-off views and constraints (handoff-text-top) in handoff/.
-signoff-top: back-end-top release-top eco-src-top eco-synth-top report-top insertion-top handoff-text-top \
-  signoff-band faults-top-inputs
+signoff-top: back-end-top report-top insertion-top handoff-text-top signoff-band faults-top-inputs
 	$(SIGNOFF) run signoff/lpm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The top's faults run the flat clock report and the summed drop on a copy of
@@ -37,13 +33,13 @@ signoff-top: back-end-top release-top eco-src-top eco-synth-top report-top inser
 FAULTS_TOP_IR_OUT := $(BUILD)/signoff_ir/lpm_top
 
 .PHONY: faults-top-inputs
-faults-top-inputs: back-end-top release-top eco-src-top report-top signoff-band
+faults-top-inputs: back-end-top report-top signoff-band
 	$(SIGNOFF) run signoff/lpm_top.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(FAULTS_TOP_IR_OUT)
 	$(MAKE) --no-print-directory ir-keep FLAT_SIGNOFF_TOP_IR=$(FAULTS_TOP_IR_OUT)/ir
 	$(MAKE) --no-print-directory $(FLAT_BUILD)/clock/arrivals_ss.tsv $(FLAT_BUILD)/clock/arrivals_ff.tsv
 
 # each own check runs even when an earlier one fails; the target fails if any did
-own-checks: back-end-band back-end-top release-top
+own-checks: back-end-band back-end-top
 	failed=0; \
 	for target in reports scan-flush-band scan-flush-top scan-capture-top scan-capture-band xprop-top flat-timing flat-clock ir-keep ir-sum spare-leakage; do \
 	  $(MAKE) --no-print-directory $$target || failed=1; \

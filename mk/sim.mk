@@ -13,7 +13,7 @@ SIM_VECTORS := $(sort $(wildcard tb/vectors/*.hex))
 
 # one entry per run; the long run is not part of the sign-off bench
 SIM_BAND_RUNS := rounds faults
-SIM_TOP_RUNS := regs workload single average frames full clear stop reset first_access
+SIM_TOP_RUNS := regs workload single average frames full clear stop reset first_access overrun
 SIM_LONG_RUNS := full_long
 
 SIM_VERILATOR_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS)

@@ -20,9 +20,8 @@ VERIFY_CELL_LEFS := $(VERIFY_KIT_LEF)/asap7_tech_1x_201209.lef \
 SCAN_BAND_NETLIST ?= $(BUILD)/lpm_band/final/lpm_band.v
 SCAN_BAND_ORDER ?= $(BUILD)/lpm_band/scan_chain.txt
 SCAN_BAND_LEF ?= $(BUILD)/lpm_band/lpm_band.lef
-SCAN_TOP_DEF ?= $(firstword $(wildcard $(TOP_RELEASE)/$(TOP).def) $(BUILD)/lpm_top/placed.def)
-# the released top's chains: the flow's, with the flops that its change adds
-SCAN_TOP_ORDER ?= $(firstword $(wildcard $(TOP_RELEASE)/scan_chains.txt) $(BUILD)/lpm_top/scan_chains.txt)
+SCAN_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/lpm_top/final/lpm_top.def) $(BUILD)/lpm_top/placed.def)
+SCAN_TOP_ORDER ?= $(BUILD)/lpm_top/scan_chains.txt
 # Plusargs added to either capture bench, only for the runs that must fail
 # (Verification, section Scan capture)
 SCAN_CAPTURE_PLUSARGS ?=
@@ -50,8 +49,6 @@ XPROP_NETLIST_FILES := $(filter-out rtl/band/lpm_band.sv,$(filter-out $(addprefi
 # scan pins are tied low until a metal-only change uses them.
 SCAN_SPARE_OUTSIDE := '*spare_c*_sdfh*'
 SCAN_TOP_OUTSIDE := 'u_rst_sync.u_core_sync.*' 'u_rst_sync.u_mgmt_sync.*' $(SCAN_SPARE_OUTSIDE)
-# spare flops that the released top's change put on a chain (eco/NAME/scan.txt)
-SCAN_TOP_INSIDE := $(if $(wildcard $(TOP_RELEASE)/scan_chains.txt),$(shell awk '$$1 == "after" { print $$3 }' eco/$(TOP_ECO)/scan.txt))
 SCAN_TOP_CHAINS := $(foreach c,0 1 2 3 4 5 6 7 8,--chain 'scan_in[$(c)]:scan_out[$(c)]')
 # The capture bench's clock domains, numbered in this order, and the memory
 # models (master:word array:read register) that it fills, since no chain holds them
@@ -138,7 +135,7 @@ scan-flush-top:
 	  || failed=1; \
 	$(call verify_step_log,$(SCAN_TOP_RUN),trace,$(VERIFY_PYTHON) tests/scan/trace_chains.py $(SCAN_TOP_RUN)/lpm_top.v \
 	  $(SCAN_BAND_NETLIST) --top lpm_top $(SCAN_TOP_CHAINS) --order $(SCAN_TOP_ORDER) \
-	  $(addprefix --outside ,$(SCAN_TOP_OUTSIDE)) $(addprefix --inside ,$(SCAN_TOP_INSIDE)) --plusargs $(SCAN_TOP_RUN)/chains.args) \
+	  $(addprefix --outside ,$(SCAN_TOP_OUTSIDE)) --plusargs $(SCAN_TOP_RUN)/chains.args) \
 	  || failed=1; \
 	{ cat $(SCAN_TOP_RUN)/cells.f; printf '%s\n' $(SCAN_TOP_RUN)/lpm_top.v $(SCAN_BAND_NETLIST) $(VERIFY_SRAM_MODELS) \
 	  tests/scan/scan_flush_lane.sv tests/scan/scan_flush_top_tb.sv; \
@@ -160,7 +157,7 @@ scan-capture-top:
 	  || failed=1; \
 	$(call verify_step_log,$(SCAN_CAPTURE_RUN),trace,$(VERIFY_PYTHON) tests/scan/trace_chains.py $(SCAN_CAPTURE_RUN)/lpm_top.v \
 	  $(SCAN_BAND_NETLIST) --top lpm_top $(SCAN_TOP_CHAINS) --order $(SCAN_TOP_ORDER) \
-	  $(addprefix --outside ,$(SCAN_TOP_OUTSIDE)) $(addprefix --inside ,$(SCAN_TOP_INSIDE)) --plusargs $(SCAN_CAPTURE_RUN)/chains.args \
+	  $(addprefix --outside ,$(SCAN_TOP_OUTSIDE)) --plusargs $(SCAN_CAPTURE_RUN)/chains.args \
 	  --capture $(SCAN_CAPTURE_RUN)/capture_tables $(SCAN_TOP_CLOCKS) $(addprefix --memory ,$(SCAN_CAPTURE_MEMORIES)) \
 	  --cell-models $(VERIFY_KIT_MODELS) $(SCAN_TOP_CAPTURE_PORTS)) \
 	  || failed=1; \

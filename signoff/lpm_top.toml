@@ -1,28 +1,15 @@
 # Sign-off of the top lpm_top with eight hardened lpm_band. Build paths are listed in doc/constraints.rst.
-# The released top is release 1.2's base layout with the metal-only change
-# eco/status_overrun (make release-top); its RTL, bench and design
-# description are the patched copy that make eco-src-top writes.
 include = ["signoff/lpm_top.limits.toml", "signoff/lpm_top_power.toml"]
-design = "build/lpm_top/eco/status_overrun/src/design.json"
+design = "design.json"
 
 # The partition's abstract and timing views; -D band_views=FOLDER points at others.
 [vars]
 band_views = "build/lpm_band"
-# the released layout's folder; -D layout=FOLDER judges another variant of the change
-layout = "build/lpm_top/eco/status_overrun"
 
-# The reference netlist is the patched copy's synthesis (make eco-synth-top).
 [files]
-synth = "build/lpm_top/eco/status_overrun/synth/lpm_top.v"
-def = "$layout/lpm_top.def"
-gds = "$layout/lpm_top.gds"
-
-# What the change keeps of the rebuilt base, whose final DEF and netlist
-# have release 1.2's checksums (eco/status_overrun/base.sha256)
-[frozen]
-start = "build/lpm_top/final/lpm_top.def"
-keep = ["placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "a functional change in metal only on spare cells placed in release 1.2's base: every cell keeps its master and place, fill included, and the pins and the outline stay; the logic changes by design, so it is proved by equiv against the resynthesized RTL instead"
+synth = "build/lpm_top/synth/lpm_top.v"
+def = "build/lpm_top/final/lpm_top.def"
+gds = "build/lpm_top/final/lpm_top.gds"
 
 [[mode]]
 name = "func"
@@ -134,7 +121,7 @@ built = "build/lpm_top/power_sources.toml"
 # The slow corner's insertion at the port registers, measured on the routed top
 [[rebuilt]]
 committed = "constraints/lpm_top_insertion.tcl"
-built = "build/lpm_top/eco/status_overrun/insertion.tcl"
+built = "build/lpm_top/final/insertion.tcl"
 
 # Faults of the own checks
 # Each damages a copy of a built file (scripts in tests/faults/) or the RTL,
@@ -151,24 +138,24 @@ needs = ["build/flat/clock/arrivals_ss.tsv", "build/flat/clock/arrivals_ff.tsv"]
 
 [[fault]]
 name = "channels_partition_moved"
-build = "python3 tests/faults/move_instance.py build/lpm_top/eco/status_overrun/lpm_top.def --instance u_band2 --dx 3"
+build = "python3 tests/faults/move_instance.py build/lpm_top/final/lpm_top.def --instance u_band2 --dx 3"
 command = "make report-channels"
 says = "pending_gate: channel_width_um missed, NOT PENDING"
-needs = ["build/lpm_top/eco/status_overrun/lpm_top.def"]
+needs = ["build/lpm_top/final/lpm_top.def"]
 
 [[fault]]
 name = "hold_buffers_tripled"
 build = "python3 tests/faults/add_hold_buffers.py build/lpm_band/final/lpm_band.def --copies 2"
 command = "make report-hold"
 says = "pending_gate: band_hold_buffer_area_pct missed, NOT PENDING"
-needs = ["build/lpm_band/final/lpm_band.def", "build/lpm_top/eco/status_overrun/lpm_top.def"]
+needs = ["build/lpm_band/final/lpm_band.def", "build/lpm_top/final/lpm_top.def"]
 
 [[fault]]
 name = "slvt_buffers"
-build = "python3 tests/faults/swap_to_slvt.py build/lpm_top/eco/status_overrun/lpm_top.def"
+build = "python3 tests/faults/swap_to_slvt.py build/lpm_top/final/lpm_top.def"
 command = "make report-slvt"
 says = "pending_gate: top_slvt_share_pct missed, NOT PENDING"
-needs = ["build/lpm_band/final/lpm_band.def", "build/lpm_top/eco/status_overrun/lpm_top.def"]
+needs = ["build/lpm_band/final/lpm_band.def", "build/lpm_top/final/lpm_top.def"]
 
 [[fault]]
 name = "cells_without_full_adders"
@@ -176,7 +163,7 @@ build = "python3 tests/faults/split_full_adders.py build/lpm_band/synth.v"
 command = "make report-cells"
 says = "pending_gate: band_cells missed, NOT PENDING"
 needs = ["build/lpm_band/synth.v", "build/lpm_top/synth/lpm_top.v",
-         "build/lpm_band/final/lpm_band.def", "build/lpm_top/eco/status_overrun/lpm_top.def"]
+         "build/lpm_band/final/lpm_band.def", "build/lpm_top/final/lpm_top.def"]
 
 [[fault]]
 name = "ir_top_supply_low"
@@ -190,7 +177,6 @@ needs = ["build/flat/ir/lpm_top/VDD.voltage.csv", "build/flat/ir/lpm_top/VDD.log
 
 [[fault]]
 patch = "tests/faults/xbar_seven_cycles.patch"
-build = "make eco-src-top"                # the bench reads the patched copy of rtl/
 fails = "bench"
 
 # The hand-off views and constraints of the top, committed under handoff/
