@@ -9,7 +9,9 @@ CI_OUT := build/ci
 ci: ci-tests ci-function ci-flow equiv-band ci-targets ci-early
 	@echo "ci: every step passed"
 
-ci-tests: model-test checks-test eco-test sim-band sim-top
+# sim-overrun-check builds the top's bench once more, with its checker bound
+# in (about a minute)
+ci-tests: model-test checks-test eco-test sim-band sim-top sim-overrun-check
 
 ci-function:
 	$(SIGNOFF) run signoff/lpm_band.toml --only lock,design,bench,mutants --out $(CI_OUT)/band_function

@@ -58,3 +58,39 @@ sim-top: $(SIM_DIR)/lpm_top_tb/simv $(SIM_VECTORS)
 
 sim-long: $(SIM_DIR)/lpm_top_tb/simv $(SIM_VECTORS)
 	$(call sim_runs,lpm_top_tb,$(SIM_LONG_RUNS))
+
+# Same-cycle check of run overrun (tests/overrun): the top's bench with a
+# checker bound into regs, in a build of its own. The bench's trials start at
+# an offset measured on release 1.3's RTL; the check fails unless the first
+# trial's W1C of result_valid falls in the publish cycle on this RTL.
+# OVERRUN_CHECK_SHIFT=N builds a copy of the bench whose start offset is N
+# core cycles later, a bad input that the check must fail.
+OVERRUN_CHECK_SHIFT ?= 0
+OVERRUN_CHECK_SHIFTED := $(filter-out 0,$(OVERRUN_CHECK_SHIFT))
+OVERRUN_CHECK_DIR := $(SIM_DIR)/overrun_check$(if $(OVERRUN_CHECK_SHIFTED),_shift$(OVERRUN_CHECK_SHIFT))
+OVERRUN_CHECK_BENCH := $(if $(OVERRUN_CHECK_SHIFTED),$(OVERRUN_CHECK_DIR)/lpm_top_tb.sv,tb/lpm_top_tb.sv)
+OVERRUN_CHECK_FILES := tests/overrun/overrun_cycle_check.sv tests/overrun/overrun_cycle_bind.sv
+# the build's C++ unoptimized: it compiles in about half the time, and the run takes seconds
+OVERRUN_CHECK_FLAGS := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+.PHONY: sim-overrun-check
+
+# the shifted copy; stops unless the offset was found and moved
+$(SIM_DIR)/overrun_check_shift%/lpm_top_tb.sv: tb/lpm_top_tb.sv
+	mkdir -p $(@D)
+	perl -pe 's/(localparam int OVERRUN_START_OFFSET = )(\d+)/$$1 . ($$2 + ($*))/e' $< > $@
+	! cmp -s $< $@
+
+$(OVERRUN_CHECK_DIR)/simv: $(SIM_RTL_COMMON) $(SIM_RTL_BAND) $(SIM_RTL_TOP) $(SIM_MODELS) $(OVERRUN_CHECK_BENCH) \
+  $(OVERRUN_CHECK_FILES)
+	mkdir -p $(@D)
+	$(VERILATOR) $(SIM_VERILATOR_FLAGS) $(OVERRUN_CHECK_FLAGS) --top-module lpm_top_tb --Mdir $(@D) -o simv $^ \
+	  > $(@D).build.log 2>&1
+
+# passes when the bench ends with BENCH PASS and the check with OVERRUN CHECK PASS
+sim-overrun-check: $(OVERRUN_CHECK_DIR)/simv $(SIM_VECTORS)
+	@log=$(OVERRUN_CHECK_DIR)/overrun.log; \
+	$(OVERRUN_CHECK_DIR)/simv +test=overrun +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	grep -e '^overrun' -e '^W1C' -e '^BENCH' -e '^OVERRUN CHECK' $$log; \
+	grep -qx 'BENCH PASS' $$log && grep -q '^OVERRUN CHECK PASS' $$log \
+	  && ! grep -q -e 'BENCH FAIL' -e 'OVERRUN CHECK FAIL' -e '%Error' $$log
