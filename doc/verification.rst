@@ -3,18 +3,17 @@ Verification
 ============
 
 The benches are written from the specification and the interface document,
-not from the RTL. The top bench (``tb/lpm_top_tb.sv``) has ten runs
+not from the RTL. The top bench (``tb/lpm_top_tb.sv``) has eleven runs
 (``regs``, ``workload``, ``single``, ``average``, ``frames``, ``full``,
-``clear``, ``stop``, ``reset`` and ``first_access``, as ``design.json``
-lists them) and the band bench (``tb/lpm_band_tb.sv``) two (``rounds`` and
+``clear``, ``stop``, ``reset``, ``first_access`` and ``overrun``, as
+``design.json`` lists them) and the band bench (``tb/lpm_band_tb.sv``) two (``rounds`` and
 ``faults``). Each publish is compared with the Python model's per-frame grid
 sums. ``make sim-top sim-band`` runs them with the RTL's assertions on, which
 check both fixed latencies stage by stage. The long run ``make sim-long``
 checks full scale at ``AVG_LOG2 = 8``.
 
-Release 1.3's bench is the patched copy of ``eco/status_overrun/rtl.patch``
-(``make eco-src-top``). It adds the run ``overrun`` and expects, in
-``workload``, the overrun of its two unread publishes. ``overrun`` reads the
+The bench expects, in ``workload``, the overrun of its two unread
+publishes (``STATUS.result_overrun``). The run ``overrun`` reads the
 ID, the reset value of ``STATUS``, an overrun, a clear well before a
 publish, ``CTRL.clear`` and a W1C of bit 4. For the same-cycle rules it
 holds each frame until a planned core cycle, so that the publish moves by
@@ -24,7 +23,12 @@ write before or in the publish cycle leaves ``result_valid`` 1 and
 outcome (1, 1) and ends only after it has seen the step between two
 neighbouring trials, so one trial wrote in the publish cycle. The trial at
 that offset then writes bit 4 in the cycle of an overrun, which must leave
-it set. Sign-off runs it on the RTL copy and on the changed top's netlist.
+it set. Sign-off runs it on the RTL and on the top's netlists. The bench
+came with release 1.3, whose RTL and bench were a patch on release 1.2's
+(``eco/status_overrun/rtl.patch``, a record now); ``rtl/`` and ``tb/``
+hold them since. Its start offset was measured on release 1.3's RTL, and
+``make sim-overrun-check`` checks it on the present RTL (section Start
+offset of run overrun).
 
 Own checks
 ==========
@@ -45,6 +49,8 @@ target                                what it checks
 ``make scan-capture-band``, ``-top``  capture at gate level with every clock gate opened, one clock
                                       domain a pulse, each bit compared at ``scan_out``
 ``make xprop-top``                    no control output unknown after a 40 ns reset from X
+``make sim-overrun-check``            the first same-cycle trial of run ``overrun`` writes in the
+                                      publish cycle (section Start offset of run overrun)
 ``make equiv-band``, ``-top``         the placed partition and the synthesized top against RTL
 ``make flat-timing``, ``-clock``      both levels flat, at SS and FF, func and shift
 ``make ir-keep``                      keeps copies of the sign-off runs' voltage files, which the
@@ -363,6 +369,49 @@ What is left out
   those of release 1.1). The search looks for a change of each flop in
   ``clk_mgmt`` only.
 * One simulator seed. The random bits of every load come from it.
+
+Start offset of run overrun
+===========================
+
+The run ``overrun`` walks its W1C of ``result_valid`` one core cycle a
+trial from ``OVERRUN_START_OFFSET`` (36,380 core cycles after the trial
+frame's first take), a value measured on release 1.3's RTL, until it has
+seen the step from a write in time to a late one. On that RTL the first
+trial wrote in the publish cycle and the walk took two trials. The bench
+passes with any start near the step, so its verdict alone does not show
+that the start still hits the publish cycle.
+
+``make sim-overrun-check`` builds the bench once more with
+``tests/overrun/overrun_cycle_check.sv`` bound into ``regs``
+(``tests/overrun/overrun_cycle_bind.sv``) and runs ``overrun``. The checker
+records the core cycle of each W1C of ``result_valid``
+(``write_status && acc_wdata_q[1]``) and of each ``publish_done``, and at
+the end pairs each W1C with its nearest publish. It prints
+``OVERRUN CHECK PASS`` only if the first trial falls in the publish cycle,
+the walk ends with the trial one core cycle later and no other, and the
+W1C of ``result_overrun`` in the last trial falls in a cycle that sets it;
+otherwise ``OVERRUN CHECK FAIL``. The target needs both ``BENCH PASS`` and
+``OVERRUN CHECK PASS``. ``OVERRUN_CHECK_SHIFT=N`` builds it on a copy of
+the bench, in ``build/sim/``, whose start offset is N core cycles later.
+``make ci`` runs the target.
+
+Runs of 2026-12-24 (20:11 to 20:14 UTC) with the files of commit
+03bca88, Verilator 5.046, about 65 s each with the build:
+
+========================== ========== =============================== ============
+run                        bench      trials' W1C against the publish check
+========================== ========== =============================== ============
+``make sim-overrun-check`` BENCH PASS in the cycle, +1                PASS, exit 0
+``OVERRUN_CHECK_SHIFT=-1`` BENCH PASS -1, in the cycle, +1            FAIL, exit 2
+``OVERRUN_CHECK_SHIFT=1``  BENCH PASS +1, in the cycle (twice), +1    FAIL, exit 2
+========================== ========== =============================== ============
+
+So on the present RTL the start offset of 36,380 core cycles still puts
+the first W1C of ``result_valid`` in the publish cycle (core cycle 73,339
+of the run), and the W1C of ``result_overrun`` at that offset falls in
+the overrun's cycle. The two shifted copies pass the bench and fail the
+check: ``the first trial, at the bench's start offset, is 1 core cycle(s)
+before the publish`` and ``... after the publish``.
 
 Mutant survivors
 ================

@@ -84,8 +84,9 @@ levels in the simulator with the RTL's assertions on, `signoff run --only
 lock,design,bench,mutants` at both levels, the partition's flow through
 global placement with its constraint, macro and supply checks, the
 equivalence of that placed netlist with the RTL, the floorplan and scan target
-check on the legalized partition, the ECO stage's own tests, and `signoff run
---early` at both levels.
+check on the legalized partition, the check that run `overrun`'s first
+same-cycle trial writes in the publish cycle (`make sim-overrun-check`),
+the ECO stage's own tests, and `signoff run --early` at both levels.
 
 The whole build, from a clean checkout to both levels' GDS, sign-off and the
 own reports (a stage is redone when the content of its inputs changes):
@@ -106,6 +107,16 @@ passing, and `make handoff` writing its manifest of 22 views (excerpts in
 `runs/signoff/*_release.txt`, views in `doc/release_views.inc`). The
 rebuilt base passed its checksum check, and the released top's DEF and
 netlist have the SHA-256 of the build that top-signoff-6 judged.
+
+Release 1.3 is rebuilt from its commit 109d95a: `make signoff` in a
+checkout of that commit. Its function is now in `rtl/`, and the present
+tree builds and signs off the top from `rtl/` directly; `eco/status_overrun`
+stays as the record of the change and no target applies it. The locked
+limits changed after release 1.3: they add power goals of 28.0 mW for the
+partition and 232 mW for the top, against release 1.3's 40.6 mW and
+331.4 mW (band-signoff-6, top-signoff-6). Sign-off's `lock` check compares
+a checkout with the present lock, so a rebuild of 109d95a is no longer
+judged against the limits it was released with (not run here).
 
 **Release 1.2** is commit 43d769e (tag `release-1.2`,
 `doc/release_notes.rst`), with the layouts of commit 50be546. From a fresh
@@ -137,11 +148,8 @@ database and writes the variant to `build/LEVEL/eco/NAME/`; `make
 eco-signoff-band ECO=NAME` or `make eco-signoff-top ECO=NAME` judges it with
 the frozen sign-off subset (`doc/integration.rst`, section Metal-only
 changes). The trials on the release's layouts are in `runs/eco_trials.rst`,
-the first one, on scratch copies, in `runs/eco_trial_1.rst`. The top's
-released change is `TOP_ECO` in the Makefile: `make release-top` rebuilds
-the base, checks its checksums and applies the change, and `make signoff`
-judges the result (`eco/README.rst`). The trials are not part of the
-release.
+the first one, on scratch copies, in `runs/eco_trial_1.rst`
+(`eco/README.rst`). The trials are not part of the release.
 
 ## Tools
 
