@@ -69,19 +69,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   # Hold side at a named corner
   # OpenSTA keeps one delay a port for all corners. With the slow corner
   # loaded beside the one that ::dsp_hold_corner names, as in the flow's
-  # repairs, the outputs' -min takes D at the named corner, from its own
-  # insertion and the generated file's slow insertion, as a session of that
-  # corner alone takes it. Unset or empty, or naming a corner not loaded,
-  # nothing changes; sign-off loads one corner a session and sets none.
+  # repairs, the outputs' -min takes D at the named corner from its own
+  # insertion and the slow insertion of this session. The generated file is
+  # not read here: the repairs would then follow the file, and the routed
+  # insertion that the file records would move with each build. Unset or
+  # empty, or naming a corner not loaded, nothing changes; sign-off loads one
+  # corner a session and sets none.
   if {[info exists ::dsp_hold_corner] && $::dsp_hold_corner in $scene_names
       && $::dsp_hold_corner ne $slow_scene && $slow_scene ne "" && $own_insertion > 0.0} {
-    set insertion_file constraints/lpm_top_insertion.tcl
-    if {![file exists $insertion_file]} {
-      error "$insertion_file is missing: it gives the slow corner's insertion for D"
-    }
-    source $insertion_file
     set hold_insertion [mean_clock_arrival clk_core $::dsp_hold_corner]
-    set hold_offset [expr {$hold_insertion * ($dsp_insertion / $slow_corner_insertion - 1.0)}]
+    set hold_offset [expr {$hold_insertion * ($dsp_insertion / $own_insertion - 1.0)}]
   }
 }
 set core [at_mean_arrival clk_core]

@@ -91,8 +91,11 @@ So D enters setup only on the inputs and hold only on the outputs. The flow's
 repairs after the tree and after detailed routing load both corners, where a
 port has one delay for both; they set ``::dsp_hold_corner`` to the fast
 corner, and the SDC then gives the outputs' ``-min`` the fast corner's D,
-taken as a session of that corner alone takes it, while the inputs' ``-max``
-keep the slow corner's. Hold at SS on the two outputs is then repaired
+with ``own_slow`` measured in the same session rather than read from the
+generated file, while the inputs' ``-max`` keep the slow corner's. Read from
+the file, the repairs followed it, and each rebuild moved the routed
+insertion that the file records (476.0 ps, then 477.4 ps); measured in the
+session, the layout no longer depends on the file. Hold at SS on the two outputs is then repaired
 against the smaller D; the stage reports and sign-off time SS alone, with its
 own D. Unset, the variable changes nothing.
 

@@ -218,7 +218,7 @@ $(TOP_BUILD)/detail_placed.def: $(TOP_BUILD)/stamps/detail_place.sha
 # Clock tree of both levels, then in its hook the port budgets against the
 # tree and setup and hold repair
 
-TOP_CTS_INPUTS := $(TOP_BUILD)/detail_placed.def $(TOP_SDC) constraints/$(TOP)_insertion.tcl $(TOP_BACK_CONFIG) \
+TOP_CTS_INPUTS := $(TOP_BUILD)/detail_placed.def $(TOP_SDC) $(TOP_BACK_CONFIG) \
   flow/$(TOP)/cts_prepare.tcl flow/$(TOP)/cts_repair.tcl flow/$(TOP)/clock_trunk.tcl \
   flow/$(TOP)/scan_enable_hold.tcl $(TOP_STAGE_REPORT)
 
@@ -256,8 +256,7 @@ $(TOP_BUILD)/grt.def: $(TOP_BUILD)/stamps/grt.sha
 
 # Detailed route, with antenna repair and, in its hook, repair on extracted parasitics
 
-TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.def $(TOP_BACK_CONFIG) flow/$(TOP)/route_repair.tcl $(TOP_SDC) \
-  constraints/$(TOP)_insertion.tcl
+TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.def $(TOP_BACK_CONFIG) flow/$(TOP)/route_repair.tcl $(TOP_SDC)
 
 $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/grt.def FORCE
 	@$(STAMP) $@ $(TOP_ROUTE_INPUTS) --product $(TOP_RESULTS)/5_2_route.odb
