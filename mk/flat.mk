@@ -152,3 +152,14 @@ through_session = rm -f $(THROUGH_OUT)/$(1).txt; \
   test -s $(THROUGH_OUT)/$(1).txt || { grep FLAT-ERROR $(THROUGH_OUT)/$(1).log; \
   echo "through slack: failed, see $(THROUGH_OUT)/$(1).log"; exit 1; }; \
   cat $(THROUGH_OUT)/$(1).txt
+
+# Clock-gating checks of the partition's SRAM clock gates: worst setup and
+# hold slack at each gate's enable, func at SS and FF
+SRAM_GATE_ENABLES := u_capture_ram.u_gate.u_icg/ENA u_partner_ram.u_gate.u_icg/ENA \
+  g_lane[0].u_bank.u_write_gate.u_icg/ENA g_lane[0].u_bank.u_read_gate.u_icg/ENA \
+  g_lane[1].u_bank.u_write_gate.u_icg/ENA g_lane[1].u_bank.u_read_gate.u_icg/ENA
+
+.PHONY: sram-gate-slack
+sram-gate-slack:
+	$(MAKE) --no-print-directory through-slack FLAT_DESIGN=lpm_band \
+	  FLAT_THROUGH="$(SRAM_GATE_ENABLES)" THROUGH_OUT=$(FLAT_BUILD)/sram_gates
