@@ -5,7 +5,8 @@ BAND and TOP are copies of build/signoff/lpm_band and build/signoff/lpm_top.
 The SRAM allowance is power.macro_mw summed over the partition's SRAM
 instances; at the top each partition counts with its own run's power, so the
 top's allowance is one partition's times the partitions in its table.
-Exit 1 on a missing file, an unparsed line or figures that do not add up.
+Exit 1 on a missing file, an unparsed line or figures that do not add up
+(an instance table cut at a line's end no longer gives power_mw).
 """
 
 import argparse
@@ -61,6 +62,10 @@ def main() -> None:
         if partitions == 0 or abs(top_fig["power_mw"] - partitions * band_fig["power_mw"] - top_own) > TOLERANCE_MW:
             raise InputError(f"top: {top_fig['power_mw']:.3f} mW is not {partitions} x "
                              f"{band_fig['power_mw']:.3f} + {top_own:.3f} mW of its own cells")
+        band_table = sum(row.total_w for row in band_rows) * 1e3 + allowance
+        if abs(band_table - band_fig["power_mw"]) > TOLERANCE_MW:
+            raise InputError(f"lpm_band: instances.tsv and the allowance give {band_table:.3f} mW, "
+                             f"report.json {band_fig['power_mw']:.3f} mW")
         check_sums("lpm_band", band_fig, allowance)
         check_sums("lpm_top", top_fig, partitions * band_fig["power_mw"])
     except InputError as error:

@@ -166,6 +166,15 @@ def test_groups_truncated_table_fails(tmp_path):
     assert "instances.tsv:6: unparsed line" in done.stderr
 
 
+def test_groups_table_cut_at_a_line_end_fails(tmp_path):
+    band, top = levels(tmp_path)
+    table = band / "power/instances.tsv"
+    table.write_text("".join(table.read_text().splitlines(keepends=True)[:-3]))
+    done = run("groups_table.py", "--band", band, "--top", top, "--band-limits", tmp_path / "band.limits.toml")
+    assert done.returncode == 1
+    assert "instances.tsv and the allowance give" in done.stderr
+
+
 def test_groups_missing_report_fails(tmp_path):
     band, top = levels(tmp_path)
     (top / "report.json").unlink()
