@@ -34,17 +34,23 @@ source /opt/signoff/sdc.tcl
 # own insertion there: D = own * (595 / own_slow - 1). own_slow is measured on
 # the routed top and kept in a generated file beside this one. Before the tree
 # ideal clocks read 0, and the plan's insertion stands in for both.
+# D widens setup only through the inputs' -max and hold only through the
+# outputs' -min. offset is D on the inputs, hold_offset on the outputs; they
+# differ only where ::dsp_hold_corner names a corner (see below).
 set dsp_insertion 595.0
 set planned_insertion 540.0
 set offset [expr {$dsp_insertion - $planned_insertion}]
+set hold_offset $offset
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   # With several corners loaded, as in the flow, the slow one gives the figure.
   # A scene is a name in some timers and an object with a name in others.
   set slow_scene ""
+  set scene_names {}
   foreach scene [sta::scenes] {
     if {[catch {$scene name} name]} {
       set name $scene
     }
+    lappend scene_names $name
     if {[regexp -nocase {slow|ss|wc} $name]} {
       set slow_scene $name
     }
@@ -60,6 +66,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     source $insertion_file
     set offset [expr {$own_insertion * ($dsp_insertion / $slow_corner_insertion - 1.0)}]
   }
+  set hold_offset $offset
+  # Hold side at a named corner
+  # OpenSTA keeps one delay a port for all corners. With the slow corner
+  # loaded beside the one that ::dsp_hold_corner names, as in the flow's
+  # repairs, the outputs' -min takes D at the named corner from its own
+  # insertion and the slow insertion of this session. The generated file is
+  # not read here: the repairs would then follow the file, and the routed
+  # insertion that the file records would move with each build. Unset or
+  # empty, or naming a corner not loaded, nothing changes; sign-off loads one
+  # corner a session and sets none.
+  if {[info exists ::dsp_hold_corner] && $::dsp_hold_corner in $scene_names
+      && $::dsp_hold_corner ne $slow_scene && $slow_scene ne "" && $own_insertion > 0.0} {
+    set hold_insertion [mean_clock_arrival clk_core $::dsp_hold_corner]
+    set hold_offset [expr {$hold_insertion * ($dsp_insertion / $own_insertion - 1.0)}]
+  }
 }
 set core [at_mean_arrival clk_core]
 
@@ -69,7 +90,7 @@ set_input_delay {*}$core -min 0 $ingress
 
 set to_dsp [get_ports {ig_ready snap_req}]
 set_output_delay {*}$core -max 385.0 $to_dsp
-set_output_delay {*}$core -min [expr {0.0 - $offset}] $to_dsp
+set_output_delay {*}$core -min [expr {0.0 - $hold_offset}] $to_dsp
 
 # Register port on clk_mgmt
 set mgmt [at_mean_arrival clk_mgmt]
