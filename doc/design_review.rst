@@ -69,6 +69,30 @@ R-5   Stopping and restarting left the DSP       high     Stop drains the owed o
       the previous request's frame.                       busy stays high until then.
 ===== ========================================== ======== ============================================ ================================= ===========
 
+Power recovery
+==============
+
+A reading of the power-recovery plan (Cessnock-LPM architecture, section 12)
+against the requirements and the design as built.
+
+===== ========================================== ======== ============================================ ================================= ===========
+case  failing case                               severity fix                                          test or run                       state
+===== ========================================== ======== ============================================ ================================= ===========
+PR-1  A bare ICGx1 drives a 25 fF SRAM clock     high     Each SRAM gate is an ICGx1 with a clock      sign-off electrical and clocks    closed
+      pin with 360 to 400 ps of slew at SS                buffer at the pin; the buffer's cell and     (band-signoff-7), ``make
+      (limit 320 ps), and a gate at the leaf              the gate's tap level are chosen so that the  flat-clock``
+      puts the pin near 670 ps of insertion.              pin is clocked with the flops' mean at SS.
+PR-2  The SRAM clock step stops on a gated SRAM  high     The step takes each gate's clock input off   partition clock tree stage        closed
+      clock (FLW 173), and hanging the pin on an          the clock before the tree, then hangs it     (FLW 177), ``make
+      ungated leaf would bypass the gate.                 one to three levels above the nearest leaf   sram-gate-slack``, ``make
+                                                          driver, through a feed buffer where that     flat-clock``
+                                                          spares the tap net's other loads.
+PR-3  The recovered power rests on the kit's     medium   Every power figure is marked an estimate;    run record ``power_1.rst``        closed
+      typical-only SRAM views, which book the             before and after are compared on
+      clock pins' energy with the 10 mW                   ``macro_power_mw`` less the 10.0 mW as well
+      allowance as ``macro_power_mw``.                    as on ``power_mw``.
+===== ========================================== ======== ============================================ ================================= ===========
+
 Evidence
 ========
 
@@ -115,3 +139,19 @@ Evidence
   clock pins lie inside the partitions' flop range at FF (287.0 to 298.4 ps
   against 280.4 to 299.9) and end 0.2 ps after it at SS (487.4 to 503.6
   against 483.0 to 503.4).
+* PR-1: sign-off of ``lpm_band`` (run band-signoff-7): electrical 13 of 13,
+  worst slew 264.9 ps at SS against 320 ps, clocks 10 of 10 with the clock
+  pins' slew at most 26.8 ps at TT against 60 ps. ``make flat-clock`` on the
+  layouts of release 1.4: the SRAM pins at 470.9 to 488.7 ps at nominal SS,
+  inside the flops' 464.2 to 491.0 ps, and at 273.7 to 284.1 ps at FF
+  against the flops' 275.6 to 290.4 ps; insertion 492.1 ps against 595.
+* PR-2: the partition's clock tree stage hangs all six gates (FLW 177: pins
+  at -0.5 to +6.9 ps from the flops' mean at SS). The first version of the step
+  tapped the net one level above the leaf directly and left the pins up to
+  34 ps late and eight flops 20 ps late behind four bank gates on one net
+  (run record ``band_route_6.rst``). ``make sram-gate-slack``: worst
+  clock-gating setup +340.0 ps at SS and hold +86.4 ps at FF, at the
+  gates' enables.
+* PR-3: ``power_1.rst`` gives the groups before (band-release-1.3,
+  top-release-1.3) and after (band-signoff-7, top-signoff-7).
+

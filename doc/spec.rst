@@ -321,6 +321,32 @@ Clock gating. ASAP7 integrated clock gates, behind the wrapper
 partition input register, tap lines, lanes, readout and grid accumulators. Their
 test enable is ``scan_en``.
 
+Each SRAM clock pin of a partition has a gate of its own, also an
+``lpm_clock_gate``, so that a pin sees an edge only in the cycles where its
+port is accessed. The SRAM views charge a fixed energy for every edge at the
+clock pin, whatever the enables say, and the six pins took 18.9 mW of the
+partition's 40.6 mW before the gates (estimate on the SRAMs' typical-only
+views). The enables are the port's own access signals, which come from
+registers through at most a few gates:
+
+=========================== ======================== ========================================
+SRAM pin                    gate instance            enable
+=========================== ======================== ========================================
+``u_capture_ram.u_ram/clk`` ``u_capture_ram.u_gate`` ``write | read`` (the macro's ``ce_in``)
+``u_partner_ram.u_ram/clk`` ``u_partner_ram.u_gate`` ``write | read`` (the macro's ``ce_in``)
+``u_bank.u_ram/wclk``       ``u_bank.u_write_gate``  ``write`` (the macro's ``wen_in``)
+``u_bank.u_ram/rclk``       ``u_bank.u_read_gate``   ``read`` (the macro's ``ren_in``)
+=========================== ======================== ========================================
+
+The bank rows hold for both banks (``g_lane[0]`` and ``g_lane[1]``). A gate
+passes the edge in which its enable is high, so the macro sees the same
+accesses as with a free-running clock, and its read data holds between reads
+as before. In shift, ``scan_en`` opens every SRAM gate. In the layout each
+gate's clock input hangs one to three levels above the register tree's leaf
+drivers, with a clock buffer at the SRAM pin, since the gate's cell alone
+cannot drive the 25 fF pin within the 320 ps slew limit; the pin's arrival
+is balanced to the flops' mean at SS.
+
 Floorplan
 =========
 
