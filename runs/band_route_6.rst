@@ -51,18 +51,18 @@ Results
 Figures of the flow's final report (its own extraction, one session with
 both corners; clock figures nominal):
 
-============================= ================== ==================
-figure                        first try          band-route-6
-============================= ================== ==================
-SRAM pins, SS                 228.4 to 249.0 ps  217.5 to 226.0 ps
-flops, SS                     210.3 to 238.1 ps  210.8 to 228.3 ps
-skew with the SRAMs, SS       38.7 ps           17.5 ps
-skew with the SRAMs, FF       20.6 ps           13.8 ps
-setup, SS                     +17.3 ps           +25.8 ps
-hold, FF                      +9.5 ps            +9.2 ps
-hold buffers                  2,218              1,987
-global route overflow         0                  0
-============================= ================== ==================
+============================= =================== ===================
+figure                        first try           band-route-6
+============================= =================== ===================
+SRAM pins, SS                 228.4 to 249.0 ps   217.5 to 226.0 ps
+flops, SS                     210.3 to 238.1 ps   210.8 to 228.3 ps
+skew with the SRAMs, SS       38.7 ps             17.5 ps
+skew with the SRAMs, FF       20.6 ps             13.8 ps
+setup, SS                     +17.3 ps            +25.8 ps
+hold, FF                      +9.5 ps             +9.2 ps
+hold buffers                  2,218               1,987
+global route overflow         0                   0
+============================= =================== ===================
 
 band-signoff-7 judged band-route-6: SIGNOFF PASS, 23.67 mW against the goal
 of 28.0 mW (40.63 mW in band-signoff-6), setup +35.4 ps at SS, hold +9.1 ps
