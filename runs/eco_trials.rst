@@ -3,14 +3,22 @@ eco-trials
 ==========
 
 Trials of the metal-only ECO stage (``mk/eco.mk``, ``flow/eco/``) on the
-layouts of release 1.2, which hold the spare clusters (``spare_cells.rst``).
+layouts of release 1.2, which hold the spare clusters (``spare_cells.rst``),
+and on the partition of release 1.4, the layout with the SRAM clock gates.
 Each trial keeps the function: a spare takes over part of an existing
 gate's fanout, with its inputs on the same nets as that gate's, which the
-frozen check's ``logic`` item allows as a cloned gate. Neither trial is
+frozen check's ``logic`` item allows as a cloned gate. No trial is
 released; the release's layouts are the bases.
 
+Release 1.2 layouts: eco-trial-band-2 and eco-trial-top-2
+=========================================================
+
+The names below are those of release 1.2's netlists. The partition's
+description of this trial is ``eco/band_nand2_clone/change.tcl`` as of
+commit 53b6c3e; the file now holds eco-trial-band-3's.
+
 Changes
-=======
+-------
 
 ======================= ================================== ============================================
 trial                   change                             nets touched
@@ -39,7 +47,7 @@ left the base's files as they were (checksums of 18 and 15 files):
     eco: base files unchanged (15 checked)
 
 Frozen check
-============
+------------
 
 ``make eco-signoff-band ECO=band_nand2_clone`` and ``make eco-signoff-top
 ECO=top_inv_clone`` ran ``signoff run --only
@@ -63,8 +71,16 @@ worst hold, FF          +8.9 ps              +10.5 ps             0
 The worst slacks are those of the bases (band-signoff-6, top-signoff-5):
 neither change is on a worst path.
 
+The partition's run, on the tree of commit 53b6c3e, took frozen 67 s,
+equiv 86 s, lvs 93 s, slack 125 s, routing 151 s and drc 439 s; frozen's
+``logic``, ``placement`` and ``base_layers`` had 0 changes, the worst
+slacks were 0.034838 ns setup at SS and 0.008942 ns hold at FF, the wire
+length 1.162e+05 um, and the verdict ``SIGNOFF PARTIAL lpm_band_eco (not
+signed off): 6 passed``. Its excerpt was replaced by eco-trial-band-3's
+in ``runs/signoff/lpm_band_eco_trial.txt``.
+
 Slack of the touched paths
-==========================
+--------------------------
 
 ``make through-slack`` times the paths through the moved load's pin and
 through a pin that the original still drives, on the base and on the
@@ -95,3 +111,169 @@ flavour and drive, which the clusters do not hold (LVT only).
 Not tried: a change that uses a spare flop (its clock onto a leaf of the
 tree), a functional change with an RTL patch, and the router's retry on
 DRT-1231, which neither trial needed.
+
+Release 1.4 partition: eco-trial-band-3
+=======================================
+
+The base is the partition with the SRAM clock gates, the layout that
+band-signoff-7 signed off (setup +35.4 ps at SS, hold +9.1 ps at FF). Its
+new synthesis gave other cells and nets the names of release 1.2's
+description, so the trial was re-targeted from the base's final netlist
+and DEF. The base was not rebuilt: its stages' content stamps, computed
+again into a scratch folder, were all unchanged, and no back-end target
+was run. In these runs the base's final DEF had the
+SHA-256 ``4c18ae10ea0f92c2...`` and its netlist ``b45d241a0b6da29f...``.
+
+Choice of the gate
+------------------
+
+Of the 163 NAND2 gates within the spare reach of 40 um of
+``spare_c09_nand2x1_0``, the 34 within 15 um were timed: ``make
+through-slack`` on the base through each one's output gave worst setup from
++43.3 to +355.2 ps at SS, hold from +49.5 to +136.4 ps at FF; 14 have at
+least +100 ps of setup and +50 ps of hold. The gate wanted setup slack to
+spare through its output and its loads, hold that is not tight, two loads
+or more, and input nets whose drivers take the clone's input pin and the
+wire to the cluster without a large delay. The last rule came from the
+first choice, below. A reading of the base's DEF found 20 of the 34
+with an input driven by a full adder's ``SN`` or ``CON`` output
+(``FAx1``, the lanes' carry-save trees).
+
+``_27549_`` (``NAND2x1``, RVT) meets all four. It stands 3.1 um from the
+spare and drives four loads; the worst setup through its output is
++185.8 ps at SS and the worst hold +119.5 ps at FF. Both its inputs come
+from ``AND2x2`` gates, ``_27548_`` and ``_27525_``; the other loads of
+these nets have +165.8 ps of setup or more. The clone takes over
+``_27600_/A2`` (``AO21x1``, 3.2 um from the spare), the load with the
+most setup (+225.9 ps at SS; hold +122.6 ps at FF). Of the gates with
+more setup, ``_26080_`` has +49.5 ps of hold at FF and ``_27682_`` a
+single load.
+
+Change
+------
+
+======================= ================================== ============================================
+trial                   change                             nets touched
+======================= ================================== ============================================
+``band_nand2_clone``    ``spare_c09_nand2x1_0``            ``_13093_``, ``_13059_`` (inputs, spare
+(``lpm_band``, 1.4)     (``NAND2x1``, LVT) cloned from     added), ``_13094_`` (one load less),
+                        ``_27549_`` (``NAND2x1``, RVT);    ``eco_band_nand2_clone_y`` (new),
+                        takes ``_27600_/A2``               ``spare_c09_tielo_net_0`` (two pins less)
+======================= ================================== ============================================
+
+The description is ``eco/band_nand2_clone/change.tcl`` of commit 65810c3.
+``make eco-band ECO=band_nand2_clone`` took 19 s (apply 3, route 2, fill
+2, final 4, gds 6). The stage's guard found 0 of 51,581 cells changed
+after apply, route and fill; the router left 0 wiring faults and 0
+violations, and the base's 18 files kept their checksums. A comparison of
+the base's and the variant's final DEF found the new net and the four
+nets above changed, and no other. The same description, run once before
+under another variant name, gave a final DEF with the same SHA-256.
+
+Frozen check
+------------
+
+``make eco-signoff-band ECO=band_nand2_clone`` ran ``signoff run
+signoff/lpm_band_eco.toml -j 4 --only frozen,equiv,routing,slack,drc,lvs``
+into ``build/signoff_eco/lpm_band``, with ``[frozen]`` keeping logic,
+placement, base layers, pins, pin order and outline against the base's
+final DEF. It took 7 min 25 s (21:35:13 to 21:42:38 UTC, 2026-12-24);
+the excerpt is ``runs/signoff/lpm_band_eco_trial.txt``.
+
+========================= ======================= ==================
+figure                    eco-trial-band-3        limit
+========================= ======================= ==================
+verdict of the subset     6 of 6 PASS             every check
+frozen items              6 of 6 PASS, 0 changes  0 changes each
+cells added               0                       0
+cells removed             0                       0
+cells resized             0                       0
+cells moved               0                       0
+nets rerouted             5                       (figure)
+wire length               115,024.1 um            (figure)
+worst setup, SS           +35.4 ps                0
+worst hold, FF            +9.1 ps                 0
+========================= ======================= ==================
+
+The checks took frozen 52 s, lvs 76 s, equiv 109 s, slack 151 s, routing
+183 s and drc 442 s. ``equiv`` proved the variant against the base's
+synthesized netlist: 100 of 100 outputs and 3,576 of 3,576 registers'
+next states. The worst slacks and their paths are those of the base
+(band-signoff-7): the change is on no worst path. The wire length is
+8.1 um more than band-signoff-7's 115,016 um.
+
+Slack of the touched paths
+--------------------------
+
+``make through-slack FLAT_DESIGN=lpm_band`` on the base, and on the
+variant with ``FLAT_BLOCK_NETLIST`` and the two ``FLAT_BLOCK_SPEF_*``
+naming its views (OpenSTA, func, extracted parasitics; 45 s and 37 s):
+
+=========================== ========= ========== ========== ============================
+pin                         corner    base       trial      role
+=========================== ========= ========== ========== ============================
+``_27600_/A2`` setup        SS        +225.9 ps  +240.0 ps  moved load
+``_27599_/A`` setup         SS        +185.8 ps  +187.8 ps  load the original keeps
+``_27551_/B1`` setup        SS        +193.6 ps  +192.2 ps  load the original keeps
+``_27551_/A1`` setup        SS        +197.3 ps  +195.6 ps  load the original keeps
+``_27598_/CI`` setup        SS        +165.8 ps  +160.0 ps  other load of ``_13093_``
+``_27526_/A`` setup         SS        +291.9 ps  +287.2 ps  other load of ``_13059_``
+``_27600_/A2`` hold         FF        +122.6 ps  +119.3 ps  moved load
+``_27599_/A`` hold          FF        +120.0 ps  +121.1 ps  load the original keeps
+``_27598_/CI`` hold         FF        +117.6 ps  +119.8 ps  other load of ``_13093_``
+``_27526_/A`` hold          FF        +101.6 ps  +103.1 ps  other load of ``_13059_``
+=========================== ========= ========== ========== ============================
+
+The moved load gained 14.1 ps of setup: the clone is LVT where the
+original is RVT, and it drives one load where the original drove four.
+The paths through the input nets lost 5.8 ps or less, since the
+``AND2x2`` drivers take the clone's pin and the wire to the cluster with
+little delay. Hold moved by 3.3 ps or less.
+
+First choice: ``_27580_``
+-------------------------
+
+The first description (commit a6a220b) cloned ``_27580_`` (``NAND2x1``,
+LVT like the spare, 4.5 um away) and moved its load ``_27630_/A``
+(``FAx1``). It was chosen for its master and its slack: +108.6 ps of
+setup at SS and +105.4 ps of hold at FF through its output, and the
+other loads of its input nets had +151.4 ps of setup or more. Its runs
+passed as this one did: ``make eco-band`` in 16 s with 0 cells changed,
+and the frozen subset 6 of 6 PASS in 6 min 54 s (frozen 52 s, equiv
+68 s, lvs 77 s, routing 98 s, slack 104 s, drc 411 s), with 0 cells
+added, removed, resized or moved, 5 nets rerouted, a wire length of
+115,028.4 um and the base's worst slacks. The paths through it lost
+setup at SS (``make through-slack``, 34 s and 37 s):
+
+=========================== ========= ========== ==========
+pin                         corner    base       trial
+=========================== ========= ========== ==========
+``_27630_/A`` setup         SS        +113.8 ps  +67.0 ps
+``_27581_/B`` setup         SS        +108.6 ps  +74.8 ps
+``_27581_/A2`` setup        SS        +151.4 ps  +98.4 ps
+``_27630_/A`` hold          FF        +107.7 ps  +110.1 ps
+=========================== ========= ========== ==========
+
+The worst path through ``_27630_/A``, reported on the base and on the
+variant by an OpenSTA session outside the make targets (SS, the same
+inputs as ``make through-slack``), shows why. Input ``B`` of the
+original is ``_13134_``, driven by the sum output ``SN`` of the ``FAx1``
+``_27579_``. The clone's pin and its wire took that net from 2.0 to
+3.9 fF (wire 0.18 to 1.07 fF), its slew from 77.7 to 139.2 ps and the
+adder's delay from 87.7 to 129.7 ps. The paths through that net lost 34
+to 53 ps, the one through the load that the original kept among them.
+All stayed positive, but a clone whose input comes from a weak driver
+costs that driver's paths, which the slack through the original's output
+does not show.
+
+Time
+----
+
+Re-targeting and running the trial took these runs, on 2026-12-24: the
+candidates' slack 41 s, ``make eco-band`` 16 s and 19 s, the frozen
+subset 6 min 54 s and 7 min 25 s, and ``make through-slack`` 34, 37, 45
+and 37 s. Besides these, an OpenSTA session outside the make targets
+listed the candidates' loads and the other loads of their input nets,
+another reported the first choice's worst path, and one scratch run of the stage under another variant name (19 s of
+stages) with its ``make through-slack`` checked the second choice's
+slack before it replaced the first.
