@@ -61,7 +61,8 @@ export IO_PLACER_V = M5 M7
 # Placement
 # The chains are stitched by the locations of the first placement. The
 # registers in front of the partitions' inputs are held beside those pins
-# through the timing-driven placement.
+# through both placements, so that the chains join them where they stand.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/port_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/after_global_place.tcl

@@ -1,10 +1,18 @@
-# Before the timing-driven placement of lpm_top: registers that drive a partition's inputs, the logic that serves each alone, and the readout chain's gates go into the spine beside their pins, held there while the placer runs
+# Before each global placement of lpm_top (the first one and the timing-driven one): registers that drive a partition's inputs, the logic that serves each alone, and the readout chain's gates go into the spine beside their pins, held there while the placer runs
 
 # Each such register is the top's last stage before a partition (rotator,
 # tap, command, reset and readout-enable registers). Its input and output nets
 # weigh alike for the placer, which may leave it mid-spine with its partition's
 # input budget spent on one long wire. A register that feeds partitions of
 # more than one column (ro_addr) stays with the placer.
+#
+# The scan chains are stitched by the locations of the first placement
+# (scan_chains.tcl), so these cells are held there too: the chains then
+# join the held registers where they stand. Held only at the timing-driven
+# placement, the crossbar's registers of columns 2 and 3 had stood together
+# at x = 178 um in the first placement, and their scan links ran 130 um
+# along the spine's north edge: 212 links over 50 um, 54 mm of scan wire at
+# placement against 12.7 mm in the first one (top-route-8).
 
 source [file join [file dirname [info script]] partition_inputs.tcl]
 
@@ -135,7 +143,36 @@ proc place_line { side bit kind spine_low spine_high } {
   }
 }
 
+# The cells held by the run before the first placement go back to the
+# placer; the partitions and the spare cells stay FIRM.
+proc release_held { block } {
+  set released 0
+  foreach inst [$block getInsts] {
+    if { [string match spare_* [$inst getName]] || [[$inst getMaster] getType] != "CORE" } {
+      continue
+    }
+    if { [$inst getPlacementStatus] == "FIRM" } {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
+  }
+  return $released
+}
+
+# Soft blockages already in the spine (the crossbar windows of an earlier run)
+proc spine_blockages { block spine_low spine_high } {
+  set found 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if { [$blockage isSoft] && [$box yMin] >= $spine_low && [$box yMax] <= $spine_high } {
+      incr found
+    }
+  }
+  return $found
+}
+
 set block [ord::get_db_block]
+utl::info FLW 965 "cells held before the first placement released: [release_held $block]"
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set spine_low [[[$block findInst u_band4] getBBox] yMax]
 set spine_high [[[$block findInst u_band0] getBBox] yMin]
@@ -319,16 +356,23 @@ proc crossbar_span { band } {
   return [list $low $high]
 }
 
-set window_margin [ord::microns_to_dbu 2.0]
-set spine_quarter [expr { ($spine_high - $spine_low) / 4 }]
-foreach north {u_band0 u_band1 u_band2 u_band3} {
-  lassign [crossbar_span [$block findInst $north]] low high
-  set blockage [odb::dbBlockage_create $block [expr { $low - $window_margin }] \
-    [expr { $spine_low + $spine_quarter }] [expr { $high + $window_margin }] \
-    [expr { $spine_high - $spine_quarter }]]
-  $blockage setSoft
-  utl::info FLW 976 [format "crossbar window of %s's column: x %.2f to %.2f um" $north \
-    [ord::dbu_to_microns [expr { $low - $window_margin }]] [ord::dbu_to_microns [expr { $high + $window_margin }]]]
+proc make_windows { block spine_low spine_high } {
+  set window_margin [ord::microns_to_dbu 2.0]
+  set spine_quarter [expr { ($spine_high - $spine_low) / 4 }]
+  foreach north {u_band0 u_band1 u_band2 u_band3} {
+    lassign [crossbar_span [$block findInst $north]] low high
+    set blockage [odb::dbBlockage_create $block [expr { $low - $window_margin }] \
+      [expr { $spine_low + $spine_quarter }] [expr { $high + $window_margin }] \
+      [expr { $spine_high - $spine_quarter }]]
+    $blockage setSoft
+    utl::info FLW 976 [format "crossbar window of %s's column: x %.2f to %.2f um" $north \
+      [ord::dbu_to_microns [expr { $low - $window_margin }]] [ord::dbu_to_microns [expr { $high + $window_margin }]]]
+  }
+}
+
+# The run before the first placement made them already.
+if { [spine_blockages $block $spine_low $spine_high] == 0 } {
+  make_windows $block $spine_low $spine_high
 }
 
 # Readout chain
