@@ -138,6 +138,11 @@ On the final DEF after the fix, ``make scan-flush-top`` passed (9 chains
 traced as listed, 0 errors in the flush) and ``make scan-capture-top``
 passed.
 
+``make insertion-top`` measures the port registers' mean insertion after
+the fix at 478.1 ps at SS, against 477.9 ps in the committed insertion
+file. Neither that file nor the top's hand-off views were written again in
+this run, and sign-off was not run.
+
 Seeds
 =====
 
