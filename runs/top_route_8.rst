@@ -146,5 +146,26 @@ this run, and sign-off was not run.
 Seeds
 =====
 
-``make -j3 seeds-top`` was not run in this session; its table is to be
-added when it is.
+``make -j3 seeds-top`` on commit c7b0ab3 (three seeds at a time on 2
+threads each, 2026-12-24 21:29 to 21:39 UTC), edges over the derated
+capacity at global route:
+
+============================================== = = = = = = =
+placement                                      1 2 3 4 5 6 7
+============================================== = = = = = = =
+top-route-7, with spares (release 1.2)         0 0 0 0 0 0 2
+top-route-8, chains stitched before the hold   1 - - - - - -
+top-route-9, registers held at both placements 0 0 0 0 0 1 0
+============================================== = = = = = = =
+
+Seeds 2 to 7 of top-route-8 were not built.
+
+::
+
+    seed 1: overflow 0 edges, 0 tracks (none), wire 580372 um, setup SS +4.3 ps, hold SS +15.1 ps, hold FF -11.2 ps
+    seed 6: overflow 1 edges, 1 tracks (M4:1), wire 565847 um, setup SS +9.1 ps, hold SS +16.3 ps, hold FF -4.1 ps
+
+Seed 1 is the flow's. Seed 6's edge is on M4, one track over the derated
+capacity; it was not traced. Setup at global route ranges from -22.9 to
++36.0 ps over the seven seeds (estimates before the repairs after routing).
+Only seed 1 was taken further than global route.
