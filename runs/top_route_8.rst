@@ -12,7 +12,7 @@ with FF's own D. Its global route at the flow's seed ended one track over:
     [INFO GRT-9011] Tightest area (304.4, 137.9) (306.7, 140.2) um: 95% of what detailed routing can fill
 
 This run finds the cause and places the top so that the edge is no longer
-crowded. Both builds below use the make files' threads (placement 4, back
+crowded. The build with the fix is run top-route-9, the top of release 1.4. Both builds below use the make files' threads (placement 4, back
 end 6).
 
 Cause
