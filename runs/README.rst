@@ -24,7 +24,10 @@ spare cells and are the layouts of release 1.2; eco-trial-band-2 and
 eco-trial-top-2 ran the stage on them. band-release-1.2 and top-release-1.2
 are the release build of commit 43d769e from a fresh clone, with
 ``--release``: the layouts came back as those of band-route-5 and
-top-route-7.
+top-route-7. band-route-6 and top-route-8 are the first layouts of release
+1.4, with the SRAM clock gates; the power figures of their sign-off runs
+are in ``power_1.rst``. top-route-9 is top-route-8 placed again so that the
+scan chains are stitched where the port registers stand.
 
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
 run                       level    stage reached            WNS (ps)  TNS (ps)  hold (ps) overflow   DRC   area (um2)     record
@@ -67,4 +70,9 @@ eco-release-1.3           lpm_top  ECO on release 1.2 base  +27.7     0         
 top-signoff-6             lpm_top  SIGNOFF PASS, 1.3        +27.7     0         +10.5     0          0     116,837.7 die  ``signoff/lpm_top.txt``
 band-release-1.3          lpm_band SIGNOFF PASS, release    +34.8     0         +8.9      0          0     11,246.0 die   ``signoff/lpm_band_release.txt``
 top-release-1.3           lpm_top  SIGNOFF PASS, release    +27.7     0         +10.5     0          0     116,837.7 die  ``signoff/lpm_top_release.txt``
+band-route-6              lpm_band routed, GDS, SRAM gates  +25.8     0         +9.2      0          0     3,124.1 cells  ``band_route_6.rst``
+band-signoff-7            lpm_band SIGNOFF PASS, 1.4        +35.4     0         +9.1      0          0     11,246.0 die   ``signoff/lpm_band.txt``
+eco-trial-band-3          lpm_band ECO trial, frozen subset +35.4     0         +9.1      n/a        0     n/a            ``eco_trials.rst``
+top-route-8               lpm_top  routed, GDS              +24.0     0         +10.4     1 edge     0     4,424.9 cells  ``top_route_8.rst``
+top-signoff-7             lpm_top  SIGNOFF PASS             +24.1     0         +10.1     1 edge     0     116,837.7 die  ``top_route_8.rst``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
