@@ -142,9 +142,11 @@ Evidence
 * PR-1: sign-off of ``lpm_band`` (run band-signoff-7): electrical 13 of 13,
   worst slew 264.9 ps at SS against 320 ps, clocks 10 of 10 with the clock
   pins' slew at most 26.8 ps at TT against 60 ps. ``make flat-clock`` on the
-  layouts of release 1.4: the SRAM pins at 470.9 to 488.7 ps at nominal SS,
-  inside the flops' 464.2 to 491.0 ps, and at 273.7 to 284.1 ps at FF
-  against the flops' 275.6 to 290.4 ps; insertion 492.1 ps against 595.
+  layouts of release 1.4 (band-route-6 in top-route-9): the SRAM pins at
+  474.3 to 492.3 ps at nominal SS, inside the flops' 467.6 to 494.6 ps, and
+  at 274.9 to 287.9 ps at FF, inside the flops' 273.9 to 294.2 ps;
+  insertion 494.6 ps against 595, skew inside a partition 17.5 ps (SS) and
+  13.8 ps (FF) against 40.
 * PR-2: the partition's clock tree stage hangs all six gates (FLW 177: pins
   at -0.5 to +6.9 ps from the flops' mean at SS). The first version of the step
   tapped the net one level above the leaf directly and left the pins up to
