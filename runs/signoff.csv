@@ -12,16 +12,16 @@ lpm_band,synth_cells,16763
 lpm_band,timed_endpoints,18908
 lpm_band,wire_length_um,115016
 lpm_top,bench_snapshot_cycles,35024
-lpm_top,cell_area_um2,4396.88
+lpm_top,cell_area_um2,4435.97
 lpm_top,core_area_um2,116054
 lpm_top,die_area_um2,116838
 lpm_top,excepted_endpoints,280
 lpm_top,exceptions,13
-lpm_top,hold_slack_ns,0.010531
+lpm_top,hold_slack_ns,0.010638
 lpm_top,max_delays_ns,0.853
 lpm_top,period_ns,0.853333
-lpm_top,power_mw,331.369
-lpm_top,setup_slack_ns,0.027736
-lpm_top,synth_cells,20120
+lpm_top,power_mw,195.634
+lpm_top,setup_slack_ns,0.012226
+lpm_top,synth_cells,20111
 lpm_top,timed_endpoints,38361
-lpm_top,wire_length_um,524456
+lpm_top,wire_length_um,521362
