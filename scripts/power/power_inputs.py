@@ -201,19 +201,24 @@ def read_netlist_cells(path: Path, cells: tuple[str, ...]) -> dict[str, tuple[st
     return found
 
 
+# output pin -> input pin followed upstream: buffers and clock gates
+DRIVER_PINS = {"Y": "A", "GCLK": "CLK"}
+
+
 def net_drivers(path: Path, nets: set[str]) -> dict[str, tuple[str, str, str]]:
-    """The cell output (.Y) that drives each of the nets: net -> (instance, cell, input net at .A)."""
+    """The buffer (.Y) or clock gate (.GCLK) that drives each of the nets: net -> (instance, cell, input net at .A or .CLK)."""
     text = "\n".join(_lines(path))
     drivers = {}
     for statement in text.split(";"):
-        if ".Y(" not in statement:
+        if ".Y(" not in statement and ".GCLK(" not in statement:
             continue
         parsed = STATEMENT.match(statement.strip())
         if not parsed:
             continue
         pins = dict(CONNECTION.findall(parsed.group(3)))
-        if pins.get("Y") in nets:
-            drivers[pins["Y"]] = (parsed.group(2).lstrip("\\"), parsed.group(1), pins.get("A", ""))
+        for output, source in DRIVER_PINS.items():
+            if pins.get(output) in nets:
+                drivers[pins[output]] = (parsed.group(2).lstrip("\\"), parsed.group(1), pins.get(source, ""))
     return drivers
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The six SRAM clock pins of the partition: their Liberty energy, activity and power, each port's access duty, and the power left once each pin is gated by its own access; from sign-off's activity, instance table and SRAM Liberty copies, the final netlist and the limits. Prints three RST tables.
+"""The six SRAM clock pins of the partition: their Liberty energy, activity and power, each port's access duty, and the power left once each pin is gated by its own access, or on a gated layout the gates' and buffers' power and what the gates saved; from sign-off's activity, instance table and SRAM Liberty copies, the final netlist and the limits. Prints RST tables.
 
 BAND and TOP are copies of build/signoff/lpm_band and build/signoff/lpm_top
 (report.json, power/instances.tsv, power/macro*.lib, activity/activity.tcl).
@@ -7,8 +7,14 @@ A pin's power is its toggle rate times the Liberty energy of an edge, half the
 edges rising; the sum over every pin of an SRAM must give the instance's
 internal power in instances.tsv, or the script stops. A port's duty is the
 share of the run that its enable is high in the activity, which is the share
-of clock edges at which it is high in a run without delays. Gated, a pin
-takes the edges of the cycles with access only: its power times the duty.
+of clock edges at which it is high in a run without delays. Clock edges
+are counted from the activity of the port clk_core. A pin's path is the
+cells named sram_clock* and the clock gates (ICG) between it and the tree.
+On a layout whose pins run free, gated, a pin takes the edges of the cycles
+with access only: its power times the duty. On a layout whose pins sit
+behind a clock gate, the pins' measured power and pulses are set beside
+their free-running power (clk_core's rate times the Liberty energy), and
+the gates and buffers of each path are listed with their power.
 Exit 1 on a missing file, an unparsed line or a sum that does not match.
 """
 
@@ -30,6 +36,9 @@ DUTY_PORT = {("u_capture_ram.u_ram", "clk"): "capture_ce", ("u_partner_ram.u_ram
              ("g_lane[1].u_bank.u_ram", "wclk"): "bank1_wen", ("g_lane[1].u_bank.u_ram", "rclk"): "bank1_ren"}
 MATCH_SHARE = 0.001
 PJ = 1e-12
+PATH_NAMES = re.compile(r"^sram_clock")
+GATE_CELLS = re.compile(r"^ICG")
+PATH_DEPTH = 4
 
 
 def energies(band: Path) -> dict[str, dict]:
@@ -76,6 +85,31 @@ def check_instance(name: str, cell: str, pins: dict, table: dict, internal_w: fl
     return booked, unbooked
 
 
+def clock_paths(netlist: Path, nets: set[str]) -> dict[str, list[tuple[str, str]]]:
+    """Each pin net's path up to the tree: net -> [(instance, cell)], pin side first.
+
+    The walk follows buffers named sram_clock* and clock gates, and stops at
+    any other driver (the tree's own buffers).
+    """
+    paths = {net: [] for net in nets}
+    frontier = {net: net for net in nets}
+    for _ in range(PATH_DEPTH):
+        drivers = net_drivers(netlist, set(frontier))
+        following = {}
+        for net, start in frontier.items():
+            if net not in drivers:
+                continue
+            instance, cell, source = drivers[net]
+            if not (PATH_NAMES.match(instance) or GATE_CELLS.match(cell)):
+                continue
+            paths[start].append((instance, cell))
+            following[source] = start
+        if not following:
+            break
+        frontier = following
+    return paths
+
+
 def other_duty(log: Path) -> dict[str, float]:
     """Mean duty of each port over the partitions of another run's duty log."""
     counts = read_duty_log(log).values()
@@ -94,8 +128,10 @@ def gather(args) -> dict:
     if sorted(srams) != sorted(name for name, row in rows.items() if row.cell in SRAM_CELLS):
         raise InputError(f"SRAM instances of {args.netlist} differ from instances.tsv")
     nets = {conn[pin] for cell, conn in srams.values() for pin in CLOCK_PINS[cell]}
-    drivers = net_drivers(args.netlist, nets)
-    firsts = net_drivers(args.netlist, {driver[2] for driver in drivers.values()})
+    paths = clock_paths(args.netlist, nets)
+    if "clk_core" not in activity:
+        raise InputError(f"{args.band / 'activity/activity.tcl'}: no activity of the port clk_core")
+    clock_rate = activity["clk_core"][0]
     pins, checks = [], []
     for name in sorted(srams):
         cell, conn = srams[name]
@@ -109,13 +145,16 @@ def gather(args) -> dict:
             power = pin_power_w(rate, libs[cell][pin])
             clock_w += power
             net = conn[pin]
-            chain = [drivers[net]] if net in drivers else []
-            if chain and chain[0][2] in firsts:
-                chain.append(firsts[chain[0][2]])
+            chain = paths[net]
+            missing = [instance for instance, _ in chain if instance not in rows]
+            if missing:
+                raise InputError(f"instances.tsv has no {missing}")
             pins.append({"instance": name, "cell": cell, "pin": pin, "net": net, "rate": rate,
                          "energy": libs[cell][pin], "power_w": power, "enable": enable,
-                         "duty": own[enable][1], "chain": [c[0] for c in chain],
-                         "chain_w": sum(rows[c[0]].total_w for c in chain if c[0] in rows)})
+                         "duty": own[enable][1], "chain": chain,
+                         "chain_w": sum(rows[c[0]].total_w for c in chain),
+                         "gated": any(GATE_CELLS.match(c[1]) for c in chain),
+                         "free_w": pin_power_w(clock_rate, libs[cell][pin])})
         checks.append({"instance": name, "cell": cell, "internal_w": rows[name].internal_w,
                        "liberty_w": booked, "bus_w": unbooked, "clock_w": clock_w})
     if args.duty_log:
@@ -125,10 +164,20 @@ def gather(args) -> dict:
             if key not in DUTY_PORT:
                 raise InputError(f"no counter port for {key}")
             pin["other_duty"] = duty[DUTY_PORT[key]]
-    return {"report": report, "top": top, "other": args.duty_log.stem if args.duty_log else None, "top_own_w": top_own_w, "pins": pins, "checks": checks,
+    gated = {pin["gated"] for pin in pins}
+    if len(gated) != 1:
+        raise InputError("some SRAM clock pins sit behind a clock gate and some do not")
+    return {"report": report, "top": top, "other": args.duty_log.stem if args.duty_log else None,
+            "top_own_w": top_own_w, "pins": pins, "checks": checks, "rows": rows, "gated": gated.pop(),
+            "cycles": figures_cycles(report, clock_rate),
             "band_goal": read_limits(args.band_limits)["power_goal_mw"],
             "top_goal": read_limits(args.top_limits)["power_goal_mw"],
             "partitions": round((top["figures"]["power_mw"] - top_own_w * 1e3) / report["figures"]["power_mw"])}
+
+
+def figures_cycles(report: dict, clock_rate: float) -> float:
+    """Clock edges of the run: workload_ns times clk_core's rising edges."""
+    return report["figures"]["workload_ns"] * 1e-9 * clock_rate / 2
 
 
 def pin_table(data: dict) -> str:
@@ -157,7 +206,7 @@ def check_table(data: dict) -> str:
 
 def gated_table(data: dict) -> str:
     figures = data["report"]["figures"]
-    cycles = figures["workload_ns"] * data["pins"][0]["rate"] / 2 * 1e-9
+    cycles = data["cycles"]
     other = data["other"]
     rows = [["instance", "pin", "enable", "high share", "cycles high", "now (mW)", "gated (mW)", "saved (mW)"]]
     if other:
@@ -189,6 +238,48 @@ def gated_table(data: dict) -> str:
     return simple_table(rows) + "\n\n" + simple_table(summary)
 
 
+def path_table(data: dict) -> str:
+    """The gates and buffers between each pin and the tree, with their power in instances.tsv."""
+    rows = [["pin", "path instance", "cell", "internal (mW)", "switching (mW)", "total (mW)"]]
+    totals = {"gate": 0.0, "buffer": 0.0}
+    for pin in data["pins"]:
+        for instance, cell in pin["chain"]:
+            row = data["rows"][instance]
+            totals["gate" if GATE_CELLS.match(cell) else "buffer"] += row.total_w
+            rows.append([f"{pin['instance']} {pin['pin']}", instance, cell.split("_ASAP7")[0],
+                         f"{row.internal_w * 1e3:.4f}", f"{row.switching_w * 1e3:.4f}", f"{row.total_w * 1e3:.4f}"])
+    rows.append(["gates", "", "", "", "", f"{totals['gate'] * 1e3:.4f}"])
+    rows.append(["buffers", "", "", "", "", f"{totals['buffer'] * 1e3:.4f}"])
+    return simple_table(rows)
+
+
+def measured_table(data: dict) -> str:
+    """Pins behind their gates: measured pulses and power against free-running, and the level's totals."""
+    cycles = data["cycles"]
+    workload_s = data["report"]["figures"]["workload_ns"] * 1e-9
+    rows = [["instance", "pin", "enable", "high share", "cycles high", "pin pulses", "pin (mW)",
+             "free-running (mW)", "saved (mW)"]]
+    for pin in data["pins"]:
+        rows.append([pin["instance"], pin["pin"], pin["enable"], f"{pin['duty']:.4%}",
+                     f"{pin['duty'] * cycles:,.0f} of {cycles:,.0f}", f"{pin['rate'] * workload_s / 2:,.0f}",
+                     f"{pin['power_w'] * 1e3:.3f}", f"{pin['free_w'] * 1e3:.3f}",
+                     f"{(pin['free_w'] - pin['power_w']) * 1e3:.3f}"])
+    now = sum(pin["power_w"] for pin in data["pins"]) * 1e3
+    free = sum(pin["free_w"] for pin in data["pins"]) * 1e3
+    rows.append(["six pins", "", "", "", "", "", f"{now:.3f}", f"{free:.3f}", f"{free - now:.3f}"])
+    figures = data["report"]["figures"]
+    band_free = figures["power_mw"] + free - now
+    top_own = data["top_own_w"] * 1e3
+    summary = [["figure (mW, TT, estimate)", "this run", "pins free-running", "goal"],
+               ["lpm_band power_mw", f"{figures['power_mw']:.3f}", f"{band_free:.3f}", f"{data['band_goal']:.1f}"],
+               ["lpm_band macro_power_mw", f"{figures['macro_power_mw']:.3f}",
+                f"{figures['macro_power_mw'] + free - now:.3f}", ""],
+               ["lpm_top power_mw", f"{data['top']['figures']['power_mw']:.3f}",
+                f"{data['partitions']} x {band_free:.3f} + {top_own:.3f} = "
+                f"{data['partitions'] * band_free + top_own:.3f}", f"{data['top_goal']:.1f}"]]
+    return simple_table(rows) + "\n\n" + simple_table(summary)
+
+
 def main() -> None:
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--band", type=Path, required=True)
@@ -206,7 +297,12 @@ def main() -> None:
     print()
     print(check_table(data))
     print()
-    print(gated_table(data))
+    if data["gated"]:
+        print(path_table(data))
+        print()
+        print(measured_table(data))
+    else:
+        print(gated_table(data))
 
 
 if __name__ == "__main__":

@@ -66,23 +66,33 @@ def report(path: Path, values: dict, run: str):
                                         "mode func, corner TT"}], "notes": []}}}))
 
 
-def make_band(root: Path, sram_internal_scale: float = 1.0) -> Path:
-    """A partition's sign-off copy, netlist and limits."""
+def make_band(root: Path, sram_internal_scale: float = 1.0, gated: tuple = ()) -> Path:
+    """A partition's sign-off copy, netlist and limits; the SRAMs named in gated have their pins behind a clock gate."""
     band = root / "lpm_band"
     (band / "power").mkdir(parents=True)
     (band / "activity").mkdir()
-    rows, activity, netlist = [], [], []
+    rows, activity, netlist = [], [("clk_core", CLOCK_RATE, 0.5)], []
     for index, (name, cell, clocks) in enumerate(SRAMS):
         enables = sorted({enable for enable, _ in clocks.values()} | ({"we_in"} if "ce_in" in str(clocks) else set()))
-        internal = len(clocks) * PIN_W + sum(CE_W for enable in enables if enable == "ce_in")
+        behind = name in gated
+        internal = sum(PIN_W * (duty if behind else 1.0) for _, duty in clocks.values())
+        internal += sum(CE_W for enable in enables if enable == "ce_in")
         rows.append((name, cell, internal * sram_internal_scale, 1e-8, 1.289e-4))
         for pin, (enable, duty) in clocks.items():
-            activity.append((f"{name}.{pin}", CLOCK_RATE, 0.5))
+            activity.append((f"{name}.{pin}", CLOCK_RATE * (duty if behind else 1.0), 0.5 * (duty if behind else 1.0)))
             activity.append((f"{name}.{enable}", CE_RATE if enable == "ce_in" else 0.0, duty))
             net = f"sram_clock_{index}{pin}"
             netlist.append(f" BUFx16f_ASAP7_75t_L sram_clock_{index}{pin}_b (.A(first_{index}{pin}),\n    .Y({net}));")
-            netlist.append(f" BUFx4_ASAP7_75t_L sram_clock_first_{index}{pin}_b (.A(clknet_leaf_0),\n"
-                           f"    .Y(first_{index}{pin}));")
+            rows.append((f"sram_clock_{index}{pin}_b", "BUFx16f_ASAP7_75t_L", 1.0e-6, 2.0e-6, 1e-9))
+            if behind:
+                gate = f"u_gate_{index}{pin}.u_icg"
+                netlist.append(f" ICGx1_ASAP7_75t_R \\{gate}  (.ENA(en_{index}{pin}),\n    .GCLK(first_{index}{pin}),\n"
+                               f"    .SE(scan_en),\n    .CLK(clknet_leaf_0));")
+                rows.append((gate, "ICGx1_ASAP7_75t_R", 4.0e-7, 1.0e-8, 3e-10))
+            else:
+                netlist.append(f" BUFx4_ASAP7_75t_L sram_clock_first_{index}{pin}_b (.A(clknet_leaf_0),\n"
+                               f"    .Y(first_{index}{pin}));")
+                rows.append((f"sram_clock_first_{index}{pin}_b", "BUFx4_ASAP7_75t_L", 1.0e-6, 1.0e-6, 1e-9))
         if "we_in" in enables:
             activity.append((f"{name}.we_in", 0.0, 0.0))
         activity.append((f"{name}.addr[0]", 1.0e9, 0.5))
@@ -103,7 +113,8 @@ def make_band(root: Path, sram_internal_scale: float = 1.0) -> Path:
     for index, text in enumerate(libs.values()):
         (band / f"power/macro{index}.lib").write_text(text)
     (band / "lpm_band.v").write_text("module lpm_band (clk_core);\n" + "\n".join(netlist) + "\nendmodule\n")
-    values = figures(rows, 10.0, {"clock_power_mw": {"clkbuf_leaf_0_clk_core"},
+    values = figures(rows, 10.0, {"clock_power_mw": {row[0] for row in rows if row[1].startswith("ICG")
+                                                     or row[0].startswith(("clkbuf", "sram_clock"))},
                                   "sequential_power_mw": {"g_lane[0].u_lane.acc_q[0]$_DFF_P_"},
                                   "combinational_power_mw": {"_100_"},
                                   "macro_power_mw": {name for name, *_ in SRAMS}})
@@ -129,8 +140,8 @@ def make_top(root: Path, band_mw: float) -> Path:
     return top
 
 
-def levels(tmp_path: Path, scale: float = 1.0) -> tuple[Path, Path]:
-    band = make_band(tmp_path, scale)
+def levels(tmp_path: Path, scale: float = 1.0, gated: tuple = ()) -> tuple[Path, Path]:
+    band = make_band(tmp_path, scale, gated)
     band_mw = json.loads((band / "report.json").read_text())["figures"]["power_mw"]
     return band, make_top(tmp_path, band_mw)
 
@@ -160,10 +171,11 @@ def test_groups_truncated_table_fails(tmp_path):
     band, top = levels(tmp_path)
     table = band / "power/instances.tsv"
     text = table.read_text()
-    table.write_text(text[: text.index("clkbuf_leaf_0_clk_core") + 30])
+    cut = text.index("clkbuf_leaf_0_clk_core")
+    table.write_text(text[: cut + 30])
     done = run("groups_table.py", "--band", band, "--top", top, "--band-limits", tmp_path / "band.limits.toml")
     assert done.returncode == 1
-    assert "instances.tsv:6: unparsed line" in done.stderr
+    assert f"instances.tsv:{text[:cut].count(chr(10)) + 1}: unparsed line" in done.stderr
 
 
 def test_groups_table_cut_at_a_line_end_fails(tmp_path):
@@ -211,6 +223,43 @@ def test_sram_pins_and_gated_estimate(tmp_path):
     # the bus pin's energy is not booked by sign-off, and is shown apart
     check = next(line for line in lines if line.startswith("u_capture_ram.u_ram    fakeram7_64x256"))
     assert check.split()[-1] == f"{1.0e9 / 2 * 0.026e-12 * 1e3:.4f}"
+
+
+def test_gated_pins_measured(tmp_path):
+    band, top = levels(tmp_path, gated=tuple(name for name, *_ in SRAMS))
+    done = sram_table(tmp_path, band, top)
+    assert done.returncode == 0, done.stderr
+    lines = done.stdout.splitlines()
+    # the gate is found between the pin buffer and the tree, with its power
+    assert any(line.split()[2:4] == ["u_gate_2clk.u_icg", "ICGx1"] and line.split()[-1] == "0.0004"
+               for line in lines if line.startswith("u_capture_ram.u_ram clk"))
+    assert next(line for line in lines if line.startswith("gates ")).split()[-1] == f"{6 * 4.1e-7 * 1e3:.4f}"
+    # pulses and power are the pin's own, free-running counts clk_core's rate
+    capture = next(line for line in lines if line.startswith("u_capture_ram.u_ram    clk  ce_in"))
+    assert capture.split()[4:9] == ["2,500", "of", "10,000", "2,500", f"{PIN_W * CAPTURE_DUTY * 1e3:.3f}"]
+    assert capture.split()[9] == f"{PIN_W * 1e3:.3f}"
+    band_mw = json.loads((band / "report.json").read_text())["figures"]["power_mw"]
+    saved = PIN_W * (6 - CAPTURE_DUTY - PARTNER_DUTY - 4 * BANK_DUTY) * 1e3
+    row = next(line for line in lines if line.startswith("lpm_band power_mw"))
+    assert row.split()[2:4] == [f"{band_mw:.3f}", f"{band_mw + saved:.3f}"]
+    assert "gated (mW)" not in done.stdout
+
+
+def test_some_pins_gated_fails(tmp_path):
+    band, top = levels(tmp_path, gated=("u_capture_ram.u_ram",))
+    done = sram_table(tmp_path, band, top)
+    assert done.returncode == 1
+    assert "some SRAM clock pins sit behind a clock gate and some do not" in done.stderr
+
+
+def test_activity_without_clk_core_fails(tmp_path):
+    band, top = levels(tmp_path)
+    activity = band / "activity/activity.tcl"
+    activity.write_text("".join(line for line in activity.read_text().splitlines(keepends=True)
+                                if "activity(clk_core)" not in line))
+    done = sram_table(tmp_path, band, top)
+    assert done.returncode == 1
+    assert "no activity of the port clk_core" in done.stderr
 
 
 def test_sram_internal_that_does_not_match_fails(tmp_path):
@@ -272,5 +321,6 @@ def test_contributors(tmp_path):
     done = run("contributors_table.py", band)
     assert done.returncode == 0, done.stderr
     clock = next(line for line in done.stdout.splitlines() if line.startswith("clock "))
-    assert clock.split()[2] == clock.split()[3] == "0.300"
+    # the leaf buffer and the pin buffer pairs of the six SRAM clock pins
+    assert clock.split()[2] == clock.split()[3] == f"{0.300 + 6 * 0.003 + 6 * 0.002:.3f}"
     assert "g_lane[*].u_lane.acc_q" in done.stdout
