@@ -1,14 +1,22 @@
-========================================
-Power breakdown before the recovery
-========================================
+==================================================
+Power breakdown before and after the recovery
+==================================================
 
-Where release 1.3's power goes, as the "before" table of the power recovery
-(Cessnock-LPM architecture, section 12, Power recovery). Every power figure
-here is an estimate at TT on the kit's typical-only SRAM views: the Liberty of
-fakeram7_64x256, fakeram7_128x64 and fakeregfile_128x64 charges a fixed
-energy an edge whatever the enables say, and sign-off books that energy, with
-the fixed SRAM allowance of power.macro_mw, as ``macro_power_mw``, not as
-clock power.
+Where the power goes before and after the power recovery (Cessnock-LPM
+architecture, section 12, Power recovery). Before is release 1.3
+(band-release-1.3, top-release-1.3), whose six SRAM clock pins a partition
+run free on clk_core. After is release 1.4 (band-signoff-7 on band-route-6,
+top-signoff-8 on top-route-9), in which each of the six pins sits behind its
+own ``lpm_clock_gate``, enabled by that port's access (specification,
+Clock gating). The partition went from 40.629 to 23.667 mW against its goal
+of 28.0 mW, and the top from 331.369 to 195.634 mW against 232 mW; the
+estimate made before the change was 23.733 and 196.195 mW. Every power
+figure here is an estimate at TT on the kit's typical-only SRAM views: the
+Liberty of fakeram7_64x256, fakeram7_128x64 and fakeregfile_128x64 charges
+a fixed energy an edge whatever the enables say, and sign-off books that
+energy, with the fixed SRAM allowance of power.macro_mw, as
+``macro_power_mw``, not as clock power. Gating lowers that energy only
+because fewer edges reach the pins.
 
 Runs and inputs
 ===============
@@ -27,6 +35,13 @@ Runs and inputs
   every ``lpm_band`` (``scripts/power/sram_duty_sim.py``, runs ``rounds``
   of ``lpm_band_tb`` and ``workload`` of ``lpm_top_tb`` at
   ``+period_ns=0.853333``; both BENCH PASS).
+* band-signoff-7 and top-signoff-8 (``signoff run signoff/lpm_band.toml
+  -j 6 --record`` on band-route-6, commit 2760525, and ``signoff run
+  signoff/lpm_top.toml -j 8 --record`` on top-route-9, commit 3122351),
+  both SIGNOFF PASS, not release runs. The same files as above, and the
+  partition's final netlist of band-route-6, were copied from the working
+  build in the same layout to a scratch folder (``A`` below). Their
+  ``report.json`` are the ones that the runs wrote (same SHA-256).
 
 The commands, from the repository's root (``C`` = ``build/power/rel13``,
 ``S`` = ``build/power/sim``, ``SRC`` the patched copy of top-release-1.3):
@@ -43,6 +58,30 @@ The commands, from the repository's root (``C`` = ``build/power/rel13``,
    python3 scripts/power/contributors_table.py $C/lpm_band --count 10
    python3 scripts/power/contributors_table.py $C/lpm_top --count 8
 
+and for the layouts after the recovery (``A`` the copies of band-signoff-7
+and top-signoff-8; no duty log, since the duty runs are those above):
+
+::
+
+   python3 scripts/power/groups_table.py --band $A/lpm_band --top $A/lpm_top --band-limits signoff/lpm_band.limits.toml
+   python3 scripts/power/sram_clock_table.py --band $A/lpm_band --top $A/lpm_top --netlist $A/lpm_band/lpm_band.v \
+       --band-limits signoff/lpm_band.limits.toml --top-limits signoff/lpm_top.limits.toml
+   python3 scripts/power/contributors_table.py $A/lpm_band --count 10
+   python3 scripts/power/contributors_table.py $A/lpm_top --count 8
+
+``sram_clock_table.py`` was changed to read the gated layout. It used to
+take a pin's drivers as the buffer on its net and the one before it, which
+on band-route-6 stops at the clock gate's output, and counted the run's
+clock edges from the first pin's toggles, which behind a gate are the
+port's accesses. It now follows each pin's path through the buffers named
+``sram_clock*`` and the clock gates (``GCLK`` back to ``CLK``) up to the
+tree, counts clock edges from the activity of the port ``clk_core``, and on
+a layout whose pins sit behind gates prints the gates' and buffers' power
+and each pin's measured power beside its free-running power, instead of
+the gated estimate. On the copies of band-release-1.3 the changed script
+prints the same tables as before (compared with ``diff``, without the duty
+log).
+
 Sign-off's workloads are the partition's bench run ``rounds`` (no
 ``[power] workload`` is set, and the partition's bench has no run named
 workload) and the top's ``workload``. Both run clk_core at 0.854 ns, the
@@ -51,7 +90,43 @@ simulator's 1 ps step on 0.853333 ns.
 Sign-off's groups
 =================
 
-``scripts/power/groups_table.py`` on both levels. The allowance is
+``scripts/power/groups_table.py`` on both levels, before and after. The
+before and after columns come from its two runs, set side by side; the
+change is after less before, from the reports' unrounded figures. The goal
+row is the max of each level's ``power_mw`` goal in its limits.
+
+=============================== =========== =========== ======== ============= ============= ========
+figure (mW, TT, estimate)       lpm_band    lpm_band    change   lpm_top       lpm_top       change
+                                1.3         1.4                  1.3           1.4
+=============================== =========== =========== ======== ============= ============= ========
+power_mw                        40.629      23.667      -16.963  331.369       195.634       -135.735
+internal                        26.005      9.116       -16.889  4.308         4.259         -0.048
+switching                       4.087       4.012       -0.074   2.000         2.012         +0.012
+leakage                         0.538       0.539       +0.000   0.027         0.029         +0.002
+clock                           2.175       2.102       -0.073   2.241         2.140         -0.101
+sequential                      5.331       5.328       -0.004   3.245         3.247         +0.002
+combinational                   3.676       3.687       +0.011   0.848         0.913         +0.065
+macro_power_mw                  29.446      12.550      -16.897  325.034       189.334       -135.700
+SRAM allowance (power.macro_mw) 10.000      10.000               80.000        80.000
+macro_power_mw less allowance   19.446      2.550       -16.897  245.034       109.334       -135.700
+power_mw less allowance         30.629      13.667      -16.963  251.369       115.634       -135.735
+partitions at their own run     n/a         n/a                  8 x 40.629    8 x 23.667
+top's own cells (instances.tsv) n/a         n/a                  6.335         6.300         -0.035
+workload run                    test=rounds test=rounds          test=workload test=workload
+workload_ns                     11,476.906  11,476.906           94,034.794    94,034.794
+power goal (limits)             28.0        28.0                 232.0         232.0
+=============================== =========== =========== ======== ============= ============= ========
+
+The partition lost 41.7% of its power and the top 41.0%. Of the
+partition's 16.963 mW, 16.897 mW left ``macro_power_mw``, all of it the
+SRAMs' internal power; the other 0.066 mW are the clock group's 0.073 mW
+less 0.007 mW more in the sequential and combinational groups together
+(next sections). The top's 135.735 mW are eight times the partition's
+16.963 mW and 0.035 mW of its own cells. Both levels ran the same bench
+runs for the same ``workload_ns``.
+
+The tables of each run follow, as the script printed them. Before: the
+allowance is
 power.macro_mw of the partition's limits (2.0, 2.0 and 3.0 mW a cell) over
 its four SRAMs: 10.0 mW. The top counts each partition at its own run's
 40.629 mW, so its ``macro_power_mw`` is the eight partitions, and its own
@@ -115,10 +190,95 @@ The report lines these come from:
      note: activity comes from a run without cell delays, so glitch power is left out
      note: each lpm_band counts with the 40.63 mW of its own run
 
+After, band-signoff-7 and top-signoff-8. The script's checks hold:
+195.634 = 8 x 23.667 + 6.300 mW, the groups add up to ``power_mw`` at both
+levels, and the partition's instance table with the 10.0 mW allowance gives
+its ``power_mw``.
+
+=============================== =========== =============
+figure (mW, TT, estimate)       lpm_band    lpm_top
+=============================== =========== =============
+power_mw                        23.667      195.634
+internal                        9.116       4.259
+switching                       4.012       2.012
+leakage                         0.539       0.029
+clock                           2.102       2.140
+sequential                      5.328       3.247
+combinational                   3.687       0.913
+macro_power_mw                  12.550      189.334
+SRAM allowance (power.macro_mw) 10.000      80.000
+macro_power_mw less allowance   2.550       109.334
+power_mw less allowance         13.667      115.634
+partitions at their own run     n/a         8 x 23.667
+top's own cells (instances.tsv) n/a         6.300
+workload run                    test=rounds test=workload
+workload_ns                     11,476.906  94,034.794
+=============================== =========== =============
+
+::
+
+   lpm_band/report.json:41:  "power_mw": 23.666756822085993,
+   lpm_band/report.json:42:  "internal_power_mw": 9.11601816841486,
+   lpm_band/report.json:43:  "switching_power_mw": 4.012136783735125,
+   lpm_band/report.json:44:  "leakage_power_mw": 0.5386018806295906,
+   lpm_band/report.json:45:  "clock_power_mw": 2.1022022904375604,
+   lpm_band/report.json:46:  "sequential_power_mw": 5.32783578914664,
+   lpm_band/report.json:47:  "combinational_power_mw": 3.6871867419443856,
+   lpm_band/report.json:48:  "macro_power_mw": 12.54953200055752,
+   lpm_band/report.json:50:  "workload_ns": 11476.906,
+   lpm_top/report.json:44:  "power_mw": 195.6336843499981,
+   lpm_top/report.json:45:  "internal_power_mw": 4.259192725089244,
+   lpm_top/report.json:46:  "switching_power_mw": 2.011705372440817,
+   lpm_top/report.json:47:  "leakage_power_mw": 0.028731701215928794,
+   lpm_top/report.json:48:  "clock_power_mw": 2.1398896201123563,
+   lpm_top/report.json:49:  "sequential_power_mw": 3.246975533959584,
+   lpm_top/report.json:50:  "combinational_power_mw": 0.9127646192385943,
+   lpm_top/report.json:51:  "macro_power_mw": 189.33405457668795,
+   lpm_top/report.json:53:  "workload_ns": 94034.794,
+
+   lpm_band report.json, verdict PASS, release False:
+     power/annotated: 100 % (at least 95), of 74742 pins
+     power/total: 23.67 mW on the run test=rounds, mode func, corner TT
+     power/period/clk_core: the workload test=rounds runs clk_core at 0.854 ns, and the mode func signs it off at 0.85333 ns
+     note: activity comes from a run without cell delays, so glitch power is left out
+     note: the power of fakeregfile_128x64, fakeram7_64x256, fakeram7_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   lpm_top report.json, verdict PASS, release False:
+     power/annotated: 100 % (at least 95), of 104528 pins
+     power/total: 195.6 mW on the run test=workload, mode func, corner TT
+     power/period/clk_core: the workload test=workload runs clk_core at 0.854 ns, and the mode func signs it off at 0.85333 ns
+     power/period/clk_mgmt: the workload test=workload runs clk_mgmt at 5 ns, and the mode func signs it off at 5 ns
+     note: activity comes from a run without cell delays, so glitch power is left out
+     note: each lpm_band counts with the 23.67 mW of its own run
+
 The six SRAM clock pins
 =======================
 
-``scripts/power/sram_clock_table.py`` (band-release-1.3, final netlist
+Before and after side by side, from the script's runs on band-release-1.3
+and band-signoff-7 (tables of each run below). Toggles are the pin's
+transitions; behind a gate a pin pulses only in the cycles of its port's
+access. Path is the buffers and, after, the clock gate between the tree and
+the pin (their power is in the clock group). Share is of the run's
+``power_mw``.
+
+====================== ==== ============== ============== ======== ======== ===== ========= =========
+instance               pin  toggles 1.3    toggles 1.4    pin 1.3  pin 1.4  share path 1.3  path 1.4
+                            (1/ns)         (1/ns)         (mW)     (mW)     1.4   (mW)      (mW)
+====================== ==== ============== ============== ======== ======== ===== ========= =========
+g_lane[0].u_bank.u_ram wclk 2.3419         0.0084         3.150    0.011    0.0%  0.028     0.000
+g_lane[0].u_bank.u_ram rclk 2.3419         0.0167         3.150    0.023    0.1%  0.027     0.001
+g_lane[1].u_bank.u_ram wclk 2.3419         0.0084         3.150    0.011    0.0%  0.030     0.000
+g_lane[1].u_bank.u_ram rclk 2.3419         0.0167         3.150    0.023    0.1%  0.030     0.001
+u_capture_ram.u_ram    clk  2.3419         0.3011         3.150    0.405    1.7%  0.028     0.008
+u_partner_ram.u_ram    clk  2.3419         1.1376         3.150    1.530    6.5%  0.027     0.011
+six pins                                                  18.899   2.003    8.5%  0.170     0.022
+====================== ==== ============== ============== ======== ======== ===== ========= =========
+
+The six pins went from 18.899 mW, 46.5% of the partition, to 2.003 mW,
+8.5%. Their paths, each a buffer pair before, are now a clock gate and a
+pin buffer, and for the capture SRAM a feed buffer ahead of the gate:
+0.022 mW in all, of which 0.005 mW are the six gates.
+
+Before: ``scripts/power/sram_clock_table.py`` (band-release-1.3, final netlist
 ``lpm_band.v``). A pin's power is its toggle rate times the Liberty energy:
 1.345 pJ on each rising and each falling edge at every slew, so 2.69 pJ a
 cycle and 3.150 mW a pin at clk_core. Each pin hangs on the free-running
@@ -157,6 +317,61 @@ u_partner_ram.u_ram    fakeram7_128x64    3.1655                       3.1655   
 The six pins are 18.899 mW, 46.5% of the partition's 40.629 mW and 97.2% of
 its 19.446 mW of ``macro_power_mw`` less the allowance.
 
+After: the same script on band-signoff-7 (final netlist of band-route-6).
+The pin table and the check of each SRAM's internal power against the
+instance table:
+
+====================== ==== ================ ============== ============= ======== ===== ============
+instance               pin  net              toggles (1/ns) pJ an edge    pin (mW) share drivers (mW)
+====================== ==== ================ ============== ============= ======== ===== ============
+g_lane[0].u_bank.u_ram wclk sram_clock_01416 0.0084         1.345 / 1.345 0.011    0.0%  0.000
+g_lane[0].u_bank.u_ram rclk sram_clock_11418 0.0167         1.345 / 1.345 0.023    0.1%  0.001
+g_lane[1].u_bank.u_ram wclk sram_clock_21420 0.0084         1.345 / 1.345 0.011    0.0%  0.000
+g_lane[1].u_bank.u_ram rclk sram_clock_31422 0.0167         1.345 / 1.345 0.023    0.1%  0.001
+u_capture_ram.u_ram    clk  sram_clock_41424 0.3011         1.345 / 1.345 0.405    1.7%  0.008
+u_partner_ram.u_ram    clk  sram_clock_51426 1.1376         1.345 / 1.345 1.530    6.5%  0.011
+six pins                                                                  2.003    8.5%  0.022
+====================== ==== ================ ============== ============= ======== ===== ============
+
+====================== ================== ============================ ============================= =============== =========================
+instance               cell               internal, instances.tsv (mW) Liberty x activity, pins (mW) clock pins (mW) bus pins, not booked (mW)
+====================== ================== ============================ ============================= =============== =========================
+g_lane[0].u_bank.u_ram fakeregfile_128x64 0.0339                       0.0339                        0.0338          0.0018
+g_lane[1].u_bank.u_ram fakeregfile_128x64 0.0339                       0.0339                        0.0338          0.0018
+u_capture_ram.u_ram    fakeram7_64x256    0.4087                       0.4087                        0.4050          0.0086
+u_partner_ram.u_ram    fakeram7_128x64    1.5457                       1.5457                        1.5301          0.0298
+====================== ================== ============================ ============================= =============== =========================
+
+The bus pins' energy, not booked, is the same 0.042 mW as before: the bus
+pins toggle as they did. Each pin's path, from the pin up to the tree, with
+the instance table's power (``sram_clock_*`` the pin buffers,
+``sram_clock_feed_*`` the feed buffer of the capture SRAM's gate,
+``*_gate.u_icg`` the gates):
+
+=========================== =================================== ====== ============= ============== ==========
+pin                         path instance                       cell   internal (mW) switching (mW) total (mW)
+=========================== =================================== ====== ============= ============== ==========
+g_lane[0].u_bank.u_ram wclk sram_clock_01417                    BUFx8  0.0000        0.0001         0.0001
+g_lane[0].u_bank.u_ram wclk g_lane[0].u_bank.u_write_gate.u_icg ICGx1  0.0004        0.0000         0.0004
+g_lane[0].u_bank.u_ram rclk sram_clock_11419                    BUFx6f 0.0000        0.0001         0.0001
+g_lane[0].u_bank.u_ram rclk g_lane[0].u_bank.u_read_gate.u_icg  ICGx1  0.0004        0.0000         0.0004
+g_lane[1].u_bank.u_ram wclk sram_clock_21421                    BUFx4  0.0000        0.0001         0.0001
+g_lane[1].u_bank.u_ram wclk g_lane[1].u_bank.u_write_gate.u_icg ICGx1  0.0004        0.0000         0.0004
+g_lane[1].u_bank.u_ram rclk sram_clock_31423                    BUFx4  0.0000        0.0001         0.0001
+g_lane[1].u_bank.u_ram rclk g_lane[1].u_bank.u_read_gate.u_icg  ICGx1  0.0004        0.0000         0.0004
+u_capture_ram.u_ram clk     sram_clock_41425                    BUFx12 0.0008        0.0019         0.0027
+u_capture_ram.u_ram clk     u_capture_ram.u_gate.u_icg          ICGx1  0.0007        0.0001         0.0008
+u_capture_ram.u_ram clk     sram_clock_feed_41426               BUFx4  0.0024        0.0024         0.0048
+u_partner_ram.u_ram clk     sram_clock_51427                    BUFx6f 0.0017        0.0071         0.0088
+u_partner_ram.u_ram clk     u_partner_ram.u_gate.u_icg          ICGx1  0.0014        0.0009         0.0024
+gates                                                                                               0.0049
+buffers                                                                                             0.0167
+=========================== =================================== ====== ============= ============== ==========
+
+A gate takes 0.4 uW when its port is idle almost always (the banks) and
+2.4 uW at the partner buffer's 48.6%. The only cell on the free-running
+clock that the recovery added is the capture gate's feed buffer, 4.8 uW.
+
 Access duty
 ===========
 
@@ -183,6 +398,10 @@ writes 0.357% on both, bank reads 0.714% on ``rounds`` (96 edges a bank,
 the 192 bank reads that the bench's log checks) and 0.305% on ``workload``.
 The review's figures hold within 1.2 points; the bank reads of ``rounds``
 are twice its 0.4%, which moves the estimate below by 0.02 mW.
+
+band-signoff-7's activity gives each enable the same high share to the
+fourth decimal (column "high share" of section Measured after the
+recovery), so the gated layout ran the same accesses.
 
 Estimate with each pin gated by its own access
 ==============================================
@@ -218,11 +437,87 @@ By this estimate the partition reaches 23.733 mW against the goal of
 nets feeding them, any change of the 0.170 mW of the present driver pairs,
 and glitches (sign-off's activity has none).
 
+Measured after the recovery
+===========================
+
+``scripts/power/sram_clock_table.py`` on band-signoff-7 and top-signoff-8.
+Pin pulses are the pin's toggles over the run, halved; free-running is the
+pin's power at clk_core's rate (2.3419 transitions a ns, from the port's
+activity), that is the pin of release 1.3. The last table puts the pins'
+saving back, as a check against release 1.3, not as a run.
+
+====================== ==== ====== ========== =============== ========== ======== ================= ==========
+instance               pin  enable high share cycles high     pin pulses pin (mW) free-running (mW) saved (mW)
+====================== ==== ====== ========== =============== ========== ======== ================= ==========
+g_lane[0].u_bank.u_ram wclk wen_in 0.3572%    48 of 13,439    48         0.011    3.150             3.139
+g_lane[0].u_bank.u_ram rclk ren_in 0.7143%    96 of 13,439    96         0.023    3.150             3.127
+g_lane[1].u_bank.u_ram wclk wen_in 0.3572%    48 of 13,439    48         0.011    3.150             3.139
+g_lane[1].u_bank.u_ram rclk ren_in 0.7143%    96 of 13,439    96         0.023    3.150             3.127
+u_capture_ram.u_ram    clk  ce_in  12.8581%   1,728 of 13,439 1,728      0.405    3.150             2.745
+u_partner_ram.u_ram    clk  ce_in  48.5750%   6,528 of 13,439 6,528      1.530    3.150             1.620
+six pins                                                                 2.003    18.899            16.897
+====================== ==== ====== ========== =============== ========== ======== ================= ==========
+
+========================= ======== ============================ =====
+figure (mW, TT, estimate) this run pins free-running            goal
+========================= ======== ============================ =====
+lpm_band power_mw         23.667   40.563                       28.0
+lpm_band macro_power_mw   12.550   29.446
+lpm_top power_mw          195.634  8 x 40.563 + 6.300 = 330.807 232.0
+========================= ======== ============================ =====
+
+Each pin pulses in exactly the cycles in which its enable is high, so the
+six pins take the estimate's 2.003 mW and save its 16.897 mW. The
+estimate against the measure:
+
+============================== ===================== ================= ==========
+figure (mW, TT, estimate)      estimate, before      measured, after   difference
+============================== ===================== ================= ==========
+six SRAM clock pins            2.003                 2.003             0.000
+lpm_band macro_power_mw        12.550                12.550            0.000
+pin paths (buffers, gates)     0.170, not changed    0.022             -0.148
+lpm_band clock group           2.175, not changed    2.102             -0.073
+lpm_band power_mw              23.733                23.667            -0.066
+top's own cells                6.335                 6.300             -0.035
+lpm_top power_mw               196.195               195.634           -0.561
+============================== ===================== ================= ==========
+
+The estimate is from band-release-1.3 and top-release-1.3 (section
+Estimate with each pin gated by its own access), the measure from
+band-signoff-7 and top-signoff-8. The partition came out 0.066 mW below
+the estimate. The pins' paths are 0.148 mW lower than the free-running
+buffer pairs, since their buffers now switch only with the accesses, and
+the rest of the clock group rose by 0.075 mW (``clkbuf_leaf*`` from 1.629
+to 1.711 mW, next section); combinational logic rose by 0.011 mW. The top
+is 0.561 mW below the estimate: eight times the partition's difference and
+0.035 mW less of its own cells. The partition keeps 4.333 mW below its
+goal of 28.0 mW and the top 36.366 mW below 232 mW.
+
 Other contributors
 ==================
 
-``scripts/power/contributors_table.py`` on each level's instance table.
-Clock is the buffers named ``clkbuf*``, ``clkload*``, ``clock_trunk*`` and
+``scripts/power/contributors_table.py`` on each level's instance table,
+before (band-release-1.3, top-release-1.3) and after (band-signoff-7,
+top-signoff-8). The partition's groups side by side, from the script's two
+runs, macro less the 10.0 mW allowance, the change from the unrounded
+sums:
+
+============= ============= ============= ============ ============ ========
+group         instances 1.3 instances 1.4 summed 1.3   summed 1.4   change
+                                          (mW)         (mW)         (mW)
+============= ============= ============= ============ ============ ========
+clock         281           286           2.175        2.102        -0.073
+sequential    3,600         3,600         5.331        5.328        -0.004
+combinational 47,828        47,691        3.676        3.687        +0.011
+macro         4             4             19.446       2.550        -16.897
+============= ============= ============= ============ ============ ========
+
+After, the clock group holds the six SRAM gates and the capture gate's
+feed buffer beside the tree; the combinational group has 355 fewer hold
+buffers (``hold*``, 2,342 to 1,987) and 32 more ``rebuffer*`` cells. The
+tables of release 1.3 follow, then those of release 1.4.
+
+Before. Clock is the buffers named ``clkbuf*``, ``clkload*``, ``clock_trunk*`` and
 ``sram_clock*`` with the clock gates, sequential the flops and latches,
 macro the SRAMs (the instance table has no allowance); so split, the sums
 equal sign-off's groups at both levels to 0.001 mW, macro less the 10.0 mW
@@ -300,6 +595,85 @@ combinational _N_          13,223    0.124    0.228     0.007   0.358      0.1%
 sequential    u_seq        209       0.292    0.002     0.000   0.295      0.1%
 ============= ============ ========= ======== ========= ======= ========== =====
 
+After, band-signoff-7, the same script (share of the partition's
+23.667 mW):
+
+============= ========= =========== ================
+group         instances summed (mW) report.json (mW)
+============= ========= =========== ================
+clock         286       2.102       2.102
+sequential    3,600     5.328       5.328
+combinational 47,691    3.687       3.687
+macro         4         2.550       12.550
+============= ========= =========== ================
+
+============= ================ ========= ======== ========= ======= ========== =====
+group         prefix           instances internal switching leakage total (mW) share
+============= ================ ========= ======== ========= ======= ========== =====
+combinational _N_              13,134    1.374    1.768     0.009   3.152      13.3%
+sequential    g_lane[*].u_lane 1,706     2.542    0.396     0.005   2.943      12.4%
+clock         clkbuf_leaf*     200       0.712    0.998     0.001   1.711      7.2%
+sequential    u_own_stream     800       1.026    0.111     0.002   1.139      4.8%
+sequential    u_partner_stream 544       0.962    0.111     0.001   1.074      4.5%
+combinational rebuffer*        460       0.075    0.380     0.002   0.457      1.9%
+clock         clkbuf*          49        0.171    0.166     0.000   0.338      1.4%
+sequential    u_ctl            63        0.099    0.007     0.000   0.106      0.4%
+combinational hold*            1,987     0.038    0.033     0.000   0.071      0.3%
+clock         g_lane[*].u_lane 16        0.017    0.009     0.000   0.026      0.1%
+============= ================ ========= ======== ========= ======= ========== =====
+
+================================= ===== ========== =================== ====================
+register                          flops total (mW) internal, uW a flop switching, uW a flop
+================================= ===== ========== =================== ====================
+u_own_stream.u_taps.taps_q[*]     512   1.010      1.77                0.20
+u_partner_stream.u_taps.taps_q[*] 512   1.008      1.77                0.20
+g_lane[*].u_lane.q_re_rows_q      264   0.463      1.57                0.18
+g_lane[*].u_lane.q_im_rows_q      264   0.449      1.54                0.16
+g_lane[*].u_lane.q_re_pair_q      132   0.236      1.59                0.20
+g_lane[*].u_lane.q_im_pair_q      132   0.232      1.57                0.19
+g_lane[*].u_lane.p2_im_rows_q     68    0.123      1.62                0.19
+g_lane[*].u_lane.p1_im_rows_q     68    0.123      1.62                0.19
+g_lane[*].u_lane.p1_re_rows_q     68    0.121      1.58                0.20
+g_lane[*].u_lane.p2_re_rows_q     68    0.120      1.58                0.19
+================================= ===== ========== =================== ====================
+
+============= ========= ==========
+unnamed cells instances total (mW)
+============= ========= ==========
+FAx1          3,216     1.225
+AND2x2        2,095     0.535
+INVx1         3,559     0.430
+OR2x2         1,141     0.294
+AO32x1        367       0.077
+============= ========= ==========
+
+The logic, the registers and the tree are within 0.1 mW of release 1.3's:
+with the SRAMs' pins gated, the partition's largest contributors are now
+the unnamed logic (3.152 mW), the lanes' registers (2.943 mW) and the
+leaf buffers (1.711 mW), each larger than the four SRAMs' 2.550 mW above
+the allowance. The prefix ``sram_clock*`` no longer ranks (0.022 mW with
+the gates, section The six SRAM clock pins).
+
+The top's own cells after, top-signoff-8 (share of its 195.634 mW; its
+groups sum to sign-off's to 0.001 mW, macro being the partitions, whose
+rows in the instance table are 0):
+
+============= ============ ========= ======== ========= ======= ========== =====
+group         prefix       instances internal switching leakage total (mW) share
+============= ============ ========= ======== ========= ======= ========== =====
+sequential    u_readout    4,278     1.672    0.108     0.002   1.781      0.9%
+clock         clkbuf_leaf* 423       0.649    0.909     0.001   1.559      0.8%
+clock         clkbuf*      94        0.204    0.328     0.000   0.533      0.3%
+sequential    u_ingress    351       0.510    0.013     0.000   0.523      0.3%
+combinational rebuffer*    5,188     0.085    0.332     0.014   0.431      0.2%
+sequential    u_xbar       288       0.386    0.006     0.000   0.392      0.2%
+combinational _N_          13,164    0.125    0.230     0.006   0.361      0.2%
+sequential    u_seq        209       0.291    0.002     0.000   0.293      0.1%
+============= ============ ========= ======== ========= ======= ========== =====
+
+The top's own power moved by 0.035 mW. Its ring entries take 0.877 mW
+(``u_readout.g_ring[*].entry_q[*]``, 2,048 flops, 0.39 uW a flop).
+
 Checks seen to fail
 ===================
 
@@ -317,3 +691,15 @@ line, a missing report, figures that do not add up, SRAM internal power 1%
 off its Liberty, an unknown activity line, slew-dependent Liberty energy
 and a bad or failed duty log (13 cases, passing; changing the gated
 estimate to the ungated share, or booking the bus pins, fails one).
+
+For the gated layout the test gained three cases: a partition whose pins
+sit behind gates (the path with its gate and power, pulses, and the
+free-running power at clk_core's rate), one in which only some pins do,
+and an activity without the port ``clk_core``; 16 cases, passing. Reading
+only the buffers' ``Y`` (the gate not followed) fails two of them, and
+taking the free-running power from the pin's own toggles fails one. On the
+copies of band-signoff-7, an ``activity.tcl`` without its ``clk_core`` line
+stopped ``sram_clock_table.py`` with exit 1 (``no activity of the port
+clk_core``), and a netlist in which ``u_partner_ram.u_gate.u_icg`` was
+made a buffer stopped it with ``some SRAM clock pins sit behind a clock
+gate and some do not``.
