@@ -10,16 +10,17 @@ port budgets are derived in Constraints and budgets. This note repeats from
 them only what the integration needs.
 
 Every figure that a run produced stands in a table, with the run beside it.
-The current figures come from the layouts of release 1.2, commit 50be546,
-which hold spare cells at both levels (back ends band-route-5 and
-top-route-7), with the partition at 54.3% utilization (54.0% without the
-spares). They were read from the sign-off runs band-signoff-6 (partition,
-on the tree of commit 31c436b, whose partition is the same) and
-top-signoff-5 (top), and from the project's own reports on the same layouts
-(``make flat-clock``, ``make flat-timing``, ``make ir-sum``, ``make
-views-top`` and the gate-level checks). When the layouts are rebuilt,
-the tables are renewed and the text stays. SS is the slow corner with 5%
-OCV, TT the typical and FF the fast corner.
+The current figures come from the layouts of release 1.4, in which each
+SRAM clock pin of a partition sits behind its own clock gate: the partition
+band-route-6 (commit 2760525) and the top top-route-9 (commit 3122351),
+with the partition at 54.2% utilization (53.8% without the spares). They
+were read from the sign-off runs band-signoff-7 (partition) and
+top-signoff-8 (top), and from the project's own reports on the same layouts
+(``make flat-clock``, ``make ir-sum``, ``make sram-gate-slack``, ``make
+reports``, ``make report-spares`` and ``make spare-leakage``). Sections
+whose figures are still those of older layouts say so at their start. When
+the layouts are rebuilt, the tables are renewed and the text stays. SS is
+the slow corner with 5% OCV, TT the typical and FF the fast corner.
 
 The design
 ==========
@@ -41,14 +42,15 @@ bump array on M9. The macro has 365 signal and clock pins.
 =============================== ================================= ===================
 item                            value                             run
 =============================== ================================= ===================
-outline of ``lpm_top``          486.216 x 240.300 um              top-signoff-5
+outline of ``lpm_top``          486.216 x 240.300 um              top-signoff-8
                                 (116,838 um2)
-outline of ``lpm_band``         113.184 x 99.360 um               band-signoff-6
+outline of ``lpm_band``         113.184 x 99.360 um               band-signoff-7
                                 (11,246 um2), 8 copies
-placed cells                    29,589 top, 20,760 a partition    top-signoff-5,
-                                                                  band-signoff-6
-power on the workload at TT     331.4 mW                          top-signoff-5
-snapshot throughput             35,024 cycles (limit 38,000)      top-signoff-5,
+placed cells                    29,779 top, 20,522 a partition    top-signoff-8,
+                                                                  band-signoff-7
+power on the workload at TT     195.6 mW, estimate (goal 232 mW;  top-signoff-8
+                                331.4 mW in release 1.3)
+snapshot throughput             35,024 cycles (limit 38,000)      top-signoff-8,
                                                                   bench run
                                                                   ``workload``
 =============================== ================================= ===================
@@ -97,9 +99,11 @@ Clock
 ``clk_core`` enters on the north edge at the centre channel, on M7. One tree
 serves both levels. A trunk runs down the centre channel to the spine, and a
 balanced tree along the spine reaches the eight partition clock pins and the
-top's own leaf clusters. The SRAM clock pins are balanced with the flops.
-The specification caps the insertion from our pin to any sink at 595 ps and
-the skew over the whole domain at 100 ps. The chip's tree balances the DSP's
+top's own leaf clusters. Each SRAM clock pin hangs behind its own clock
+gate on the partition's register tree and is balanced with the flops
+(section SRAM clock gates below). The specification caps the insertion
+from our pin to any sink at 595 ps and the skew over the whole domain at
+100 ps. The chip's tree balances the DSP's
 launching equalizer to the same 595 ps.
 
 The table gives the insertion from our ``clk_core`` pin, nominal and
@@ -108,40 +112,96 @@ propagated, as min / mean / max in ps for each class of sink.
 =============================== ======== ========================= =========================
 sinks                           count    SS                        FF
 =============================== ======== ========================= =========================
-partition flops                 28,560   457.9 / 471.7 / 480.8     265.0 / 276.1 / 288.2
-top flops                       6,583    458.8 / 468.9 / 474.7     264.7 / 270.9 / 275.3
-``fakeram7_128x64`` ``clk``     8        467.3 / 472.2 / 477.6     273.0 / 278.6 / 285.2
-``fakeram7_64x256`` ``clk``     8        466.4 / 471.3 / 476.6     268.8 / 274.4 / 281.0
-``fakeregfile_128x64`` ``rclk`` 16       464.6 / 472.5 / 480.9     274.1 / 281.1 / 289.1
-``fakeregfile_128x64`` ``wclk`` 16       467.0 / 474.2 / 481.8     275.8 / 282.2 / 289.7
-partition clock pins            8        255.4 / 258.0 / 261.1     149.3 / 155.4 / 162.2
+partition flops                 28,560   467.6 / 481.6 / 494.6     276.8 / 284.7 / 294.2
+top flops                       6,584    475.0 / 485.6 / 493.1     273.9 / 283.6 / 290.5
+``fakeram7_128x64`` ``clk``     8        474.3 / 479.8 / 483.8     274.9 / 277.8 / 280.5
+``fakeram7_64x256`` ``clk``     8        482.8 / 488.3 / 492.3     282.3 / 285.2 / 287.9
+``fakeregfile_128x64`` ``rclk`` 16       476.9 / 483.6 / 488.8     276.3 / 281.8 / 287.2
+``fakeregfile_128x64`` ``wclk`` 16       478.9 / 484.6 / 488.9     278.2 / 282.8 / 287.2
+partition clock pins            8        272.5 / 274.9 / 278.5     162.1 / 166.9 / 170.8
 =============================== ======== ========================= =========================
 
-All rows come from ``make flat-clock`` on both levels flat. The summary below
-takes the 35,191 flop and SRAM clock pins together. The latest sink is
-the ``wclk`` of a partition's ``fakeregfile_128x64`` at both corners
-(``u_band6/g_lane[0].u_bank.u_ram`` at SS, ``u_band4/g_lane[0].u_bank.u_ram``
-at FF). The earliest is a partition flop at SS
-(``u_band3/u_xbar_rx.pair_data_q[10]``) and a top flop at FF
-(``u_readout.g_ring[3].entry_q[26][4]``). The mean over all sinks comes
-from the arrival files that ``make flat-clock`` writes. The top's flops lie
-12.8 ps (SS) and 11.3 ps (FF) at most from the partitions' mean flop
-arrival, against a budget of 20 ps (Cessnock-LPM specification, section
+All rows come from ``make flat-clock`` on both levels flat, band-route-6 in
+top-route-9 (``runs/flat/flat_clock.txt`` and ``flat_clock_ff.txt``). The
+summary below takes the 35,192 flop and SRAM clock pins together. The
+latest sink is a partition flop behind the read port's clock gate at both
+corners (``u_band2/u_ro_port.data_q[45]`` at SS,
+``u_band4/u_ro_port.data_q[39]`` at FF). The earliest is a partition flop
+at SS (``u_band3/u_ctl.error_q``) and a top flop at FF
+(``u_readout.ro_in_q[58]``). The mean over all sinks comes from the
+arrival files that ``make flat-clock`` writes. Inside a partition the
+sinks spread over 17.5 ps (SS) and 13.8 ps (FF), the partitions' clock
+pins over 6.0 ps and 8.7 ps, and the top's flops lie 11.6 ps (SS) and
+10.8 ps (FF) at most from the partitions' mean flop arrival, against
+budgets of 40, 20 and 20 ps (Cessnock-LPM specification, section
 Clocking).
 
 =============================================== ============ ============ ======================
 figure                                          SS           FF           run
 =============================================== ============ ============ ======================
-mean insertion over all flops and SRAMs         471.1 ps     275.1 ps     ``make flat-clock``
-earliest sink                                   457.9 ps     264.7 ps     ``make flat-clock``
-latest sink, limit 595 ps                       481.8 ps     289.7 ps     ``make flat-clock``
-latest sink, derated 5%, not judged             505.8 ps     304.2 ps     ``make flat-clock``
-skew over the whole domain, limit 100 ps        23.8 ps      25.0 ps      ``make flat-clock``
-margin of the latest sink to the DSP's 595 ps   113.2 ps                  ``make flat-clock``
+mean insertion over all flops and SRAMs         482.3 ps     284.5 ps     ``make flat-clock``
+earliest sink                                   467.6 ps     273.9 ps     ``make flat-clock``
+latest sink, limit 595 ps                       494.6 ps     294.2 ps     ``make flat-clock``
+latest sink, derated 5%, not judged             519.3 ps     308.9 ps     ``make flat-clock``
+skew over the whole domain, limit 100 ps        27.0 ps      20.3 ps      ``make flat-clock``
+margin of the latest sink to the DSP's 595 ps   100.4 ps                  ``make flat-clock``
 =============================================== ============ ============ ======================
+
+SRAM clock gates
+----------------
+
+Each of the six SRAM clock pins of a partition has its own
+``lpm_clock_gate``, which passes a clock edge only in the cycles in which
+its port is accessed (Cessnock-LPM specification, section Clock gating).
+The gate's test enable is ``scan_en``, so in shift every SRAM gate is open.
+
+=========================== ========================================= ============================
+SRAM pin                    gate (cell ``ICGx1_ASAP7_75t_R``)          enable
+=========================== ========================================= ============================
+``u_capture_ram.u_ram/clk`` ``u_capture_ram.u_gate.u_icg``            the macro's ``ce_in``
+``u_partner_ram.u_ram/clk`` ``u_partner_ram.u_gate.u_icg``            the macro's ``ce_in``
+``u_bank.u_ram/wclk``       ``u_bank.u_write_gate.u_icg``             the macro's ``wen_in``
+``u_bank.u_ram/rclk``       ``u_bank.u_read_gate.u_icg``              the macro's ``ren_in``
+=========================== ========================================= ============================
+
+The bank rows hold for ``g_lane[0]`` and ``g_lane[1]``. The flow's SRAM
+clock step takes each gate's clock input off the clock before the tree is
+built. After the tree it hangs the gate on a net one to three levels above
+the leaf driver nearest the pin, with a clock buffer (``sram_clock_*``)
+between the gate and the pin, and where it helps a feed buffer
+between the tree and the gate. It picks the level, the buffers and the
+gate's place whose arrival at the pin comes nearest the flops' mean at SS,
+with a cost for delay added at the tap net's other loads. In band-route-6
+(final netlist) the four bank gates hang on ``clknet_leaf_8_clk_core``, the
+partner buffer's gate on ``clknet_leaf_3_clk_core``, and the capture
+SRAM's gate on the same net through a ``BUFx4`` feed
+(``sram_clock_feed_*``); the pin buffers are ``BUFx4`` to ``BUFx12``
+(the flow's FLW 177 lines, run record band-route-6).
+
+================================= =================================== =========================================== ========================
+figure                            SS                                  FF                                          run
+================================= =================================== =========================================== ========================
+SRAM clock pins, both levels flat 474.3 to 492.3 ps                   274.9 to 287.9 ps                           ``make flat-clock``
+flops, both levels flat           467.6 to 494.6 ps                   273.9 to 294.2 ps                           ``make flat-clock``
+worst setup at a gate's enable    +340.0 ps, ``u_partner_ram.u_gate``                                             ``make sram-gate-slack``
+worst hold at a gate's enable                                         +86.4 ps, ``g_lane[1].u_bank.u_write_gate`` ``make sram-gate-slack``
+================================= =================================== =========================================== ========================
+
+The SRAM pins lie inside the flops' range at both corners. ``make
+sram-gate-slack`` times the gates' enables on the partition's final
+netlist with the flow's own extraction (``runs/flat/sram_gates_ss.txt``
+and ``_ff.txt``). Sign-off has no separate clock-gating item: its setup
+and hold items take the worst slack over every timing check, the gates'
+enables among them, and band-signoff-7 passed with +35.4 ps of setup at SS
+and +9.1 ps of hold at FF. The gates cut the partition's power from
+40.63 mW to 23.67 mW (section Power).
 
 The DSP side
 ------------
+
+The figures of this subsection are those of top-signoff-5, on release
+1.2's top layout, which release 1.3 kept as its base, except ``own_slow``
+and the setup of ``ig_valid ig_sof`` at SS, which are release 1.4's.
 
 Our constraints read the 595 ps as the DSP's flops seeing each edge 595 ps
 after our ``clk_core`` pin at the slow corner. The port budgets count from
@@ -174,7 +234,8 @@ mean 2.6 ps later than the insertion file does. Against a DSP at exactly
 =============================================== ============ ============ ============ ==========================
 figure                                          SS           TT           FF           run
 =============================================== ============ ============ ============ ==========================
-``own_slow`` in the insertion file              462.0 ps                               ``make insertion-top``
+``own_slow`` in the insertion file              478.1 ps                               ``make insertion-top``,
+                                                                                              top-route-9
 mean arrival at our port registers (``own``)    464.6 ps     340.6 ps     270.7 ps     top-signoff-5
 D in the applied constraints                    133.7 ps     98.0 ps      77.9 ps      top-signoff-5
 DSP flops' arrival assumed (``own`` + D)        598.3 ps     438.6 ps     348.7 ps     top-signoff-5
@@ -201,8 +262,8 @@ same frame machine registers, so their row gives the worst of the two.
 ====================== ================ ========= ========= ========= ======================================== ==============
 ports                  check            side      SS        FF        worst path at SS                         run
 ====================== ================ ========= ========= ========= ======================================== ==============
-``ig_valid ig_sof``    input setup      carries D 34.3      221.9     ``ig_sof`` to                            top-signoff-5
-                                                                      ``u_ingress.owed_q``
+``ig_valid ig_sof``    input setup      carries D 12.2      221.9     ``ig_valid`` to                          top-signoff-8 (SS),
+                                                                      ``u_ingress.idle_count_q[1]``            top-signoff-5 (FF)
 ``ig_data``            input setup      carries D 31.7      259.9     ``ig_data[147]`` to                      top-signoff-5
                                                                       ``u_ingress.e0_data_q[147]``
 ``ig_ready``           output hold      carries D 176.2     89.7      ``u_ingress.ig_ready_q``                 top-signoff-5
@@ -226,12 +287,13 @@ SS       411.5        598.3        630.0        top-signoff-5, from the tables a
 FF       241.5        348.7        436.8        top-signoff-5, from the tables above
 ======== ============ ============ ============ =======================================
 
-The tight end is the setup of ``ig_data`` at SS, 31.7 ps into
-``u_ingress.e0_data_q[147]``, with ``ig_sof`` at 34.3 ps. Neither is the
-worst setup of the whole top in func, which lies inside the readout (Known
-weaknesses). ``ig_valid`` and ``ig_sof`` select the frame machine's next
-state, so they pass more logic than ``ig_data``, yet in this layout
-``ig_sof`` keeps 2.6 ps more slack. A chip figure other than 595 ps needs
+The tight end is now the setup of ``ig_valid`` at SS, +12.2 ps into
+``u_ingress.idle_count_q[1]`` in top-signoff-8, which is the worst setup of
+the whole top in func. In top-signoff-5 it was ``ig_data`` at 31.7 ps, and
+the window above is that run's; with release 1.4's own ``own_slow`` and
+D it has not been worked out again here. ``ig_valid`` and ``ig_sof`` select
+the frame machine's next state, so they pass more logic than ``ig_data``.
+A chip figure other than 595 ps needs
 the ports timed again with that figure in place of 595 ps
 (``dsp_insertion`` in the top's SDC), in the top's sign-off and in the flat
 timing. Inside the window the current layout would pass. Outside it the
@@ -239,6 +301,9 @@ layout has to change.
 
 ``clk_mgmt``
 ------------
+
+The figure of this subsection is of top-signoff-5, on release 1.2's top
+layout, which release 1.3 kept as its base.
 
 ``clk_mgmt`` enters on the north edge in the centre channel. The chip does
 not balance it to any figure, and our constraints add nothing to its
@@ -258,6 +323,9 @@ synchronizer or is qualified by one, and each is bounded to one core period
 
 Ports
 =====
+
+The pin spans and slacks of this section are of release 1.2's top layout
+(commit 50be546, top-signoff-5), which release 1.3 kept as its base.
 
 The ingress pins sit on the west edge within the spine's span, in bit order
 from south to north, so that the broadcast runs east along the spine. The
@@ -331,6 +399,9 @@ clocks.
 Fixed latencies
 ===============
 
+The runs named in this section's last table are of release 1.2's layouts
+(top-signoff-5, band-signoff-6), which release 1.3 kept as its base.
+
 Two latencies inside the macro are fixed (Cessnock-LPM specification,
 section Fixed latencies). The chip sees them only through the ingress, for
 instance in the 259 cycles around each transfer in which ``ig_ready`` is low
@@ -393,6 +464,9 @@ last result.
 Reset
 =====
 
+The figures of this section are of release 1.2's layouts (top-signoff-5,
+commit 50be546), which release 1.3 kept as its base.
+
 The macro has one reset pin, ``rst_n``, active low and asynchronous at the
 pin (Cessnock-LPM interface, section Reset). Each domain synchronizes it in
 two flops with asynchronous assertion and synchronous release. No other
@@ -442,6 +516,9 @@ BENCH PASS               ``make xprop-top``, layouts    no control output unknow
 
 Scan
 ====
+
+The figures of this section are of release 1.3's layouts and their base,
+release 1.2's (commit 50be546, top-signoff-5), as each table says.
 
 Every flop is a scan flop, except the four flops of the two reset
 synchronizers, which need an asynchronous reset that the kit's scan flop
@@ -546,10 +623,10 @@ straps of its net under the pad.
 =============================== ================================= ================================= ==============
 item                            VDD                               VSS                               run
 =============================== ================================= ================================= ==============
-bumps                           72, 12 columns of 6               72, 12 columns of 6               top-signoff-5
-bump centres, x                 13.108 + 40 i um, i = 0 .. 11     33.108 + 40 i um, i = 0 .. 11     top-signoff-5
-bump centres, y                 10.150 + 40 j um, j = 0 .. 5      30.150 + 40 j um, j = 0 .. 5      top-signoff-5
-feed points in sign-off         8 a bump, 576 in all              8 a bump, 576 in all              top-signoff-5
+bumps                           72, 12 columns of 6               72, 12 columns of 6               top-signoff-8
+bump centres, x                 13.108 + 40 i um, i = 0 .. 11     33.108 + 40 i um, i = 0 .. 11     top-signoff-8
+bump centres, y                 10.150 + 40 j um, j = 0 .. 5      30.150 + 40 j um, j = 0 .. 5      top-signoff-8
+feed points in sign-off         8 a bump, 576 in all              8 a bump, 576 in all              top-signoff-8
 =============================== ================================= ================================= ==============
 
 The chip puts a bump of the right net on each site, or feeds the M9 straps
@@ -562,18 +639,25 @@ was generated again for this die. The one before it still held the first
 outline's sites, on a die 246.24 um tall.
 
 The rail currents on the workload follow from sign-off's power at TT and
-the supply of 0.7 V that its drop analysis uses.
+the supply of 0.7 V that its drop analysis uses. The power is an estimate:
+the SRAMs' views are typical only, and their power is what their Liberty
+states, a fixed energy for each edge at a clock pin. Since release 1.4 each
+SRAM clock pin sees an edge only in the cycles of its port's access
+(section SRAM clock gates), which took the partition from 40.63 mW to
+23.67 mW and the macro from 331.4 mW to 195.6 mW
+(``runs/power_1.rst``).
 
 ======================================================= ============================== ==============================
 figure                                                  value                          run
 ======================================================= ============================== ==============================
-power of the macro                                      331.4 mW                       top-signoff-5
-of which the partitions, at their own run's power       325.0 mW (8 x 40.63 mW)        top-signoff-5, band-signoff-6
-of which the top's own cells                            6.3 mW                         top-signoff-5
-current of each rail                                    473 mA                         top-signoff-5
-current of each rail into one partition                 58.0 mA                        band-signoff-6
-mean current a bump                                     6.6 mA                         top-signoff-5
-largest current in one segment of the grid              3.42 mA VDD, 2.87 mA VSS       top-signoff-5, not judged
+power of the macro                                      195.6 mW                       top-signoff-8
+of which the partitions, at their own run's power       189.3 mW (8 x 23.67 mW)        top-signoff-8, band-signoff-7
+of which the top's own cells                            6.3 mW                         top-signoff-8
+current of each rail                                    279 mA                         top-signoff-8
+current of each rail into one partition                 33.8 mA                        band-signoff-7
+mean current a bump                                     3.9 mA                         top-signoff-8
+largest current in one segment of the grid              3.42 mA VDD, 2.87 mA VSS       top-signoff-5 (release 1.2's
+                                                                                       layout), not judged
 ======================================================= ============================== ==============================
 
 The static drop is analyzed with ideal sources at the bumps for the top
@@ -583,31 +667,34 @@ partition, the top's drop at its pins to the partition's own worst drop.
 ======================================================= ============================ ============================ =================
 figure                                                  VDD                          VSS                          run
 ======================================================= ============================ ============================ =================
-top alone, worst anywhere                               4.84 mV (0.69%)              3.45 mV (0.49%)              top-signoff-5
-partition alone                                         2.25 mV (0.32%)              3.04 mV (0.43%)              band-signoff-6
-top's share at the partitions' pins, worst              1.270 mV (0.181%),           1.544 mV (0.221%),           ``make ir-sum``
+top alone, worst anywhere                               4.58 mV (0.654%)             4.40 mV (0.628%)             top-signoff-8
+partition alone                                         1.65 mV (0.236%)             1.57 mV (0.224%)             band-signoff-7
+top's share at the partitions' pins, worst              0.742 mV (0.106%),           0.903 mV (0.129%),           ``make ir-sum``
                                                         ``u_band0``                  ``u_band4``
-both levels summed, worst                               3.524 mV (0.503%),           4.579 mV (0.654%),           ``make ir-sum``
+both levels summed, worst                               2.394 mV (0.342%),           2.471 mV (0.353%),           ``make ir-sum``
                                                         ``u_band0``                  ``u_band4``
 requirement, pad to transistor                          14.0 mV (2%)                 14.0 mV (2%)                 requirements
-left to the chip                                        10.48 mV (1.50%)             9.42 mV (1.35%)              2% less the sum
+left to the chip                                        11.61 mV (1.658%)            11.53 mV (1.647%)            2% less the sum
 ======================================================= ============================ ============================ =================
 
 The requirements allow 2% of each rail from the pad to the transistor.
 Sign-off places ideal sources at our bump sites, so our figures count the
 drop from the bump site to the transistor. What the sum leaves is the
 chip's share between its pads and our bump sites. The top's worst drop
-lies at cells of the spine (VDD at a clock buffer 1.35 um from the south
-row's pins, VSS at a clock buffer at the spine's west end, beside the
-ingress pins), not at the partitions' supply pins, so it
-does not add to a partition's drop. The plan split the 2% as 1.5% at the
-top and 0.5% in a partition (Design review, DR-11). Both levels keep to it.
-The top's share at the partitions' pins is 0.181% of VDD and 0.221% of VSS,
-and the partition's own drop is 0.322% and 0.434%. The chip's share above
-follows the measured drop, not that split.
+lies at clock buffers of the spine (VDD at ``clkbuf_7_7__f_clk_core``,
+(253.152, 102.33) um, VSS at ``clkbuf_7_1__f_clk_core``, (7.83, 121.5) um,
+at the spine's west end beside the ingress pins), not at the partitions'
+supply pins, so it does not add to a partition's drop. The partition's
+worst drop lies at ``clkbuf_leaf_8_clk_core`` (VDD) and at
+``u_partner_ram.u_ram`` (VSS). The plan split the 2% as 1.5% at the top
+and 0.5% in a partition (Design review, DR-11). Both levels keep to it.
+The top's share at the partitions' pins is 0.106% of VDD and 0.129% of
+VSS, and the partition's own drop is 0.236% and 0.224%. The chip's share
+above follows the measured drop, not that split.
 
 ``make ir-sum`` reads the copies of the two sign-off runs' voltages that
-``make ir-keep`` takes.
+``make ir-keep`` takes; the copies that gave the figures above are
+byte for byte the voltages of band-signoff-7 and top-signoff-8.
 
 The analysis is static, on one workload at TT. The activity comes from a
 run without cell delays, so glitch power is left out, and the SRAMs' power
@@ -649,6 +736,12 @@ address   name             access  content
 Known weaknesses
 ================
 
+Figures that name band-signoff-7, top-signoff-8, band-route-6 or
+top-route-9 are of release 1.4's layouts, and the seeds' figures of
+top-route-8, which top-route-9 placed again; the others are of release 1.2's layouts (top-signoff-5,
+band-signoff-6, ``make flat-timing`` and ``make scan-capture-top`` on
+commit 50be546), which release 1.3 kept as its base.
+
 * **Segmented supply stripes.** The partition's abstract describes each of
   its M6 supply stripes as segments of 2.7 um that overlap by 0.1 um. It is
   the same metal. Sign-off's drop analysis draws a block's current at the
@@ -661,7 +754,10 @@ Known weaknesses
   ``fakeram7_128x64``, ``fakeregfile_128x64``) have a typical timing view
   only. Both levels derate their delays by 10% (early 0.90, late 1.10) and
   scale their setup and hold checks by 1.10. Their power is only what their
-  Liberty states. They have no layout in the kit, so the GDS has no layout
+  Liberty states, a fixed energy for each clock edge; release 1.4's power
+  recovery, which gates the SRAM clocks, is measured on that energy, so
+  its 23.67 mW a partition is an estimate too. They have no layout in the
+  kit, so the GDS has no layout
   inside them, and DRC and LVS take them at their LEF pins.
 * **DRC on windows.** Sign-off's DRC deck runs on windows that it draws, not
   on the whole die. Other seeds draw other windows. Markers in the rules
@@ -670,15 +766,15 @@ Known weaknesses
 * **One set of parasitics.** The kit's extraction gives one set of
   parasitics, and every corner is timed with it. The SS and FF parasitic
   files of each level are the same.
-* **Margin at the ingress.** The ingress's worst setup in func at SS is
-  +31.7 ps, from ``ig_data[147]`` into ``u_ingress.e0_data_q[147]``
-  (``ig_sof`` +34.3 ps into ``u_ingress.owed_q``). The top's worst setup
-  in func at SS lies inside the top, +27.7 ps from ``u_readout.cyc_q[5]``
-  into ``u_readout.phi_q[15]`` in sign-off. Each top chain ends on a
-  register beside its partition's ``scan_in``, so the lockup latches
-  borrow nothing and do not set the figure. The ingress margin, with the
-  3.3 ps by which sign-off's assumed DSP arrival lies above 595 ps, is all
-  that a later chip tree may take from the ingress (section Clock).
+* **Margin at the ingress.** The top's worst setup in func at SS is at
+  the ingress, +12.2 ps from ``ig_valid`` into
+  ``u_ingress.idle_count_q[1]`` (top-signoff-8). In top-signoff-5 the
+  ingress kept +31.7 ps (``ig_data[147]`` into
+  ``u_ingress.e0_data_q[147]``) and the worst setup lay inside the
+  readout, +27.7 ps. Each top chain ends on a register beside its
+  partition's ``scan_in``, so the lockup latches borrow nothing and do not
+  set the figure. The ingress margin is all that a later chip tree may take
+  from the ingress (section Clock).
 * **Partitions timed by their views.** The top's sign-off times each
   partition by its Liberty view, which leaves out the paths inside it.
   Both levels flat are timed by the project's own ``make flat-timing``,
@@ -698,10 +794,12 @@ Known weaknesses
 * **Global routing.** Global routing ends with no gcell edge over the
   derated capacity at both levels. The top's placement keeps to that at
   the flow's placement seed, not at every seed: over seeds 1 to 7 it
-  ended with 0, 0, 0, 0, 0, 0 and 2 edges a track over (run top-route-7).
+  ended with 0, 0, 0, 0, 0, 1 and 0 edges a track over (run top-route-8).
   Detailed routing is clean at both levels.
 * **Mutants.** The top's bench leaves five drawn mutants alive (28 of 30
-  caught, 17 of 20 in control logic). No port sequence that the
+  caught, 17 of 20 in control logic, top-signoff-8; the survivors are
+  mutants 11, 18, 93, 97 and 99, and the list below describes those of
+  top-signoff-5). No port sequence that the
   specification allows shows any of them (Verification, section Mutant
   survivors).
 
@@ -718,16 +816,14 @@ Known weaknesses
 ============================================================ ================================================== ===========================
 figure                                                       value                                              run
 ============================================================ ================================================== ===========================
-worst setup at the top, func, SS                             +27.7 ps, ``u_readout.cyc_q[5]`` to                top-signoff-5
-                                                             ``u_readout.phi_q[15]``
+worst setup at the top, func, SS                             +12.2 ps, ``ig_valid`` to                          top-signoff-8
+                                                             ``u_ingress.idle_count_q[1]``
 worst setup into a flop from inside the top, func, SS        +27.7 ps, ``u_readout.cyc_q[5]`` to                top-signoff-5
                                                              ``u_readout.phi_q[15]``
 worst setup into a lockup latch, func, SS                    +79.9 ps, ``u_seq.port_round_q[15]`` to            top-signoff-5
                                                              ``u_band5_scan_lockup``
-worst hold at the top, FF                                    +10.5 ps,                                          top-signoff-5
-                                                             ``u_readout.g_ring[1].entry_q[0][1]`` to
-                                                             ``u_readout.g_ring[1].entry_q[1][4]`` (scan
-                                                             input)
+worst hold at the top, FF                                    +10.6 ps, ``u_readout.step_a_q[0]`` to             top-signoff-8
+                                                             ``u_readout.ds_b_q[3]`` (scan input)
 worst setup across the levels, func, SS                      +18.5 ps, ``u_readout.cyc_q[5]`` to                ``make flat-timing``
                                                              ``u_readout.phi_q[15]``, inside the top
 worst hold across the levels, FF                             +9.0 ps, inside a partition                        ``make flat-timing``
@@ -735,14 +831,18 @@ DRC windows checked, no violation                            245 of 1,225 top, 3
                                                                                                                 band-signoff-6
 markers in rules that stock blocks break, not judged         271,402 in 15 rules top, 19,569 in 11 partition    top-signoff-5,
                                                                                                                 band-signoff-6
-global routing over the derated capacity                     none, top and partition                            top-route-7,
-                                                                                                                band-route-5
-mutants caught at the top                                    28 of 30, 17 of 20 in control                      top-signoff-5
+global routing over the derated capacity                     none, top and partition                            top-route-9,
+                                                                                                                band-route-6
+mutants caught at the top                                    28 of 30, 17 of 20 in control                      top-signoff-8
 ``clk_core`` flops that never capture a new value            1,673 of 35,141                                    ``make scan-capture-top``
 ============================================================ ================================================== ===========================
 
 Hand-off views
 ==============
+
+The figures of this section are of release 1.2's layouts (commit 50be546),
+which release 1.3 kept as its base; the views of release 1.4's layouts
+have not been measured for this note.
 
 ``make handoff`` gathers the views of both levels from a full build into
 ``build/handoff/``. ``make signoff`` builds both levels, signs them off and
@@ -856,12 +956,15 @@ until a change connects it.
 ============== ======== ====== =============== ============== ===============
 level          clusters spares share of cells  farthest cell  leakage at SS
 ============== ======== ====== =============== ============== ===============
-``lpm_band``   10       230    1.11%           29.3 um        2.56 uW a copy
-``lpm_top``    18       414    1.40%           37.2 um        4.60 uW
+``lpm_band``   10       230    1.12%           30.0 um        2.555 uW a copy
+``lpm_top``    18       414    1.39%           37.2 um        4.599 uW
 ============== ======== ====== =============== ============== ===============
 
-Figures from ``make report-spares`` and ``make spare-leakage`` on the
-layouts of band-route-5 and top-route-7 (``runs/spare_cells.rst``). In the
+Figures from ``make report-spares`` and ``make spare-leakage`` on release
+1.4's layouts, band-route-6 and top-route-9; the spares of both levels
+leak 25.04 uW of the design's 5,823.2 uW at SS (0.43%). The partition's
+count of 230 and the top's farthest cell, 37.2 um, are of band-route-5
+and top-route-7 (``runs/spare_cells.rst``). In the
 partition the clusters stand on a grid clear of the SRAMs. At the top they
 stand on the spine's centre line and, two a side, in the centre channel,
 whose port buffers run to the die's edges. The plain channels hold none,
@@ -990,15 +1093,19 @@ result of ``top_inv_clone`` on the top is recorded there.
 Release 1.3: the overrun bit
 ============================
 
-Release 1.3 of ``lpm_top`` is release 1.2's base layout with one
+Release 1.3 of ``lpm_top`` was release 1.2's base layout with one
 functional change in metal only, ``eco/status_overrun``: the sticky bit
 ``STATUS.result_overrun`` (bit 4, W1C) and the ID ``0x4C504D02``, whose
 low byte is the register map's revision (interface description, section
-Registers). The partition is release 1.2's. ``make release-top`` rebuilds
-the base, checks its final DEF and netlist against release 1.2's
-checksums, applies the change and writes the released layout to
-``build/lpm_top/eco/status_overrun/``, from which sign-off, the own checks
-and the hand-off views are taken.
+Registers). Its partition was release 1.2's.
+
+Release 1.4 folds the change into the base RTL: ``rtl/`` holds the bit and
+the ID (``regs``, ``lpm_pkg``), and the top is synthesized, placed and
+routed with them like the rest of its logic (top-route-9), so no spare cell
+carries the change and no metal-only step builds it. ``eco/status_overrun``
+stays as the record of release 1.3: its patch no longer applies to
+``rtl/``, and its checksums are release 1.2's. The rest of this section
+describes release 1.3's layout as it was released.
 
 * **Cells.** 14 spares of the clusters c05 and c06 on the spine's centre
   line, all within 40 um of the register file's cells: the register on
