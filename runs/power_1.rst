@@ -369,8 +369,9 @@ buffers                                                                         
 =========================== =================================== ====== ============= ============== ==========
 
 A gate takes 0.4 uW when its port is idle almost always (the banks) and
-2.4 uW at the partner buffer's 48.6%. The only cell on the free-running
-clock that the recovery added is the capture gate's feed buffer, 4.8 uW.
+2.4 uW at the partner buffer's 48.6%. Of the path cells, only the gates'
+clock inputs and the capture gate's feed buffer (4.8 uW) see every clock
+edge.
 
 Access duty
 ===========
