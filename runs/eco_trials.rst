@@ -4,7 +4,8 @@ eco-trials
 
 Trials of the metal-only ECO stage (``mk/eco.mk``, ``flow/eco/``) on the
 layouts of release 1.2, which hold the spare clusters (``spare_cells.rst``),
-and on the partition of release 1.4, the layout with the SRAM clock gates.
+and on the layouts of release 1.4: the partition with the SRAM clock gates
+and the top of top-route-9.
 Each trial keeps the function: a spare takes over part of an existing
 gate's fanout, with its inputs on the same nets as that gate's, which the
 frozen check's ``logic`` item allows as a cloned gate. No trial is
@@ -15,7 +16,9 @@ Release 1.2 layouts: eco-trial-band-2 and eco-trial-top-2
 
 The names below are those of release 1.2's netlists. The partition's
 description of this trial is ``eco/band_nand2_clone/change.tcl`` as of
-commit 53b6c3e; the file now holds eco-trial-band-3's.
+commit 53b6c3e; the file now holds eco-trial-band-3's. The top's is
+``eco/top_inv_clone/change.tcl`` as of commit 43d769e; the file now holds
+eco-trial-top-3's.
 
 Changes
 -------
@@ -78,6 +81,14 @@ slacks were 0.034838 ns setup at SS and 0.008942 ns hold at FF, the wire
 length 1.162e+05 um, and the verdict ``SIGNOFF PARTIAL lpm_band_eco (not
 signed off): 6 passed``. Its excerpt was replaced by eco-trial-band-3's
 in ``runs/signoff/lpm_band_eco_trial.txt``.
+
+The top's run, on the tree of commit 50be546, took frozen 113 s, equiv
+222 s, slack 264 s, routing 397 s, lvs 533 s and drc 2,775 s; frozen's
+``logic``, ``placement`` and ``base_layers`` had 0 changes, the worst
+slacks were 0.027736 ns setup at SS and 0.010531 ns hold at FF, the wire
+length 5.2412e+05 um, and the verdict ``SIGNOFF PARTIAL lpm_top_eco (not
+signed off): 6 passed``. Its excerpt was replaced by eco-trial-top-3's in
+``runs/signoff/lpm_top_eco_trial.txt``.
 
 Slack of the touched paths
 --------------------------
@@ -277,3 +288,181 @@ listed the candidates' loads and the other loads of their input nets,
 another reported the first choice's worst path, and one scratch run of the stage under another variant name (19 s of
 stages) with its ``make through-slack`` checked the second choice's
 slack before it replaced the first.
+
+Release 1.4 top: eco-trial-top-3
+================================
+
+The base is the top of top-route-9 (commit 3122351), release 1.4's layout
+of ``lpm_top``, with the partition of band-signoff-7. Its flow's final
+report gave setup +13.7 ps at SS and hold +11.1 ps at FF
+(``top_route_8.rst``). No whole sign-off of this layout is recorded
+here; the sign-off's ``slack`` check on it is below. Its new synthesis gave other cells and nets the names of release 1.2's
+description, so the trial was re-targeted from the base's final netlist
+and DEF. In these runs the base's final DEF had the SHA-256
+``14d7fa6d12a51a68...`` and its netlist ``7817b4fe3a25701d...``.
+
+The base was not rebuilt, and no back-end target was run. Its stages'
+content stamps, computed again into a scratch folder, were unchanged at
+both levels but for three of the top's. The floorplan's and the
+placement's stamps differ only in their setting ``database``, which holds
+the absolute path of the flow's database and so differs between
+checkouts; with the path of the checkout that built the base in that
+setting, their input files gave the stamps' digests. The report stage's
+stamp differs in its inputs, but that stage is not on the ECO's path.
+Through its order-only prerequisite, the base's GDS, a plain ``make
+eco-top`` would have renewed the two stamps and built the top's back end
+again from the floorplan. In this build the base's ``final/lpm_top.gds``
+is also older than its ``final/lpm_top.def``, which alone would have
+merged the GDS again.
+The run therefore took the base's GDS as it is, with make's ``-o``
+(``--old-file``), under which make looks at none of the file's
+prerequisites. The stamps of both levels had the same content and dates
+after the run.
+
+Choice of the gate
+------------------
+
+Of the 1,555 inverters within the spare reach of 40 um of
+``spare_c07_invx1_0``, 472 stand within 15 um and 124 of these drive two
+cell loads or more (partition pins not counted). The gate wanted setup
+slack to spare through its output and its loads, hold that is not tight,
+two loads or more, and an input net whose driver takes the clone's input
+pin and the wire to the cluster without a large delay (eco-trial-band-3's
+first choice lost 46.8 ps behind a full adder's sum output). Of the 124,
+102 take their input from a register's ``QN`` (``SDFHx1``), 3 from a
+full adder's ``SN`` (``FAx1``), 14 from other gates of drive 1 or less,
+and 5 from gates of drive 2: ``_23791_`` and ``_32780_`` from ``AND2x2``,
+``_23434_`` from ``OR2x2``, ``_32790_`` from ``AND3x2`` and ``_34457_``
+from ``AO222x2``. ``make through-slack FLAT_ENGINE=laypnr`` on the base
+through the outputs of 14 of them, the first four of drive 2, five of
+drive 1 and five fed by registers, gave worst setup from +13.7 to
++345.6 ps at SS and hold from +37.0 to +122.2 ps at FF (21 s for both
+corners). laypnr is the faster of ``mk/flat.mk``'s timers
+(``tools/laypnr/flat.mk``); the figures of the touched paths below are
+OpenSTA's.
+
+``_32780_`` (``INVx1``, RVT) meets all four. It stands 13.3 um from the
+spare and drives two loads, ``_32781_/C`` (``OA211x2``) and ``_32782_/B``
+(``OR2x2``); the worst setup through it is +259.3 ps at SS and the worst
+hold +98.9 ps at FF (laypnr). Its input net ``_19273_`` is driven by
+``_32779_`` (``AND2x2``, RVT) and has two other loads, ``_34474_/A`` and
+``_32783_/A2``, with +253.7 ps of setup or more. The clone takes over
+``_32781_/C``, the load with the more setup (+308.8 ps at SS) and the
+nearer to the spare (11.7 um). Of the other gates of drive 2,
+``_23791_`` and ``_23434_`` have +120.4 and +85.8 ps of setup, and
+``_32790_``'s input net already has 17 loads. The inverter with the least
+setup, ``_23436_`` (+13.7 ps, input from a register), is on the base's
+worst path, ``u_readout.round_q[1]`` to ``u_readout.ds_a_q[15]``.
+
+Change
+------
+
+======================= ================================== ============================================
+trial                   change                             nets touched
+======================= ================================== ============================================
+``top_inv_clone``       ``spare_c07_invx1_0``              ``_19273_`` (input, spare added),
+(``lpm_top``, 1.4)      (``INVx1``, LVT) cloned from       ``_19274_`` (one load less),
+                        ``_32780_`` (``INVx1``, RVT);      ``eco_top_inv_clone_y`` (new),
+                        takes ``_32781_/C``                ``spare_c07_tielo_net_1`` (one pin less)
+======================= ================================== ============================================
+
+The description is ``eco/top_inv_clone/change.tcl`` of commit efa6e7e.
+``make -o build/lpm_top/final/lpm_top.gds eco-top ECO=top_inv_clone``
+took 37 s (apply 4, route 4, fill 2, final 7, gds 17). The stage's guard
+found 0 of 120,263 cells changed after apply, route and fill; the router
+left 0 wiring faults and 0 violations, and the base's 15 files kept their
+checksums. A comparison of the base's and the variant's final DEF found
+the new net and the three nets above changed, and no other: the
+components and every other section are the same.
+
+Frozen check
+------------
+
+``make eco-signoff-top ECO=top_inv_clone`` ran ``signoff run
+signoff/lpm_top_eco.toml -j 4 --only frozen,equiv,routing,slack,drc,lvs``
+into ``build/signoff_eco/lpm_top``, with ``[frozen]`` keeping logic,
+placement, base layers, pins, pin order and outline against the base's
+final DEF. It took 48 min 52 s (22:07:43 to 22:56:35 UTC, 2026-12-24),
+beside a whole sign-off of the top on the same machine; the excerpt is
+``runs/signoff/lpm_top_eco_trial.txt``.
+
+========================= ======================= ==================
+figure                    eco-trial-top-3         limit
+========================= ======================= ==================
+verdict of the subset     6 of 6 PASS             every check
+frozen items              6 of 6 PASS, 0 changes  0 changes each
+cells added               0                       0
+cells removed             0                       0
+cells resized             0                       0
+cells moved               0                       0
+nets rerouted             4                       (figure)
+wire length               521,390.3 um            (figure)
+worst setup, SS           +12.2 ps                0
+worst hold, FF            +10.6 ps                0
+========================= ======================= ==================
+
+The checks took equiv 88 s, frozen 100 s, slack 210 s, routing 310 s,
+lvs 408 s and drc 2,929 s (245 of the die's 1,225 windows). ``equiv``
+proved the variant against the base's synthesized netlist: 35 of 35
+outputs and 6,657 of 6,657 registers' next states.
+
+The same configuration's ``slack`` check alone, run on the base's final
+DEF and GDS (``signoff run signoff/lpm_top_eco.toml -j 4 -D
+eco=base_slack ... --only slack`` into
+``build/signoff_eco/lpm_top_base_slack``, 3 min 4 s; the folder
+``build/lpm_top/eco/base_slack`` held links to the base's files for that
+run only), gave the base's worst slacks: setup +12.2 ps at SS
+(0.012226 ns, ``ig_valid`` to ``u_ingress.idle_count_q[1]``) and hold
++10.6 ps at FF (0.010638 ns, ``u_readout.step_a_q[0]`` to
+``u_readout.ds_b_q[3]`` at ``SI``). 38 of the 42 slack items read the
+same on the variant; the other four, hold in both modes at SS and FF,
+are on the same path and 0.003 ps or less apart. The change is on no
+worst path.
+
+Slack of the touched paths
+--------------------------
+
+``make through-slack`` on the base, and on the variant with
+``FLAT_TOP_NETLIST`` and the two ``FLAT_TOP_SPEF_*`` naming its views
+(OpenSTA, func, extracted parasitics, ``FLAT_THREADS=2``; 307 s and
+324 s, side by side):
+
+=========================== ========= ========== ========== ============================
+pin                         corner    base       trial      role
+=========================== ========= ========== ========== ============================
+``_32781_/C`` setup         SS        +308.8 ps  +275.5 ps  moved load
+``_32782_/B`` setup         SS        +259.4 ps  +247.5 ps  load the original keeps
+``_34474_/A`` setup         SS        +253.8 ps  +234.6 ps  other load of ``_19273_``
+``_32783_/A2`` setup        SS        +332.8 ps  +312.1 ps  other load of ``_19273_``
+``_23436_/Y`` setup         SS        +13.7 ps   +13.7 ps   on the base's worst path
+``_32781_/C`` hold          FF        +98.9 ps   +112.8 ps  moved load
+``_32782_/B`` hold          FF        +104.5 ps  +107.3 ps  load the original keeps
+``_34474_/A`` hold          FF        +98.7 ps   +106.2 ps  other load of ``_19273_``
+``_32783_/A2`` hold         FF        +86.7 ps   +93.6 ps   other load of ``_19273_``
+``_23436_/Y`` hold          FF        +44.4 ps   +44.4 ps   on the base's worst path
+=========================== ========= ========== ========== ============================
+
+The moved load lost 33.3 ps of setup, the load that the original keeps
+11.9 ps and the other loads of the input net 19.2 and 20.7 ps; all keep
+over 230 ps. The spare stands 13.3 um from the original, so the clone's
+input and its output each run about that far. The extracted wire
+capacitance of ``_19273_`` grew from 0.79 to 3.75 fF, and the new net
+has 3.29 fF; the ``_19273_`` paths' loss of about 20 ps is the
+``AND2x2``'s answer to that load, and the moved load loses the clone's
+wire on top. No path was reported to split the loss further. Hold grew by
+2.8 to 13.9 ps. The flat timing's worst setup at SS, through
+``_23436_``, is the same on both. A spare nearer the gate,
+``spare_c07_invx1_2`` (11.9 um from it), was not tried; the description
+keeps release 1.2's spare.
+
+Time
+----
+
+Re-targeting and running the trial took these runs, on 2026-12-24: the
+candidates' slack with laypnr 21 s and one more laypnr run for the
+chosen gate's loads and input net (not timed); ``make eco-top`` 37 s; the frozen subset 48 min
+52 s; ``make through-slack`` 307 and 324 s; and the base's ``slack``
+check 3 min 4 s. Besides these, Python readings outside the make targets
+listed the inverters within reach from the base's DEF, compared the
+base's and the variant's final DEF and the stamps computed into a
+scratch folder, and read the nets' capacitance from the two SPEF files.
