@@ -983,9 +983,15 @@ What is not covered yet
 Trials of the stage at each level are recorded in ``runs/``. The first,
 on scratch copies of the release 1.1 layouts with spare cells added, is
 ``runs/eco_trial_1.rst``. The trials on the release 1.2 layouts, which hold
-the spare clusters, are in ``runs/eco_trials.rst``: ``band_nand2_clone``
-on the partition passed the frozen subset, 6 of 6 checks PASS, and the
-result of ``top_inv_clone`` on the top is recorded there.
+the spare clusters, are in ``runs/eco_trials.rst``, and both were re-run
+there on release 1.4's layouts with names taken from each base's final
+netlist. ``band_nand2_clone`` on the partition (eco-trial-band-3) passed
+the frozen subset, 6 of 6 checks PASS, with 0 cells changed, 5 nets
+rerouted and the slack unchanged. ``top_inv_clone`` on the top
+(eco-trial-top-3) passed it, 6 of 6 checks PASS, with 0 cells changed, 4
+nets rerouted and the worst slacks of the base (setup +12.2 ps at SS,
+hold +10.6 ps at FF); its moved load lost 33.3 ps of setup and keeps
++275.5 ps.
 
 Release 1.3: the overrun bit
 ============================
