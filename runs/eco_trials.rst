@@ -351,8 +351,10 @@ hold +98.9 ps at FF (laypnr). Its input net ``_19273_`` is driven by
 nearer to the spare (11.7 um). Of the other gates of drive 2,
 ``_23791_`` and ``_23434_`` have +120.4 and +85.8 ps of setup, and
 ``_32790_``'s input net already has 17 loads. The inverter with the least
-setup, ``_23436_`` (+13.7 ps, input from a register), is on the base's
-worst path, ``u_readout.round_q[1]`` to ``u_readout.ds_a_q[15]``.
+setup, ``_23436_`` (+13.7 ps, input from a register), is on the worst
+path of the base's flow report and flat timing, ``u_readout.round_q[1]``
+to ``u_readout.ds_a_q[15]``; sign-off's worst setup path starts at the
+port ``ig_valid`` (below).
 
 Change
 ------
@@ -434,12 +436,12 @@ pin                         corner    base       trial      role
 ``_32782_/B`` setup         SS        +259.4 ps  +247.5 ps  load the original keeps
 ``_34474_/A`` setup         SS        +253.8 ps  +234.6 ps  other load of ``_19273_``
 ``_32783_/A2`` setup        SS        +332.8 ps  +312.1 ps  other load of ``_19273_``
-``_23436_/Y`` setup         SS        +13.7 ps   +13.7 ps   on the base's worst path
+``_23436_/Y`` setup         SS        +13.7 ps   +13.7 ps   on the flat worst path
 ``_32781_/C`` hold          FF        +98.9 ps   +112.8 ps  moved load
 ``_32782_/B`` hold          FF        +104.5 ps  +107.3 ps  load the original keeps
 ``_34474_/A`` hold          FF        +98.7 ps   +106.2 ps  other load of ``_19273_``
 ``_32783_/A2`` hold         FF        +86.7 ps   +93.6 ps   other load of ``_19273_``
-``_23436_/Y`` hold          FF        +44.4 ps   +44.4 ps   on the base's worst path
+``_23436_/Y`` hold          FF        +44.4 ps   +44.4 ps   on the flat worst path
 =========================== ========= ========== ========== ============================
 
 The moved load lost 33.3 ps of setup, the load that the original keeps
