@@ -75,4 +75,7 @@ band-signoff-7            lpm_band SIGNOFF PASS, 1.4        +35.4     0         
 eco-trial-band-3          lpm_band ECO trial, frozen subset +35.4     0         +9.1      n/a        0     n/a            ``eco_trials.rst``
 top-route-8               lpm_top  routed, GDS              +24.0     0         +10.4     1 edge     0     4,424.9 cells  ``top_route_8.rst``
 top-signoff-7             lpm_top  SIGNOFF PASS             +24.1     0         +10.1     1 edge     0     116,837.7 die  ``top_route_8.rst``
+top-route-9               lpm_top  routed, GDS              +13.7     0         +11.1     0          0     4,436.0 cells  ``top_route_8.rst``
+top-signoff-8             lpm_top  SIGNOFF PASS, 1.4        +12.2     0         +10.6     0          0     116,837.7 die  ``signoff/lpm_top.txt``
+eco-trial-top-3           lpm_top  ECO trial, frozen subset +12.2     0         +10.6     n/a        0     n/a            ``eco_trials.rst``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================

@@ -12,66 +12,76 @@ SRAMs each.
 
 ## Status
 
-**Release 1.3** (commit 109d95a, `doc/release_notes.rst`) is release 1.2's
-base layout with one functional change in metal only at the top:
-`STATUS.result_overrun` (bit 4, W1C) and `ID` 0x4C504D02, whose low byte is
-the register map's revision. The change, `eco/status_overrun`, wires 14
-spare cells of the top's clusters c05 and c06; no cell was added, moved,
-resized or removed, and sign-off's frozen check holds the base layers,
-placements, pins and outline of the rebuilt base, whose final DEF and
-netlist have release 1.2's checksums (`runs/eco_release_1_3.rst`). The
-partition is release 1.2's. `rtl/` and `tb/` stay release 1.2's, so that
-make rebuilds the base; release 1.3's RTL and bench are
-`eco/status_overrun/rtl.patch`, applied to a copy (`make eco-src-top`).
+**Release 1.4** (power recovery) is a new base layout of both levels. Each
+partition's six SRAM clock pins (capture SRAM `clk`, partner buffer `clk`,
+each bank's `wclk` and `rclk`) are clocked through their own clock gate,
+enabled by that port's access, with `scan_en` as test enable. The SRAM
+views charge a fixed energy for every clock edge, which took 18.9 mW of the
+partition's 40.6 mW (`runs/power_1.rst`). Release 1.3's function
+(`STATUS.result_overrun`, `ID` 0x4C504D02) is now in `rtl/`. Nothing
+changed at the ports, in the cycle timing, the two fixed latencies or the
+throughput.
 
-* **`lpm_top` 1.3: SIGNOFF PASS** (32 checks, top-signoff-6, `--record`):
-  die 116,838 um2, func setup +27.7 ps at SS (`u_readout.cyc_q[5]` to
-  `u_readout.phi_q[15]`), hold +10.5 ps FF, IR of the top alone 0.69% /
-  0.49%, 331.4 mW, mutants 29/30 and 17/20, coverage 98.95% / 98.12%,
-  faults 7 of 7, frozen 5 of 5 with no base-layer change; and `SIGNOFF PASS lpm_top: 33 passed; not applicable: antenna` with the release bars from a fresh clone (top-release-1.3, `lock`, `rebuilt` and `record` included).
-  Equiv proves the changed layout against the resynthesized 1.3 RTL; the
-  bench, gate-level run, coverage and mutants run on the patched copy.
-* **`lpm_band`: SIGNOFF PASS** (31 checks with the release bars,
-  band-release-1.3), release 1.2's partition built again: die 11,246 um2,
-  utilization 54.3% (54.0% without the spares), setup +34.8 ps SS, hold
-  +8.9 ps FF, IR 0.322% VDD / 0.434% VSS, 40.6 mW.
-* **Checks that fail on bad input:** a wrong copy of the change with read
-  bit 4 on CTRL's address fails `equiv`, and one that swaps a base cell to
-  LVT fails `frozen` (`tests/cases/eco/`, `runs/eco_release_1_3.rst`).
-* **Own checks** pass on the released layouts (reports, spare clusters with
-  the 14 in use, scan flush and capture at both levels with the new flop on
-  chain 1, reset check, flat timing, flat clock, summed IR, spare leakage).
-  The pending list is empty.
-* **Spare cells**: 230 in 10 clusters a partition and 400 left at the top
-  (414 placed), every cell within 40 um of a cluster with spares left.
+* **`lpm_band`: SIGNOFF PASS** (band-signoff-7, `--record`, layout
+  band-route-6): 23.67 mW against the goal of 28.0 mW (40.63 mW in release
+  1.3), setup +35.4 ps SS, hold +9.1 ps FF, IR 0.236% VDD / 0.224% VSS,
+  die 11,246 um2, utilization 54.2% (53.8% without the spares), mutants
+  30/30 and 20/20.
+* **`lpm_top`: SIGNOFF PASS** (top-signoff-8, `--record`, layout
+  top-route-9): 195.63 mW against the goal of 232 mW (331.37 mW in release
+  1.3), setup +12.2 ps SS (`ig_valid` to `u_ingress.idle_count_q[1]`), hold
+  +10.6 ps FF, IR of the top alone 0.654% / 0.628%, die 116,838 um2,
+  mutants 28/30 and 17/20, coverage 98.95% lines.
+* RELEASE_RUN_LINE
+* **SRAM clock gates**: the flow's SRAM clock step hangs each gate one to
+  three levels above the nearest leaf driver, with a buffer at the pin,
+  balanced to the flops' mean at SS (`runs/band_route_6.rst`). The SRAM
+  pins lie inside the flops' arrival range at SS and FF (`make
+  flat-clock`). The gates' enables keep at least +340.0 ps of setup at SS
+  and +86.4 ps of hold at FF (`make sram-gate-slack`, the flow's
+  extraction; sign-off's setup and hold items take the worst over every
+  check, these among them, and have no item of their own for clock gates).
+* **Hold repair at FF** in the top's flow now uses FF's own port budget D
+  on the DSP outputs (`runs/top_hold_corner.rst`).
+* **Global route** ends with no overflow at both levels at the flow's
+  seed; the top's seeds 1 to 7 end with 0, 0, 0, 0, 0, 1, 0 edges over
+  (`runs/top_route_8.rst`).
+* **ECO stage** on the new base: the partition's trial `band_nand2_clone`
+  passes the frozen subset, 0 cells changed (`runs/eco_trials.rst`).
+  ECO_TOP_LINE
+* The pending list is empty. Every power figure is an estimate on the
+  SRAMs' typical-only views.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core, partition | 0.853333 ns | setup +34.8 ps SS, hold +8.9 ps FF | band-signoff-6 |
-| clk_core, top | 0.853333 ns | setup +27.7 ps SS, hold +10.5 ps FF | top-signoff-6 |
-| flat timing, both levels | no negative slack | func SS setup +18.5 ps, hold +28.8 ps; FF hold +9.0 ps, setup +214.3 ps; shift SS setup +575.0 ps | `make flat-timing` |
+| power, partition | 28.0 mW (goal) | 23.67 mW (40.63 mW in release 1.3) | band-signoff-7 |
+| power, top | 232 mW (goal) | 195.63 mW (331.37 mW in release 1.3) | top-signoff-8 |
+| clk_core, partition | 0.853333 ns | setup +35.4 ps SS, hold +9.1 ps FF | band-signoff-7 |
+| clk_core, top | 0.853333 ns | setup +12.2 ps SS, hold +10.6 ps FF | top-signoff-8 |
+| flat timing, both levels | no negative slack | func SS setup +13.7 ps, hold +30.5 ps; FF hold +9.2 ps, setup +206.1 ps; shift SS setup +611.0 ps | `make flat-timing` |
 | throughput | 38,000 cycles | 35,024 cycles | bench `workload` |
-| insertion, both levels | 595 ps | 481.8 ps SS, 289.7 ps FF | `make flat-clock` |
-| skew, whole domain | 100 ps | 23.8 ps SS, 25.0 ps FF | `make flat-clock` |
-| skew split (DR-12) | 40 / 20 / 20 ps | 13.5 / 5.7 / 12.8 ps SS, 12.5 / 12.9 / 11.3 ps FF | `make flat-clock` |
-| IR summed | 2% | 0.503% VDD, 0.654% VSS | `make ir-sum` |
-| IR split (plan) | 1.5% top, 0.5% partition | top 0.181% / 0.221%, partition 0.322% / 0.434% | `make ir-sum` |
-| partition outline | 11,250 um2 | 11,246 um2, utilization 54.3% (54.0% without spares) | band-signoff-6, `make reports` |
-| top outline | 118,000 um2 | 116,838 um2 | top-signoff-6 |
-| global route overflow | none | 0 gcell edges at both levels; top at seeds 1 to 7: 0, 0, 0, 0, 0, 0, 2 | flow logs, `make seeds-top` |
-| spare cells | 1% of placed cells, 40 um reach | 1.11% and 29.3 um partition, 1.35% and 37.1 um top (14 in use) | `make report-spares` |
-| spare leakage, SS | none | 2.56 uW a partition, 4.62 uW top (the 14 in use included), 0.43% of the design's | `make spare-leakage` |
+| insertion, both levels | 595 ps | 494.6 ps SS, 294.2 ps FF | `make flat-clock` |
+| skew, whole domain | 100 ps | 27.0 ps SS, 20.3 ps FF | `make flat-clock` |
+| skew split (DR-12) | 40 / 20 / 20 ps | 17.5 / 6.0 / 11.6 ps SS, 13.8 / 8.7 / 10.8 ps FF | `make flat-clock` |
+| SRAM clock pins | inside the skew budget | 474.3 to 492.3 ps SS, 274.9 to 287.9 ps FF (flops 467.6 to 494.6, 273.9 to 294.2) | `make flat-clock` |
+| IR summed | 2% | 0.342% VDD, 0.353% VSS | `make ir-sum` |
+| IR split (plan) | 1.5% top, 0.5% partition | top 0.106% / 0.129%, partition 0.236% / 0.224% | `make ir-sum` |
+| partition outline | 11,250 um2 | 11,246 um2, utilization 54.2% (53.8% without spares) | band-signoff-7, `make reports` |
+| top outline | 118,000 um2 | 116,838 um2 | top-signoff-8 |
+| global route overflow | none | 0 gcell edges at both levels; top at seeds 1 to 7: 0, 0, 0, 0, 0, 1, 0 | flow logs, `make seeds-top` |
+| spare cells | 1% of placed cells, 40 um reach | 1.12% and 30.0 um partition, 1.39% and 38.3 um top | `make report-spares` |
+| spare leakage, SS | none | 2.56 uW a partition, 4.60 uW top, 0.43% of the design's | `make spare-leakage` |
 | channels | 12 um | 10.37 to 10.80 um | `make reports` |
-| hold buffers | 10% of cell area | 5.46% partition, 3.14% top | `make reports` |
-| SLVT | 28% of cells | 4.4% partition, 6.0% top | `make reports` |
-| cells (corrected plan) | 16,700 / 20,100 / 192,000 placed | 16,685 / 20,132 / 195,701 placed | `make reports` |
+| hold buffers | 10% of cell area | 4.69% partition, 3.81% top | `make reports` |
+| SLVT | 28% of cells | 4.7% partition, 5.9% top | `make reports` |
+| cells (corrected plan) | 16,700 / 20,100 / 192,000 placed | 16,767 / 20,111 / 193,987 placed | `make reports` |
 
-Flat timing counts 293 unclocked registers: the unused spare flops (30 a
-partition, 53 at the top), whose clocks are tied low. Unless a row names
-another run, the figures are of the released layouts, release 1.3.
-
-How each figure came about, and what failed on the way, is in `runs/`
-(`runs/README.rst`, with one record a run).
+Flat timing counts 294 unclocked registers: the unused spare flops (30 a
+partition, 54 at the top), whose clocks are tied low. Unless a row names
+another run, the figures are of the layouts of release
+1.4 (band-route-6 and top-route-9, commit 3122351). How each figure came
+about, and what failed on the way, is in `runs/` (`runs/README.rst`, with
+one record a run).
 
 ## Build and test
 
@@ -179,34 +189,40 @@ with pytest runs the model's and the scripts' tests.
 
 ## Open work and known weaknesses
 
-* The top's global routes end two gcell edges over the derated capacity
-  (M4, real tracks free) at placement seed 7; seeds 1 to 6 end with none
-  (`runs/top_route_7.rst`). The seeds other than the flow's were judged at
-  global route only.
+* Every power figure rests on the kit's typical-only SRAM views, which
+  charge a fixed energy an edge at the clock pins and book it with the
+  fixed 10 mW allowance as macro power. The recovery is therefore an
+  estimate of the same kind as the figure before it (`runs/power_1.rst`).
+* The top's setup at SS fell from +24.1 ps (top-signoff-7, top-route-8) to
+  +12.2 ps (top-signoff-8) when the port registers were held before the
+  first placement, so that the scan chains are stitched where they stand.
+  The worst path is an ingress input (`ig_valid`); the placement moved
+  with the scan nets and no direct link was traced. The same change added
+  368 hold buffers on the shorter scan links (`runs/top_route_8.rst`).
+* The top's global route ends one M4 edge over at placement seed 6; seeds
+  other than the flow's were judged at global route only.
+* The partition's flops spread 17.5 ps at SS (12.6 ps in release 1.3). The
+  SRAM clock step scores each try against one other load of the tap net
+  only, and the latest flops (`u_ro_port.data_q`, behind their own gate)
+  were not traced further (`runs/band_route_6.rst`).
 * The flow's own final report of the top times each corner in a session
   of its own. On `ig_ready` it reads less hold at FF than sign-off does: its
   timer counts the output's -D from its reference register's late clock
   arrival, OpenSTA from the early one (`runs/flow_reports.rst`).
-* The spare cells are LVT only, so a clone of an SLVT gate is slower: the
-  partition's trial lost 46.5 ps of setup on the moved load, still with
-  +28.0 ps left (`runs/eco_trials.rst`). Release 1.3's read data bit 4 lost
-  126 ps of flat setup through its spares and keeps +46.4 ps. No functional
-  change on the partition has been made.
+* The spare cells are LVT only, so a clone of an SLVT gate is slower
+  (`runs/eco_trials.rst`).
 * The project's flat timing reads the flow's extraction, which holds about
-  10% more capacitance than sign-off's own: on the top's worst path it reads
-  +18.5 ps against sign-off's +27.7 ps, and equals it with sign-off's SPEF
-  (`runs/flat_correlation.rst`). In a flat session the constraints' mean
-  port-register arrival also takes in the partitions' registers, which
-  moves input-port budgets by about 3.7 ps; this was left as it is.
-* The bench's same-cycle trials of `STATUS.result_overrun` rest on the
-  publish following its frame at a fixed distance when nothing else
-  computes, which the interface does not state, and start at an offset
-  measured on this RTL (36,380 core cycles). A W1C of bit 4 is tried in the
-  publish cycle only. No drawn mutant fell in the new logic; copies of the
-  RTL without the in-time term fail the run `overrun`.
-* The top's four mutant survivors in top-signoff-6 (18, 93, 97, 99) have no
-  killing test; mutant 11 of release 1.2 is now proved to change no output. No stimulus that the specification allows reaches them in a
-  bench run; `doc/verification.rst` gives the argument for each.
-* Figures that rest on the SRAMs' typical-only views, derated by 10%, are
-  estimates. DRC runs on the windows that sign-off draws, not on the whole
-  die. `doc/integration.rst` lists the other weaknesses.
+  10% more capacitance than sign-off's own (`runs/flat_correlation.rst`).
+* The bench's same-cycle trials of `STATUS.result_overrun` start at an
+  offset measured on release 1.3's RTL (36,380 core cycles). `make
+  sim-overrun-check` shows, outside the locked bench, that on the present
+  RTL the first trial still writes in the publish cycle; a W1C of bit 4 is
+  tried in the publish cycle only.
+* The top's mutant survivors in top-signoff-8 are 11, 18, 93, 97 and 99.
+  Mutant 11 (the value of `u_regs.band_error_q`'s reset branch stuck at 0)
+  was proved to change no output in top-signoff-6; this run did not prove
+  it. The other four have no killing test; no
+  stimulus that the specification allows reaches them in a bench run
+  (`doc/verification.rst`).
+* DRC runs on the windows that sign-off draws, not on the whole die.
+  `doc/integration.rst` lists the other weaknesses.
