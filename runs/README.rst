@@ -28,6 +28,9 @@ top-route-7. band-route-6 and top-route-8 are the first layouts of release
 1.4, with the SRAM clock gates; the power figures of their sign-off runs
 are in ``power_1.rst``. top-route-9 is top-route-8 placed again so that the
 scan chains are stitched where the port registers stand.
+band-release-1.4 and top-release-1.4 are the release build of commit
+3ebc3d9 from a fresh clone, with ``--release``: the layouts came back as
+those of band-route-6 and top-route-9.
 
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
 run                       level    stage reached            WNS (ps)  TNS (ps)  hold (ps) overflow   DRC   area (um2)     record
@@ -78,4 +81,6 @@ top-signoff-7             lpm_top  SIGNOFF PASS             +24.1     0         
 top-route-9               lpm_top  routed, GDS              +13.7     0         +11.1     0          0     4,436.0 cells  ``top_route_8.rst``
 top-signoff-8             lpm_top  SIGNOFF PASS, 1.4        +12.2     0         +10.6     0          0     116,837.7 die  ``signoff/lpm_top.txt``
 eco-trial-top-3           lpm_top  ECO trial, frozen subset +12.2     0         +10.6     n/a        0     n/a            ``eco_trials.rst``
+band-release-1.4          lpm_band SIGNOFF PASS, release    +35.4     0         +9.1      0          0     11,246.0 die   ``signoff/lpm_band_release.txt``
+top-release-1.4           lpm_top  SIGNOFF PASS, release    +12.2     0         +10.6     0          0     116,837.7 die  ``signoff/lpm_top_release.txt``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================

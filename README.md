@@ -32,7 +32,14 @@ throughput.
   1.3), setup +12.2 ps SS (`ig_valid` to `u_ingress.idle_count_q[1]`), hold
   +10.6 ps FF, IR of the top alone 0.654% / 0.628%, die 116,838 um2,
   mutants 28/30 and 17/20, coverage 98.95% lines.
-* RELEASE_RUN_LINE
+* **Release 1.4** is commit 3ebc3d9: from a fresh clone, `make signoff
+  SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release` ran 2026-12-24 22:45:22 to
+  2026-12-25 00:04:49 UTC (79 minutes) and ended with exit 0: `SIGNOFF PASS
+  lpm_band: 31 passed` and `SIGNOFF PASS lpm_top: 32 passed` with the
+  release bars (`lock`, `rebuilt`, `record` and the power goals included),
+  every own check passing and 22 hand-off views (`doc/release_notes.rst`).
+  Both levels' final DEF and netlist have the checksums of the builds that
+  band-signoff-7 and top-signoff-8 judged.
 * **SRAM clock gates**: the flow's SRAM clock step hangs each gate one to
   three levels above the nearest leaf driver, with a buffer at the pin,
   balanced to the flops' mean at SS (`runs/band_route_6.rst`). The SRAM
@@ -47,8 +54,10 @@ throughput.
   seed; the top's seeds 1 to 7 end with 0, 0, 0, 0, 0, 1, 0 edges over
   (`runs/top_route_8.rst`).
 * **ECO stage** on the new base: the partition's trial `band_nand2_clone`
-  passes the frozen subset, 0 cells changed (`runs/eco_trials.rst`).
-  ECO_TOP_LINE
+  passes the frozen subset, 0 cells changed, 5 nets rerouted, and the
+  top's `top_inv_clone` likewise, 0 cells changed, 4 nets rerouted, the
+  moved load keeping +275.5 ps of setup (eco-trial-band-3 and
+  eco-trial-top-3, `runs/eco_trials.rst`).
 * The pending list is empty. Every power figure is an estimate on the
   SRAMs' typical-only views.
 
@@ -107,6 +116,14 @@ Sign-off's `record` check compares each run's main figures with
 `runs/signoff.csv` (within 2%), so this rebuild also checks that the
 committed figures come back.
 
+**Release 1.4** is commit 3ebc3d9 (`doc/release_notes.rst`). From a fresh
+clone of it beside the locked limits, `make signoff SIGNOFF_JOBS=10
+SIGNOFF_FLAGS=--release` ran 2026-12-24 22:45:22 to 2026-12-25 00:04:49 UTC
+(79 minutes) and ended with exit 0, both levels SIGNOFF PASS with the
+release bars, every own check passing, and `make handoff` writing its
+manifest of 22 views (excerpts in `runs/signoff/*_release.txt`, views in
+`doc/release_views.inc`).
+
 **Release 1.3** is commit 109d95a (`doc/release_notes.rst`). From a fresh
 clone of it beside the locked limits, `make signoff SIGNOFF_JOBS=7
 SIGNOFF_FLAGS=--release` ran 2026-12-24 15:38:57 to 17:16:13 UTC (97 minutes,
@@ -114,8 +131,8 @@ beside a `--record` run of the top) and ended with exit 0: `SIGNOFF PASS
 lpm_band: 31 passed` and `SIGNOFF PASS lpm_top: 33 passed` with the release
 bars, `lock`, `rebuilt`, `record` and `frozen` included, every own check
 passing, and `make handoff` writing its manifest of 22 views (excerpts in
-`runs/signoff/*_release.txt`, views in `doc/release_views.inc`). The
-rebuilt base passed its checksum check, and the released top's DEF and
+`runs/signoff/*_release.txt` before release 1.4, views in
+`doc/release_views_1_3.inc`). The rebuilt base passed its checksum check, and the released top's DEF and
 netlist have the SHA-256 of the build that top-signoff-6 judged.
 
 Release 1.3 is rebuilt from its commit 109d95a: `make signoff` in a
@@ -149,8 +166,9 @@ Other targets: `make vectors` (bench vectors from the model), `make sim-long`
 (full scale at `AVG_LOG2 = 8`, 256 snapshots, about six minutes),
 `make back-end-band`, `make place-top`, `make reports`, `make report-spares`,
 `make spare-leakage`, `make images-spares`, `make -j3 seeds-top` (the top's
-global routes at placement seeds 1 to 7) and `make through-slack`
-(slack through named pins).
+global routes at placement seeds 1 to 7), `make through-slack`
+(slack through named pins) and `make sram-gate-slack` (the SRAM clock
+gates' enables at SS and FF).
 
 Metal-only changes after the freeze: `make eco-band ECO=NAME` or `make
 eco-top ECO=NAME` applies `eco/NAME/change.tcl` to the level's signed-off
