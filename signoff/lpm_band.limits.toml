@@ -15,9 +15,9 @@ top_supply_layer = "M6"
 macro_mw = { fakeram7_64x256 = 2.0, fakeram7_128x64 = 2.0, fakeregfile_128x64 = 3.0 }   # IR analysis: 2 mW single-port, 3 mW 1R1W
 
 [[timing.clock]]
-name = "clk_core"                  # core clock 1.171875 GHz, SS 0.63 V 100 C, 5% OCV
-modes = ["func"]
-period_ns = 0.853333
+name = "clk_core"                  # speed grade 1.25 GHz (160 GS/s over 128 samples a cycle; the base grade is
+modes = ["func"]                   # 1.171875 GHz, 0.853333 ns), SS 0.63 V 100 C, 5% OCV
+period_ns = 0.800
 uncertainty_ns = [0.010, 0.025]    # hold 10 ps, setup 25 ps
 
 [[timing.clock]]

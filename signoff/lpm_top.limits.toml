@@ -12,12 +12,12 @@ top_layer = "M7"                   # top signals M1 to M7
 top_supply_layer = "M9"            # M8 and M9 for power
 
 [timing]
-max_delay_ns = 0.853               # longest bound on a crossing or an asynchronous input: one core period
+max_delay_ns = 0.800               # longest bound on a crossing or an asynchronous input: one core period
 
 [[timing.clock]]
-name = "clk_core"                  # core clock 1.171875 GHz, SS 0.63 V 100 C, 5% OCV
-modes = ["func"]
-period_ns = 0.853333
+name = "clk_core"                  # speed grade 1.25 GHz (160 GS/s over 128 samples a cycle; the base grade is
+modes = ["func"]                   # 1.171875 GHz, 0.853333 ns), SS 0.63 V 100 C, 5% OCV
+period_ns = 0.800
 uncertainty_ns = [0.010, 0.025]    # hold 10 ps, setup 25 ps
 
 [[timing.clock]]
