@@ -1,0 +1,66 @@
+# Lock-step tests (tests/lockstep): release 1.4's copy of a unit and the
+# present one on the same random stimulus, outputs compared every cycle
+#
+# Each folder tests/lockstep/UNIT holds the bench lockstep_tb.sv (top module
+# lockstep_tb), the released copy of the unit (UNIT_r14.sv, written by
+# scripts/lockstep/released_unit.py) and files.txt, the RTL files of the
+# present unit, one a line. A run passes when its last line is LOCKSTEP PASS.
+# lockstep-late builds each bench with LOCKSTEP_LATE defined, which delays the
+# present unit's outputs by one cycle, and passes only when every such run
+# fails: the comparison is seen to catch a unit one cycle late.
+
+LOCKSTEP_DIR ?= $(BUILD)/lockstep
+LOCKSTEP_UNITS := $(sort $(patsubst tests/lockstep/%/lockstep_tb.sv,%,$(wildcard tests/lockstep/*/lockstep_tb.sv)))
+LOCKSTEP_SEEDS := 1 2 3
+LOCKSTEP_CYCLES ?= 200000
+LOCKSTEP_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 3
+
+LOCKSTEP_COMMON := rtl/common/lpm_pkg.sv $(filter-out rtl/common/lpm_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+lockstep_files = $(LOCKSTEP_COMMON) $(shell cat tests/lockstep/$(1)/files.txt) tests/lockstep/$(1)/$(1)_r14.sv \
+  tests/lockstep/$(1)/lockstep_tb.sv
+
+.PHONY: lockstep lockstep-late
+
+# one build a unit and variant: UNIT, folder, extra flags
+define lockstep_build
+$(LOCKSTEP_DIR)/$(2)/simv: $(call lockstep_files,$(1))
+	mkdir -p $$(@D)
+	$$(VERILATOR) $$(LOCKSTEP_FLAGS) $(3) --top-module lockstep_tb --Mdir $$(@D) -o simv \
+	  $(call lockstep_files,$(1)) > $$(@D).build.log 2>&1 || { tail -n 20 $$(@D).build.log; exit 1; }
+endef
+
+$(foreach unit,$(LOCKSTEP_UNITS),$(eval $(call lockstep_build,$(unit),$(unit),)))
+$(foreach unit,$(LOCKSTEP_UNITS),$(eval $(call lockstep_build,$(unit),late_$(unit),-DLOCKSTEP_LATE)))
+
+# every unit at every seed must pass
+lockstep: $(foreach unit,$(LOCKSTEP_UNITS),$(LOCKSTEP_DIR)/$(unit)/simv)
+	@test -n "$(LOCKSTEP_UNITS)" || { echo "lockstep: no unit under tests/lockstep"; exit 1; }
+	@failed=0; \
+	for unit in $(LOCKSTEP_UNITS); do \
+	  for seed in $(LOCKSTEP_SEEDS); do \
+	    log=$(LOCKSTEP_DIR)/$$unit/seed_$$seed.log; \
+	    $(LOCKSTEP_DIR)/$$unit/simv +seed=$$seed +cycles=$(LOCKSTEP_CYCLES) > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    if [ "$$last" = "LOCKSTEP PASS" ] && ! grep -q -e 'LOCKSTEP FAIL' -e '%Error' $$log; then \
+	      echo "lockstep $$unit seed $$seed: pass"; \
+	    else \
+	      echo "lockstep $$unit seed $$seed: FAIL, see $$log"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
+
+# every unit one cycle late must fail at seed 1
+lockstep-late: $(foreach unit,$(LOCKSTEP_UNITS),$(LOCKSTEP_DIR)/late_$(unit)/simv)
+	@test -n "$(LOCKSTEP_UNITS)" || { echo "lockstep-late: no unit under tests/lockstep"; exit 1; }
+	@failed=0; \
+	for unit in $(LOCKSTEP_UNITS); do \
+	  log=$(LOCKSTEP_DIR)/late_$$unit/seed_1.log; \
+	  $(LOCKSTEP_DIR)/late_$$unit/simv +seed=1 +cycles=$(LOCKSTEP_CYCLES) > $$log 2>&1; \
+	  if grep -q '^LOCKSTEP FAIL' $$log && ! grep -qx 'LOCKSTEP PASS' $$log; then \
+	    echo "lockstep-late $$unit: fails as it must"; \
+	  else \
+	    echo "lockstep-late $$unit: PASSED one cycle late, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
