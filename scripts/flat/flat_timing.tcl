@@ -65,6 +65,20 @@ proc worst_path { side instances top } {
     [flat_level $end_name $instances $top] $start_name $end_name]
 }
 
+# Every endpoint with negative slack, worst path each, in the same form
+proc failing_paths { side instances top } {
+  set found {}
+  set ends [find_timing_paths -path_delay $side -sort_by_slack -slack_max 0.0 \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  foreach end $ends {
+    set start_name [get_full_name [get_property $end startpoint]]
+    set end_name [get_full_name [get_property $end endpoint]]
+    lappend found [list [get_property $end slack] [flat_level $start_name $instances $top] \
+      [flat_level $end_name $instances $top] $start_name $end_name]
+  }
+  return $found
+}
+
 # Register clock pins that no clock reaches; their paths are not timed.
 proc unclocked_registers { } {
   set count 0
@@ -114,6 +128,9 @@ foreach side {max min} {
   }
   foreach path [cross_level_paths $queries $side $path_count $instances $top] {
     lappend paths [path_line path $side $path]
+  }
+  foreach path [failing_paths $side $instances $top] {
+    lappend paths [path_line failing $side $path]
   }
 }
 

@@ -19,6 +19,8 @@ def read_session(path):
         fields = line.split("\t")
         if fields[0] in ("path", "worst"):
             paths.append(fields)
+        elif fields[0] == "failing":
+            continue  # every failing endpoint, for scripts/flat/endpoint_classes.py
         elif len(fields) == 2:
             figures[fields[0]] = fields[1]
     missing = [key for key in FIGURE_KEYS if key not in figures]
