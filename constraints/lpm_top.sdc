@@ -1,6 +1,8 @@
 # lpm_top in mode func (units ps and fF). doc/constraints.rst derives the budgets and exceptions.
 
-set core_period 853.333
+# One core period, design.json's clk_core period_ns in ps; the port shares and
+# the crossings' bounds follow it (tests/checks/test_core_period.py holds the two equal).
+set core_period 800.0
 set mgmt_period 5000.0
 
 # Clocks
@@ -121,7 +123,7 @@ set_output_delay {*}$mgmt -min 0 [get_ports {scan_out[8]}]
 set request_launch [get_cells {u_mgmt_if.req_flag_q* u_mgmt_if.hold_we_q* u_mgmt_if.hold_addr_q* u_mgmt_if.hold_wdata_q*}]
 set request_capture [get_cells {u_regs.u_req_sync.meta_q* u_regs.acc_we_q* u_regs.acc_addr_q* u_regs.acc_wdata_q*}]
 # The request flag enters a two-flop synchronizer, and the held request is copied only after the flag has crossed. Bound each path to one core period.
-set_max_delay 853 -ignore_clock_latency -from $request_launch -to $request_capture
+set_max_delay $core_period -ignore_clock_latency -from $request_launch -to $request_capture
 # The same paths have no hold check: the clocks keep no phase, and the held request is stable while it is copied.
 set_false_path -hold -from $request_launch -to $request_capture
 
@@ -129,13 +131,13 @@ set_false_path -hold -from $request_launch -to $request_capture
 set answer_launch [get_cells {u_regs.ack_flag_q* u_regs.alive_q* u_regs.rdata_q*}]
 set answer_capture [get_cells {u_mgmt_if.u_ack_sync.meta_q* u_mgmt_if.u_ready_sync.meta_q* u_mgmt_if.rdata_q*}]
 # The acknowledge and ready flags enter two-flop synchronizers, and the held read data is sampled only after the acknowledge has crossed. Bound each path to one core period.
-set_max_delay 853 -ignore_clock_latency -from $answer_launch -to $answer_capture
+set_max_delay $core_period -ignore_clock_latency -from $answer_launch -to $answer_capture
 # The same paths have no hold check: the clocks keep no phase, and the read data is stable while it is sampled.
 set_false_path -hold -from $answer_launch -to $answer_capture
 
 # Reset pin
 set reset_capture [get_cells {u_rst_sync.u_core_sync.* u_rst_sync.u_mgmt_sync.*}]
 # rst_n is asynchronous at the pin and clears only the two reset synchronizers. Bound its recovery paths to one core period.
-set_max_delay 853 -ignore_clock_latency -from [get_ports rst_n] -to $reset_capture
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_capture
 # Removal is not checked: the synchronizers release on their own clock edges, two flops after the pin.
 set_false_path -hold -from [get_ports rst_n] -to $reset_capture

@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.853333,
-      "target_ns": 0.853333
+      "period_ns": 0.8,
+      "target_ns": 0.8
     }
   ],
   "reset": {

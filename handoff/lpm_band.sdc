@@ -1,10 +1,12 @@
 # Copy of constraints/lpm_band.sdc in the hand-off, made by mk/handoff.mk; do not edit.
 # lpm_band in mode func (units ps and fF). doc/constraints.rst derives the budgets.
 
-set period 853.333
+# One core period, design.json's clk_core period_ns in ps; every figure that is
+# a share of it follows it (tests/checks/test_core_period.py holds the two equal).
+set core_period 800.0
 
 # clk_core
-create_clock -name clk_core -period $period [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
@@ -37,28 +39,28 @@ set cross_level_hold -35
 
 # Broadcast, crossbar input, commands and reset
 set near_inputs [get_ports {bc_valid bc_addr* bc_data* xi_valid xi_data* sq_go sq_round* sq_half rst_n}]
-set_input_delay {*}$core -max [expr {0.40 * $period}] $near_inputs
+set_input_delay {*}$core -max [expr {0.40 * $core_period}] $near_inputs
 set_input_delay {*}$core -min $cross_level_hold $near_inputs
 
 # Readout requests
 set readout_inputs [get_ports {ro_en ro_addr*}]
-set_input_delay {*}$core -max [expr {0.50 * $period}] $readout_inputs
+set_input_delay {*}$core -max [expr {0.50 * $core_period}] $readout_inputs
 set_input_delay {*}$core -min $cross_level_hold $readout_inputs
 
 # Crossbar output and readout data
 set spine_outputs [get_ports {xo_valid xo_data* ro_valid ro_data*}]
-set_output_delay {*}$core -max [expr {0.65 * $period}] $spine_outputs
+set_output_delay {*}$core -max [expr {0.65 * $core_period}] $spine_outputs
 set_output_delay {*}$core -min $cross_level_hold $spine_outputs
 
 # Round status
 set status_outputs [get_ports {sq_done sq_err}]
-set_output_delay {*}$core -max [expr {0.60 * $period}] $status_outputs
+set_output_delay {*}$core -max [expr {0.60 * $core_period}] $status_outputs
 set_output_delay {*}$core -min $cross_level_hold $status_outputs
 
 # Scan chain
 # The chain ends cross the spine to the top's south pins, up to 240 um away, so
 # the top keeps half the period for them.
-set_input_delay {*}$core -max [expr {0.50 * $period}] [get_ports scan_in]
+set_input_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports scan_in]
 set_input_delay {*}$core -min $cross_level_hold [get_ports scan_in]
-set_output_delay {*}$core -max [expr {0.50 * $period}] [get_ports scan_out]
+set_output_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports scan_out]
 set_output_delay {*}$core -min $cross_level_hold [get_ports scan_out]

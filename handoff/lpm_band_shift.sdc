@@ -1,10 +1,10 @@
 # Copy of constraints/lpm_band_shift.sdc in the hand-off, made by mk/handoff.mk; do not edit.
 # lpm_band in mode shift (units ps and fF): scan shift at 100 MHz, scan_en timed as an input.
 
-set period 10000.0
+set shift_period 10000.0
 
 # clk_core
-create_clock -name clk_core -period $period [get_ports clk_core]
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
@@ -30,7 +30,7 @@ set_timing_derate -late 1.10 -cell_check $sram_cells
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set cross_level_hold -35
-set tester_share [expr {0.30 * $period}]
+set tester_share [expr {0.30 * $shift_period}]
 
 set inputs [get_ports {rst_n bc_valid bc_addr* bc_data* xi_valid xi_data* sq_go sq_round* sq_half ro_en ro_addr* scan_en scan_in}]
 set_input_delay {*}$core -max $tester_share $inputs

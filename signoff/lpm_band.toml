@@ -36,6 +36,8 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 # Port budgets: the top's share of the period (doc/constraints.rst). The -min
 # of -35 ps is the hold margin for the tree that the levels do not share.
+# The -max are the shares of clk_core's 0.800 ns, written in ns: an entry
+# cannot take the share (input_pct, output_pct) beside the hold bound in ns.
 [[timing.port]]
 name = ["clk_core"]
 modes = ["func"]
@@ -44,25 +46,25 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = ["bc_*", "xi_*", "sq_go", "sq_round*", "sq_half", "rst_n"]
 modes = ["func"]
-input_ns = [-0.035, 0.341]
+input_ns = [-0.035, 0.320]         # 40% of the period
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["ro_en", "ro_addr*"]
 modes = ["func"]
-input_ns = [-0.035, 0.426]
+input_ns = [-0.035, 0.400]         # 50% of the period
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["xo_*", "ro_valid", "ro_data*"]
 modes = ["func"]
-output_ns = [-0.035, 0.554]
+output_ns = [-0.035, 0.520]        # 65% of the period
 load_ff = 10
 
 [[timing.port]]
 name = ["sq_done", "sq_err"]
 modes = ["func"]
-output_ns = [-0.035, 0.512]
+output_ns = [-0.035, 0.480]        # 60% of the period
 load_ff = 10
 
 [[timing.port]]
