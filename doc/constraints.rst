@@ -8,14 +8,42 @@ They are written in ps and fF, the units of the ASAP7 libraries.
 ============ ====== ==================================== ================================
 level        mode   file                                 clocks (ps)
 ============ ====== ==================================== ================================
-``lpm_top``  func   ``constraints/lpm_top.sdc``          clk_core 853.333, clk_mgmt 5000
+``lpm_top``  func   ``constraints/lpm_top.sdc``          clk_core 800, clk_mgmt 5000
 ``lpm_top``  shift  ``constraints/lpm_top_shift.sdc``    both 10000
-``lpm_band`` func   ``constraints/lpm_band.sdc``         clk_core 853.333
+``lpm_band`` func   ``constraints/lpm_band.sdc``         clk_core 800
 ``lpm_band`` shift  ``constraints/lpm_band_shift.sdc``   clk_core 10000
 ============ ====== ==================================== ================================
 
 In func, ``scan_en`` is held at 0 by case analysis. In shift it is free and
 timed as an input, against both clocks at the top.
+
+One core period
+===============
+
+The core period is 800 ps (speed grade 1.25 GHz). Each SDC that needs it
+sets ``core_period`` once, at its top, and every figure that is one period
+or a share of it is written from that variable: the func clock
+``clk_core``, the partition's port shares, the top's scan shares and the six
+``set_max_delay`` bounds of the register crossing and ``rst_n``. The shift
+SDCs time their clocks at ``shift_period`` (10000 ps); the top's shift SDC
+still sets ``core_period`` for its crossing bounds, since the limits'
+``max_delay_ns`` (0.800 ns) binds every mode.
+
+The figure is not taken from a file that all SDCs source. An SDC is read
+from several folders: by synthesis with its own source folder, by the flow
+from a copy under ``build/``, written out again by the flow after the clock
+tree, by sign-off from the project's root, and by the chip from the
+hand-off. A relative ``source`` would resolve differently in each, and the
+hand-off would need one more file. Each SDC therefore stands alone, and
+``tests/checks/test_core_period.py`` (``make checks-test``) holds the copies
+equal: it fails when an SDC of either sign-off configuration, or its
+hand-off copy, sets ``core_period`` to anything but the design file's
+``clk_core`` ``period_ns``, creates the func ``clk_core`` from another
+figure, or bounds a ``set_max_delay`` by anything but ``$core_period``. It
+also fails when a partition budget of ``signoff/lpm_band.toml`` or
+``signoff/lpm_band_eco.toml`` is not its stated share of that period, or
+that share is not one of ``lpm_band.sdc``. Its own cases make copies with
+the base grade's figures and require each to fail.
 
 Common settings
 ===============
@@ -118,22 +146,24 @@ sits at the partition's tap, beside its pins, the top needs little. Where the
 signal crosses the spine to a register at its centre or at another tap, the
 top needs most of the period.
 
+At the 800 ps period:
+
 ==================================== ==== ================================================ ===== ======= =========
 ports                                dir  top side                                         share top ps  band ps
 ==================================== ==== ================================================ ===== ======= =========
-``bc_valid bc_addr bc_data``         in   E2 tap register beside the pins                  40%   341.3   487.0
-``xi_valid xi_data``                 in   rotator register at the destination tap          40%   341.3   487.0
-``sq_go sq_round sq_half``           in   per-partition command register                   40%   341.3   487.0
-``rst_n``                            in   per-partition reset pipeline register            40%   341.3   487.0
-``ro_en ro_addr``                    in   readout request registers at the spine centre    50%   426.7   401.7
-``xo_valid xo_data``                 out  256-bit source bus, 8:1 mux, rotator register    65%   554.7   273.6
-``ro_valid ro_data``                 out  8-way OR at the spine centre, readout register   65%   554.7   273.6
-``sq_done sq_err``                   out  barrier register at the spine centre             60%   512.0   316.3
-``scan_in``, ``scan_out``            both chain neighbour at the top, south pins           50%   426.7   401.7
+``bc_valid bc_addr bc_data``         in   E2 tap register beside the pins                  40%   320.0   455.0
+``xi_valid xi_data``                 in   rotator register at the destination tap          40%   320.0   455.0
+``sq_go sq_round sq_half``           in   per-partition command register                   40%   320.0   455.0
+``rst_n``                            in   per-partition reset pipeline register            40%   320.0   455.0
+``ro_en ro_addr``                    in   readout request registers at the spine centre    50%   400.0   375.0
+``xo_valid xo_data``                 out  256-bit source bus, 8:1 mux, rotator register    65%   520.0   255.0
+``ro_valid ro_data``                 out  8-way OR at the spine centre, readout register   65%   520.0   255.0
+``sq_done sq_err``                   out  barrier register at the spine centre             60%   480.0   295.0
+``scan_in``, ``scan_out``            both chain neighbour at the top, south pins           50%   400.0   375.0
 ==================================== ==== ================================================ ===== ======= =========
 
 The partition's side of an output is its register's clock-to-output and the
-route to the pin, so 273 ps is ample. The side of an input includes the
+route to the pin, the smallest of the sides (255 ps). The side of an input includes the
 fan-out inside the partition, which is largest for ``rst_n`` (every flop) and
 ``bc_data`` (256 bits to the input register).
 
@@ -145,8 +175,16 @@ partition port therefore has a ``-min`` of -35 ps, in both modes. The 10 ps of
 hold uncertainty is already in the clock's uncertainty and is not added again.
 
 In shift, every partition port gets 30% of the 10 ns period and the same
--35 ps for hold. The sign-off configuration ``signoff/lpm_band.toml`` states
-these figures, so that sign-off holds the SDC to them.
+-35 ps for hold. The sign-off configurations ``signoff/lpm_band.toml`` and
+``signoff/lpm_band_eco.toml`` state these figures, so that sign-off holds the
+SDC to them. The func budgets are written there in ns (0.320, 0.400, 0.520
+and 0.480 ns), each with its share in a comment: sign-off takes a budget as
+a share (``input_pct``, ``output_pct``) only in place of both ns figures:
+its sdc check stopped on an entry that gave the share beside the -35 ps hold
+bound in ns (``input_pct takes two numbers, [min, max], in place of
+input_ns``; run period-pct-trial). The scan ports, whose configured hold
+bound is 0 (the SDC's -35 ps lies below it), keep their share as
+``input_pct`` and ``output_pct`` of 50%.
 
 Scan ports
 ==========
@@ -168,8 +206,9 @@ Each exception sits in the SDC with its reason in a comment right above it.
 
 * ``set_case_analysis 0 scan_en`` in func. Functional mode holds scan shift
   off, and with it the clock gates' test enable.
-* The register crossing, both directions. ``set_max_delay 853
-  -ignore_clock_latency`` bounds each path to one core period, and
+* The register crossing, both directions. ``set_max_delay $core_period
+  -ignore_clock_latency`` bounds each path to one core period (800 ps, in
+  both modes), and
   ``set_false_path -hold`` removes the hold check on the same paths. The paths
   are named by their registers:
 

@@ -34,10 +34,12 @@ crossbar, the sequencer, the readout and the registers in a spine between
 two rows of four partitions. The partitions ``u_band0`` to ``u_band7`` are
 copies of one hardened block, ``lpm_band``, with four SRAMs each.
 
-The core runs on ``clk_core`` at 1.171875 GHz (0.853333 ns). The register
-port runs on ``clk_mgmt`` at 200 MHz, asynchronous to the core. Signals
-route on M1 to M7. M8 and M9 carry only the supply, as a mesh fed from a
-bump array on M9. The macro has 365 signal and clock pins.
+The core runs on ``clk_core`` at 1.25 GHz (0.800 ns); the layouts of
+release 1.4, whose figures the tables give, were signed off at 1.171875 GHz
+(0.853333 ns). The register port runs on ``clk_mgmt`` at 200 MHz,
+asynchronous to the core. Signals route on M1 to M7. M8 and M9 carry only
+the supply, as a mesh fed from a bump array on M9. The macro has 365 signal
+and clock pins.
 
 =============================== ================================= ===================
 item                            value                             run

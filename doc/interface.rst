@@ -16,7 +16,7 @@ Ports
 =============== ===== ===== ======================================================
 port            dir   width meaning
 =============== ===== ===== ======================================================
-clk_core        in    1     core clock, 1.171875 GHz
+clk_core        in    1     core clock, 1.25 GHz (0.800 ns)
 clk_mgmt        in    1     register port clock, 200 MHz
 rst_n           in    1     reset, active low, asynchronous at the pin
 ig_valid        in    1     ingress beat valid

@@ -2,7 +2,11 @@
 
 SIM_DIR ?= $(BUILD)/sim
 SIM_THREADS ?= 3
-SIM_PERIOD_NS := 0.853333
+# clk_core's period in ns, read from design.json, as sign-off runs the bench
+SIM_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"))')
+ifeq ($(SIM_PERIOD_NS),)
+$(error mk/sim.mk: no clk_core period_ns in design.json)
+endif
 VERILATOR ?= verilator
 
 SIM_RTL_COMMON := rtl/common/lpm_pkg.sv $(filter-out rtl/common/lpm_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))

@@ -27,6 +27,8 @@ SCAN_TOP_ORDER ?= $(BUILD)/lpm_top/scan_chains.txt
 SCAN_CAPTURE_PLUSARGS ?=
 # Files that replace the RTL files of the same name in the reset check
 XPROP_PATCHED ?=
+# The reset check's clk_core period: design.json's, as mk/sim.mk reads it
+XPROP_PLUSARGS ?= +period_ns=$(SIM_PERIOD_NS)
 
 SCAN_BAND_RUN := $(VERIFY_BUILD)/scan_band
 SCAN_TOP_RUN := $(VERIFY_BUILD)/scan_top
@@ -194,12 +196,12 @@ scan-capture-band:
 xprop-top:
 	@$(call verify_fresh,$(XPROP_TOP_RUN))
 	@failed=0; \
-	printf '%s\n' $(XPROP_RTL_FILES) tests/xprop/xprop_top_tb.sv > $(XPROP_TOP_RUN)/rtl.f; \
+	printf '%s\n' $(XPROP_RTL_FILES) tests/xprop/xprop_top_tb.sv $(XPROP_PLUSARGS) > $(XPROP_TOP_RUN)/rtl.f; \
 	$(call verify_bench,$(XPROP_TOP_RUN),$(XPROP_TOP_RUN)/rtl.f,xprop_top_tb,rtl) || failed=1; \
 	if [ -s $(SCAN_BAND_NETLIST) ]; then \
 	  $(call verify_cells,$(XPROP_TOP_RUN)); \
 	  { cat $(XPROP_TOP_RUN)/cells.f; printf '%s\n' $(XPROP_NETLIST_FILES) $(SCAN_BAND_NETLIST) \
-	    tests/xprop/xprop_top_tb.sv; } > $(XPROP_TOP_RUN)/netlist.f; \
+	    tests/xprop/xprop_top_tb.sv $(XPROP_PLUSARGS); } > $(XPROP_TOP_RUN)/netlist.f; \
 	  $(call verify_bench,$(XPROP_TOP_RUN),$(XPROP_TOP_RUN)/netlist.f,xprop_top_tb,netlist) || failed=1; \
 	else \
 	  echo "netlist: FAIL, $(SCAN_BAND_NETLIST) is missing; make back-end-band makes it"; \

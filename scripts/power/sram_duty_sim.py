@@ -4,10 +4,14 @@
 The sources are a tree with rtl/{common,band,top}/*.sv and tb/ (bench, models,
 vectors), such as release 1.3's patched copy. The run is started in OUT with a
 link tb -> SRC/tb, so that the bench finds tb/vectors and nothing is written
-into SRC. Exit 1 when the build fails or the run does not end in BENCH PASS.
+into SRC. clk_core runs at the clk_core period_ns of --design (the project's
+design.json by default), as sign-off runs the bench. Exit 1 when the build
+fails, the design file gives no clk_core period, or the run does not end in
+BENCH PASS.
 """
 
 import argparse
+import json
 import os
 import subprocess
 import sys
@@ -15,8 +19,20 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 COUNTER = [HERE / "sram_duty_count.sv", HERE / "sram_duty_bind.sv"]
-PERIOD_NS = "0.853333"
+DESIGN = HERE.parents[1] / "design.json"
 BENCH = {"band": "lpm_band_tb", "top": "lpm_top_tb"}
+
+
+def core_period_ns(design: Path) -> float:
+    """clk_core's period_ns in the design file."""
+    try:
+        clocks = json.loads(design.read_text())["clocks"]
+        periods = [clock["period_ns"] for clock in clocks if clock["port"] == "clk_core"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"sram_duty_sim: no clocks in {design}: {error}")
+    if len(periods) != 1 or not periods[0] > 0:
+        sys.exit(f"sram_duty_sim: {design} gives no single clk_core period_ns")
+    return periods[0]
 
 
 def sources(src: Path, level: str) -> list[Path]:
@@ -49,14 +65,14 @@ def build(src: Path, level: str, out: Path, jobs: int) -> Path:
     return out / "obj/simv"
 
 
-def run(simv: Path, src: Path, out: Path, test: str) -> Path:
-    """Runs one bench run from OUT and checks its verdict."""
+def run(simv: Path, src: Path, out: Path, test: str, period_ns: float) -> Path:
+    """Runs one bench run from OUT at the clk_core period and checks its verdict."""
     link = out / "tb"
     if link.is_symlink() or link.exists():
         link.unlink()
     link.symlink_to(src / "tb")
     log = out / f"{test}.log"
-    cmd = [str(simv), f"+test={test}", f"+period_ns={PERIOD_NS}"]
+    cmd = [str(simv), f"+test={test}", f"+period_ns={period_ns}"]
     with open(log, "w") as handle:
         done = subprocess.run(cmd, cwd=out, stdout=handle, stderr=subprocess.STDOUT)
     lines = [line.strip() for line in log.read_text().splitlines() if line.strip()]
@@ -72,12 +88,14 @@ def main() -> None:
     parser.add_argument("--test", required=True, help="bench run, e.g. rounds or workload")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--design", type=Path, default=DESIGN, help="design file with clk_core's period_ns")
     args = parser.parse_args()
+    period_ns = core_period_ns(args.design)
     src = args.src.resolve()
     out = args.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
     simv = build(src, args.level, out, min(args.jobs, 4))
-    print(run(simv, src, out, args.test))
+    print(run(simv, src, out, args.test, period_ns))
 
 
 if __name__ == "__main__":

@@ -5,10 +5,10 @@
 // both clocks running, then released. From the second half of the reset on,
 // with every input idle, ig_ready, snap_req and reg_ack must be 0 or 1 at
 // every falling edge of either clock, and so must reg_rdata while reg_ack is
-// low.
+// low. clk_core's period comes from +period_ns, which mk/verify.mk reads from
+// design.json; without it the bench fails.
 module xprop_top_tb;
 
-  localparam real CORE_PERIOD_NS = 0.853333;
   localparam real MGMT_PERIOD_NS = 5.0;
   localparam real MGMT_PHASE_NS = 1.37;
   localparam real RESET_NS = 40.0;
@@ -35,10 +35,16 @@ module xprop_top_tb;
   int errors = 0;
   int ready_rises = 0;
   int ready_falls = 0;
+  real core_period_ns = 0.0;
 
   initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0) begin
+      $error("BENCH FAIL: no clk_core period (+period_ns)");
+      $finish;
+    end
+    $display("clk_core period %0.6f ns", core_period_ns);
     forever begin
-      #(CORE_PERIOD_NS / 2.0);
+      #(core_period_ns / 2.0);
       clk_core = ~clk_core;
     end
   end
