@@ -41,10 +41,16 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
                   -max_skew 20
-# Latest partition clock pin, nominal at SS, that the trunk aims at: the
-# plan's 290 ps up to the pins. The extracted layout has the pins up to
-# 10 ps earlier than the estimates that the trunk is built on.
-export LPM_BAND_PIN_TARGET_PS = 288
+# Latest partition clock pin, nominal at SS, that the trunk aims at. The
+# extracted layout has the pins 10 to 20 ps earlier than the estimates that
+# the trunk is built on. The DSP's input budget counts from 340 ps plus
+# D = 595 ps less our port registers' mean insertion, so the earlier our
+# registers, the less time the ingress pins have. At 288 ps (the plan's
+# 290 ps up to the pins) and a partition that holds 188 ps inside, the port
+# registers came out at 436 ps and D at 158.6 ps (top-trial-1). 330 ps puts
+# them near the 478 ps on which the plan's 0.800 ns budget rests, with the
+# whole insertion near 505 ps against the limit of 595.
+export LPM_BAND_PIN_TARGET_PS = 330
 # The pins are balanced LPM_BAND_PIN_LEAD_PS later than the top's flops'
 # mean, so that the top's flops straddle the partitions' flops once routed.
 # With the partition's M5 straps at 5.4 um the extraction put the pins about
