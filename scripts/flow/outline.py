@@ -42,6 +42,17 @@ def phase_up(value, pitch, phase):
     return round(steps * pitch + phase, 6)
 
 
+def fit_die(width, height, margin, row_height, max_die_area):
+    """The core height, less whole rows until the die's area is at most max_die_area (0: no bound)."""
+    if max_die_area <= 0.0:
+        return height
+    while (width + 2 * margin) * (height + 2 * margin) > max_die_area:
+        height = round(height - row_height, 4)
+        if height <= 0.0:
+            raise ValueError(f"no core height fits a die of {max_die_area} um2")
+    return height
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -57,6 +68,8 @@ def main():
                         help="pitch of the core's vertical straps, in um")
     parser.add_argument("--width-phase", type=float, default=0.0,
                         help="core width modulo the strap pitch, in um")
+    parser.add_argument("--max-die-area", type=float, default=0.0,
+                        help="largest die, in um2: the core loses rows until the die fits, and utilization rises")
     parser.add_argument("--site-width", type=float, required=True)
     parser.add_argument("--row-height", type=float, required=True)
     parser.add_argument("--plain-flop", default="DFFHQN")
@@ -88,6 +101,7 @@ def main():
     height = snap_up(core_area / width, args.row_height)
 
     margin = args.margin
+    height = fit_die(width, height, margin, args.row_height, args.max_die_area)
     core = (margin, margin, margin + width, margin + height)
     die = (0.0, 0.0, width + 2 * margin, height + 2 * margin)
     figures = {
@@ -98,6 +112,7 @@ def main():
         "planned_std_cell_area_um2": round(placed_area, 2),
         "macro_area_um2": mix["macro_area_um2"],
         "utilization": args.utilization,
+        "planned_utilization": round((placed_area + mix["macro_area_um2"]) / (width * height), 4),
         "core_um": [round(value, 4) for value in core],
         "die_um": [round(value, 4) for value in die],
         "core_area_um2": round(width * height, 2),
