@@ -98,9 +98,15 @@ BAND_FLOORPLAN_INPUTS := $(BAND_BUILD)/synth.v $(BAND_BUILD)/synth.sdc \
 # 1.5 um narrower than the first layout's put bank Y's pins 1.3 um from a
 # strap's M2 to M5 via stack, and detailed routing left 327 violations
 # there. The width keeps the first layout's phase, 0.864 um.
+#
+# The die stays within the specification's outline goal of 11,250 um2. At
+# 0.800 ns synthesis gave 16,965 cells (16,763 at 0.853333 ns), the sizing
+# asked for two more rows and the die came out at 11,307 um2; the core now
+# loses rows until the die fits, and utilization rises above 54%, which the
+# plan allows.
 BAND_OUTLINE := --utilization 0.54 --growth 0.12 --width-over-height 11 \
   --min-core-width 104 --margin 2.16 --site-width 0.054 --row-height 0.27 \
-  --strap-pitch 5.4 --width-phase 0.864
+  --strap-pitch 5.4 --width-phase 0.864 --max-die-area 11250
 
 $(BAND_BUILD)/stamps/floorplan.sha: $(BAND_BUILD)/synth.v FORCE
 	@$(STAMP) $@ $(BAND_FLOORPLAN_INPUTS) --setting outline="$(BAND_OUTLINE)" \
