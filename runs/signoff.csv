@@ -1,16 +1,16 @@
 name,figure,value
-lpm_band,cell_area_um2,3082.37
+lpm_band,cell_area_um2,3148
 lpm_band,core_area_um2,10346.4
 lpm_band,die_area_um2,11246
 lpm_band,excepted_endpoints,0
 lpm_band,exceptions,1
-lpm_band,hold_slack_ns,0.009118
-lpm_band,period_ns,0.853333
-lpm_band,power_mw,23.6668
-lpm_band,setup_slack_ns,0.035441
-lpm_band,synth_cells,16763
+lpm_band,hold_slack_ns,0.008734
+lpm_band,period_ns,0.8
+lpm_band,power_mw,25.0138
+lpm_band,setup_slack_ns,0.043231
+lpm_band,synth_cells,16965
 lpm_band,timed_endpoints,18908
-lpm_band,wire_length_um,115016
+lpm_band,wire_length_um,115316
 lpm_top,bench_snapshot_cycles,35024
 lpm_top,cell_area_um2,4435.97
 lpm_top,core_area_um2,116054
