@@ -26,6 +26,7 @@
     "rtl/top/rst_sync.sv",
     "rtl/top/mgmt_if.sv",
     "rtl/top/regs.sv",
+    "rtl/top/ingress_pin_sel.sv",
     "rtl/top/ingress.sv",
     "rtl/top/bcast.sv",
     "rtl/top/xbar.sv",

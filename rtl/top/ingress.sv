@@ -1,11 +1,13 @@
 // Ingress on the west edge: pin register E0, the frame machine and the frame checks.
 // The machine decides on the pin values at the edge where a beat is taken, so
-// the registered ig_ready and snap_req already account for that beat. Its next
-// state is worked out from registered state for each of the three pin cases
-// (no beat, a beat, a beat with ig_sof), and the pins only select among them.
-// Beats of a requested frame go to E0 with their index and capture half; every
-// other beat is taken and dropped. Bind, completion and abort of a frame are
-// passed to the sequencer one cycle later as events.
+// the registered ig_ready and snap_req already account for that beat: its
+// one-bit registers take next values worked out from registered state for the
+// three pin cases (no beat, a beat, a beat with ig_sof), and the pins only
+// select among them. The beat index and the idle counter run one cycle behind,
+// from E0's copy of ig_valid and the registered write and bind, and their
+// present values and compares are rebuilt from registers. Beats of a requested
+// frame go to E0 with their index and capture half, other beats are dropped,
+// and bind, completion and abort reach the sequencer one cycle later as events.
 module ingress
   import lpm_pkg::*;
 (
@@ -55,7 +57,7 @@ module ingress
     logic   rerequest;
   } step_t;
 
-  // next values of the registers that the pins reach
+  // next values of the one-bit registers that the pins reach
   typedef struct packed {
     state_t      state;
     logic        owed;
@@ -68,34 +70,56 @@ module ingress
     logic        abort_frame;
     logic        drop;
     logic        event_half;
-    logic [7:0]  beat;
-    logic        frame_half;
-    logic [15:0] idle_count;
   } next_t;
 
+  localparam next_t NEXT_RESET = '{state: DISCARD, default: 1'b0};
+
+  // one-bit registers behind the pin select
   state_t       state_q;
   logic         owed_q;
   logic         ig_ready_q;
   logic         snap_req_q;
   logic         req_pending_q;
-  logic [7:0]   beat_q;
-  logic         frame_half_q;
-  logic [15:0]  idle_count_q;
-  logic         timeout_on_q;
-  logic [15:0]  timeout_last_q;
   logic         e0_valid_q;
-  logic [7:0]   e0_beat_q;
-  logic         e0_half_q;
-  logic [BEAT_W-1:0] e0_data_q;
   logic         bind_q;
   logic         done_q;
   logic         abort_q;
   logic         event_half_q;
   logic         frame_error_q;
+
+  // E0: pin copies
+  logic [BEAT_W-1:0] e0_data_q;
+  logic         e0_ig_valid_q;
+  logic [7:0]   e0_beat_q;
+  logic         e0_half_q;
+
+  // beat index, one cycle behind
+  logic [7:0]   beat_lag_q;
+  logic         beat_lag_254_q;
+  logic         beat_lag_255_q;
+
+  // idle counter, one cycle behind
+  logic [15:0]  idle_lag_q;
+  logic         idle_clear_beat_q;
+  logic         idle_clear_none_q;
+  logic         idle_step_none_q;
+  logic         limit_beat_q;
+  logic         limit_none_q;
+
+  logic         timeout_on_q;
   logic [31:0]  err_count_q;
 
+  logic [7:0]   beat_now;
+  logic [15:0]  idle_now;
   logic         count_at_limit;
   logic         last_beat;
+  logic         request_out;
+  logic [15:0]  timeout_last;
+  logic         idle_clear_beat;
+  logic         idle_clear_none;
+  logic         idle_step_none;
+  logic [15:0]  idle_after_beat;
+  logic [15:0]  idle_after_none;
   step_t        step_none;
   step_t        step_beat;
   step_t        step_start;
@@ -104,6 +128,7 @@ module ingress
   next_t        next_start;
   next_t        next;
   logic         take;
+  logic         idle_offer;
 
   // one cycle of the frame machine; a beat is taken when beat_taken is set, and an
   // idle cycle is one with ig_ready high and no beat offered
@@ -212,8 +237,8 @@ module ingress
     return step;
   endfunction
 
-  // next register values after one step; beat_taken and idle_cycle as for frame_step
-  function automatic next_t next_of(input step_t step, input logic beat_taken, input logic idle_cycle);
+  // next one-bit register values after one step
+  function automatic next_t next_of(input step_t step);
     next_t after;
     logic req_any;
 
@@ -231,133 +256,130 @@ module ingress
     after.done = step.done;
     after.abort_frame = step.abort_frame;
     after.drop = step.drop;
-
-    if (step.start_frame) begin
-      after.event_half = fill_half;
-      after.beat = 8'd1;
-      after.frame_half = fill_half;
-    end else begin
-      after.event_half = frame_half_q;
-      after.frame_half = frame_half_q;
-      if (step.write) begin
-        after.beat = beat_q + 8'd1;
-      end else begin
-        after.beat = beat_q;
-      end
-    end
-
-    if (beat_taken || step.request_out || (idle_cycle && count_at_limit)) begin
-      after.idle_count = 16'd0;
-    end else if (idle_cycle) begin
-      after.idle_count = idle_count_q + 16'd1;
-    end else begin
-      after.idle_count = idle_count_q;
-    end
+    after.event_half = step.start_frame ? fill_half : event_half_q;
     return after;
   endfunction
 
-  // FRAME_TIMEOUT, registered so that the compare starts at a flop; a new
-  // value applies one cycle after its write
+  // FRAME_TIMEOUT applies one cycle after its write: the enable is
+  // registered, and the limit enters the compares worked out a cycle ahead.
+  assign timeout_last = frame_timeout - 16'd1;
+
   always_ff @(posedge clk) begin
     timeout_on_q <= frame_timeout != 16'd0;
-    timeout_last_q <= frame_timeout - 16'd1;
   end
 
-  assign count_at_limit = idle_count_q >= timeout_last_q;
-  assign last_beat = beat_q == 8'd255;
+  // Present beat index: the lagging index plus the registered write or bind.
+  assign beat_now = bind_q ? 8'd1 : (e0_valid_q ? beat_lag_q + 8'd1 : beat_lag_q);
+  assign last_beat = !bind_q && (e0_valid_q ? beat_lag_254_q : beat_lag_255_q);
 
-  // The three pin cases, from registered state alone. The functions read
-  // module signals, which always_comb follows and a continuous assignment
-  // would not.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_lag_q <= 8'd0;
+      beat_lag_254_q <= 1'b0;
+      beat_lag_255_q <= 1'b0;
+    end else begin
+      beat_lag_q <= beat_now;
+      beat_lag_254_q <= beat_now == 8'd254;
+      beat_lag_255_q <= beat_now == 8'd255;
+    end
+  end
+
+  // Present idle count: the lagging count plus the registered update for the
+  // ig_valid that E0 took. A request, a beat taken or a timeout clears it, and
+  // an idle ready cycle counts.
+  assign idle_now = e0_ig_valid_q ? (idle_clear_beat_q ? 16'd0 : idle_lag_q)
+                  : (idle_clear_none_q ? 16'd0 : (idle_step_none_q ? idle_lag_q + 16'd1 : idle_lag_q));
+  assign count_at_limit = e0_ig_valid_q ? limit_beat_q : limit_none_q;
+  assign request_out = (state_q == IDLE) && frame_request;
+
+  // next count for each value of ig_valid, and its compare one cycle ahead
+  always_comb begin
+    idle_clear_beat = !rst_n || request_out || ig_ready_q;
+    idle_clear_none = !rst_n || request_out || (ig_ready_q && count_at_limit);
+    idle_step_none = ig_ready_q;
+    idle_after_beat = idle_clear_beat ? 16'd0 : idle_now;
+    if (idle_clear_none) begin
+      idle_after_none = 16'd0;
+    end else if (idle_step_none) begin
+      idle_after_none = idle_now + 16'd1;
+    end else begin
+      idle_after_none = idle_now;
+    end
+  end
+
+  // E0's copy of ig_valid, and the idle counter; its reset acts through
+  // the clear flags
+  always_ff @(posedge clk) begin
+    e0_ig_valid_q <= ig_valid;
+    idle_lag_q <= idle_now;
+    idle_clear_beat_q <= idle_clear_beat;
+    idle_clear_none_q <= idle_clear_none;
+    idle_step_none_q <= idle_step_none;
+    limit_beat_q <= idle_after_beat >= timeout_last;
+    limit_none_q <= idle_after_none >= timeout_last;
+  end
+
+  // The three pin cases, from registered state alone, with the reset folded
+  // in, so that the pins' select is the last logic before the registers. The
+  // functions read module signals, which always_comb follows and a
+  // continuous assignment would not.
   always_comb begin
     step_none = frame_step(state_q, owed_q, 1'b0, 1'b0, ig_ready_q);
     step_beat = frame_step(state_q, owed_q, ig_ready_q, 1'b0, 1'b0);
     step_start = frame_step(state_q, owed_q, ig_ready_q, 1'b1, 1'b0);
-    next_none = next_of(step_none, 1'b0, ig_ready_q);
-    next_beat = next_of(step_beat, ig_ready_q, 1'b0);
-    next_start = next_of(step_start, ig_ready_q, 1'b0);
+    if (!rst_n) begin
+      next_none = NEXT_RESET;
+      next_beat = NEXT_RESET;
+      next_start = NEXT_RESET;
+    end else begin
+      next_none = next_of(step_none);
+      next_beat = next_of(step_beat);
+      next_start = next_of(step_start);
+    end
   end
 
   // The pins arrive late in the cycle, so they only select.
-  always_comb begin
-    if (!ig_valid) begin
-      next = next_none;
-    end else if (ig_sof) begin
-      next = next_start;
-    end else begin
-      next = next_beat;
-    end
-  end
+  ingress_pin_sel #(
+    .W ($bits(next_t))
+  ) u_pin_sel (
+    .ig_valid   (ig_valid),
+    .ig_sof     (ig_sof),
+    .next_none  (next_none),
+    .next_beat  (next_beat),
+    .next_start (next_start),
+    .next       (next)
+  );
 
   assign take = ig_valid && ig_ready_q;
+  assign idle_offer = ig_ready_q && !ig_valid;
 
-  // state, ready and request
+  // state, ready and request; their reset is in next
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state_q <= DISCARD;
-      owed_q <= 1'b0;
-      ig_ready_q <= 1'b0;
-      snap_req_q <= 1'b0;
-      req_pending_q <= 1'b0;
-    end else begin
-      state_q <= next.state;
-      owed_q <= next.owed;
-      ig_ready_q <= next.ready;
-      snap_req_q <= next.snap_req;
-      req_pending_q <= next.req_pending;
-    end
-  end
-
-  // beat index and bound half
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_q <= 8'd0;
-      frame_half_q <= 1'b0;
-    end else begin
-      beat_q <= next.beat;
-      frame_half_q <= next.frame_half;
-    end
-  end
-
-  // idle counter
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      idle_count_q <= 16'd0;
-    end else begin
-      idle_count_q <= next.idle_count;
-    end
+    state_q <= next.state;
+    owed_q <= next.owed;
+    ig_ready_q <= next.ready;
+    snap_req_q <= next.snap_req;
+    req_pending_q <= next.req_pending;
   end
 
   // E0 pin register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      e0_valid_q <= 1'b0;
-    end else begin
-      e0_valid_q <= next.write;
-    end
+    e0_valid_q <= next.write;
   end
 
   always_ff @(posedge clk) begin
     e0_data_q <= ig_data;
-    e0_beat_q <= (state_q == FRAME) ? beat_q : 8'd0;
-    e0_half_q <= (state_q == FRAME) ? frame_half_q : fill_half;
+    e0_beat_q <= (state_q == FRAME) ? beat_now : 8'd0;
+    e0_half_q <= (state_q == FRAME) ? event_half_q : fill_half;
   end
 
-  // events and errors
+  // events and errors; event_half_q also holds the bound half of the frame
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bind_q <= 1'b0;
-      done_q <= 1'b0;
-      abort_q <= 1'b0;
-      event_half_q <= 1'b0;
-      frame_error_q <= 1'b0;
-    end else begin
-      bind_q <= next.start_frame;
-      done_q <= next.done;
-      abort_q <= next.abort_frame;
-      event_half_q <= next.event_half;
-      frame_error_q <= next.drop;
-    end
+    bind_q <= next.start_frame;
+    done_q <= next.done;
+    abort_q <= next.abort_frame;
+    event_half_q <= next.event_half;
+    frame_error_q <= next.drop;
   end
 
   // The error count follows the registered drop, one cycle after the beat.
@@ -398,12 +420,29 @@ module ingress
 
   // pins to E0
   a_pin_to_e0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    (take && next.write) |=> e0_valid_q && (e0_data_q == $past(ig_data)) && (e0_beat_q == $past(beat_q) || $past(next.start_frame)));
+    (take && next.write) |=> e0_valid_q && (e0_data_q == $past(ig_data))
+      && (e0_beat_q == ($past(next.start_frame) ? 8'd0 : $past(beat_now))));
 
   a_blackout_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     blackout |=> !ig_ready_q);
 
   a_request_pulse: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     snap_req_q |=> !snap_req_q);
+
+  // the compares worked out a cycle ahead equal those of the present counts
+  a_last_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    last_beat == (beat_now == 8'd255));
+
+  a_count_at_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    count_at_limit == (idle_now >= $past(timeout_last)));
+
+  // the present counts follow their rules: a write or bind moves the index,
+  // an idle ready cycle counts, a beat taken or a request clears
+  a_beat_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    $past(rst_n) |-> beat_now == ($past(next.start_frame) ? 8'd1 : ($past(next.write) ? $past(beat_now) + 8'd1 : $past(beat_now))));
+
+  a_idle_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    $past(rst_n) |-> idle_now == (($past(take) || $past(request_out) || ($past(idle_offer) && $past(count_at_limit))) ? 16'd0
+                     : ($past(idle_offer) ? $past(idle_now) + 16'd1 : $past(idle_now))));
 
 endmodule
