@@ -64,3 +64,44 @@ lockstep-late: $(foreach unit,$(LOCKSTEP_UNITS),$(LOCKSTEP_DIR)/late_$(unit)/sim
 	  fi; \
 	done; \
 	exit $$failed
+
+# Fault case (tests/cases/lockstep): the ingress with its timeout compare one
+# cycle late, a bad input that the lock-step test must fail. It runs twice:
+# with assertions off (+verilator+noassert), where only the comparison can
+# catch it and the run must end in LOCKSTEP FAIL at a cycle, and with them on,
+# where an assertion of the present unit must fail.
+LOCKSTEP_FAULT_PATCH := tests/cases/lockstep/ingress_timeout_late.patch
+LOCKSTEP_FAULT_DIR := $(LOCKSTEP_DIR)/fault_ingress
+LOCKSTEP_FAULT_FILES := $(LOCKSTEP_COMMON) $(LOCKSTEP_FAULT_DIR)/ingress.sv \
+  $(filter-out rtl/top/ingress.sv,$(shell cat tests/lockstep/ingress/files.txt)) \
+  tests/lockstep/ingress/ingress_r14.sv tests/lockstep/ingress/lockstep_tb.sv
+
+.PHONY: lockstep-fault
+
+# patch writes to stdout: it refuses an output path through the build folder's link
+$(LOCKSTEP_FAULT_DIR)/ingress.sv: rtl/top/ingress.sv $(LOCKSTEP_FAULT_PATCH)
+	mkdir -p $(@D)
+	patch -s -o - rtl/top/ingress.sv < $(LOCKSTEP_FAULT_PATCH) > $@.tmp && mv $@.tmp $@
+
+$(LOCKSTEP_FAULT_DIR)/simv: $(LOCKSTEP_FAULT_FILES)
+	mkdir -p $(@D)
+	$(VERILATOR) $(LOCKSTEP_FLAGS) --top-module lockstep_tb --Mdir $(@D) -o simv \
+	  $(LOCKSTEP_FAULT_FILES) > $(@D).build.log 2>&1 || { tail -n 20 $(@D).build.log; exit 1; }
+
+lockstep-fault: $(LOCKSTEP_FAULT_DIR)/simv
+	@failed=0; \
+	log=$(LOCKSTEP_FAULT_DIR)/seed_1_noassert.log; \
+	$(LOCKSTEP_FAULT_DIR)/simv +seed=1 +cycles=$(LOCKSTEP_CYCLES) +verilator+noassert > $$log 2>&1; \
+	if grep -q '^LOCKSTEP FAIL cycle' $$log && ! grep -q -e '^LOCKSTEP PASS' -e 'Assertion failed' $$log; then \
+	  echo "lockstep-fault comparison: fails as it must: $$(grep '^LOCKSTEP FAIL' $$log)"; \
+	else \
+	  echo "lockstep-fault comparison: did not catch the fault, see $$log"; failed=1; \
+	fi; \
+	log=$(LOCKSTEP_FAULT_DIR)/seed_1.log; \
+	$(LOCKSTEP_FAULT_DIR)/simv +seed=1 +cycles=$(LOCKSTEP_CYCLES) > $$log 2>&1; \
+	if grep -q 'Assertion failed in lockstep_tb.u_dut' $$log && ! grep -q '^LOCKSTEP PASS' $$log; then \
+	  echo "lockstep-fault assertions: fail as they must: $$(grep -m 1 'Assertion failed' $$log)"; \
+	else \
+	  echo "lockstep-fault assertions: no assertion of the unit failed, see $$log"; failed=1; \
+	fi; \
+	exit $$failed
