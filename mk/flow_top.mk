@@ -50,20 +50,23 @@ report-top: $(TOP_REPORTS)/timing_summary.txt
 
 # Synthesis
 # The partition is a macro: its RTL stays out, and its Liberty, given by path,
-# is read last. No module is kept apart.
+# is read last. The ingress's pin select is kept apart, so that ig_valid and
+# ig_sof stay one select away from their registers.
 
 TOP_SYNTH_SCRIPT := $(SYNTH_SCRIPT)
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(TOP_BAND_LIB) $(TOP_SYNTH_SCRIPT)
+TOP_KEPT_MODULES := ingress_pin_sel
 
 $(TOP_BUILD)/stamps/synth.sha: FORCE
-	@$(STAMP) $@ $(TOP_SYNTH_INPUTS)
+	@$(STAMP) $@ $(TOP_SYNTH_INPUTS) --setting kept="$(TOP_KEPT_MODULES)"
 
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/stamps/synth.sha
 	mkdir -p $(TOP_BUILD)/synth $(TOP_BUILD)/logs
 	printf '%s\n' $(abspath $(TOP_RTL)) > $(TOP_BUILD)/synth/files.f
 	cp $(TOP_SDC) $(TOP_BUILD)/synth/$(TOP).sdc
 	$(call top_timed,synth,$(SYNTH_EXE) $(TOP_SYNTH_SCRIPT) $(TOP) $(TOP_BUILD)/synth/files.f \
-	  $(TOP_BUILD)/synth/$(TOP).sdc $(TOP_BUILD)/synth $(TOP_THREADS) rst_n "$(abspath $(TOP_BAND_LIB))" "")
+	  $(TOP_BUILD)/synth/$(TOP).sdc $(TOP_BUILD)/synth $(TOP_THREADS) rst_n "$(abspath $(TOP_BAND_LIB))" \
+	  "$(TOP_KEPT_MODULES)")
 	cp $(TOP_BUILD)/synth/synth.v $@
 
 # Floorplan: die from the partition's outline, partitions, taps and power grid
