@@ -80,7 +80,8 @@ What the chip may assume
 * Every output comes from a register, ``reg_rdata`` through one gate with
   ``reg_ack``'s register. ``ig_data`` and the register port's inputs enter
   registers at the pin. ``ig_valid`` and ``ig_sof`` only select the next
-  state of the ingress frame machine (section Ports).
+  values of the ingress frame machine's one-bit registers, and E0 keeps a
+  copy of ``ig_valid`` (section Ports).
 * The insertion of ``clk_core`` from our pin to any flop or SRAM clock pin is
   at most 595 ps, and the skew over the whole domain at most 100 ps, at SS
   and at FF.
@@ -293,6 +294,13 @@ the whole top in func. In top-signoff-5 it was ``ig_data`` at 31.7 ps, and
 the window above is that run's; with release 1.4's own ``own_slow`` and
 D it has not been worked out again here. ``ig_valid`` and ``ig_sof`` select
 the frame machine's next state, so they pass more logic than ``ig_data``.
+In release 1.4 they also reached the idle counter and the beat index. From
+release 1.5 those run a cycle behind E0, and the pins reach only the
+one-bit registers of the frame machine, through one select kept apart in
+synthesis (``ingress_pin_sel``), and E0's copy of ``ig_valid``; the outputs
+are release 1.4's in every cycle (Cessnock-LPM specification, section Fixed
+latencies). ``u_ingress.idle_count_q`` of the tables is gone; no layout of
+the new RTL has been timed yet.
 A chip figure other than 595 ps needs
 the ports timed again with that figure in place of 595 ps
 (``dsp_insertion`` in the top's SDC), in the top's sign-off and in the flat
@@ -357,7 +365,8 @@ ports                                              dir   clock      max         
 ================================================== ===== ========== ============== ======= ==================================
 ``ig_valid`` ``ig_sof``                            in    clk_core   340 ps + D     0       select the frame machine's next
                                                                                            state, ``ig_ready`` and
-                                                                                           ``snap_req`` among them
+                                                                                           ``snap_req`` among them;
+                                                                                           ``ig_valid`` also into E0
 ``ig_data[255:0]``                                 in    clk_core   340 ps + D     0       pin register E0
 ``ig_ready`` ``snap_req``                          out   clk_core   385 ps         -D      registers
 ``reg_req`` ``reg_we`` ``reg_addr`` ``reg_wdata``  in    clk_mgmt   2.5 ns         0       hold and state registers of the

@@ -181,6 +181,20 @@ t+3     E3, partition input register (``lpm_band``)
 t+4     capture SRAM write
 ======= ============================================================
 
+The ingress decides at the edge where a beat is taken: state, ``ig_ready``,
+``snap_req``, the held request, the owed frame, the events and the write
+into E0 take ``ig_valid`` and ``ig_sof`` of that edge. They are one-bit
+registers, and the pins only select among next values worked out from
+registers. A decision taken from E0 instead would come a cycle late:
+``ig_ready`` would still be high in the cycle after a frame's last beat, and
+a beat offered there would be taken. The wide logic runs behind E0, which
+also holds a copy of ``ig_valid``: the beat index and the idle counter are
+updated a cycle after the pins, from that copy and the registered write and
+bind, and their compares (last beat, ``FRAME_TIMEOUT`` reached) are worked
+out a cycle ahead for both values of ``ig_valid``. The pins thus reach no
+counter, as the 0.800 ns clock needs, and the ingress's outputs are release
+1.4's in every cycle (lock-step test, ``make lockstep``).
+
 Crossbar, 6 cycles. The sender's first capture read of a transfer is at edge
 ``T``:
 
