@@ -15,9 +15,12 @@ LOCKSTEP_SEEDS := 1 2 3
 LOCKSTEP_CYCLES ?= 200000
 LOCKSTEP_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 3
 
+# rtl/common and the cell and macro models of tb/models (the clock gate's
+# cell among them) come with every unit
 LOCKSTEP_COMMON := rtl/common/lpm_pkg.sv $(filter-out rtl/common/lpm_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-lockstep_files = $(LOCKSTEP_COMMON) $(shell cat tests/lockstep/$(1)/files.txt) tests/lockstep/$(1)/$(1)_r14.sv \
-  tests/lockstep/$(1)/lockstep_tb.sv
+LOCKSTEP_MODELS := $(sort $(wildcard tb/models/*.sv))
+lockstep_files = $(LOCKSTEP_COMMON) $(LOCKSTEP_MODELS) $(shell cat tests/lockstep/$(1)/files.txt) \
+  tests/lockstep/$(1)/$(1)_r14.sv tests/lockstep/$(1)/lockstep_tb.sv
 
 .PHONY: lockstep lockstep-late
 
