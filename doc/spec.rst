@@ -140,6 +140,28 @@ the MACs of this one: the readout runs 17 slots of 64 cycles, with the bank
 reads in cycles 16 to 31 of a slot, and 7 cycles to drain, so a round's
 readout takes 1,095 cycles.
 
+Readout stages. For the 0.800 ns clock the work between the readout's
+registers was moved; every output is the same as in release 1.4, cycle for
+cycle, and no carry in a wide sum runs further than 9 bits in a cycle.
+``make lockstep`` runs release 1.4's readout beside this one on the same
+random stimulus and compares every output in every cycle.
+
+* Phase steps: ``DISP_STEP * s`` of both groups is formed a byte a cycle in
+  cycles 1 to 4 of slot 0 and loaded into the steps in cycle 5 (formed in
+  cycles 1 and 2 and loaded in cycle 3 before). After each MAC slot a step
+  adds its lower byte in the slot's last cycle and its upper byte in the next.
+* Phase: the lower byte of a grid point's phase is formed a cycle ahead of
+  the upper byte.
+* Folds: four 9-bit segments with the carries between them held (two 18-bit
+  halves before). The zeros on the readout chain in cycles 37 to 39 are added
+  too, which leaves no carry held when the fold moves to its hold register.
+* Products: the table values enter the multiplier as radix-4 Booth digits, 13
+  rows that the first MAC stage sums to four (25 rows before).
+* Ring: a slice's entry is added to its 16 bits of the term's two carry-save
+  rows a cycle before the slice turns, in 4-bit parts for both carries in, so
+  that the slice only picks the parts by the carry from the slice below. The
+  term's bits are no longer resolved in 16-bit sums of their own.
+
 Throughput: a round is ``261 + 16*256 + 10 = 4,367`` cycles from ``sq_go`` to
 ``sq_done`` (the transfer up to the last partner write at ``T+260``, sixteen
 sweeps with no gap, and the front end, lane and bank write), so a snapshot is
