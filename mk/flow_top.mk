@@ -76,7 +76,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/$(TOP).v $(TOP_BUILD)/synth/$(TOP).sd
 
 $(TOP_BUILD)/stamps/floorplan.sha: $(TOP_BUILD)/synth/$(TOP).v FORCE
 	@$(STAMP) $@ $(TOP_FLOORPLAN_INPUTS) \
-	  --setting database="$(wildcard $(TOP_RESULTS)/2_floorplan.odb)"
+	  --product $(TOP_RESULTS)/2_floorplan.odb
 
 $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/stamps/floorplan.sha
 	mkdir -p $(TOP_RESULTS) $(TOP_DEFS) $(TOP_BUILD)/logs
@@ -100,7 +100,7 @@ TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.def flow/$(TOP)/config.mk flow/$(TOP)
 
 $(TOP_BUILD)/stamps/place.sha: $(TOP_BUILD)/floorplan.def FORCE
 	@$(STAMP) $@ $(TOP_PLACE_INPUTS) \
-	  --setting database="$(wildcard $(TOP_RESULTS)/3_3_place_gp.odb)"
+	  --product $(TOP_RESULTS)/3_3_place_gp.odb
 
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/stamps/place.sha
 	$(call top_timed,place,$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
