@@ -2,9 +2,10 @@
 mutant-11
 =========
 
-Mutant 11 of the top's sign-off draw survived in release 1.4's run. In
-release 1.3's run it had been replaced as proved to change no output; in
-release 1.4's run the proof did not finish. ``make mutant-11`` now proves,
+Mutant 11 of the top's sign-off draw survived in release 1.4's run, whose
+proof for it did not finish. In release 1.3's run it was replaced as
+proved to change no output (that release's sign-off excerpt counts one
+mutant of the draw as proved equivalent). ``make mutant-11`` now proves,
 on the RTL of this work tree, that it changes no output of ``lpm_top`` from
 reset. It is a test run of the RTL, not a layout; the run table gets no
 row.
@@ -40,9 +41,10 @@ What it does, by reading the RTL:
   ``band_error_q`` stays 0 after reset in the RTL as is. The mutant then
   changes no output.
 
-This is an invariant of ``seq`` and ``band_ctl`` together, 259 cycles deep,
-which is why the mutant proof of sign-off (on the whole top, with a short
-time limit) does not reach it.
+This is an invariant of ``seq`` and ``band_ctl`` together, over a launch
+of 259 cycles. Sign-off's proof for it in release 1.4 (``dprove`` on the
+whole top, 20 s of CPU, ``proofs/proof11.log.cmd`` of that run) ended with
+an empty log.
 
 Method
 ======
@@ -113,13 +115,14 @@ One run on this work tree (Yosys 0.69 with its ABC, one core each):
 case                            build (s)  prove (s)  registers    after     verdict
                                                                    merge
 =============================== ========== ========== ============ ========= ===========================
-mutant 11                       27.5       4.2        1,399        96        proved
-bad: ``frame_error_q`` at 0     32.4       2.7        1,418        2         differs in frame 2
-bad: barrier without done       26.2       4.9        1,399        96        differs in frame 271
+mutant 11                       30.6       4.7        1,399        96        proved
+bad: ``frame_error_q`` at 0     34.6       2.7        1,418        2         differs in frame 2
+bad: barrier without done       32.4       4.7        1,399        96        differs in frame 271
 =============================== ========== ========== ============ ========= ===========================
 
-``make mutant-11`` took 98 s in all. The proof's invariant has 134
-clauses over the 96 registers left after the merge; ``pdr`` took 1.95 s.
+``make mutant-11`` took 110 s in all (98 s in an earlier run of the same
+files). The proof's invariant has 134 clauses over the 96 registers left
+after the merge; ``pdr`` took 2.4 s.
 The counterexample of the second bad input is 271 frames long: reset, a
 first launch of 259 edges, a barrier at once, and the second round's
 ``sq_go`` into a busy partition.
