@@ -11,8 +11,11 @@ correlations onto a phase ramp gives power against distance on a 32-point grid.
 
 The block is one top level, ``lpm_top``, and eight copies ``u_band0`` to
 ``u_band7`` of one hardened partition, ``lpm_band``. The core runs on
-``clk_core`` at 1.171875 GHz (0.853333 ns, 150 GS/s over 128 samples a cycle).
-The register port runs on ``clk_mgmt`` at 200 MHz, asynchronous to the core.
+``clk_core`` at 1.25 GHz (0.800 ns, 160 GS/s over 128 samples a cycle), the
+speed grade. The same layout serves the base grade at 1.171875 GHz
+(0.853333 ns, 150 GS/s), since every budget that the DSP sets is absolute
+and the cycle behaviour is the same at both. The register port runs on
+``clk_mgmt`` at 200 MHz, asynchronous to the core.
 
 This document is the reference for the RTL, the Python model in ``model/`` and
 the testbenches. What the DSP and software see (ports, frames, control,
@@ -416,7 +419,9 @@ core at 54%                     10,346.4
 =============================== ============
 
 The core is 108.86 x 95.04 um inside a die of 113.18 x 99.36 um (11,246 um2
-against the outline goal of 11,250 um2). The core's width keeps a fixed
+against the outline goal of 11,250 um2). The sizing never makes the die
+larger than the goal: synthesis for 0.800 ns gives about 200 more cells, and
+the core then keeps its height and runs at about 54.8%. The core's width keeps a fixed
 remainder (0.864 um) modulo 5.4 um, twice the 2.7 um pitch of the core's
 vertical M5 straps.
 The two banks sit at the east edge, so this remainder sets where their M4 pins
@@ -554,7 +559,7 @@ builder, so that the top's flops land at the partitions' flop arrival.
 =========================================== ============
 item                                        budget
 =========================================== ============
-pin to partition clock pin                  290 ps
+pin to partition clock pin                  330 ps
 partition pin to flop or SRAM clock pin     250 ps
 insertion, pin to any sink                  at most 595 ps
 skew inside a partition                     40 ps
@@ -572,4 +577,9 @@ port budgets carry.
 
 The DSP's launching flops are balanced to 595 ps by the chip's tree. Port
 delays count from the mean arrival at our port registers and are widened by the
-difference, as the constraints document derives.
+difference D, as the constraints document derives. The earlier our port
+registers are clocked, the larger D and the less time the ingress pins have.
+At 0.800 ns the partition holds about 190 ps of its own tree, less than its
+250 ps, so the trunk puts the partition pins near 300 ps (aimed at 330 ps on
+the placement's estimates) and the port registers near 490 ps. D is then
+about 105 ps at SS, and the whole insertion stays near 510 ps.
