@@ -93,6 +93,32 @@ PR-3  The recovered power rests on the kit's     medium   Every power figure is 
       allowance as ``macro_power_mw``.                    as on ``power_mw``.
 ===== ========================================== ======== ============================================ ================================= ===========
 
+Speed grade
+===========
+
+A reading of the speed-grade plan (Cessnock-LPM architecture, section 13)
+against the requirements, the locked limits and bench, and release 1.4 as
+built.
+
+===== ========================================== ======== ============================================ ================================= ===========
+case  failing case                               severity fix                                          test or run                       state
+===== ========================================== ======== ============================================ ================================= ===========
+SG-1  A frame machine behind E0 sees beat 255    high     The one-bit decisions keep ``ig_valid`` and  ``make lockstep`` (ingress),      closed
+      a cycle late, keeps ``ig_ready`` high one           ``ig_sof`` as late selects between next      top bench runs ``frames`` and
+      cycle too long, takes an unrequested beat           states from registers; only the beat index   ``reset``, top-signoff-9
+      and moves ``snap_req``.                             and the idle counter run behind E0, their
+                                                          compares a cycle ahead.
+SG-2  The first power estimate at 1.25 GHz       high     The speed work is budgeted at 3 mW a         band-signoff-8, top-signoff-9,    closed
+      overran both goals (28.6 against 28.0 mW            partition and 4 mW of the top's own cells    ``power_1.rst``
+      a partition, about 235 against 232 mW).             and checked on the workload's activity.
+SG-3  A register added on a path that repeats    high     Those paths keep their register count; the   ``make sim-overrun-check``, top   closed
+      each round moves the publish 8 cycles a             changed units are compared with release      bench run ``overrun``, ``make
+      snapshot, out of the bench's overrun walk.          1.4's cycle by cycle.                        lockstep``
+SG-4  The top's SDCs bound the crossings with    high     Each SDC sets ``core_period`` once and every  sign-off sdc in both modes,       closed
+      853 ps, which the locked 0.800 ns fails,            one-period figure uses it; benches and       ``tests/checks/
+      and checks fix 0.853333 ns.                         scripts take the period from design.json.    test_core_period.py``
+===== ========================================== ======== ============================================ ================================= ===========
+
 Evidence
 ========
 

@@ -163,3 +163,17 @@ SRAM_GATE_ENABLES := u_capture_ram.u_gate.u_icg/ENA u_partner_ram.u_gate.u_icg/E
 sram-gate-slack:
 	$(MAKE) --no-print-directory through-slack FLAT_DESIGN=lpm_band \
 	  FLAT_THROUGH="$(SRAM_GATE_ENABLES)" THROUGH_OUT=$(FLAT_BUILD)/sram_gates
+
+# The base grade: the same layouts timed in func at 1.171875 GHz, from a copy
+# of the top's constraints with clk_core's period at 0.853333 ns
+FLAT_BASE_BUILD ?= $(BUILD)/flat_base
+FLAT_BASE_PERIOD_PS := 853.333
+
+.PHONY: flat-timing-base-grade
+flat-timing-base-grade:
+	mkdir -p $(FLAT_BASE_BUILD)
+	sed 's/^set core_period .*/set core_period $(FLAT_BASE_PERIOD_PS)/' constraints/lpm_top.sdc \
+	  > $(FLAT_BASE_BUILD)/lpm_top.sdc
+	grep -qx 'set core_period $(FLAT_BASE_PERIOD_PS)' $(FLAT_BASE_BUILD)/lpm_top.sdc
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(FLAT_BASE_BUILD) \
+	  FLAT_SDC_func=$(FLAT_BASE_BUILD)/lpm_top.sdc FLAT_SESSIONS="func_ss func_ff"

@@ -41,7 +41,7 @@ faults-top-inputs: back-end-top report-top signoff-band
 # each own check runs even when an earlier one fails; the target fails if any did
 own-checks: back-end-band back-end-top
 	failed=0; \
-	for target in reports scan-flush-band scan-flush-top scan-capture-top scan-capture-band xprop-top flat-timing flat-clock ir-keep ir-sum spare-leakage; do \
+	for target in reports scan-flush-band scan-flush-top scan-capture-top scan-capture-band xprop-top flat-timing flat-timing-base-grade flat-clock sram-gate-slack ir-keep ir-sum spare-leakage; do \
 	  $(MAKE) --no-print-directory $$target || failed=1; \
 	done; \
 	exit $$failed
