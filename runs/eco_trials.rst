@@ -4,8 +4,10 @@ eco-trials
 
 Trials of the metal-only ECO stage (``mk/eco.mk``, ``flow/eco/``) on the
 layouts of release 1.2, which hold the spare clusters (``spare_cells.rst``),
-and on the layouts of release 1.4: the partition with the SRAM clock gates
-and the top of top-route-9.
+on the layouts of release 1.4 (the partition with the SRAM clock gates
+and the top of top-route-9), and on the layouts of release 1.5 at
+clk_core 0.800 ns (the partition of band-signoff-8 and the top of
+top-route-10).
 Each trial keeps the function: a spare takes over part of an existing
 gate's fanout, with its inputs on the same nets as that gate's, which the
 frozen check's ``logic`` item allows as a cloned gate. No trial is
@@ -16,9 +18,9 @@ Release 1.2 layouts: eco-trial-band-2 and eco-trial-top-2
 
 The names below are those of release 1.2's netlists. The partition's
 description of this trial is ``eco/band_nand2_clone/change.tcl`` as of
-commit 53b6c3e; the file now holds eco-trial-band-3's. The top's is
+commit 53b6c3e; the file now holds eco-trial-band-4's. The top's is
 ``eco/top_inv_clone/change.tcl`` as of commit 43d769e; the file now holds
-eco-trial-top-3's.
+eco-trial-top-4's.
 
 Changes
 -------
@@ -468,3 +470,289 @@ check 3 min 4 s. Besides these, Python readings outside the make targets
 listed the inverters within reach from the base's DEF, compared the
 base's and the variant's final DEF and the stamps computed into a
 scratch folder, and read the nets' capacitance from the two SPEF files.
+
+Release 1.5 partition: eco-trial-band-4
+=======================================
+
+The base is the partition of band-signoff-8 (commit d3214dc), release
+1.5's layout of ``lpm_band`` at clk_core 0.800 ns: setup +43.2 ps at SS,
+hold +8.7 ps at FF. Its new synthesis gave other cells and nets the names
+of eco-trial-band-3's description, so the trial was re-targeted from the
+base's final netlist and DEF. In these runs the base's final DEF had the
+SHA-256 ``1e654ab76de037b8...`` and its netlist ``6993153170fdfd0c...``.
+No back-end target was run; the ECO targets only read the base.
+
+Choice of the gate
+------------------
+
+The spare is ``spare_c09_nand2x1_0`` (``NAND2x1``, LVT), as in release
+1.4. A reading of the base's DEF found 21 NAND2 gates within 10 um of it
+(centre to centre), 18 of them with two loads or more. 16 of the 18 take
+an input from a full adder (``FAx1``), the weak driver that cost
+eco-trial-band-3's first choice 46.8 ps. ``make through-slack
+FLAT_DESIGN=lpm_band`` (OpenSTA, func, extracted parasitics; 56 s) on the
+base through the 18 outputs gave worst setup from +143.3 to +208.0 ps at
+SS and hold from +46.9 to +95.6 ps at FF.
+
+``_29017_`` (``NAND2x1``, LVT, the spare's master) is the one of the two
+without an adder input that meets eco-trial-band-3's four rules. It stands
+9.2 um from the spare and drives three loads: ``_29026_/A1``
+(``AO21x1``), ``_29025_/A`` (``NOR2x1``) and ``_29018_/B``
+(``OAI21x1``). The worst setup through its output is +160.5 ps at SS and
+the worst hold +89.9 ps at FF. Its input ``A`` is ``_14734_``, driven by
+``_29008_`` (``AND2x2``, RVT), and its input ``B`` is ``_14743_``, driven
+by ``_29016_`` (``OA21x2``, LVT); the one other load of each is a pin of
+``_29018_`` (``A1``, ``A2``). The other, ``_28740_`` (4.7 um), has
++46.9 ps of hold at FF and takes input ``B`` from an ``INVx1``. The clone
+takes over ``_29026_/A1``, the load with the most setup (+194.6 ps at SS,
+hold +91.9 ps at FF), 9.3 um from the spare.
+
+Change
+------
+
+======================= ================================== ============================================
+trial                   change                             nets touched
+======================= ================================== ============================================
+``band_nand2_clone``    ``spare_c09_nand2x1_0``            ``_14734_``, ``_14743_`` (inputs, spare
+(``lpm_band``, 1.5)     (``NAND2x1``, LVT) cloned from     added), ``_14744_`` (one load less),
+                        ``_29017_`` (``NAND2x1``, LVT),    ``eco_band_nand2_clone_y`` (new),
+                        9.2 um away; takes ``_29026_/A1``  ``spare_c09_tielo_net_0`` (two pins less)
+======================= ================================== ============================================
+
+``make eco-band ECO=band_nand2_clone`` took 18 s (apply 2, route 3, fill
+1, final 5, gds 6) on 2026-12-25. The stage's guard found 0 of 51,648
+cells changed after apply, route and fill. The detailed router found 1
+violation after its first pass and 0 after its first optimization pass;
+it reported 0 wiring faults and 0 router violations, and its DRC report
+is empty. The base's 18 files kept their checksums. A comparison of the
+base's and the variant's final DEF found the new net and the four nets
+above changed, and no other: the components, pins, special nets and vias
+are the same.
+
+Frozen check
+------------
+
+``make eco-signoff-band ECO=band_nand2_clone`` ran ``signoff run
+signoff/lpm_band_eco.toml -j 4 --only frozen,equiv,routing,slack,drc,lvs``
+into ``build/signoff_eco/lpm_band``, with ``[frozen]`` keeping logic,
+placement, base layers, pins, pin order and outline against the base's
+final DEF. It took 8 min 0 s (02:10:32 to 02:18:32 UTC, 2026-12-25),
+beside a whole sign-off of the top on the same machine. The verdict was
+``SIGNOFF PARTIAL lpm_band_eco (not signed off): 6 passed``; the check
+lines:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 57 s
+    PASS  lvs          7 of 7 items passed, 86 s
+    PASS  equiv        6 of 6 items passed, 125 s
+    PASS  routing      6 of 6 items passed, 163 s
+    PASS  slack        36 of 36 items passed, 210 s
+    PASS  drc          3 of 3 items passed, 477 s
+
+========================= ======================= ==================
+figure                    eco-trial-band-4        limit
+========================= ======================= ==================
+verdict of the subset     6 of 6 PASS             every check
+frozen items              6 of 6 PASS, 0 changes  0 changes each
+cells added               0                       0
+cells removed             0                       0
+cells resized             0                       0
+cells moved               0                       0
+nets rerouted             5                       (figure)
+wire length               115,345.3 um            (figure)
+worst setup, SS           +43.1 ps                0
+worst hold, FF            +8.7 ps                 0
+========================= ======================= ==================
+
+``equiv`` proved the variant against the base's synthesized netlist: 100
+of 100 outputs and 3,576 of 3,576 registers' next states. ``routing``
+found 0 of 24,742 signal nets open and 0 violations; ``drc`` ran its deck
+on 36 of the die's 120 windows. The wire length is 29.4 um more than
+band-signoff-8's 115,315.9 um: the clone's two input wires and its output
+each run about 9 um. The worst paths are those of band-signoff-8: setup
++43.1 ps at SS (0.043077 ns, ``u_xbar_tx.data_q[1]`` to ``xo_data[1]``;
+band-signoff-8 0.043231 ns) and hold +8.7 ps at FF (0.008734 ns,
+``u_own_stream.u_taps.taps_q[5][11]`` to ``u_own_stream.u_taps.taps_q[7][4]``
+at ``SI``, as in band-signoff-8). 24 of the 36 slack items read as in
+band-signoff-8; the other 12 are on the same paths and 0.16 ps or less
+apart. The change is on none of these paths; what moved them by that much
+was not traced. No excerpt of this run is kept in ``runs/signoff``; the
+partition's one there is eco-trial-band-3's.
+
+Slack of the touched paths
+--------------------------
+
+``make through-slack FLAT_DESIGN=lpm_band`` on the base, and on the
+variant with ``FLAT_BLOCK_NETLIST`` and the two ``FLAT_BLOCK_SPEF_*``
+naming its views, each with ``THROUGH_OUT`` in a folder of its own under
+``build/eco_trials_4`` (OpenSTA, func, extracted parasitics; 46 s and
+48 s):
+
+=========================== ========= ========== ========== ============================
+pin                         corner    base       trial      role
+=========================== ========= ========== ========== ============================
+``_29026_/A1`` setup        SS        +194.6 ps  +184.5 ps  moved load
+``_29025_/A`` setup         SS        +167.7 ps  +158.6 ps  load the original keeps
+``_29018_/B`` setup         SS        +160.5 ps  +150.9 ps  load the original keeps
+``_29018_/A1`` setup        SS        +220.9 ps  +209.6 ps  other load of ``_14734_``
+``_29018_/A2`` setup        SS        +177.7 ps  +168.0 ps  other load of ``_14743_``
+``_29026_/A1`` hold         FF        +91.9 ps   +97.0 ps   moved load
+``_29025_/A`` hold          FF        +89.9 ps   +92.5 ps   load the original keeps
+``_29018_/B`` hold          FF        +92.9 ps   +95.9 ps   load the original keeps
+``_29018_/A1`` hold         FF        +86.9 ps   +91.4 ps   other load of ``_14734_``
+``_29018_/A2`` hold         FF        +84.2 ps   +87.9 ps   other load of ``_14743_``
+=========================== ========= ========== ========== ============================
+
+The moved load lost 10.1 ps of setup and keeps +184.5 ps; every path
+through the input nets lost 9.1 to 11.3 ps. The clone's input pins and
+their 9 um wires load ``_14734_`` and ``_14743_``, so both the clone and
+the original see their inputs later; the clone drives one load where the
+original drove three, which gives back little of it. Hold grew by 2.6 to
+5.1 ps. The worst setup through the spare's output on the variant is the
+moved load's, +184.5 ps at SS.
+
+Release 1.5 top: eco-trial-top-4
+================================
+
+The base is the top of top-route-10 (commit 647bf11), release 1.5's
+layout of ``lpm_top`` at clk_core 0.800 ns, with the partition of
+band-signoff-8. Its flow's final report gave setup +25.4 ps at SS and
+hold +10.7 ps at FF. Its new synthesis gave other cells and nets the
+names of eco-trial-top-3's description, so the trial was re-targeted from
+the base's final netlist and DEF. In these runs the base's final DEF had
+the SHA-256 ``54b86c84c20e8217...`` and its netlist ``e09a397db83a3345...``.
+
+Under ``make -n``, a plain ``make eco-top`` listed the top's synthesis
+and back end, through its order-only prerequisite, the base's GDS, and
+the content stamps behind it, which make cannot judge without running
+them. The run took the base's GDS as it is, with make's ``-o``
+(``--old-file``), as eco-trial-top-3 did; no back-end target was run.
+
+Choice of the gate
+------------------
+
+A reading of the base's DEF found 209 inverters within 10 um of
+``spare_c07_invx1_0``, release 1.4's spare, 48 of which drive two cell
+loads or more (partition pins not counted). 37 of the 48 take their
+input from a register's ``QN``, 7 from gates of drive 2 (five
+``AND2x2``, two ``OR2x2``) and 4 from other gates. ``make through-slack
+FLAT_THREADS=4`` with the faster timer that ``tools/`` adds to
+``mk/flat.mk`` (its ``FLAT_ENGINE``) on the base through the outputs of
+10 of them (six with drivers of drive 2, four with ``AND3x1``,
+``AND4x1`` and ``OAI22x1`` drivers) gave worst setup from +117.5 to
++312.9 ps at SS and hold from +48.8 to +96.4 ps at FF (20 s). The
+figures of the touched paths below are OpenSTA's.
+
+``_23276_`` (``INVx1``, RVT) meets eco-trial-band-3's four rules. It
+drives four loads, ``_33890_/C`` (``AND3x1``), ``_32276_/A2``
+(``AO32x1``), ``_32173_/A`` (``OR4x1``) and ``_23277_/C`` (``AND3x1``);
+the worst setup through it is +174.7 ps at SS and the worst hold
++63.0 ps at FF (OpenSTA). Its input net ``_09208_`` is driven by
+``_23275_`` (``AND2x2``, RVT) and has one other load, ``_33864_/A``
+(``AND5x1``, +322.7 ps of setup at SS). Of the gates with more setup,
+``_33869_`` (+312.9 ps, faster timer) drives eight loads from an input net of
+14 pins. The cluster's ``spare_c07_invx1_1`` stands 4.6 um from
+``_23276_``, nearer than ``spare_c07_invx1_0`` (6.7 um) and
+``spare_c07_invx1_2`` (8.2 um), and 4.3 um from the driver; the clone is
+made on it. It takes over ``_32276_/A2``, the load with the most setup
+(+491.8 ps at SS; hold +63.0 ps at FF, on the loop of
+``u_readout.cyc_q[1]``) and the nearest to the spare (3.5 um).
+
+Change
+------
+
+======================= ================================== ============================================
+trial                   change                             nets touched
+======================= ================================== ============================================
+``top_inv_clone``       ``spare_c07_invx1_1``              ``_09208_`` (input, spare added),
+(``lpm_top``, 1.5)      (``INVx1``, LVT) cloned from       ``_09209_`` (one load less),
+                        ``_23276_`` (``INVx1``, RVT),      ``eco_top_inv_clone_y`` (new),
+                        4.6 um away; takes ``_32276_/A2``  ``spare_c07_tielo_net_1`` (one pin less)
+======================= ================================== ============================================
+
+``make -o build/lpm_top/final/lpm_top.gds eco-top ECO=top_inv_clone``
+took 33 s (apply 5, route 4, fill 2, final 7, gds 13) on 2026-12-25. The
+stage's guard found 0 of 120,360 cells changed after apply, route and
+fill. The detailed router found 1 violation after its first pass and 0
+after its first optimization pass; it reported 0 wiring faults and 0
+router violations, and its DRC report is empty. The base's 15 files kept
+their checksums. A comparison of the base's and the variant's final DEF
+found the new net, the three nets above and one more changed:
+``_20527_`` (``_33889_/Y`` to ``_34919_/B``, ``_33892_/A`` and
+``_33890_/B``): the router moved its M1 to M3 via stack at one pin by
+36 nm and added an M2 patch there. Its pins are the same; which
+violation made the router touch it was not traced. The components, pins,
+special nets and vias are the same.
+
+Frozen check: not run
+---------------------
+
+``make eco-signoff-top ECO=top_inv_clone`` was not run. It was to start
+once the whole sign-off of the top on this base had finished and cleared
+the machine for it; that was not confirmed between 02:28 and 03:18 UTC on
+2026-12-25, checked every 5 minutes, and the check was not started. The
+top's trial is therefore applied and timed, but not judged: it has no
+frozen, equiv, routing, slack, drc or lvs result, and the variant's
+worst slacks and nets rerouted are not known from sign-off. The DEF
+comparison above counts 5 nets changed.
+
+Slack of the touched paths
+--------------------------
+
+``make through-slack`` on the base, and on the variant with
+``FLAT_TOP_NETLIST`` and the two ``FLAT_TOP_SPEF_*`` naming its views,
+each with ``THROUGH_OUT`` in a folder of its own under
+``build/eco_trials_4`` (OpenSTA, func, extracted parasitics,
+``FLAT_THREADS=2``; 354 s and 375 s, side by side):
+
+=========================== ========= ========== ========== ============================
+pin                         corner    base       trial      role
+=========================== ========= ========== ========== ============================
+``_32276_/A2`` setup        SS        +491.8 ps  +501.1 ps  moved load
+``_33890_/C`` setup         SS        +174.7 ps  +171.5 ps  load the original keeps
+``_32173_/A`` setup         SS        +280.1 ps  +273.1 ps  load the original keeps
+``_23277_/C`` setup         SS        +219.0 ps  +215.9 ps  load the original keeps
+``_33864_/A`` setup         SS        +322.7 ps  +312.5 ps  other load of ``_09208_``
+``_33889_/Y`` setup         SS        +193.4 ps  +193.1 ps  driver of ``_20527_``
+``_32276_/A2`` hold         FF        +63.0 ps   +61.8 ps   moved load
+``_33890_/C`` hold          FF        +72.4 ps   +74.0 ps   load the original keeps
+``_32173_/A`` hold          FF        +89.7 ps   +91.0 ps   load the original keeps
+``_23277_/C`` hold          FF        +181.3 ps  +183.0 ps  load the original keeps
+``_33864_/A`` hold          FF        +85.1 ps   +88.7 ps   other load of ``_09208_``
+``_33889_/Y`` hold          FF        +67.2 ps   +67.3 ps   driver of ``_20527_``
+=========================== ========= ========== ========== ============================
+
+The moved load gained 9.3 ps of setup: the clone is LVT where the
+original is RVT, it drives one load, and it stands 3.5 um from that
+load. It lost 1.2 ps of hold and keeps +61.8 ps at FF. The loads that
+the original keeps lost 3.1 to 7.0 ps of setup, and the other load of
+the input net 10.2 ps; hold on them grew by 1.3 to 3.6 ps. The paths
+through ``_20527_`` moved by 0.3 ps or less.
+
+Release 1.5: not run
+====================
+
+- ``make eco-signoff-top ECO=top_inv_clone``, the top's frozen subset
+  (above).
+- A check of the bases' stamps: neither base was rebuilt, and no stamp
+  was computed again into a scratch folder as in release 1.4.
+- OpenSTA through the candidates' outputs at the top; the top's
+  candidates were timed with the faster timer, the chosen gate's paths
+  with OpenSTA.
+- A path report to split the partition's loss of about 10 ps between the
+  input nets' load and the clone's wires.
+- Not tried, as before: a change that uses a spare flop, a functional
+  change with an RTL patch, and the router's retry on DRT-1231.
+
+Time
+----
+
+The runs of release 1.5's trials, on 2026-12-25: at the partition, the
+candidates' slack 56 s and the chosen gate's 46 s, ``make eco-band`` 18 s,
+the frozen subset 8 min 0 s and the variant's slack 48 s; at the top, the
+candidates' slack with the faster timer 20 s and the chosen gate's 22 s,
+``make eco-top`` 33 s, and ``make through-slack`` 354 s and 375 s.
+Besides these, Python readings outside the make targets listed the
+gates within reach from the bases' DEF and compared the bases' and the
+variants' final DEF.
