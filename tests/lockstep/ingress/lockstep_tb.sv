@@ -6,14 +6,16 @@
 // (missing, late and early ig_sof, short and long frames, unrequested beats)
 // and phases of random inputs, while capture_en, blackout, fill_half,
 // frame_request, FRAME_TIMEOUT (small values, changed while counting) and
-// rst_n (also in mid-frame) change. Coverage counters end the run: any one at
-// zero fails it. With LOCKSTEP_LATE defined the present unit's outputs are
-// compared one cycle late, which must fail.
+// rst_n (also in mid-frame) change. In a wait with ig_ready low, capture_en
+// now and then drops for the one cycle in which an ig_sof beat is offered and
+// the blackout ends, and a beat without ig_sof follows. Coverage counters end
+// the run: any one at zero fails it. With LOCKSTEP_LATE defined the present
+// unit's outputs are compared one cycle late, which must fail.
 // Plusargs: +seed=N (default 1), +cycles=N (default 200000).
 module lockstep_tb;
   import lpm_pkg::*;
 
-  localparam int unsigned N_COV = 21;
+  localparam int unsigned N_COV = 23;
 
   // outputs of one unit
   typedef struct packed {
@@ -169,6 +171,7 @@ module lockstep_tb;
   int unsigned blackout_left;
   int unsigned reset_left;
   bit          taken_q;
+  bit          after_drop;
 
   // comparison
   bit          armed;
@@ -185,6 +188,7 @@ module lockstep_tb;
   logic [15:0] timeout_prev_q;
   logic [15:0] timeout_prev2_q;
   logic [1:0]  state_prev_q;
+  bit          sof_wait_off_q;
 
   initial begin
     cov_name[0] = "frames_done";
@@ -208,6 +212,8 @@ module lockstep_tb;
     cov_name[18] = "sof_at_done";
     cov_name[19] = "owed_frame_starts";
     cov_name[20] = "timeouts_in_frame";
+    cov_name[21] = "sof_waits_capture_off";
+    cov_name[22] = "owed_beats_after_it";
     for (int i = 0; i < N_COV; i++) begin
       cov[i] = 0;
     end
@@ -415,6 +421,22 @@ module lockstep_tb;
     if (chance(1, timeout_change_den)) begin
       frame_timeout = timeout_value();
     end
+
+    // capture_en drop at an ig_sof offer in a wait with ig_ready low, at the
+    // blackout's end; then a beat without ig_sof with capture_en high
+    if (after_drop) begin
+      after_drop = 1'b0;
+      capture_en = 1'b1;
+      ig_valid = 1'b1;
+      ig_sof = 1'b0;
+    end else if ((profile != P_CLEAN) && rst_n && (u_ref.state_q == 2'd1) && !ref_o.ig_ready && chance(1, 4)) begin
+      after_drop = 1'b1;
+      capture_en = 1'b0;
+      blackout = 1'b0;
+      blackout_left = 0;
+      ig_valid = 1'b1;
+      ig_sof = 1'b1;
+    end
   endtask
 
   function automatic string diff_name(input outs_t a, input outs_t b);
@@ -510,8 +532,12 @@ module lockstep_tb;
       if (ref_o.done_event && ig_valid && ig_sof) cov[18]++;
       if (ref_o.bind_event && (u_ref.owed_q == 1'b0) && (state_prev_q == 2'd3)) cov[19]++;
       if (ref_o.frame_error && ref_o.abort_event && offer_idle_q) cov[20]++;
+      if (sof_wait_off_q && ig_valid && !ig_sof && capture_en && ref_o.ig_ready && (u_ref.state_q == 2'd3) &&
+          u_ref.owed_q) cov[22]++;
     end
     if (armed && !rst_n && (u_ref.state_q == 2'd2)) cov[16]++;
+    sof_wait_off_q <= armed && rst_n && (u_ref.state_q == 2'd1) && !ref_o.ig_ready && !capture_en && ig_valid && ig_sof;
+    if (armed && rst_n && (u_ref.state_q == 2'd1) && !ref_o.ig_ready && !capture_en && ig_valid && ig_sof) cov[21]++;
     offer_idle_q <= ref_o.ig_ready && !ig_valid;
     offer_beat_q <= ref_o.ig_ready && ig_valid;
     offer_sof_q <= ig_sof;
@@ -539,6 +565,8 @@ module lockstep_tb;
     armed = 1'b0;
     armed_edges = 0;
     taken_q = 1'b0;
+    after_drop = 1'b0;
+    sof_wait_off_q = 1'b0;
     src = SRC_IDLE;
     src_delay = 0;
     pending_frames = 0;

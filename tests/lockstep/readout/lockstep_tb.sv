@@ -141,6 +141,7 @@ module lockstep_tb;
   int member_rounds = 0;
   int mid_round_resets = 0;
   int early_window_starts = 0;
+  int setup_window_starts = 0;
   int disp_changes = 0;
   int full_scale_rounds = 0;
 
@@ -157,9 +158,11 @@ module lockstep_tb;
   logic [3:0]  avg_log2_q = 4'd0;
 
   // A window start request in the first cycles of some readouts, where the
-  // unit samples DISP_STEP and the round: in the cycle of ro_start (offset
-  // 0) or up to 8 cycles after it, after offset 0 with a new DISP_STEP. The
-  // first readout after an eighth of the run always has one.
+  // unit samples DISP_STEP and the round and forms the phase steps: in the
+  // cycle of ro_start (offset 0) or up to 66 cycles after it (slot 0 and the
+  // first cycles of slot 1), after offset 0 with a new DISP_STEP. Half of
+  // them come within 8 cycles. The first readout after an eighth of the run
+  // always has one.
   logic early_request_q = 1'b0;
   int   early_at_q = 0;
   bit   early_done_q = 1'b0;
@@ -303,7 +306,7 @@ module lockstep_tb;
         rounds_read <= rounds_read + 1;
         if (one_in(40) || (!early_done_q && (cycle >= cycles / 8))) begin
           early_done_q <= 1'b1;
-          offset = pick(0, 8);
+          offset = one_in(2) ? pick(0, 8) : pick(9, 66);
           if (offset == 0) begin
             early_request_q <= 1'b1;
             early_window_starts <= early_window_starts + 1;
@@ -340,6 +343,15 @@ module lockstep_tb;
   always @(posedge clk) begin
     if (ro_start && ro_member && (ro_round == 3'd1) && !window_start) begin
       member_rounds <= member_rounds + 1;
+    end
+  end
+
+  // window starts with a new DISP_STEP[12:5] in slot 0 after cycle 3, once
+  // the phase steps are formed (since_start_q is the unit's cyc_q there)
+  always @(posedge clk) begin
+    if (rst_n && window_start && !r_ro_idle && (since_start_q >= 16'd4) && (since_start_q <= 16'd62) &&
+        (disp_step[12:5] != u_r14.disp_copy_q[12:5])) begin
+      setup_window_starts <= setup_window_starts + 1;
     end
   end
 
@@ -502,6 +514,7 @@ module lockstep_tb;
     $display("full-scale rounds    %0d", full_scale_rounds);
     $display("mid-round resets     %0d", mid_round_resets);
     $display("early window starts  %0d", early_window_starts);
+    $display("setup window starts  %0d", setup_window_starts);
     $display("DISP_STEP changes    %0d", disp_changes);
     zero = "";
     if (rounds_read == 0) zero = "rounds read out";
@@ -512,6 +525,7 @@ module lockstep_tb;
     if (full_scale_rounds == 0) zero = "full-scale rounds";
     if (mid_round_resets == 0) zero = "mid-round resets";
     if (early_window_starts == 0) zero = "early window starts";
+    if (setup_window_starts == 0) zero = "setup window starts";
     if (disp_changes == 0) zero = "DISP_STEP changes";
     if (zero != "") begin
       $display("LOCKSTEP FAIL coverage: %s is zero after %0d cycles", zero, cycle);
