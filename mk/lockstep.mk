@@ -108,3 +108,76 @@ lockstep-fault: $(LOCKSTEP_FAULT_DIR)/simv
 	  echo "lockstep-fault assertions: no assertion of the unit failed, see $$log"; failed=1; \
 	fi; \
 	exit $$failed
+
+# Mutants of the top's sign-off draw in a lock-step unit: the copy of the
+# unit's RTL file with tests/cases/lockstep/mutant_N_UNIT.patch, built with
+# the unit's bench. lockstep-mutants passes only when the comparison alone
+# (+verilator+noassert) fails on each copy of LOCKSTEP_KILLED at seed 1; it
+# also says whether an assertion of the unit fails with assertions on.
+# lockstep-survivors passes only when each copy of LOCKSTEP_SURVIVING passes
+# seeds 1 to 3 and prints the coverage line LOCKSTEP_REACH_N_UNIT: the bench
+# reaches the mutated logic and no output differs, as the survivor's argument
+# in the verification notes states.
+LOCKSTEP_KILLED := 5_ingress
+LOCKSTEP_SURVIVING := 108_readout
+# the bench's coverage line that counts the inputs reaching a survivor's change
+LOCKSTEP_REACH_108_readout := ^setup window starts
+
+.PHONY: lockstep-mutants lockstep-survivors
+
+mutant_unit = $(word 2,$(subst _, ,$(1)))
+mutant_dir = $(LOCKSTEP_DIR)/mutant_$(1)
+mutant_files = $(LOCKSTEP_COMMON) $(LOCKSTEP_MODELS) $(call mutant_dir,$(1))/$(call mutant_unit,$(1)).sv \
+  $(filter-out rtl/top/$(call mutant_unit,$(1)).sv,$(shell cat tests/lockstep/$(call mutant_unit,$(1))/files.txt)) \
+  tests/lockstep/$(call mutant_unit,$(1))/$(call mutant_unit,$(1))_r14.sv \
+  tests/lockstep/$(call mutant_unit,$(1))/lockstep_tb.sv
+
+# one mutated copy and its build: NUMBER_UNIT
+define lockstep_mutant
+$(call mutant_dir,$(1))/$(call mutant_unit,$(1)).sv: rtl/top/$(call mutant_unit,$(1)).sv tests/cases/lockstep/mutant_$(1).patch
+	mkdir -p $$(@D)
+	patch -s -o - rtl/top/$(call mutant_unit,$(1)).sv < tests/cases/lockstep/mutant_$(1).patch > $$@.tmp && mv $$@.tmp $$@
+
+$(call mutant_dir,$(1))/simv: $(call mutant_files,$(1))
+	mkdir -p $$(@D)
+	$$(VERILATOR) $$(LOCKSTEP_FLAGS) --top-module lockstep_tb --Mdir $$(@D) -o simv \
+	  $(call mutant_files,$(1)) > $$(@D).build.log 2>&1 || { tail -n 20 $$(@D).build.log; exit 1; }
+endef
+
+$(foreach mutant,$(sort $(LOCKSTEP_KILLED) $(LOCKSTEP_SURVIVING)),$(eval $(call lockstep_mutant,$(mutant))))
+
+lockstep-mutants: $(foreach mutant,$(LOCKSTEP_KILLED),$(call mutant_dir,$(mutant))/simv)
+	@failed=0; \
+	for mutant in $(LOCKSTEP_KILLED); do \
+	  dir=$(LOCKSTEP_DIR)/mutant_$$mutant; \
+	  log=$$dir/seed_1_noassert.log; \
+	  $$dir/simv +seed=1 +cycles=$(LOCKSTEP_CYCLES) +verilator+noassert > $$log 2>&1; \
+	  if grep -q '^LOCKSTEP FAIL cycle' $$log && ! grep -q -e '^LOCKSTEP PASS' -e 'Assertion failed' $$log; then \
+	    echo "lockstep-mutants $$mutant comparison: fails as it must: $$(grep '^LOCKSTEP FAIL' $$log)"; \
+	  else \
+	    echo "lockstep-mutants $$mutant comparison: did not catch the mutant, see $$log"; failed=1; \
+	  fi; \
+	  log=$$dir/seed_1.log; \
+	  $$dir/simv +seed=1 +cycles=$(LOCKSTEP_CYCLES) > $$log 2>&1; \
+	  if grep -q 'Assertion failed in lockstep_tb.u_dut' $$log; then \
+	    echo "lockstep-mutants $$mutant assertions: $$(grep -m 1 'Assertion failed' $$log)"; \
+	  else \
+	    echo "lockstep-mutants $$mutant assertions: no assertion of the unit fails: $$(grep -m 1 '^LOCKSTEP' $$log)"; \
+	  fi; \
+	done; \
+	exit $$failed
+
+lockstep-survivors: $(foreach mutant,$(LOCKSTEP_SURVIVING),$(call mutant_dir,$(mutant))/simv)
+	@failed=0; \
+	$(foreach mutant,$(LOCKSTEP_SURVIVING),for seed in $(LOCKSTEP_SEEDS); do \
+	  log=$(call mutant_dir,$(mutant))/seed_$$seed.log; \
+	  $(call mutant_dir,$(mutant))/simv +seed=$$seed +cycles=$(LOCKSTEP_CYCLES) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  reach=$$(grep -m 1 -e '$(LOCKSTEP_REACH_$(mutant))' $$log | tr -s ' '); \
+	  if [ "$$last" = "LOCKSTEP PASS" ] && [ -n "$$reach" ] && ! grep -q -e 'LOCKSTEP FAIL' -e '%Error' $$log; then \
+	    echo "lockstep-survivors $(mutant) seed $$seed: no output differs ($$reach)"; \
+	  else \
+	    echo "lockstep-survivors $(mutant) seed $$seed: FAIL, see $$log"; failed=1; \
+	  fi; \
+	done;) \
+	exit $$failed
