@@ -426,6 +426,12 @@ With it the top bench catches 28 of 30 (93.3%) and 17 of 20 in control logic
 1,048) and 98.12% of branches (418 of 426) in top-signoff-4, and the ten
 runs take 26.6 s of simulation there.
 
+At 0.800 ns (top-signoff-9) the top bench catches 28 of 30 (93.3%) and 16
+of 20 in control logic (80%). Mutant 11 is set aside there and redrawn.
+The survivors are 5, 18, 93, 97, 99 and 108. Mutants 5 and 108 lie in the
+ingress and readout reworked for 0.800 ns; the lock-step tests answer them
+(section Survivors in the reworked units).
+
 Run ``first_access``
 --------------------
 
@@ -465,14 +471,63 @@ to fail on a copy of the RTL in a build folder, in which the output of
 requests was acknowledged 6 edges after the release, so the run ended with
 16 errors and BENCH FAIL, while the ``reset`` run still passed on that copy.
 
+Survivors in the reworked units
+-------------------------------
+
+Each mutant is a patch on a copy of the unit's RTL file
+(``tests/cases/lockstep``), run on the unit's lock-step bench against
+release 1.4's copy.
+
+* 5, ``rtl/top/ingress.sv:181``: ``capture_en`` stuck at 1 as the
+  condition of ``end else if (!capture_en)``, in the logic of
+  ``step_start`` (the next values for a beat with ``ig_sof``). In WAIT with
+  ``ig_ready`` low, ``capture_en`` low and an ``ig_sof`` beat offered,
+  release 1.4 goes to DISCARD with the frame owed; the mutant stays in
+  WAIT. The two differ once ``capture_en`` is high again and a beat without
+  ``ig_sof`` is taken: WAIT drops it as a missing start (``frame_error``,
+  a new ``snap_req``), DISCARD drops it silently. The lock-step bench now
+  drops ``capture_en`` for the one cycle of an ``ig_sof`` offer in such a
+  wait, ends the blackout there, and offers a beat without ``ig_sof`` next
+  (counters ``sof_waits_capture_off`` and ``owed_beats_after_it``: 18, 13
+  and 7 at seeds 1 to 3). It kills the mutant: ``make lockstep-mutants``
+  (assertions off) ends with ``LOCKSTEP FAIL cycle 4880 signal snap_req:
+  release 1.4 0, present 1 (seed 1)``. With assertions on, no assertion of
+  the unit fails; the run ends on the same line.
+* 108, ``rtl/top/readout.sv:517``: the case match of cycle 4 stuck at 1 for
+  ``ds_b_q[15:8]``, which is then written in every cycle of slot 0, not in
+  cycle 4 alone. ``ds_a_q``, ``setup_carry_q`` and ``round_q`` are fixed from
+  cycle 4 on, so the byte changes only if ``disp_copy_q[12:5]`` does, by a
+  window start in cycles 4 to 62 of slot 0. That window start clears
+  ``member_q``. Only the next readout of round 1 sets it again, and it starts
+  only while ``ro_idle`` (assertion ``a_start_idle``), after every term of
+  this readout has left the pipeline. The terms formed with the changed step
+  thus never reach the ring (``ring_add`` needs ``member_q``), and with
+  ``scan_en`` low, which keeps the clock gates to their enables, no output
+  changes. No allowed input shows it, so no test kills it. The lock-step
+  bench now starts windows up to 66 cycles into a readout (counter ``setup
+  window starts``: 4 at each of seeds 1 to 3). ``make lockstep-survivors``
+  runs the copy and passes: no output differs at seeds 1 to 3. In one run
+  outside the make targets, the copy's ``step_b_q`` differed from release
+  1.4's in slot 2 in 4, 6 and 4 readouts at seeds 1 to 3, none of them in a
+  window. The RTL as is differed in 0, 2 and 0 readouts, after window starts
+  in cycles 1 to 3 of slot 0, where it forms the steps later than release
+  1.4 did; the same argument covers them.
+
+The two targets are seen to fail on bad inputs: ``make lockstep-mutants
+LOCKSTEP_KILLED=108_readout`` (the comparison does not catch it) and ``make
+lockstep-survivors LOCKSTEP_SURVIVING=5_ingress`` (the comparison fails at
+seeds 1 to 3).
+
 Survivors that stay
 -------------------
 
-No stimulus that the specification allows reaches the other five within a
-bench run. A bench may not reach inside ``dut``, by the bench rules of
-sign-off's function checks, so no bench forces a partition's port or
-deposits a register. Such a reference would also fail to build on the
-flattened netlists that the gatesim and mutants checks simulate.
+No stimulus that the specification allows reaches 18, 93, 97 and 99 within
+a bench run, nor 11, release 1.4's survivor (run record mutant-11 proves
+that it changes no output). A bench may not reach inside ``dut``, by the
+bench rules of sign-off's function checks, so no bench forces a
+partition's port or deposits a register. Such a reference would also fail
+to build on the flattened netlists that the gatesim and mutants checks
+simulate.
 
 * 11, the value after ``if (!rst_n)`` in the logic of
   ``u_regs.band_error_q`` stuck at 0. It shows only once the bit is set,
@@ -486,21 +541,27 @@ flattened netlists that the gatesim and mutants checks simulate.
   the word that the tap line is already taking. Outside the sweeps they
   fetch words that are replaced before the first sweep read, and a partner
   write, which comes only in the transfer, still wins the port.
-* 93, bit 16 of ``result_seq_q + 1`` stuck at 0. It needs 65,536
-  publishes, each of at least one snapshot of 35,024 cycles (bench run
-  ``workload``), that is about 2.3 billion core cycles. The RTL bench
-  simulates about 45 us a second (run ``workload`` in the build of
-  ``make sim-top``), so that run would take about 12 hours.
+* 93, ``rtl/top/readout.sv:872``: bit 16 of ``result_seq_q + 32'd1`` stuck
+  at 0. It needs 65,536 publishes, each of at least one snapshot of 35,024
+  cycles (bench run ``workload``), that is about 2.3 billion core cycles.
+  The RTL bench simulated about 45 us a second at 0.853333 ns (run
+  ``workload`` in the build of ``make sim-top``, release 1.4), so that run
+  would take about 12 hours.
 * 97, ``valid4_q`` of a lane not reset. In reset it loads ``valid3_q``,
   which is reset, so it is clear after two reset cycles. The partition's
   reset comes from the pin through the reset pipeline and lasts at least
   46 core cycles (40 ns). The top's ports give no reset of one cycle.
-* 99, ``ds_a_q`` loaded in cycle 0 of the readout instead of cycle 1. The
-  loaded value differs only when a window starts in that cycle, one cycle
-  after the readout starts. A window start then drops the snapshot from its
-  window (Cessnock-LPM interface, Averaging windows), and a snapshot that is
-  not a member adds nothing to the grid. A publish cannot start a window in
-  that cycle, because the next readout starts only after the publish ends.
+* 99, ``rtl/top/readout.sv:580``: ``mac_cycle`` stuck at 1 as the
+  condition of ``if (mac_cycle)``, in the logic of ``phi_low_q``, which then
+  loads ``lead_low_q[7:6]`` in every cycle. Only the table addresses of P1
+  read it. The registers of P1 to P3 (addresses, table, Booth digits) load
+  in every cycle, beside the tags ``p0_valid_q`` to ``p3_valid_q``; the
+  first register that keeps a term, ``m1_rows_q``, loads only when
+  ``p3_valid_q`` is set (its clock gate). A term with its tag set comes
+  from a MAC cycle, in which both copies load ``phi_low_q`` from the same
+  ``lead_low_q``. The extra loads change only terms whose tag is clear, and
+  with ``scan_en`` low no output changes. (Release 1.4's mutant 99,
+  ``ds_a_q`` loaded a cycle early, is gone with that logic.)
 
 Known weaknesses
 ================
@@ -514,8 +575,11 @@ Known weaknesses
 * The scan capture runs that must fail ran on the signed-off partition but
   on an earlier build of the top, not on the top of commit 53925f7 or of
   commit b4cefee (section Scan capture).
-* The top's five mutant survivors (11, 18, 93, 97, 99) have no killing test.
-  No allowed stimulus reaches them in a bench run.
+* The top's mutant survivors at 0.800 ns are 5, 18, 93, 97, 99 and 108
+  (top-signoff-9). Only 5 has a killing test, the lock-step test of the
+  ingress, outside the locked bench. No allowed stimulus reaches 18, 93, 97
+  and 99 in a bench run, and 108 changes no output under the readout's
+  input rules.
 * The RTL's assertions arm at the first reset each module sees; before it
   they are off, since every register holds an arbitrary value.
 * The reset check starts from X with idle inputs only; resets in mid-traffic
