@@ -577,8 +577,8 @@ band-signoff-8 0.043231 ns) and hold +8.7 ps at FF (0.008734 ns,
 at ``SI``, as in band-signoff-8). 24 of the 36 slack items read as in
 band-signoff-8; the other 12 are on the same paths and 0.16 ps or less
 apart. The change is on none of these paths; what moved them by that much
-was not traced. No excerpt of this run is kept in ``runs/signoff``; the
-partition's one there is eco-trial-band-3's.
+was not traced. Its excerpt is ``runs/signoff/lpm_band_eco_trial.txt``,
+which replaced eco-trial-band-3's.
 
 Slack of the touched paths
 --------------------------
