@@ -77,12 +77,13 @@ $(FLAT_BUILD)/timing/%.txt: FORCE
 	test $$status -eq 0 -a -s $@ || { echo "flat timing $*: failed, see $(@D)/$*.log"; exit 1; }
 
 # Clock: arrivals in func, nominal and derated, at SS and at FF, one session
-# a corner, then a report of each (flat_clock.txt at SS, flat_clock_ff.txt)
+# a corner, then a report of each (flat_clock.txt at SS, flat_clock_ff.txt),
+# through the pending gate as the other own reports
 flat-clock: $(FLAT_BUILD)/clock/arrivals_ss.tsv $(FLAT_BUILD)/clock/arrivals_ff.tsv
 	status=0; \
-	$(FLAT_PYTHON) scripts/flat/clock_report.py $(FLAT_BUILD)/clock/arrivals_ss.tsv --corner SS \
+	$(GATE) $(FLAT_PYTHON) scripts/flat/clock_report.py $(FLAT_BUILD)/clock/arrivals_ss.tsv --corner SS \
 	  --out $(FLAT_BUILD)/flat_clock.txt || status=1; \
-	$(FLAT_PYTHON) scripts/flat/clock_report.py $(FLAT_BUILD)/clock/arrivals_ff.tsv --corner FF \
+	$(GATE) $(FLAT_PYTHON) scripts/flat/clock_report.py $(FLAT_BUILD)/clock/arrivals_ff.tsv --corner FF \
 	  --out $(FLAT_BUILD)/flat_clock_ff.txt || status=1; \
 	exit $$status
 

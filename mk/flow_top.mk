@@ -259,7 +259,8 @@ $(TOP_BUILD)/grt.def: $(TOP_BUILD)/stamps/grt.sha
 
 # Detailed route, with antenna repair and, in its hook, repair on extracted parasitics
 
-TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.def $(TOP_BACK_CONFIG) flow/$(TOP)/route_repair.tcl $(TOP_SDC)
+TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.def $(TOP_BACK_CONFIG) flow/$(TOP)/route_repair.tcl \
+  flow/$(TOP)/clock_trunk.tcl $(TOP_SDC)
 
 $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/grt.def FORCE
 	@$(STAMP) $@ $(TOP_ROUTE_INPUTS) --product $(TOP_RESULTS)/5_2_route.odb

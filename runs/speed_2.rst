@@ -96,3 +96,34 @@ seed   overflow  wire (um)  setup SS    hold SS    hold FF
 6      0         556,832    +10.2 ps    -9.3 ps    -11.3 ps
 7      0         549,815    +18.6 ps    +13.4 ps   -1.2 ps
 ====== ========= ========== =========== ========== ==========
+
+The top's flops against the partitions
+======================================
+
+``make flat-clock`` on top-route-10 puts the top's flops 0.6 to 29.2 ps
+after the partitions' mean flop arrival at SS, against the specification's
+20 ps (16.9 ps at FF, within it). The whole domain spreads 39.1 ps against
+100 ps. The top's tree is balanced on the partition's timing view, whose
+clock tree path puts the partition's mean flop about 16 ps later than the
+flat layout does (flow estimate 492.0 ps against 480.7 ps flat). The flow's
+lead of the partition pins over the top's flops corrects such an offset.
+Four layouts tried it (``make flat-clock`` at SS, then flat timing):
+
+====================================== ======================= ============ ============
+layout                                 top flops against mean  flat setup   flat hold FF
+====================================== ======================= ============ ============
+top-route-10: lead -9, trunk 330 ps   +0.6 to +29.2 ps        +35.05 ps    +8.93 ps
+lead 8 ps, trunk 347 or 330 ps         -10.8 to +22.1 ps       +14.86 ps    +4.95 ps
+lead 16 ps, trunk 347 ps               -19.9 to +27.5 ps       not run      not run
+lead 22 ps, trunk 347 ps               -32.6 to +27.5 ps       not run      not run
+lead -9 ps, late leaves trimmed        +0.6 to +31.7 ps        not run      not run
+====================================== ======================= ============ ============
+
+A larger lead moved the partition pins later but widened the top's flops on
+both sides rather than moving them, and the best of them, 22.1 ps, cost the
+flat layout 20 ps of setup and 4 ps of hold. A trim that gives a late
+leaf a stronger buffer after routing reached the buffers' largest size
+without moving the latest flops. The layout of release 1.5 is top-route-10,
+and the miss stands in ``signoff/pending`` as ``flat_top_offset_ps``. The
+split's purpose, hold across the levels, holds on the flat layout at +8.93 ps
+at FF.

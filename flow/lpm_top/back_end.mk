@@ -49,11 +49,8 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 # 290 ps up to the pins) and a partition that holds 188 ps inside, the port
 # registers came out at 436 ps and D at 158.6 ps (top-trial-1). 330 ps puts
 # them near the 478 ps on which the plan's 0.800 ns budget rests, with the
-# whole insertion near 505 ps against the limit of 595 (top-trial-2). The
-# lead below then moved the top's flops about 17 ps earlier against the
-# pins, and the trunk aims 17 ps later to keep the port registers where
-# they were: 347 ps, the pins near 315 ps once extracted.
-export LPM_BAND_PIN_TARGET_PS = 347
+# whole insertion near 505 ps against the limit of 595 (top-trial-2).
+export LPM_BAND_PIN_TARGET_PS = 330
 # The pins are balanced LPM_BAND_PIN_LEAD_PS later than the top's flops'
 # mean, so that the top's flops straddle the partitions' flops once routed.
 # With the partition's M5 straps at 5.4 um the extraction put the pins about
@@ -61,10 +58,15 @@ export LPM_BAND_PIN_TARGET_PS = 347
 # 2.7 um the partitions' flops came out later: at a lead of 6 ps the top's
 # flops were 31.3 ps early to 0.7 ps late against them at SS, over the plan's
 # 20 ps. At -9 ps they were 19.4 ps early to 12.7 ps late (make flat-clock).
-# At 0.800 ns the partition holds 202 ps inside (206 ps in release 1.4) and
-# at -9 ps the top's flops came out 0.6 to 29.2 ps late against the
-# partitions' mean at SS (top-route-10); 8 ps moves them about 17 ps earlier.
-export LPM_BAND_PIN_LEAD_PS = 8
+# At 0.800 ns the top's flops come out 0.6 to 29.2 ps late against the
+# partitions' mean at SS (top-route-10, make flat-clock), over the plan's
+# 20 ps: the partition's view puts its mean flop about 16 ps later than the
+# flat layout does. Leads of 8, 16 and 22 ps widened the top's flops instead
+# of moving them (-10.8 to +22.1, -19.9 to +27.5, -32.6 to +27.5 ps), and
+# the 8 ps lead cost the flat layout 20 ps of setup and 4 ps of hold; a
+# trim of the late leaves after routing left +0.6 to +31.7 ps. The lead
+# stays at -9 ps and the miss is listed (signoff/pending).
+export LPM_BAND_PIN_LEAD_PS = -9
 
 # Global route
 # No repair on the global routes: their estimates put the clock 25 to 45 ps
