@@ -114,7 +114,7 @@ SG-2  The first power estimate at 1.25 GHz       high     The speed work is budg
 SG-3  A register added on a path that repeats    high     Those paths keep their register count; the   ``make sim-overrun-check``, top   closed
       each round moves the publish 8 cycles a             changed units are compared with release      bench run ``overrun``, ``make
       snapshot, out of the bench's overrun walk.          1.4's cycle by cycle.                        lockstep``
-SG-4  The top's SDCs bound the crossings with    high     Each SDC sets ``core_period`` once and every  sign-off sdc in both modes,       closed
+SG-4  The top's SDCs bound the crossings with    high     Each SDC sets ``core_period`` once; every    sign-off sdc in both modes,       closed
       853 ps, which the locked 0.800 ns fails,            one-period figure uses it; benches and       ``tests/checks/
       and checks fix 0.853333 ns.                         scripts take the period from design.json.    test_core_period.py``
 ===== ========================================== ======== ============================================ ================================= ===========
@@ -182,4 +182,20 @@ Evidence
   gates' enables.
 * PR-3: ``power_1.rst`` gives the groups before (band-release-1.3,
   top-release-1.3) and after (band-signoff-7, top-signoff-7).
-
+* SG-1: ``make lockstep`` runs release 1.4's ingress and the present one on
+  the same random stimulus (seeds 1 to 3, 200,000 cycles each, outputs
+  equal in every cycle; ``make lockstep-late`` and ``make lockstep-fault``
+  fail as they must). The top bench passes all eleven runs at 0.800 ns,
+  ``frames`` and ``reset`` among them. In top-signoff-9 ``ig_valid`` and
+  ``ig_sof`` keep +43.2 ps of setup at SS into the one-bit registers.
+* SG-2: band-signoff-8 reads 25.014 mW (plan 24.578 mW before speed work,
+  goal 28.0) and top-signoff-9 206.863 mW (goal 232), the top's own cells
+  6.753 mW (``runs/power_1.rst``, section Release 1.5 at 1.25 GHz).
+* SG-3: ``make sim-overrun-check`` and the locked bench's run ``overrun``
+  pass on the 1.5 RTL; the bench reads 35,025 cycles a snapshot at 0.800 ns
+  (top-signoff-9), and the core's own count is release 1.4's.
+* SG-4: sign-off's sdc check passes in both modes at both levels
+  (band-signoff-8, top-signoff-9, max_delays_ns 0.8);
+  ``tests/checks/test_core_period.py`` holds every SDC, hand-off copy and
+  partition budget to design.json's period and fails on copies with the
+  base grade's figures (``runs/speed_period.rst``).

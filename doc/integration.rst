@@ -115,96 +115,46 @@ propagated, as min / mean / max in ps for each class of sink.
 =============================== ======== ========================= =========================
 sinks                           count    SS                        FF
 =============================== ======== ========================= =========================
-partition flops                 28,560   467.6 / 481.6 / 494.6     276.8 / 284.7 / 294.2
-top flops                       6,584    475.0 / 485.6 / 493.1     273.9 / 283.6 / 290.5
-``fakeram7_128x64`` ``clk``     8        474.3 / 479.8 / 483.8     274.9 / 277.8 / 280.5
-``fakeram7_64x256`` ``clk``     8        482.8 / 488.3 / 492.3     282.3 / 285.2 / 287.9
-``fakeregfile_128x64`` ``rclk`` 16       476.9 / 483.6 / 488.8     276.3 / 281.8 / 287.2
-``fakeregfile_128x64`` ``wclk`` 16       478.9 / 484.6 / 488.9     278.2 / 282.8 / 287.2
-partition clock pins            8        272.5 / 274.9 / 278.5     162.1 / 166.9 / 170.8
+partition flops                 28,560   472.3 / 480.7 / 500.3     273.6 / 279.7 / 290.6
+top flops                       6,874    481.3 / 498.4 / 509.9     276.4 / 287.0 / 296.6
+``fakeram7_128x64`` ``clk``     8        480.4 / 481.0 / 481.6     273.6 / 275.0 / 275.8
+``fakeram7_64x256`` ``clk``     8        470.7 / 471.3 / 472.0     269.7 / 271.0 / 271.9
+``fakeregfile_128x64`` ``rclk`` 16       483.7 / 486.8 / 490.0     276.7 / 278.5 / 279.8
+``fakeregfile_128x64`` ``wclk`` 16       483.7 / 488.4 / 493.2     277.6 / 279.7 / 281.4
+partition clock pins            8        297.0 / 298.2 / 299.2     175.0 / 176.4 / 177.5
 =============================== ======== ========================= =========================
 
-All rows come from ``make flat-clock`` on both levels flat, band-route-6 in
-top-route-9 (``runs/flat/flat_clock.txt`` and ``flat_clock_ff.txt``). The
-summary below takes the 35,192 flop and SRAM clock pins together. The
-latest sink is a partition flop behind the read port's clock gate at both
-corners (``u_band2/u_ro_port.data_q[45]`` at SS,
-``u_band4/u_ro_port.data_q[39]`` at FF). The earliest is a partition flop
-at SS (``u_band3/u_ctl.error_q``) and a top flop at FF
-(``u_readout.ro_in_q[58]``). The mean over all sinks comes from the
-arrival files that ``make flat-clock`` writes. Inside a partition the
-sinks spread over 17.5 ps (SS) and 13.8 ps (FF), the partitions' clock
-pins over 6.0 ps and 8.7 ps, and the top's flops lie 11.6 ps (SS) and
-10.8 ps (FF) at most from the partitions' mean flop arrival, against
-budgets of 40, 20 and 20 ps (Cessnock-LPM specification, section
-Clocking).
+All rows come from ``make flat-clock`` on both levels flat, band-route-7 in
+top-route-10, the layouts of release 1.5 at 0.800 ns. The period does not
+enter the clock arrivals, so the same figures hold at the base grade. The
+trunk puts the partition clock pins near 298 ps, above the plan's 290 ps:
+the partition holds about 200 ps of tree (250 ps planned), and our port
+registers must sit near 490 ps so that the DSP-side widening D stays near
+the plan's figure (Cessnock-LPM specification, section Clocking). The
+capture SRAMs' clock pins sit 1.6 ps (SS) and 3.9 ps (FF) ahead of the
+earliest partition flop; the other SRAM pins lie inside the flops' range.
+Inside a partition the sinks spread over 28.3 ps (SS) and 18.7 ps (FF), the
+partitions' clock pins over 1.7 ps and 2.0 ps. The top's flops lie 0.6 to
+29.2 ps after the partitions' mean flop arrival at SS and -3.2 to +16.9 ps
+at FF, against budgets of 40, 20 and 20 ps. The 29.2 ps at SS misses the
+20 ps of the split and is listed in ``signoff/pending``; the whole domain
+spreads 39.1 ps against 100 ps.
 
 =============================================== ============ ============ ======================
 figure                                          SS           FF           run
 =============================================== ============ ============ ======================
-mean insertion over all flops and SRAMs         482.3 ps     284.5 ps     ``make flat-clock``
-earliest sink                                   467.6 ps     273.9 ps     ``make flat-clock``
-latest sink, limit 595 ps                       494.6 ps     294.2 ps     ``make flat-clock``
-latest sink, derated 5%, not judged             519.3 ps     308.9 ps     ``make flat-clock``
-skew over the whole domain, limit 100 ps        27.0 ps      20.3 ps      ``make flat-clock``
-margin of the latest sink to the DSP's 595 ps   100.4 ps                  ``make flat-clock``
+earliest sink                                   470.7 ps     269.7 ps     ``make flat-clock``
+latest sink, limit 595 ps                       509.9 ps     296.6 ps     ``make flat-clock``
+latest sink, derated 5%, not judged             535.4 ps     311.4 ps     ``make flat-clock``
+skew over the whole domain, limit 100 ps        39.1 ps      26.8 ps      ``make flat-clock``
+margin of the latest sink to the DSP's 595 ps   85.1 ps                   ``make flat-clock``
 =============================================== ============ ============ ======================
-
-SRAM clock gates
-----------------
-
-Each of the six SRAM clock pins of a partition has its own
-``lpm_clock_gate``, which passes a clock edge only in the cycles in which
-its port is accessed (Cessnock-LPM specification, section Clock gating).
-The gate's test enable is ``scan_en``, so in shift every SRAM gate is open.
-
-=========================== ========================================= ============================
-SRAM pin                    gate (cell ``ICGx1_ASAP7_75t_R``)          enable
-=========================== ========================================= ============================
-``u_capture_ram.u_ram/clk`` ``u_capture_ram.u_gate.u_icg``            the macro's ``ce_in``
-``u_partner_ram.u_ram/clk`` ``u_partner_ram.u_gate.u_icg``            the macro's ``ce_in``
-``u_bank.u_ram/wclk``       ``u_bank.u_write_gate.u_icg``             the macro's ``wen_in``
-``u_bank.u_ram/rclk``       ``u_bank.u_read_gate.u_icg``              the macro's ``ren_in``
-=========================== ========================================= ============================
-
-The bank rows hold for ``g_lane[0]`` and ``g_lane[1]``. The flow's SRAM
-clock step takes each gate's clock input off the clock before the tree is
-built. After the tree it hangs the gate on a net one to three levels above
-the leaf driver nearest the pin, with a clock buffer (``sram_clock_*``)
-between the gate and the pin, and where it helps a feed buffer
-between the tree and the gate. It picks the level, the buffers and the
-gate's place whose arrival at the pin comes nearest the flops' mean at SS,
-with a cost for delay added at the tap net's other loads. In band-route-6
-(final netlist) the four bank gates hang on ``clknet_leaf_8_clk_core``, the
-partner buffer's gate on ``clknet_leaf_3_clk_core``, and the capture
-SRAM's gate on the same net through a ``BUFx4`` feed
-(``sram_clock_feed_*``); the pin buffers are ``BUFx4`` to ``BUFx12``
-(the flow's FLW 177 lines, run record band-route-6).
-
-================================= =================================== =========================================== ========================
-figure                            SS                                  FF                                          run
-================================= =================================== =========================================== ========================
-SRAM clock pins, both levels flat 474.3 to 492.3 ps                   274.9 to 287.9 ps                           ``make flat-clock``
-flops, both levels flat           467.6 to 494.6 ps                   273.9 to 294.2 ps                           ``make flat-clock``
-worst setup at a gate's enable    +340.0 ps, ``u_partner_ram.u_gate``                                             ``make sram-gate-slack``
-worst hold at a gate's enable                                         +86.4 ps, ``g_lane[1].u_bank.u_write_gate`` ``make sram-gate-slack``
-================================= =================================== =========================================== ========================
-
-The SRAM pins lie inside the flops' range at both corners. ``make
-sram-gate-slack`` times the gates' enables on the partition's final
-netlist with the flow's own extraction (``runs/flat/sram_gates_ss.txt``
-and ``_ff.txt``). Sign-off has no separate clock-gating item: its setup
-and hold items take the worst slack over every timing check, the gates'
-enables among them, and band-signoff-7 passed with +35.4 ps of setup at SS
-and +9.1 ps of hold at FF. The gates cut the partition's power from
-40.63 mW to 23.67 mW (section Power).
 
 The DSP side
 ------------
 
-The figures of this subsection are those of top-signoff-5, on release
-1.2's top layout, which release 1.3 kept as its base, except ``own_slow``
-and the setup of ``ig_valid ig_sof`` at SS, which are release 1.4's.
+The figures of this subsection are those of top-signoff-9 on top-route-10,
+the layout of release 1.5, at 0.800 ns.
 
 Our constraints read the 595 ps as the DSP's flops seeing each edge 595 ps
 after our ``clk_core`` pin at the slow corner. The port budgets count from
@@ -229,19 +179,18 @@ for D = 0.
 
 Sign-off times one corner a session. It takes ``own`` from its own timing
 of the layout and ``own_slow`` from the file, so the DSP arrival that it
-assumed is the mean plus D of the table below. At SS this lies 3.3 ps above
-595 ps, which is the safe side, because sign-off reads our port registers'
-mean 2.6 ps later than the insertion file does. Against a DSP at exactly
-595 ps the ingress inputs' setup at SS would keep 35.0 ps instead of 31.7 ps.
+assumed is the mean plus D of the table below. At SS this lies 5.7 ps above
+595 ps, the safe side, because sign-off reads our port registers' mean
+4.7 ps later than the insertion file does.
 
 =============================================== ============ ============ ============ ==========================
 figure                                          SS           TT           FF           run
 =============================================== ============ ============ ============ ==========================
-``own_slow`` in the insertion file              478.1 ps                               ``make insertion-top``,
-                                                                                              top-route-9
-mean arrival at our port registers (``own``)    464.6 ps     340.6 ps     270.7 ps     top-signoff-5
-D in the applied constraints                    133.7 ps     98.0 ps      77.9 ps      top-signoff-5
-DSP flops' arrival assumed (``own`` + D)        598.3 ps     438.6 ps     348.7 ps     top-signoff-5
+``own_slow`` in the insertion file              490.8 ps                               ``make insertion-top``,
+                                                                                       top-route-10
+mean arrival at our port registers (``own``)    495.5 ps     363.0 ps     287.6 ps     top-signoff-9
+D in the applied constraints                    105.2 ps     77.1 ps      61.1 ps      top-signoff-9
+DSP flops' arrival assumed (``own`` + D)        600.7 ps     440.1 ps     348.7 ps     top-signoff-9
 =============================================== ============ ============ ============ ==========================
 
 What the chip must do. The chip's tree delivers ``clk_core`` so that the
@@ -258,25 +207,25 @@ side stands in the first table below. The second gives the window of DSP
 arrivals that the current layout tolerates, taken from the first.
 
 The margin table gives the worst slack of the DSP ports' paths in the top's
-sign-off, in func, in ps, from the timing table of top-signoff-5, which
+sign-off, in func, in ps, from the timing table of top-signoff-9, which
 lists each endpoint's worst path. ``ig_valid`` and ``ig_sof`` reach the
 same frame machine registers, so their row gives the worst of the two.
 
 ====================== ================ ========= ========= ========= ======================================== ==============
 ports                  check            side      SS        FF        worst path at SS                         run
 ====================== ================ ========= ========= ========= ======================================== ==============
-``ig_valid ig_sof``    input setup      carries D 12.2      221.9     ``ig_valid`` to                          top-signoff-8 (SS),
-                                                                      ``u_ingress.idle_count_q[1]``            top-signoff-5 (FF)
-``ig_data``            input setup      carries D 31.7      259.9     ``ig_data[147]`` to                      top-signoff-5
-                                                                      ``u_ingress.e0_data_q[147]``
-``ig_ready``           output hold      carries D 176.2     89.7      ``u_ingress.ig_ready_q``                 top-signoff-5
-``snap_req``           output hold      carries D 194.3     88.1      ``u_ingress.snap_req_q``                 top-signoff-5
-``ig_valid ig_sof``    input hold       plain     55.4      29.2      ``ig_sof`` to                            top-signoff-5
-                                                                      ``u_ingress.bind_q``
-``ig_data``            input hold       plain     60.2      29.3      ``ig_data[202]`` to                      top-signoff-5
-                                                                      ``u_ingress.e0_data_q[202]``
-``ig_ready``           output setup     plain     60.9      242.1     ``u_ingress.ig_ready_q``                 top-signoff-5
-``snap_req``           output setup     plain     53.1      236.3     ``u_ingress.snap_req_q``                 top-signoff-5
+``ig_valid ig_sof``    input setup      carries D 43.2      202.5     ``ig_valid`` to                          top-signoff-9
+                                                                      ``u_ingress.req_pending_q``
+``ig_data``            input setup      carries D 24.9      225.3     ``ig_data[177]`` to                      top-signoff-9
+                                                                      ``u_ingress.e0_data_q[177]``
+``ig_ready``           output hold      carries D 113.5     60.8      ``u_ingress.ig_ready_q``                 top-signoff-9
+``snap_req``           output hold      carries D 112.7     58.4      ``u_ingress.snap_req_q``                 top-signoff-9
+``ig_valid ig_sof``    input hold       plain     53.9      30.3      ``ig_valid`` to                          top-signoff-9
+                                                                      ``u_ingress.e0_ig_valid_q``
+``ig_data``            input hold       plain     44.5      18.8      ``ig_data[116]`` to                      top-signoff-9
+                                                                      ``u_ingress.e0_data_q[116]``
+``ig_ready``           output setup     plain     128.2     236.6     ``u_ingress.ig_ready_q``                 top-signoff-9
+``snap_req``           output setup     plain     128.5     240.5     ``u_ingress.snap_req_q``                 top-signoff-9
 ====================== ================ ========= ========= ========= ======================================== ==============
 
 The window table gives the DSP flops' arrival after our pin, in ps. The
@@ -286,23 +235,19 @@ latest is the assumed arrival plus the smallest slack that carries D.
 ======== ============ ============ ============ =======================================
 corner   earliest     assumed      latest       run
 ======== ============ ============ ============ =======================================
-SS       411.5        598.3        630.0        top-signoff-5, from the tables above
-FF       241.5        348.7        436.8        top-signoff-5, from the tables above
+SS       451.0        600.7        625.6        top-signoff-9, from the tables above
+FF       268.8        348.7        407.1        top-signoff-9, from the tables above
 ======== ============ ============ ============ =======================================
 
-The tight end is now the setup of ``ig_valid`` at SS, +12.2 ps into
-``u_ingress.idle_count_q[1]`` in top-signoff-8, which is the worst setup of
-the whole top in func. In top-signoff-5 it was ``ig_data`` at 31.7 ps, and
-the window above is that run's; with release 1.4's own ``own_slow`` and
-D it has not been worked out again here. ``ig_valid`` and ``ig_sof`` select
-the frame machine's next state, so they pass more logic than ``ig_data``.
-In release 1.4 they also reached the idle counter and the beat index. From
-release 1.5 those run a cycle behind E0, and the pins reach only the
-one-bit registers of the frame machine, through one select kept apart in
-synthesis (``ingress_pin_sel``), and E0's copy of ``ig_valid``; the outputs
-are release 1.4's in every cycle (Cessnock-LPM specification, section Fixed
-latencies). ``u_ingress.idle_count_q`` of the tables is gone; no layout of
-the new RTL has been timed yet.
+The tight end is the setup of ``ig_data`` at SS, +24.9 ps from the pin
+straight into E0: the budget of 340 ps plus D leaves the wire and buffers
+from the west edge about 300 ps at 0.800 ns. ``ig_valid`` and ``ig_sof``
+keep +43.2 ps. Since release 1.5 they reach only the one-bit registers of
+the frame machine, through one select kept apart in synthesis
+(``ingress_pin_sel``), and E0's copy of ``ig_valid``; the idle counter and
+the beat index run a cycle behind E0, and the outputs are release 1.4's in
+every cycle (Cessnock-LPM specification, section Fixed latencies). At the
+base grade every setup figure of the table gains 53.3 ps.
 A chip figure other than 595 ps needs
 the ports timed again with that figure in place of 595 ps
 (``dsp_insertion`` in the top's SDC), in the top's sign-off and in the flat
@@ -634,10 +579,10 @@ straps of its net under the pad.
 =============================== ================================= ================================= ==============
 item                            VDD                               VSS                               run
 =============================== ================================= ================================= ==============
-bumps                           72, 12 columns of 6               72, 12 columns of 6               top-signoff-8
-bump centres, x                 13.108 + 40 i um, i = 0 .. 11     33.108 + 40 i um, i = 0 .. 11     top-signoff-8
-bump centres, y                 10.150 + 40 j um, j = 0 .. 5      30.150 + 40 j um, j = 0 .. 5      top-signoff-8
-feed points in sign-off         8 a bump, 576 in all              8 a bump, 576 in all              top-signoff-8
+bumps                           72, 12 columns of 6               72, 12 columns of 6               top-signoff-9
+bump centres, x                 13.108 + 40 i um, i = 0 .. 11     33.108 + 40 i um, i = 0 .. 11     top-signoff-9
+bump centres, y                 10.150 + 40 j um, j = 0 .. 5      30.150 + 40 j um, j = 0 .. 5      top-signoff-9
+feed points in sign-off         8 a bump, 576 in all              8 a bump, 576 in all              top-signoff-9
 =============================== ================================= ================================= ==============
 
 The chip puts a bump of the right net on each site, or feeds the M9 straps
@@ -655,18 +600,20 @@ the SRAMs' views are typical only, and their power is what their Liberty
 states, a fixed energy for each edge at a clock pin. Since release 1.4 each
 SRAM clock pin sees an edge only in the cycles of its port's access
 (section SRAM clock gates), which took the partition from 40.63 mW to
-23.67 mW and the macro from 331.4 mW to 195.6 mW
-(``runs/power_1.rst``).
+23.67 mW and the macro from 331.4 mW to 195.6 mW. At 1.25 GHz the
+partition draws 25.01 mW and the macro 206.9 mW on the same workloads
+(``runs/power_1.rst``). At the base grade the dynamic part scales back
+with the clock.
 
 ======================================================= ============================== ==============================
 figure                                                  value                          run
 ======================================================= ============================== ==============================
-power of the macro                                      195.6 mW                       top-signoff-8
-of which the partitions, at their own run's power       189.3 mW (8 x 23.67 mW)        top-signoff-8, band-signoff-7
-of which the top's own cells                            6.3 mW                         top-signoff-8
-current of each rail                                    279 mA                         top-signoff-8
-current of each rail into one partition                 33.8 mA                        band-signoff-7
-mean current a bump                                     3.9 mA                         top-signoff-8
+power of the macro at 1.25 GHz                          206.9 mW                       top-signoff-9
+of which the partitions, at their own run's power       200.1 mW (8 x 25.01 mW)        top-signoff-9, band-signoff-8
+of which the top's own cells                            6.8 mW                         top-signoff-9
+current of each rail                                    296 mA                         top-signoff-9
+current of each rail into one partition                 35.7 mA                        band-signoff-8
+mean current a bump                                     4.1 mA                         top-signoff-9
 largest current in one segment of the grid              3.42 mA VDD, 2.87 mA VSS       top-signoff-5 (release 1.2's
                                                                                        layout), not judged
 ======================================================= ============================== ==============================
@@ -678,34 +625,33 @@ partition, the top's drop at its pins to the partition's own worst drop.
 ======================================================= ============================ ============================ =================
 figure                                                  VDD                          VSS                          run
 ======================================================= ============================ ============================ =================
-top alone, worst anywhere                               4.58 mV (0.654%)             4.40 mV (0.628%)             top-signoff-8
-partition alone                                         1.65 mV (0.236%)             1.57 mV (0.224%)             band-signoff-7
-top's share at the partitions' pins, worst              0.742 mV (0.106%),           0.903 mV (0.129%),           ``make ir-sum``
+top alone, worst anywhere                               4.56 mV (0.651%)             4.84 mV (0.691%)             top-signoff-9
+partition alone                                         1.61 mV (0.230%)             1.61 mV (0.230%)             band-signoff-8
+top's share at the partitions' pins, worst              0.783 mV (0.112%),           0.955 mV (0.136%),           ``make ir-sum``
                                                         ``u_band0``                  ``u_band4``
-both levels summed, worst                               2.394 mV (0.342%),           2.471 mV (0.353%),           ``make ir-sum``
+both levels summed, worst                               2.392 mV (0.342%),           2.568 mV (0.367%),           ``make ir-sum``
                                                         ``u_band0``                  ``u_band4``
 requirement, pad to transistor                          14.0 mV (2%)                 14.0 mV (2%)                 requirements
-left to the chip                                        11.61 mV (1.658%)            11.53 mV (1.647%)            2% less the sum
+left to the chip                                        11.61 mV (1.658%)            11.43 mV (1.633%)            2% less the sum
 ======================================================= ============================ ============================ =================
 
 The requirements allow 2% of each rail from the pad to the transistor.
 Sign-off places ideal sources at our bump sites, so our figures count the
 drop from the bump site to the transistor. What the sum leaves is the
 chip's share between its pads and our bump sites. The top's worst drop
-lies at clock buffers of the spine (VDD at ``clkbuf_7_7__f_clk_core``,
-(253.152, 102.33) um, VSS at ``clkbuf_7_1__f_clk_core``, (7.83, 121.5) um,
-at the spine's west end beside the ingress pins), not at the partitions'
-supply pins, so it does not add to a partition's drop. The partition's
-worst drop lies at ``clkbuf_leaf_8_clk_core`` (VDD) and at
-``u_partner_ram.u_ram`` (VSS). The plan split the 2% as 1.5% at the top
+lies at clock buffers of the spine (VDD at ``clkbuf_leaf_74_clk_core``,
+(309.474, 101.25) um, VSS at ``clkbuf_leaf_85_clk_core``, (6.912, 118.26)
+um, at the spine's west end beside the ingress pins), not at the
+partitions' supply pins, so it does not add to a partition's drop. The
+partition's worst drop lies at ``u_partner_ram.u_ram`` on both rails. The plan split the 2% as 1.5% at the top
 and 0.5% in a partition (Design review, DR-11). Both levels keep to it.
-The top's share at the partitions' pins is 0.106% of VDD and 0.129% of
-VSS, and the partition's own drop is 0.236% and 0.224%. The chip's share
+The top's share at the partitions' pins is 0.112% of VDD and 0.136% of
+VSS, and the partition's own drop is 0.230% on both. The chip's share
 above follows the measured drop, not that split.
 
 ``make ir-sum`` reads the copies of the two sign-off runs' voltages that
 ``make ir-keep`` takes; the copies that gave the figures above are
-byte for byte the voltages of band-signoff-7 and top-signoff-8.
+byte for byte the voltages of band-signoff-8 and top-signoff-9.
 
 The analysis is static, on one workload at TT. The activity comes from a
 run without cell delays, so glitch power is left out, and the SRAMs' power

@@ -30,7 +30,10 @@ are in ``power_1.rst``. top-route-9 is top-route-8 placed again so that the
 scan chains are stitched where the port registers stand.
 band-release-1.4 and top-release-1.4 are the release build of commit
 3ebc3d9 from a fresh clone, with ``--release``: the layouts came back as
-those of band-route-6 and top-route-9.
+those of band-route-6 and top-route-9. The speed-before runs time release 1.4's
+layouts at 0.800 ns without a new layout (``speed_1.rst``); the trials and
+band-route-7 and top-route-10 are release 1.5's layouts at 0.800 ns
+(``speed_2.rst``).
 
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
 run                       level    stage reached            WNS (ps)  TNS (ps)  hold (ps) overflow   DRC   area (um2)     record
@@ -83,4 +86,16 @@ top-signoff-8             lpm_top  SIGNOFF PASS, 1.4        +12.2     0         
 eco-trial-top-3           lpm_top  ECO trial, frozen subset +12.2     0         +10.6     n/a        0     n/a            ``eco_trials.rst``
 band-release-1.4          lpm_band SIGNOFF PASS, release    +35.4     0         +9.1      0          0     11,246.0 die   ``signoff/lpm_band_release.txt``
 top-release-1.4           lpm_top  SIGNOFF PASS, release    +12.2     0         +10.6     0          0     116,837.7 die  ``signoff/lpm_top_release.txt``
+speed-before-band         lpm_band release 1.4 at 0.800 ns   -8.0      -41       +9.1      0          n/a   11,246.0 die   ``speed_1.rst``
+speed-before-top          lpm_top  release 1.4 at 0.800 ns   -41.1     -1,270    +10.6     0          n/a   116,837.7 die  ``speed_1.rst``
+speed-before-flat         both     release 1.4 at 0.800 ns   -39.6     -2,845    +9.2      n/a        n/a   n/a            ``speed_1.rst``
+band-trial-1              lpm_band routed, GDS, 0.800 ns     +13.3     0         +9.6      0          0     11,307 die     ``speed_2.rst``
+band-route-7              lpm_band routed, GDS, 0.800 ns     +12.1     0         +8.9      0          0     11,246.0 die   ``speed_2.rst``
+band-signoff-8            lpm_band SIGNOFF PASS, 1.5         +43.2     0         +8.7      0          0     11,246.0 die   ``signoff/lpm_band.txt``
+top-trial-1               lpm_top  routed, 1.4 RTL           -31.0     n/a       +10.2     0          0     116,837.7 die  ``speed_2.rst``
+top-trial-2               lpm_top  routed, trunk 330 ps      +4.4      0         +10.9     0          0     116,837.7 die  ``speed_2.rst``
+top-trial-3               lpm_top  routed, new ingress       +25.0     0         +10.6     0          0     116,837.7 die  ``speed_2.rst``
+top-route-10              lpm_top  routed, GDS, 0.800 ns     +25.4     0         +10.7     0          0     116,837.7 die  ``speed_2.rst``
+top-signoff-9             lpm_top  SIGNOFF FAIL (faults)     +24.9     0         +9.5      0          0     116,837.7 die  ``speed_2.rst``
+eco-trial-band-4          lpm_band ECO trial, frozen subset +43.1     0         +8.7      n/a        0     n/a            ``eco_trials.rst``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================

@@ -18,6 +18,46 @@ energy, with the fixed SRAM allowance of power.macro_mw, as
 ``macro_power_mw``, not as clock power. Gating lowers that energy only
 because fewer edges reach the pins.
 
+Release 1.5 at 1.25 GHz
+=======================
+
+Release 1.5 runs clk_core at 0.800 ns on new layouts of both levels
+(band-signoff-8 on band-route-7, top-signoff-9 on top-route-10), with the
+same workloads, corner and SRAM allowance. Sign-off's bench runs
+``rounds`` and ``workload`` at 0.8 ns, so the same work takes fewer
+nanoseconds and the dynamic power rises with the clock. The figures come
+from ``scripts/power/groups_table.py`` on copies of the two runs'
+``report.json``, instance tables, macro Liberty and activity, the same
+files as for the columns below. They are estimates on the same
+typical-only SRAM views.
+
+=============================== =========== =========== =========== ============= ============= =============
+figure (mW, TT, estimate)       lpm_band    lpm_band    lpm_band    lpm_top       lpm_top       lpm_top
+                                1.3         1.4         1.5         1.3           1.4           1.5
+=============================== =========== =========== =========== ============= ============= =============
+power_mw                        40.629      23.667      25.014      331.369       195.634       206.863
+internal                        26.005      9.116       10.065      4.308         4.259         4.615
+switching                       4.087       4.012       4.385       2.000         2.012         2.108
+leakage                         0.538       0.539       0.564       0.027         0.029         0.030
+clock                           2.175       2.102       2.174       2.241         2.140         2.230
+sequential                      5.331       5.328       5.958       3.245         3.247         3.583
+combinational                   3.676       3.687       4.194       0.848         0.913         0.940
+macro_power_mw                  29.446      12.550      12.687      325.034       189.334       200.110
+top's own cells (instances.tsv) n/a         n/a         n/a         6.335         6.300         6.753
+workload_ns                     11,476.906  11,476.906  10,751.200  94,034.794    94,034.794    88,153.600
+power goal (limits)             28.0        28.0        28.0        232.0         232.0         232.0
+=============================== =========== =========== =========== ============= ============= =============
+
+The speed-grade plan (Cessnock-LPM architecture, section 13) estimated the
+partition at (23.667 - 10) x 1.0667 + 10 = 24.578 mW at 1.25 GHz before any
+speed work, and budgeted that work at 3 mW a partition and 4 mW of the
+top's own cells (Design review, SG-2). The partition reads 25.014 mW, so
+its speed work (18.1% SLVT against 4.7%, about 200 more cells) cost
+0.436 mW. The top's own cells read 6.753 mW against 6.300 x 1.0667 =
+6.720 mW, 0.033 mW above the scaled figure. The top is 8 x 25.014 +
+6.753 = 206.863 mW against its goal of 232 mW, and the partition 25.014 mW
+against 28.0 mW. The SRAM clock pins' gating carries over unchanged.
+
 Runs and inputs
 ===============
 

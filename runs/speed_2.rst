@@ -112,7 +112,7 @@ Four layouts tried it (``make flat-clock`` at SS, then flat timing):
 ====================================== ======================= ============ ============
 layout                                 top flops against mean  flat setup   flat hold FF
 ====================================== ======================= ============ ============
-top-route-10: lead -9, trunk 330 ps   +0.6 to +29.2 ps        +35.05 ps    +8.93 ps
+top-route-10: lead -9, trunk 330 ps    +0.6 to +29.2 ps        +35.05 ps    +8.93 ps
 lead 8 ps, trunk 347 or 330 ps         -10.8 to +22.1 ps       +14.86 ps    +4.95 ps
 lead 16 ps, trunk 347 ps               -19.9 to +27.5 ps       not run      not run
 lead 22 ps, trunk 347 ps               -32.6 to +27.5 ps       not run      not run
