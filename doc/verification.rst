@@ -40,8 +40,8 @@ Scan capture show them failing on bad inputs.
 ===================================== ===============================================================
 target                                what it checks
 ===================================== ===============================================================
-``make model-test``                   the model against hand-worked cases (86 tests)
-``make checks-test``                  the own report scripts, each with a failing case (63 tests)
+``make model-test``                   the model against hand-worked cases (115 tests)
+``make checks-test``                  the own report scripts, each with a failing case (138 tests)
 ``make reports``                      cell counts against the corrected plan, SLVT share,
                                       utilization, channel widths and hold-buffer area, through the
                                       pending gate
@@ -51,16 +51,26 @@ target                                what it checks
 ``make xprop-top``                    no control output unknown after a 40 ns reset from X
 ``make sim-overrun-check``            the first same-cycle trial of run ``overrun`` writes in the
                                       publish cycle (section Start offset of run overrun)
+``make lockstep``                     release 1.4's ingress and readout against the present units
+                                      on the same random stimulus, every output in every cycle
+                                      (seeds 1 to 3); ``lockstep-late`` fails on a unit one cycle
+                                      late, ``lockstep-fault`` on a timeout compare one cycle off
+``make lockstep-mutants``,            mutant 5 killed by the ingress's lock-step bench; mutant 108
+``lockstep-survivors``                run and shown to change no output there
+``make mutants``                      mutant 11 of the top proved to change no output
+                                      (``runs/mutant_11.rst``)
 ``make equiv-band``, ``-top``         the placed partition and the synthesized top against RTL
 ``make flat-timing``, ``-clock``      both levels flat, at SS and FF, func and shift
+``make flat-timing-base-grade``       the same layouts in func at 0.853333 ns
 ``make ir-keep``                      keeps copies of the sign-off runs' voltage files, which the
                                       summed drop reads
 ``make ir-sum``                       the two levels' drops added at the partitions' pins
 ``make ci-targets``                   the legalized partition against floorplan and scan targets
 ``make own-checks``                   the list in ``mk/signoff.mk``: ``reports``, both scan flushes
-                                      and captures, ``xprop-top``, ``flat-timing``, ``flat-clock``,
-                                      ``ir-keep`` and ``ir-sum``; each runs even when an earlier
-                                      one fails
+                                      and captures, ``xprop-top``, ``flat-timing``,
+                                      ``flat-timing-base-grade``, ``flat-clock``,
+                                      ``sram-gate-slack``, ``ir-keep``, ``ir-sum`` and
+                                      ``spare-leakage``; each runs even when an earlier one fails
 sign-off's ``[[fault]]`` entries      ``signoff run signoff/NAME.toml --only faults``: each fault
                                       below turns its check from pass to fail
 ===================================== ===============================================================
