@@ -797,9 +797,8 @@ mutants caught at the top                                    28 of 30, 17 of 20 
 Hand-off views
 ==============
 
-The figures of this section are of release 1.2's layouts (commit 50be546),
-which release 1.3 kept as its base; the views of release 1.4's layouts
-have not been measured for this note.
+The figures of this section are of release 1.5's layouts (band-route-7
+and top-route-10), whose views were written with clk_core at 0.800 ns.
 
 ``make handoff`` gathers the views of both levels from a full build into
 ``build/handoff/``. ``make signoff`` builds both levels, signs them off and
@@ -847,24 +846,26 @@ without ``set_driving_cell`` and ``set_load``, with propagated clocks and no
 source latency. Their clock tree paths are nominal, from a ``clk_core`` pin
 with no driver and no slew. The session fails when the model's tree paths at
 the lowest slew lie more than 1 ps from the earliest and latest nominal
-arrival at the sinks. Figures of ``make views-top`` on the layouts of commit
-50be546 (``build/lpm_top/views/insertion_*.txt``), in ps. Func and shift
-give the same.
+arrival at the sinks. Figures of ``make views-top`` on top-route-10
+(``build/lpm_top/views/insertion_*.txt``), in ps. Func and shift give the
+same tree paths.
 
 ============================================= ================ ================
 ``clk_core``                                  SS               FF
 ============================================= ================ ================
-model ``max_clock_tree_path``, lowest slew    470.0            284.6
-model ``min_clock_tree_path``, lowest slew    237.1            139.9
-top flops (6,583), nominal                    437.8 to 463.0   253.9 to 270.4
-partitions' flops by their view, nominal      431.8 to 469.9   254.5 to 284.6
-lockup latches (8), nominal, earliest         237.1            139.9
-top flops, derated by 5%                      415.9 to 486.2   241.2 to 283.9
-model ``minimum_period``                      835.4            468.8
+model ``max_clock_tree_path``, lowest slew    499.1            292.0
+model ``min_clock_tree_path``, lowest slew    277.5            163.4
+top flops (6,874), nominal                    460.8 to 499.1   264.9 to 292.0
+partitions' flops by their view, nominal      448.5 to 491.6   260.4 to 287.5
+lockup latches (8), nominal, earliest         277.4            163.4
+top flops, derated by 5%                      437.8 to 524.1   251.6 to 306.6
+model ``minimum_period``, func                765.0            448.9
 ============================================= ================ ================
 
-The model's ``clk_mgmt`` tree paths read 111.4 to 116.0 ps at SS and 71.2
-to 74.3 ps at FF. The abstract's check (same run) found all 365 signal pins
+The model's ``clk_mgmt`` tree paths read 144.8 to 150.0 ps at SS and 89.4
+to 93.5 ps at FF. The partition's view gives a ``minimum_period`` of
+754.9 ps at SS, its worst internal path, under the 800 ps period. The
+abstract's check (same run) found all 365 signal pins
 on an edge and clear of obstructions, 30 M8 straps of ``VDD`` and 29 of
 ``VSS``, 60 M9 straps of each, and at least two straps of its own net under
 the 16 um pad of each of the 144 bumps.
