@@ -76,14 +76,13 @@ Two wrong copies of the description, ``tests/cases/eco/wrong_address`` and
 (``tests/cases/eco/README.rst``).
 
 The trials ``band_nand2_clone`` and ``top_inv_clone`` ran on release
-1.2's layouts and were re-run on release 1.4's, with names taken from
-each base's final netlist; the descriptions now name cells and nets of
-release 1.4's netlists (``runs/eco_trials.rst``). eco-trial-band-3 passed
-the frozen subset, 6 of 6 checks PASS, with 0 cells changed, 5 nets
-rerouted and the slack unchanged. eco-trial-top-3 passed it, 6 of 6
-checks PASS, with 0 cells changed, 4 nets rerouted and the worst slacks
-of the base's own ``slack`` check (setup +12.2 ps at SS, hold +10.6 ps at
-FF); the moved load lost 33.3 ps of setup and keeps +275.5 ps. The
+1.2's and release 1.4's layouts and were re-targeted to release 1.5's,
+with names taken from each base's final netlist; the descriptions now
+name cells and nets of release 1.5's netlists (``runs/eco_trials.rst``).
+eco-trial-band-4 and eco-trial-top-4 passed the frozen subset, 6 of 6
+checks PASS each, with 0 cells changed, 5 and 4 nets rerouted, and the
+worst slacks of the bases' own sign-off (setup +43.1 and +24.9 ps at SS,
+hold +8.7 and +9.5 ps at FF). The
 targets run a description on any base, but on a base synthesized again
 its names may belong to other cells, so a trial on a new base takes its
 names from that base's final netlist first.

@@ -98,4 +98,5 @@ top-trial-3               lpm_top  routed, new ingress       +25.0     0        
 top-route-10              lpm_top  routed, GDS, 0.800 ns     +25.4     0         +10.7     0          0     116,837.7 die  ``speed_2.rst``
 top-signoff-9             lpm_top  SIGNOFF FAIL (faults)     +24.9     0         +9.5      0          0     116,837.7 die  ``speed_2.rst``
 eco-trial-band-4          lpm_band ECO trial, frozen subset +43.1     0         +8.7      n/a        0     n/a            ``eco_trials.rst``
+eco-trial-top-4           lpm_top  ECO trial, frozen subset +24.9     0         +9.5      n/a        0     n/a            ``eco_trials.rst``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================

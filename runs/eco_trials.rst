@@ -685,17 +685,14 @@ found the new net, the three nets above and one more changed:
 violation made the router touch it was not traced. The components, pins,
 special nets and vias are the same.
 
-Frozen check: not run
----------------------
+Frozen check
+------------
 
-``make eco-signoff-top ECO=top_inv_clone`` was not run. It was to start
-once the whole sign-off of the top on this base had finished and cleared
-the machine for it; that was not confirmed between 02:28 and 03:18 UTC on
-2026-12-25, checked every 5 minutes, and the check was not started. The
-top's trial is therefore applied and timed, but not judged: it has no
-frozen, equiv, routing, slack, drc or lvs result, and the variant's
-worst slacks and nets rerouted are not known from sign-off. The DEF
-comparison above counts 5 nets changed.
+The first application, between 02:28 and 03:18 UTC, was not judged: the
+base's own sign-off was still running. The same description was applied
+again at 03:57 UTC to the top of top-route-10 as rebuilt for release 1.5
+(the same final DEF and netlist checksums as above) and judged then:
+6 of 6 checks PASS (section Release 1.5: the top's frozen subset, below).
 
 Slack of the touched paths
 --------------------------
@@ -730,11 +727,23 @@ the original keeps lost 3.1 to 7.0 ps of setup, and the other load of
 the input net 10.2 ps; hold on them grew by 1.3 to 3.6 ps. The paths
 through ``_20527_`` moved by 0.3 ps or less.
 
+Release 1.5: the top's frozen subset
+====================================
+
+``make eco-signoff-top ECO=top_inv_clone ECO_SIGNOFF_JOBS=4`` on the
+variant above, run once the base's own sign-off (top-signoff-9) had ended,
+beside the release build: 48 minutes, most of it drc (2,872 s). Every
+check of the subset passed, ``SIGNOFF PARTIAL lpm_top_eco (not signed
+off): 6 passed``: frozen 6 of 6 (no cell added, removed, resized or
+moved), equiv 6 of 6, routing 6 of 6, slack 42 of 42, drc 3 of 3 and lvs
+7 of 7. The worst slacks are the base's: setup +24.9 ps at SS and hold
++9.5 ps at FF (``setup_slack_ns`` 0.024935 and ``hold_slack_ns``
+0.009478, as in top-signoff-9). The excerpt is
+``runs/signoff/lpm_top_eco_trial.txt``.
+
 Release 1.5: not run
 ====================
 
-- ``make eco-signoff-top ECO=top_inv_clone``, the top's frozen subset
-  (above).
 - A check of the bases' stamps: neither base was rebuilt, and no stamp
   was computed again into a scratch folder as in release 1.4.
 - OpenSTA through the candidates' outputs at the top; the top's
