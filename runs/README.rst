@@ -33,7 +33,9 @@ band-release-1.4 and top-release-1.4 are the release build of commit
 those of band-route-6 and top-route-9. The speed-before runs time release 1.4's
 layouts at 0.800 ns without a new layout (``speed_1.rst``); the trials and
 band-route-7 and top-route-10 are release 1.5's layouts at 0.800 ns
-(``speed_2.rst``).
+(``speed_2.rst``). band-release-1.5 and top-release-1.5 are the
+release build of commit 6d57b8c from a fresh clone, with ``--release``: the
+layouts came back as those of band-route-7 and top-route-10.
 
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
 run                       level    stage reached            WNS (ps)  TNS (ps)  hold (ps) overflow   DRC   area (um2)     record
@@ -99,4 +101,6 @@ top-route-10              lpm_top  routed, GDS, 0.800 ns     +25.4     0        
 top-signoff-9             lpm_top  SIGNOFF FAIL (faults)     +24.9     0         +9.5      0          0     116,837.7 die  ``speed_2.rst``
 eco-trial-band-4          lpm_band ECO trial, frozen subset +43.1     0         +8.7      n/a        0     n/a            ``eco_trials.rst``
 eco-trial-top-4           lpm_top  ECO trial, frozen subset +24.9     0         +9.5      n/a        0     n/a            ``eco_trials.rst``
+band-release-1.5          lpm_band SIGNOFF PASS, release    +43.2     0         +8.7      0          0     11,246.0 die   ``signoff/lpm_band_release.txt``
+top-release-1.5           lpm_top  SIGNOFF PASS, release    +24.9     0         +9.5      0          0     116,837.7 die  ``signoff/lpm_top_release.txt``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================

@@ -4,93 +4,91 @@ Cessnock-LPM is the longitudinal power monitor of a 1.6T coherent DSP. It takes
 snapshots of the dispersion equalizer's 2048-bin spectrum, correlates
 four-wave-mixing products of each 256-bin band with every band at 16 frequency
 offsets, and maps the correlations onto a 32-point grid of power against
-distance along the fiber. It is built in ASAP7 at 1.171875 GHz as one top,
-`lpm_top`, and eight copies of one hardened partition, `lpm_band`, with four
-SRAMs each.
+distance along the fiber. It is built in ASAP7 at 1.25 GHz (the speed
+grade, clk_core 0.800 ns), which also serves the base grade of 1.171875 GHz,
+as one top, `lpm_top`, and eight copies of one hardened partition,
+`lpm_band`, with four SRAMs each.
 
 ![lpm_top, routed, with the eight partitions](doc/images/lpm_top_routed.png)
 
 ## Status
 
-**Release 1.4** (power recovery) is a new base layout of both levels. Each
-partition's six SRAM clock pins (capture SRAM `clk`, partner buffer `clk`,
-each bank's `wclk` and `rclk`) are clocked through their own clock gate,
-enabled by that port's access, with `scan_en` as test enable. The SRAM
-views charge a fixed energy for every clock edge, which took 18.9 mW of the
-partition's 40.6 mW (`runs/power_1.rst`). Release 1.3's function
-(`STATUS.result_overrun`, `ID` 0x4C504D02) is now in `rtl/`. Nothing
-changed at the ports, in the cycle timing, the two fixed latencies or the
-throughput.
+**Release 1.5** (speed grade) is a new base layout of both levels at
+clk_core 0.800 ns, cycle for cycle as release 1.4: the same ports, register
+map (`ID` 0x4C504D02), fixed latencies, publish cycle and throughput. The
+locked limits set the period to 0.800 ns at both levels and the top's
+crossing bounds to 0.800 ns; every one-period figure of the project now
+comes from design.json or from one `core_period` in each SDC. Release 1.4's
+layouts at 0.800 ns missed by 8.0 ps in the partition's lanes and by
+41.1 ps at the top's ingress pins and readout (`runs/speed_1.rst`). Two
+units were reworked, each compared cycle by cycle with release 1.4's copy
+(`make lockstep`): the ingress, whose idle counter and beat index now run a
+cycle behind E0 while the one-bit frame decisions keep the pins as late
+selects, and the readout, whose phase generator works a cycle ahead and
+whose folds, MAC and grid ring are re-balanced between their registers.
+The partition's RTL is unchanged; its layout at 0.800 ns closes by repair.
+The top's trunk delays every sink alike so that our port registers sit near
+490 ps and the DSP-side widening D stays near the plan's 117 ps
+(`runs/speed_2.rst`).
 
-* **`lpm_band`: SIGNOFF PASS** (band-signoff-7, `--record`, layout
-  band-route-6): 23.67 mW against the goal of 28.0 mW (40.63 mW in release
-  1.3), setup +35.4 ps SS, hold +9.1 ps FF, IR 0.236% VDD / 0.224% VSS,
-  die 11,246 um2, utilization 54.2% (53.8% without the spares), mutants
-  30/30 and 20/20.
-* **`lpm_top`: SIGNOFF PASS** (top-signoff-8, `--record`, layout
-  top-route-9): 195.63 mW against the goal of 232 mW (331.37 mW in release
-  1.3), setup +12.2 ps SS (`ig_valid` to `u_ingress.idle_count_q[1]`), hold
-  +10.6 ps FF, IR of the top alone 0.654% / 0.628%, die 116,838 um2,
-  mutants 28/30 and 17/20, coverage 98.95% lines.
-* **Release 1.4** is commit 3ebc3d9: from a fresh clone, `make signoff
-  SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release` ran 2026-12-24 22:45:22 to
-  2026-12-25 00:04:49 UTC (79 minutes) and ended with exit 0: `SIGNOFF PASS
-  lpm_band: 31 passed` and `SIGNOFF PASS lpm_top: 32 passed` with the
-  release bars (`lock`, `rebuilt`, `record` and the power goals included),
-  every own check passing and 22 hand-off views (`doc/release_notes.rst`).
-  Both levels' final DEF and netlist have the checksums of the builds that
-  band-signoff-7 and top-signoff-8 judged.
-* **SRAM clock gates**: the flow's SRAM clock step hangs each gate one to
-  three levels above the nearest leaf driver, with a buffer at the pin,
-  balanced to the flops' mean at SS (`runs/band_route_6.rst`). The SRAM
-  pins lie inside the flops' arrival range at SS and FF (`make
-  flat-clock`). The gates' enables keep at least +340.0 ps of setup at SS
-  and +86.4 ps of hold at FF (`make sram-gate-slack`, the flow's
-  extraction; sign-off's setup and hold items take the worst over every
-  check, these among them, and have no item of their own for clock gates).
-* **Hold repair at FF** in the top's flow now uses FF's own port budget D
-  on the DSP outputs (`runs/top_hold_corner.rst`).
-* **Global route** ends with no overflow at both levels at the flow's
-  seed; the top's seeds 1 to 7 end with 0, 0, 0, 0, 0, 1, 0 edges over
-  (`runs/top_route_8.rst`).
-* **ECO stage** on the new base: the partition's trial `band_nand2_clone`
-  passes the frozen subset, 0 cells changed, 5 nets rerouted, and the
-  top's `top_inv_clone` likewise, 0 cells changed, 4 nets rerouted, the
-  moved load keeping +275.5 ps of setup (eco-trial-band-3 and
-  eco-trial-top-3, `runs/eco_trials.rst`).
-* The pending list is empty. Every power figure is an estimate on the
-  SRAMs' typical-only views.
+* **`lpm_band`: SIGNOFF PASS** (band-signoff-8, `--record`, layout
+  band-route-7): setup +43.2 ps SS, hold +8.7 ps FF, 25.01 mW against the
+  goal of 28.0 mW, IR 0.230% on both rails, die 11,246 um2.
+* **`lpm_top`: SIGNOFF PASS** (top-release-1.5, `--release`, layout
+  top-route-10): setup +24.9 ps SS, hold +9.5 ps FF, 206.86 mW against the
+  goal of 232 mW, IR 0.651% / 0.691%, mutants 28/30 and 16/20, coverage
+  99.0% lines, faults 7 of 7. top-signoff-9 (`--record`, the same layout)
+  had passed 30 checks and failed `faults`, because the flat clock report
+  then failed without a fault on the top's flop offset (below); that miss
+  is now listed and the report reads through the pending gate.
+* **Release 1.5** is commit 6d57b8c: from a fresh clone beside the locked
+  limits, `make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release` ran
+  2026-12-25 03:51:59 to 05:17:18 UTC (85 minutes) and ended with exit 0:
+  `SIGNOFF PASS lpm_band: 31 passed` and `SIGNOFF PASS lpm_top: 32 passed`
+  with the release bars (`lock`, `rebuilt`, `record`, `faults` and every
+  goal included), every own check passing with one own miss listed, and
+  22 hand-off views. Both levels' final DEF and netlist have the SHA-256
+  of the layouts that band-signoff-8 and top-signoff-9 judged.
+* **Open**: the top's flops lie 0.6 to 29.2 ps after the partitions' mean
+  flop arrival at SS, against the plan's 20 ps for that share of the skew
+  (16.9 ps at FF; whole domain 39.1 ps against 100). Four other clock
+  settings were tried and left 22.1 to 32.6 ps with less setup and hold
+  (`runs/speed_2.rst`); the row `flat_top_offset_ps` stands in
+  `signoff/pending`.
+* Every power figure is an estimate on the SRAMs' typical-only views.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power, partition | 28.0 mW (goal) | 23.67 mW (40.63 mW in release 1.3) | band-signoff-7 |
-| power, top | 232 mW (goal) | 195.63 mW (331.37 mW in release 1.3) | top-signoff-8 |
-| clk_core, partition | 0.853333 ns | setup +35.4 ps SS, hold +9.1 ps FF | band-signoff-7 |
-| clk_core, top | 0.853333 ns | setup +12.2 ps SS, hold +10.6 ps FF | top-signoff-8 |
-| flat timing, both levels | no negative slack | func SS setup +13.7 ps, hold +30.5 ps; FF hold +9.2 ps, setup +206.1 ps; shift SS setup +611.0 ps | `make flat-timing` |
-| throughput | 38,000 cycles | 35,024 cycles | bench `workload` |
-| insertion, both levels | 595 ps | 494.6 ps SS, 294.2 ps FF | `make flat-clock` |
-| skew, whole domain | 100 ps | 27.0 ps SS, 20.3 ps FF | `make flat-clock` |
-| skew split (DR-12) | 40 / 20 / 20 ps | 17.5 / 6.0 / 11.6 ps SS, 13.8 / 8.7 / 10.8 ps FF | `make flat-clock` |
-| SRAM clock pins | inside the skew budget | 474.3 to 492.3 ps SS, 274.9 to 287.9 ps FF (flops 467.6 to 494.6, 273.9 to 294.2) | `make flat-clock` |
-| IR summed | 2% | 0.342% VDD, 0.353% VSS | `make ir-sum` |
-| IR split (plan) | 1.5% top, 0.5% partition | top 0.106% / 0.129%, partition 0.236% / 0.224% | `make ir-sum` |
-| partition outline | 11,250 um2 | 11,246 um2, utilization 54.2% (53.8% without spares) | band-signoff-7, `make reports` |
-| top outline | 118,000 um2 | 116,838 um2 | top-signoff-8 |
-| global route overflow | none | 0 gcell edges at both levels; top at seeds 1 to 7: 0, 0, 0, 0, 0, 1, 0 | flow logs, `make seeds-top` |
-| spare cells | 1% of placed cells, 40 um reach | 1.12% and 30.0 um partition, 1.39% and 38.3 um top | `make report-spares` |
-| spare leakage, SS | none | 2.56 uW a partition, 4.60 uW top, 0.43% of the design's | `make spare-leakage` |
+| clk_core, partition | 0.800 ns | setup +43.2 ps SS, hold +8.7 ps FF | band-signoff-8, band-release-1.5 |
+| clk_core, top | 0.800 ns | setup +24.9 ps SS, hold +9.5 ps FF | top-signoff-9, top-release-1.5 |
+| flat timing, both levels | no negative slack | func SS setup +35.05 ps, hold +28.03 ps; FF hold +8.93 ps, setup +183.90 ps; shift SS setup +513.34 ps, FF hold +8.93 ps | `make flat-timing` |
+| base grade, flat | no negative slack at 0.853333 ns | func SS setup +78.41 ps, FF hold +8.93 ps | `make flat-timing-base-grade` |
+| power, partition | 28.0 mW (goal) | 25.01 mW at 1.25 GHz (23.67 mW in release 1.4 at 1.171875 GHz) | band-signoff-8 |
+| power, top | 232 mW (goal) | 206.86 mW (195.63 mW in release 1.4) | top-signoff-9 |
+| throughput | 38,000 cycles | 35,025 cycles (bench clock 0.800 ns) | bench `workload`, top-signoff-9 |
+| insertion, both levels | 595 ps | 509.9 ps SS, 296.6 ps FF | `make flat-clock` |
+| skew, whole domain | 100 ps | 39.1 ps SS, 26.8 ps FF | `make flat-clock` |
+| skew split (DR-12) | 40 / 20 / 20 ps | 28.3 / 1.7 / **29.2** ps SS, 18.7 / 2.0 / 16.9 ps FF | `make flat-clock` |
+| SRAM clock pins | inside the skew budget | 470.7 to 493.2 ps SS, 269.7 to 281.4 ps FF (flops 472.3 to 509.9, 273.6 to 296.6) | `make flat-clock` |
+| SRAM clock gates' enables | no negative slack | setup +270.1 ps SS, hold +98.3 ps FF | `make sram-gate-slack` |
+| IR summed | 2% | 0.342% VDD, 0.367% VSS | `make ir-sum` |
+| IR split (plan) | 1.5% top, 0.5% partition | top 0.112% / 0.136%, partition 0.230% / 0.230% | `make ir-sum` |
+| partition outline | 11,250 um2 | 11,246 um2, utilization 54.8% (54.5% without spares) | band-signoff-8, `make reports` |
+| top outline | 118,000 um2 | 116,838 um2 | top-signoff-9 |
+| global route overflow | none | 0 gcell edges at both levels; top at seeds 1 to 7: all 0 | flow logs, `make seeds-top` |
 | channels | 12 um | 10.37 to 10.80 um | `make reports` |
-| hold buffers | 10% of cell area | 4.69% partition, 3.81% top | `make reports` |
-| SLVT | 28% of cells | 4.7% partition, 5.9% top | `make reports` |
-| cells (corrected plan) | 16,700 / 20,100 / 192,000 placed | 16,767 / 20,111 / 193,987 placed | `make reports` |
+| hold buffers | 10% of cell area | 5.28% partition, 4.16% top | `make reports` |
+| SLVT | 28% of cells | 18.1% partition, 6.6% top | `make reports` |
+| spare cells | 1% of placed cells, 40 um reach | 1.09% and 29.5 um partition, 1.38% and 38.6 um top | `make report-spares` |
+| spare leakage, SS | none | 2.56 uW a partition, 4.60 uW top, 0.36% of the design's | `make spare-leakage` |
+| ECO stage | frozen subset | band and top trials 6 of 6 PASS each, 0 cells changed | eco-trial-band-4, eco-trial-top-4 |
+| cells (corrected plan) | 16,700 / 20,100 / 192,000 placed | 16,969 / 20,299 / 198,184 placed | `make reports` |
 
-Flat timing counts 294 unclocked registers: the unused spare flops (30 a
-partition, 54 at the top), whose clocks are tied low. Unless a row names
-another run, the figures are of the layouts of release
-1.4 (band-route-6 and top-route-9, commit 3122351). How each figure came
-about, and what failed on the way, is in `runs/` (`runs/README.rst`, with
-one record a run).
+Unless a row names another run, the figures are of the layouts of release
+1.5 (band-route-7 and top-route-10), as the release build of commit
+6d57b8c made them again. How each figure came about, and what
+failed on the way, is in `runs/` (`runs/README.rst`, with one record a
+run).
 
 ## Build and test
 
@@ -105,7 +103,11 @@ global placement with its constraint, macro and supply checks, the
 equivalence of that placed netlist with the RTL, the floorplan and scan target
 check on the legalized partition, the check that run `overrun`'s first
 same-cycle trial writes in the publish cycle (`make sim-overrun-check`),
-the ECO stage's own tests, and `signoff run --early` at both levels.
+the lock-step tests of the ingress and readout against release 1.4's copies
+with their failing cases (`make lockstep lockstep-late lockstep-fault
+lockstep-mutants lockstep-survivors`), the proof of mutant 11 (`make
+mutants`), the ECO stage's own tests, and `signoff run --early` at both
+levels.
 
 The whole build, from a clean checkout to both levels' GDS, sign-off and the
 own reports (a stage is redone when the content of its inputs changes):
@@ -116,13 +118,27 @@ Sign-off's `record` check compares each run's main figures with
 `runs/signoff.csv` (within 2%), so this rebuild also checks that the
 committed figures come back.
 
+**Release 1.5** is commit 6d57b8c (`doc/release_notes.rst`). From a fresh
+clone of it beside the locked limits, `make signoff SIGNOFF_JOBS=10
+SIGNOFF_FLAGS=--release` ran 2026-12-25 03:51:59 to 05:17:18 UTC (85
+minutes) and ended with exit 0, both levels SIGNOFF PASS with the release
+bars, every own check passing (`flat_top_offset_ps` listed in
+`signoff/pending`), and `make handoff` writing its manifest of 22 views
+(excerpts in `runs/signoff/*_release.txt`, views in `doc/release_views.inc`,
+copies of the flat reports in `runs/flat/`).
+
 **Release 1.4** is commit 3ebc3d9 (`doc/release_notes.rst`). From a fresh
 clone of it beside the locked limits, `make signoff SIGNOFF_JOBS=10
 SIGNOFF_FLAGS=--release` ran 2026-12-24 22:45:22 to 2026-12-25 00:04:49 UTC
 (79 minutes) and ended with exit 0, both levels SIGNOFF PASS with the
 release bars, every own check passing, and `make handoff` writing its
-manifest of 22 views (excerpts in `runs/signoff/*_release.txt`, views in
-`doc/release_views.inc`).
+manifest of 22 views (excerpts of its runs were replaced by release 1.5's,
+views in `doc/release_views_1_4.inc`). Release 1.4 is rebuilt from its
+commit with `make signoff` in a checkout of 3ebc3d9. The locked limits
+changed after it (clk_core 0.800 ns and the top's crossing bound 0.800 ns),
+so sign-off's `lock` check no longer accepts that checkout beside the
+present lock, and its timing would be judged at 0.853333 ns only with the
+limits it was released with (not run here).
 
 **Release 1.3** is commit 109d95a (`doc/release_notes.rst`). From a fresh
 clone of it beside the locked limits, `make signoff SIGNOFF_JOBS=7
@@ -207,40 +223,25 @@ with pytest runs the model's and the scripts' tests.
 
 ## Open work and known weaknesses
 
-* Every power figure rests on the kit's typical-only SRAM views, which
-  charge a fixed energy an edge at the clock pins and book it with the
-  fixed 10 mW allowance as macro power. The recovery is therefore an
-  estimate of the same kind as the figure before it (`runs/power_1.rst`).
-* The top's setup at SS fell from +24.1 ps (top-signoff-7, top-route-8) to
-  +12.2 ps (top-signoff-8) when the port registers were held before the
-  first placement, so that the scan chains are stitched where they stand.
-  The worst path is an ingress input (`ig_valid`); the placement moved
-  with the scan nets and no direct link was traced. The same change added
-  368 hold buffers on the shorter scan links (`runs/top_route_8.rst`).
-* The top's global route ends one M4 edge over at placement seed 6; seeds
-  other than the flow's were judged at global route only.
-* The partition's flops spread 17.5 ps at SS (12.6 ps in release 1.3). The
-  SRAM clock step scores each try against one other load of the tap net
-  only, and the latest flops (`u_ro_port.data_q`, behind their own gate)
-  were not traced further (`runs/band_route_6.rst`).
-* The flow's own final report of the top times each corner in a session
-  of its own. On `ig_ready` it reads less hold at FF than sign-off does: its
-  timer counts the output's -D from its reference register's late clock
-  arrival, OpenSTA from the early one (`runs/flow_reports.rst`).
-* The spare cells are LVT only, so a clone of an SLVT gate is slower
-  (`runs/eco_trials.rst`).
+* The top's flops lie up to 29.2 ps after the partitions' mean flop arrival
+  at SS, over the plan's 20 ps (`signoff/pending`, `runs/speed_2.rst`).
+  The top's tree is balanced on the partition's timing view, which puts the
+  partition's mean flop about 16 ps later than the flat layout does.
+* The partition pins sit near 298 ps from our clock pin, above the plan's
+  290 ps, so that the port registers keep the DSP's input budget; the
+  specification's clocking table gives 330 ps (section Clocking).
+* Every power figure rests on the kit's typical-only SRAM views
+  (`runs/power_1.rst`).
+* SLVT rose in the partition from 4.7% to 18.1% (band-route-7), on the
+  lanes' final adders; the cap is 28%.
+* The top's mutant survivors in top-signoff-9 are 5, 18, 93, 97, 99 and
+  108. Mutant 5 is killed by the ingress's lock-step test (`make
+  lockstep-mutants`), mutant 108 is argued to change no output, and mutant
+  11 (release 1.4's survivor) is proved to change no output (`make
+  mutants`, `runs/mutant_11.rst`); the others are argued in
+  `doc/verification.rst`.
+* The spare cells are LVT only, so a clone of an SLVT gate is slower.
 * The project's flat timing reads the flow's extraction, which holds about
   10% more capacitance than sign-off's own (`runs/flat_correlation.rst`).
-* The bench's same-cycle trials of `STATUS.result_overrun` start at an
-  offset measured on release 1.3's RTL (36,380 core cycles). `make
-  sim-overrun-check` shows, outside the locked bench, that on the present
-  RTL the first trial still writes in the publish cycle; a W1C of bit 4 is
-  tried in the publish cycle only.
-* The top's mutant survivors in top-signoff-8 are 11, 18, 93, 97 and 99.
-  Mutant 11 (the value of `u_regs.band_error_q`'s reset branch stuck at 0)
-  was proved to change no output in top-signoff-6; this run did not prove
-  it. The other four have no killing test; no
-  stimulus that the specification allows reaches them in a bench run
-  (`doc/verification.rst`).
 * DRC runs on the windows that sign-off draws, not on the whole die.
   `doc/integration.rst` lists the other weaknesses.
