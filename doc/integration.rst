@@ -10,12 +10,13 @@ port budgets are derived in Constraints and budgets. This note repeats from
 them only what the integration needs.
 
 Every figure that a run produced stands in a table, with the run beside it.
-The current figures come from the layouts of release 1.4, in which each
-SRAM clock pin of a partition sits behind its own clock gate: the partition
-band-route-6 (commit 2760525) and the top top-route-9 (commit 3122351),
-with the partition at 54.2% utilization (53.8% without the spares). They
-were read from the sign-off runs band-signoff-7 (partition) and
-top-signoff-8 (top), and from the project's own reports on the same layouts
+The current figures come from the layouts of release 1.5 at clk_core
+0.800 ns: the partition band-route-7 and the top top-route-10 (release
+commit 6d57b8c), with the partition at 54.8% utilization (54.5% without
+the spares). They were read from the sign-off runs band-signoff-8
+(partition) and top-signoff-9 (top), which the release runs
+band-release-1.5 and top-release-1.5 repeated, and from the project's own
+reports on the same layouts
 (``make flat-clock``, ``make ir-sum``, ``make sram-gate-slack``, ``make
 reports``, ``make report-spares`` and ``make spare-leakage``). Sections
 whose figures are still those of older layouts say so at their start. When
@@ -34,9 +35,10 @@ crossbar, the sequencer, the readout and the registers in a spine between
 two rows of four partitions. The partitions ``u_band0`` to ``u_band7`` are
 copies of one hardened block, ``lpm_band``, with four SRAMs each.
 
-The core runs on ``clk_core`` at 1.25 GHz (0.800 ns); the layouts of
-release 1.4, whose figures the tables give, were signed off at 1.171875 GHz
-(0.853333 ns). The register port runs on ``clk_mgmt`` at 200 MHz,
+The core runs on ``clk_core`` at 1.25 GHz (0.800 ns), the speed grade; the
+same layouts serve the base grade of 1.171875 GHz (0.853333 ns), at which
+flat timing keeps +78.41 ps of setup at SS (``make
+flat-timing-base-grade``). The register port runs on ``clk_mgmt`` at 200 MHz,
 asynchronous to the core. Signals route on M1 to M7. M8 and M9 carry only
 the supply, as a mesh fed from a bump array on M9. The macro has 365 signal
 and clock pins.
@@ -44,15 +46,15 @@ and clock pins.
 =============================== ================================= ===================
 item                            value                             run
 =============================== ================================= ===================
-outline of ``lpm_top``          486.216 x 240.300 um              top-signoff-8
+outline of ``lpm_top``          486.216 x 240.300 um              top-signoff-9
                                 (116,838 um2)
-outline of ``lpm_band``         113.184 x 99.360 um               band-signoff-7
+outline of ``lpm_band``         113.184 x 99.360 um               band-signoff-8
                                 (11,246 um2), 8 copies
-placed cells                    29,779 top, 20,522 a partition    top-signoff-8,
-                                                                  band-signoff-7
-power on the workload at TT     195.6 mW, estimate (goal 232 mW;  top-signoff-8
-                                331.4 mW in release 1.3)
-snapshot throughput             35,024 cycles (limit 38,000)      top-signoff-8,
+placed cells                    30,032 top, 21,015 a partition    top-signoff-9,
+                                                                  band-signoff-8
+power on the workload at TT     206.9 mW at 1.25 GHz, estimate    top-signoff-9
+                                (goal 232 mW)
+snapshot throughput             35,025 cycles (limit 38,000)      top-signoff-9,
                                                                   bench run
                                                                   ``workload``
 =============================== ================================= ===================
@@ -693,11 +695,10 @@ address   name             access  content
 Known weaknesses
 ================
 
-Figures that name band-signoff-7, top-signoff-8, band-route-6 or
-top-route-9 are of release 1.4's layouts, and the seeds' figures of
-top-route-8, which top-route-9 placed again; the others are of release 1.2's layouts (top-signoff-5,
-band-signoff-6, ``make flat-timing`` and ``make scan-capture-top`` on
-commit 50be546), which release 1.3 kept as its base.
+Figures that name band-signoff-8, top-signoff-9, top-release-1.5,
+band-route-7 or top-route-10, and those of the project's own checks, are of
+release 1.5's layouts at 0.800 ns; top-signoff-5 and band-signoff-6 are of
+release 1.2's layouts.
 
 * **Segmented supply stripes.** The partition's abstract describes each of
   its M6 supply stripes as segments of 2.7 um that overlap by 0.1 um. It is
@@ -713,7 +714,7 @@ commit 50be546), which release 1.3 kept as its base.
   scale their setup and hold checks by 1.10. Their power is only what their
   Liberty states, a fixed energy for each clock edge; release 1.4's power
   recovery, which gates the SRAM clocks, is measured on that energy, so
-  its 23.67 mW a partition is an estimate too. They have no layout in the
+  its 25.01 mW a partition at 1.25 GHz is an estimate too. They have no layout in the
   kit, so the GDS has no layout
   inside them, and DRC and LVS take them at their LEF pins.
 * **DRC on windows.** Sign-off's DRC deck runs on windows that it draws, not
@@ -724,20 +725,22 @@ commit 50be546), which release 1.3 kept as its base.
   parasitics, and every corner is timed with it. The SS and FF parasitic
   files of each level are the same.
 * **Margin at the ingress.** The top's worst setup in func at SS is at
-  the ingress, +12.2 ps from ``ig_valid`` into
-  ``u_ingress.idle_count_q[1]`` (top-signoff-8). In top-signoff-5 the
-  ingress kept +31.7 ps (``ig_data[147]`` into
-  ``u_ingress.e0_data_q[147]``) and the worst setup lay inside the
-  readout, +27.7 ps. Each top chain ends on a register beside its
-  partition's ``scan_in``, so the lockup latches borrow nothing and do not
-  set the figure. The ingress margin is all that a later chip tree may take
-  from the ingress (section Clock).
+  the ingress, +24.9 ps from ``ig_data[177]`` straight into
+  ``u_ingress.e0_data_q[177]`` (top-signoff-9); ``ig_valid`` and
+  ``ig_sof`` keep +43.2 ps into the one-bit registers. Each top chain ends
+  on a register beside its partition's ``scan_in``, so the lockup latches
+  borrow nothing and do not set the figure. The ingress margin is all that
+  a later chip tree may take from the ingress (section Clock).
+* **Top flops against the partitions.** The top's flops lie 0.6 to 29.2 ps
+  after the partitions' mean flop arrival at SS, over the plan's 20 ps
+  (``signoff/pending``, ``runs/speed_2.rst``); the whole domain spreads
+  39.1 ps against 100 ps, and flat hold keeps +8.93 ps at FF.
 * **Partitions timed by their views.** The top's sign-off times each
   partition by its Liberty view, which leaves out the paths inside it.
   Both levels flat are timed by the project's own ``make flat-timing``,
-  whose worst setup at SS, +18.5 ps, lies on the path from
-  ``u_readout.cyc_q[5]`` into ``u_readout.phi_q[15]`` inside the top,
-  which sign-off reads at +27.7 ps. The partitions' cross-level hold
+  whose worst setup at SS, +35.05 ps, lies on the path from
+  ``u_readout.m1_rows_q[9]`` into ``u_readout.m2_parts_q[33]`` inside the
+  top. The partitions' cross-level hold
   budget of -35 ps is an estimate (Constraints and budgets, section
   Partition port budgets).
 * **The DSP side at TT and FF.** D at TT and FF rests on the assumption
@@ -745,53 +748,42 @@ commit 50be546), which release 1.3 kept as its base.
 * **Scan capture.** The capture checks simulate with zero delay. They check
   each flop's capture against its own D, not the circuit's timing, and
   capture at speed is not timed. Every clock gate opens in at least one
-  capture, but 1,673 of the 35,141 ``clk_core`` flops never capture a value
+  capture, but 2,013 of the 35,432 ``clk_core`` flops never capture a value
   other than their load. No test patterns have been generated and no fault
   coverage has been measured.
 * **Global routing.** Global routing ends with no gcell edge over the
   derated capacity at both levels. The top's placement keeps to that at
-  the flow's placement seed, not at every seed: over seeds 1 to 7 it
-  ended with 0, 0, 0, 0, 0, 1 and 0 edges a track over (run top-route-8).
+  the flow's placement seed and at each of seeds 1 to 7 (``make
+  seeds-top`` on top-route-10), judged at global route only.
   Detailed routing is clean at both levels.
-* **Mutants.** The top's bench leaves five drawn mutants alive (28 of 30
-  caught, 17 of 20 in control logic, top-signoff-8; the survivors are
-  mutants 11, 18, 93, 97 and 99, and the list below describes those of
-  top-signoff-5). No port sequence that the
-  specification allows shows any of them (Verification, section Mutant
-  survivors).
-
-  - The reset value of ``u_regs.band_error_q`` stuck at 0. Only ``sq_err``
-    sets the bit, and the sequencer never causes it.
-  - ``partner_stream.read_request`` stuck at 1. A capture write still wins
-    the port.
-  - Bit 16 of the publish counter stuck at 0. It needs 65,536 publishes.
-  - A lane's ``valid4_q`` without its reset. It would show only after a
-    partition reset of one cycle.
-  - ``ds_a_q`` loaded one cycle early. It matters only for a snapshot that
-    the window drops anyway.
+* **Mutants.** The top's bench leaves six drawn mutants alive (28 of 30
+  caught, 16 of 20 in control logic, top-release-1.5; the survivors are
+  mutants 5, 18, 93, 97, 99 and 108). Mutant 5 is killed by the ingress's
+  lock-step test (``make lockstep-mutants``); the others show at no port
+  sequence that the specification allows (Verification, section Mutant
+  survivors). Release 1.4's survivor 11 is proved to change no output
+  (``make mutants``).
 
 ============================================================ ================================================== ===========================
 figure                                                       value                                              run
 ============================================================ ================================================== ===========================
-worst setup at the top, func, SS                             +12.2 ps, ``ig_valid`` to                          top-signoff-8
-                                                             ``u_ingress.idle_count_q[1]``
-worst setup into a flop from inside the top, func, SS        +27.7 ps, ``u_readout.cyc_q[5]`` to                top-signoff-5
-                                                             ``u_readout.phi_q[15]``
-worst setup into a lockup latch, func, SS                    +79.9 ps, ``u_seq.port_round_q[15]`` to            top-signoff-5
-                                                             ``u_band5_scan_lockup``
-worst hold at the top, FF                                    +10.6 ps, ``u_readout.step_a_q[0]`` to             top-signoff-8
-                                                             ``u_readout.ds_b_q[3]`` (scan input)
-worst setup across the levels, func, SS                      +18.5 ps, ``u_readout.cyc_q[5]`` to                ``make flat-timing``
-                                                             ``u_readout.phi_q[15]``, inside the top
-worst hold across the levels, FF                             +9.0 ps, inside a partition                        ``make flat-timing``
-DRC windows checked, no violation                            245 of 1,225 top, 36 of 120 partition              top-signoff-5,
-                                                                                                                band-signoff-6
-markers in rules that stock blocks break, not judged         271,402 in 15 rules top, 19,569 in 11 partition    top-signoff-5,
-                                                                                                                band-signoff-6
-global routing over the derated capacity                     none, top and partition                            top-route-9,
-                                                                                                                band-route-6
-mutants caught at the top                                    28 of 30, 17 of 20 in control                      top-signoff-8
-``clk_core`` flops that never capture a new value            1,673 of 35,141                                    ``make scan-capture-top``
+worst setup at the top, func, SS                             +24.9 ps, ``ig_data[177]`` to                      top-signoff-9
+                                                             ``u_ingress.e0_data_q[177]``
+worst setup into a lockup latch, func, SS                    +49.4 ps, ``u_seq.port_round_q[12]`` to            top-signoff-9
+                                                             ``u_band4_scan_lockup``
+worst hold at the top, FF                                    +9.5 ps, ``u_bcast.e1_data_q[215]`` to             top-signoff-9
+                                                             ``u_bcast.e1_data_q[247]`` (scan input)
+worst setup across the levels, func, SS                      +35.05 ps, ``u_readout.m1_rows_q[9]`` to           ``make flat-timing``
+                                                             ``u_readout.m2_parts_q[33]``, inside the top
+worst hold across the levels, FF                             +8.93 ps                                           ``make flat-timing``
+DRC windows checked, no violation                            245 of 1,225 top, 36 of 120 partition              top-signoff-9,
+                                                                                                                band-signoff-8
+markers in rules that stock blocks break, not judged         269,144 in 17 rules top, 19,713 in 10 partition    top-signoff-9,
+                                                                                                                band-signoff-8
+global routing over the derated capacity                     none, top and partition                            top-route-10,
+                                                                                                                band-route-7
+mutants caught at the top                                    28 of 30, 16 of 20 in control                      top-release-1.5
+``clk_core`` flops that never capture a new value            2,013 of 35,432                                    ``make scan-capture-top``
 ============================================================ ================================================== ===========================
 
 Hand-off views
