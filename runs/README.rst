@@ -103,4 +103,5 @@ eco-trial-band-4          lpm_band ECO trial, frozen subset +43.1     0         
 eco-trial-top-4           lpm_top  ECO trial, frozen subset +24.9     0         +9.5      n/a        0     n/a            ``eco_trials.rst``
 band-release-1.5          lpm_band SIGNOFF PASS, release    +43.2     0         +8.7      0          0     11,246.0 die   ``signoff/lpm_band_release.txt``
 top-release-1.5           lpm_top  SIGNOFF PASS, release    +24.9     0         +9.5      0          0     116,837.7 die  ``signoff/lpm_top_release.txt``
+top-signoff-10            lpm_top  SIGNOFF PASS, 1.5         +24.9     0         +9.5      0          0     116,837.7 die  ``signoff/lpm_top.txt``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================

@@ -37,10 +37,12 @@ The top's trunk delays every sink alike so that our port registers sit near
 * **`lpm_top`: SIGNOFF PASS** (top-release-1.5, `--release`, layout
   top-route-10): setup +24.9 ps SS, hold +9.5 ps FF, 206.86 mW against the
   goal of 232 mW, IR 0.651% / 0.691%, mutants 28/30 and 16/20, coverage
-  99.0% lines, faults 7 of 7. top-signoff-9 (`--record`, the same layout)
-  had passed 30 checks and failed `faults`, because the flat clock report
-  then failed without a fault on the top's flop offset (below); that miss
-  is now listed and the report reads through the pending gate.
+  99.0% lines, faults 7 of 7; top-signoff-10 (`--record`, the same
+  layout, after the release) passed too, 31 checks, with the same figures.
+  top-signoff-9 (`--record`, the same layout) had passed 30 checks and
+  failed `faults`, because the flat clock report then failed without a
+  fault on the top's flop offset (below); that miss is now listed and the
+  report reads through the pending gate.
 * **Release 1.5** is commit 6d57b8c: from a fresh clone beside the locked
   limits, `make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release` ran
   2026-12-25 03:51:59 to 05:17:18 UTC (85 minutes) and ended with exit 0:
