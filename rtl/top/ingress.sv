@@ -13,6 +13,7 @@ module ingress
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         assert_rst_n,
   input  logic         ig_valid,
   input  logic         ig_sof,
   input  logic [BEAT_W-1:0] ig_data,
@@ -335,6 +336,17 @@ module ingress
       next_none = next_of(step_none);
       next_beat = next_of(step_beat);
       next_start = next_of(step_start);
+    end
+
+    // The unit's own reset comes two edges after the synchronizer's. Ready
+    // and request drop at the first edge, so that no beat is taken after it.
+    if (!assert_rst_n) begin
+      next_none.ready = 1'b0;
+      next_none.snap_req = 1'b0;
+      next_beat.ready = 1'b0;
+      next_beat.snap_req = 1'b0;
+      next_start.ready = 1'b0;
+      next_start.snap_req = 1'b0;
     end
   end
 

@@ -24,6 +24,7 @@ module lpm_top (
 
   // resets
   logic        mgmt_rst_n;
+  logic        core_assert_n;
   logic        ingress_rst_n;
   logic        bcast_rst_n;
   logic        xbar_rst_n;
@@ -109,6 +110,7 @@ module lpm_top (
     .clk_mgmt      (clk_mgmt),
     .rst_n         (rst_n),
     .mgmt_rst_n    (mgmt_rst_n),
+    .core_assert_n (core_assert_n),
     .ingress_rst_n (ingress_rst_n),
     .bcast_rst_n   (bcast_rst_n),
     .xbar_rst_n    (xbar_rst_n),
@@ -121,6 +123,7 @@ module lpm_top (
   ingress u_ingress (
     .clk           (clk_core),
     .rst_n         (ingress_rst_n),
+    .assert_rst_n  (core_assert_n),
     .ig_valid      (ig_valid),
     .ig_sof        (ig_sof),
     .ig_data       (ig_data),

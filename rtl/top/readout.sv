@@ -195,6 +195,8 @@ module readout
   logic        publish_done_q;
   logic        published_q;
   logic [31:0] result_seq_q;
+  logic [4:0]  result_turn_q;
+  logic [4:0]  result_index;
 
   logic        read_cycle;
   logic        mac_cycle;
@@ -910,6 +912,19 @@ module readout
     result_q[N_GRID - 1] <= sat_value;
   end
 
+  // The bank moves down one entry at each write of the pass, so after m
+  // writes point j sits in entry j - m (mod 32), old or new. Reads follow
+  // the count, which is back at 0 when the pass ends.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_turn_q <= 5'd0;
+    end else if (s1_valid_q) begin
+      result_turn_q <= result_turn_q + 5'd1;
+    end
+  end
+
+  assign result_index = grid_index - result_turn_q;
+
   assign ro_en = ro_en_q;
   assign ro_addr = ro_addr_q;
   assign ro_idle = !active_q && !pub_active_q;
@@ -917,7 +932,7 @@ module readout
   assign publish_done = publish_done_q;
   assign result_seq = result_seq_q;
   // The result bank has no reset; GRID reads its reset value 0 until the first publish.
-  assign grid_rdata = published_q ? result_q[grid_index] : 32'd0;
+  assign grid_rdata = published_q ? result_q[result_index] : 32'd0;
 
   // The checks arm at the first reset: before it every register holds an
   // arbitrary value, as in a gate-level run from a random start.
@@ -955,6 +970,10 @@ module readout
 
   a_step_low: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     step_low_q == (mac_cycle && slot_end));
+
+  // the result bank's read count is at rest outside a pass
+  a_turn_rest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    !pub_active_q && !s1_valid_q |-> result_turn_q == 5'd0);
 
   // a publish turns the ring only while no term is on its way to it
   a_publish_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)

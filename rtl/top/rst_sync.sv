@@ -1,12 +1,15 @@
 // Reset synchronizers for both clocks and the equal-depth core reset pipeline.
 // The core reset leaves the synchronizer, passes one spine register and then
 // one register per destination, so the top's units and the eight partitions
-// all leave reset on the fourth core edge after the pin's release.
+// all leave reset on the fourth core edge after the pin's release. The
+// synchronizer's own output also goes to the ingress, whose two port outputs
+// must drop at the first core edge after the pin falls.
 module rst_sync (
   input  logic       clk_core,
   input  logic       clk_mgmt,
   input  logic       rst_n,
   output logic       mgmt_rst_n,
+  output logic       core_assert_n,
   output logic       ingress_rst_n,
   output logic       bcast_rst_n,
   output logic       xbar_rst_n,
@@ -41,6 +44,7 @@ module rst_sync (
     band_rst_n_q <= {8{spine_rst_n_q}};
   end
 
+  assign core_assert_n = core_sync_n;
   assign ingress_rst_n = unit_rst_n_q[0];
   assign bcast_rst_n = unit_rst_n_q[1];
   assign xbar_rst_n = unit_rst_n_q[2];

@@ -370,7 +370,9 @@ module seq
   assign sq_round = port_round_q;
   assign sq_half = port_half_q;
   assign band_error_set = |err_q;
-  assign seq_busy = (state_q != S_IDLE) || (half_q[0] != EMPTY) || (half_q[1] != EMPTY);
+  // A readout started at the barrier is active only from the next edge, so
+  // its start counts here until then.
+  assign seq_busy = (state_q != S_IDLE) || (half_q[0] != EMPTY) || (half_q[1] != EMPTY) || ro_start_q;
   assign snap_count = snap_count_q;
   assign last_cycles = last_cycles_q;
 
