@@ -95,8 +95,10 @@ What the chip may assume
   interface defines.
 * The static drop inside the macro is the summed figure of section Power,
   with ideal supplies at the bumps.
-* After a reset the block is idle. It requests no frame until software
-  starts it, and it drains a frame that was in flight at the reset.
+* After a reset no window runs. ``STATUS.busy`` is high while the ingress
+  drains (``FRAME_TIMEOUT`` idle ready cycles), and a ``CTRL.single``
+  written then is ignored. It requests no frame until software starts it,
+  and it drains a frame that was in flight at the reset.
 
 Clock
 =====
@@ -437,7 +439,9 @@ clocks must run while ``rst_n`` is low.
   handshake's two-flop paths need.
 * Order. In the core a reset pipeline of equal depth reaches the top's
   units and the eight partitions. Every core unit and partition leaves reset
-  at the fourth core edge after the pin's release. The management side
+  at the fourth core edge after the pin's release. That edge is the last
+  that loads reset values, so ``ig_ready`` rises after the fifth. The
+  management side
   leaves reset on its own clock, two flops after the release, so the two
   domains leave reset at different edges. The register port then takes no
   request until a ready flag from the core has crossed into ``clk_mgmt``.
@@ -445,7 +449,8 @@ clocks must run while ``rst_n`` is low.
   also in the middle of a frame or of a register access. It may raise
   ``reg_req`` during the reset. The request is served once both domains
   are out of reset, and ``reg_ack`` stays low until then. It may keep
-  offering beats. ``ig_ready`` is low during the reset, so none is taken.
+  offering beats. ``ig_ready`` is low from the first core edge after
+  ``rst_n`` falls, so no beat is taken after that edge.
 * The chip may not reset one domain alone, since the pin resets both. It
   may not shorten the pulse below 40 ns or let the pin glitch, since any low
   level clears the synchronizers.

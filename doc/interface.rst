@@ -39,7 +39,8 @@ The ingress is a valid/ready stream on ``clk_core``. A beat is taken at an edge
 where ``ig_valid`` and ``ig_ready`` are both high. ``ig_ready`` and ``snap_req``
 are driven from registers. ``ig_ready`` in a cycle reflects every beat taken up
 to the edge that starts it. ``snap_req`` pulses are always separated by at
-least one low cycle.
+least one low cycle. A request that falls due in the cycle after a pulse goes
+out one cycle later, and requests that fall due together make one pulse.
 
 Frames
 ======
@@ -92,11 +93,13 @@ effect at once):
 
 * in WAIT or FRAME, or DISCARD with a frame owed: the frame is dropped and
   counted, and the state is DISCARD, with a new request and the frame owed if
-  the block still runs, or with no frame owed if it does not;
+  the block still runs (``CTRL.run`` is 1 or a single window is open), or
+  with no frame owed if it does not;
 * in DISCARD with no frame owed: the state becomes IDLE.
 
-``FRAME_TIMEOUT = 0`` disables the drop of an owed frame. DISCARD with no frame
-owed then ends at the first idle ready cycle.
+``FRAME_TIMEOUT = 0`` disables every drop by timeout, in WAIT, FRAME and
+DISCARD with a frame owed. DISCARD with no frame owed then ends at the first
+idle ready cycle.
 
 After reset the ingress is in DISCARD with no frame owed, so a frame that was in
 flight at the reset is drained, and the first ``snap_req`` comes after
@@ -165,6 +168,8 @@ Modes
   snapshots complete the window, it publishes; otherwise nothing is published,
   and no new window starts after a publish while run is 0. ``STATUS.busy``
   stays high until all of this is done; the next start begins a new window.
+  A start before the owed frame has arrived ends the drain: that frame is
+  taken as the first frame of the new run, and no other is requested for it.
 * Clear is taken from any write of CTRL with bit 2 set, also while idle.
 
 ``STATUS.busy`` is high while the block runs, while a single window is open,
@@ -248,7 +253,11 @@ of one core period.
 An access takes the two-flop flag synchronizer and three core cycles each way,
 so ``reg_ack`` rises about 6 ``clk_mgmt`` cycles after ``reg_req``. The port
 takes no request until the core has left reset and a ready flag from the core
-has crossed into ``clk_mgmt``.
+has crossed into ``clk_mgmt``. A write is done in the core cycle that starts
+at the third ``clk_core`` edge after the ``clk_mgmt`` edge that takes
+``reg_req``, or the fourth when the synchronizer misses the first. CTRL acts
+in that cycle, and the timeout compare uses a new ``FRAME_TIMEOUT`` two
+cycles later.
 
 Two accesses to one register have a fixed order, because only one access is
 open at a time. A register write and a core event in the same cycle resolve as
@@ -274,7 +283,8 @@ leaves reset on the same edge.
 more than the core's synchronizer and pipeline and the handshake's two-flop
 paths need. Every core unit and partition leaves reset at the fourth core edge
 after the pin's release (two synchronizer flops, one spine flop, one flop per
-destination).
+destination). That edge is the last that loads reset values, so ``ig_ready``
+rises after the fifth.
 
 There is no reset of one domain alone: the pin resets both domains. The two
 domains leave reset at different edges. While either domain is in
@@ -282,5 +292,6 @@ reset, ``reg_ack`` stays low and no access is done: a request raised then is
 served once both are out of reset. In the core, reset empties every pipeline,
 frees both capture halves, sets every partition's ``sq_done``, and puts the
 ingress in DISCARD with no frame owed. ``ig_ready`` and ``snap_req`` are low
-during reset. Registers take their reset values.
+from the first ``clk_core`` edge after ``rst_n`` falls until the core leaves
+reset. Registers take their reset values.
 
