@@ -14,8 +14,8 @@ ci: ci-tests ci-function ci-flow equiv-band ci-targets ci-early
 ci-tests: model-test checks-test eco-test sim-band sim-top sim-overrun-check lockstep lockstep-late lockstep-fault lockstep-mutants lockstep-survivors mutants
 
 ci-function:
-	$(SIGNOFF) run signoff/lpm_band.toml --only lock,design,bench,mutants --out $(CI_OUT)/band_function
-	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+	$(SIGNOFF) run signoff/lpm_band.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/band_function
+	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top_function
 
 # Judged after legalization: global placement takes the SRAMs' halos and
 # hold-buffer strips as density only, and legalization keeps them free.
