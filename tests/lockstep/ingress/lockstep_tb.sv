@@ -5,17 +5,23 @@
 // stimulus is a DSP model that answers snap_req with frames, with gaps, faults
 // (missing, late and early ig_sof, short and long frames, unrequested beats)
 // and phases of random inputs, while capture_en, blackout, fill_half,
-// frame_request, FRAME_TIMEOUT (small values, changed while counting) and
-// rst_n (also in mid-frame) change. In a wait with ig_ready low, capture_en
+// frame_request, FRAME_TIMEOUT (small values, changed while counting) and the
+// reset (also in mid-frame) change. In a wait with ig_ready low, capture_en
 // now and then drops for the one cycle in which an ig_sof beat is offered and
-// the blackout ends, and a beat without ig_sof follows. Coverage counters end
-// the run: any one at zero fails it. With LOCKSTEP_LATE defined the present
-// unit's outputs are compared one cycle late, which must fail.
+// the blackout ends, and a beat without ig_sof follows.
+// The reset comes as in the top: assert_rst_n falls with the bench's reset
+// source and rst_n, which both units get, is that signal two edges later, on
+// the fall and on the rise. After each edge at which the present unit sees
+// assert_rst_n low and rst_n high, its ig_ready and snap_req must be 0, and
+// the outputs that this changes are compared only where the comparison
+// block below states. Coverage counters end the run: any one at zero fails
+// it. With LOCKSTEP_LATE defined the present unit's outputs are compared one
+// cycle late, which must fail.
 // Plusargs: +seed=N (default 1), +cycles=N (default 200000).
 module lockstep_tb;
   import lpm_pkg::*;
 
-  localparam int unsigned N_COV = 23;
+  localparam int unsigned N_COV = 27;
 
   // outputs of one unit
   typedef struct packed {
@@ -53,8 +59,11 @@ module lockstep_tb;
   logic clk = 1'b0;
   always #0.4 clk = ~clk;
 
-  // inputs
-  logic              rst_n;
+  // inputs; rst_src is the bench's reset source, which assert_rst_n follows
+  logic              rst_src;
+  logic              assert_rst_n;
+  logic              rst_n = 1'b0;
+  logic              rst_spine_q = 1'b0;
   logic              ig_valid;
   logic              ig_sof;
   logic [BEAT_W-1:0] ig_data;
@@ -98,6 +107,7 @@ module lockstep_tb;
   ingress u_dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .assert_rst_n  (assert_rst_n),
     .ig_valid      (ig_valid),
     .ig_sof        (ig_sof),
     .ig_data       (ig_data),
@@ -177,6 +187,10 @@ module lockstep_tb;
   bit          armed;
   int unsigned armed_edges;
   outs_t       dut_late_q;
+  bit          early_q;
+  bit          step_all_q;
+  bit          step_req_q;
+  bit          e0_late_q;
 
   // coverage counters
   int unsigned cov [N_COV];
@@ -214,6 +228,10 @@ module lockstep_tb;
     cov_name[20] = "timeouts_in_frame";
     cov_name[21] = "sof_waits_capture_off";
     cov_name[22] = "owed_beats_after_it";
+    cov_name[23] = "assert_windows";
+    cov_name[24] = "assert_windows_one_edge";
+    cov_name[25] = "beats_refused_early";
+    cov_name[26] = "snap_req_suppressed";
     for (int i = 0; i < N_COV; i++) begin
       cov[i] = 0;
     end
@@ -336,7 +354,7 @@ module lockstep_tb;
     end else if (chance(1, reset_den) || ((u_ref.state_q == 2'd2) && chance(1, reset_den / 4 + 1))) begin
       reset_left = pick(1, 4);
     end
-    rst_n = reset_left == 0;
+    rst_src = reset_left == 0;
 
     // DSP side: requests seen, beats taken
     if (taken_q && (src == SRC_SEND)) begin
@@ -422,6 +440,13 @@ module lockstep_tb;
       frame_timeout = timeout_value();
     end
 
+    // now and then a reset source that falls as a request leaves IDLE, so
+    // that the first edge of the reset is the one that raises snap_req
+    if (rst_src && ref_o.ingress_idle && frame_request && chance(1, 40)) begin
+      reset_left = pick(1, 4);
+      rst_src = 1'b0;
+    end
+
     // capture_en drop at an ig_sof offer in a wait with ig_ready low, at the
     // blackout's end; then a beat without ig_sof with capture_en high
     if (after_drop) begin
@@ -477,15 +502,66 @@ module lockstep_tb;
     endcase
   endfunction
 
+  // reset as in the top: assert_rst_n at once, rst_n two edges later
+  assign assert_rst_n = rst_src;
+
+  always @(posedge clk) begin
+    rst_spine_q <= rst_src;
+    rst_n <= rst_spine_q;
+  end
+
 `ifdef LOCKSTEP_LATE
   assign cmp_o = dut_late_q;
 `else
   assign cmp_o = dut_o;
 `endif
 
+  // Outputs that the early reset lets differ, after the edge that the flags
+  // describe. At an early edge (assert_rst_n low, rst_n high) the present
+  // unit loads 0 into ig_ready and snap_req, which is checked, and every
+  // other register of the two units loads the same value. At the next edge
+  // the units step from a different ig_ready or snap_req. A different
+  // ig_ready decides whether a beat is taken and whether an idle cycle
+  // counts, so every output of that step may differ: ig_ready, snap_req,
+  // e0_valid, the four events, frame_owed, ingress_idle and frame_error. A
+  // different snap_req alone changes only snap_req. rst_n is low at the edge
+  // after that step, since it follows assert_rst_n by two edges, and both
+  // units load their reset values there, except e0_beat and e0_half, which
+  // load from the state that the step left, for that one cycle. err_count is
+  // cleared at that edge before it counts the step's frame_error, and e0_data
+  // follows the pins, so both are compared at every edge.
+  function automatic outs_t reset_mask(input bit early, input bit step_all, input bit step_req, input bit e0_late);
+    outs_t mask;
+
+    mask = '0;
+    if (early || step_all || step_req) begin
+      mask.snap_req = 1'b1;
+    end
+    if (early || step_all) begin
+      mask.ig_ready = 1'b1;
+    end
+    if (step_all) begin
+      mask.e0_valid = 1'b1;
+      mask.bind_event = 1'b1;
+      mask.done_event = 1'b1;
+      mask.abort_event = 1'b1;
+      mask.event_half = 1'b1;
+      mask.frame_owed = 1'b1;
+      mask.ingress_idle = 1'b1;
+      mask.frame_error = 1'b1;
+    end
+    if (e0_late) begin
+      mask.e0_beat = '1;
+      mask.e0_half = 1'b1;
+    end
+    return mask;
+  endfunction
+
   // compare at every edge, from the second edge after the first reset
   always @(posedge clk) begin
     string name;
+    outs_t mask;
+    outs_t seen;
 
     dut_late_q <= dut_o;
     if (rst_n !== 1'b1) begin
@@ -495,13 +571,36 @@ module lockstep_tb;
       if (armed_edges < 2) begin
         armed_edges <= armed_edges + 1;
       end else begin
-        name = diff_name(ref_o, cmp_o);
+        if (early_q && (cmp_o.ig_ready !== 1'b0 || cmp_o.snap_req !== 1'b0)) begin
+          name = (cmp_o.ig_ready !== 1'b0) ? "ig_ready" : "snap_req";
+          $display("LOCKSTEP FAIL cycle %0d signal %s: present %s after an edge with assert_rst_n low and rst_n high, must be 0 (seed %0d)",
+                   cycle, name, field_text(cmp_o, name), seed);
+          $finish;
+        end
+        mask = reset_mask(early_q, step_all_q, step_req_q, e0_late_q);
+        seen = (cmp_o & ~mask) | (ref_o & mask);
+        name = diff_name(ref_o, seen);
         if (name != "") begin
           $display("LOCKSTEP FAIL cycle %0d signal %s: release 1.4 %s, present %s (seed %0d)",
                    cycle, name, field_text(ref_o, name), field_text(cmp_o, name), seed);
           $finish;
         end
       end
+    end
+    // what the present unit sees at this edge, for the next comparison
+    early_q <= !assert_rst_n && rst_n;
+    step_all_q <= early_q && rst_n && (ref_o.ig_ready !== dut_o.ig_ready);
+    step_req_q <= early_q && rst_n && (ref_o.ig_ready === dut_o.ig_ready) && (ref_o.snap_req !== dut_o.snap_req);
+    e0_late_q <= step_all_q;
+  end
+
+  // coverage of the early reset
+  always @(posedge clk) begin
+    if (armed) begin
+      if (!assert_rst_n && rst_n && !early_q) cov[23]++;
+      if (early_q && assert_rst_n && rst_n) cov[24]++;
+      if (early_q && rst_n && ig_valid && ref_o.ig_ready && !dut_o.ig_ready) cov[25]++;
+      if (early_q && ref_o.snap_req && !dut_o.snap_req) cov[26]++;
     end
   end
 
@@ -564,6 +663,10 @@ module lockstep_tb;
 
     armed = 1'b0;
     armed_edges = 0;
+    early_q = 1'b0;
+    step_all_q = 1'b0;
+    step_req_q = 1'b0;
+    e0_late_q = 1'b0;
     taken_q = 1'b0;
     after_drop = 1'b0;
     sof_wait_off_q = 1'b0;
@@ -579,7 +682,7 @@ module lockstep_tb;
     blackout_left = 0;
     reset_left = 3;
     phase_left = 0;
-    rst_n = 1'b0;
+    rst_src = 1'b0;
     ig_valid = 1'b0;
     ig_sof = 1'b0;
     ig_data = '0;
