@@ -7,7 +7,12 @@
 // run, single and stop), the register file (DISP_STEP, RESULT_SHIFT,
 // AVG_LOG2, window start requests, GRID reads) and the partitions' readout
 // chain (ro_valid three edges after ro_en, random data, zero otherwise), and
-// resets the unit in mid-round. +seed=N and +cycles=N set the run. With
+// resets the unit in mid-round. The present unit reads GRID at grid_index
+// and the released copy at grid_index - m (mod 32), where m counts the
+// copy's result bank writes in its present publish pass (0 outside a pass):
+// both then read the old or the new value of the same point, so grid_rdata
+// is compared in every cycle, inside a pass too. Coverage counters end the
+// run: any one at zero fails it. +seed=N and +cycles=N set the run. With
 // LOCKSTEP_LATE defined, the present unit's outputs are compared one cycle
 // late, which must fail.
 module lockstep_tb;
@@ -73,6 +78,7 @@ module lockstep_tb;
   logic [7:0]        ro_valid;
   logic [7:0][63:0]  ro_data;
   logic [4:0]        grid_index = 5'd0;
+  logic [4:0]        ref_grid_index;
 
   // outputs of the released copy (r) and of the present unit (p)
 
@@ -84,7 +90,7 @@ module lockstep_tb;
   logic [31:0] r_result_seq, p_result_seq;
   logic [31:0] r_grid_rdata, p_grid_rdata;
 
-  readout_r14 u_r14 (
+  readout_r14 u_ref (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
@@ -104,7 +110,7 @@ module lockstep_tb;
     .snap_done    (r_snap_done),
     .publish_done (r_publish_done),
     .result_seq   (r_result_seq),
-    .grid_index   (grid_index),
+    .grid_index   (ref_grid_index),
     .grid_rdata   (r_grid_rdata)
   );
 
@@ -144,6 +150,8 @@ module lockstep_tb;
   int setup_window_starts = 0;
   int disp_changes = 0;
   int full_scale_rounds = 0;
+  int pass_reads = 0;
+  int pass_reads_turned = 0;
 
   // register file: run mode, settings and window start requests
 
@@ -350,7 +358,7 @@ module lockstep_tb;
   // the phase steps are formed (since_start_q is the unit's cyc_q there)
   always @(posedge clk) begin
     if (rst_n && window_start && !r_ro_idle && (since_start_q >= 16'd4) && (since_start_q <= 16'd62) &&
-        (disp_step[12:5] != u_r14.disp_copy_q[12:5])) begin
+        (disp_step[12:5] != u_ref.disp_copy_q[12:5])) begin
       setup_window_starts <= setup_window_starts + 1;
     end
   end
@@ -413,6 +421,21 @@ module lockstep_tb;
     end
   end
 
+  // The released copy's result bank moves down one entry at each write of a
+  // publish pass, as the present one does; after m writes point j sits in
+  // entry j - m (mod 32). A pass writes 32 times.
+  logic [4:0] ref_turn_q = 5'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n || !u_ref.pub_active_q) begin
+      ref_turn_q <= 5'd0;
+    end else if (u_ref.s1_valid_q) begin
+      ref_turn_q <= ref_turn_q + 5'd1;
+    end
+  end
+
+  assign ref_grid_index = grid_index - ref_turn_q;
+
   always @(negedge clk) begin
     if (sweep_q > 0) begin
       if ((r_grid_rdata == 32'h7FFF_FFFF) || (r_grid_rdata == 32'h8000_0000)) begin
@@ -442,6 +465,17 @@ module lockstep_tb;
         reset_left <= pick(4, 60);
         rst_n <= 1'b0;
         mid_round_resets <= mid_round_resets + 1;
+      end
+    end
+  end
+
+  // GRID reads inside a pass, and those whose turned entry holds another
+  // value than the unturned one
+  always @(negedge clk) begin
+    if (armed && u_ref.published_q && (ref_turn_q != 5'd0)) begin
+      pass_reads <= pass_reads + 1;
+      if (u_ref.result_q[grid_index] !== r_grid_rdata) begin
+        pass_reads_turned <= pass_reads_turned + 1;
       end
     end
   end
@@ -485,7 +519,8 @@ module lockstep_tb;
       return $sformatf("result_seq released %h present %h", r.result_seq, p.result_seq);
     end
     if (r.grid_rdata !== p.grid_rdata) begin
-      return $sformatf("grid_rdata[%0d] released %h present %h", grid_index, r.grid_rdata, p.grid_rdata);
+      return $sformatf("grid_rdata[%0d] released %h (entry %0d) present %h", grid_index, r.grid_rdata,
+                       ref_grid_index, p.grid_rdata);
     end
     return "";
   endfunction
@@ -516,6 +551,8 @@ module lockstep_tb;
     $display("early window starts  %0d", early_window_starts);
     $display("setup window starts  %0d", setup_window_starts);
     $display("DISP_STEP changes    %0d", disp_changes);
+    $display("GRID reads in a pass %0d", pass_reads);
+    $display("turned reads differ  %0d", pass_reads_turned);
     zero = "";
     if (rounds_read == 0) zero = "rounds read out";
     if (member_rounds == 0) zero = "member rounds";
@@ -527,6 +564,8 @@ module lockstep_tb;
     if (early_window_starts == 0) zero = "early window starts";
     if (setup_window_starts == 0) zero = "setup window starts";
     if (disp_changes == 0) zero = "DISP_STEP changes";
+    if (pass_reads == 0) zero = "GRID reads in a pass";
+    if (pass_reads_turned == 0) zero = "turned reads differ";
     if (zero != "") begin
       $display("LOCKSTEP FAIL coverage: %s is zero after %0d cycles", zero, cycle);
     end else begin
