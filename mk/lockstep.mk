@@ -5,6 +5,13 @@
 # lockstep_tb), the released copy of the unit (UNIT_r14.sv, written by
 # scripts/lockstep/released_unit.py) and files.txt, the RTL files of the
 # present unit, one a line. A run passes when its last line is LOCKSTEP PASS.
+# Two benches allow for a change of the present unit. The ingress bench
+# checks that ig_ready and snap_req are 0 after each edge with assert_rst_n
+# low and rst_n high, and lets the outputs that this changes differ until
+# both units have loaded their reset values (the bench states which and
+# when). The readout bench reads the released copy's GRID at the index
+# turned by its result bank writes in a publish pass, so grid_rdata is
+# compared in every cycle.
 # lockstep-late builds each bench with LOCKSTEP_LATE defined, which delays the
 # present unit's outputs by one cycle, and passes only when every such run
 # fails: the comparison is seen to catch a unit one cycle late.
@@ -180,4 +187,48 @@ lockstep-survivors: $(foreach mutant,$(LOCKSTEP_SURVIVING),$(call mutant_dir,$(m
 	    echo "lockstep-survivors $(mutant) seed $$seed: FAIL, see $$log"; failed=1; \
 	  fi; \
 	done;) \
+	exit $$failed
+
+# Unmended units (tests/cases/lockstep): a copy of a unit's RTL file with
+# NAME.patch, which undoes one of the unit's changes against release 1.4 that
+# the bench allows for (the ingress's early reset, the readout's turned GRID
+# read), built with the unit's bench. The unit is the RTL file that the patch
+# names. lockstep-unmended passes only when the comparison alone
+# (+verilator+noassert) fails on each copy at a cycle at seed 1.
+LOCKSTEP_UNMENDED := ingress_no_early_reset readout_bank_unturned
+
+.PHONY: lockstep-unmended
+
+unmended_unit = $(shell sed -n 's|^--- a/rtl/top/\([a-z_]*\)\.sv.*|\1|p' tests/cases/lockstep/$(1).patch)
+unmended_dir = $(LOCKSTEP_DIR)/unmended_$(1)
+unmended_files = $(LOCKSTEP_COMMON) $(LOCKSTEP_MODELS) $(call unmended_dir,$(1))/$(2).sv \
+  $(filter-out rtl/top/$(2).sv,$(shell cat tests/lockstep/$(2)/files.txt)) \
+  tests/lockstep/$(2)/$(2)_r14.sv tests/lockstep/$(2)/lockstep_tb.sv
+
+# one unmended copy and its build: NAME, UNIT
+define lockstep_unmended
+$(call unmended_dir,$(1))/$(2).sv: rtl/top/$(2).sv tests/cases/lockstep/$(1).patch
+	mkdir -p $$(@D)
+	patch -s -o - rtl/top/$(2).sv < tests/cases/lockstep/$(1).patch > $$@.tmp && mv $$@.tmp $$@
+
+$(call unmended_dir,$(1))/simv: $(call unmended_files,$(1),$(2))
+	mkdir -p $$(@D)
+	$$(VERILATOR) $$(LOCKSTEP_FLAGS) --top-module lockstep_tb --Mdir $$(@D) -o simv \
+	  $(call unmended_files,$(1),$(2)) > $$(@D).build.log 2>&1 || { tail -n 20 $$(@D).build.log; exit 1; }
+endef
+
+$(foreach name,$(LOCKSTEP_UNMENDED),$(eval $(call lockstep_unmended,$(name),$(call unmended_unit,$(name)))))
+
+lockstep-unmended: $(foreach name,$(LOCKSTEP_UNMENDED),$(call unmended_dir,$(name))/simv)
+	@test -n "$(LOCKSTEP_UNMENDED)" || { echo "lockstep-unmended: no case named"; exit 1; }
+	@failed=0; \
+	for name in $(LOCKSTEP_UNMENDED); do \
+	  log=$(LOCKSTEP_DIR)/unmended_$$name/seed_1_noassert.log; \
+	  $(LOCKSTEP_DIR)/unmended_$$name/simv +seed=1 +cycles=$(LOCKSTEP_CYCLES) +verilator+noassert > $$log 2>&1; \
+	  if grep -q '^LOCKSTEP FAIL cycle' $$log && ! grep -q -e '^LOCKSTEP PASS' -e 'Assertion failed' $$log; then \
+	    echo "lockstep-unmended $$name: fails as it must: $$(grep '^LOCKSTEP FAIL' $$log)"; \
+	  else \
+	    echo "lockstep-unmended $$name: the comparison did not catch it, see $$log"; failed=1; \
+	  fi; \
+	done; \
 	exit $$failed
