@@ -53,8 +53,11 @@ target                                what it checks
                                       publish cycle (section Start offset of run overrun)
 ``make lockstep``                     release 1.4's ingress and readout against the present units
                                       on the same random stimulus, every output in every cycle
-                                      (seeds 1 to 3); ``lockstep-late`` fails on a unit one cycle
-                                      late, ``lockstep-fault`` on a timeout compare one cycle off
+                                      (seeds 1 to 3) by the rules of section Lock-step tests;
+                                      ``lockstep-late`` fails on a unit one cycle late,
+                                      ``lockstep-fault`` on a timeout compare one cycle off
+``make lockstep-unmended``            each lock-step bench fails on its unit with the ingress's
+                                      early reset or the readout's turned GRID read undone
 ``make lockstep-mutants``,            mutant 5 killed by the ingress's lock-step bench; mutant 108
 ``lockstep-survivors``                run and shown to change no output there
 ``make mutants``                      mutant 11 of the top proved to change no output
@@ -102,6 +105,55 @@ fault                          level   damage                                   
 
 At the top, 7 of 7 faults were caught in top-signoff-4. The partition's one
 fault was caught in band-signoff-5.
+
+Lock-step tests
+---------------
+
+``make lockstep`` runs release 1.4's copy of the ingress and of the readout
+beside the present unit on the same constrained-random stimulus (seeds 1 to
+3, 200,000 cycles each) and compares every output at every edge from the
+first reset on. Two differences of the present units from release 1.4 have
+rules of their own.
+
+* Ingress reset. The bench drives the reset as the top does:
+  ``assert_rst_n`` falls with the bench's reset source, and both units'
+  ``rst_n`` is that signal two edges later, on the fall and on the rise.
+  After each edge at which the present unit sees ``assert_rst_n`` low and
+  ``rst_n`` high, its ``ig_ready`` and ``snap_req`` must be 0. At the next
+  edge the two units step from a different ``ig_ready`` or ``snap_req``. If
+  ``ig_ready`` differed, every output of that step may differ for one cycle:
+  ``ig_ready``, ``snap_req``, ``e0_valid``, ``bind_event``, ``done_event``,
+  ``abort_event``, ``event_half``, ``frame_owed``, ``ingress_idle`` and
+  ``frame_error``; if only ``snap_req`` differed, only ``snap_req``. At the
+  edge after that step ``rst_n`` is low and both units load their reset
+  values, except ``e0_beat`` and ``e0_half``, which load from the state that
+  the step left and may differ for that one cycle. ``e0_data`` and
+  ``err_count`` are compared at every edge. Counters ``assert_windows``,
+  ``assert_windows_one_edge``, ``beats_refused_early`` and
+  ``snap_req_suppressed`` count the windows, those of a single such edge,
+  the beats that release 1.4's copy takes and the present unit refuses, and
+  the ``snap_req`` pulses that the present unit holds back (27, 8, 12 and 8
+  at seed 1; 45, 11, 16 and 16 at seed 2; 27, 8, 6 and 14 at seed 3).
+* Readout GRID reads. The present unit's result bank moves down one entry
+  at each of the 32 writes of a publish pass, and after ``m`` writes a read
+  of ``GRID[j]`` returns entry ``j - m`` (mod 32). The bench counts the
+  writes of release 1.4's copy in its own pass and gives that copy
+  ``grid_index - m``, so both return the old or the new value of the same
+  point, and ``grid_rdata`` is compared in every cycle. Counters ``GRID
+  reads in a pass`` and ``turned reads differ`` (those reads at which entry
+  ``grid_index`` holds another value): 124 and 103, 217 and 120, 434 and
+  342 at seeds 1 to 3.
+
+A counter at zero fails the run. ``make lockstep-unmended`` builds each
+bench with that difference undone in a copy of the present unit
+(``tests/cases/lockstep/ingress_no_early_reset.patch`` and
+``readout_bank_unturned.patch``) and runs it at seed 1 with assertions off.
+It passes only when each run ends in ``LOCKSTEP FAIL`` at a cycle: the
+ingress at cycle 7429 (``ig_ready`` 1 after an edge with ``assert_rst_n``
+low and ``rst_n`` high), the readout at cycle 31397 (``grid_rdata[31]``,
+released ``ffffffff`` from entry 24, present ``fffff3e3``). It is seen to
+fail on a patch that changes no output: ``make lockstep-unmended
+LOCKSTEP_UNMENDED=mutant_108_readout``.
 
 Scan capture
 ============
@@ -498,9 +550,9 @@ release 1.4's copy.
   a new ``snap_req``), DISCARD drops it silently. The lock-step bench now
   drops ``capture_en`` for the one cycle of an ``ig_sof`` offer in such a
   wait, ends the blackout there, and offers a beat without ``ig_sof`` next
-  (counters ``sof_waits_capture_off`` and ``owed_beats_after_it``: 18, 13
-  and 7 at seeds 1 to 3). It kills the mutant: ``make lockstep-mutants``
-  (assertions off) ends with ``LOCKSTEP FAIL cycle 4880 signal snap_req:
+  (counters ``sof_waits_capture_off`` and ``owed_beats_after_it``: 6, 8
+  and 11 at seeds 1 to 3). It kills the mutant: ``make lockstep-mutants``
+  (assertions off) ends with ``LOCKSTEP FAIL cycle 10071 signal snap_req:
   release 1.4 0, present 1 (seed 1)``. With assertions on, no assertion of
   the unit fails; the run ends on the same line.
 * 108, ``rtl/top/readout.sv:517``: the case match of cycle 4 stuck at 1 for
