@@ -61,9 +61,10 @@ FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
 .PHONY: flat-timing flat-clock ir-sum spare-leakage through-slack FORCE
 FORCE:
 
-# Timing: one session a mode and corner, then the report
+# Timing: one session a mode and corner, then the report through the
+# pending gate, which fails on negative or missing slack
 flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/timing/$(session).txt)
-	$(FLAT_PYTHON) scripts/flat/timing_report.py $^ --out $(FLAT_BUILD)/flat_timing.txt
+	$(GATE) $(FLAT_PYTHON) scripts/flat/timing_report.py $^ --out $(FLAT_BUILD)/flat_timing.txt
 
 $(FLAT_BUILD)/timing/%.txt: FORCE
 	@test -n "$(FLAT_RUN)" || { echo "flat timing: no timer for FLAT_ENGINE=$(FLAT_ENGINE)"; exit 1; }

@@ -1,4 +1,7 @@
-"""Flat timing report: the sessions' slack by mode and corner, the worst cross-level paths, and figure lines against 0."""
+"""Flat timing report: the sessions' slack by mode and corner, the worst cross-level paths, and figure lines against 0.
+
+Exit 0 when every figure line passes, 1 when one fails or a session file is missing or incomplete.
+"""
 
 import argparse
 import sys
@@ -26,7 +29,21 @@ def read_session(path):
     missing = [key for key in FIGURE_KEYS if key not in figures]
     if missing:
         raise ValueError(f"{path} lacks {', '.join(missing)}")
+    for key in ("setup_wns_ps", "hold_wns_ps"):
+        if not is_slack(figures[key]):
+            raise ValueError(f"{path}: {key} {figures[key]!r} does not parse")
     return figures, paths
+
+
+def is_slack(text):
+    """True for a number or none."""
+    if text == "none":
+        return True
+    try:
+        float(text)
+    except ValueError:
+        return False
+    return True
 
 
 def slack(text):
@@ -109,7 +126,7 @@ def main():
     report = header + session_table(sessions) + [""] + path_table(sessions) + [""] + figures
     Path(args.out).write_text("\n".join(report) + "\n")
     print("\n".join(report))
-    return 0
+    return 1 if any(line.endswith(" FAIL") for line in figures) else 0
 
 
 if __name__ == "__main__":
