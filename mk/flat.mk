@@ -156,15 +156,20 @@ through_session = rm -f $(THROUGH_OUT)/$(1).txt; \
   cat $(THROUGH_OUT)/$(1).txt
 
 # Clock-gating checks of the partition's SRAM clock gates: worst setup and
-# hold slack at each gate's enable, func at SS and FF
+# hold slack at each gate's enable, func at SS and FF, then the report of
+# the worst enable of each check and corner through the pending gate, which
+# fails on negative slack or on a missing or unparsed line
 SRAM_GATE_ENABLES := u_capture_ram.u_gate.u_icg/ENA u_partner_ram.u_gate.u_icg/ENA \
   g_lane[0].u_bank.u_write_gate.u_icg/ENA g_lane[0].u_bank.u_read_gate.u_icg/ENA \
   g_lane[1].u_bank.u_write_gate.u_icg/ENA g_lane[1].u_bank.u_read_gate.u_icg/ENA
+SRAM_GATE_OUT := $(FLAT_BUILD)/sram_gates
 
 .PHONY: sram-gate-slack
 sram-gate-slack:
 	$(MAKE) --no-print-directory through-slack FLAT_DESIGN=lpm_band \
-	  FLAT_THROUGH="$(SRAM_GATE_ENABLES)" THROUGH_OUT=$(FLAT_BUILD)/sram_gates
+	  FLAT_THROUGH="$(SRAM_GATE_ENABLES)" THROUGH_OUT=$(SRAM_GATE_OUT)
+	$(GATE) $(FLAT_PYTHON) scripts/flat/sram_gate_report.py --ss $(SRAM_GATE_OUT)/ss.txt \
+	  --ff $(SRAM_GATE_OUT)/ff.txt --enables "$(SRAM_GATE_ENABLES)" --out $(FLAT_BUILD)/sram_gates.txt
 
 # The base grade: the same layouts timed in func at 1.171875 GHz, from a copy
 # of the top's constraints with clk_core's period at 0.853333 ns

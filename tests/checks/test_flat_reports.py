@@ -1,4 +1,4 @@
-"""The flat timing report passes on good sessions and fails on negative, missing or unparsed slack."""
+"""The flat timing and SRAM clock gate reports pass on good sessions and fail on negative, missing or unparsed slack."""
 
 import subprocess
 import sys
@@ -8,6 +8,11 @@ ROOT = Path(__file__).resolve().parents[2]
 FLAT = ROOT / "scripts" / "flat"
 GATE = ROOT / "scripts" / "checks" / "pending_gate.py"
 CASES = ROOT / "tests" / "cases" / "flat"
+ENABLES = " ".join([
+    "u_capture_ram.u_gate.u_icg/ENA", "u_partner_ram.u_gate.u_icg/ENA",
+    "g_lane[0].u_bank.u_write_gate.u_icg/ENA", "g_lane[0].u_bank.u_read_gate.u_icg/ENA",
+    "g_lane[1].u_bank.u_write_gate.u_icg/ENA", "g_lane[1].u_bank.u_read_gate.u_icg/ENA",
+])
 
 
 def figures_of(text):
@@ -28,6 +33,14 @@ def timing(tmp_path, *sessions):
     """(exit code, figures, stderr) of the flat timing report on session files of the cases."""
     command = [sys.executable, FLAT / "timing_report.py", *[CASES / name for name in sessions],
                "--out", tmp_path / "flat_timing.txt"]
+    done = run(command)
+    return done.returncode, figures_of(done.stdout), done.stderr
+
+
+def gates(tmp_path, ss, ff, enables=ENABLES):
+    """(exit code, figures, stderr) of the SRAM clock gate report on through-slack files of the cases."""
+    command = [sys.executable, FLAT / "sram_gate_report.py", "--ss", CASES / ss, "--ff", CASES / ff,
+               "--enables", enables, "--out", tmp_path / "sram_gates.txt"]
     done = run(command)
     return done.returncode, figures_of(done.stdout), done.stderr
 
@@ -107,6 +120,88 @@ def test_timing_gate_passes_listed_misses(tmp_path):
 
 def test_timing_gate_fails_missing_session(tmp_path):
     report = [FLAT / "timing_report.py", CASES / "no_such_session.txt", "--out", tmp_path / "out.txt"]
+    done = gated(tmp_path, [], report)
+    assert done.returncode == 1
+    assert "pending_gate: the report printed no figure" in done.stdout
+
+
+# SRAM clock gates' enables
+
+def test_gates_good(tmp_path):
+    code, figures, _ = gates(tmp_path, "sram_gates_ss_good.txt", "sram_gates_ff_good.txt")
+    assert code == 0
+    assert figures == {
+        "sram_gate_setup_slack_ps_ss": ("270.1", "PASS"),
+        "sram_gate_hold_slack_ps_ss": ("197.4", "PASS"),
+        "sram_gate_setup_slack_ps_ff": ("522.1", "PASS"),
+        "sram_gate_hold_slack_ps_ff": ("98.3", "PASS"),
+    }
+    report = (tmp_path / "sram_gates.txt").read_text()
+    assert "u_partner_ram.u_gate.u_icg/ENA" in report
+    assert "     270.1     222.2     522.1     113.0" in report
+
+
+def test_gates_setup_negative_fails(tmp_path):
+    code, figures, _ = gates(tmp_path, "sram_gates_ss_setup_negative.txt", "sram_gates_ff_good.txt")
+    assert code == 1
+    assert figures["sram_gate_setup_slack_ps_ss"] == ("-12.4", "FAIL")
+    assert figures["sram_gate_hold_slack_ps_ff"] == ("98.3", "PASS")
+
+
+def test_gates_hold_negative_fails(tmp_path):
+    code, figures, _ = gates(tmp_path, "sram_gates_ss_good.txt", "sram_gates_ff_hold_negative.txt")
+    assert code == 1
+    assert figures["sram_gate_hold_slack_ps_ff"] == ("-2.5", "FAIL")
+    assert figures["sram_gate_setup_slack_ps_ss"] == ("270.1", "PASS")
+
+
+def test_gates_unparsed_line_fails(tmp_path):
+    code, figures, error = gates(tmp_path, "sram_gates_ss_unparsed.txt", "sram_gates_ff_good.txt")
+    assert code == 1
+    assert not figures
+    assert "sram_gates_ss_unparsed.txt:8: does not parse" in error
+
+
+def test_gates_missing_line_fails(tmp_path):
+    code, figures, error = gates(tmp_path, "sram_gates_ss_incomplete.txt", "sram_gates_ff_good.txt")
+    assert code == 1
+    assert not figures
+    assert "lacks hold of g_lane[1].u_bank.u_read_gate.u_icg/ENA" in error
+
+
+def test_gates_missing_file_fails(tmp_path):
+    code, figures, error = gates(tmp_path, "sram_gates_ss_good.txt", "no_such_gates.txt")
+    assert code == 1
+    assert not figures
+    assert "no_such_gates.txt is missing" in error
+
+
+def test_gates_corner_swapped_fails(tmp_path):
+    code, figures, error = gates(tmp_path, "sram_gates_ff_good.txt", "sram_gates_ss_good.txt")
+    assert code == 1
+    assert not figures
+    assert "is not '# func at SS (...)'" in error
+
+
+def test_gates_enable_not_timed_fails(tmp_path):
+    code, figures, error = gates(tmp_path, "sram_gates_ss_good.txt", "sram_gates_ff_good.txt",
+                                 enables=ENABLES + " g_lane[2].u_bank.u_read_gate.u_icg/ENA")
+    assert code == 1
+    assert not figures
+    assert "lacks setup of g_lane[2].u_bank.u_read_gate.u_icg/ENA" in error
+
+
+def test_gates_gate_fails_unlisted_miss(tmp_path):
+    report = [FLAT / "sram_gate_report.py", "--ss", CASES / "sram_gates_ss_setup_negative.txt",
+              "--ff", CASES / "sram_gates_ff_good.txt", "--enables", ENABLES, "--out", tmp_path / "out.txt"]
+    done = gated(tmp_path, [], report)
+    assert done.returncode == 1
+    assert "pending_gate: sram_gate_setup_slack_ps_ss missed, NOT PENDING" in done.stdout
+
+
+def test_gates_gate_fails_unparsed_line(tmp_path):
+    report = [FLAT / "sram_gate_report.py", "--ss", CASES / "sram_gates_ss_unparsed.txt",
+              "--ff", CASES / "sram_gates_ff_good.txt", "--enables", ENABLES, "--out", tmp_path / "out.txt"]
     done = gated(tmp_path, [], report)
     assert done.returncode == 1
     assert "pending_gate: the report printed no figure" in done.stdout
