@@ -175,6 +175,17 @@ needs = ["build/flat/ir/lpm_top/VDD.voltage.csv", "build/flat/ir/lpm_top/VDD.log
          "build/flat/ir/lpm_band/VDD.voltage.csv", "build/flat/ir/lpm_band/VDD.log",
          "build/flat/ir/lpm_band/VSS.voltage.csv", "build/flat/ir/lpm_band/VSS.log"]
 
+# The flat timing's func session at SS reads both levels' netlists and slow
+# corner extraction; RVT cells where the repair chose LVT and SLVT leave
+# the top's paths slower than the period allows.
+[[fault]]
+name = "flat_timing_slow_cells"
+build = "python3 tests/faults/slow_cells.py build/lpm_top/final/lpm_top.v"
+command = "make flat-timing FLAT_SESSIONS=func_ss"
+says = "pending_gate: flat_setup_slack_ps missed, NOT PENDING"
+needs = ["build/lpm_band/final/lpm_band.v", "build/lpm_band/final/lpm_band_ss.spef",
+         "build/lpm_top/final/lpm_top.v", "build/lpm_top/final/lpm_top_ss.spef"]
+
 [[fault]]
 patch = "tests/faults/xbar_seven_cycles.patch"
 fails = "bench"
