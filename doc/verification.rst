@@ -41,7 +41,7 @@ Scan capture show them failing on bad inputs.
 target                                what it checks
 ===================================== ===============================================================
 ``make model-test``                   the model against hand-worked cases (115 tests)
-``make checks-test``                  the own report scripts, each with a failing case (138 tests)
+``make checks-test``                  the own report scripts, each with a failing case (157 tests)
 ``make reports``                      cell counts against the corrected plan, SLVT share,
                                       utilization, channel widths and hold-buffer area, through the
                                       pending gate
@@ -60,8 +60,13 @@ target                                what it checks
 ``make mutants``                      mutant 11 of the top proved to change no output
                                       (``runs/mutant_11.rst``)
 ``make equiv-band``, ``-top``         the placed partition and the synthesized top against RTL
-``make flat-timing``, ``-clock``      both levels flat, at SS and FF, func and shift
-``make flat-timing-base-grade``       the same layouts in func at 0.853333 ns
+``make flat-timing``, ``-clock``      both levels flat, at SS and FF, func and shift; the timing
+                                      report fails on negative or missing slack through the
+                                      pending gate
+``make flat-timing-base-grade``       the same layouts in func at 0.853333 ns, judged the same way
+``make sram-gate-slack``              setup and hold slack at the enables of the partition's six
+                                      SRAM clock gates, func at SS and FF; fails on negative slack or
+                                      a missing or unparsed line through the pending gate
 ``make ir-keep``                      keeps copies of the sign-off runs' voltage files, which the
                                       summed drop reads
 ``make ir-sum``                       the two levels' drops added at the partitions' pins
@@ -95,13 +100,20 @@ fault                          level   damage                                   
 ``cells_without_full_adders``  top     every full adder of the partition's synthesized      ``make report-cells``
                                        netlist mapped onto three gates
 ``ir_top_supply_low``          top     the top's VDD 15 mV lower at ``u_band3``'s pins      ``make ir-sum``
+``flat_timing_slow_cells``     top     every LVT and SLVT cell of the top's netlist taken   ``make flat-timing`` in func at SS,
+                                       from RVT                                             setup slack under 0
 ``xbar_seven_cycles``          top     RTL patch: one more register stage in the crossbar   bench run ``workload``
                                                                                             (latency assertion)
 ``utilization_core_grown``     band    the partition's core grown by 36 rows in its DEF     ``make report-utilization``
 ============================== ======= ==================================================== ===================================
 
 At the top, 7 of 7 faults were caught in top-signoff-4. The partition's one
-fault was caught in band-signoff-5.
+fault was caught in band-signoff-5. ``flat_timing_slow_cells`` has not run
+in a sign-off yet. Its build and command, run on a copy of the project with
+the four files it needs from a rebuild of both levels at commit 547f6c2,
+gave func setup -343.02 ps at SS (556 failing endpoints) and the gate's line
+``flat_setup_slack_ps missed, NOT PENDING`` (exit 2); the same command
+without the fault passed at +38.53 ps.
 
 Scan capture
 ============

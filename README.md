@@ -186,7 +186,9 @@ Other targets: `make vectors` (bench vectors from the model), `make sim-long`
 `make spare-leakage`, `make images-spares`, `make -j3 seeds-top` (the top's
 global routes at placement seeds 1 to 7), `make through-slack`
 (slack through named pins) and `make sram-gate-slack` (the SRAM clock
-gates' enables at SS and FF).
+gates' enables at SS and FF). `make flat-timing`,
+`make flat-timing-base-grade` and `make sram-gate-slack` each fail on
+negative slack through the pending gate.
 
 Metal-only changes after the freeze: `make eco-band ECO=NAME` or `make
 eco-top ECO=NAME` applies `eco/NAME/change.tcl` to the level's signed-off
