@@ -184,8 +184,9 @@ Evidence
   top-release-1.3) and after (band-signoff-7, top-signoff-7).
 * SG-1: ``make lockstep`` runs release 1.4's ingress and the present one on
   the same random stimulus (seeds 1 to 3, 200,000 cycles each, outputs
-  equal in every cycle; ``make lockstep-late`` and ``make lockstep-fault``
-  fail as they must). The top bench passes all eleven runs at 0.800 ns,
+  equal in every cycle outside the two edges at which ``ig_ready`` and
+  ``snap_req`` drop ahead of the unit's reset; ``make lockstep-late`` and
+  ``make lockstep-fault`` fail as they must). The top bench passes all eleven runs at 0.800 ns,
   ``frames`` and ``reset`` among them. In top-signoff-9 ``ig_valid`` and
   ``ig_sof`` keep +43.2 ps of setup at SS into the one-bit registers.
 * SG-2: band-signoff-8 reads 25.014 mW (plan 24.578 mW before speed work,

@@ -144,10 +144,16 @@ reads in cycles 16 to 31 of a slot, and 7 cycles to drain, so a round's
 readout takes 1,095 cycles.
 
 Readout stages. For the 0.800 ns clock the work between the readout's
-registers was moved; every output is the same as in release 1.4, cycle for
-cycle, and no carry in a wide sum runs further than 9 bits in a cycle.
+registers was moved, and no carry in a wide sum runs further than 9 bits in
+a cycle. Every output is the same as in release 1.4, cycle for cycle, except
+a read of ``GRID`` inside the publish pass. The result bank moves down one
+entry at each of the pass's 32 writes, and the read index turns with a
+count of those writes (``result_turn_q``), so a read of ``GRID[j]`` after
+``m`` writes takes entry ``j - m`` (mod 32), which holds the old or the new
+value of point ``j``. Release 1.4 read entry ``j``, another point's value.
 ``make lockstep`` runs release 1.4's readout beside this one on the same
-random stimulus and compares every output in every cycle.
+random stimulus and compares every output in every cycle, with release
+1.4's bank read at the turned index.
 
 * Phase steps: ``DISP_STEP * s`` of both groups is formed a byte a cycle in
   cycles 1 to 4 of slot 0 and loaded into the steps in cycle 5 (formed in
@@ -217,8 +223,17 @@ also holds a copy of ``ig_valid``: the beat index and the idle counter are
 updated a cycle after the pins, from that copy and the registered write and
 bind, and their compares (last beat, ``FRAME_TIMEOUT`` reached) are worked
 out a cycle ahead for both values of ``ig_valid``. The pins thus reach no
-counter, as the 0.800 ns clock needs, and the ingress's outputs are release
-1.4's in every cycle (lock-step test, ``make lockstep``).
+counter, as the 0.800 ns clock needs.
+
+The unit's reset comes through the reset pipeline, two core edges after the
+core synchronizer's output falls. That output also reaches the ingress
+(``assert_rst_n``) and forces the next values of ``ig_ready_q`` and
+``snap_req_q`` low, so both ports are low from the first core edge after
+``rst_n`` falls, and no beat is taken at the two edges before the unit's
+own reset. Otherwise the ingress's outputs are release 1.4's in every
+cycle. The lock-step test (``make lockstep``) compares them every cycle and
+allows only the differences that the early drop of ``ig_ready`` causes
+until both units are in reset (Verification, section Lock-step tests).
 
 Crossbar, 6 cycles. The sender's first capture read of a transfer is at edge
 ``T``:
