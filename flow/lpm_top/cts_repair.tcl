@@ -24,9 +24,11 @@ band_pin_balance $band_pins $flops \
 # Buffers along the trunk in the centre channel bring the latest partition
 # pin to LPM_BAND_PIN_TARGET_PS, within the plan's 290 ps up to the pins.
 # The trunk is common to every register of the clock, so no path between
-# them changes.
+# them changes. A buffer adds about 20 to 30 ps, and the tree builder's own
+# arrival at the pins varies by 25 ps with the netlist (205 to 238 ps), so
+# the chain may hold up to six.
 trunk_delay clk_core $band_pins \
-  {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} 4 \
+  {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} 6 \
   $::env(LPM_BAND_PIN_TARGET_PS) 2.0 $slow clk_core
 detailed_placement
 estimate_parasitics -placement

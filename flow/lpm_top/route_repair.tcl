@@ -115,6 +115,65 @@ proc route_slew_repair { rounds limit_ps } {
   }
 }
 
+# Hold buffers on the ingress inputs, from the port to its register: the
+# single-load chain of cells named hold*.
+proc route_hold_chain { port_name } {
+  set chain {}
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  while { $net != "NULL" } {
+    set loads [clock_loads $net]
+    if { [llength $loads] != 1 } {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if { ![regexp {^HB} [[$inst getMaster] getName]] } {
+      break
+    }
+    if { [regexp {^hold} [$inst getName]] } {
+      lappend chain $inst
+    }
+    set net [clock_output_net $inst]
+  }
+  return $chain
+}
+
+proc route_port_slack { port_name side } {
+  set ends [find_timing_paths -from [get_ports $port_name] -path_delay $side]
+  if { [llength $ends] == 0 } {
+    return 1e6
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# The hold repair after the tree works on estimates that put our clock later
+# than the extraction does, and leaves ig_data up to 50 ps above the hold
+# margin at FF. A hold buffer costs about 2.5 times its FF delay at SS, on
+# paths that the DSP's 340 ps leave short. Where a port's setup at SS is
+# under setup_ps, its hold buffers take the next weaker cell, one at a time,
+# while its hold at FF stays at hold_ps or more.
+proc route_hold_trim { port_names setup_ps hold_ps } {
+  set weaker [dict create HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67]
+  set swaps 0
+  foreach port_name $port_names {
+    foreach inst [route_hold_chain $port_name] {
+      while { [route_port_slack $port_name max] < $setup_ps } {
+        set master [$inst getMaster]
+        if { ![regexp {^(HB[0-9]xp67)_(ASAP7_75t_\w+)$} [$master getName] -> kind flavour]
+             || ![dict exists $weaker $kind] } {
+          break
+        }
+        $inst swapMaster [[ord::get_db] findMaster "[dict get $weaker $kind]_$flavour"]
+        if { [route_port_slack $port_name min] < $hold_ps } {
+          $inst swapMaster $master
+          break
+        }
+        incr swaps
+      }
+    }
+  }
+  utl::info FLW 968 "route repair: $swaps ingress hold buffers made weaker"
+}
+
 # Parasitics of the routed layout, and the constraints read again on them
 # for the mean clock arrival; reading the parasitics again gives the timer
 # the drivers that the constraints set. As after the tree, the outputs' hold
@@ -142,6 +201,11 @@ top_leaf_trim $flops $band_pins [lindex $::env(CORNERS) 0] clk_core $::env(LPM_B
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+set ingress_data {}
+foreach port [get_ports {ig_data*}] {
+  lappend ingress_data [get_full_name $port]
+}
+route_hold_trim $ingress_data 30.0 [expr { $route_hold_margin + 10.0 }]
 repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin -verbose
 route_slew_repair 3 304.0
 detailed_placement
