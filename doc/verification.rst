@@ -57,6 +57,9 @@ target                                what it checks
                                       late, ``lockstep-fault`` on a timeout compare one cycle off
 ``make lockstep-mutants``,            mutant 5 killed by the ingress's lock-step bench; mutant 108
 ``lockstep-survivors``                run and shown to change no output there
+``make sim-ports``,                   the port bench's runs ``grid_publish``, ``busy_stop`` and
+``sim-ports-before``                  ``reset_assert`` pass on the present RTL and each fails on the
+                                      RTL of commit 7ef8963 (section Port bench)
 ``make mutants``                      mutant 11 of the top proved to change no output
                                       (``runs/mutant_11.rst``)
 ``make equiv-band``, ``-top``         the placed partition and the synthesized top against RTL
@@ -422,6 +425,97 @@ of the run), and the W1C of ``result_overrun`` at that offset falls in
 the overrun's cycle. The two shifted copies pass the bench and fail the
 check: ``the first trial, at the bench's start offset, is 1 core cycle(s)
 before the publish`` and ``... after the publish``.
+
+Port bench
+==========
+
+``make sim-ports`` builds ``tests/ports/ports_tb.sv`` against the RTL and
+runs its three runs at clk_core's period in ``design.json``, with
+clk_mgmt at 5.000 ns and no edge of one clock on an edge of the other. The
+bench drives ``lpm_top`` at its ports alone (``scan_en`` low) and judges
+only what the ports show, against the rules of the interface document
+named below. Probes into the design time the stimulus: they tell which
+clk_mgmt edge puts a register read's core-side sample in a chosen core
+cycle, and they count where reads landed. No verdict reads them. A run
+passes when its last line is ``BENCH PASS`` and no line reports
+``BENCH FAIL`` or a simulator error.
+
+* ``grid_publish`` (Cessnock-LPM interface, Control, Averaging windows: a
+  read of ``GRID`` during the pass returns the old or the new value of
+  each point). ``CTRL.run`` 1, ``AVG_LOG2`` 0, ``DISP_STEP`` 0x5A17,
+  ``RESULT_SHIFT`` 12, random frames sent at once on each ``snap_req``.
+  After ``RESULT_SEQ`` has counted once, every ``GRID[j]`` is read; then
+  one read of a random ``GRID[j]`` is placed inside each of the next six
+  publish passes (the 34 core cycles from the last grid update of round
+  7's readout to the count of ``RESULT_SEQ``), and every ``GRID[j]`` is
+  read again after ``RESULT_SEQ`` has changed. Each placed read must
+  equal the old or the new value of its own point. Only one register
+  access is open at a time and one takes about 60 core cycles, so a pass
+  holds one read. The run prints how many reads fell inside a pass, from
+  the readout's own publish flag, and fails if none did. At 0.800 ns all
+  six did, in cycles 1, 10, 13, 22, 25 and 3 of their passes.
+* ``busy_stop`` (Control, Modes, Stop: a snapshot that has started
+  computing finishes with its readout, and ``STATUS.busy`` stays high until
+  all of this is done). Four stops, each after a reset: ``AVG_LOG2`` 0,
+  ``RESULT_SHIFT`` 20, ``CTRL.run`` 1, two frames captured, ``CTRL.run``
+  0 about 10,000 core cycles into the first snapshot. Then ``STATUS``,
+  ``SNAP_COUNT`` and ``RESULT_SEQ`` are read in turn until busy has read
+  0 for 4,000 core cycles. Once busy reads 0, no later read may show busy
+  1, and every later read of ``SNAP_COUNT`` and ``RESULT_SEQ`` must show
+  1: they must have counted before busy fell and not change after. The
+  first stop measures the barrier B that ends round 7 (37,331 core edges
+  after the first edge after the reset's release). The others release the reset at a core edge
+  from which a clk_mgmt edge reaches the chosen cycle, and place one
+  ``STATUS`` read whose core-side sample falls in cycle B+1, B and B+2.
+  The run fails unless the read at B+1 landed there. On the present RTL
+  all three read busy 1.
+* ``reset_assert`` (Reset: ``ig_ready`` and ``snap_req`` are low during
+  reset; the run holds them low from the first clk_core edge after
+  ``rst_n`` falls until the core leaves reset, so that no port takes a
+  transfer while the logic behind it is in reset). Sixteen
+  resets of 40 ns, each falling at a random point between two clk_core
+  edges, with a beat offered in every cycle: nine with the ingress in
+  DISCARD (``ig_ready`` high), three in frames under way and four in the
+  cycle before a ``snap_req`` is due. Just after every edge from the first
+  after the fall to the fourth after the rise, ``ig_ready`` and
+  ``snap_req`` must be low, and no beat may be taken at any of those edges
+  after the first or at the fifth after the rise. Just after the fifth
+  edge after the rise, ``ig_ready`` must be high: the ingress is in
+  DISCARD, and the beats offered in every cycle keep its timeout from
+  ending it.
+
+``make sim-ports-before`` builds the same bench against the top's RTL of
+commit 7ef8963, before the mend of these three faults: copies of the five
+changed files of ``rtl/top`` in the build folder, each patched with its
+section of ``tests/cases/ports/rtl_before_mend.patch``. It passes only
+when every run ends with ``BENCH FAIL`` after an error of its rule (a line
+``ERROR cycle``, not an ``ERROR bench`` of the set-up) and with no
+simulator error.
+
+Runs of 2026-12-25 (14:01 to 14:03 UTC) from a clean build folder, with
+the bench of commit f9ee1f5, Verilator 5.046, seed 1 (46 s and 45 s with
+the builds):
+
+================ ======== ======= ====== ============================================================
+run              RTL      verdict time   first error
+================ ======== ======= ====== ============================================================
+``grid_publish`` present  pass    8.8 s
+``busy_stop``    present  pass    6.5 s
+``reset_assert`` present  pass    0.5 s
+``grid_publish`` 7ef8963  fail    10.3 s ``GRID[13]`` read in cycle 10 of publish 3 returned the old
+                                         value of ``GRID[22]``; 5 of the 6 placed reads failed, all
+                                         but the one in cycle 1, before the pass's first write
+``busy_stop``    7ef8963  fail    4.9 s  busy read 0 at B+1 in stop 1; ``SNAP_COUNT`` and
+                                         ``RESULT_SEQ`` then read 0 and busy read 1 again
+``reset_assert`` 7ef8963  fail    0.5 s  ``ig_ready`` high after edges 1 and 2 after the fall and beats
+                                         taken at edges 2 and 3, in each of the 16 resets;
+                                         ``snap_req`` high after edge 1 in the four with a request due
+================ ======== ======= ====== ============================================================
+
+Seeds 2 and 3 gave the same verdicts on both RTLs. The bench reads the
+period from ``+period_ns``; at another period the clk_mgmt phase may put
+an edge of one clock on an edge of the other, which the bench reports as
+a set-up error and fails.
 
 Mutant survivors
 ================
