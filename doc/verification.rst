@@ -533,10 +533,10 @@ passes when its last line is ``BENCH PASS`` and no line reports
   ``STATUS`` read whose core-side sample falls in cycle B+1, B and B+2.
   The run fails unless the read at B+1 landed there. On the present RTL
   all three read busy 1.
-* ``reset_assert`` (Reset: ``ig_ready`` and ``snap_req`` are low during
-  reset; the run holds them low from the first clk_core edge after
-  ``rst_n`` falls until the core leaves reset, so that no port takes a
-  transfer while the logic behind it is in reset). Sixteen
+* ``reset_assert`` (Reset: ``ig_ready`` and ``snap_req`` are low from the
+  first ``clk_core`` edge after ``rst_n`` falls until the core leaves
+  reset, and the fourth core edge after the release is the last that loads
+  reset values, so ``ig_ready`` rises after the fifth). Sixteen
   resets of 40 ns, each falling at a random point between two clk_core
   edges, with a beat offered in every cycle: nine with the ingress in
   DISCARD (``ig_ready`` high), three in frames under way and four in the
