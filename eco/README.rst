@@ -85,4 +85,8 @@ worst slacks of the bases' own sign-off (setup +43.1 and +24.9 ps at SS,
 hold +8.7 and +9.5 ps at FF). The
 targets run a description on any base, but on a base synthesized again
 its names may belong to other cells, so a trial on a new base takes its
-names from that base's final netlist first.
+names from that base's final netlist first. The partition's layout is
+still release 1.5's, so ``band_nand2_clone`` applies to it. The top was
+synthesized and laid out again after release 1.5 (top-route-11), and
+``top_inv_clone`` names cells of release 1.5's top: it runs at commit
+7ef8963, and no target or CI step runs it on the present top.

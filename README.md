@@ -100,14 +100,15 @@ The test command, which CI runs (`.ci/run` installs what it needs first):
 
 It runs the model's tests, the own reports' tests, every bench run of both
 levels in the simulator with the RTL's assertions on, `signoff run --only
-lock,design,bench,mutants` at both levels, the partition's flow through
+lock,design,bench,mutants,coverage` at both levels, the port bench of the
+top with its failing case (`make sim-ports sim-ports-before`), the partition's flow through
 global placement with its constraint, macro and supply checks, the
 equivalence of that placed netlist with the RTL, the floorplan and scan target
 check on the legalized partition, the check that run `overrun`'s first
 same-cycle trial writes in the publish cycle (`make sim-overrun-check`),
 the lock-step tests of the ingress and readout against release 1.4's copies
 with their failing cases (`make lockstep lockstep-late lockstep-fault
-lockstep-mutants lockstep-survivors`), the proof of mutant 11 (`make
+lockstep-mutants lockstep-survivors lockstep-unmended`), the proof of mutant 11 (`make
 mutants`), the ECO stage's own tests, and `signoff run --early` at both
 levels.
 
@@ -195,9 +196,13 @@ eco-top ECO=NAME` applies `eco/NAME/change.tcl` to the level's signed-off
 database and writes the variant to `build/LEVEL/eco/NAME/`; `make
 eco-signoff-band ECO=NAME` or `make eco-signoff-top ECO=NAME` judges it with
 the frozen sign-off subset (`doc/integration.rst`, section Metal-only
-changes). The trials on the release's layouts are in `runs/eco_trials.rst`,
-the first one, on scratch copies, in `runs/eco_trial_1.rst`
-(`eco/README.rst`). The trials are not part of the release.
+changes). The trials are in `runs/eco_trials.rst`, the first one, on
+scratch copies, in `runs/eco_trial_1.rst` (`eco/README.rst`). The trials
+are not part of the release, and neither the build nor CI runs them.
+`eco/band_nand2_clone` applies to the present partition, whose layout is
+release 1.5's. `eco/top_inv_clone` names cells of release 1.5's top
+(top-route-10) and runs at commit 7ef8963; the present top has other
+names.
 
 ## Tools
 
