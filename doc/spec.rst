@@ -595,6 +595,6 @@ delays count from the mean arrival at our port registers and are widened by the
 difference D, as the constraints document derives. The earlier our port
 registers are clocked, the larger D and the less time the ingress pins have.
 At 0.800 ns the partition holds about 190 ps of its own tree, less than its
-250 ps, so the trunk puts the partition pins near 300 ps (aimed at 330 ps on
-the placement's estimates) and the port registers near 490 ps. D is then
+250 ps, so the trunk puts the partition pins between 300 and 315 ps (aimed
+at 330 ps on the placement's estimates) and the port registers near 490 ps. D is then
 about 105 ps at SS, and the whole insertion stays near 510 ps.

@@ -594,11 +594,14 @@ With it the top bench catches 28 of 30 (93.3%) and 17 of 20 in control logic
 1,048) and 98.12% of branches (418 of 426) in top-signoff-4, and the ten
 runs take 26.6 s of simulation there.
 
-At 0.800 ns (top-signoff-9) the top bench catches 28 of 30 (93.3%) and 16
-of 20 in control logic (80%). Mutant 11 is set aside there and redrawn.
-The survivors are 5, 18, 93, 97, 99 and 108. Mutants 5 and 108 lie in the
-ingress and readout reworked for 0.800 ns; the lock-step tests answer them
-(section Survivors in the reworked units).
+In top-signoff-11 the top bench catches 27 of 30 (90%) and 16 of 20 in
+control logic (80%, mutant 103 proved equivalent). The survivors are 5,
+11, 18, 93, 97, 99 and 108. Sign-off's own proof of mutant 11 did not
+finish in that run, and ``make mutants`` proves that it changes no output
+(``runs/mutant_11.rst``). Mutants 5 and 108 lie in the ingress and
+readout reworked for 0.800 ns; the lock-step tests answer them (section
+Survivors in the reworked units). Coverage at the top is 99.03% of lines
+(1,121 of 1,132) and 98.25% of branches (450 of 458).
 
 Run ``first_access``
 --------------------
@@ -743,11 +746,11 @@ Known weaknesses
 * The scan capture runs that must fail ran on the signed-off partition but
   on an earlier build of the top, not on the top of commit 53925f7 or of
   commit b4cefee (section Scan capture).
-* The top's mutant survivors at 0.800 ns are 5, 18, 93, 97, 99 and 108
-  (top-signoff-9). Only 5 has a killing test, the lock-step test of the
-  ingress, outside the locked bench. No allowed stimulus reaches 18, 93, 97
-  and 99 in a bench run, and 108 changes no output under the readout's
-  input rules.
+* The top's mutant survivors at 0.800 ns are 5, 11, 18, 93, 97, 99 and
+  108 (top-signoff-11). Only 5 has a killing test, the lock-step test of
+  the ingress, outside the locked bench. 11 is proved to change no output
+  (``make mutants``). No allowed stimulus reaches 18, 93, 97 and 99 in a
+  bench run, and 108 changes no output under the readout's input rules.
 * The RTL's assertions arm at the first reset each module sees; before it
   they are off, since every register holds an arbitrary value.
 * The reset check starts from X with idle inputs only; resets in mid-traffic

@@ -86,3 +86,46 @@ The ``ig_data`` ports keep 18.6 to 50 ps of hold at FF, and the ports
 whose next step would take them under 15 ps stop there, which is why the
 setup did not reach 30 ps. ``ig_valid`` and ``ig_sof`` keep +29.4 and
 +54.7 ps of setup.
+
+Sign-off and own checks
+=======================
+
+top-signoff-11 (``signoff run signoff/lpm_top.toml -j 8 --record``, on
+top-route-11) passed 31 checks, ``faults`` with 8 of 8 (the flat timing
+fault ``flat_timing_slow_cells`` among them). band-signoff-9 judged the
+unchanged partition with the figures of band-signoff-8. Excerpt
+``signoff/lpm_top.txt``::
+
+  PASS  slack/setup/func/SS: 0.025067 ns (at least 0), ig_data[240] to u_ingress.e0_data_q[240]$_DFF_P_/D
+  PASS  slack/hold/func/FF: 0.009526 ns (at least 0), u_bcast.e1_data_q[232]$_DFF_P_/QN to u_bcast.e1_data_q[249]$_DFF_P_/SI
+  PASS  goals/power_mw: 206.98 (at most 232)
+  SIGNOFF PASS lpm_top: 31 passed; not applicable: frozen, antenna, record
+
+Sign-off's own extraction puts the worst ``ig_data`` path at +25.1 ps,
+5.8 ps above the flow's +19.3 ps.
+
+==================================== ======================= ======================= ==========================
+figure                               top-route-10            top-route-11            from
+==================================== ======================= ======================= ==========================
+setup at SS, sign-off                +24.9 ps                +25.1 ps                top-signoff-9 / -11
+hold at FF, sign-off                 +9.5 ps                 +9.5 ps                 top-signoff-9 / -11
+power on the workload                206.86 mW               206.98 mW               top-signoff-9 / -11
+flat setup SS / hold FF              +35.05 / +8.93 ps       +28.97 / +8.93 ps       ``make flat-timing``
+flat setup at 0.853333 ns            +78.41 ps               +82.30 ps               ``make flat-timing-base-grade``
+insertion SS / FF                    509.9 / 296.6 ps        510.7 / 306.5 ps        ``make flat-clock``
+skew SS / FF                         39.1 / 26.8 ps          34.2 / 30.7 ps          ``make flat-clock``
+top flops against partitions, SS     +0.6 to +29.2 ps        -4.0 to +21.3 ps        ``make flat-clock``
+partition clock pins, SS             297.0 to 299.2 ps       304.6 to 312.5 ps       ``make flat-clock``
+hold buffers, top                    4.16%                   3.83%                   ``make reports``
+SLVT, top                            6.6%                    5.4%                    ``make reports``
+IR summed VDD / VSS                  0.342 / 0.367%          0.342 / 0.367%          ``make ir-sum``
+==================================== ======================= ======================= ==========================
+
+The top's flops still lie over the plan's 20 ps after the partitions' mean
+at SS (``flat_top_offset_ps`` in ``signoff/pending``), by 1.3 ps now. The
+flow balances them on the partition's timing view, whose mean flop
+arrival (499.3 ps) is 11.3 ps later than the flat layout's (488.0 ps).
+
+The top's ECO trial ``eco/top_inv_clone`` names cells of top-route-10's
+netlist, which the new synthesis named otherwise; it runs at commit
+7ef8963 and was not run on top-route-11.
