@@ -10,13 +10,12 @@ port budgets are derived in Constraints and budgets. This note repeats from
 them only what the integration needs.
 
 Every figure that a run produced stands in a table, with the run beside it.
-The current figures come from the layouts of release 1.5 at clk_core
-0.800 ns: the partition band-route-7 and the top top-route-10 (release
-commit 6d57b8c), with the partition at 54.8% utilization (54.5% without
-the spares). They were read from the sign-off runs band-signoff-8
-(partition) and top-signoff-9 (top), which the release runs
-band-release-1.5 and top-release-1.5 repeated, and from the project's own
-reports on the same layouts
+The current figures come from the layouts at clk_core 0.800 ns: the
+partition band-route-7 of release 1.5 and the top top-route-11, with the
+partition at 54.8% utilization (54.5% without the spares). They were read
+from the sign-off runs band-signoff-8 (partition), which the release run
+band-release-1.5 repeated, and top-signoff-11 (top), and from the
+project's own reports on the same layouts
 (``make flat-clock``, ``make ir-sum``, ``make sram-gate-slack``, ``make
 reports``, ``make report-spares`` and ``make spare-leakage``). Sections
 whose figures are still those of older layouts say so at their start. When
@@ -37,7 +36,7 @@ copies of one hardened block, ``lpm_band``, with four SRAMs each.
 
 The core runs on ``clk_core`` at 1.25 GHz (0.800 ns), the speed grade; the
 same layouts serve the base grade of 1.171875 GHz (0.853333 ns), at which
-flat timing keeps +78.41 ps of setup at SS (``make
+flat timing keeps +82.30 ps of setup at SS (``make
 flat-timing-base-grade``). The register port runs on ``clk_mgmt`` at 200 MHz,
 asynchronous to the core. Signals route on M1 to M7. M8 and M9 carry only
 the supply, as a mesh fed from a bump array on M9. The macro has 365 signal
@@ -46,15 +45,15 @@ and clock pins.
 =============================== ================================= ===================
 item                            value                             run
 =============================== ================================= ===================
-outline of ``lpm_top``          486.216 x 240.300 um              top-signoff-9
+outline of ``lpm_top``          486.216 x 240.300 um              top-signoff-11
                                 (116,838 um2)
 outline of ``lpm_band``         113.184 x 99.360 um               band-signoff-8
                                 (11,246 um2), 8 copies
-placed cells                    30,032 top, 21,015 a partition    top-signoff-9,
+placed cells                    29,885 top, 21,015 a partition    top-signoff-11,
                                                                   band-signoff-8
-power on the workload at TT     206.9 mW at 1.25 GHz, estimate    top-signoff-9
+power on the workload at TT     207.0 mW at 1.25 GHz, estimate    top-signoff-11
                                 (goal 232 mW)
-snapshot throughput             35,025 cycles (limit 38,000)      top-signoff-9,
+snapshot throughput             35,025 cycles (limit 38,000)      top-signoff-11,
                                                                   bench run
                                                                   ``workload``
 =============================== ================================= ===================
@@ -119,46 +118,46 @@ propagated, as min / mean / max in ps for each class of sink.
 =============================== ======== ========================= =========================
 sinks                           count    SS                        FF
 =============================== ======== ========================= =========================
-partition flops                 28,560   472.3 / 480.7 / 500.3     273.6 / 279.7 / 290.6
-top flops                       6,874    481.3 / 498.4 / 509.9     276.4 / 287.0 / 296.6
-``fakeram7_128x64`` ``clk``     8        480.4 / 481.0 / 481.6     273.6 / 275.0 / 275.8
-``fakeram7_64x256`` ``clk``     8        470.7 / 471.3 / 472.0     269.7 / 271.0 / 271.9
-``fakeregfile_128x64`` ``rclk`` 16       483.7 / 486.8 / 490.0     276.7 / 278.5 / 279.8
-``fakeregfile_128x64`` ``wclk`` 16       483.7 / 488.4 / 493.2     277.6 / 279.7 / 281.4
-partition clock pins            8        297.0 / 298.2 / 299.2     175.0 / 176.4 / 177.5
+partition flops                 28,560   478.1 / 488.0 / 510.7     279.7 / 289.9 / 306.5
+top flops                       6,879    484.0 / 498.4 / 509.4     282.4 / 289.3 / 297.0
+``fakeram7_128x64`` ``clk``     8        486.2 / 488.4 / 492.0     279.8 / 285.2 / 291.7
+``fakeram7_64x256`` ``clk``     8        476.5 / 478.6 / 482.2     275.8 / 281.3 / 287.8
+``fakeregfile_128x64`` ``rclk`` 16       489.5 / 494.1 / 500.4     282.8 / 288.7 / 295.7
+``fakeregfile_128x64`` ``wclk`` 16       489.5 / 495.8 / 503.6     283.7 / 290.0 / 297.3
+partition clock pins            8        304.6 / 308.2 / 312.9     181.9 / 187.9 / 194.8
 =============================== ======== ========================= =========================
 
 All rows come from ``make flat-clock`` on both levels flat, band-route-7 in
-top-route-10, the layouts of release 1.5 at 0.800 ns. The period does not
+top-route-11, at 0.800 ns. The period does not
 enter the clock arrivals, so the same figures hold at the base grade. The
-trunk puts the partition clock pins near 298 ps, above the plan's 290 ps:
+trunk puts the partition clock pins near 308 ps, above the plan's 290 ps:
 the partition holds about 200 ps of tree (250 ps planned), and our port
 registers must sit near 490 ps so that the DSP-side widening D stays near
 the plan's figure (Cessnock-LPM specification, section Clocking). The
 capture SRAMs' clock pins sit 1.6 ps (SS) and 3.9 ps (FF) ahead of the
 earliest partition flop; the other SRAM pins lie inside the flops' range.
-Inside a partition the sinks spread over 28.3 ps (SS) and 18.7 ps (FF), the
-partitions' clock pins over 1.7 ps and 2.0 ps. The top's flops lie 0.6 to
-29.2 ps after the partitions' mean flop arrival at SS and -3.2 to +16.9 ps
-at FF, against budgets of 40, 20 and 20 ps. The 29.2 ps at SS misses the
-20 ps of the split and is listed in ``signoff/pending``; the whole domain
-spreads 39.1 ps against 100 ps.
+Inside a partition the sinks spread over 28.5 ps (SS) and 18.7 ps (FF), the
+partitions' clock pins over 7.8 ps and 12.4 ps.
+The top's flops lie -4.0 to +21.3 ps after the partitions' mean flop arrival
+at SS and -7.6 to +7.0 ps at FF, against budgets of 40, 20 and 20 ps. The
+21.3 ps at SS misses the 20 ps of the split and is listed in
+``signoff/pending``; the whole domain spreads 34.2 ps against 100 ps.
 
 =============================================== ============ ============ ======================
 figure                                          SS           FF           run
 =============================================== ============ ============ ======================
-earliest sink                                   470.7 ps     269.7 ps     ``make flat-clock``
-latest sink, limit 595 ps                       509.9 ps     296.6 ps     ``make flat-clock``
-latest sink, derated 5%, not judged             535.4 ps     311.4 ps     ``make flat-clock``
-skew over the whole domain, limit 100 ps        39.1 ps      26.8 ps      ``make flat-clock``
-margin of the latest sink to the DSP's 595 ps   85.1 ps                   ``make flat-clock``
+earliest sink                                   476.5 ps     275.8 ps     ``make flat-clock``
+latest sink, limit 595 ps                       510.7 ps     306.5 ps     ``make flat-clock``
+latest sink, derated 5%, not judged             536.2 ps     321.8 ps     ``make flat-clock``
+skew over the whole domain, limit 100 ps        34.2 ps      30.7 ps      ``make flat-clock``
+margin of the latest sink to the DSP's 595 ps   84.3 ps                   ``make flat-clock``
 =============================================== ============ ============ ======================
 
 The DSP side
 ------------
 
-The figures of this subsection are those of top-signoff-9 on top-route-10,
-the layout of release 1.5, at 0.800 ns.
+The figures of this subsection are those of top-signoff-11 on top-route-11,
+at 0.800 ns.
 
 Our constraints read the 595 ps as the DSP's flops seeing each edge 595 ps
 after our ``clk_core`` pin at the slow corner. The port budgets count from
@@ -183,18 +182,18 @@ for D = 0.
 
 Sign-off times one corner a session. It takes ``own`` from its own timing
 of the layout and ``own_slow`` from the file, so the DSP arrival that it
-assumed is the mean plus D of the table below. At SS this lies 5.7 ps above
+assumed is the mean plus D of the table below. At SS this lies 2.6 ps above
 595 ps, the safe side, because sign-off reads our port registers' mean
-4.7 ps later than the insertion file does.
+2.1 ps later than the insertion file does.
 
 =============================================== ============ ============ ============ ==========================
 figure                                          SS           TT           FF           run
 =============================================== ============ ============ ============ ==========================
-``own_slow`` in the insertion file              490.8 ps                               ``make insertion-top``,
-                                                                                       top-route-10
-mean arrival at our port registers (``own``)    495.5 ps     363.0 ps     287.6 ps     top-signoff-9
-D in the applied constraints                    105.2 ps     77.1 ps      61.1 ps      top-signoff-9
-DSP flops' arrival assumed (``own`` + D)        600.7 ps     440.1 ps     348.7 ps     top-signoff-9
+``own_slow`` in the insertion file              491.0 ps                               ``make insertion-top``,
+                                                                                       top-route-11
+mean arrival at our port registers (``own``)    493.1 ps     362.1 ps     287.9 ps     top-signoff-11
+D in the applied constraints                    104.4 ps     76.7 ps      61.0 ps      top-signoff-11
+DSP flops' arrival assumed (``own`` + D)        597.6 ps     438.9 ps     348.9 ps     top-signoff-11
 =============================================== ============ ============ ============ ==========================
 
 What the chip must do. The chip's tree delivers ``clk_core`` so that the
@@ -211,25 +210,25 @@ side stands in the first table below. The second gives the window of DSP
 arrivals that the current layout tolerates, taken from the first.
 
 The margin table gives the worst slack of the DSP ports' paths in the top's
-sign-off, in func, in ps, from the timing table of top-signoff-9, which
+sign-off, in func, in ps, from the timing table of top-signoff-11, which
 lists each endpoint's worst path. ``ig_valid`` and ``ig_sof`` reach the
 same frame machine registers, so their row gives the worst of the two.
 
 ====================== ================ ========= ========= ========= ======================================== ==============
 ports                  check            side      SS        FF        worst path at SS                         run
 ====================== ================ ========= ========= ========= ======================================== ==============
-``ig_valid ig_sof``    input setup      carries D 43.2      202.5     ``ig_valid`` to                          top-signoff-9
-                                                                      ``u_ingress.req_pending_q``
-``ig_data``            input setup      carries D 24.9      225.3     ``ig_data[177]`` to                      top-signoff-9
-                                                                      ``u_ingress.e0_data_q[177]``
-``ig_ready``           output hold      carries D 113.5     60.8      ``u_ingress.ig_ready_q``                 top-signoff-9
-``snap_req``           output hold      carries D 112.7     58.4      ``u_ingress.snap_req_q``                 top-signoff-9
-``ig_valid ig_sof``    input hold       plain     53.9      30.3      ``ig_valid`` to                          top-signoff-9
-                                                                      ``u_ingress.e0_ig_valid_q``
-``ig_data``            input hold       plain     44.5      18.8      ``ig_data[116]`` to                      top-signoff-9
-                                                                      ``u_ingress.e0_data_q[116]``
-``ig_ready``           output setup     plain     128.2     236.6     ``u_ingress.ig_ready_q``                 top-signoff-9
-``snap_req``           output setup     plain     128.5     240.5     ``u_ingress.snap_req_q``                 top-signoff-9
+``ig_valid ig_sof``    input setup      carries D 26.1      199.3     ``ig_valid`` to                          top-signoff-11
+                                                                      ``u_ingress.snap_req_q``
+``ig_data``            input setup      carries D 25.1      220.0     ``ig_data[240]`` to                      top-signoff-11
+                                                                      ``u_ingress.e0_data_q[240]``
+``ig_ready``           output hold      carries D 122.1     62.3      ``u_ingress.ig_ready_q``                 top-signoff-11
+``snap_req``           output hold      carries D 117.2     58.8      ``u_ingress.snap_req_q``                 top-signoff-11
+``ig_valid ig_sof``    input hold       plain     61.1      30.5      ``ig_sof`` to                            top-signoff-11
+                                                                      ``u_ingress.done_q``
+``ig_data``            input hold       plain     29.8      13.9      ``ig_data[174]`` to                      top-signoff-11
+                                                                      ``u_ingress.e0_data_q[174]``
+``ig_ready``           output setup     plain     112.0     235.0     ``u_ingress.ig_ready_q``                 top-signoff-11
+``snap_req``           output setup     plain     117.6     238.1     ``u_ingress.snap_req_q``                 top-signoff-11
 ====================== ================ ========= ========= ========= ======================================== ==============
 
 The window table gives the DSP flops' arrival after our pin, in ps. The
@@ -239,19 +238,22 @@ latest is the assumed arrival plus the smallest slack that carries D.
 ======== ============ ============ ============ =======================================
 corner   earliest     assumed      latest       run
 ======== ============ ============ ============ =======================================
-SS       451.0        600.7        625.6        top-signoff-9, from the tables above
-FF       268.8        348.7        407.1        top-signoff-9, from the tables above
+SS       463.3        597.6        622.6        top-signoff-11, from the tables above
+FF       274.0        348.9        407.7        top-signoff-11, from the tables above
 ======== ============ ============ ============ =======================================
 
-The tight end is the setup of ``ig_data`` at SS, +24.9 ps from the pin
+The tight end is the setup of ``ig_data`` at SS, +25.1 ps from the pin
 straight into E0: the budget of 340 ps plus D leaves the wire and buffers
 from the west edge about 300 ps at 0.800 ns. ``ig_valid`` and ``ig_sof``
-keep +43.2 ps. Since release 1.5 they reach only the one-bit registers of
+keep +26.1 ps. Since release 1.5 they reach only the one-bit registers of
 the frame machine, through one select kept apart in synthesis
 (``ingress_pin_sel``), and E0's copy of ``ig_valid``; the idle counter and
 the beat index run a cycle behind E0, and the outputs are release 1.4's in
-every cycle (Cessnock-LPM specification, section Fixed latencies). At the
-base grade every setup figure of the table gains 53.3 ps.
+every cycle except that ``ig_ready`` and ``snap_req`` drop at the first core
+edge after ``rst_n`` falls (Cessnock-LPM specification, section Fixed
+latencies). A read of ``GRID`` during the publish pass returns the old or
+the new value of its point (Cessnock-LPM specification, section Schedule).
+At the base grade every setup figure of the table gains 53.3 ps.
 A chip figure other than 595 ps needs
 the ports timed again with that figure in place of 595 ps
 (``dsp_insertion`` in the top's SDC), in the top's sign-off and in the flat
@@ -586,10 +588,10 @@ straps of its net under the pad.
 =============================== ================================= ================================= ==============
 item                            VDD                               VSS                               run
 =============================== ================================= ================================= ==============
-bumps                           72, 12 columns of 6               72, 12 columns of 6               top-signoff-9
-bump centres, x                 13.108 + 40 i um, i = 0 .. 11     33.108 + 40 i um, i = 0 .. 11     top-signoff-9
-bump centres, y                 10.150 + 40 j um, j = 0 .. 5      30.150 + 40 j um, j = 0 .. 5      top-signoff-9
-feed points in sign-off         8 a bump, 576 in all              8 a bump, 576 in all              top-signoff-9
+bumps                           72, 12 columns of 6               72, 12 columns of 6               top-signoff-11
+bump centres, x                 13.108 + 40 i um, i = 0 .. 11     33.108 + 40 i um, i = 0 .. 11     top-signoff-11
+bump centres, y                 10.150 + 40 j um, j = 0 .. 5      30.150 + 40 j um, j = 0 .. 5      top-signoff-11
+feed points in sign-off         8 a bump, 576 in all              8 a bump, 576 in all              top-signoff-11
 =============================== ================================= ================================= ==============
 
 The chip puts a bump of the right net on each site, or feeds the M9 straps
@@ -608,19 +610,19 @@ states, a fixed energy for each edge at a clock pin. Since release 1.4 each
 SRAM clock pin sees an edge only in the cycles of its port's access
 (section SRAM clock gates), which took the partition from 40.63 mW to
 23.67 mW and the macro from 331.4 mW to 195.6 mW. At 1.25 GHz the
-partition draws 25.01 mW and the macro 206.9 mW on the same workloads
+partition draws 25.01 mW and the macro 207.0 mW on the same workloads
 (``runs/power_1.rst``). At the base grade the dynamic part scales back
 with the clock.
 
 ======================================================= ============================== ==============================
 figure                                                  value                          run
 ======================================================= ============================== ==============================
-power of the macro at 1.25 GHz                          206.9 mW                       top-signoff-9
-of which the partitions, at their own run's power       200.1 mW (8 x 25.01 mW)        top-signoff-9, band-signoff-8
-of which the top's own cells                            6.8 mW                         top-signoff-9
-current of each rail                                    296 mA                         top-signoff-9
+power of the macro at 1.25 GHz                          207.0 mW                       top-signoff-11
+of which the partitions, at their own run's power       200.1 mW (8 x 25.01 mW)        top-signoff-11, band-signoff-8
+of which the top's own cells                            6.9 mW                         top-signoff-11
+current of each rail                                    296 mA                         top-signoff-11
 current of each rail into one partition                 35.7 mA                        band-signoff-8
-mean current a bump                                     4.1 mA                         top-signoff-9
+mean current a bump                                     4.1 mA                         top-signoff-11
 largest current in one segment of the grid              3.42 mA VDD, 2.87 mA VSS       top-signoff-5 (release 1.2's
                                                                                        layout), not judged
 ======================================================= ============================== ==============================
@@ -632,11 +634,11 @@ partition, the top's drop at its pins to the partition's own worst drop.
 ======================================================= ============================ ============================ =================
 figure                                                  VDD                          VSS                          run
 ======================================================= ============================ ============================ =================
-top alone, worst anywhere                               4.56 mV (0.651%)             4.84 mV (0.691%)             top-signoff-9
+top alone, worst anywhere                               5.47 mV (0.781%)             5.01 mV (0.716%)             top-signoff-11
 partition alone                                         1.61 mV (0.230%)             1.61 mV (0.230%)             band-signoff-8
-top's share at the partitions' pins, worst              0.783 mV (0.112%),           0.955 mV (0.136%),           ``make ir-sum``
+top's share at the partitions' pins, worst              0.783 mV (0.112%),           0.954 mV (0.136%),           ``make ir-sum``
                                                         ``u_band0``                  ``u_band4``
-both levels summed, worst                               2.392 mV (0.342%),           2.568 mV (0.367%),           ``make ir-sum``
+both levels summed, worst                               2.392 mV (0.342%),           2.567 mV (0.367%),           ``make ir-sum``
                                                         ``u_band0``                  ``u_band4``
 requirement, pad to transistor                          14.0 mV (2%)                 14.0 mV (2%)                 requirements
 left to the chip                                        11.61 mV (1.658%)            11.43 mV (1.633%)            2% less the sum
@@ -646,8 +648,8 @@ The requirements allow 2% of each rail from the pad to the transistor.
 Sign-off places ideal sources at our bump sites, so our figures count the
 drop from the bump site to the transistor. What the sum leaves is the
 chip's share between its pads and our bump sites. The top's worst drop
-lies at clock buffers of the spine (VDD at ``clkbuf_leaf_74_clk_core``,
-(309.474, 101.25) um, VSS at ``clkbuf_leaf_85_clk_core``, (6.912, 118.26)
+lies at clock buffers of the spine (VDD at ``clkbuf_leaf_4_clk_core``,
+(305.91, 101.25) um, VSS at ``clkbuf_leaf_25_clk_core``, (2.754, 119.88)
 um, at the spine's west end beside the ingress pins), not at the
 partitions' supply pins, so it does not add to a partition's drop. The
 partition's worst drop lies at ``u_partner_ram.u_ram`` on both rails. The plan split the 2% as 1.5% at the top
@@ -658,7 +660,8 @@ above follows the measured drop, not that split.
 
 ``make ir-sum`` reads the copies of the two sign-off runs' voltages that
 ``make ir-keep`` takes; the copies that gave the figures above are
-byte for byte the voltages of band-signoff-8 and top-signoff-9.
+byte for byte the voltages of top-signoff-11 and of the partition's
+latest sign-off on band-route-7.
 
 The analysis is static, on one workload at TT. The activity comes from a
 run without cell delays, so glitch power is left out, and the SRAMs' power
@@ -700,10 +703,11 @@ address   name             access  content
 Known weaknesses
 ================
 
-Figures that name band-signoff-8, top-signoff-9, top-release-1.5,
-band-route-7 or top-route-10, and those of the project's own checks, are of
-release 1.5's layouts at 0.800 ns; top-signoff-5 and band-signoff-6 are of
-release 1.2's layouts.
+Figures that name band-signoff-8, top-signoff-11, band-route-7 or
+top-route-11, and those of the project's own checks, are of the layouts
+band-route-7 and top-route-11 at 0.800 ns; top-route-10 is release 1.5's
+top layout, and top-signoff-5 and band-signoff-6 are of release 1.2's
+layouts.
 
 * **Segmented supply stripes.** The partition's abstract describes each of
   its M6 supply stripes as segments of 2.7 um that overlap by 0.1 um. It is
@@ -730,22 +734,22 @@ release 1.2's layouts.
   parasitics, and every corner is timed with it. The SS and FF parasitic
   files of each level are the same.
 * **Margin at the ingress.** The top's worst setup in func at SS is at
-  the ingress, +24.9 ps from ``ig_data[177]`` straight into
-  ``u_ingress.e0_data_q[177]`` (top-signoff-9); ``ig_valid`` and
-  ``ig_sof`` keep +43.2 ps into the one-bit registers. Each top chain ends
+  the ingress, +25.1 ps from ``ig_data[240]`` straight into
+  ``u_ingress.e0_data_q[240]`` (top-signoff-11); ``ig_valid`` and
+  ``ig_sof`` keep +26.1 ps into the one-bit registers. Each top chain ends
   on a register beside its partition's ``scan_in``, so the lockup latches
   borrow nothing and do not set the figure. The ingress margin is all that
   a later chip tree may take from the ingress (section Clock).
-* **Top flops against the partitions.** The top's flops lie 0.6 to 29.2 ps
-  after the partitions' mean flop arrival at SS, over the plan's 20 ps
-  (``signoff/pending``, ``runs/speed_2.rst``); the whole domain spreads
-  39.1 ps against 100 ps, and flat hold keeps +8.93 ps at FF.
+* **Top flops against the partitions.** At SS the top's flops lie
+  -4.0 to +21.3 ps after the partitions' mean flop arrival, over the plan's
+  20 ps (``signoff/pending``, ``runs/speed_2.rst``); the whole domain
+  spreads 34.2 ps against 100 ps, and flat hold keeps +8.93 ps at FF.
 * **Partitions timed by their views.** The top's sign-off times each
   partition by its Liberty view, which leaves out the paths inside it.
   Both levels flat are timed by the project's own ``make flat-timing``,
-  whose worst setup at SS, +35.05 ps, lies on the path from
-  ``u_readout.m1_rows_q[9]`` into ``u_readout.m2_parts_q[33]`` inside the
-  top. The partitions' cross-level hold
+  whose worst setup at SS, +28.97 ps, lies on the path from
+  ``u_readout.g_ring[2].entry_q[0][12]`` into ``u_readout.t2_parts_q[39]``
+  inside the top. The partitions' cross-level hold
   budget of -35 ps is an estimate (Constraints and budgets, section
   Partition port budgets).
 * **The DSP side at TT and FF.** D at TT and FF rests on the assumption
@@ -753,7 +757,7 @@ release 1.2's layouts.
 * **Scan capture.** The capture checks simulate with zero delay. They check
   each flop's capture against its own D, not the circuit's timing, and
   capture at speed is not timed. Every clock gate opens in at least one
-  capture, but 2,013 of the 35,432 ``clk_core`` flops never capture a value
+  capture, but 1,878 of the 35,437 ``clk_core`` flops never capture a value
   other than their load. No test patterns have been generated and no fault
   coverage has been measured.
 * **Global routing.** Global routing ends with no gcell edge over the
@@ -761,41 +765,41 @@ release 1.2's layouts.
   the flow's placement seed and at each of seeds 1 to 7 (``make
   seeds-top`` on top-route-10), judged at global route only.
   Detailed routing is clean at both levels.
-* **Mutants.** The top's bench leaves six drawn mutants alive (28 of 30
-  caught, 16 of 20 in control logic, top-release-1.5; the survivors are
-  mutants 5, 18, 93, 97, 99 and 108). Mutant 5 is killed by the ingress's
-  lock-step test (``make lockstep-mutants``); the others show at no port
-  sequence that the specification allows (Verification, section Mutant
-  survivors). Release 1.4's survivor 11 is proved to change no output
-  (``make mutants``).
+* **Mutants.** The top's bench leaves seven drawn mutants alive (27 of 30
+  caught, 16 of 20 in control logic, top-signoff-11; the survivors are
+  mutants 5, 11, 18, 93, 97, 99 and 108). Mutant 5 is killed by the
+  ingress's lock-step test (``make lockstep-mutants``); the others but 11
+  show at no port sequence that the specification allows (Verification,
+  section Mutant survivors). Release 1.4's survivor 11 is proved to change
+  no output (``make mutants``).
 
 ============================================================ ================================================== ===========================
 figure                                                       value                                              run
 ============================================================ ================================================== ===========================
-worst setup at the top, func, SS                             +24.9 ps, ``ig_data[177]`` to                      top-signoff-9
-                                                             ``u_ingress.e0_data_q[177]``
-worst setup into a lockup latch, func, SS                    +49.4 ps, ``u_seq.port_round_q[12]`` to            top-signoff-9
-                                                             ``u_band4_scan_lockup``
-worst hold at the top, FF                                    +9.5 ps, ``u_bcast.e1_data_q[215]`` to             top-signoff-9
-                                                             ``u_bcast.e1_data_q[247]`` (scan input)
-worst setup across the levels, func, SS                      +35.05 ps, ``u_readout.m1_rows_q[9]`` to           ``make flat-timing``
-                                                             ``u_readout.m2_parts_q[33]``, inside the top
+worst setup at the top, func, SS                             +25.1 ps, ``ig_data[240]`` to                      top-signoff-11
+                                                             ``u_ingress.e0_data_q[240]``
+worst setup into a lockup latch, func, SS                    +89.9 ps, ``u_seq.port_round_q[3]`` to             top-signoff-11
+                                                             ``u_band1_scan_lockup``
+worst hold at the top, FF                                    +9.5 ps, ``u_bcast.e1_data_q[232]`` to             top-signoff-11
+                                                             ``u_bcast.e1_data_q[249]`` (scan input)
+worst setup across the levels, func, SS                      +28.97 ps, ``u_readout.g_ring[2].entry_q[0][12]``  ``make flat-timing``
+                                                             to ``u_readout.t2_parts_q[39]``, inside the top
 worst hold across the levels, FF                             +8.93 ps                                           ``make flat-timing``
-DRC windows checked, no violation                            245 of 1,225 top, 36 of 120 partition              top-signoff-9,
+DRC windows checked, no violation                            245 of 1,225 top, 36 of 120 partition              top-signoff-11,
                                                                                                                 band-signoff-8
-markers in rules that stock blocks break, not judged         269,144 in 17 rules top, 19,713 in 10 partition    top-signoff-9,
+markers in rules that stock blocks break, not judged         268,119 in 15 rules top, 19,713 in 10 partition    top-signoff-11,
                                                                                                                 band-signoff-8
-global routing over the derated capacity                     none, top and partition                            top-route-10,
+global routing over the derated capacity                     none, top and partition                            top-route-11,
                                                                                                                 band-route-7
-mutants caught at the top                                    28 of 30, 16 of 20 in control                      top-release-1.5
-``clk_core`` flops that never capture a new value            2,013 of 35,432                                    ``make scan-capture-top``
+mutants caught at the top                                    27 of 30, 16 of 20 in control                      top-signoff-11
+``clk_core`` flops that never capture a new value            1,878 of 35,437                                    ``make scan-capture-top``
 ============================================================ ================================================== ===========================
 
 Hand-off views
 ==============
 
-The figures of this section are of release 1.5's layouts (band-route-7
-and top-route-10), whose views were written with clk_core at 0.800 ns.
+The figures of this section are of the layouts band-route-7 and
+top-route-11, whose views were written with clk_core at 0.800 ns.
 
 ``make handoff`` gathers the views of both levels from a full build into
 ``build/handoff/``. ``make signoff`` builds both levels, signs them off and
@@ -843,24 +847,24 @@ without ``set_driving_cell`` and ``set_load``, with propagated clocks and no
 source latency. Their clock tree paths are nominal, from a ``clk_core`` pin
 with no driver and no slew. The session fails when the model's tree paths at
 the lowest slew lie more than 1 ps from the earliest and latest nominal
-arrival at the sinks. Figures of ``make views-top`` on top-route-10
+arrival at the sinks. Figures of ``make views-top`` on top-route-11
 (``build/lpm_top/views/insertion_*.txt``), in ps. Func and shift give the
 same tree paths.
 
 ============================================= ================ ================
 ``clk_core``                                  SS               FF
 ============================================= ================ ================
-model ``max_clock_tree_path``, lowest slew    499.1            292.0
-model ``min_clock_tree_path``, lowest slew    277.5            163.4
-top flops (6,874), nominal                    460.8 to 499.1   264.9 to 292.0
-partitions' flops by their view, nominal      448.5 to 491.6   260.4 to 287.5
-lockup latches (8), nominal, earliest         277.4            163.4
-top flops, derated by 5%                      437.8 to 524.1   251.6 to 306.6
-model ``minimum_period``, func                765.0            448.9
+model ``max_clock_tree_path``, lowest slew    502.4            303.3
+model ``min_clock_tree_path``, lowest slew    285.0            170.2
+top flops (6,879), nominal                    462.4 to 499.2   271.0 to 292.6
+partitions' flops by their view, nominal      454.4 to 502.4   266.7 to 303.3
+lockup latches (8), nominal, earliest         285.0            170.2
+top flops, derated by 5%                      439.3 to 524.1   257.5 to 307.2
+model ``minimum_period``, func                771.1            441.7
 ============================================= ================ ================
 
-The model's ``clk_mgmt`` tree paths read 144.8 to 150.0 ps at SS and 89.4
-to 93.5 ps at FF. The partition's view gives a ``minimum_period`` of
+The model's ``clk_mgmt`` tree paths read 147.2 to 151.8 ps at SS and 92.9
+to 96.6 ps at FF. The partition's view gives a ``minimum_period`` of
 754.9 ps at SS, its worst internal path, under the 800 ps period. The
 abstract's check (same run) found all 365 signal pins
 on an edge and clear of obstructions, 30 M8 straps of ``VDD`` and 29 of
