@@ -102,7 +102,12 @@ unchanged partition with the figures of band-signoff-8. Excerpt
   SIGNOFF PASS lpm_top: 31 passed; not applicable: frozen, antenna, record
 
 Sign-off's own extraction puts the worst ``ig_data`` path at +25.1 ps,
-5.8 ps above the flow's +19.3 ps.
+5.8 ps above the flow's +19.3 ps, and the ``ig_data`` inputs' hold at FF
+at +13.9 ps (``ig_data[174]``), under the 15 ps that the trim kept on the
+flow's extraction. ``ig_valid`` and ``ig_sof`` keep +26.1 ps of setup at
+SS (``ig_valid`` to ``u_ingress.snap_req_q``), against +43.2 ps in
+top-signoff-9; the pins still reach the one-bit registers through the
+select alone, and the reset term enters the next values ahead of it.
 
 ==================================== ======================= ======================= ==========================
 figure                               top-route-10            top-route-11            from
