@@ -10,12 +10,13 @@ port budgets are derived in Constraints and budgets. This note repeats from
 them only what the integration needs.
 
 Every figure that a run produced stands in a table, with the run beside it.
-The current figures come from the layouts at clk_core 0.800 ns: the
-partition band-route-7 of release 1.5 and the top top-route-11, with the
-partition at 54.8% utilization (54.5% without the spares). They were read
-from the sign-off runs band-signoff-8 (partition), which the release run
-band-release-1.5 repeated, and top-signoff-11 (top), and from the
-project's own reports on the same layouts
+The current figures come from the layouts of release 1.6 at clk_core
+0.800 ns: the partition band-route-7 and the top top-route-11 (release
+commit fcae084), with the partition at 54.8% utilization (54.5% without
+the spares). They were read from the sign-off runs band-signoff-8 and
+band-signoff-9 (partition) and top-signoff-11 (top), which the release runs
+band-release-1.6 and top-release-1.6 repeated, and from the project's own
+reports on the same layouts
 (``make flat-clock``, ``make ir-sum``, ``make sram-gate-slack``, ``make
 reports``, ``make report-spares`` and ``make spare-leakage``). Sections
 whose figures are still those of older layouts say so at their start. When

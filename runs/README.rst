@@ -38,7 +38,10 @@ release build of commit 6d57b8c from a fresh clone, with ``--release``: the
 layouts came back as those of band-route-7 and top-route-10. top-route-11
 is the top laid out again after three faults at its ports were mended in
 its RTL, on the partition of band-route-7 (``port_faults.rst``);
-band-signoff-9 judged band-route-7 again beside it.
+band-signoff-9 judged band-route-7 again beside it. band-release-1.6 and
+top-release-1.6 are the release build of commit fcae084 from a fresh
+clone, with ``--release``: the layouts came back as those of band-route-7
+and top-route-11.
 
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================
 run                       level    stage reached            WNS (ps)  TNS (ps)  hold (ps) overflow   DRC   area (um2)     record
@@ -104,12 +107,14 @@ top-route-10              lpm_top  routed, GDS, 0.800 ns     +25.4     0        
 top-signoff-9             lpm_top  SIGNOFF FAIL (faults)     +24.9     0         +9.5      0          0     116,837.7 die  ``speed_2.rst``
 eco-trial-band-4          lpm_band ECO trial, frozen subset +43.1     0         +8.7      n/a        0     n/a            ``eco_trials.rst``
 eco-trial-top-4           lpm_top  ECO trial, frozen subset +24.9     0         +9.5      n/a        0     n/a            ``eco_trials.rst``
-band-release-1.5          lpm_band SIGNOFF PASS, release    +43.2     0         +8.7      0          0     11,246.0 die   ``signoff/lpm_band_release.txt``
-top-release-1.5           lpm_top  SIGNOFF PASS, release    +24.9     0         +9.5      0          0     116,837.7 die  ``signoff/lpm_top_release.txt``
+band-release-1.5          lpm_band SIGNOFF PASS, release    +43.2     0         +8.7      0          0     11,246.0 die   ``speed_2.rst``
+top-release-1.5           lpm_top  SIGNOFF PASS, release    +24.9     0         +9.5      0          0     116,837.7 die  ``speed_2.rst``
 top-signoff-10            lpm_top  SIGNOFF PASS, 1.5         +24.9     0         +9.5      0          0     116,837.7 die  ``speed_2.rst``
 top-trial-4               lpm_top  routed, mended RTL        +2.8      0         +10.7     0          0     116,837.7 die  ``port_faults.rst``
 top-trial-5               lpm_top  routed, trunk of six      +6.4      0         +10.3     0          0     116,837.7 die  ``port_faults.rst``
 top-route-11              lpm_top  routed, GDS, hold trim    +19.3     0         +10.3     0          0     116,837.7 die  ``port_faults.rst``
 band-signoff-9            lpm_band SIGNOFF PASS              +43.2     0         +8.7      0          0     11,246.0 die   ``port_faults.rst``
 top-signoff-11            lpm_top  SIGNOFF PASS              +25.1     0         +9.5      0          0     116,837.7 die  ``signoff/lpm_top.txt``
+band-release-1.6          lpm_band SIGNOFF PASS, release    +43.2     0         +8.7      0          0     11,246.0 die   ``signoff/lpm_band_release.txt``
+top-release-1.6           lpm_top  SIGNOFF PASS, release    +25.1     0         +9.5      0          0     116,837.7 die  ``signoff/lpm_top_release.txt``
 ========================= ======== ======================== ========= ========= ========= ========== ===== ============== =============================================

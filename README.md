@@ -13,82 +13,74 @@ as one top, `lpm_top`, and eight copies of one hardened partition,
 
 ## Status
 
-**Release 1.5** (speed grade) is a new base layout of both levels at
-clk_core 0.800 ns, cycle for cycle as release 1.4: the same ports, register
-map (`ID` 0x4C504D02), fixed latencies, publish cycle and throughput. The
-locked limits set the period to 0.800 ns at both levels and the top's
-crossing bounds to 0.800 ns; every one-period figure of the project now
-comes from design.json or from one `core_period` in each SDC. Release 1.4's
-layouts at 0.800 ns missed by 8.0 ps in the partition's lanes and by
-41.1 ps at the top's ingress pins and readout (`runs/speed_1.rst`). Two
-units were reworked, each compared cycle by cycle with release 1.4's copy
-(`make lockstep`): the ingress, whose idle counter and beat index now run a
-cycle behind E0 while the one-bit frame decisions keep the pins as late
-selects, and the readout, whose phase generator works a cycle ahead and
-whose folds, MAC and grid ring are re-balanced between their registers.
-The partition's RTL is unchanged; its layout at 0.800 ns closes by repair.
-The top's trunk delays every sink alike so that our port registers sit near
-490 ps and the DSP-side widening D stays near the plan's 117 ps
-(`runs/speed_2.rst`).
+**Release 1.6** is release 1.5 (the speed grade, clk_core 0.800 ns) with
+three faults at the top's ports mended, on a new layout of the top. A read
+of `GRID` inside the publish pass now returns the old or the new value of
+its point, `STATUS.busy` stays high after a stop until the last readout and
+publish are done, and `ig_ready` and `snap_req` drop at the first core edge
+after `rst_n` falls. The ports, the register map (`ID` 0x4C504D02), the
+fixed latencies, the publish cycle and the throughput are release 1.5's.
+The port bench (`make sim-ports`) has one run for each fault, and each run
+fails on release 1.5's RTL (`make sim-ports-before`). The partition and its
+layout are release 1.5's (band-route-7). The top's new layout, top-route-11,
+gives its trunk up to six buffers and weakens the `ig_data` inputs' hold
+buffers after routing where their setup is short (`runs/port_faults.rst`).
+Release 1.5 itself replaced release 1.4's layouts for 0.800 ns
+(`runs/speed_1.rst`, `runs/speed_2.rst`).
 
-* **`lpm_band`: SIGNOFF PASS** (band-signoff-8, `--record`, layout
-  band-route-7): setup +43.2 ps SS, hold +8.7 ps FF, 25.01 mW against the
-  goal of 28.0 mW, IR 0.230% on both rails, die 11,246 um2.
-* **`lpm_top`: SIGNOFF PASS** (top-release-1.5, `--release`, layout
-  top-route-10): setup +24.9 ps SS, hold +9.5 ps FF, 206.86 mW against the
-  goal of 232 mW, IR 0.651% / 0.691%, mutants 28/30 and 16/20, coverage
-  99.0% lines, faults 7 of 7; top-signoff-10 (`--record`, the same
-  layout, after the release) passed too, 31 checks, with the same figures.
-  top-signoff-9 (`--record`, the same layout) had passed 30 checks and
-  failed `faults`, because the flat clock report then failed without a
-  fault on the top's flop offset (below); that miss is now listed and the
-  report reads through the pending gate.
-* **Release 1.5** is commit 6d57b8c: from a fresh clone beside the locked
+* **`lpm_band`: SIGNOFF PASS** (band-signoff-8 and band-signoff-9,
+  `--record`, and band-release-1.6, layout band-route-7): setup +43.2 ps SS, hold +8.7 ps FF,
+  25.01 mW against the goal of 28.0 mW, IR 0.230% on both rails, die
+  11,246 um2.
+* **`lpm_top`: SIGNOFF PASS** (top-signoff-11, `--record`, and
+  top-release-1.6, layout top-route-11): setup +25.1 ps SS, hold +9.5 ps FF, 206.98 mW against the
+  goal of 232 mW, IR 0.781% / 0.716%, mutants 27/30 and 16/20, coverage
+  99.0% lines, faults 8 of 8.
+* **Release 1.6** is commit fcae084: from a fresh clone beside the locked
   limits, `make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release` ran
-  2026-12-25 03:51:59 to 05:17:18 UTC (85 minutes) and ended with exit 0:
+  2026-12-25 15:15:24 to 17:06:12 UTC (111 minutes) and ended with exit 0:
   `SIGNOFF PASS lpm_band: 31 passed` and `SIGNOFF PASS lpm_top: 32 passed`
   with the release bars (`lock`, `rebuilt`, `record`, `faults` and every
   goal included), every own check passing with one own miss listed, and
   22 hand-off views. Both levels' final DEF and netlist have the SHA-256
-  of the layouts that band-signoff-8 and top-signoff-9 judged.
-* **Open**: the top's flops lie 0.6 to 29.2 ps after the partitions' mean
-  flop arrival at SS, against the plan's 20 ps for that share of the skew
-  (16.9 ps at FF; whole domain 39.1 ps against 100). Four other clock
-  settings were tried and left 22.1 to 32.6 ps with less setup and hold
-  (`runs/speed_2.rst`); the row `flat_top_offset_ps` stands in
-  `signoff/pending`.
+  of the layouts that band-signoff-9 and top-signoff-11 judged.
+* **Open**: the top's flops lie -4.0 to +21.3 ps around the partitions'
+  mean flop arrival at SS, against the plan's 20 ps for that share of the
+  skew (7.6 ps at FF; whole domain 34.2 ps against 100). Release 1.5 tried
+  four other clock settings on its layout (`runs/speed_2.rst`); the row
+  `flat_top_offset_ps` stands in `signoff/pending`.
 * Every power figure is an estimate on the SRAMs' typical-only views.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core, partition | 0.800 ns | setup +43.2 ps SS, hold +8.7 ps FF | band-signoff-8, band-release-1.5 |
-| clk_core, top | 0.800 ns | setup +24.9 ps SS, hold +9.5 ps FF | top-signoff-9, top-release-1.5 |
-| flat timing, both levels | no negative slack | func SS setup +35.05 ps, hold +28.03 ps; FF hold +8.93 ps, setup +183.90 ps; shift SS setup +513.34 ps, FF hold +8.93 ps | `make flat-timing` |
-| base grade, flat | no negative slack at 0.853333 ns | func SS setup +78.41 ps, FF hold +8.93 ps | `make flat-timing-base-grade` |
+| clk_core, partition | 0.800 ns | setup +43.2 ps SS, hold +8.7 ps FF | band-signoff-9, band-release-1.6 |
+| clk_core, top | 0.800 ns | setup +25.1 ps SS, hold +9.5 ps FF | top-signoff-11, top-release-1.6 |
+| flat timing, both levels | no negative slack | func SS setup +28.97 ps, hold +22.01 ps; FF hold +8.93 ps, setup +202.06 ps; shift SS setup +519.44 ps, FF hold +8.93 ps | `make flat-timing` |
+| base grade, flat | no negative slack at 0.853333 ns | func SS setup +82.30 ps, FF hold +8.93 ps | `make flat-timing-base-grade` |
 | power, partition | 28.0 mW (goal) | 25.01 mW at 1.25 GHz (23.67 mW in release 1.4 at 1.171875 GHz) | band-signoff-8 |
-| power, top | 232 mW (goal) | 206.86 mW (195.63 mW in release 1.4) | top-signoff-9 |
-| throughput | 38,000 cycles | 35,025 cycles (bench clock 0.800 ns) | bench `workload`, top-signoff-9 |
-| insertion, both levels | 595 ps | 509.9 ps SS, 296.6 ps FF | `make flat-clock` |
-| skew, whole domain | 100 ps | 39.1 ps SS, 26.8 ps FF | `make flat-clock` |
-| skew split (DR-12) | 40 / 20 / 20 ps | 28.3 / 1.7 / **29.2** ps SS, 18.7 / 2.0 / 16.9 ps FF | `make flat-clock` |
-| SRAM clock pins | inside the skew budget | 470.7 to 493.2 ps SS, 269.7 to 281.4 ps FF (flops 472.3 to 509.9, 273.6 to 296.6) | `make flat-clock` |
+| power, top | 232 mW (goal) | 206.98 mW (195.63 mW in release 1.4) | top-signoff-11 |
+| throughput | 38,000 cycles | 35,025 cycles (bench clock 0.800 ns) | bench `workload`, top-signoff-11 |
+| insertion, both levels | 595 ps | 510.7 ps SS, 306.5 ps FF | `make flat-clock` |
+| skew, whole domain | 100 ps | 34.2 ps SS, 30.7 ps FF | `make flat-clock` |
+| skew split (DR-12) | 40 / 20 / 20 ps | 28.5 / 7.8 / **21.3** ps SS, 18.7 / 12.4 / 7.6 ps FF | `make flat-clock` |
+| SRAM clock pins | inside the skew budget | 476.5 to 503.6 ps SS, 275.8 to 297.3 ps FF (flops 478.1 to 510.7, 279.7 to 306.5) | `make flat-clock` |
 | SRAM clock gates' enables | no negative slack | setup +270.1 ps SS, hold +98.3 ps FF | `make sram-gate-slack` |
 | IR summed | 2% | 0.342% VDD, 0.367% VSS | `make ir-sum` |
 | IR split (plan) | 1.5% top, 0.5% partition | top 0.112% / 0.136%, partition 0.230% / 0.230% | `make ir-sum` |
 | partition outline | 11,250 um2 | 11,246 um2, utilization 54.8% (54.5% without spares) | band-signoff-8, `make reports` |
-| top outline | 118,000 um2 | 116,838 um2 | top-signoff-9 |
+| top outline | 118,000 um2 | 116,838 um2 | top-signoff-11 |
 | global route overflow | none | 0 gcell edges at both levels; top at seeds 1 to 7: all 0 | flow logs, `make seeds-top` |
 | channels | 12 um | 10.37 to 10.80 um | `make reports` |
-| hold buffers | 10% of cell area | 5.28% partition, 4.16% top | `make reports` |
-| SLVT | 28% of cells | 18.1% partition, 6.6% top | `make reports` |
-| spare cells | 1% of placed cells, 40 um reach | 1.09% and 29.5 um partition, 1.38% and 38.6 um top | `make report-spares` |
-| spare leakage, SS | none | 2.56 uW a partition, 4.60 uW top, 0.36% of the design's | `make spare-leakage` |
-| ECO stage | frozen subset | band and top trials 6 of 6 PASS each, 0 cells changed | eco-trial-band-4, eco-trial-top-4 |
-| cells (corrected plan) | 16,700 / 20,100 / 192,000 placed | 16,969 / 20,299 / 198,184 placed | `make reports` |
+| hold buffers | 10% of cell area | 5.28% partition, 3.83% top | `make reports` |
+| SLVT | 28% of cells | 18.1% partition, 5.4% top | `make reports` |
+| spare cells | 1% of placed cells, 40 um reach | 1.09% and 29.5 um partition, 1.39% and 38.8 um top | `make report-spares` |
+| spare leakage, SS | none | 2.56 uW a partition, 4.60 uW top, 0.37% of the design's | `make spare-leakage` |
+| ECO stage | frozen subset | band and top trials 6 of 6 PASS each, 0 cells changed, on release 1.5's layouts (top-route-10) | eco-trial-band-4, eco-trial-top-4 |
+| cells (corrected plan) | 16,700 / 20,100 / 192,000 placed | 16,969 / 20,358 / 198,037 placed | `make reports` |
 
 Unless a row names another run, the figures are of the layouts of release
-1.5 (band-route-7 and top-route-10), as the release build of commit
-6d57b8c made them again. How each figure came about, and what
+1.6 (band-route-7 and top-route-11), as the release build of commit
+fcae084 made them again. How each figure came about, and what
 failed on the way, is in `runs/` (`runs/README.rst`, with one record a
 run).
 
@@ -121,14 +113,22 @@ Sign-off's `record` check compares each run's main figures with
 `runs/signoff.csv` (within 2%), so this rebuild also checks that the
 committed figures come back.
 
+**Release 1.6** is commit fcae084 (`doc/release_notes.rst`). From a fresh
+clone of it beside the locked limits, `make signoff SIGNOFF_JOBS=10
+SIGNOFF_FLAGS=--release` ran 2026-12-25 15:15:24 to 17:06:12 UTC (111
+minutes) and ended with exit 0, both levels SIGNOFF PASS with the release
+bars, every own check passing (`flat_top_offset_ps` listed in
+`signoff/pending`), and `make handoff` writing its manifest of 22 views
+(excerpts in `runs/signoff/*_release.txt`, views in `doc/release_views.inc`,
+copies of the flat reports in `runs/flat/`).
+
 **Release 1.5** is commit 6d57b8c (`doc/release_notes.rst`). From a fresh
 clone of it beside the locked limits, `make signoff SIGNOFF_JOBS=10
 SIGNOFF_FLAGS=--release` ran 2026-12-25 03:51:59 to 05:17:18 UTC (85
 minutes) and ended with exit 0, both levels SIGNOFF PASS with the release
 bars, every own check passing (`flat_top_offset_ps` listed in
 `signoff/pending`), and `make handoff` writing its manifest of 22 views
-(excerpts in `runs/signoff/*_release.txt`, views in `doc/release_views.inc`,
-copies of the flat reports in `runs/flat/`).
+(excerpts replaced by release 1.6's, views in `doc/release_views_1_5.inc`).
 
 **Release 1.4** is commit 3ebc3d9 (`doc/release_notes.rst`). From a fresh
 clone of it beside the locked limits, `make signoff SIGNOFF_JOBS=10
@@ -232,23 +232,26 @@ with pytest runs the model's and the scripts' tests.
 
 ## Open work and known weaknesses
 
-* The top's flops lie up to 29.2 ps after the partitions' mean flop arrival
-  at SS, over the plan's 20 ps (`signoff/pending`, `runs/speed_2.rst`).
+* The top's flops lie up to 21.3 ps after the partitions' mean flop arrival
+  at SS, over the plan's 20 ps (`signoff/pending`, `runs/port_faults.rst`).
   The top's tree is balanced on the partition's timing view, which puts the
-  partition's mean flop about 16 ps later than the flat layout does.
-* The partition pins sit near 298 ps from our clock pin, above the plan's
-  290 ps, so that the port registers keep the DSP's input budget; the
-  specification's clocking table gives 330 ps (section Clocking).
+  partition's mean flop about 11 ps later than the flat layout does.
+* The partition pins sit at 304.6 to 312.5 ps from our clock pin, above the
+  plan's 290 ps, so that the port registers keep the DSP's input budget;
+  the specification's clocking table gives 330 ps (section Clocking).
+* The `ig_data` inputs carry hold buffers from the hold repair after the
+  tree, on estimates; after routing they are made weaker only while the
+  ports keep 15 ps of hold at FF, so these inputs' setup (+25.1 ps at SS in
+  sign-off) is the top's tightest (`runs/port_faults.rst`).
 * Every power figure rests on the kit's typical-only SRAM views
   (`runs/power_1.rst`).
 * SLVT rose in the partition from 4.7% to 18.1% (band-route-7), on the
   lanes' final adders; the cap is 28%.
-* The top's mutant survivors in top-signoff-9 are 5, 18, 93, 97, 99 and
-  108. Mutant 5 is killed by the ingress's lock-step test (`make
+* The top's mutant survivors in top-signoff-11 are 5, 11, 18, 93, 97, 99
+  and 108. Mutant 5 is killed by the ingress's lock-step test (`make
   lockstep-mutants`), mutant 108 is argued to change no output, and mutant
-  11 (release 1.4's survivor) is proved to change no output (`make
-  mutants`, `runs/mutant_11.rst`); the others are argued in
-  `doc/verification.rst`.
+  11 is proved to change no output (`make mutants`, `runs/mutant_11.rst`);
+  the others are argued in `doc/verification.rst`.
 * The spare cells are LVT only, so a clone of an SLVT gate is slower.
 * The project's flat timing reads the flow's extraction, which holds about
   10% more capacitance than sign-off's own (`runs/flat_correlation.rst`).
