@@ -48,15 +48,15 @@ The top's layout
 Figures are the flow's final report on its own extraction: setup at SS,
 hold at FF, D the DSP-side widening at SS.
 
-============= ============================================== ========= ========= ========= ============= ==========
-run           what changed                                   setup     hold FF   D         latest        GR
-                                                                                           partition pin overflow
-============= ============================================== ========= ========= ========= ============= ==========
-top-route-10  release 1.5, rebuilt from commit 7ef8963     +25.4     +10.7     103.7     320.9 (trunk) 0
-top-trial-4   mended RTL                                     +2.8      +10.7     132.3     303.2 (trunk) 0
-top-trial-5   trunk of up to six buffers                     +6.4      +10.3     103.6     327.4 (trunk) 0
-top-route-11  ingress hold buffers made weaker after routing +19.3     +10.3     103.6     327.4 (trunk) 0
-============= ============================================== ========= ========= ========= ============= ==========
+============= ============================================== ========= ========= ========= =============== ==========
+run           what changed                                   setup     hold FF   D         latest          GR
+                                                                                           partition pin   overflow
+============= ============================================== ========= ========= ========= =============== ==========
+top-route-10  release 1.5, rebuilt from commit 7ef8963       +25.4     +10.7     103.7     320.9 (trunk)   0
+top-trial-4   mended RTL                                     +2.8      +10.7     132.3     303.2 (trunk)   0
+top-trial-5   trunk of up to six buffers                     +6.4      +10.3     103.6     327.4 (trunk)   0
+top-route-11  ingress hold buffers made weaker after routing +19.3     +10.3     103.6     327.4 (trunk)   0
+============= ============================================== ========= ========= ========= =============== ==========
 
 top-trial-4. The tree builder branched at its root buffer this time and
 reached the partition pins at 205 to 216 ps, against 236 to 238 ps for
