@@ -11,7 +11,7 @@ ci: ci-tests ci-function ci-flow equiv-band ci-targets ci-early
 
 # sim-overrun-check builds the top's bench once more, with its checker bound
 # in (about a minute)
-ci-tests: model-test checks-test eco-test sim-band sim-top sim-overrun-check sim-ports sim-ports-before lockstep lockstep-late lockstep-fault lockstep-mutants lockstep-survivors lockstep-unmended mutants
+ci-tests: model-test checks-test eco-test sim-band sim-top sim-overrun-check sim-ports sim-ports-before sim-ports-faults lockstep lockstep-late lockstep-fault lockstep-mutants lockstep-survivors lockstep-unmended mutants
 
 ci-function:
 	$(SIGNOFF) run signoff/lpm_band.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/band_function

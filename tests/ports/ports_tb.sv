@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
-// Port bench of lpm_top for three rules of the interface: GRID reads during a
-// publish pass (run grid_publish), STATUS.busy after a stop (busy_stop), and
-// ig_ready and snap_req from the first core edge of a reset (reset_assert).
+// Port bench of lpm_top for four rules of the interface: GRID reads during a
+// publish pass (run grid_publish), STATUS.busy after a stop (busy_stop),
+// ig_ready and snap_req from the first core edge of a reset (reset_assert), and
+// the registers' reset values after a reset in mid-traffic (register_reset).
 // It drives and judges the ports alone. Probes into the design only time the
 // stimulus (which clk_mgmt edge places a read in a given core cycle) and count
 // where reads landed; no verdict reads them.
@@ -10,13 +11,17 @@ module ports_tb;
 
   // register map
 
+  localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
   localparam logic [15:0] ADDR_STATUS = 16'h0008;
   localparam logic [15:0] ADDR_DISP_STEP = 16'h000C;
   localparam logic [15:0] ADDR_AVG_LOG2 = 16'h0010;
   localparam logic [15:0] ADDR_RESULT_SHIFT = 16'h0014;
   localparam logic [15:0] ADDR_SNAP_COUNT = 16'h0018;
+  localparam logic [15:0] ADDR_ERR_COUNT = 16'h001C;
+  localparam logic [15:0] ADDR_LAST_CYCLES = 16'h0020;
   localparam logic [15:0] ADDR_RESULT_SEQ = 16'h0024;
+  localparam logic [15:0] ADDR_FRAME_TIMEOUT = 16'h0028;
   localparam logic [15:0] ADDR_GRID = 16'h0100;
 
   localparam logic [31:0] CTRL_RUN = 32'h1;
@@ -45,6 +50,9 @@ module ports_tb;
 
   // run reset_assert
   localparam int RESETS = 16;
+
+  // run register_reset
+  localparam int SNAPSHOTS_BEFORE_RESET = 4;
 
   // clocks and core edges
 
@@ -351,6 +359,9 @@ module ports_tb;
   // on beat 0; with offer_filler, beats outside frames are offered too
 
   logic offer_filler = 1'b0;
+  // the next frames sent with ig_sof low on beat 0, which the ingress drops
+  int sof_skips = 0;
+  logic skip_sof = 1'b0;
   logic sending = 1'b0;
   int owed = 0;
   int beat_index = 0;
@@ -400,11 +411,15 @@ module ports_tb;
       owed--;
       sending = 1'b1;
       beat_index = 0;
+      skip_sof = sof_skips > 0;
+      if (skip_sof) begin
+        sof_skips--;
+      end
     end
 
     if (sending) begin
       ig_valid = 1'b1;
-      ig_sof = beat_index == 0;
+      ig_sof = beat_index == 0 && !skip_sof;
       ig_data = beat_data;
     end else if (offer_filler) begin
       ig_valid = 1'b1;
@@ -862,6 +877,222 @@ module ports_tb;
     end
   endtask
 
+  // run register_reset
+
+  localparam int REGISTERS = 11;
+  localparam logic [15:0] REGISTER_ADDRS [REGISTERS] = '{
+    ADDR_LAST_CYCLES, ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_DISP_STEP, ADDR_AVG_LOG2, ADDR_RESULT_SHIFT,
+    ADDR_SNAP_COUNT, ADDR_ERR_COUNT, ADDR_RESULT_SEQ, ADDR_FRAME_TIMEOUT};
+  localparam logic [31:0] STATUS_STICKY_SET = 32'h16;
+
+  function automatic string register_name(input logic [15:0] addr);
+    case (addr)
+      ADDR_ID: return "ID";
+      ADDR_CTRL: return "CTRL";
+      ADDR_STATUS: return "STATUS";
+      ADDR_DISP_STEP: return "DISP_STEP";
+      ADDR_AVG_LOG2: return "AVG_LOG2";
+      ADDR_RESULT_SHIFT: return "RESULT_SHIFT";
+      ADDR_SNAP_COUNT: return "SNAP_COUNT";
+      ADDR_ERR_COUNT: return "ERR_COUNT";
+      ADDR_LAST_CYCLES: return "LAST_CYCLES";
+      ADDR_RESULT_SEQ: return "RESULT_SEQ";
+      ADDR_FRAME_TIMEOUT: return "FRAME_TIMEOUT";
+      default: return $sformatf("GRID[%0d]", (addr - ADDR_GRID) / 4);
+    endcase
+  endfunction
+
+  // reset values of the register table
+  function automatic logic [31:0] reset_value(input logic [15:0] addr);
+    case (addr)
+      ADDR_ID: return 32'h4C50_4D02;
+      ADDR_FRAME_TIMEOUT: return 32'd2048;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // STATUS.busy is left out: after a reset the ingress drains in DISCARD for
+  // FRAME_TIMEOUT idle cycles, and busy is high while it does.
+  function automatic logic [31:0] reset_mask(input logic [15:0] addr);
+    return addr == ADDR_STATUS ? 32'hFFFF_FFFE : 32'hFFFF_FFFF;
+  endfunction
+
+  task automatic judge_reset_read(input logic [15:0] addr, input logic [31:0] value, input string when);
+    if ((value & reset_mask(addr)) !== reset_value(addr)) begin
+      fail($sformatf("%s reads %h in the first accesses %s, its reset value is %h", register_name(addr), value,
+                     when, reset_value(addr)));
+    end
+  endtask
+
+  // every register after the first, then every GRID point
+  task automatic judge_reset_values(input string when);
+    logic [31:0] value;
+    for (int i = 1; i < REGISTERS; i++) begin
+      reg_read(REGISTER_ADDRS[i], value);
+      judge_reset_read(REGISTER_ADDRS[i], value, when);
+    end
+    for (int j = 0; j < GRID_POINTS; j++) begin
+      reg_read(ADDR_GRID + 16'(4 * j), value);
+      judge_reset_read(ADDR_GRID + 16'(4 * j), value, when);
+    end
+  endtask
+
+  // Before a reset, every register that the reset must change holds another
+  // value, so that each reset value read afterwards is one the reset made.
+  task automatic judge_values_before(input int number);
+    logic [31:0] value;
+    int grid_set = 0;
+    for (int i = 0; i < REGISTERS; i++) begin
+      reg_read(REGISTER_ADDRS[i], value);
+      $display("before reset %0d: %s reads %h", number, register_name(REGISTER_ADDRS[i]), value);
+      if (REGISTER_ADDRS[i] == ADDR_STATUS) begin
+        if ((value & STATUS_STICKY_SET) != STATUS_STICKY_SET) begin
+          bench_fail($sformatf("STATUS reads %h before reset %0d: result_valid, frame_error and result_overrun are not all set",
+                               value, number));
+        end
+      end else if (REGISTER_ADDRS[i] == ADDR_LAST_CYCLES) begin
+        if (value == 32'd0) begin
+          fail($sformatf("LAST_CYCLES reads 0 before reset %0d, after two or more completions", number));
+        end
+      end else if (REGISTER_ADDRS[i] != ADDR_ID && value == reset_value(REGISTER_ADDRS[i])) begin
+        bench_fail($sformatf("%s holds its reset value before reset %0d", register_name(REGISTER_ADDRS[i]),
+                             number));
+      end
+    end
+    for (int j = 0; j < GRID_POINTS; j++) begin
+      reg_read(ADDR_GRID + 16'(4 * j), value);
+      if (value != 32'd0) grid_set++;
+    end
+    $display("before reset %0d: %0d of %0d GRID points differ from 0", number, grid_set, GRID_POINTS);
+    if (grid_set == 0) begin
+      bench_fail($sformatf("every GRID point reads 0 before reset %0d", number));
+    end
+  endtask
+
+  // A reset from fall_ps. A LAST_CYCLES read is raised while rst_n is low, so
+  // that it is the first access that the block serves after the reset.
+  task automatic reset_with_read(input int number, input longint fall_ps);
+    logic [31:0] value;
+    longint release_edge;
+    string when;
+    when = $sformatf("after reset %0d", number);
+    release_edge = first_edge_after(fall_ps + RESET_PS);
+    wait_until_ps(fall_ps);
+    rst_n = 1'b0;
+    owed = 0;
+    fork
+      begin
+        wait_until_ps(fall_ps + RESET_PS);
+        rst_n = 1'b1;
+      end
+      begin
+        @(negedge clk_mgmt);
+        access_now(1'b0, ADDR_LAST_CYCLES, 32'd0, value);
+      end
+    join
+    $display("reset %0d: LAST_CYCLES read raised during the reset, sampled in core cycle %0d (%0d after the release): %h",
+             number, last_sample, last_sample - release_edge, value);
+    judge_reset_read(ADDR_LAST_CYCLES, value, when);
+    judge_reset_values(when);
+  endtask
+
+  task automatic start_window();
+    reg_write(ADDR_DISP_STEP, 32'h5A17);
+    reg_write(ADDR_AVG_LOG2, 32'd1);
+    reg_write(ADDR_RESULT_SHIFT, 32'd12);
+    reg_write(ADDR_FRAME_TIMEOUT, 32'd3000);
+    reg_write(ADDR_CTRL, CTRL_RUN);
+  endtask
+
+  task automatic wait_snapshots(input int count, input int publishes, input int limit);
+    logic [31:0] snapshots;
+    logic [31:0] results;
+    longint start;
+    start = core_edge;
+    do begin
+      reg_read(ADDR_SNAP_COUNT, snapshots);
+      reg_read(ADDR_RESULT_SEQ, results);
+    end while ((snapshots < count || results < publishes) && core_edge - start < limit);
+    if (snapshots < count || results < publishes) begin
+      fail($sformatf("SNAP_COUNT %0d and RESULT_SEQ %0d after %0d core cycles, waiting for %0d and %0d",
+                     snapshots, results, limit, count, publishes));
+    end
+  endtask
+
+  // LAST_CYCLES reads 0 until the second completion after the reset. Each
+  // round reads LAST_CYCLES and then SNAP_COUNT: a count of 1 or less read
+  // after it means LAST_CYCLES was read before the second completion.
+  task automatic watch_last_cycles(input int number, input longint release_edge, input int limit);
+    logic [31:0] last;
+    logic [31:0] count;
+    logic [31:0] count_before;
+    longint start;
+    int zero_reads = 0;
+    count_before = 32'd0;
+    start = core_edge;
+    forever begin
+      reg_read(ADDR_LAST_CYCLES, last);
+      reg_read(ADDR_SNAP_COUNT, count);
+      if (count_before >= 32'd2) begin
+        $display("after reset %0d: LAST_CYCLES reads %0d after the second completion (%0d reads of 0 before it)",
+                 number, last, zero_reads);
+        if (last == 32'd0 || longint'(last) > core_edge - release_edge) begin
+          fail($sformatf("LAST_CYCLES reads %0d after the second completion since reset %0d, %0d core cycles after its release",
+                         last, number, core_edge - release_edge));
+        end
+        return;
+      end
+      if (count <= 32'd1) begin
+        if (last != 32'd0) begin
+          fail($sformatf("LAST_CYCLES reads %0d after reset %0d, before the second completion (SNAP_COUNT %0d)",
+                         last, number, count));
+          return;
+        end
+        zero_reads++;
+      end
+      count_before = count;
+      if (core_edge - start > limit) begin
+        fail($sformatf("SNAP_COUNT did not reach 2 in %0d core cycles after reset %0d", limit, number));
+        return;
+      end
+    end
+  endtask
+
+  // Reset values at the first accesses after the first reset; then a reset
+  // at a random cycle after the fourth completion and one inside a frame,
+  // each after every register has left its reset value.
+  task automatic test_register_reset();
+    logic [31:0] value;
+    longint fall_ps;
+    int beat;
+    reg_read(ADDR_LAST_CYCLES, value);
+    judge_reset_read(ADDR_LAST_CYCLES, value, "after the first reset");
+    judge_reset_values("after the first reset");
+    start_window();
+    for (int number = 1; number <= 2; number++) begin
+      // a frame without ig_sof, and publishes left unread
+      sof_skips = 1;
+      wait_snapshots(SNAPSHOTS_BEFORE_RESET, 2, 250000);
+      judge_values_before(number);
+      if (number == 1) begin
+        wait_core(random_in(100, 20000));
+      end else begin
+        beat = random_in(16, 240);
+        while (!(sending && beat_index >= beat)) begin
+          @(negedge clk_core);
+        end
+      end
+      @(posedge clk_core);
+      #0.001;
+      fall_ps = fall_in_cycle(core_edge);
+      $display("reset %0d falls in core cycle %0d, %0s", number, core_edge,
+               sending ? $sformatf("at beat %0d of a frame", beat_index) : "between frames");
+      reset_with_read(number, fall_ps);
+      start_window();
+      watch_last_cycles(number, first_edge_after(fall_ps + RESET_PS), 120000);
+    end
+  endtask
+
   // watchdog
 
   longint cycle_limit = 400000;
@@ -897,6 +1128,7 @@ module ports_tb;
       "grid_publish": cycle_limit = 400000;
       "busy_stop": cycle_limit = 300000;
       "reset_assert": cycle_limit = 100000;
+      "register_reset": cycle_limit = 600000;
       default: ;
     endcase
 
@@ -907,6 +1139,7 @@ module ports_tb;
       "grid_publish": test_grid_publish();
       "busy_stop": test_busy_stop();
       "reset_assert": test_reset_assert();
+      "register_reset": test_register_reset();
       default: bench_fail($sformatf("unknown run '%s'", test));
     endcase
     wait_core(10);
