@@ -60,9 +60,11 @@ target                                what it checks
                                       early reset or the readout's turned GRID read undone
 ``make lockstep-mutants``,            mutant 5 killed by the ingress's lock-step bench; mutant 108
 ``lockstep-survivors``                run and shown to change no output there
-``make sim-ports``,                   the port bench's runs ``grid_publish``, ``busy_stop`` and
-``sim-ports-before``                  ``reset_assert`` pass on the present RTL and each fails on the
-                                      RTL of commit 7ef8963 (section Port bench)
+``make sim-ports``,                   the port bench's runs ``grid_publish``, ``busy_stop``,
+``sim-ports-before``,                 ``reset_assert`` and ``register_reset`` pass on the present
+``sim-ports-faults``                  RTL; the first three fail on the RTL of commit 7ef8963 and
+                                      ``register_reset`` on a copy whose reset leaves
+                                      ``LAST_CYCLES`` (section Port bench)
 ``make mutants``                      mutant 11 of the top proved to change no output
                                       (``runs/mutant_11.rst``)
 ``make equiv-band``, ``-top``         the placed partition and the synthesized top against RTL
@@ -494,7 +496,7 @@ Port bench
 ==========
 
 ``make sim-ports`` builds ``tests/ports/ports_tb.sv`` against the RTL and
-runs its three runs at clk_core's period in ``design.json``, with
+runs its four runs at clk_core's period in ``design.json``, with
 clk_mgmt at 5.000 ns and no edge of one clock on an edge of the other. The
 bench drives ``lpm_top`` at its ports alone (``scan_en`` low) and judges
 only what the ports show, against the rules of the interface document
@@ -547,36 +549,81 @@ passes when its last line is ``BENCH PASS`` and no line reports
   edge after the rise, ``ig_ready`` must be high: the ingress is in
   DISCARD, and the beats offered in every cycle keep its timeout from
   ending it.
+* ``register_reset`` (Registers: the reset column of the register table;
+  Control: ``LAST_CYCLES`` reads 0 until the second completion after
+  reset; Reset: a request raised during reset is served once both domains
+  are out of reset). First every register and ``GRID`` point is read after
+  the bench's first reset. Then ``DISP_STEP`` 0x5A17, ``AVG_LOG2`` 1,
+  ``RESULT_SHIFT`` 12, ``FRAME_TIMEOUT`` 3000 and ``CTRL.run`` 1 are
+  written, and the DSP model sends one frame without ``ig_sof``. Two
+  resets of 40 ns follow, the first at a random cycle 100 to 20,000 core
+  cycles after ``SNAP_COUNT`` reads 4 and ``RESULT_SEQ`` 2, the second at
+  a random beat of a frame after the same counts are reached again. Before
+  each reset every register must read other than its reset value (``ID``
+  excepted, ``STATUS`` with ``result_valid``, ``frame_error`` and
+  ``result_overrun`` set, at least one ``GRID`` point not 0), so that the
+  reset values read after it are ones the reset made. A ``LAST_CYCLES``
+  read is raised while ``rst_n`` is low, so it is the first access served
+  after the reset, and must read 0. Every other register and every
+  ``GRID`` point is then read against its reset value. ``STATUS.busy`` is
+  left out of that compare, since after a reset the ingress drains in
+  DISCARD for ``FRAME_TIMEOUT`` idle cycles and busy is high meanwhile.
+  The run is then restarted and reads ``LAST_CYCLES`` and ``SNAP_COUNT``
+  in turn: while a ``SNAP_COUNT`` read after it shows 1 or less,
+  ``LAST_CYCLES`` must read 0; the first ``LAST_CYCLES`` read after a
+  ``SNAP_COUNT`` of 2 must be above 0 and at most the core cycles since
+  the release. At 0.800 ns it reads 35,022, as before the reset.
 
 ``make sim-ports-before`` builds the same bench against the top's RTL of
-commit 7ef8963, before the mend of these three faults: copies of the five
-changed files of ``rtl/top`` in the build folder, each patched with its
-section of ``tests/cases/ports/rtl_before_mend.patch``. It passes only
-when every run ends with ``BENCH FAIL`` after an error of its rule (a line
-``ERROR cycle``, not an ``ERROR bench`` of the set-up) and with no
-simulator error.
+commit 7ef8963, before the mend of the faults of the first three runs:
+copies of the five changed files of ``rtl/top`` in the build folder, each
+patched with its section of ``tests/cases/ports/rtl_before_mend.patch``.
+It passes only when each of those three runs ends with ``BENCH FAIL``
+after an error of its rule (a line ``ERROR cycle``, not an ``ERROR bench``
+of the set-up) and with no simulator error. ``register_reset`` is not run
+there, since that RTL resets its registers as the present one does.
 
-Runs of 2026-12-25 (14:01 to 14:03 UTC) from a clean build folder, with
-the bench of commit f9ee1f5, Verilator 5.046, seed 1 (46 s and 45 s with
-the builds):
+``make sim-ports-faults`` builds the bench once for each one-line fault
+in ``tests/cases/ports`` other than the mend, with a patched copy of its
+file, and passes only when that fault's run fails in the same way. There
+is one such fault, ``last_cycles_no_reset.patch``: ``seq.sv`` no longer
+clears ``last_cycles_q`` at reset. The top bench does not see it: it
+reads ``LAST_CYCLES`` at its reset value only after the first reset, where
+the simulator starts every register at zero, and its ``reset`` run reads
+the other counters after a reset in mid-traffic but not ``LAST_CYCLES``.
+``register_reset`` fails on it at the first access after its first
+mid-traffic reset.
 
-================ ======== ======= ====== ============================================================
-run              RTL      verdict time   first error
-================ ======== ======= ====== ============================================================
-``grid_publish`` present  pass    8.8 s
-``busy_stop``    present  pass    6.5 s
-``reset_assert`` present  pass    0.5 s
-``grid_publish`` 7ef8963  fail    10.3 s ``GRID[13]`` read in cycle 10 of publish 3 returned the old
-                                         value of ``GRID[22]``; 5 of the 6 placed reads failed, all
-                                         but the one in cycle 1, before the pass's first write
-``busy_stop``    7ef8963  fail    4.9 s  busy read 0 at B+1 in stop 1; ``SNAP_COUNT`` and
-                                         ``RESULT_SEQ`` then read 0 and busy read 1 again
-``reset_assert`` 7ef8963  fail    0.5 s  ``ig_ready`` high after edges 1 and 2 after the fall and beats
-                                         taken at edges 2 and 3, in each of the 16 resets;
-                                         ``snap_req`` high after edge 1 in the four with a request due
-================ ======== ======= ====== ============================================================
+Runs of 2026-12-26 (10:03 to 10:07 UTC) from a clean build folder, with
+the bench of commit 9a69bcd, Verilator 5.046, seed 1 (4 min 12 s for
+``make sim-ports sim-ports-before sim-ports-faults`` with the three
+builds, one after another):
 
-Seeds 2 and 3 gave the same verdicts on both RTLs. The bench reads the
+==================== ========= ======= ======= ========================================================
+run                  RTL       verdict time    first error
+==================== ========= ======= ======= ========================================================
+``grid_publish``     present   pass    12.1 s
+``busy_stop``        present   pass    10.2 s
+``reset_assert``     present   pass    0.7 s
+``register_reset``   present   pass    17.3 s
+``grid_publish``     7ef8963   fail    15.6 s  ``GRID[13]`` read in cycle 10 of publish 3 returned
+                                               the old value of ``GRID[22]``; 5 of the 6 placed
+                                               reads failed, all but the one in cycle 1, before the
+                                               pass's first write
+``busy_stop``        7ef8963   fail    10.4 s  busy read 0 at B+1 in stop 1; ``SNAP_COUNT`` and
+                                               ``RESULT_SEQ`` then read 0 and busy read 1 again
+``reset_assert``     7ef8963   fail    0.6 s   ``ig_ready`` high after edges 1 and 2 after the fall
+                                               and beats taken at edges 2 and 3, in each of the 16
+                                               resets; ``snap_req`` high after edge 1 in the four
+                                               with a request due
+``register_reset``   fault     fail    10.9 s  ``LAST_CYCLES`` reads 0x88CE (35,022) in the first
+                                               access after reset 1 and after reset 2, and 35,022
+                                               again with ``SNAP_COUNT`` at 0
+==================== ========= ======= ======= ========================================================
+
+The RTL named fault is the present RTL with ``last_cycles_no_reset.patch``.
+Seeds 2 and 3, run by hand on the same builds, gave the same verdicts on
+every RTL, each failing run with errors of its own rule. The bench reads the
 period from ``+period_ns``; at another period the clk_mgmt phase may put
 an edge of one clock on an edge of the other, which the bench reports as
 a set-up error and fails.

@@ -93,7 +93,7 @@ The test command, which CI runs (`.ci/run` installs what it needs first):
 It runs the model's tests, the own reports' tests, every bench run of both
 levels in the simulator with the RTL's assertions on, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the port bench of the
-top with its failing case (`make sim-ports sim-ports-before`), the partition's flow through
+top with its failing cases (`make sim-ports sim-ports-before sim-ports-faults`), the partition's flow through
 global placement with its constraint, macro and supply checks, the
 equivalence of that placed netlist with the RTL, the floorplan and scan target
 check on the legalized partition, the check that run `overrun`'s first
