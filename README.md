@@ -102,9 +102,9 @@ the lock-step tests of the ingress and readout against release 1.4's copies
 with their failing cases (`make lockstep lockstep-late lockstep-fault
 lockstep-mutants lockstep-survivors lockstep-unmended`), the proof of mutant 11 (`make
 mutants`), the ECO stage's own tests, and `signoff run --early` at both
-levels. In a fresh clone of commit 7c5c19c with an empty HOME, `.ci/run`
-took 26 minutes (2026-12-25), over the 20 minutes that CI aims at; the
-top's mutants take about 7 of them.
+levels. In a fresh clone of commit 5a36fff with an empty HOME, `.ci/run`
+took 31 minutes (2026-12-26), over the 20 minutes that CI aims at; the
+top's mutants take about 9 of them (512 s).
 
 The whole build, from a clean checkout to both levels' GDS, sign-off and the
 own reports (a stage is redone when the content of its inputs changes):
